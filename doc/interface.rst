@@ -1,0 +1,223 @@
+Albula-DPD interface
+====================
+
+The block ``dpd`` predistorts one transmit chain. It takes one word a cycle from crest-factor reduction on its west edge and returns one predistorted sample a cycle to the interpolator on its east edge. Every port is synchronous to ``dpd_clk`` except ``rst_n``. This page gives all that you can see at the ports, so that you can check the block against it without reading the RTL. The reference model in ``model/`` implements exactly these rules.
+
+Ports
+-----
+
+==============  =====  =========  =====  =======================================================
+Port            Width  Direction  Edge   Meaning
+==============  =====  =========  =====  =======================================================
+``dpd_clk``     1      in         west   clock, 1228.8 MHz in function, 100 MHz in scan shift
+``in_valid``    1      in         west   a word is present
+``in_config``   1      in         west   the word is configuration, not a sample
+``in_frame``    1      in         west   frame mark on a sample, header mark on a configuration word
+``in_i``        16     in         west   sample I (Q1.15), or configuration word bits [31:16]
+``in_q``        16     in         west   sample Q (Q1.15), or configuration word bits [15:0]
+``out_valid``   1      out        east   a result is present
+``out_i``       16     out        east   result I (Q1.15), zero when ``out_valid`` is low
+``out_q``       16     out        east   result Q (Q1.15), zero when ``out_valid`` is low
+``rst_n``       1      in         south  reset, active low, asynchronous
+``scan_en``     1      in         south  scan shift enable and test enable of every clock gate
+``scan_in``     16     in         south  scan chain inputs
+``scan_out``    16     out        south  scan chain outputs
+==============  =====  =========  =====  =======================================================
+
+Inputs are sampled on the rising edge of ``dpd_clk``. There is no ready signal. The block never stalls, so you can present a word in every cycle. ``in_config``, ``in_frame``, ``in_i`` and ``in_q`` are ignored in a cycle where ``in_valid`` is low. In functional mode ``scan_en`` must be 0 and ``scan_in`` is ignored.
+
+Timing at the ports
+-------------------
+
+A sample that is present at rising edge *n* gives its result at rising edge *n* + 19. ``out_valid``, ``out_i`` and ``out_q`` change only just after a rising edge. The latency is the same for every sample, every configuration and every value of ``LANES``. A configuration word and an idle cycle each leave one cycle with ``out_valid`` low, 19 cycles later, so the output stream keeps the spacing of the input stream.
+
+Reset
+-----
+
+``rst_n`` passes a two-stage synchronizer and then resets the block synchronously. Count rising edges of ``dpd_clk`` from the first edge *k* at which ``rst_n`` is sampled low:
+
+* Results loaded at edges up to *k* + 1 are delivered as usual.
+* From edge *k* + 2, ``out_valid`` is low and ``out_i`` and ``out_q`` are zero. Every word still in the pipeline is dropped, and words presented at edges *k* + 2 and later are ignored until the reset ends. Words presented at edges *k* and *k* + 1 enter, but are dropped by the reset before they leave.
+* If ``rst_n`` is first sampled high again at edge *j*, the first word accepted is the one presented at edge *j* + 2. Its result appears at edge *j* + 21.
+
+The block needs ``rst_n`` low for at least one edge. If ``rst_n`` changes within the synchronizer's setup or hold window, each of the edges above can move one cycle later.
+
+A reset returns the block to this state:
+
+===========================  ===========================================================
+State                        After reset
+===========================  ===========================================================
+pipeline                     empty, no result in flight
+active bank                  bank 0, with no swap armed
+bypass                       on
+lane selects, both banks     0 (every lane off)
+configuration decoder        waiting for a header, no packet open
+delay line x(n-1) to x(n-4)  all zero
+table contents               unchanged
+===========================  ===========================================================
+
+Sample processing
+-----------------
+
+A sample is a word with ``in_valid`` high and ``in_config`` low. Its I and Q are signed Q1.15 integers (``I``, ``Q`` from -32768 to 32767). All arithmetic below is on integers, every shift right is arithmetic (floor), and nothing is rounded before the output.
+
+Magnitude and index
+~~~~~~~~~~~~~~~~~~~
+
+::
+
+   m     = min(floor(sqrt(I*I + Q*Q)), 32767)
+   index = m >> 8          (7 bits, 0 to 127)
+   frac  = m & 255         (8 bits)
+
+Static term
+~~~~~~~~~~~
+
+The static table entry at ``index`` in the sample's bank holds four signed 16-bit fields in Q2.14:
+
+=========  ==========
+Bits       Field
+=========  ==========
+[63:48]    gain I
+[47:32]    gain Q
+[31:16]    slope I
+[15:0]     slope Q
+=========  ==========
+
+With ``fI = frac * I`` and ``fQ = frac * Q`` (24-bit signed, Q1.23), the static term has 37 fraction bits::
+
+   SI = ((gainI*I - gainQ*Q) << 8) + slopeI*fI - slopeQ*fQ
+   SQ = ((gainI*Q + gainQ*I) << 8) + slopeI*fQ + slopeQ*fI
+
+This equals G(m) x(n) exactly, with ``G(m) = gain + slope * frac / 256``. While bypass is on, the entry read is replaced by gain 1.0 (``0x4000``) and zero for the other three fields, so the static term is ``x(n)`` itself.
+
+Basis terms
+~~~~~~~~~~~
+
+The delay line holds the I and Q of the last four samples, x(n-1) to x(n-4). It advances by one for each sample and never for configuration words or idle cycles. A reset clears it to zero. The five basis terms of sample *n* are 12-bit signed I and Q (Q1.11):
+
+======  ================================================================
+Term    Value
+======  ================================================================
+1 to 4  ``x(n-k) >> 4``, for I and Q apart
+5       ``x(n)^2 conj(x(n-1))``, truncated and saturated as below
+======  ================================================================
+
+Term 5, with ``I1`` and ``Q1`` the parts of x(n-1)::
+
+   AI = (I*I - Q*Q) >> 15          (18-bit signed)
+   AQ = (2*I*Q) >> 15              (18-bit signed)
+   PI = (AI*I1 + AQ*Q1) >> 19
+   PQ = (AQ*I1 - AI*Q1) >> 19
+   term 5 = (sat12(PI), sat12(PQ)),  sat12 clamps to [-2048, 2047]
+
+Lane terms
+~~~~~~~~~~
+
+Lane *l* (0 to ``LANES`` - 1) has a 3-bit select, read from the sample's bank:
+
+======  =====================
+Select  Lane input
+======  =====================
+0       none, lane off
+1 to 4  term 1 to term 4
+5       term 5
+6, 7    none, lane off
+======  =====================
+
+The kernel table of pair *p* = *l* / 2 holds, at ``index`` in the sample's bank, the complex gain of lanes 2\ *p* and 2\ *p* + 1 as signed Q1.15:
+
+=========  ================================
+Bits       Field
+=========  ================================
+[63:48]    lane 2\ *p*, gain I
+[47:32]    lane 2\ *p*, gain Q
+[31:16]    lane 2\ *p* + 1, gain I
+[15:0]     lane 2\ *p* + 1, gain Q
+=========  ================================
+
+With term ``(tI, tQ)`` and gain ``(kI, kQ)``, a lane that is on contributes, with 37 fraction bits::
+
+   LI = (tI*kI - tQ*kQ) << 11
+   LQ = (tI*kQ + tQ*kI) << 11
+
+A lane that is off contributes zero, whatever its table holds.
+
+Result
+~~~~~~
+
+::
+
+   sum   = S + sum of L over the lanes        (I and Q apart)
+   out   = sat16((sum + 2^21) >> 22),  sat16 clamps to [-32768, 32767]
+
+``out_i`` and ``out_q`` carry the two parts, with ``out_valid`` high.
+
+Configuration
+-------------
+
+A word with ``in_valid`` and ``in_config`` high is a configuration word ``w = {in_i, in_q}``. It occupies one sample slot and gives no result. With ``in_frame`` high it is a header; with ``in_frame`` low it is a data word.
+
+=================  ==================================================  ==================================================
+Header ``w[31:28]``  Packet                                           Effect
+=================  ==================================================  ==================================================
+1                  header with address ``w[6:0]``, two data words      writes one static entry of the shadow bank
+2                  header with pair ``w[10:8]``, address ``w[6:0]``,   writes one kernel entry of the shadow bank
+                   two data words
+3                  header alone, selects ``w[17:0]``                   writes the shadow selects, lane *l* at ``w[3l+2:3l]``
+4                  header alone                                        arms the swap
+other              header alone                                        none
+=================  ==================================================  ==================================================
+
+The first data word of a table packet gives entry bits [63:32] and the second gives bits [31:0]. The entry is written when the second data word arrives. Other bits of a header are ignored, as are select fields of lanes that the block does not have.
+
+These rules keep the decoder in step with the stream:
+
+* Every header ends any packet that is still open, so the words that came before it are discarded.
+* A data word with no open packet is dropped. So is a third data word.
+* A kernel header whose pair is ``ceil(LANES/2)`` or more opens no packet, and its data words are dropped.
+* Samples and idle cycles may fall between the words of a packet. They do not affect it.
+
+Banks, the swap and bypass
+--------------------------
+
+The static table, each kernel pair and the lane selects have two banks. Each sample uses the active bank, and configuration writes go to the shadow bank, which is the other one. Both are fixed per word when it enters, by the bank tag, so a word in flight is never affected by a later swap.
+
+A commit header (opcode 4) arms the swap. The first sample with ``in_frame`` high that enters after the commit header takes the other bank as its active bank, and so does every later word. The swap is then disarmed. A second commit before that sample changes nothing. A sample with ``in_frame`` high while no swap is armed changes nothing either.
+
+Bypass is on after reset, and samples then give ``out = x(n)``. The sample that takes the first swap after reset, and every later sample, has bypass off.
+
+When the first sample of the new bank passes the lane select stage, the selects of its bank are copied into the other bank. The selects thus hold their value across a swap until a select packet changes them, and a commit that follows a table-only update keeps the lanes as they are. The tables have no such copy. After a swap the shadow tables hold what was active before it, and a packet changes only the entry that it writes.
+
+Requests that meet
+------------------
+
+Each case below gives the outcome. Stream order means the order in which the words enter.
+
+======================================================  ===========================================================================
+Case                                                    Outcome
+======================================================  ===========================================================================
+A table write and a sample read of the same entry       They never meet. The sample reads its active bank and the write goes to
+                                                        the shadow bank.
+Two writes to one entry before a swap                   The later one in stream order stands.
+A commit and a frame mark                               They can't share a slot. A frame-marked sample in the slot right after the
+                                                        commit header takes the swap.
+A commit after a frame-marked sample                    Waits for the next frame-marked sample.
+A packet split by the frame mark                        The entry is written when the second data word arrives, into the shadow
+                                                        bank of that word. If the frame mark took a swap between the header and
+                                                        that word, the entry goes to the new shadow bank.
+A select packet and a swap                              The select packet writes the shadow bank of its own slot. Selects written
+                                                        before the frame-marked sample are active from that sample on. Selects
+                                                        written after it wait for the next swap.
+Configuration words between samples                     They occupy a slot, give no result and leave the delay line alone, so
+                                                        x(n-1) is still the previous sample.
+A header while a packet is open                         The open packet is discarded. The header starts its own packet.
+A reset in the middle of a packet                       The packet is discarded. Its later data words are dropped as words with no
+                                                        open packet.
+A commit armed when a reset comes                       The swap is disarmed, and bank 0 is active with bypass on.
+======================================================  ===========================================================================
+
+Scan
+----
+
+``scan_in[k]`` to ``scan_out[k]`` is scan chain *k*, for *k* from 0 to 15. The chains hold every flip-flop. In scan shift (``scan_en`` high) each chain shifts by one bit a rising edge at up to 100 MHz, and every clock gate is open. The scan flip-flop of the kit has an inverting output, so a chain inverts its data an odd or even number of times depending on its length. The RTL ties ``scan_out`` low. The chains are stitched in the layout.
