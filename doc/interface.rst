@@ -38,6 +38,7 @@ Reset
 
 * Results loaded at edges up to *k* + 1 are delivered as usual.
 * From edge *k* + 2, ``out_valid`` is low and ``out_i`` and ``out_q`` are zero. Every word still in the pipeline is dropped, and words presented at edges *k* + 2 and later are ignored until the reset ends. Words presented at edges *k* and *k* + 1 enter, but are dropped by the reset before they leave.
+* A table packet whose last data word was presented at edge *k* - 10 or earlier is written. A later one is dropped.
 * If ``rst_n`` is first sampled high again at edge *j*, the first word accepted is the one presented at edge *j* + 2. Its result appears at edge *j* + 21.
 
 The block needs ``rst_n`` low for at least one edge. If ``rst_n`` changes within the synchronizer's setup or hold window, each of the edges above can move one cycle later.
@@ -53,7 +54,7 @@ bypass                       on
 lane selects, both banks     0 (every lane off)
 configuration decoder        waiting for a header, no packet open
 delay line x(n-1) to x(n-4)  all zero
-table contents               unchanged
+table contents               unchanged, apart from the writes above
 ===========================  ===========================================================
 
 Sample processing
@@ -158,18 +159,18 @@ Configuration
 
 A word with ``in_valid`` and ``in_config`` high is a configuration word ``w = {in_i, in_q}``. It occupies one sample slot and gives no result. With ``in_frame`` high it is a header; with ``in_frame`` low it is a data word.
 
-=================  ==================================================  ==================================================
-Header ``w[31:28]``  Packet                                           Effect
-=================  ==================================================  ==================================================
-1                  header with address ``w[6:0]``, two data words      writes one static entry of the shadow bank
-2                  header with pair ``w[10:8]``, address ``w[6:0]``,   writes one kernel entry of the shadow bank
-                   two data words
-3                  header alone, selects ``w[17:0]``                   writes the shadow selects, lane *l* at ``w[3l+2:3l]``
-4                  header alone                                        arms the swap
-other              header alone                                        none
-=================  ==================================================  ==================================================
+=======  =================================================  ===================================================
+Opcode   Packet                                             Effect
+=======  =================================================  ===================================================
+1        header with address ``w[6:0]``, two data words     writes one static entry of the shadow bank
+2        header with pair ``w[10:8]``, address ``w[6:0]``,  writes one kernel entry of the shadow bank
+         two data words
+3        header alone, selects ``w[17:0]``                  writes the shadow selects, lane *l* at ``w[3l+2:3l]``
+4        header alone                                       arms the swap
+other    header alone                                       none
+=======  =================================================  ===================================================
 
-The first data word of a table packet gives entry bits [63:32] and the second gives bits [31:0]. The entry is written when the second data word arrives. Other bits of a header are ignored, as are select fields of lanes that the block does not have.
+The opcode is ``w[31:28]`` of the header. The first data word of a table packet gives entry bits [63:32] and the second gives bits [31:0]. The entry is written when the second data word arrives. Other bits of a header are ignored, as are select fields of lanes that the block does not have.
 
 These rules keep the decoder in step with the stream:
 
@@ -188,6 +189,8 @@ A commit header (opcode 4) arms the swap. The first sample with ``in_frame`` hig
 Bypass is on after reset, and samples then give ``out = x(n)``. The sample that takes the first swap after reset, and every later sample, has bypass off.
 
 When the first sample of the new bank passes the lane select stage, the selects of its bank are copied into the other bank. The selects thus hold their value across a swap until a select packet changes them, and a commit that follows a table-only update keeps the lanes as they are. The tables have no such copy. After a swap the shadow tables hold what was active before it, and a packet changes only the entry that it writes.
+
+Table contents are undefined after power-up. You must write every entry of a bank that samples will read before the swap that makes it active. A sample that reads an entry that was never written gives an undefined result, except that a lane which is off and a static entry under bypass are never used.
 
 Requests that meet
 ------------------
