@@ -34,13 +34,14 @@ A sample that is present at rising edge *n* gives its result at rising edge *n* 
 Reset
 -----
 
-``rst_n`` passes a two-stage synchronizer and then resets the block synchronously. Count rising edges of ``dpd_clk`` from the first edge *k* at which ``rst_n`` is sampled low:
+``rst_n`` passes a two-stage synchronizer and then resets the block synchronously. The block is in reset at rising edge *e* exactly when ``rst_n`` was sampled low at edge *e* - 2. Counted from the first edge *k* at which ``rst_n`` is sampled low, this gives:
 
 * Results loaded at edges up to *k* + 1 are delivered as usual.
 * From edge *k* + 2, ``out_valid`` is low and ``out_i`` and ``out_q`` are zero. Every word still in the pipeline is dropped, and words presented at edges *k* + 2 and later are ignored until the reset ends. Words presented at edges *k* and *k* + 1 enter, but are dropped by the reset before they leave.
 * A table packet whose last data word was presented at edge *k* - 10 or earlier is written. A later one is dropped.
 * If ``rst_n`` is first sampled high again at edge *j*, the first word accepted is the one presented at edge *j* + 2. Its result appears at edge *j* + 21.
 
+Before the first reset the outputs are undefined.
 The block needs ``rst_n`` low for at least one edge. If ``rst_n`` changes within the synchronizer's setup or hold window, each of the edges above can move one cycle later.
 
 A reset returns the block to this state:
@@ -142,7 +143,7 @@ With term ``(tI, tQ)`` and gain ``(kI, kQ)``, a lane that is on contributes, wit
    LI = (tI*kI - tQ*kQ) << 11
    LQ = (tI*kQ + tQ*kI) << 11
 
-A lane that is off contributes zero, whatever its table holds.
+A lane that is off contributes zero, whatever its table holds. With an odd ``LANES``, bits [31:0] of the last pair's entry are not used.
 
 Result
 ~~~~~~
@@ -176,7 +177,7 @@ These rules keep the decoder in step with the stream:
 
 * Every header ends any packet that is still open, so the words that came before it are discarded.
 * A data word with no open packet is dropped. So is a third data word.
-* A kernel header whose pair is ``ceil(LANES/2)`` or more opens no packet, and its data words are dropped.
+* A kernel header whose pair is ``ceil(LANES/2)`` or more ends any open packet like every header, but opens none, so its data words are dropped.
 * Samples and idle cycles may fall between the words of a packet. They do not affect it.
 
 Banks, the swap and bypass
@@ -188,7 +189,7 @@ A commit header (opcode 4) arms the swap. The first sample with ``in_frame`` hig
 
 Bypass is on after reset, and samples then give ``out = x(n)``. The sample that takes the first swap after reset, and every later sample, has bypass off.
 
-When the first sample of the new bank passes the lane select stage, the selects of its bank are copied into the other bank. The selects thus hold their value across a swap until a select packet changes them, and a commit that follows a table-only update keeps the lanes as they are. The tables have no such copy. After a swap the shadow tables hold what was active before it, and a packet changes only the entry that it writes.
+When a sample takes a swap, the selects of its new bank are copied into the other bank. In stream order, a select packet that enters before that sample is part of the copy, and one that enters after it writes the new shadow bank. The selects thus hold their value across a swap until a select packet changes them, and a commit that follows a table-only update keeps the lanes as they are. The tables have no such copy. After a swap the shadow tables hold what was active before it, and a packet changes only the entry that it writes.
 
 Table contents are undefined after power-up. You must write every entry of a bank that samples will read before the swap that makes it active. A sample that reads an entry that was never written gives an undefined result, except that a lane which is off and a static entry under bypass are never used.
 
