@@ -1,7 +1,7 @@
 // Albula-DPD predistorter
 
 module dpd #(
-  parameter int LANES = 4
+  parameter int LANES = 6
 ) (
   input  logic        dpd_clk,
   input  logic        rst_n,
