@@ -1,0 +1,244 @@
+// Sample magnitude
+module dpd_magnitude (
+  input  logic               clk,
+  input  logic signed [15:0] x_i,
+  input  logic signed [15:0] x_q,
+  output logic [6:0]         index,
+  output logic [7:0]         frac
+);
+
+  localparam int DIGITS = 8;
+  localparam int WIDTH = 32;
+  localparam int ROWS = 2 * DIGITS + 1;
+  localparam int FIRST_LEVELS = levels_to(ROWS, 4);
+  localparam int FIRST_ROWS = rows_after(ROWS, FIRST_LEVELS);
+  localparam int SECOND_LEVELS = levels_to(FIRST_ROWS, 2);
+
+  localparam logic [WIDTH-1:0] SIGN_CONSTANT = sign_constant();
+
+  typedef struct packed {
+    logic [16:0] remainder;
+    logic [14:0] root;
+  } root_state_t;
+
+  function automatic int rows_after(int rows, int levels);
+    int count;
+    count = rows;
+    for (int level = 0; level < levels; level++) begin
+      count = count - count / 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int levels_to(int rows, int target);
+    int count;
+    int levels;
+    count = rows;
+    levels = 0;
+    while (count > target) begin
+      count = count - count / 3;
+      levels = levels + 1;
+    end
+    return levels;
+  endfunction
+
+  // Sum the sign-extension constants
+  function automatic logic [WIDTH-1:0] sign_constant();
+    logic [WIDTH-1:0] total;
+    total = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      total = total - (WIDTH'(1) << (17 + 2 * digit));
+    end
+    return total;
+  endfunction
+
+  // Decode a Booth digit as {negative, double, single}
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+    logic single;
+    logic double;
+    single = bits[1] ^ bits[0];
+    double = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+    return {bits[2], double, single};
+  endfunction
+
+  function automatic logic [16:0] booth_select(input logic [2:0] digit, input logic [15:0] multiplicand);
+    logic [16:0] chosen;
+    chosen = ({17{digit[0]}} & {multiplicand[15], multiplicand}) | ({17{digit[1]}} & {multiplicand, 1'b0});
+    return chosen ^ {17{digit[2]}};
+  endfunction
+
+  function automatic logic [WIDTH-1:0] carry_save_carry(input logic [WIDTH-1:0] a, input logic [WIDTH-1:0] b, input logic [WIDTH-1:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // Take one restoring step
+  // The remainder never exceeds twice the root. Bits above the step number
+  // plus one are cleared to keep the later compares narrow.
+  function automatic root_state_t root_step(input root_state_t state, input logic [1:0] pair, input int number);
+    logic [16:0] shifted;
+    logic [16:0] trial;
+    logic [16:0] difference;
+    logic [16:0] kept;
+    logic borrow;
+    root_state_t next;
+    shifted = {state.remainder[14:0], pair};
+    trial = {state.root, 2'b01};
+    {borrow, difference} = {1'b0, shifted} - {1'b0, trial};
+    kept = borrow ? shifted : difference;
+    next.remainder = kept & ((17'd1 << (number + 1)) - 17'd1);
+    next.root = {state.root[13:0], ~borrow};
+    return next;
+  endfunction
+
+  logic [16:0] padded_i;
+  logic [16:0] padded_q;
+  logic [DIGITS-1:0][2:0] digit_i;
+  logic [DIGITS-1:0][2:0] digit_q;
+  logic [DIGITS-1:0][16:0] row_i;
+  logic [DIGITS-1:0][16:0] row_q;
+  logic [ROWS-1:0][WIDTH-1:0] partial;
+  logic [FIRST_ROWS-1:0][WIDTH-1:0] rows_r;
+  logic [1:0][WIDTH-1:0] pair_r;
+  logic [31:0] square_r;
+  root_state_t state_r [4:9];
+  logic [29:0] radicand_r [4:9];
+  logic clip_r [4:9];
+  root_state_t step_1;
+  root_state_t step_2;
+  root_state_t step_3;
+  root_state_t step_14;
+  logic last_bit;
+  logic [14:0] magnitude;
+  logic [6:0] index_r;
+  logic [7:0] frac_r;
+
+  // Recode I and Q
+  assign padded_i = {x_i, 1'b0};
+  assign padded_q = {x_q, 1'b0};
+
+  for (genvar j = 0; j < DIGITS; j++) begin : gen_digit
+    assign digit_i[j] = booth_digit(padded_i[2*j+2:2*j]);
+    assign digit_q[j] = booth_digit(padded_q[2*j+2:2*j]);
+    assign row_i[j] = booth_select(digit_i[j], x_i);
+    assign row_q[j] = booth_select(digit_q[j], x_q);
+  end
+
+  // Place rows
+  // Each row carries the +1 of the row before it in the two free bits below its own start.
+  for (genvar j = 0; j < DIGITS; j++) begin : gen_row
+    if (j == 0) begin : gen_first
+      assign partial[2*j] = WIDTH'({~row_i[j][16], row_i[j][15:0]});
+      assign partial[2*j+1] = WIDTH'({~row_q[j][16], row_q[j][15:0]});
+    end else begin : gen_later
+      assign partial[2*j] = WIDTH'({~row_i[j][16], row_i[j][15:0], 1'b0, digit_i[j-1][2]}) << (2 * j - 2);
+      assign partial[2*j+1] = WIDTH'({~row_q[j][16], row_q[j][15:0], 1'b0, digit_q[j-1][2]}) << (2 * j - 2);
+    end
+  end
+
+  // Fold in the last +1 bits
+  // The last +1 bits of the two squares share a weight and enter the constant row as their sum and carry.
+  assign partial[ROWS-1] = SIGN_CONSTANT | (WIDTH'({digit_i[DIGITS-1][2] & digit_q[DIGITS-1][2], digit_i[DIGITS-1][2] ^ digit_q[DIGITS-1][2]}) << (2 * DIGITS - 2));
+
+  // Compress in stage 1
+  for (genvar level = 1; level <= FIRST_LEVELS; level++) begin : gen_first_level
+    localparam int INPUTS = rows_after(ROWS, level - 1);
+    localparam int GROUPS = INPUTS / 3;
+    logic [INPUTS-1:0][WIDTH-1:0] source;
+    logic [INPUTS-GROUPS-1:0][WIDTH-1:0] result;
+
+    if (level == 1) begin : gen_input
+      assign source = partial;
+    end else begin : gen_chain
+      assign source = gen_first_level[level-1].result;
+    end
+
+    for (genvar group = 0; group < GROUPS; group++) begin : gen_group
+      assign result[2*group] = source[3*group] ^ source[3*group+1] ^ source[3*group+2];
+      assign result[2*group+1] = carry_save_carry(source[3*group], source[3*group+1], source[3*group+2]);
+    end
+
+    for (genvar row = 3 * GROUPS; row < INPUTS; row++) begin : gen_pass
+      assign result[row-GROUPS] = source[row];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rows_r <= gen_first_level[FIRST_LEVELS].result;
+  end
+
+  // Compress in stage 2
+  for (genvar level = 1; level <= SECOND_LEVELS; level++) begin : gen_second_level
+    localparam int INPUTS = rows_after(FIRST_ROWS, level - 1);
+    localparam int GROUPS = INPUTS / 3;
+    logic [INPUTS-1:0][WIDTH-1:0] source;
+    logic [INPUTS-GROUPS-1:0][WIDTH-1:0] result;
+
+    if (level == 1) begin : gen_input
+      assign source = rows_r;
+    end else begin : gen_chain
+      assign source = gen_second_level[level-1].result;
+    end
+
+    for (genvar group = 0; group < GROUPS; group++) begin : gen_group
+      assign result[2*group] = source[3*group] ^ source[3*group+1] ^ source[3*group+2];
+      assign result[2*group+1] = carry_save_carry(source[3*group], source[3*group+1], source[3*group+2]);
+    end
+
+    for (genvar row = 3 * GROUPS; row < INPUTS; row++) begin : gen_pass
+      assign result[row-GROUPS] = source[row];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pair_r <= gen_second_level[SECOND_LEVELS].result;
+  end
+
+  // Add in stage 3
+  always_ff @(posedge clk) begin
+    square_r <= pair_r[0] + pair_r[1];
+  end
+
+  // Run steps 1 to 3 in stage 4
+  // A sum of squares of 2^30 or more has a root above full scale and is clipped.
+  assign step_1 = root_step('0, square_r[29:28], 1);
+  assign step_2 = root_step(step_1, square_r[27:26], 2);
+  assign step_3 = root_step(step_2, square_r[25:24], 3);
+
+  always_ff @(posedge clk) begin
+    state_r[4] <= step_3;
+    radicand_r[4] <= {square_r[23:0], 6'd0};
+    clip_r[4] <= square_r[31] | square_r[30];
+  end
+
+  // Run two steps in each of stages 5 to 9
+  for (genvar stage = 5; stage <= 9; stage++) begin : gen_stage
+    localparam int FIRST = 2 * stage - 6;
+    root_state_t first_step;
+    root_state_t second_step;
+
+    assign first_step = root_step(state_r[stage-1], radicand_r[stage-1][29:28], FIRST);
+    assign second_step = root_step(first_step, radicand_r[stage-1][27:26], FIRST + 1);
+
+    always_ff @(posedge clk) begin
+      state_r[stage] <= second_step;
+      radicand_r[stage] <= {radicand_r[stage-1][25:0], 4'd0};
+      clip_r[stage] <= clip_r[stage-1];
+    end
+  end
+
+  // Run step 14 and the compare of step 15 in stage 10
+  assign step_14 = root_step(state_r[9], radicand_r[9][29:28], 14);
+  assign last_bit = {step_14.remainder[14:0], radicand_r[9][27:26]} >= {1'b0, step_14.root[13:0], 2'b01};
+
+  // Clip to 32767
+  assign magnitude = {step_14.root[13:0], last_bit} | {15{clip_r[9]}};
+
+  always_ff @(posedge clk) begin
+    index_r <= magnitude[14:8];
+    frac_r <= magnitude[7:0];
+  end
+
+  assign index = index_r;
+  assign frac = frac_r;
+
+endmodule
