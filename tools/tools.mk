@@ -1,0 +1,23 @@
+# Tools and their command lines
+
+# Synthesis
+# $(call synthesize,FOLDER,SDC,SOURCES)
+SYNTH_EXE := gatesyn
+synthesize = $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3)
+
+# Place and route, which the ORFS flow runs as its OPENROAD_EXE
+PNR_EXE := /usr/local/bin/laypnr
+
+# Simulation
+# $(call simulate,TOP,TIMESCALE,CELL_MODELS,SOURCES,PLUSARGS)
+SIM_EXE := poppy
+simulate = $(SIM_EXE) sim --threads 4 --timescale $(2) --top $(1) $(addprefix -v ,$(3)) $(4) $(5)
+
+# Equivalence of the synthesized netlist with the RTL
+# $(call equiv_prepare,FOLDER,TOP,CLOCK,NETLIST,SYNTH_FOLDER,HELD_INPUT=VALUE,REMOVED_OUTPUT,SOURCES)
+# eqcheck refuses a path through a link and inputs in its own folder, so the job runs in the real folder with
+# its inputs one level below.
+EQUIV_EXE := eqcheck
+equiv_prepare = python3 tools/equivalence_job.py $(1) --top $(2) --clock $(3) --netlist $(4) \
+	--stages $(5)/stages --liberty $(5)/liberty.txt --hold $(6) --remove-port $(7) $(8)
+equiv_run = cd -P $(1) && $(EQUIV_EXE) --config job.yaml
