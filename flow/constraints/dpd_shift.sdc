@@ -1,0 +1,46 @@
+# dpd scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+# dpd_clk at 100 MHz for shift
+set period 10000
+create_clock -name dpd_clk -period $period [get_ports dpd_clk]
+set_clock_uncertainty -setup 25 [get_clocks dpd_clk]
+set_clock_uncertainty -hold 8 [get_clocks dpd_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros come with a typical view only, so their own delays carry twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
+
+# Hold scan_en high: every flop takes its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets from the mean clock arrival
+set outside [at_mean_arrival dpd_clk]
+
+# Scan chains, south
+set_input_delay {*}$outside -max 330 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 410 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Data ports keep their functional budgets
+set_input_delay {*}$outside -max 330 [get_ports in_*]
+set_input_delay {*}$outside -min 0 [get_ports in_*]
+set_output_delay {*}$outside -max 410 [get_ports out_*]
+set_output_delay {*}$outside -min 0 [get_ports out_*]
+
+# rst_n is asynchronous and reaches only the first stage of u_reset_sync. Bound that wire to one functional
+# period, as in functional mode, and leave hold unchecked because the synchronizer absorbs it.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 813.8
+set_false_path -hold -from [get_ports rst_n]
