@@ -20,6 +20,7 @@ BENCH_TOP := $(call design,d["bench"]["top"])
 BENCH_FILES := $(call design," ".join(d["bench"]["files"]))
 BENCH_TIMESCALE := $(call design,d["bench"]["timescale"])
 BENCH_TESTS := $(call design," ".join(run.removeprefix("+test=") for run in d["bench"]["plusargs"]))
+LANES := $(shell sed -n 's/.*parameter int LANES = \([0-9]\).*/\1/p' rtl/dpd.sv)
 CASES := $(foreach test,$(BENCH_TESTS),tests/cases/$(test).stim tests/cases/$(test).exp)
 SIM_MODELS := tb/models/fakeram7_128x64.sv
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -41,10 +42,10 @@ all: cases sim synth equiv
 
 # Cases from the reference model
 cases:
-	python3 model/gen_cases.py
+	python3 model/gen_cases.py --lanes $(LANES)
 
-$(CASES) &: model/gen_cases.py model/dpd_model.py
-	python3 model/gen_cases.py
+$(CASES) &: model/gen_cases.py model/dpd_model.py rtl/dpd.sv
+	python3 model/gen_cases.py --lanes $(LANES)
 
 # Bench runs on the RTL
 sim: $(BENCH_TESTS:%=$(SIM_DIR)/%.log)

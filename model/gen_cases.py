@@ -1071,7 +1071,7 @@ CASES = [
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
-    parser.add_argument("--lanes", type=int, default=4, help="number of lanes, 2 to 6")
+    parser.add_argument("--lanes", type=int, default=6, help="number of lanes, 2 to 6")
     parser.add_argument("--out", default="tests/cases", help="output directory")
     parser.add_argument("--only", nargs="*", help="write only these cases")
     args = parser.parse_args()
