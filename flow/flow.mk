@@ -1,0 +1,65 @@
+# Layout flow
+
+SYNTH_NETLIST_FILES ?= $(SYNTH_NETLIST)
+SDC_FILE ?= $(SYNTH_SDC)
+FLOW_WORK ?= build/flow
+OPENROAD ?= openroad
+
+flow_work := $(abspath $(FLOW_WORK))
+flow_results := $(flow_work)/results
+flow_config := $(abspath flow/config.mk)
+floorplan_scripts := $(addprefix flow/scripts/,outline.tcl scan_swap.tcl pins.tcl plan.tcl macros.tcl taps.tcl pdn.tcl)
+place_scripts := $(addprefix flow/scripts/,slices.tcl scan_chains.tcl)
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(flow_config) \
+	OPENROAD_EXE=$(PNR_EXE) \
+	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST_FILES)) \
+	SDC_FILE=$(abspath $(SDC_FILE)) \
+	WORK_HOME=$(flow_work) \
+	RESULTS_DIR=$(flow_results) \
+	LOG_DIR=$(flow_work)/logs \
+	REPORTS_DIR=$(flow_work)/reports \
+	OBJECTS_DIR=$(flow_work)/objects
+
+.PHONY: floorplan place cts route final floorplan-check layout-picture
+
+floorplan: $(flow_results)/2_floorplan.odb
+place: $(flow_results)/3_place.odb $(flow_results)/3_place.def
+cts: $(flow_results)/4_cts.odb
+route: $(flow_results)/5_route.odb
+final: $(flow_results)/6_final.odb $(flow_results)/6_final.def
+
+# Read the netlist
+$(flow_results)/1_synth.odb: $(SYNTH_NETLIST_FILES) $(SDC_FILE) flow/config.mk
+	mkdir -p $(flow_results)
+	cp $(SYNTH_NETLIST_FILES) $(flow_results)/1_2_yosys.v
+	cp $(SDC_FILE) $(flow_results)/1_2_yosys.sdc
+	$(orfs) do-1_synth
+
+# Run each stage again when its input or its own scripts change
+$(flow_results)/2_floorplan.odb: $(flow_results)/1_synth.odb flow/config.mk $(floorplan_scripts)
+	$(orfs) do-floorplan
+
+$(flow_results)/3_place.odb: $(flow_results)/2_floorplan.odb $(place_scripts)
+	$(orfs) do-place
+
+$(flow_results)/4_cts.odb: $(flow_results)/3_place.odb
+	$(orfs) do-cts
+
+$(flow_results)/5_route.odb: $(flow_results)/4_cts.odb
+	$(orfs) do-route
+
+$(flow_results)/6_final.odb: $(flow_results)/5_route.odb flow/scripts/final_rc.tcl
+	$(orfs) do-final
+
+# Write a stage as DEF for sign-off and the pictures
+$(flow_results)/%.def: $(flow_results)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl
+
+floorplan-check: $(flow_results)/3_place.def
+	CHECK_DEF=$< CHECK_SLOTS=$(flow_results)/3_slices.csv $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+layout-picture: $(flow_results)/3_place.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_DIR=$(flow_work)/pictures \
+		$(OPENROAD) -no_init -exit scripts/layout_picture.tcl

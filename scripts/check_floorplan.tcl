@@ -1,0 +1,524 @@
+# Floorplan and scan check
+
+set def_file $::env(CHECK_DEF)
+set config_file [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) : "flow/config.mk"}]
+set slots_file [expr {[info exists ::env(CHECK_SLOTS)] ? $::env(CHECK_SLOTS) : ""}]
+
+# Leave room for the clock tree and timing repair, which add up to ten points
+set utilization_ceiling 70.0
+
+set passed 0
+set failed 0
+
+# Print one verdict and count it
+proc verdict {ok name detail} {
+  global passed failed
+  if {$ok} {
+    incr passed
+    puts "PASS $name: $detail"
+  } else {
+    incr failed
+    puts "FAIL $name: $detail"
+  }
+}
+
+# Read one setting of the flow
+proc setting {name} {
+  global settings
+  if {![dict exists $settings $name]} {
+    error "check_floorplan: $name is not set in the flow's configuration"
+  }
+  return [dict get $settings $name]
+}
+
+# Name without the escapes of the netlist
+proc plain {object} {
+  return [string map {\\ ""} [$object getName]]
+}
+
+# Tell whether two boxes share area
+proc overlaps {box x0 y0 x1 y1} {
+  expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
+}
+
+# Load the settings
+puts "check_floorplan: reading $config_file"
+set settings {}
+set file [open $config_file]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^\s*export\s+([A-Z0-9_]+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $file
+
+# Load the layout
+puts "check_floorplan: reading $def_file"
+set lef $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $lef/fakeram7_128x64.lef
+read_def $def_file
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set um [expr {double($dbu)}]
+
+# Check the outline against the floorplan rules
+set ratio [expr {double([$die dx]) / [$die dy]}]
+verdict [expr {abs($ratio - 1.4) <= 0.02}] outline \
+  [format "die %.3f x %.3f um, width to height %.3f" [expr {[$die dx] / $um}] [expr {[$die dy] / $um}] $ratio]
+verdict [expr {[setting CORE_UTILIZATION] == 53 && abs(1.0 / [setting CORE_ASPECT_RATIO] - 1.4) <= 0.01}] sizing \
+  "CORE_UTILIZATION [setting CORE_UTILIZATION], CORE_ASPECT_RATIO [setting CORE_ASPECT_RATIO]"
+
+# Measure utilization over the core
+set area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK"} {
+    lappend macros $inst
+  }
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+}
+set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
+verdict [expr {$utilization >= [setting CORE_UTILIZATION] && $utilization <= $utilization_ceiling}] utilization \
+  [format "%.1f%% of the core, cells, taps and macros, ceiling %.0f%%" $utilization $utilization_ceiling]
+
+# Check that nothing but the top straps enters the keep-out
+set size [expr {round([setting DPD_KEEPOUT] * $dbu)}]
+set keep_x0 [expr {[$die xMax] - $size}]
+set keep_y0 [expr {[$die yMax] - $size}]
+set keep_x1 [$die xMax]
+set keep_y1 [$die yMax]
+set inside {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && [overlaps [$inst getBBox] $keep_x0 $keep_y0 $keep_x1 $keep_y1]} {
+    lappend inside [plain $inst]
+  }
+}
+verdict [expr {[llength $inside] == 0}] keepout_cells "[llength $inside] cells inside [lrange $inside 0 4]"
+set rows 0
+foreach row [$block getRows] {
+  if {[overlaps [$row getBBox] $keep_x0 $keep_y0 $keep_x1 $keep_y1]} {
+    incr rows
+  }
+}
+verdict [expr {$rows == 0}] keepout_rows "$rows rows inside"
+
+# Look for M1 to M7 in supply wiring and in routed nets
+set low_layers {M1 M2 M3 M4 M5 M6 M7}
+set shapes 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$sbox getTechLayer] getName]
+      }
+      if {$layer in $low_layers && [overlaps $sbox $keep_x0 $keep_y0 $keep_x1 $keep_y1]} {
+        incr shapes
+      }
+    }
+  }
+}
+set wired 0
+set top_signal_level 0
+set path [odb::dbWirePath]
+set piece [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr wired
+  set walker [odb::dbWirePathItr]
+  $walker begin $wire
+  while {[$walker getNextPath $path]} {
+    while {[$walker getNextShape $piece]} {
+      set layer [odb::dbWirePathShape_layer_get $piece]
+      set shape [odb::dbWirePathShape_shape_get $piece]
+      set level [$layer getRoutingLevel]
+      set top_signal_level [expr {max($top_signal_level, $level)}]
+      if {$level >= 1 && $level <= 7 && [overlaps [$shape getBox] $keep_x0 $keep_y0 $keep_x1 $keep_y1]} {
+        incr shapes
+      }
+    }
+  }
+}
+verdict [expr {$shapes == 0}] keepout_wires "$shapes M1 to M7 shapes inside, $wired routed nets read"
+
+# Check the blockages that hold the keep-out
+set placement_blocked 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] <= $keep_x0 && [$box yMin] <= $keep_y0 && [$box xMax] >= $keep_x1 && [$box yMax] >= $keep_y1} {
+    set placement_blocked 1
+  }
+}
+set blocked_layers {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMin] <= $keep_x0 && [$box yMin] <= $keep_y0 && [$box xMax] >= $keep_x1 && [$box yMax] >= $keep_y1} {
+    lappend blocked_layers [[$box getTechLayer] getName]
+  }
+}
+set open_layers {}
+foreach layer $low_layers {
+  if {$layer ni $blocked_layers} {
+    lappend open_layers $layer
+  }
+}
+verdict [expr {$placement_blocked && [llength $open_layers] == 0}] keepout_blockages \
+  "placement [expr {$placement_blocked ? "blocked" : "open"}], routing open on [expr {[llength $open_layers] ? $open_layers : "no layer"}]"
+
+# Sort the pins by edge and bus
+set buses {}
+set directions {}
+set clock_y ""
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [$bterm getBBox]
+  regexp {^([^\[]+)(?:\[([0-9]+)\])?$} [plain $bterm] -> base bit
+  if {$bit eq ""} {
+    set bit 0
+  }
+  if {[$box xMin] == [$die xMin]} {
+    set edge west
+  } elseif {[$box xMax] == [$die xMax]} {
+    set edge east
+  } elseif {[$box yMin] == [$die yMin]} {
+    set edge south
+  } elseif {[$box yMax] == [$die yMax]} {
+    set edge north
+  } else {
+    set edge none
+  }
+  set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict lappend buses $base [list $bit $edge $centre_x $centre_y [$box yMax]]
+  dict set directions $base [$bterm getIoType]
+  if {$base eq "dpd_clk"} {
+    set clock_y $centre_y
+  }
+}
+
+# Check each bus on its edge and in bit order
+set wrong_side {}
+set wrong_order {}
+set beside_keepout {}
+dict for {base bits} $buses {
+  if {$base in {rst_n scan_en scan_in scan_out}} {
+    set want south
+  } elseif {[dict get $directions $base] eq "INPUT"} {
+    set want west
+  } else {
+    set want east
+  }
+  set along [expr {$want eq "south" ? 2 : 3}]
+  set previous ""
+  foreach bit [lsort -integer -index 0 $bits] {
+    set label "$base\[[lindex $bit 0]\]"
+    if {[lindex $bit 1] ne $want} {
+      lappend wrong_side $label
+    }
+    if {$previous ne "" && [lindex $bit $along] <= $previous} {
+      lappend wrong_order $label
+    }
+    set previous [lindex $bit $along]
+    if {$want eq "east" && [lindex $bit 4] > $keep_y0} {
+      lappend beside_keepout $label
+    }
+  }
+}
+verdict [expr {[llength $wrong_side] == 0}] pin_sides "[llength $wrong_side] pins off their edge [lrange $wrong_side 0 4]"
+verdict [expr {[llength $wrong_order] == 0}] pin_order "[llength $wrong_order] pins out of bit order [lrange $wrong_order 0 4]"
+verdict [expr {[llength $beside_keepout] == 0}] pin_keepout "[llength $beside_keepout] east pins beside the keep-out"
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+if {$clock_y eq ""} {
+  verdict 0 pin_clock "no dpd_clk pin"
+} else {
+  verdict [expr {abs($clock_y - $middle) <= $dbu}] pin_clock \
+    [format "dpd_clk %.3f um from mid-height" [expr {abs($clock_y - $middle) / $um}]]
+}
+
+# Check macro banks, orientation and columns
+set tables {}
+set faults {}
+set track [expr {round(0.048 * $dbu)}]
+foreach inst $macros {
+  set name [plain $inst]
+  set box [$inst getBBox]
+  if {![regexp {bank([01])} $name -> bank]} {
+    lappend faults "$name has no bank"
+    continue
+  }
+  if {[string match *u_static_bank* $name]} {
+    set table 0
+  } elseif {[regexp {gen_pair\[([0-9]+)\]} $name -> pair]} {
+    set table [expr {$pair + 1}]
+  } else {
+    lappend faults "$name belongs to no table"
+    continue
+  }
+  set want [expr {$bank == 0 ? "MY" : "R0"}]
+  if {[$inst getOrient] ne $want} {
+    lappend faults "$name is [$inst getOrient], not $want"
+  }
+  if {[$box xMin] % $track || [$box yMin] % $track} {
+    lappend faults "$name is off the 48 nm track grid"
+  }
+  if {![$inst isFixed]} {
+    lappend faults "$name is not fixed"
+  }
+  dict set tables $table $bank [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set west_x {}
+set east_x {}
+set heights {}
+foreach table [lsort -integer [dict keys $tables]] {
+  if {[dict size [dict get $tables $table]] != 2} {
+    lappend faults "table $table lacks a bank"
+    continue
+  }
+  lassign [dict get $tables $table 0] x0 y0 x1 y1
+  lassign [dict get $tables $table 1] x2 y2 x3 y3
+  lappend west_x $x0
+  lappend east_x $x2
+  lappend heights $y0
+  if {$y0 != $y2} {
+    lappend faults "table $table has its banks at different heights"
+  }
+}
+if {[llength [lsort -unique $west_x]] > 1 || [llength [lsort -unique $east_x]] > 1} {
+  lappend faults "banks do not form two columns"
+}
+if {[llength $heights] && [lindex $heights 0] != [tcl::mathfunc::max {*}$heights]} {
+  lappend faults "the static table is not on top"
+}
+verdict [expr {[llength $macros] > 0 && [llength $faults] == 0}] macros \
+  [expr {[llength $faults] ? [join [lrange $faults 0 3] "; "] : "[llength $macros] macros, bank 0 west and mirrored, bank 1 east"}]
+
+# Measure the channel and the strips in rows
+if {[llength $heights]} {
+  set channel_x0 [lindex [dict get $tables 0 0] 2]
+  set channel_x1 [lindex [dict get $tables 0 1] 0]
+  set band_y0 [tcl::mathfunc::min {*}$heights]
+  set band_y1 [expr {[tcl::mathfunc::max {*}$heights] + [lindex [dict get $tables 0 0] 3] - [lindex [dict get $tables 0 0] 1]}]
+  set channel ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $channel_x0 && [$box xMax] <= $channel_x1 && [$box yMin] >= $band_y0 && [$box yMax] <= $band_y1} {
+      set width [$box dx]
+      set channel [expr {$channel eq "" ? $width : min($channel, $width)}]
+    }
+  }
+  set halo [expr {round([setting MACRO_ROWS_HALO_Y] * $dbu)}]
+  set below [expr {$band_y0 - [$core yMin] - $halo}]
+  set above [expr {[$core yMax] - $band_y1 - $halo}]
+  set rule [expr {round([setting DPD_CHANNEL] * $dbu)}]
+  verdict [expr {$channel ne "" && $channel >= $rule}] channel \
+    [expr {$channel eq "" ? "no rows between the columns" : [format "%.3f um of rows between the columns" [expr {$channel / $um}]]}]
+  set rule [expr {round([setting DPD_STRIP] * $dbu)}]
+  verdict [expr {$above >= $rule && ($below >= $rule || $below < 0)}] strips \
+    [format "%.3f um of rows above the macros, %s below" [expr {$above / $um}] \
+      [expr {$below < 0 ? "none, columns on the south edge" : [format "%.3f um" [expr {$below / $um}]]}]]
+}
+
+# Check that no row is too narrow for a tap
+set narrowest ""
+foreach row [$block getRows] {
+  set width [[$row getBBox] dx]
+  set narrowest [expr {$narrowest eq "" ? $width : min($narrowest, $width)}]
+}
+set rule [expr {round([setting DPD_STRIP] * $dbu)}]
+verdict [expr {$narrowest ne "" && $narrowest >= $rule}] row_width \
+  [expr {$narrowest eq "" ? "no rows" : [format "narrowest row %.3f um" [expr {$narrowest / $um}]]}]
+
+# Trace every chain from scan_in to scan_out
+set scan_flops {}
+set plain_flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    dict set scan_flops [$inst getName] 0
+  } elseif {[regexp {^(DFF|DHL|DLL|ASYNC)} $master]} {
+    lappend plain_flops [plain $inst]
+  }
+}
+verdict [expr {[llength $plain_flops] == 0}] scan_flops \
+  "[dict size $scan_flops] scan flops, [llength $plain_flops] flops left without scan [lrange $plain_flops 0 3]"
+set lengths {}
+set broken {}
+set reset_ends {}
+for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set last ""
+  set ended 0
+  while {$net ne "NULL" && $length <= [dict size $scan_flops]} {
+    set next ""
+    foreach pin [$net getITerms] {
+      if {[[$pin getMTerm] getName] eq "SI"} {
+        set next [$pin getInst]
+      }
+    }
+    if {$next ne ""} {
+      if {[dict get $scan_flops [$next getName]]} {
+        lappend broken "chain $chain passes [plain $next] twice"
+        break
+      }
+      dict set scan_flops [$next getName] 1
+      set last $next
+      incr length
+      set net [[$next findITerm QN] getNet]
+      continue
+    }
+
+    # Follow buffers to the port
+    foreach port [$net getBTerms] {
+      if {[plain $port] eq "scan_out\[$chain\]"} {
+        set ended 1
+      }
+    }
+    if {$ended} {
+      break
+    }
+    set forward "NULL"
+    foreach pin [$net getITerms] {
+      if {[$pin getIoType] eq "INPUT" && [regexp {^(BUF|INV)} [[[$pin getInst] getMaster] getName]]} {
+        set forward [[[$pin getInst] findITerm Y] getNet]
+      }
+    }
+    set net $forward
+  }
+  if {!$ended} {
+    lappend broken "chain $chain does not reach scan_out\[$chain\]"
+  }
+  if {$last ne "" && [string match u_reset_sync.meta_r* [plain $last]]} {
+    lappend reset_ends $chain
+  }
+  lappend lengths $length
+}
+set missed [llength [lsearch -all [dict values $scan_flops] 0]]
+verdict [expr {[llength $lengths] == [setting DPD_SCAN_CHAINS] && [llength $broken] == 0 && $missed == 0}] chains \
+  "[llength $lengths] chains, $missed scan flops on none [lrange $broken 0 2]"
+if {[llength $lengths]} {
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  verdict [expr {$longest - $shortest <= max(2, 0.02 * $longest)}] chain_balance "lengths $shortest to $longest"
+}
+verdict [expr {[llength $reset_ends] == 0}] chain_ends \
+  "[expr {[llength $reset_ends] ? "chains $reset_ends end" : "no chain ends"}] on the first synchronizer stage"
+
+# Trace every SE pin back to scan_en through buffers
+set scan_enable [[$block findBTerm scan_en] getNet]
+set unreached 0
+set deepest 0
+set widest 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm SE] getNet]
+  set depth 0
+  while {$net ne "NULL" && $net ne $scan_enable && $depth < 8} {
+    set widest [expr {max($widest, [llength [$net getITerms]] - 1)}]
+    set driver "NULL"
+    foreach pin [$net getITerms] {
+      if {[$pin getIoType] eq "OUTPUT"} {
+        set driver $pin
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      set net "NULL"
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    incr depth
+  }
+  if {$net ne $scan_enable} {
+    incr unreached
+  }
+  set deepest [expr {max($deepest, $depth)}]
+}
+set port_loads [llength [$scan_enable getITerms]]
+verdict [expr {$unreached == 0 && $deepest >= 1 && $widest <= 32 && $port_loads <= 32}] scan_enable \
+  "$unreached SE pins not reached, $deepest buffer levels, fanout up to $widest, $port_loads loads on the port"
+
+# Compare the sliced registers with their slots
+if {$slots_file eq "" || ![file exists $slots_file]} {
+  verdict 0 slices "no slot file"
+} else {
+  set far {}
+  set disorder {}
+  set count 0
+  set lows {}
+  set by_name {}
+  foreach inst [$block getInsts] {
+    dict set by_name [plain $inst] $inst
+  }
+  set file [open $slots_file]
+  foreach line [split [read $file] "\n"] {
+    if {$line eq "" || [string match "#*" $line] || [string match instance,* $line]} {
+      continue
+    }
+    lassign [split $line ,] name column word bit x y
+    if {![dict exists $by_name $name]} {
+      lappend far "$name missing"
+      continue
+    }
+    set box [[dict get $by_name $name] getBBox]
+    set distance [expr {hypot([$box xMin] / $um - $x, [$box yMin] / $um - $y)}]
+    if {$distance > 2.0} {
+      lappend far [format "%s %.2f um away" $name $distance]
+    }
+    dict lappend lows $word [list $bit [$box yMin]]
+    incr count
+  }
+  close $file
+  dict for {word bits} $lows {
+    set previous ""
+    foreach entry [lsort -integer -index 0 $bits] {
+      if {$previous ne "" && [lindex $entry 1] < $previous} {
+        lappend disorder "$word\[[lindex $entry 0]\]"
+      }
+      set previous [lindex $entry 1]
+    }
+  }
+  verdict [expr {$count > 0 && [llength $far] == 0}] slices "$count registers, [llength $far] beyond 2 um of their slot [lrange $far 0 2]"
+  verdict [expr {$count > 0 && [llength $disorder] == 0}] slice_order "[llength $disorder] bits out of order [lrange $disorder 0 3]"
+}
+
+# Check the routing layers
+set straps {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [$sbox getWireShapeType] in {STRIPE RING}} {
+        lappend straps [[$sbox getTechLayer] getName]
+      }
+    }
+  }
+}
+set straps [lsort -unique $straps]
+set signal_levels [list [[$tech findLayer [setting MIN_ROUTING_LAYER]] getRoutingLevel] [[$tech findLayer [setting MAX_ROUTING_LAYER]] getRoutingLevel]]
+verdict [expr {[lindex $signal_levels 0] >= 1 && [lindex $signal_levels 1] == 7 && $top_signal_level <= 7}] signal_layers \
+  "flow routes [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER], routed wires reach level $top_signal_level"
+verdict [expr {[llength $straps] > 0 && [llength [lsearch -all -inline -not -regexp $straps {^M[89]$}]] == 0}] supply_layers \
+  "straps on $straps"
+
+puts "check_floorplan: $passed passed, $failed failed"
+exit [expr {$failed > 0}]
