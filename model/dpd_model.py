@@ -4,6 +4,7 @@ from collections import namedtuple
 from math import isqrt
 
 LATENCY = 19
+WRITE_DELAY = 12
 ENTRIES = 128
 FULL_SCALE = 32767
 BYPASS_ENTRY = 0x4000 << 48
@@ -139,12 +140,14 @@ class DpdModel:
         return Output(1, slot[1], slot[2])
 
     def drop_pipeline(self):
-        # The specification leaves open whether a table write from a word that the reset drops
-        # lands, so mark the entry unknown and let any later read of it fail.
-        for slot in self.pipeline:
-            if slot is not None and slot[3] is not None:
-                bank, table, address = slot[3]
-                self.table(bank, table)[address] = None
+        # Undo the table writes that the reset catches before they reach the macros, newest
+        # first, so that an entry written twice in flight gets back its value from before both.
+        for slot in reversed(self.pipeline):
+            if slot is None or slot[3] is None:
+                continue
+            if self.edge - slot[0] < WRITE_DELAY:
+                bank, table, address, previous = slot[3]
+                self.table(bank, table)[address] = previous
         self.pipeline = [None] * LATENCY
 
     def table(self, bank, table):
@@ -197,9 +200,10 @@ class DpdModel:
 
         # Write the shadow bank of this word
         bank = 1 - self.tag
+        previous = self.table(bank, table)[address]
         self.table(bank, table)[address] = (first << 32) | word
         self.packet = None
-        return (bank, table, address)
+        return (bank, table, address, previous)
 
     def enter_sample(self, frame, i, q):
 

@@ -423,7 +423,121 @@ def case_reset(case):
     case.reset(2, lambda position: case.sample(*full_scale(rng)))
     case.sample(*full_scale(rng))
     case.samples(20)
+
+    # Catch table writes at every edge around the last one that lands
+    number = 0
+    for last in ("static", "kernel"):
+        for offset in range(-10, 2):
+            write_at_reset(case, number, last, offset, (1, 1, 2, 3)[number % 4])
+            number += 1
+
+    # Catch table headers in flight and inside the reset
+    for kind in ("static", "kernel"):
+        for offset in list(range(-9, 2)) + [2, 4]:
+            header_at_reset(case, number, kind, offset, max(1 + number % 4, offset - 1))
+            number += 1
+
+    # Catch selects and commits in flight and inside the reset
+    for offset in (-12, -11, -9, -5, -1, 0, 1, 2, 3):
+        selects_at_reset(case, number, offset, 2 + number % 3)
+        number += 1
+    for offset in (-9, -5, -1, 0, 1, 2, 3):
+        commit_at_reset(case, number, offset, 2 + number % 3)
+        number += 1
     case.finish()
+
+
+def reset_through(case, words, start, low):
+    # Present the words in order, with rst_n first sampled low at words[start]
+    for word in words[:start]:
+        word()
+    rest = words[start:]
+    case.reset(low, lambda position: rest[position]() if position < len(rest) else case.idle())
+
+
+def stream_words(case, count):
+    rng = case.rng
+    return [lambda: case.sample(*full_scale(rng)) for _ in range(count)]
+
+
+def packet_words(case, header, entry):
+    return [lambda: case.header(header), lambda: case.data(entry >> 32), lambda: case.data(entry & 0xFFFF_FFFF)]
+
+
+def word_at_reset(case, word, offset, low):
+    # Surround the word with samples, so that it enters offset edges after rst_n is first low
+    words = stream_words(case, 12) + [word] + stream_words(case, 12)
+    reset_through(case, words, 12 - offset, low)
+
+
+def read_both_banks(case, address, shift):
+    # Turn every lane on and read the entry from bank 1, then from bank 0
+    case.samples(4)
+    case.selects(pattern(shift, case.lanes))
+    for _ in range(2):
+        case.swap()
+        case.probe(address)
+
+
+def write_at_reset(case, number, last, offset, low):
+    rng = case.rng
+    address = 64 + number
+    pair = number % case.pairs
+
+    # Write into bank 0 on odd rounds and into bank 1 on even ones
+    if number % 2:
+        case.swap()
+    case.samples(LATENCY)
+
+    # End the last packet offset edges from the first low rst_n
+    static = packet_words(case, static_header(address), random_entry(rng))
+    kernel = packet_words(case, kernel_header(pair, address), random_entry(rng))
+    packets = kernel + static if last == "static" else static + kernel
+    words = packets + stream_words(case, 12)
+    reset_through(case, words, len(packets) - 1 - offset, low)
+
+    # Show which writes landed
+    case.sample(*full_scale(rng))
+    read_both_banks(case, address, number)
+
+
+def header_at_reset(case, number, kind, offset, low):
+    rng = case.rng
+    address = 64 + number % 64
+    header = static_header(address) if kind == "static" else kernel_header(number % case.pairs, address)
+    entry = random_entry(rng)
+    case.samples(LATENCY)
+    word_at_reset(case, lambda: case.header(header), offset, low)
+
+    # Send the data words with no header, at once or after a few samples
+    case.samples(number % 2 * 3)
+    case.data(entry >> 32)
+    case.data(entry & 0xFFFF_FFFF)
+    read_both_banks(case, address, number)
+
+
+def selects_at_reset(case, number, offset, low):
+    rng = case.rng
+    case.samples(LATENCY)
+    word_at_reset(case, lambda: case.selects(pattern(number, case.lanes)), offset, low)
+
+    # Show that every lane stays off in bank 0 under bypass, then in bank 1 and bank 0 again
+    case.samples(10)
+    for _ in range(2):
+        case.swap()
+        case.probe(rng.below(ENTRIES))
+
+
+def commit_at_reset(case, number, offset, low):
+    rng = case.rng
+    case.samples(LATENCY)
+    word_at_reset(case, case.commit, offset, low)
+
+    # Show that frame marks take no swap, so bypass stays on
+    case.sample(*full_scale(rng), frame=1)
+    case.samples(4)
+    case.sample(*full_scale(rng), frame=1)
+    case.samples(6)
 
 
 def reset_once(case, kind, low, first, number):
