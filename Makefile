@@ -3,6 +3,7 @@
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
+.SECONDEXPANSION:
 
 all:
 
@@ -27,30 +28,52 @@ CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 
 # Outputs
 BUILD := build
+STAMPS := $(BUILD)/stamps
 SIM_DIR := $(BUILD)/sim
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC := $(SYNTH_DIR)/$(TOP).sdc
 EQUIV_DIR := $(BUILD)/equiv
+PLACED_DIR := $(BUILD)/placed
+PLACED_NETLIST := $(PLACED_DIR)/$(TOP).v
+CHECKS_DIR := $(BUILD)/checks
 
 include tools/tools.mk
 include flow/flow.mk
 
-all: cases sim synth equiv
+all: cases sim synth equiv layout
 
-.PHONY: all cases sim synth equiv signoff-early ci
+.PHONY: all cases sim synth equiv placed layout placed-netlist placed-check placed-equiv placed-floorplan \
+	signoff-early tools-present signoff-ci ci signoff checks vt-share utilization clock-report slice-check \
+	reset-check scan-check FORCE
+
+# Content stamps
+# Each stage depends on the stamp of its inputs, which is rewritten only when their checksums change. A file
+# that is merely newer redoes nothing.
+$(STAMPS)/%.sum: $$(inputs_$$*) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(inputs_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $* changed"; fi
+
+FORCE:
+
+.PRECIOUS: $(STAMPS)/%.sum
 
 # Cases from the reference model
-cases:
-	python3 model/gen_cases.py --lanes $(LANES)
+inputs_cases := model/gen_cases.py model/dpd_model.py rtl/dpd.sv
 
-$(CASES) &: model/gen_cases.py model/dpd_model.py rtl/dpd.sv
+cases: $(CASES)
+
+$(CASES) &: $(STAMPS)/cases.sum
 	python3 model/gen_cases.py --lanes $(LANES)
 
 # Bench runs on the RTL
+$(foreach test,$(BENCH_TESTS),$(eval inputs_sim-$(test) := \
+	$(RTL) $(BENCH_FILES) $(SIM_MODELS) tests/cases/$(test).stim tests/cases/$(test).exp tools/tools.mk))
+
 sim: $(BENCH_TESTS:%=$(SIM_DIR)/%.log)
 
-$(SIM_DIR)/%.log: $(RTL) $(BENCH_FILES) $(SIM_MODELS) tests/cases/%.stim tests/cases/%.exp
+$(SIM_DIR)/%.log: $(STAMPS)/sim-%.sum
 	@mkdir -p $(SIM_DIR)
 	@echo "sim: $*"
 	$(call simulate,$(BENCH_TOP),$(BENCH_TIMESCALE),$(CELL_MODELS),$(SIM_MODELS) $(RTL) $(BENCH_FILES),+test=$* +period_ns=$(PERIOD_NS)) > $@.run 2>&1 || true
@@ -62,26 +85,142 @@ $(SIM_DIR)/%.log: $(RTL) $(BENCH_FILES) $(SIM_MODELS) tests/cases/%.stim tests/c
 	fi
 
 # Synthesis
+inputs_synth := $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST) $(SYNTH_SDC) &: $(RTL) $(FUNC_SDC) tools/synth.tcl
+$(SYNTH_NETLIST) $(SYNTH_SDC) &: $(STAMPS)/synth.sum
 	@mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$(SYNTH_DIR),$(FUNC_SDC),$(RTL)) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/modules.txt $(SYNTH_DIR)/thresholds.txt
 
 # Equivalence of the netlist with the RTL, in functional mode
+inputs_equiv := $(SYNTH_NETLIST) $(RTL) tools/equivalence_job.py tools/tools.mk
+
 equiv: $(EQUIV_DIR)/passed
 
-$(EQUIV_DIR)/passed: $(SYNTH_NETLIST) tools/equivalence_job.py
+$(EQUIV_DIR)/passed: $(STAMPS)/equiv.sum
 	$(call equiv_prepare,$(EQUIV_DIR),$(TOP),$(CLOCK),$(SYNTH_NETLIST),$(SYNTH_DIR),scan_en=0,scan_out,$(RTL))
 	$(call equiv_run,$(EQUIV_DIR)) 2>&1 | tail -n 3
 	touch $@
 
-# Constraints against the limits, on the synthesized netlist
-signoff-early: $(SYNTH_NETLIST)
-	signoff run signoff/dpd.toml --early $(SYNTH_NETLIST) --out $(BUILD)/synth/signoff-early
+# Layout
+# The flow's own rules go by dates, so they are called only when the content of the layout's inputs changes.
+inputs_layout := $(SYNTH_NETLIST) $(SYNTH_SDC) tools/tools.mk flow/flow.mk flow/config.mk \
+	$(wildcard flow/constraints/*.sdc flow/scripts/*.tcl)
+
+placed: $(STAMPS)/placed.done
+
+layout: $(STAMPS)/layout.done
+
+$(STAMPS)/placed.done: $(STAMPS)/layout.sum
+	$(MAKE) --no-print-directory place
+	touch $@
+
+$(STAMPS)/layout.done: $(STAMPS)/layout.sum
+	$(MAKE) --no-print-directory final
+	touch $@
+
+# Placed netlist and its equivalence with the RTL
+# The chains are stitched by now, so scan_en is held low and scan_out is left out, as for the synthesized netlist.
+inputs_placed-netlist := scripts/write_netlist.tcl
+inputs_placed-equiv := $(PLACED_NETLIST) $(SYNTH_NETLIST) $(RTL) tools/equivalence_job.py tools/tools.mk
+
+placed-netlist: $(PLACED_NETLIST)
+
+$(PLACED_NETLIST): $(STAMPS)/placed.done $(STAMPS)/placed-netlist.sum
+	@mkdir -p $(@D)
+	ODB_FILE=$(flow_results)/3_place.odb VERILOG_FILE=$(abspath $@) $(PNR_EXE) -exit scripts/write_netlist.tcl
+
+placed-equiv: $(PLACED_DIR)/equiv/passed
+
+$(PLACED_DIR)/equiv/passed: $(STAMPS)/placed-equiv.sum
+	$(call equiv_prepare,$(PLACED_DIR)/equiv,$(TOP),$(CLOCK),$(PLACED_NETLIST),$(SYNTH_DIR),scan_en=0,scan_out,$(RTL))
+	$(call equiv_run,$(PLACED_DIR)/equiv) 2>&1 | tail -n 3
+	touch $@
+
+# Checks of the placed design
+run_check = $(OPENROAD) -no_init -no_splash -exit
+
+placed-check: placed
+	@mkdir -p $(PLACED_DIR)
+	CHECK_DEF=$(flow_results)/3_place.def CHECK_SDC=$(FUNC_SDC) $(run_check) scripts/placed_check.tcl \
+		| tee $(PLACED_DIR)/placed_check.log
+
+placed-floorplan: placed
+	@mkdir -p $(PLACED_DIR)
+	CHECK_DEF=$(flow_results)/3_place.def CHECK_SLOTS=$(flow_results)/3_slices.csv \
+		$(run_check) scripts/check_floorplan.tcl | tee $(PLACED_DIR)/check_floorplan.log
+
+signoff-early: placed
+	signoff run signoff/dpd.toml --early $(flow_results)/3_place.def --out $(BUILD)/signoff-early
 
 # Continuous integration
-ci: $(CASES)
-	signoff run signoff/dpd.toml --only lock,design,bench --out $(BUILD)/signoff-ci
-	$(MAKE) synth
+tools-present:
+	@for tool in $(SYNTH_EXE) $(PNR_EXE) $(SIM_EXE) $(EQUIV_EXE); do \
+	    command -v $$tool > /dev/null || { echo "ci: $$tool is not installed"; exit 1; }; \
+	done
+
+signoff-ci: cases
+	signoff run signoff/dpd.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
+
+ci: tools-present signoff-ci synth placed placed-check placed-equiv signoff-early placed-floorplan
+	@echo "ci: passed"
+
+# Own checks on the newest layout that the flow has written
+layout_stages := 3_place 4_cts 5_route 6_final
+reached_stage := $(lastword $(foreach stage,$(layout_stages),$(if $(wildcard $(flow_results)/$(stage).odb),$(stage))))
+reached_def := $(CHECKS_DIR)/$(or $(reached_stage),3_place).def
+# The clock report reads the parasitics that sign-off extracted at each corner where they are newer than the final
+# database, or else the flow's own.
+signoff_spef := $(BUILD)/signoff/full/parasitics/SS.spef $(BUILD)/signoff/full/parasitics/FF.spef
+fresh_spef := $(shell for file in $(signoff_spef); do [ $$file -nt $(flow_results)/6_final.odb ] || exit 0; done; echo fresh)
+final_spef := $(if $(fresh_spef),$(signoff_spef),$(wildcard $(flow_results)/6_final.spef))
+CLOCK_SPEF ?= $(if $(filter 6_final,$(reached_stage)),$(final_spef))
+
+checks: vt-share utilization clock-report slice-check
+
+$(CHECKS_DIR)/%.def: FORCE
+	@mkdir -p $(@D)
+	ODB_FILE=$(flow_results)/$*.odb DEF_FILE=$(abspath $@) $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl > $@.log
+
+vt-share: $(reached_def)
+	CHECK_DEF=$< $(run_check) scripts/vt_share.tcl | tee $(CHECKS_DIR)/vt_share.log
+
+utilization: $(CHECKS_DIR)/2_floorplan.def $(CHECKS_DIR)/3_place.def $(reached_def)
+	CHECK_FLOORPLAN=$< CHECK_DEFS="$(wordlist 2,3,$^)" $(run_check) scripts/utilization.tcl \
+		| tee $(CHECKS_DIR)/utilization.log
+
+clock-report: $(reached_def)
+	CHECK_DEF=$< CHECK_SDC=$(FUNC_SDC) CHECK_SPEF="$(CLOCK_SPEF)" $(run_check) scripts/clock_report.tcl \
+		| tee $(CHECKS_DIR)/clock_report.log
+
+slice-check: $(reached_def)
+	CHECK_DEF=$< CHECK_SLOTS=$(flow_results)/3_slices.csv $(run_check) scripts/slice_check.tcl \
+		| tee $(CHECKS_DIR)/slice_check.log
+
+# Four-state reset simulation and scan shift simulation
+SCAN_NETLIST ?= $(flow_results)/6_final.v
+
+reset-check: $(SYNTH_NETLIST)
+	@test -f scripts/reset_check.py || { echo "reset-check: scripts/reset_check.py is missing"; exit 1; }
+	python3 scripts/reset_check.py --simulator '$(call simulate,reset_check_tb,1ns/1ps,,,)' \
+		--out $(BUILD)/reset-check/rtl $(SIM_MODELS) $(RTL)
+	python3 scripts/reset_check.py --simulator '$(call simulate,reset_check_tb,1ns/1ps,,,)' \
+		--out $(BUILD)/reset-check/synth $(SIM_MODELS) $(SYNTH_NETLIST)
+
+scan-check:
+	@test -f scripts/scan_shift.py || { echo "scan-check: scripts/scan_shift.py is missing"; exit 1; }
+	python3 scripts/scan_shift.py --simulator '$(call simulate,scan_shift_tb,1ns/1ps,,,)' \
+		--out $(BUILD)/scan-check/final --model $(SIM_MODELS) $(SCAN_NETLIST)
+
+# Every result from the sources, then sign-off and the own checks
+# The own checks run even when sign-off fails, so that one run shows every miss, and the target fails at the end.
+signoff_failed := $(BUILD)/signoff/full.failed
+
+signoff: all
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(signoff_failed)
+	signoff run signoff/dpd.toml --out $(BUILD)/signoff/full || touch $(signoff_failed)
+	$(MAKE) --no-print-directory -k checks reset-check scan-check || touch $(signoff_failed)
+	@if [ -f $(signoff_failed) ]; then echo "signoff: failed, see above"; exit 1; fi

@@ -1,0 +1,65 @@
+# Threshold voltage mix
+
+# Print the verdict and stop
+proc finish {ok text} {
+  puts "[expr {$ok ? "PASS" : "FAIL"}] vt_share: $text"
+  exit [expr {!$ok}]
+}
+
+# Check the input
+set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : ""}]
+if {$def_file eq "" || ![file isfile $def_file]} {
+  finish 0 "no layout to read (CHECK_DEF '$def_file')"
+}
+
+# Load the layout
+puts "vt_share: reading $def_file"
+set lef $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $lef/fakeram7_128x64.lef
+if {[catch {read_def $def_file} message]} {
+  finish 0 "cannot read $def_file: $message"
+}
+
+# Count the cells by threshold
+# Taps, fillers and decaps carry no logic and are all LVT, so they are left out rather than let them dilute the
+# SLVT share.
+set counts {LVT 0 RVT 0 SLVT 0}
+set names {L LVT R RVT SL SLVT}
+set physical 0
+set macros 0
+set unknown {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set type [$master getType]
+  if {$type eq "BLOCK"} {
+    incr macros
+  } elseif {$type in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL} || [string match ENDCAP* $type]} {
+    incr physical
+  } elseif {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> suffix]} {
+    dict incr counts [dict get $names $suffix]
+  } else {
+    lappend unknown [$master getName]
+  }
+}
+set cells [tcl::mathop::+ {*}[dict values $counts]]
+puts "vt_share: $cells cells, $physical taps, fillers and decaps and $macros macros left out"
+
+# Report each threshold
+if {$cells == 0} {
+  finish 0 "no standard cells in $def_file"
+}
+dict for {vt count} $counts {
+  puts [format "vt_share: %-5s %6d cells %5.1f%%" $vt $count [expr {100.0 * $count / $cells}]]
+}
+if {[llength $unknown]} {
+  finish 0 "[llength $unknown] cells of no known threshold, such as [lindex [lsort -unique $unknown] 0]"
+}
+
+# Judge against the SLVT ceiling
+set ceiling 35.0
+set share [expr {100.0 * [dict get $counts SLVT] / $cells}]
+finish [expr {$share <= $ceiling}] [format "SLVT is %.1f%% of %d cells, ceiling %.0f%%" $share $cells $ceiling]
