@@ -8,6 +8,10 @@ synthesize = $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3)
 # Place and route, which the ORFS flow runs as its OPENROAD_EXE
 PNR_EXE := /usr/local/bin/laypnr
 
+# Bound on the clock tree's skew, as the tree builder takes it
+# $(call pnr_cts_skew,PS)
+pnr_cts_skew = -max_skew $(1)
+
 # Simulation
 # $(call simulate,TOP,TIMESCALE,CELL_MODELS,SOURCES,PLUSARGS)
 SIM_EXE := poppy
