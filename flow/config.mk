@@ -39,6 +39,7 @@ export MACRO_ROWS_HALO_Y = 2
 # first placements. The share of 0.29 that the cell areas gave left the west zone at 35% density against 55% in
 # the east, because the basis terms pull their logic towards the lanes. At 0.15 the east zone gains 14 um.
 # DPD_WEST_PIN_PITCH packs the inputs round dpd_clk, so that the input registers stay beside their pins.
+# DPD_MACRO_GAP leaves routing room between the macros of a column for the pins at their top and bottom edges.
 export DPD_KEEPOUT = 20
 export DPD_CHANNEL = 14
 export DPD_STRIP = 14
@@ -46,15 +47,34 @@ export DPD_TAP_DISTANCE = 25
 export DPD_WEST_SHARE = 0.15
 export DPD_SLICE_PITCH = 4
 export DPD_WEST_PIN_PITCH = 1.2
+export DPD_MACRO_GAP = 0.96
+
+# Constraints
+# The flow reads a variant of the functional SDC that leaves scan_en free. The tree step reads it again.
+export DPD_FUNC_SDC = $(DESIGN_DIR)/constraints/dpd_func.sdc
+export DPD_FLOW_SDC = $(DESIGN_DIR)/constraints/dpd_flow.sdc
 
 # Placement
-# Ports stay unbuffered because the input and output registers sit at the pins.
+# Every switching port gets a buffer right at its pin, ahead of the port registers beside it.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scripts/slices.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scripts/scan_chains.tcl
 export DPD_SCAN_CHAINS = 16
 
 export PLACE_DENSITY = 0.66
-export DONT_BUFFER_PORTS = 1
+
+# Clock tree
+# The macros' clock pins leave the net before the tree is built and join its leaves afterwards. Timing is
+# repaired only once the constraints have been read against the built tree, because the port budgets count
+# from the mean arrival at the registers. The bound on skew comes from flow.mk as CTS_SKEW_ARGS, because only
+# the tool include knows how the tree builder takes it.
+export PRE_CTS_TCL = $(DESIGN_DIR)/scripts/pre_cts.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/scripts/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CTS_SKEW_ARGS)
+
+# Repair
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/scripts/final_rc.tcl

@@ -1,7 +1,7 @@
 # Layout flow
 
 SYNTH_NETLIST_FILES ?= $(SYNTH_NETLIST)
-SDC_FILE ?= $(SYNTH_SDC)
+SDC_FILE ?= flow/constraints/dpd_flow.sdc
 FLOW_WORK ?= build/flow
 OPENROAD ?= openroad
 
@@ -10,28 +10,38 @@ flow_results := $(flow_work)/results
 flow_config := $(abspath flow/config.mk)
 floorplan_scripts := $(addprefix flow/scripts/,outline.tcl scan_swap.tcl pins.tcl plan.tcl macros.tcl taps.tcl pdn.tcl)
 place_scripts := $(addprefix flow/scripts/,slices.tcl scan_chains.tcl)
+cts_scripts := $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl wire_rc.tcl)
 
+# Bound the clock tree's skew
+# 30 ps keeps every port register well inside sign-off's window round the mean clock arrival (5% of the period).
+CLOCK_SKEW_PS := 30
+
+# The platform sets SET_RC_TCL after the design's settings, so the flow's own wire values go on the command line.
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(flow_config) \
 	OPENROAD_EXE=$(PNR_EXE) \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST_FILES)) \
 	SDC_FILE=$(abspath $(SDC_FILE)) \
+	SET_RC_TCL=$(abspath flow/scripts/wire_rc.tcl) \
+	CTS_SKEW_ARGS="$(call pnr_cts_skew,$(CLOCK_SKEW_PS))" \
 	WORK_HOME=$(flow_work) \
 	RESULTS_DIR=$(flow_results) \
 	LOG_DIR=$(flow_work)/logs \
 	REPORTS_DIR=$(flow_work)/reports \
 	OBJECTS_DIR=$(flow_work)/objects
 
-.PHONY: floorplan place cts route final floorplan-check layout-picture
+.PHONY: floorplan place cts grt route final gds floorplan-check layout-picture
 
 floorplan: $(flow_results)/2_floorplan.odb
 place: $(flow_results)/3_place.odb $(flow_results)/3_place.def
 cts: $(flow_results)/4_cts.odb
+grt: $(flow_results)/5_1_grt.odb
 route: $(flow_results)/5_route.odb
-final: $(flow_results)/6_final.odb $(flow_results)/6_final.def
+final: $(flow_results)/6_final.odb $(flow_results)/6_final.def $(flow_results)/6_final.gds
+gds: $(flow_results)/6_final.gds
 
 # Read the netlist
-$(flow_results)/1_synth.odb: $(SYNTH_NETLIST_FILES) $(SDC_FILE) flow/config.mk
+$(flow_results)/1_synth.odb: $(SYNTH_NETLIST_FILES) $(SDC_FILE) flow/constraints/dpd_func.sdc flow/config.mk
 	mkdir -p $(flow_results)
 	cp $(SYNTH_NETLIST_FILES) $(flow_results)/1_2_yosys.v
 	cp $(SDC_FILE) $(flow_results)/1_2_yosys.sdc
@@ -44,14 +54,21 @@ $(flow_results)/2_floorplan.odb: $(flow_results)/1_synth.odb flow/config.mk $(fl
 $(flow_results)/3_place.odb: $(flow_results)/2_floorplan.odb $(place_scripts)
 	$(orfs) do-place
 
-$(flow_results)/4_cts.odb: $(flow_results)/3_place.odb
+$(flow_results)/4_cts.odb: $(flow_results)/3_place.odb $(cts_scripts)
 	$(orfs) do-cts
 
-$(flow_results)/5_route.odb: $(flow_results)/4_cts.odb
-	$(orfs) do-route
+$(flow_results)/5_1_grt.odb: $(flow_results)/4_cts.odb
+	$(orfs) do-grt
+
+$(flow_results)/5_route.odb: $(flow_results)/5_1_grt.odb
+	$(orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(flow_results)/6_final.odb: $(flow_results)/5_route.odb flow/scripts/final_rc.tcl
 	$(orfs) do-final
+
+# Merge the cells' layouts into the GDS
+$(flow_results)/6_final.gds: $(flow_results)/6_final.odb
+	$(orfs) do-gds
 
 # Write a stage as DEF for sign-off and the pictures
 $(flow_results)/%.def: $(flow_results)/%.odb
@@ -60,6 +77,6 @@ $(flow_results)/%.def: $(flow_results)/%.odb
 floorplan-check: $(flow_results)/3_place.def
 	CHECK_DEF=$< CHECK_SLOTS=$(flow_results)/3_slices.csv $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
-layout-picture: $(flow_results)/3_place.def
+layout-picture: $(flow_results)/6_final.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_DIR=$(flow_work)/pictures \
 		$(OPENROAD) -no_init -exit scripts/layout_picture.tcl

@@ -137,7 +137,13 @@ proc dpd_plan {} {
   set sample [dict get [lindex $tables 0] 0]
   set macro_width [[$sample getMaster] getWidth]
   set macro_height [[$sample getMaster] getHeight]
-  set column_height [expr {$count * $macro_height}]
+
+  # Space the macros of a column apart
+  # The bottom read-data pin lies 48 nm above the macro's edge. With the macros abutted, the router's access
+  # to it spaces and shorts against the macro below.
+  set spacing [expr {round([plan_setting DPD_MACRO_GAP 0.96] * $dbu) / $track * $track}]
+  set pitch [expr {$macro_height + $spacing}]
+  set column_height [expr {$count * $pitch - $spacing}]
 
   # Centre the columns, or rest them on the south edge when a strip gets too thin
   set y0 [plan_snap [expr {$core_y0 + ($core_y1 - $core_y0 - $column_height) / 2}] $track]
@@ -169,7 +175,7 @@ proc dpd_plan {} {
   set macros {}
   set index 0
   foreach table $tables {
-    set y [expr {$y0 + ($count - 1 - $index) * $macro_height}]
+    set y [expr {$y0 + ($count - 1 - $index) * $pitch}]
     lappend macros [list [dict get $table 0] $west_x $y MY]
     lappend macros [list [dict get $table 1] $east_x $y R0]
     incr index

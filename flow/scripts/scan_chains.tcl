@@ -84,16 +84,23 @@ set order [lmap members $order {
 }]
 
 # Stitch each chain from scan_in to scan_out
-set output_buffer [$db findMaster BUFx2_ASAP7_75t_L]
+set port_buffer [$db findMaster BUFx2_ASAP7_75t_L]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set chain 0
 foreach members $order {
-  set input [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set input [$port getNet]
   if {$input eq "NULL"} {
     set input [odb::dbNet_create $block "scan_in\[$chain\]"]
-    [$block findBTerm "scan_in\[$chain\]"] connect $input
+    $port connect $input
   }
-  set previous $input
+
+  # Buffer the scan input at its pin
+  # The port buffering before placement passes over ports that drive nothing, as these did until now.
+  set box [$port getBBox]
+  set buffer [scan_buffer $block $port_buffer "scan_in_buffer_$chain" [list [$box xMin] [expr {[[$block getCoreArea] yMin] + $row_height}]]]
+  [$buffer findITerm A] connect $input
+  set previous [[$buffer findITerm Y] getNet]
   set position 0
   foreach flop $members {
     set si [$flop findITerm SI]
@@ -116,15 +123,21 @@ foreach members $order {
     }
   }
   set box [$port getBBox]
-  set buffer [scan_buffer $block $output_buffer "scan_out_buffer_$chain" [list [$box xMin] [expr {[[$block getCoreArea] yMin] + 2 * $row_height}]]]
+  set buffer [scan_buffer $block $port_buffer "scan_out_buffer_$chain" [list [$box xMin] [expr {[[$block getCoreArea] yMin] + 2 * $row_height}]]]
   [$buffer findITerm A] connect $previous
   $port connect [[$buffer findITerm Y] getNet]
   puts "scan_chains: chain $chain has [llength $members] flops, from [scan_name [lindex $members 0]] to [scan_name [lindex $members end]]"
   incr chain
 }
 
-# Take every SE pin off scan_en, flops in chain order
+# Start the tree behind the port buffer of scan_en, where there is one
 set scan_enable [[$block findBTerm scan_en] getNet]
+set port_loads [$scan_enable getITerms]
+if {[llength $port_loads] == 1 && [string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+  set scan_enable [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+}
+
+# Take every SE pin off scan_en, flops in chain order
 set loads {}
 foreach members $order {
   foreach flop $members {
@@ -135,6 +148,9 @@ foreach members $order {
 }
 set others {}
 foreach pin [$scan_enable getITerms] {
+  if {[$pin getIoType] eq "OUTPUT"} {
+    continue
+  }
   $pin disconnect
   lappend others [list {*}[scan_centre [$pin getInst]] $pin]
 }

@@ -1,0 +1,8 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+01,2026-12-20,d317567,synth,-27.6,-48.8,,,,6613.6,LANES 4 trial: 28895 cells and 5743 registers with ideal clocks
+02,2026-12-20,d317567,synth,-13.5,-110.3,,,,8149.3,LANES 6: 34218 cells and 6692 registers with ideal clocks
+03,2026-12-20,a3616d4,place,-5.5,-7.7,-12.0,0.099,,9055,scan chains stitched 16 x 418 and slice columns placed; ideal clocks and unbuffered ports
+04,2026-12-20,a3616d4-dirty,route,14.5,0.0,10.0,0,12,9117,ports buffered and tree built with the macros on its leaves; 12 M4 spacing and short markers at the abutted macros stopped the final report
+05,2026-12-20,a3616d4-dirty,final,10.9,0.0,8.5,0,0,9322,0.96 um between the macros of a column; sign-off failed ir (VSS 3.18%) and drc (57 M7.W.2 markers)
+06,2026-12-20,a3616d4-dirty,final,16.9,0.0,7.6,0,0,9314,M9 straps every 5.4 um for each net and two cut columns in the macro stacks; SIGNOFF PASS with setup +21.7 ps and hold +7.5 ps
+07,2026-12-20,a3616d4-dirty,final,18.6,0.0,9.3,0,0,9306,each macro clock on a leaf buffer of its own; SIGNOFF PASS with setup +26.6 ps and hold +9.1 ps and clock slew 26.0 ps
