@@ -1,3 +1,5 @@
+rtl/dpd_arith_pkg.sv
+rtl/dpd_compressor.sv
 rtl/dpd_reset_sync.sv
 rtl/dpd_clock_gate.sv
 rtl/dpd_sram_128x64.sv

@@ -137,13 +137,20 @@ module dpd #(
   );
 
   dpd_basis u_basis (
-    .clk    (dpd_clk),
-    .rst    (rst),
-    .sample (sample0),
-    .x_i    (x_i_r[0]),
-    .x_q    (x_q_r[0]),
-    .term_i (term_i),
-    .term_q (term_q)
+    .clk      (dpd_clk),
+    .rst      (rst),
+    .x6_i     (x_i_r[6]),
+    .x6_q     (x_q_r[6]),
+    .x7_i     (x_i_r[7]),
+    .x7_q     (x_q_r[7]),
+    .sample9  (sample_r[9]),
+    .x9_i     (x_i_r[9]),
+    .x9_q     (x_q_r[9]),
+    .sample12 (sample_r[12]),
+    .x12_i    (x_i_r[12][15:4]),
+    .x12_q    (x_q_r[12][15:4]),
+    .term_i   (term_i),
+    .term_q   (term_q)
   );
 
   // Configuration and tables

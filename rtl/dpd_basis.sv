@@ -2,77 +2,32 @@
 module dpd_basis (
   input  logic               clk,
   input  logic               rst,
-  input  logic               sample,
-  input  logic signed [15:0] x_i,
-  input  logic signed [15:0] x_q,
+  input  logic signed [15:0] x6_i,
+  input  logic signed [15:0] x6_q,
+  input  logic signed [15:0] x7_i,
+  input  logic signed [15:0] x7_q,
+  input  logic               sample9,
+  input  logic signed [15:0] x9_i,
+  input  logic signed [15:0] x9_q,
+  input  logic               sample12,
+  input  logic        [15:4] x12_i,
+  input  logic        [15:4] x12_q,
   output logic [4:0][11:0]   term_i,
   output logic [4:0][11:0]   term_q
 );
 
+  import dpd_arith_pkg::*;
+
   localparam int SQUARE_WIDTH = 32;
   localparam int SQUARE_ROWS = 10;
-  localparam int SQUARE_FIRST_LEVELS = levels_to(SQUARE_ROWS, 4);
-  localparam int SQUARE_FIRST_ROWS = rows_after(SQUARE_ROWS, SQUARE_FIRST_LEVELS);
-  localparam int SQUARE_SECOND_LEVELS = levels_to(SQUARE_FIRST_ROWS, 2);
   localparam int CUBIC_WIDTH = 34;
   localparam int CUBIC_ROWS = 17;
-  localparam int CUBIC_FIRST_LEVELS = levels_to(CUBIC_ROWS, 4);
-  localparam int CUBIC_FIRST_ROWS = rows_after(CUBIC_ROWS, CUBIC_FIRST_LEVELS);
-  localparam int CUBIC_SECOND_LEVELS = levels_to(CUBIC_FIRST_ROWS, 2);
 
-  localparam logic [SQUARE_WIDTH-1:0] DIFFERENCE_CONSTANT = square_constant(9);
-  localparam logic [SQUARE_WIDTH-1:0] PRODUCT_CONSTANT = square_constant(8);
-  localparam logic [CUBIC_WIDTH-1:0] CUBIC_CONSTANT = cubic_constant();
-
-  function automatic int rows_after(int rows, int levels);
-    int count;
-    count = rows;
-    for (int level = 0; level < levels; level++) begin
-      count = count - count / 3;
-    end
-    return count;
-  endfunction
-
-  function automatic int levels_to(int rows, int target);
-    int count;
-    int levels;
-    count = rows;
-    levels = 0;
-    while (count > target) begin
-      count = count - count / 3;
-      levels = levels + 1;
-    end
-    return levels;
-  endfunction
-
-  // Sum the sign-extension constants of one square product
-  function automatic logic [SQUARE_WIDTH-1:0] square_constant(int digits);
-    logic [SQUARE_WIDTH-1:0] total;
-    total = '0;
-    for (int digit = 0; digit < digits; digit++) begin
-      total = total - (SQUARE_WIDTH'(1) << (17 + 2 * digit));
-    end
-    return total;
-  endfunction
-
-  // Sum the sign-extension constants of both cubic products
-  function automatic logic [CUBIC_WIDTH-1:0] cubic_constant();
-    logic [CUBIC_WIDTH-1:0] total;
-    total = '0;
-    for (int digit = 0; digit < 8; digit++) begin
-      total = total - (CUBIC_WIDTH'(1) << (19 + 2 * digit));
-    end
-    return total;
-  endfunction
-
-  // Decode a Booth digit as {negative, double, single}
-  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
-    logic single;
-    logic double;
-    single = bits[1] ^ bits[0];
-    double = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
-    return {bits[2], double, single};
-  endfunction
+  // Sum the sign-extension constants
+  // Each cubic sum holds the rows of two products, whose sign bits pair up into one bit a place higher.
+  localparam logic [SQUARE_WIDTH-1:0] DIFFERENCE_CONSTANT = SQUARE_WIDTH'(sign_constant(9, 17, 2));
+  localparam logic [SQUARE_WIDTH-1:0] PRODUCT_CONSTANT = SQUARE_WIDTH'(sign_constant(8, 17, 2));
+  localparam logic [CUBIC_WIDTH-1:0] CUBIC_CONSTANT = CUBIC_WIDTH'(sign_constant(8, 19, 2));
 
   function automatic logic [17:0] square_select(input logic [1:0] size, input logic negative, input logic [16:0] multiplicand);
     logic [17:0] chosen;
@@ -86,18 +41,6 @@ module dpd_basis (
     return chosen ^ {19{negative}};
   endfunction
 
-  function automatic logic [1:0][SQUARE_WIDTH-1:0] square_carry(input logic [1:0][SQUARE_WIDTH-1:0] a, input logic [1:0][SQUARE_WIDTH-1:0] b, input logic [1:0][SQUARE_WIDTH-1:0] c);
-    logic [1:0][SQUARE_WIDTH-1:0] majority;
-    majority = (a & b) | (a & c) | (b & c);
-    return {majority[1] << 1, majority[0] << 1};
-  endfunction
-
-  function automatic logic [1:0][CUBIC_WIDTH-1:0] cubic_carry(input logic [1:0][CUBIC_WIDTH-1:0] a, input logic [1:0][CUBIC_WIDTH-1:0] b, input logic [1:0][CUBIC_WIDTH-1:0] c);
-    logic [1:0][CUBIC_WIDTH-1:0] majority;
-    majority = (a & b) | (a & c) | (b & c);
-    return {majority[1] << 1, majority[0] << 1};
-  endfunction
-
   function automatic logic [11:0] saturate(input logic [14:0] value);
     if (value[14:11] == {4{value[11]}}) begin
       return value[11:0];
@@ -105,9 +48,6 @@ module dpd_basis (
     return value[14] ? 12'h800 : 12'h7ff;
   endfunction
 
-  logic [12:1] sample_r;
-  logic signed [15:0] x_i_r [1:12];
-  logic signed [15:0] x_q_r [1:12];
   logic signed [16:0] i_plus_q_r;
   logic signed [16:0] i_minus_q_r;
   logic [18:0] padded_difference;
@@ -115,7 +55,8 @@ module dpd_basis (
   logic [8:0][2:0] digit_difference;
   logic [7:0][2:0] digit_q;
   logic [SQUARE_ROWS-1:0][1:0][SQUARE_WIDTH-1:0] square_partial;
-  logic [SQUARE_FIRST_ROWS-1:0][1:0][SQUARE_WIDTH-1:0] square_rows_r;
+  logic [3:0][1:0][SQUARE_WIDTH-1:0] square_rows;
+  logic [3:0][1:0][SQUARE_WIDTH-1:0] square_rows_r;
   logic [1:0][1:0][SQUARE_WIDTH-1:0] square_pair;
   logic [16:0] square_i_scaled;
   logic [17:0] square_q_scaled;
@@ -128,7 +69,8 @@ module dpd_basis (
   logic [7:0][2:0] digit_previous_i;
   logic [7:0][2:0] digit_previous_q;
   logic [CUBIC_ROWS-1:0][1:0][CUBIC_WIDTH-1:0] cubic_partial;
-  logic [CUBIC_FIRST_ROWS-1:0][1:0][CUBIC_WIDTH-1:0] cubic_rows_r;
+  logic [3:0][1:0][CUBIC_WIDTH-1:0] cubic_rows;
+  logic [3:0][1:0][CUBIC_WIDTH-1:0] cubic_rows_r;
   logic [1:0][1:0][CUBIC_WIDTH-1:0] cubic_pair;
   logic [14:0] cubic_i_scaled;
   logic [14:0] cubic_q_scaled;
@@ -139,35 +81,16 @@ module dpd_basis (
   logic [3:0][11:0] delay_i_r;
   logic [3:0][11:0] delay_q_r;
 
-  // Carry the slot flag
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      sample_r <= '0;
-    end else begin
-      sample_r <= {sample_r[11:1], sample};
-    end
-  end
-
-  // Carry the sample
-  always_ff @(posedge clk) begin
-    x_i_r[1] <= x_i;
-    x_q_r[1] <= x_q;
-    for (int stage = 2; stage <= 12; stage++) begin
-      x_i_r[stage] <= x_i_r[stage-1];
-      x_q_r[stage] <= x_q_r[stage-1];
-    end
-  end
-
   // Form I + Q and I - Q in stage 7
   // The cubic term starts late so that the sample, not wider partial sums, rides the early stages.
   always_ff @(posedge clk) begin
-    i_plus_q_r <= 17'(x_i_r[6]) + 17'(x_q_r[6]);
-    i_minus_q_r <= 17'(x_i_r[6]) - 17'(x_q_r[6]);
+    i_plus_q_r <= 17'(x6_i) + 17'(x6_q);
+    i_minus_q_r <= 17'(x6_i) - 17'(x6_q);
   end
 
   // Recode I - Q and Q
   assign padded_difference = {i_minus_q_r[16], i_minus_q_r, 1'b0};
-  assign padded_q = {x_q_r[7], 1'b0};
+  assign padded_q = {x7_q, 1'b0};
 
   for (genvar j = 0; j < 9; j++) begin : gen_square_digit
     assign digit_difference[j] = booth_digit(padded_difference[2*j+2:2*j]);
@@ -186,12 +109,12 @@ module dpd_basis (
 
     if (j == 0) begin : gen_first
       logic [17:0] product_row;
-      assign product_row = square_select(digit_q[j][1:0], digit_q[j][2], 17'(x_i_r[7]));
+      assign product_row = square_select(digit_q[j][1:0], digit_q[j][2], 17'(x7_i));
       assign square_partial[j][0] = SQUARE_WIDTH'({~difference_row[17], difference_row[16:0]});
       assign square_partial[j][1] = SQUARE_WIDTH'({~product_row[17], product_row[16:0]});
     end else if (j < 8) begin : gen_later
       logic [17:0] product_row;
-      assign product_row = square_select(digit_q[j][1:0], digit_q[j][2], 17'(x_i_r[7]));
+      assign product_row = square_select(digit_q[j][1:0], digit_q[j][2], 17'(x7_i));
       assign square_partial[j][0] = SQUARE_WIDTH'({~difference_row[17], difference_row[16:0], 1'b0, digit_difference[j-1][2]}) << (2 * j - 2);
       assign square_partial[j][1] = SQUARE_WIDTH'({~product_row[17], product_row[16:0], 1'b0, digit_q[j-1][2]}) << (2 * j - 2);
     end else begin : gen_last
@@ -205,57 +128,32 @@ module dpd_basis (
   assign square_partial[9][1] = PRODUCT_CONSTANT | (SQUARE_WIDTH'(digit_q[7][2]) << 14);
 
   // Compress in stage 8
-  for (genvar level = 1; level <= SQUARE_FIRST_LEVELS; level++) begin : gen_square_first
-    localparam int INPUTS = rows_after(SQUARE_ROWS, level - 1);
-    localparam int GROUPS = INPUTS / 3;
-    logic [INPUTS-1:0][1:0][SQUARE_WIDTH-1:0] source;
-    logic [INPUTS-GROUPS-1:0][1:0][SQUARE_WIDTH-1:0] result;
-
-    if (level == 1) begin : gen_input
-      assign source = square_partial;
-    end else begin : gen_chain
-      assign source = gen_square_first[level-1].result;
-    end
-
-    for (genvar group = 0; group < GROUPS; group++) begin : gen_group
-      assign result[2*group] = source[3*group] ^ source[3*group+1] ^ source[3*group+2];
-      assign result[2*group+1] = square_carry(source[3*group], source[3*group+1], source[3*group+2]);
-    end
-
-    for (genvar row = 3 * GROUPS; row < INPUTS; row++) begin : gen_pass
-      assign result[row-GROUPS] = source[row];
-    end
-  end
+  dpd_compressor #(
+    .ROWS    (SQUARE_ROWS),
+    .OUTPUTS (4),
+    .SUMS    (2),
+    .WIDTH   (SQUARE_WIDTH)
+  ) u_square_first (
+    .rows_in  (square_partial),
+    .rows_out (square_rows)
+  );
 
   always_ff @(posedge clk) begin
-    square_rows_r <= gen_square_first[SQUARE_FIRST_LEVELS].result;
+    square_rows_r <= square_rows;
   end
 
   // Compress and add in stage 9
-  for (genvar level = 1; level <= SQUARE_SECOND_LEVELS; level++) begin : gen_square_second
-    localparam int INPUTS = rows_after(SQUARE_FIRST_ROWS, level - 1);
-    localparam int GROUPS = INPUTS / 3;
-    logic [INPUTS-1:0][1:0][SQUARE_WIDTH-1:0] source;
-    logic [INPUTS-GROUPS-1:0][1:0][SQUARE_WIDTH-1:0] result;
-
-    if (level == 1) begin : gen_input
-      assign source = square_rows_r;
-    end else begin : gen_chain
-      assign source = gen_square_second[level-1].result;
-    end
-
-    for (genvar group = 0; group < GROUPS; group++) begin : gen_group
-      assign result[2*group] = source[3*group] ^ source[3*group+1] ^ source[3*group+2];
-      assign result[2*group+1] = square_carry(source[3*group], source[3*group+1], source[3*group+2]);
-    end
-
-    for (genvar row = 3 * GROUPS; row < INPUTS; row++) begin : gen_pass
-      assign result[row-GROUPS] = source[row];
-    end
-  end
+  dpd_compressor #(
+    .ROWS    (4),
+    .OUTPUTS (2),
+    .SUMS    (2),
+    .WIDTH   (SQUARE_WIDTH)
+  ) u_square_second (
+    .rows_in  (square_rows_r),
+    .rows_out (square_pair)
+  );
 
   // Scale to AI = (I*I - Q*Q) >> 15 and AQ = (2*I*Q) >> 15 = (I*Q) >> 14
-  assign square_pair = gen_square_second[SQUARE_SECOND_LEVELS].result;
   assign square_i_scaled = 17'((square_pair[0][0] + square_pair[1][0]) >> 15);
   assign square_q_scaled = 18'((square_pair[0][1] + square_pair[1][1]) >> 14);
 
@@ -269,9 +167,9 @@ module dpd_basis (
     if (rst) begin
       previous_i_r <= '0;
       previous_q_r <= '0;
-    end else if (sample_r[9]) begin
-      previous_i_r <= x_i_r[9];
-      previous_q_r <= x_q_r[9];
+    end else if (sample9) begin
+      previous_i_r <= x9_i;
+      previous_q_r <= x9_q;
     end
   end
 
@@ -316,57 +214,32 @@ module dpd_basis (
   assign cubic_partial[16][1] = CUBIC_CONSTANT | (CUBIC_WIDTH'({digit_previous_i[7][2] & ~digit_previous_q[7][2], digit_previous_i[7][2] ^ ~digit_previous_q[7][2]}) << 14);
 
   // Compress in stage 10
-  for (genvar level = 1; level <= CUBIC_FIRST_LEVELS; level++) begin : gen_cubic_first
-    localparam int INPUTS = rows_after(CUBIC_ROWS, level - 1);
-    localparam int GROUPS = INPUTS / 3;
-    logic [INPUTS-1:0][1:0][CUBIC_WIDTH-1:0] source;
-    logic [INPUTS-GROUPS-1:0][1:0][CUBIC_WIDTH-1:0] result;
-
-    if (level == 1) begin : gen_input
-      assign source = cubic_partial;
-    end else begin : gen_chain
-      assign source = gen_cubic_first[level-1].result;
-    end
-
-    for (genvar group = 0; group < GROUPS; group++) begin : gen_group
-      assign result[2*group] = source[3*group] ^ source[3*group+1] ^ source[3*group+2];
-      assign result[2*group+1] = cubic_carry(source[3*group], source[3*group+1], source[3*group+2]);
-    end
-
-    for (genvar row = 3 * GROUPS; row < INPUTS; row++) begin : gen_pass
-      assign result[row-GROUPS] = source[row];
-    end
-  end
+  dpd_compressor #(
+    .ROWS    (CUBIC_ROWS),
+    .OUTPUTS (4),
+    .SUMS    (2),
+    .WIDTH   (CUBIC_WIDTH)
+  ) u_cubic_first (
+    .rows_in  (cubic_partial),
+    .rows_out (cubic_rows)
+  );
 
   always_ff @(posedge clk) begin
-    cubic_rows_r <= gen_cubic_first[CUBIC_FIRST_LEVELS].result;
+    cubic_rows_r <= cubic_rows;
   end
 
   // Compress and add in stage 11
-  for (genvar level = 1; level <= CUBIC_SECOND_LEVELS; level++) begin : gen_cubic_second
-    localparam int INPUTS = rows_after(CUBIC_FIRST_ROWS, level - 1);
-    localparam int GROUPS = INPUTS / 3;
-    logic [INPUTS-1:0][1:0][CUBIC_WIDTH-1:0] source;
-    logic [INPUTS-GROUPS-1:0][1:0][CUBIC_WIDTH-1:0] result;
-
-    if (level == 1) begin : gen_input
-      assign source = cubic_rows_r;
-    end else begin : gen_chain
-      assign source = gen_cubic_second[level-1].result;
-    end
-
-    for (genvar group = 0; group < GROUPS; group++) begin : gen_group
-      assign result[2*group] = source[3*group] ^ source[3*group+1] ^ source[3*group+2];
-      assign result[2*group+1] = cubic_carry(source[3*group], source[3*group+1], source[3*group+2]);
-    end
-
-    for (genvar row = 3 * GROUPS; row < INPUTS; row++) begin : gen_pass
-      assign result[row-GROUPS] = source[row];
-    end
-  end
+  dpd_compressor #(
+    .ROWS    (4),
+    .OUTPUTS (2),
+    .SUMS    (2),
+    .WIDTH   (CUBIC_WIDTH)
+  ) u_cubic_second (
+    .rows_in  (cubic_rows_r),
+    .rows_out (cubic_pair)
+  );
 
   // Scale by 2^-19
-  assign cubic_pair = gen_cubic_second[CUBIC_SECOND_LEVELS].result;
   assign cubic_i_scaled = 15'((cubic_pair[0][0] + cubic_pair[1][0]) >> 19);
   assign cubic_q_scaled = 15'((cubic_pair[0][1] + cubic_pair[1][1]) >> 19);
 
@@ -388,9 +261,9 @@ module dpd_basis (
     if (rst) begin
       delay_i_r <= '0;
       delay_q_r <= '0;
-    end else if (sample_r[12]) begin
-      delay_i_r <= {delay_i_r[2:0], x_i_r[12][15:4]};
-      delay_q_r <= {delay_q_r[2:0], x_q_r[12][15:4]};
+    end else if (sample12) begin
+      delay_i_r <= {delay_i_r[2:0], x12_i};
+      delay_q_r <= {delay_q_r[2:0], x12_q};
     end
   end
 

@@ -12,68 +12,22 @@ module dpd_cmul #(
   output logic signed [A_WIDTH+B_WIDTH:0]  product_q
 );
 
+  import dpd_arith_pkg::*;
+
   // Operand a is Booth recoded and b is the multiplicand. The last two +1 bits
   // fit below the sign constant only while 2 * DIGITS <= B_WIDTH + 1.
   localparam int DIGITS = (A_WIDTH + 1) / 2;
   localparam int WIDTH = A_WIDTH + B_WIDTH + 1;
   localparam int ROWS = 2 * DIGITS + 1;
-  localparam int FIRST_LEVELS = levels_to(ROWS, 4);
-  localparam int FIRST_ROWS = rows_after(ROWS, FIRST_LEVELS);
-  localparam int SECOND_LEVELS = levels_to(FIRST_ROWS, 2);
-
-  localparam logic [WIDTH-1:0] SIGN_CONSTANT = sign_constant();
-
-  function automatic int rows_after(int rows, int levels);
-    int count;
-    count = rows;
-    for (int level = 0; level < levels; level++) begin
-      count = count - count / 3;
-    end
-    return count;
-  endfunction
-
-  function automatic int levels_to(int rows, int target);
-    int count;
-    int levels;
-    count = rows;
-    levels = 0;
-    while (count > target) begin
-      count = count - count / 3;
-      levels = levels + 1;
-    end
-    return levels;
-  endfunction
 
   // Sum the sign-extension constants
-  function automatic logic [WIDTH-1:0] sign_constant();
-    logic [WIDTH-1:0] total;
-    total = '0;
-    for (int digit = 0; digit < DIGITS; digit++) begin
-      total = total - (WIDTH'(1) << (B_WIDTH + 2 * digit));
-      total = total - (WIDTH'(1) << (B_WIDTH + 2 * digit));
-    end
-    return total;
-  endfunction
-
-  // Decode a Booth digit as {negative, double, single}
-  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
-    logic single;
-    logic double;
-    single = bits[1] ^ bits[0];
-    double = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
-    return {bits[2], double, single};
-  endfunction
+  // Each sum holds the rows of two products, whose sign bits pair up into one bit a place higher.
+  localparam logic [WIDTH-1:0] SIGN_CONSTANT = WIDTH'(sign_constant(DIGITS, B_WIDTH + 1, 2));
 
   function automatic logic [B_WIDTH:0] booth_select(input logic [1:0] size, input logic negative, input logic [B_WIDTH-1:0] multiplicand);
     logic [B_WIDTH:0] chosen;
     chosen = ({(B_WIDTH + 1){size[0]}} & {multiplicand[B_WIDTH-1], multiplicand}) | ({(B_WIDTH + 1){size[1]}} & {multiplicand, 1'b0});
     return chosen ^ {(B_WIDTH + 1){negative}};
-  endfunction
-
-  function automatic logic [1:0][WIDTH-1:0] carry_save_carry(input logic [1:0][WIDTH-1:0] a, input logic [1:0][WIDTH-1:0] b, input logic [1:0][WIDTH-1:0] c);
-    logic [1:0][WIDTH-1:0] majority;
-    majority = (a & b) | (a & c) | (b & c);
-    return {majority[1] << 1, majority[0] << 1};
   endfunction
 
   logic [2*DIGITS:0] padded_i;
@@ -88,7 +42,9 @@ module dpd_cmul #(
   logic [DIGITS-1:0][B_WIDTH:0] row_qi;
   logic [ROWS-1:0][1:0][WIDTH-1:0] partial;
   logic [1:0][WIDTH-1:0] constant_row;
-  logic [FIRST_ROWS-1:0][1:0][WIDTH-1:0] rows_r;
+  logic [3:0][1:0][WIDTH-1:0] rows;
+  logic [3:0][1:0][WIDTH-1:0] rows_r;
+  logic [1:0][1:0][WIDTH-1:0] pair;
   logic [1:0][1:0][WIDTH-1:0] pair_r;
   logic signed [WIDTH-1:0] product_i_r;
   logic signed [WIDTH-1:0] product_q_r;
@@ -136,57 +92,33 @@ module dpd_cmul #(
   assign partial[ROWS-1] = constant_row;
 
   // Compress to four rows
-  for (genvar level = 1; level <= FIRST_LEVELS; level++) begin : gen_first_level
-    localparam int INPUTS = rows_after(ROWS, level - 1);
-    localparam int GROUPS = INPUTS / 3;
-    logic [INPUTS-1:0][1:0][WIDTH-1:0] source;
-    logic [INPUTS-GROUPS-1:0][1:0][WIDTH-1:0] result;
-
-    if (level == 1) begin : gen_input
-      assign source = partial;
-    end else begin : gen_chain
-      assign source = gen_first_level[level-1].result;
-    end
-
-    for (genvar group = 0; group < GROUPS; group++) begin : gen_group
-      assign result[2*group] = source[3*group] ^ source[3*group+1] ^ source[3*group+2];
-      assign result[2*group+1] = carry_save_carry(source[3*group], source[3*group+1], source[3*group+2]);
-    end
-
-    for (genvar row = 3 * GROUPS; row < INPUTS; row++) begin : gen_pass
-      assign result[row-GROUPS] = source[row];
-    end
-  end
+  dpd_compressor #(
+    .ROWS    (ROWS),
+    .OUTPUTS (4),
+    .SUMS    (2),
+    .WIDTH   (WIDTH)
+  ) u_first_compressor (
+    .rows_in  (partial),
+    .rows_out (rows)
+  );
 
   always_ff @(posedge clk) begin
-    rows_r <= gen_first_level[FIRST_LEVELS].result;
+    rows_r <= rows;
   end
 
   // Compress to two rows
-  for (genvar level = 1; level <= SECOND_LEVELS; level++) begin : gen_second_level
-    localparam int INPUTS = rows_after(FIRST_ROWS, level - 1);
-    localparam int GROUPS = INPUTS / 3;
-    logic [INPUTS-1:0][1:0][WIDTH-1:0] source;
-    logic [INPUTS-GROUPS-1:0][1:0][WIDTH-1:0] result;
-
-    if (level == 1) begin : gen_input
-      assign source = rows_r;
-    end else begin : gen_chain
-      assign source = gen_second_level[level-1].result;
-    end
-
-    for (genvar group = 0; group < GROUPS; group++) begin : gen_group
-      assign result[2*group] = source[3*group] ^ source[3*group+1] ^ source[3*group+2];
-      assign result[2*group+1] = carry_save_carry(source[3*group], source[3*group+1], source[3*group+2]);
-    end
-
-    for (genvar row = 3 * GROUPS; row < INPUTS; row++) begin : gen_pass
-      assign result[row-GROUPS] = source[row];
-    end
-  end
+  dpd_compressor #(
+    .ROWS    (4),
+    .OUTPUTS (2),
+    .SUMS    (2),
+    .WIDTH   (WIDTH)
+  ) u_second_compressor (
+    .rows_in  (rows_r),
+    .rows_out (pair)
+  );
 
   always_ff @(posedge clk) begin
-    pair_r <= gen_second_level[SECOND_LEVELS].result;
+    pair_r <= pair;
   end
 
   // Add the carry-save pair

@@ -7,68 +7,24 @@ module dpd_magnitude (
   output logic [7:0]         frac
 );
 
+  import dpd_arith_pkg::*;
+
   localparam int DIGITS = 8;
   localparam int WIDTH = 32;
   localparam int ROWS = 2 * DIGITS + 1;
-  localparam int FIRST_LEVELS = levels_to(ROWS, 4);
-  localparam int FIRST_ROWS = rows_after(ROWS, FIRST_LEVELS);
-  localparam int SECOND_LEVELS = levels_to(FIRST_ROWS, 2);
 
-  localparam logic [WIDTH-1:0] SIGN_CONSTANT = sign_constant();
+  // Sum the sign-extension constants
+  localparam logic [WIDTH-1:0] SIGN_CONSTANT = WIDTH'(sign_constant(DIGITS, 17, 2));
 
   typedef struct packed {
     logic [16:0] remainder;
     logic [14:0] root;
   } root_state_t;
 
-  function automatic int rows_after(int rows, int levels);
-    int count;
-    count = rows;
-    for (int level = 0; level < levels; level++) begin
-      count = count - count / 3;
-    end
-    return count;
-  endfunction
-
-  function automatic int levels_to(int rows, int target);
-    int count;
-    int levels;
-    count = rows;
-    levels = 0;
-    while (count > target) begin
-      count = count - count / 3;
-      levels = levels + 1;
-    end
-    return levels;
-  endfunction
-
-  // Sum the sign-extension constants
-  function automatic logic [WIDTH-1:0] sign_constant();
-    logic [WIDTH-1:0] total;
-    total = '0;
-    for (int digit = 0; digit < DIGITS; digit++) begin
-      total = total - (WIDTH'(1) << (17 + 2 * digit));
-    end
-    return total;
-  endfunction
-
-  // Decode a Booth digit as {negative, double, single}
-  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
-    logic single;
-    logic double;
-    single = bits[1] ^ bits[0];
-    double = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
-    return {bits[2], double, single};
-  endfunction
-
   function automatic logic [16:0] booth_select(input logic [2:0] digit, input logic [15:0] multiplicand);
     logic [16:0] chosen;
     chosen = ({17{digit[0]}} & {multiplicand[15], multiplicand}) | ({17{digit[1]}} & {multiplicand, 1'b0});
     return chosen ^ {17{digit[2]}};
-  endfunction
-
-  function automatic logic [WIDTH-1:0] carry_save_carry(input logic [WIDTH-1:0] a, input logic [WIDTH-1:0] b, input logic [WIDTH-1:0] c);
-    return ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
   // Take one restoring step
@@ -97,7 +53,9 @@ module dpd_magnitude (
   logic [DIGITS-1:0][16:0] row_i;
   logic [DIGITS-1:0][16:0] row_q;
   logic [ROWS-1:0][WIDTH-1:0] partial;
-  logic [FIRST_ROWS-1:0][WIDTH-1:0] rows_r;
+  logic [3:0][WIDTH-1:0] rows;
+  logic [3:0][WIDTH-1:0] rows_r;
+  logic [1:0][WIDTH-1:0] pair;
   logic [1:0][WIDTH-1:0] pair_r;
   logic [31:0] square_r;
   root_state_t state_r [4:9];
@@ -140,57 +98,31 @@ module dpd_magnitude (
   assign partial[ROWS-1] = SIGN_CONSTANT | (WIDTH'({digit_i[DIGITS-1][2] & digit_q[DIGITS-1][2], digit_i[DIGITS-1][2] ^ digit_q[DIGITS-1][2]}) << (2 * DIGITS - 2));
 
   // Compress in stage 1
-  for (genvar level = 1; level <= FIRST_LEVELS; level++) begin : gen_first_level
-    localparam int INPUTS = rows_after(ROWS, level - 1);
-    localparam int GROUPS = INPUTS / 3;
-    logic [INPUTS-1:0][WIDTH-1:0] source;
-    logic [INPUTS-GROUPS-1:0][WIDTH-1:0] result;
-
-    if (level == 1) begin : gen_input
-      assign source = partial;
-    end else begin : gen_chain
-      assign source = gen_first_level[level-1].result;
-    end
-
-    for (genvar group = 0; group < GROUPS; group++) begin : gen_group
-      assign result[2*group] = source[3*group] ^ source[3*group+1] ^ source[3*group+2];
-      assign result[2*group+1] = carry_save_carry(source[3*group], source[3*group+1], source[3*group+2]);
-    end
-
-    for (genvar row = 3 * GROUPS; row < INPUTS; row++) begin : gen_pass
-      assign result[row-GROUPS] = source[row];
-    end
-  end
+  dpd_compressor #(
+    .ROWS    (ROWS),
+    .OUTPUTS (4),
+    .WIDTH   (WIDTH)
+  ) u_first_compressor (
+    .rows_in  (partial),
+    .rows_out (rows)
+  );
 
   always_ff @(posedge clk) begin
-    rows_r <= gen_first_level[FIRST_LEVELS].result;
+    rows_r <= rows;
   end
 
   // Compress in stage 2
-  for (genvar level = 1; level <= SECOND_LEVELS; level++) begin : gen_second_level
-    localparam int INPUTS = rows_after(FIRST_ROWS, level - 1);
-    localparam int GROUPS = INPUTS / 3;
-    logic [INPUTS-1:0][WIDTH-1:0] source;
-    logic [INPUTS-GROUPS-1:0][WIDTH-1:0] result;
-
-    if (level == 1) begin : gen_input
-      assign source = rows_r;
-    end else begin : gen_chain
-      assign source = gen_second_level[level-1].result;
-    end
-
-    for (genvar group = 0; group < GROUPS; group++) begin : gen_group
-      assign result[2*group] = source[3*group] ^ source[3*group+1] ^ source[3*group+2];
-      assign result[2*group+1] = carry_save_carry(source[3*group], source[3*group+1], source[3*group+2]);
-    end
-
-    for (genvar row = 3 * GROUPS; row < INPUTS; row++) begin : gen_pass
-      assign result[row-GROUPS] = source[row];
-    end
-  end
+  dpd_compressor #(
+    .ROWS    (4),
+    .OUTPUTS (2),
+    .WIDTH   (WIDTH)
+  ) u_second_compressor (
+    .rows_in  (rows_r),
+    .rows_out (pair)
+  );
 
   always_ff @(posedge clk) begin
-    pair_r <= gen_second_level[SECOND_LEVELS].result;
+    pair_r <= pair;
   end
 
   // Add in stage 3

@@ -17,50 +17,14 @@ module dpd_output #(
   output logic signed [15:0]     out_q
 );
 
+  import dpd_arith_pkg::*;
+
   localparam int WIDTH = 44;
   localparam int ROWS = LANES + 3;
-  localparam int LEVELS = levels_to_two(ROWS);
-
-  localparam logic [WIDTH-1:0] ROUNDED_CONSTANT = rounded_constant();
-
-  function automatic int rows_after(int rows, int levels);
-    int count;
-    count = rows;
-    for (int level = 0; level < levels; level++) begin
-      count = count - count / 3;
-    end
-    return count;
-  endfunction
-
-  function automatic int levels_to_two(int rows);
-    int count;
-    int levels;
-    count = rows;
-    levels = 0;
-    while (count > 2) begin
-      count = count - count / 3;
-      levels = levels + 1;
-    end
-    return levels;
-  endfunction
 
   // Sum the rounding and sign-extension constants
-  function automatic logic [WIDTH-1:0] rounded_constant();
-    logic [WIDTH-1:0] total;
-    total = WIDTH'(1) << 21;
-    total = total - (WIDTH'(1) << 40);
-    total = total - (WIDTH'(1) << 40);
-    for (int lane = 0; lane < LANES; lane++) begin
-      total = total - (WIDTH'(1) << 39);
-    end
-    return total;
-  endfunction
-
-  function automatic logic [1:0][WIDTH-1:0] carry_save_carry(input logic [1:0][WIDTH-1:0] a, input logic [1:0][WIDTH-1:0] b, input logic [1:0][WIDTH-1:0] c);
-    logic [1:0][WIDTH-1:0] majority;
-    majority = (a & b) | (a & c) | (b & c);
-    return {majority[1] << 1, majority[0] << 1};
-  endfunction
+  // The two static terms have their sign bits at 40 and the lane terms at 39.
+  localparam logic [WIDTH-1:0] ROUNDED_CONSTANT = WIDTH'((64'(1) << 21) + sign_constant(2, 40, 0) + sign_constant(LANES, 39, 0));
 
   function automatic logic [15:0] saturate(input logic [21:0] value);
     if (value[21:15] == {7{value[15]}}) begin
@@ -70,6 +34,7 @@ module dpd_output #(
   endfunction
 
   logic [ROWS-1:0][1:0][WIDTH-1:0] partial;
+  logic [1:0][1:0][WIDTH-1:0] tree;
   logic [1:0][WIDTH-1:0] tree_i_r;
   logic [1:0][WIDTH-1:0] tree_q_r;
   logic [21:0] rounded_i;
@@ -103,31 +68,19 @@ module dpd_output #(
   assign partial[ROWS-1] = {ROUNDED_CONSTANT, ROUNDED_CONSTANT};
 
   // Compress in stage 17
-  for (genvar level = 1; level <= LEVELS; level++) begin : gen_level
-    localparam int INPUTS = rows_after(ROWS, level - 1);
-    localparam int GROUPS = INPUTS / 3;
-    logic [INPUTS-1:0][1:0][WIDTH-1:0] source;
-    logic [INPUTS-GROUPS-1:0][1:0][WIDTH-1:0] result;
-
-    if (level == 1) begin : gen_input
-      assign source = partial;
-    end else begin : gen_chain
-      assign source = gen_level[level-1].result;
-    end
-
-    for (genvar group = 0; group < GROUPS; group++) begin : gen_group
-      assign result[2*group] = source[3*group] ^ source[3*group+1] ^ source[3*group+2];
-      assign result[2*group+1] = carry_save_carry(source[3*group], source[3*group+1], source[3*group+2]);
-    end
-
-    for (genvar row = 3 * GROUPS; row < INPUTS; row++) begin : gen_pass
-      assign result[row-GROUPS] = source[row];
-    end
-  end
+  dpd_compressor #(
+    .ROWS    (ROWS),
+    .OUTPUTS (2),
+    .SUMS    (2),
+    .WIDTH   (WIDTH)
+  ) u_compressor (
+    .rows_in  (partial),
+    .rows_out (tree)
+  );
 
   always_ff @(posedge clk) begin
-    tree_i_r <= {gen_level[LEVELS].result[1][0], gen_level[LEVELS].result[0][0]};
-    tree_q_r <= {gen_level[LEVELS].result[1][1], gen_level[LEVELS].result[0][1]};
+    tree_i_r <= {tree[1][0], tree[0][0]};
+    tree_q_r <= {tree[1][1], tree[0][1]};
   end
 
   // Add in stage 18

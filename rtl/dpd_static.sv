@@ -13,50 +13,16 @@ module dpd_static (
   output logic signed [40:0] slope_q
 );
 
+  import dpd_arith_pkg::*;
+
   localparam int WIDTH = 24;
   localparam int ROWS = 9;
-  localparam int LEVELS = levels_to_two(ROWS);
-
-  localparam logic [WIDTH-1:0] SIGN_CONSTANT = sign_constant();
-
-  function automatic int rows_after(int rows, int levels);
-    int count;
-    count = rows;
-    for (int level = 0; level < levels; level++) begin
-      count = count - count / 3;
-    end
-    return count;
-  endfunction
-
-  function automatic int levels_to_two(int rows);
-    int count;
-    int levels;
-    count = rows;
-    levels = 0;
-    while (count > 2) begin
-      count = count - count / 3;
-      levels = levels + 1;
-    end
-    return levels;
-  endfunction
 
   // Sum the sign-extension constants
-  function automatic logic [WIDTH-1:0] sign_constant();
-    logic [WIDTH-1:0] total;
-    total = '0;
-    for (int bit_index = 0; bit_index < 8; bit_index++) begin
-      total = total - (WIDTH'(1) << (15 + bit_index));
-    end
-    return total;
-  endfunction
-
-  function automatic logic [1:0][WIDTH-1:0] carry_save_carry(input logic [1:0][WIDTH-1:0] a, input logic [1:0][WIDTH-1:0] b, input logic [1:0][WIDTH-1:0] c);
-    logic [1:0][WIDTH-1:0] majority;
-    majority = (a & b) | (a & c) | (b & c);
-    return {majority[1] << 1, majority[0] << 1};
-  endfunction
+  localparam logic [WIDTH-1:0] SIGN_CONSTANT = WIDTH'(sign_constant(8, 15, 1));
 
   logic [ROWS-1:0][1:0][WIDTH-1:0] partial;
+  logic [1:0][1:0][WIDTH-1:0] pair;
   logic [1:0][1:0][WIDTH-1:0] pair_r;
   logic signed [WIDTH-1:0] fx_i_r [12:13];
   logic signed [WIDTH-1:0] fx_q_r [12:13];
@@ -76,30 +42,18 @@ module dpd_static (
   assign partial[8] = {SIGN_CONSTANT, SIGN_CONSTANT};
 
   // Compress in stage 11
-  for (genvar level = 1; level <= LEVELS; level++) begin : gen_level
-    localparam int INPUTS = rows_after(ROWS, level - 1);
-    localparam int GROUPS = INPUTS / 3;
-    logic [INPUTS-1:0][1:0][WIDTH-1:0] source;
-    logic [INPUTS-GROUPS-1:0][1:0][WIDTH-1:0] result;
-
-    if (level == 1) begin : gen_input
-      assign source = partial;
-    end else begin : gen_chain
-      assign source = gen_level[level-1].result;
-    end
-
-    for (genvar group = 0; group < GROUPS; group++) begin : gen_group
-      assign result[2*group] = source[3*group] ^ source[3*group+1] ^ source[3*group+2];
-      assign result[2*group+1] = carry_save_carry(source[3*group], source[3*group+1], source[3*group+2]);
-    end
-
-    for (genvar row = 3 * GROUPS; row < INPUTS; row++) begin : gen_pass
-      assign result[row-GROUPS] = source[row];
-    end
-  end
+  dpd_compressor #(
+    .ROWS    (ROWS),
+    .OUTPUTS (2),
+    .SUMS    (2),
+    .WIDTH   (WIDTH)
+  ) u_compressor (
+    .rows_in  (partial),
+    .rows_out (pair)
+  );
 
   always_ff @(posedge clk) begin
-    pair_r <= gen_level[LEVELS].result;
+    pair_r <= pair;
   end
 
   // Add in stage 12 and hold for stage 13
