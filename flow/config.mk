@@ -18,12 +18,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-# CORE_ASPECT_RATIO is height over width, so 1 / 1.4 gives the 1.4:1 outline.
-export CORE_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 0.7143
-export CORE_MARGIN = 1.0
+# The outline was fixed at RTL freeze. The frozen netlist takes about 8,600 um2 of cells and macros with every flop
+# at its scan size, and a 1.4:1 core of 150.822 x 107.460 um holds it at the starting utilization of 53%.
+export DIE_AREA = 0 0 152.851 109.753
+export CORE_AREA = 1.026 1.080 151.848 108.540
+export DPD_START_UTILIZATION = 53
 
-export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/scripts/outline.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scripts/scan_swap.tcl
 export IO_CONSTRAINTS = $(DESIGN_DIR)/scripts/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/scripts/macros.tcl

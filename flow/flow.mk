@@ -8,7 +8,7 @@ OPENROAD ?= openroad
 flow_work := $(abspath $(FLOW_WORK))
 flow_results := $(flow_work)/results
 flow_config := $(abspath flow/config.mk)
-floorplan_scripts := $(addprefix flow/scripts/,outline.tcl scan_swap.tcl pins.tcl plan.tcl macros.tcl taps.tcl pdn.tcl)
+floorplan_scripts := $(addprefix flow/scripts/,scan_swap.tcl pins.tcl plan.tcl macros.tcl taps.tcl pdn.tcl)
 place_scripts := $(addprefix flow/scripts/,slices.tcl scan_chains.tcl)
 cts_scripts := $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl wire_rc.tcl)
 

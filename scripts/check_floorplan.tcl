@@ -73,8 +73,9 @@ set um [expr {double($dbu)}]
 set ratio [expr {double([$die dx]) / [$die dy]}]
 verdict [expr {abs($ratio - 1.4) <= 0.02}] outline \
   [format "die %.3f x %.3f um, width to height %.3f" [expr {[$die dx] / $um}] [expr {[$die dy] / $um}] $ratio]
-verdict [expr {[setting CORE_UTILIZATION] == 53 && abs(1.0 / [setting CORE_ASPECT_RATIO] - 1.4) <= 0.01}] sizing \
-  "CORE_UTILIZATION [setting CORE_UTILIZATION], CORE_ASPECT_RATIO [setting CORE_ASPECT_RATIO]"
+set core_ratio [expr {double([$core dx]) / [$core dy]}]
+verdict [expr {[setting DPD_START_UTILIZATION] == 53 && abs($core_ratio - 1.4) <= 0.01}] sizing \
+  [format "starting utilization %s%%, core width to height %.3f" [setting DPD_START_UTILIZATION] $core_ratio]
 
 # Measure utilization over the core
 set area 0.0
@@ -87,7 +88,7 @@ foreach inst [$block getInsts] {
   set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
-verdict [expr {$utilization >= [setting CORE_UTILIZATION] && $utilization <= $utilization_ceiling}] utilization \
+verdict [expr {$utilization >= [setting DPD_START_UTILIZATION] && $utilization <= $utilization_ceiling}] utilization \
   [format "%.1f%% of the core, cells, taps and macros, ceiling %.0f%%" $utilization $utilization_ceiling]
 
 # Check that nothing but the top straps enters the keep-out

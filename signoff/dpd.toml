@@ -45,3 +45,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into 16 chains after global placement; the RTL only declares the ports and ties scan_out low"
+
+# Outline fixed at RTL freeze
+[[goal]]
+figure = "die_width_um"
+min = 152.850
+max = 152.852
+
+[[goal]]
+figure = "die_height_um"
+min = 109.752
+max = 109.754
