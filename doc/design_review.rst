@@ -3,7 +3,7 @@ Albula-DPD design review
 
 Before any design work, the plan was reviewed by engineers who had no part in it. They got only the requirements and the plan, worked concrete cases through it and reported only the faults that they could show. The plan was fixed for every finding. A second review found R2-1 and R2-2, and the plan and the specification were fixed for both as well.
 
-The runs named in the last column are cases of the testbench (``tb/dpd_tb.sv``, with its inputs in ``tests/cases/``). Where a row says gate level, the run is repeated on the netlist.
+The runs named in the last column are cases of the testbench (``tb/dpd_tb.sv``, with its inputs in ``tests/cases/``), listed as bench runs in ``design.json``. Sign-off repeats every case on the synthesized and the routed netlist, from three random starts and from all ones, which gives the gate-level runs that some rows name.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +38,7 @@ The runs named in the last column are cases of the testbench (``tb/dpd_tb.sv``, 
      - One 28 um slot for each table along x, plus a 45 um west zone and the 20 um keep-out, needs a core of at least 157 um at ``LANES`` = 4 and 188 um at 6. At 53% the core is only 137 to 150 um wide.
      - high
      - Two facing macro columns share one channel. The band is about 52 um wide for any ``LANES``, and the 53% bound sets the outline.
-     - ``scripts/check_floorplan.tcl``
+     - ``scripts/check_floorplan.tcl``, and the outline fixed at RTL freeze (plan, section RTL freeze)
    * - DR-6 Rows under the keep-out
      - Placement and routing blockages leave the rows in place, and the grid draws followpins across the keep-out while each M9 strap drops a via stack through M3 to M7 there.
      - high
@@ -62,13 +62,13 @@ The runs named in the last column are cases of the testbench (``tb/dpd_tb.sv``, 
    * - DR-10 Square root in six stages
      - An iteration takes about 233 ps at 9 bits and 260 ps at 17 bits at SS in LVT, so the best split of 15 iterations over six stages has two stages of 699 ps.
      - medium
-     - The square root takes seven stages, and the latency becomes 19 cycles.
-     - placement timing, ``runs/``
+     - The square root takes seven stages, with its three narrowest steps in the first, and the latency becomes 19 cycles.
+     - ``runs/01-first-synthesis.rst``, and the setup check at SS in the sign-off of the frozen design (``runs/signoff.csv``)
    * - DR-11 Stage budget too optimistic
      - An LVT scan flop costs 118 ps and the derate about 50 ps, which leaves 620 ps and not the 650 ps assumed. The one-stage I^2 + Q^2 tree takes 648 ps.
      - medium
      - Flops are LVT, each stage is held to 620 ps, and the sum of squares takes three stages.
-     - placement timing, ``runs/``
+     - the setup check at SS in the sign-off of the frozen design (``runs/signoff.csv``), set against the budget in the plan (section Stage budget)
    * - DR-12 Pin channels too narrow
      - A 28 um slot leaves 11.3 um between macros, and 7.3 um of rows after the halos, against the 14 um minimum.
      - medium
@@ -77,8 +77,8 @@ The runs named in the last column are cases of the testbench (``tb/dpd_tb.sv``, 
    * - R2-1 Strips too thin at 5 or 6 lanes
      - Eight macros make columns 86.4 um high. Centred in a core about 106 um high, they leave about 10 um above and below, under the 14 um minimum.
      - medium
-     - At 5 or 6 lanes the floorplan script places both columns against the south core edge, which leaves one strip of about 20 um to the north. The floorplan check holds the strip widths.
-     - ``scripts/check_floorplan.tcl``
+     - At 5 or 6 lanes the floorplan script places both columns against the south core edge, which leaves one strip to the north. The floorplan check holds the strip widths.
+     - the floorplan of the frozen design, with both columns flush with the south edge and 16.16 um of rows measured in the north strip, and ``scripts/check_floorplan.tcl``
    * - R2-2 Table-only update turns the lanes off
      - After an update that set the selects, a second update that wrote only tables swapped to the other bank, whose selects still held zero. All lanes went off with no sign at the ports.
      - high

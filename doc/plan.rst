@@ -5,7 +5,7 @@ The block ``dpd`` is the transmit digital predistorter of one radio chain. It is
 
 The result is the sum of a static term and a set of kernel lanes. The static term multiplies x(n) by a complex gain G(\|x\|), which is linearly interpolated from a table of gain and slope indexed by the sample magnitude. Each lane multiplies one selected basis term, x(n-1) to x(n-4) or x(n)^2 conj(x(n-1)), by a complex gain read from a kernel table at the same index. All coefficients sit in SRAM banks that are written in band by configuration packets and swapped at a frame mark without losing a sample. The block does not stall and has no ready signal.
 
-Everything that you can see at the ports is specified in the interface specification (Albula-DPD interface): the word formats, the arithmetic to the last bit, the packets, the banks, reset, and the outcome wherever two requests meet. This plan describes how the block implements those rules. tools/ names the tools that run synthesis, placement and routing, simulation and the equivalence check.
+Everything that you can see at the ports is specified in the interface specification (Albula-DPD interface): the word formats, the arithmetic to the last bit, the packets, the banks, reset, and the outcome wherever two requests meet. This plan describes how the block implements those rules and what the layout of the frozen design measures. tools/ names the tools that run synthesis, placement and routing, simulation and the equivalence check.
 
 Level, clock and modes
 ----------------------
@@ -31,10 +31,54 @@ Level, clock and modes
      - active low, asynchronous at the pin, synchronous inside
    * - Size parameter
      - ``LANES``
-     - 4 in the plan, 2 to 6 accepted
+     - 6, chosen after the first synthesis from the accepted range of 2 to 6 (section LANES)
    * - Memory
      - ``fakeram7_128x64``
      - 128 words of 64 bits, single port, behind the wrapper ``dpd_sram_128x64``
+
+Modules
+-------
+
+Each module is in its own file in ``rtl/``, named after the module. ``rtl/dpd.f`` lists the files in compile order, with the package first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Module
+     - Contents
+   * - ``dpd``
+     - top level, port registers, slot flags, bank state, and the x(n) registers from stage 0 to stage 13
+   * - ``dpd_arith_pkg``
+     - package of shared functions: Booth digit decode, sign-extension constants, and the count of 3:2 levels
+   * - ``dpd_compressor``
+     - carry-save tree of 3:2 levels, with one or more independent sums side by side in each row
+   * - ``dpd_reset_sync``
+     - two-flop reset synchronizer
+   * - ``dpd_clock_gate``
+     - wrapper of the ASAP7 ICG cell
+   * - ``dpd_sram_128x64``
+     - wrapper of the ``fakeram7_128x64`` macro
+   * - ``dpd_magnitude``
+     - sum of squares and square root, stages 1 to 10
+   * - ``dpd_basis``
+     - basis terms and the delay line, stages 7 to 12
+   * - ``dpd_config``
+     - table packet decoder, its clock gate and its hold registers
+   * - ``dpd_tables``
+     - macro enables, shared address and write-data registers, the macros, and the read-data registers
+   * - ``dpd_select``
+     - banked lane selects, lane-active bits and lane gate enables
+   * - ``dpd_static``
+     - frac·x and the gain and slope multipliers
+   * - ``dpd_lane``
+     - select multiplexer, term register, lane clock gate and lane multiplier
+   * - ``dpd_cmul``
+     - complex multiplier in three stages
+   * - ``dpd_output``
+     - adder tree, rounding, saturation and output registers
+
+Every multiplier, the sum of squares and the adder tree use radix-4 Booth digits from ``dpd_arith_pkg`` and the same ``dpd_compressor``, so a stage of the same depth has the same number of 3:2 levels wherever it occurs.
 
 Number formats
 --------------
@@ -74,12 +118,12 @@ The interpolation is distributed. The static term is formed as::
 
    G(m) x = gain x + slope (frac x) / 256
 
-frac·x is formed at its full 24 bits in stages 11 and 12, while the macros are read. The table word then feeds a 16 by 16 gain multiplier and a 16 by 24 slope multiplier side by side, and neither waits for the other. Because nothing is dropped before the output, the result equals G(m)·x(n) rounded once. This form is what keeps the static path inside the latency.
+frac·x is formed at its full 24 bits in stages 11 and 12, while the macros are read, and held for stage 13. The table word then feeds a 16 by 16 gain multiplier and a 16 by 24 slope multiplier side by side, and neither waits for the other. Because nothing is dropped before the output, the result equals G(m)·x(n) rounded once. This form is what keeps the static path inside the latency.
 
 Pipeline
 --------
 
-Stage *k* is the register that holds a slot during its *k*-th cycle. Stage 0 is the input register and stage 19 is the output register, which makes the latency 19 cycles for any value of ``LANES``. The specification allows 26. The plan keeps 22 as its own ceiling and spends the difference only on timing fixes.
+Stage *k* is the register that holds a slot during its *k*-th cycle. Stage 0 is the input register and stage 19 is the output register, which makes the latency 19 cycles for any value of ``LANES``. The specification allows 26. The plan keeps 22 as its own ceiling and spends the difference only on timing fixes. None was needed, and the frozen design has a latency of 19.
 
 .. list-table::
    :header-rows: 1
@@ -96,23 +140,23 @@ Stage *k* is the register that holds a slot during its *k*-th cycle. Stage 0 is 
    * - 1 to 3
      - magnitude
      - ``dpd_magnitude``
-     - I^2 + Q^2, partial products and compression in stages 1 and 2, final add in stage 3
+     - I^2 + Q^2, 17 Booth rows compressed to four in stage 1 and to two in stage 2, final add in stage 3
    * - 4 to 10
      - magnitude
      - ``dpd_magnitude``
-     - 15 square-root iterations, clip to 32767, index and fraction registered at stage 10
-   * - 1 to 12
+     - square root, clip to 32767, index and fraction registered at stage 10
+   * - 7 to 12
      - basis
      - ``dpd_basis``
-     - delay line, x(n)^2, product with conj(x(n-1)), truncation, five terms registered at stage 12
+     - x(n)^2, product with conj(x(n-1)), truncation and saturation, five terms registered at stage 12
    * - 10 to 11
      - configuration
      - ``dpd_config``, ``dpd_tables``
      - table packet decode of the stage-10 slot, registered with the read address at stage 11 in the macro channel
-   * - 11 to 12
+   * - 11 to 13
      - static
      - ``dpd_static``
-     - frac·x at full precision
+     - frac·x at full precision, compressed in stage 11, added in stage 12 and held at stage 13
    * - 12
      - tables
      - ``dpd_sram_128x64``
@@ -132,17 +176,21 @@ Stage *k* is the register that holds a slot during its *k*-th cycle. Stage 0 is 
    * - 14 to 16
      - static, lanes
      - ``dpd_static``, ``dpd_lane``, ``dpd_cmul``
-     - complex products in three stages, product registers in bit-sliced columns
+     - complex products, compressed to four rows in stage 14 and to two in stage 15, added in stage 16, product registers in bit-sliced columns
    * - 17 to 18
      - output
      - ``dpd_output``
-     - adder tree over the static term and ``LANES`` lane terms
+     - adder tree over the static term, ``LANES`` lane terms and the rounding constant, compressed in stage 17 and added in stage 18
    * - 19
      - output
      - ``dpd_output``
-     - round half up, saturate, output register
+     - saturation and output register
 
-The five basis candidates, 24 bits each, fan out to the select multiplexer of each lane. Each lane registers its selected term at stage 13, so the fanout and the multiplexer share one stage and the multiplier starts from a local register. The term register holds the Booth-recoded operand. If the basis registers still set the clock after placement, they are duplicated for each lane pair.
+The square root is a restoring recurrence of 15 steps. Stage 4 holds steps 1 to 3, which are the narrowest. Stages 5 to 9 hold two steps each, steps 4 to 13. Stage 10 holds step 14 and step 15, whose only work is the compare that gives the last bit of the root, followed by the clip and the index and fraction registers. A sum of squares of 2^30 or more clips the magnitude to 32767.
+
+``dpd_basis`` keeps no copy of x(n) of its own. It takes the x registers of the top at stages 6, 7, 9 and 12 and the sample flags at stages 9 and 12, and its own registers span stages 7 to 12. I + Q and I - Q are registered at stage 7, from x at stage 6. The products (I + Q)(I - Q) and I·Q, the latter from x at stage 7, are compressed in stage 8 and added in stage 9, which gives AI and AQ. A register loaded from x at stage 9 whenever a sample passes there holds x(n-1) for the product term. Stage 10 forms and compresses the rows of AI·I1 + AQ·Q1 and AQ·I1 - AI·Q1, stage 11 adds them, and stage 12 saturates term 5. Terms 1 to 4 are the delay line itself (section Delay line).
+
+The five basis candidates, 12 bits each for I and for Q, fan out to the select multiplexer of each lane. Each lane registers its selected term at stage 13, so the fanout and the multiplexer share one stage and the multiplier starts from a local register. The term register holds the plain 12-bit term, and ``dpd_cmul`` recodes it into Booth digits at the start of stage 14. The basis registers were not duplicated for each lane pair, because after routing neither stage sets the clock. At sign-off of the frozen design the paths into the term registers have 160 ps of setup slack at SS and the paths from them into the first multiplier stage 79 ps.
 
 Stage budget
 ~~~~~~~~~~~~
@@ -166,9 +214,39 @@ Each stage in the table is checked against the logic budget below, at the SS cor
    * - Left for logic and wire in one stage
      - 620
 
-An RVT scan flop takes 159 ps and would leave 579 ps, which is why the flops are LVT. SLVT cells are left to timing repair, within the specification's limit of 35% of cells.
+An RVT scan flop takes 159 ps and would leave 579 ps, which is why the flops are LVT. SLVT cells are left to timing repair, within the specification's limit of 35% of cells. The routed design has 10.4% SLVT cells (``scripts/vt_share.tcl`` on the final layout).
 
-Two stages needed this budget to be planned in detail. The sum of squares takes 648 ps as one tree and is spread over three stages. A square-root iteration takes about 233 ps at 9 bits and 260 ps at 17 bits, and two fit in a stage. Fifteen iterations over seven stages leave one stage with three, and that stage must hold the first and narrowest iterations.
+Two stages needed this budget to be planned in detail. The sum of squares takes 648 ps as one tree and is spread over three stages. A square-root step takes about 233 ps at 9 bits and 260 ps at 17 bits, and two fit in a stage. The first three steps are only a few bits wide and fit together in stage 4.
+
+The sign-off of the frozen design (``runs/signoff.csv``) meets setup at SS by 14.5 ps and hold at FF by 7.8 ps. The worst setup path is stage 10 of the basis unit, from the x(n-1) register ``u_basis.previous_i_r[9]`` through the Booth rows of the product term and the first compression into ``u_basis.cubic_rows_r[84]``. The table checks it against the budget. The logic and wire include their own 5% late derate, so the budget for them is the 620 ps above plus the 35 ps of derate on the launch path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - Budget (ps)
+     - Worst path at SS (ps)
+   * - Period
+     - 813.8
+     - 813.8
+   * - Setup uncertainty
+     - -25
+     - -25
+   * - Clock branches below the common point, after pessimism removal
+     - -15
+     - -14.1
+   * - Scan flop, clock to output plus setup
+     - -118
+     - -101.1 (78.3 + 22.8)
+   * - Logic and wire, with their late derate
+     - -655
+     - -659.2
+   * - Setup slack
+     - 0
+     - +14.5
+
+The logic of this stage takes 4 ps more than its budget, and the flop, at its light load, takes 17 ps less than the budget assumed. The next worst stages are the first stage of the static slope multiplier (+25.6 ps), the final add of a lane multiplier (+26.4 ps) and the final add of the adder tree (+45.5 ps). Hold is tightest at the write-data inputs of the macros (section Hold).
 
 Configuration path
 ------------------
@@ -219,7 +297,9 @@ The tables are not copied. A packet changes only the entry that it writes. Befor
 Delay line
 ----------
 
-``dpd_basis`` holds the four taps, x(n-1) to x(n-4). The line shifts only when a sample passes its stage, not for a configuration word or an idle slot. x(n-1) is always the previous sample. While it shifts, its taps hold the history of the sample passing that stage. A reset clears the taps to zero, and the first four samples after it see zero history, as in the reference model. The taps are the only reset registers in the basis unit.
+The four taps of ``dpd_basis``, x(n-1) to x(n-4), are the registers of terms 1 to 4 themselves, 12 bits each for I and for Q. They shift when a sample leaves stage 12, taking the top 12 bits of its x, and never for a configuration word or an idle slot. While a sample sits at stage 12 they therefore hold the four samples before it. The full-width x(n-1) that the product term needs is held in a second register, loaded from x at stage 9 whenever a sample passes there, so it also skips configuration words and idle slots.
+
+A reset clears the taps and the x(n-1) register to zero, and the first four samples after it see zero history, as in the reference model. These two are the only reset registers in the basis unit.
 
 Reset
 -----
@@ -235,7 +315,7 @@ Only control state is reset:
    * - Registers
      - Module
      - Value after reset
-   * - ``valid_r[0]`` and the slot flags of all stages
+   * - slot flags of stages 1 to 16 (``valid_r``, ``sample_r``, ``header_r``, ``slot_tag_r``, ``slot_bypass_r``)
      - ``dpd``
      - 0
    * - ``tag_r``, ``armed_r``, ``bypass_r``
@@ -253,16 +333,16 @@ Only control state is reset:
    * - lane-active bits, stages 13 to 16
      - ``dpd_select``
      - 0
-   * - delay-line taps
+   * - delay-line taps and the x(n-1) register
      - ``dpd_basis``
      - 0
-   * - ``out_valid_r``, ``out_i_r``, ``out_q_r``
+   * - sample flags of stages 17 and 18, ``out_valid_r``, ``out_i_r``, ``out_q_r``
      - ``dpd_output``
      - 0
 
 The datapath is not reset: the x(n) registers, the magnitude and basis arithmetic, the macro address and write-data registers, the decoder hold registers, the read-data registers, the lane and multiplier registers and the adder tree. The macro contents are kept. After power-up these registers hold X in simulation until a slot passes through them. The reset valid and lane-active bits keep those values away from the output, and the output registers load zero whenever ``out_valid`` is low.
 
-Because ``valid_r[0]`` is reset, no word enters while ``rst`` is high. ``rst`` falls one edge after the second synchronizer flop loads a 1. The first word accepted is the one presented at the second edge after ``rst_n`` is first sampled high. The interface specification (section Reset) gives the edge counts that the testbench checks.
+The stage-0 registers ``valid_r[0]``, ``config_r[0]`` and ``frame_r[0]`` are not reset either, so that every input port drives its flop directly. A word is valid at stage 0 only while ``accept_r`` is set. ``accept_r`` is a plain register that loads the inverse of ``rst`` at every edge, so it is low at the first edge after ``rst`` rises and high again at the first edge after ``rst`` falls. No word therefore enters while ``rst`` is high, at the same edges as if ``valid_r[0]`` itself were reset. ``rst`` falls one edge after the second synchronizer flop loads a 1. The first word accepted is the one presented at the second edge after ``rst_n`` is first sampled high. The interface specification (section Reset) gives the edge counts that the testbench checks. The four-state reset simulation (``scripts/reset_check.py``) shows ``out_valid``, ``out_i`` and ``out_q`` known and zero from the second edge of reset on the RTL, the synthesized netlist and the routed netlist.
 
 Clock and clock gating
 ----------------------
@@ -279,20 +359,54 @@ Each lane has one clock gate (``dpd_clock_gate``, a wrapper of the ASAP7 ICG cel
 
 The gated branches exchange data with free-running registers on both sides. The term register loads from the basis registers, and the products feed the adder tree. The tree must balance the gated branches against the free ones to avoid hold repair on those paths.
 
-A second gate in ``dpd_config`` clocks the hold registers of the decoder. Its enable is ``valid & config`` of the stage-10 slot, which is true only when a configuration word enters the decoder.
+A second gate in ``dpd_config`` clocks the hold registers of the decoder. Its enable is ``valid & config`` of the stage-10 slot, which is true only when a configuration word enters the decoder. ``dpd_config`` and each ``dpd_lane`` take ``scan_en`` as a port for the test enable of their gate.
 
-``scan_en`` drives the test enable of all gates and holds them open during shift. No register behind a gate is reset. If a gated register ever needs a reset, its gate enable must include ``rst``, because a synchronous reset acts only on an edge that the gate lets through.
+``scan_en`` drives the test enable of all seven gates and holds them open during shift. No register behind a gate is reset. If a gated register ever needs a reset, its gate enable must include ``rst``, because a synchronous reset acts only on an edge that the gate lets through.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder would put the macros on a tree of their own, clocked well ahead of the registers, which costs hold buffers on every macro input. The clock pins of the eight macros are therefore taken off ``dpd_clk`` before the tree is built. Once the register tree stands, each macro clock gets a leaf buffer of its own. The buffer copies the nearest leaf buffer of the register tree, stands beside it (4 to 12 um from the macro pin) and hangs on the same branch, so the macro is clocked with the registers around it. A macro clock pin loads 25 fF, about fifty register clock pins, and on a shared leaf it slowed the edges of that leaf's registers to 57.7 ps of the 60 ps allowed (``runs/06-macro-clocks.rst``).
+
+The tree is built with a skew bound of 30 ps (``CLOCK_SKEW_PS`` in ``flow/flow.mk``), and its wires are estimated as M5 wires. The constraints are read again against the built tree before timing repair, because the port budgets count from the mean clock arrival at the registers. tools/ holds the option that passes the bound to the tree builder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Mean insertion delay, pin to register clock pins (ps)
+     - 257.8
+     - 183.4
+     - 141.5
+   * - Earliest to latest clock pin (ps)
+     - 253.3 to 278.4
+     -
+     - 136.3 to 156.7
+   * - Port registers, farthest from the mean arrival (ps)
+     - 6.3
+     - 5.3
+     - 6.0
+   * - Clock slew at the register clock pins (ps)
+     -
+     - 26.4
+     -
+
+The insertion, port-register and slew figures come from the sign-off of the frozen design (``runs/signoff.csv`` and its report), which also reports 16.4 ps of clock skew. The earliest and latest arrivals come from ``scripts/clock_report.tcl`` on the same layout with the flow's parasitics, over 6,328 clock pins. Sign-off allows 5% of the period (40.7 ps) between a port register and the mean arrival, and 60 ps of clock slew at TT.
 
 Scan
 ----
 
-The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. The ports are declared in the RTL with ``scan_out`` tied low, so that the RTL and the abstract agree. Synthesis maps each register to a plain flop with a scan equivalent. After the floorplan, a script swaps each flop for the LVT scan flop, and after global placement the chains are stitched by location into 16 chains of about equal length.
+The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. The ports are declared in the RTL with ``scan_out`` tied low, so that the RTL and the abstract agree. Synthesis maps each register to a plain LVT flop with a scan equivalent. After the floorplan, a script swaps each flop for the scan flop of the same size and threshold voltage. After global placement the flops are cut into 16 strips of equal count from west to east, and each chain runs north along the west half of its strip and back south along the east half, so that it starts and ends near its pins on the south edge. The 6,320 flops make chains of 394 to 396 flops.
 
-The ASAP7 scan flop has only an inverting output (QN), and each flop in a chain inverts the data. The scan shift simulation allows for the parity of the length of each chain.
+The ASAP7 scan flop has only an inverting output (QN), and each flop in a chain inverts the data. The scan shift simulation (``scripts/scan_shift.py``) allows for the parity of the length of each chain, and all 16 chains flush on the routed netlist.
 
 No chain ends on the first stage of the reset synchronizer, because the clock-domain crossing check at sign-off rejects a chain that does. The stitch places the two synchronizer flops next to each other, first stage then second, so that the first stage drives only the second.
 
-``scan_en`` fans out to all scan flops and clock gates and is given a separate buffer tree. It is timed only in ``shift`` at 10 ns.
+``scan_en`` fans out to all scan flops and clock gates through a buffer tree of its own, which the chain script builds (five levels, at most 26 loads a buffer). It is timed only in ``shift`` at 10 ns.
 
 Floorplan
 ---------
@@ -306,11 +420,19 @@ The outline is a rectangle of 1.4 to 1. The core holds the cells and the macros 
 
    W x H = (cell area + macros x 361.2 um^2) / 0.53,   W = 1.4 H
 
-One ``fakeram7_128x64`` is 16.72 by 21.6 um (361.2 um²). The cell area is the synthesized area with each flop counted as the scan flop that replaces it after the floorplan. The scan flop is 1.35 by 0.27 um against 1.08 by 0.27 um for the plain flop. Each flop grows by 0.073 um² in the swap. The edge margin of the floorplan script is left out below.
+One ``fakeram7_128x64`` is 16.72 by 21.6 um (361.2 um²). The cell area is the synthesized area with each flop counted as the scan flop that replaces it after the floorplan. The scan flop is 1.35 by 0.27 um against 1.08 by 0.27 um for the plain flop, so each flop grows by 0.073 um² in the swap. Up to the freeze the floorplan sized the core from the netlist that it read, with the utilization scaled so that the core held the swapped netlist at 53%. With the frozen netlist at ``LANES`` = 6 (5,265 um² of cells, 6,320 flops and eight macros) the outline comes out as follows:
 
-With the plan's estimate of about 5,500 um² of cells and six macros, the core is about 14,470 um², or 142 by 102 um. The outline is fixed at RTL freeze from the first synthesis at the chosen ``LANES``. Until then these sizes are the plan's estimate.
+::
 
-The 20 by 20 um keep-out takes 400 um² of the core, which raises the density of the remaining area to about 54.5% at the estimate.
+   cells after the swap   5,265 + 6,320 x 0.073   =  5,726 um^2
+   cells and macros       5,726 + 8 x 361.2       =  8,615 um^2
+   core at 53%            8,615 / 0.53            = 16,255 um^2, or 150.85 x 107.75 um
+   core on the row grid   150.822 x 107.460 um    = 16,207 um^2 (398 rows of 0.27 um)
+   die                    152.851 x 109.753 um    = 16,776 um^2
+
+The die adds a margin of about 1 um on each side of the core. Its ratio is 1.393, and the ratio of the core is 1.404. The floorplan then holds 5,759 um² of cells, a little more than the sizing figure, and ``scripts/utilization.tcl`` measures 53.4% at the floorplan, 54.4% after placement and 56.3% in the routed layout, fillers left out. The tap cells add 0.5 points. The freeze fixed this outline, and ``flow/config.mk`` now gives the die and the core directly (``DIE_AREA``, ``CORE_AREA``), so a later netlist does not move it (section RTL freeze).
+
+The 20 by 20 um keep-out takes 400 um² of the core, which raises the density of the remaining area at the floorplan to 54.7%.
 
 Regions
 ~~~~~~~
@@ -329,100 +451,127 @@ Regions
      - between the columns: address and write-data registers, table-write decoder and its hold registers, bank and bypass multiplexers, read-data registers, and the hold buffers of the macro inputs
    * - East zone
      - static and lane multipliers with their bit-sliced product columns, the adder tree, and the output registers at the pins
-   * - Strips
-     - rows above and below the macro band that carry data from the west zone to the east zone
+   * - North strip
+     - rows above the macro band that carry data from the west zone to the east zone
    * - North-east corner
      - 20 by 20 um keep-out for the thermal and process monitor of the chain
 
-The split of width between the west and east zones is set from the density map of the first placement.
+The west zone takes 0.15 of the width that the band leaves free (``DPD_WEST_SHARE`` in ``flow/config.mk``), which was set from the density maps of the first placements. The share of 0.29 that the cell areas gave left the west zone at 35% density against 55% in the east, because the basis terms pull their logic towards the lanes. In the frozen floorplan the west zone has 14.3 um of rows beside the band and the east zone 81.0 um.
 
 Macro columns
 ~~~~~~~~~~~~~
 
 Bank 0 of all tables sits in the west column, mirrored so that its pins face east. Bank 1 sits in the east column with its pins facing west. The two banks of a table are at the same height and face the same address, data and read-data registers across the channel. The static table sits at the top of each column, with the kernel pairs below it in pair order. The macros are only mirrored, not rotated, because their pins are on M4, which runs horizontally, and a rotated macro would present its pins along a horizontal edge.
 
-The channel between the columns keeps at least 14 um of rows, with a halo of 2 um on each macro side. Rows narrower than 14 um beside a macro get no tap cells, and the same minimum applies to the strips. The band is therefore 2 x 16.72 + 2 + 14 + 2 = 51.4 um wide, about 52 um for any ``LANES``, and the 53% bound sets the outline, not the macros.
+The macros of a column stand 0.96 um apart (``DPD_MACRO_GAP``, 20 M4 tracks). The lowest read-data pin lies 48 nm above the bottom edge of a macro, and with the macros abutted its access wire ran into the macro below and left spacing and short markers (``runs/04-macro-gap.rst``).
 
-At ``LANES`` = 4 the channel needs about 330 um² of cells (an estimate): about 340 flops in the stage-11, read-data and hold registers, the bank and bypass multiplexers, and about five hold buffers for each of the 73 inputs of each macro. It has 14 by 64.8 um, about 900 um², of rows beside the columns and stays below 40% full.
+The channel between the columns keeps at least 14 um of rows, with a halo of 2 um on each macro side. Rows narrower than 14 um beside a macro get no tap cells, and the same minimum applies to the strip. Macro corners sit on a 48 nm grid, which puts the M4 pins on their tracks.
 
-The macros block only M1 to M4. Data from the west reaches the east zone through the strips and over the macros on M5 to M7.
+::
 
-Strips
-~~~~~~
+   gap between columns   14 + 2 x 2 + 2 x 0.054   = 18.108 um, 18.128 um on the 48 nm grid
+   rows in the channel   18.128 - 2 x 2           = 14.13 um, 14.09 um on the site grid
+   macro band            2 x 16.72 + 18.128       = 51.57 um wide
 
-A column holds one macro for the static table and one for each kernel pair, 21.6 um each, and the macros of a column abut. The columns are centred vertically while that leaves at least 14 um of rows in both strips, and placed flush with the south core edge when it does not.
+The band width does not depend on ``LANES``, so the 53% bound sets the outline, not the macros. In the routed layout the channel rows (14.09 by 89.3 um, 1,259 um²) hold 818 um² of cells, which makes them 65% full. 598 of the 2,092 hold buffers of the block are among them.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 16 18 20 34
+The macros block only M1 to M4. Data from the west reaches the east zone through the north strip and over the macros on M5 to M7.
 
-   * - ``LANES``
-     - Macros a column
-     - Column height (um)
-     - Placement
-     - Strips at the plan's estimate
-   * - 2
-     - 2
-     - 43.2
-     - centred
-     - about 27 um each, core about 97 um high
-   * - 3, 4
-     - 3
-     - 64.8
-     - centred
-     - 18.4 um each, core 101.7 um high
-   * - 5, 6
-     - 4
-     - 86.4
-     - flush with the south edge
-     - one strip of 19.9 um to the north, core about 106 um high
+Strip
+~~~~~
 
-The strip widths include the 2 um halo above or below the column. Centred columns of four macros would leave only about 10 um above and below, which is why the columns move south at 5 and 6 lanes. The floorplan script chooses the placement from the strip widths, which gives the table above at the plan's estimate, and the floorplan check fails on any strip or channel with less than 14 um of rows. Note that four macros a column need a core at least 86.4 + 2 + 14 = 102.4 um high. At 53% that takes at least about 4,900 um² of cells. With less, the strip rule sets the core and utilization falls below 53%.
+A column holds one macro for the static table and one for each kernel pair. At ``LANES`` = 6 that is four macros a column. The floorplan script centres the columns vertically while that leaves at least 14 um of rows above and below them, and otherwise places them flush with the south core edge. In the frozen floorplan they rest on the south edge:
+
+::
+
+   column height          4 x 21.6 + 3 x 0.96             = 89.28 um
+   centred, each strip    (107.46 - 89.28) / 2 - 2        =  7.09 um, under 14 um
+   on the south edge      107.46 - 0.024 - 89.28 - 2      = 16.16 um of rows to the north
+
+The 0.024 um is the step from the core edge to the 48 nm grid. ``scripts/check_floorplan.tcl`` fails on any strip or channel with less than 14 um of rows. On the placed layout of the frozen design it measures 16.16 um in the north strip and 14.09 um in the channel.
 
 Keep-out
 ~~~~~~~~
 
-The rows under the 20 by 20 um north-east corner are cut before the tap cells and the power grid are made, so that no followpin or via stack enters it. A placement blockage and routing blockages on M1 to M7 cover the corner. Only the M8 and M9 straps cross it.
+The rows under the 20 by 20 um north-east corner are cut before the tap cells and the power grid are made, so that no followpin or via stack enters it. The rows stop two row heights short of the corner, because a rail that ends closer sits within the spacing of the M1 and M2 blockages, and the grid then leaves the cells beneath it without that rail. A placement blockage and routing blockages on M1 to M7 cover the corner. Only the M8 and M9 straps cross it. In the frozen floorplan the corner runs from (132.851, 89.753) to (152.851, 109.753) um.
 
 Pins
 ~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 48 40
+   :widths: 12 44 44
 
    * - Edge
      - Pins
      - Placement
    * - West
      - ``dpd_clk``, ``in_valid``, ``in_config``, ``in_frame``, ``in_i[15:0]``, ``in_q[15:0]`` (36 pins)
-     - bit order, ``dpd_clk`` at mid-height
+     - on M4, bit order, ``dpd_clk`` at mid-height and the inputs packed round it at 1.2 um, so that the input registers stay beside their pins
    * - East
      - ``out_valid``, ``out_i[15:0]``, ``out_q[15:0]`` (33 pins)
-     - bit order, south of the keep-out, about 80 um of edge
+     - on M4, bit order, spread at 2.64 um below the keep-out
    * - South
      - ``rst_n``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]`` (34 pins)
-     - bit order, on either side of the macro band when the columns rest on the south edge
+     - on M5, each ``scan_in[k]`` beside ``scan_out[k]`` in bit order, ``rst_n`` and ``scan_en`` in the middle, 2.86 um apart, clear of the macro band that rests on the edge
    * - North
      - none
      -
 
-The supply pins are the M9 straps (next section).
+The supply pins are the M9 straps (section Power grid). The integration notes give the pin positions.
 
 Bit-sliced placement
 ~~~~~~~~~~~~~~~~~~~~
 
-The slice script places the registers of the static multipliers, of each lane and of the adder tree in bit-ordered columns, one column group for each lane, aligned to the east pins. The rest of the logic is placed around them. After routing, the floorplan check confirms that each scripted register sits within 2 um of its slot and in bit order.
+The slice script (``flow/scripts/slices.tcl``) places the product registers of the static multipliers and of each lane, and the registers of the adder tree, in bit-ordered columns, one column group for each lane, aligned to the east pins. The rest of the logic is placed around them. After routing, the slice check (``scripts/slice_check.tcl``) confirms that each of the 749 scripted registers sits within 2 um of its slot and in bit order. In the routed frozen design the farthest is 0.000 um from its slot.
 
 Power grid
 ----------
 
-Cells take VDD and VSS from the M1 and M2 followpins of their rows. Straps run only on M8 (horizontal) and M9 (vertical), and M3 to M7 stay free for signals. Via stacks join the M9 straps to the followpins and to the M4 supply stripes of the macros. The supply pins of the block are its M9 straps, where the SoC grid connects. There is no via stack in the keep-out, because its rows are cut.
+Cells take VDD and VSS from the M1 and M2 followpins of their rows. Straps run only on M8 (horizontal) and M9 (vertical), and M3 to M7 stay free for signals. The supply pins of the block are its M9 straps, where the SoC grid connects. There is no via stack in the keep-out, because its rows are cut.
 
-Static IR drop is held to 3% of 0.63 V, 18.9 mV on each rail, at the SS corner. Each macro is taken as read in each cycle at 0.9 mW, 1.43 mA at 0.63 V, which is 8.6 mA for six macros and 11.4 mA for eight. The macro figure rests on the typical-only SRAM model and is an estimate. The current of the logic comes from the activity of the sustained workload run.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Layer
+     - Grid as built
+   * - M1, M2
+     - followpins on every row, 18 nm wide
+   * - M8
+     - straps 0.12 um wide, VDD and VSS 5.4 um apart, so each net repeats every 10.8 um, each strap centred between two rails
+   * - M9
+     - straps 1.2 um wide and 1.5 um apart, each net repeating every 5.4 um, 28 straps for each net over the full height of the die, all of them pins
+   * - Via stacks
+     - from the M2 rails to M9 and from the M4 supply stripes of the macros to M9, two columns of cuts 0.114 um apart
+
+The M8 straps sit between rails, because a strap over a rail cuts the rails beneath it off from M9. Two columns of cuts keep each stack narrow, so that it takes few M3 to M7 tracks under the wide M9 straps. In the stacks over the macros, a full-width stack under a 1.2 um strap left M7 pads wider than the 0.64 um that M7 allows across its direction, and run 05 had 57 such markers. The M9 pitch of 5.4 um a net comes from the same run. At 10.8 um a row of the 14 um channel reached one stack of VSS near its east end, and the clock buffers at its west end dropped 3.18% (``runs/05-power-grid.rst``). At 5.4 um every rail meets a stack of its net within 2.7 um.
+
+Static IR drop is held to 3% of 0.63 V, 18.9 mV on each rail, at the SS corner. Each macro is taken as read in each cycle at 0.9 mW, 1.43 mA at 0.63 V, which is 11.4 mA for the eight macros. The current of the logic comes from the activity of the sustained workload run. The analysis feeds each net over its 28 M9 straps along their whole length, because that is where the SoC grid lands on the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Rail
+     - Static drop
+     - Budget
+     - Worst point
+   * - VDD
+     - 0.74% (4.64 mV)
+     - 3% (18.9 mV)
+     - at a kernel macro, ``gen_pair[0].u_kernel_bank0``
+   * - VSS
+     - 0.92% (5.82 mV)
+     - 3% (18.9 mV)
+     - in the channel, at (36.4, 67.5) um
+
+The figures come from the sign-off of the frozen design (``runs/signoff.csv``), with 61.1 mW on the workload at SS. The macro figures rest on the typical-only SRAM model, so the drop and the power are estimates. The drop is measured from the M9 pins of the block. In the SoC the drop of the SoC grid up to those pins adds to it, and the chip team must share the 3% between the two levels. With the block at 0.92%, the SoC grid may drop at most 2.08% at the block's pins.
 
 Timing budget
 -------------
+
+``dpd`` is the only level and contains no hardened sub-block, so the sign-off timing of its flat layout is already its flat timing and no timing crosses a hierarchy boundary.
 
 Ports
 ~~~~~
@@ -443,55 +592,64 @@ Port delays count from the mean clock arrival at the registers of the block.
      - 379 ps
      - 813.8 ps period, less 410 ps outside and 25 ps uncertainty
 
-Neither budget is tight for a register at the pin, and that is the point. The input registers sit at the west pins with no logic ahead of them, and the output registers sit at the east pins with no logic behind them. The margin then covers the setup, clock to output and wire of the register, and any offset of its clock from the mean arrival, at both corners. The minimum input and output delays are 0. Hold at the input registers also needs their clock close to the mean arrival.
+Neither budget is tight for a register at the pin, and that is the point. The input registers sit at the west pins with no logic ahead of them, and the output registers sit at the east pins with no logic behind them. Each port has one buffer at its pin, which sign-off requires. The margin then covers the buffer, the setup, clock to output and wire of the register, and any offset of its clock from the mean arrival, at both corners. The minimum input and output delays are 0. Hold at the input registers also needs their clock close to the mean arrival. The integration notes give the measured slack at each group of ports.
 
 Macros
 ~~~~~~
 
-The macros have a typical view only, so they carry a 10% derate. Their clock to output of 218 ps becomes about 240 ps. The read stage then has 813.8 - 25 - 50 - 240 = about 500 ps for the bank multiplexer, the bypass force, the wire to the read-data registers and their setup, which is ample. Each macro input has 50 ps of setup and 50 ps of hold. All macro figures rest on the typical-only model and are estimates.
+The macros have a typical view only, so they carry a 10% derate. Their clock to output of 218 ps becomes about 240 ps. The read stage then has 813.8 - 25 - 50 - 240 = about 500 ps for the bank multiplexer, the bypass force, the wire to the read-data registers and their setup. At sign-off of the frozen design the read stage has 364 ps of setup slack at SS and the macro inputs 312 ps. Each macro input has 50 ps of setup and 50 ps of hold. All macro figures rest on the typical-only model and are estimates.
 
 Hold
 ~~~~
 
-Hold is checked at the FF corner with 8 ps of uncertainty. Between flops it is met by placement and a few buffers. At the macro inputs, the 50 ps hold and 8 ps uncertainty face a clock to output of only about 30 ps from the stage-11 registers at FF. The difference comes from hold buffers on each input. The channel keeps room for about five buffers an input.
+Hold is checked at the FF corner with 8 ps of uncertainty. Between flops it is met by placement and a few buffers. At the macro inputs, the 50 ps hold and 8 ps uncertainty face a clock to output of only about 30 ps from the stage-11 registers at FF, and the difference comes from hold buffers on each input. Timing repair inserted 2,092 hold buffers in the frozen design, 1,536 after the clock tree and 556 after global routing, which includes those on the shift paths. The worst hold slack at FF is 7.8 ps, from ``u_tables.wdata_r[24]`` to the write-data input of ``gen_pair[2].u_kernel_bank1``.
 
 Size
 ----
 
-The plan estimates the cell count of each unit at ``LANES`` = 4. The first synthesis replaces these figures.
+The plan estimated the cell count of each unit at ``LANES`` = 4. The table sets the estimate beside the synthesis of the frozen RTL at ``LANES`` = 6 (``build/synth/modules.txt`` from ``make synth``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 25 30
+   :widths: 34 24 18 24
 
    * - Unit
-     - Cells, plan's estimate
-     - First synthesis
+     - Instances
+     - Plan's estimate, ``LANES`` = 4
+     - Synthesis, ``LANES`` = 6
    * - Magnitude
+     - ``u_magnitude``
      - 4,000
-     - not yet measured
+     - 2,465
    * - Basis
+     - ``u_basis``
      - 5,000
-     - not yet measured
+     - 5,219
    * - Static path
+     - ``u_static``
      - 8,500
-     - not yet measured
-   * - Four lanes
-     - 9,500
-     - not yet measured
+     - 8,038
+   * - Lanes
+     - ``gen_lane[*].u_lane``
+     - 9,500 (four)
+     - 13,872 (six of 2,312)
    * - Tables, configuration, alignment, output
+     - ``u_tables`` (eight macros included), ``u_config``, ``u_select``, ``u_output``, ``u_reset_sync``, top level
      - 6,000
-     - not yet measured
+     - 4,050
    * - Total
+     -
      - 33,000
-     - not yet measured
+     - 33,644
 
-The total falls short of the specification's estimate of 48,000 cells. ASAP7 maps to small cells, and the first synthesis decides. The floorplan above uses the plan's estimate of about 5,500 um² of cells. The six macros add 2,167 um².
+The frozen netlist has 6,320 registers and 8,017 um² of cells and macros. Its cells are 34.8% LVT, 57.9% RVT and 7.3% SLVT. Sign-off counts 33,606 cells with buffers and ties left out. The count fell from 34,218 when the basis unit stopped keeping its own copy of x(n) and took the registers of the top instead, which removed 372 flops with the same results.
+
+The macros add 2,889 um². The floorplan above is derived from these figures.
 
 LANES
 -----
 
-``LANES`` is set after the first synthesis, within 2 to 6, to the value whose cell count is nearest 48,000. The outline is then derived from that synthesis and fixed at RTL freeze. Throughput stays at one sample a cycle and the latency stays at 19 cycles for all values.
+``LANES`` is set within 2 to 6 to the value whose cell count is nearest the specification's estimate of 48,000 cells. The first synthesis gave 28,895 cells at ``LANES`` = 4 and 34,218 at 6 (``runs/01-first-synthesis.rst``). A lane costs about 2,300 cells, so even the largest accepted value stays below the estimate, and ``LANES`` was set to 6. The frozen design has about 33,600 cells. ASAP7 maps the multipliers to fewer cells than the plan assumed, and no logic was added to reach a size. Throughput stays at one sample a cycle and the latency stays at 19 cycles for all values.
 
 .. list-table::
    :header-rows: 1
@@ -507,34 +665,34 @@ LANES
      - 1
      - 4
      - 2
-     - 43.2
+     - 44.16
      - 3
    * - 3
      - 2
      - 6
      - 3
-     - 64.8
+     - 66.72
      - 4
    * - 4
      - 2
      - 6
      - 3
-     - 64.8
+     - 66.72
      - 5
    * - 5
      - 3
      - 8
      - 4
-     - 86.4
+     - 89.28
      - 6
    * - 6
      - 3
      - 8
      - 4
-     - 86.4
+     - 89.28
      - 7
 
-These change together with ``LANES``:
+The column heights include the 0.96 um between macros. These change together with ``LANES``:
 
 * the number of kernel pairs, ceil(``LANES``/2), and with it the macro count and the column height
 * the placement of the columns and the outline
@@ -544,11 +702,52 @@ These change together with ``LANES``:
 
 The select packet keeps its format, and the fields of lanes that the block does not have are ignored.
 
-At the plan's estimate of about 2,400 cells a lane, even ``LANES`` = 6 comes to about 38,000 cells. The rule would then choose 6, with four macros a column and the columns on the south edge, unless the first synthesis comes out larger than the estimate.
+RTL freeze
+----------
+
+The RTL is frozen at commit ``f07e236``, the commit that ``git log -1 --format=%h -- rtl/`` gives. The freeze fixes the outline at the die of the routed layout of that commit (``DIEAREA`` of ``6_final.def``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Die width
+     - 152.851 um
+   * - Die height
+     - 109.753 um
+   * - Die area
+     - 16,775.9 um²
+
+A later change to ``rtl/`` needs a reason from a report, a review or a failing test. You must record that reason in the commit message and in the record of the run that follows the change in ``runs/``.
 
 Verification
 ------------
 
 The reference model is bit-exact and written from the interface specification. The self-checking testbench compares the RTL and the netlists with the model, and its runs are listed in the design review. The sustained workload run prints ``FIGURE samples_per_cycle R`` over a stream with a sample in each cycle. Each run that carries samples prints ``FIGURE latency_cycles N``, counted from the edge that loads a sample into the input register to the edge that loads its result into the output register. The locked limits hold both as goals, and a missing line fails.
 
-The project's scripts check the targets that sign-off does not measure: the SLVT share, utilization, the slice positions, the scan shift simulation, the four-state reset simulation, and the floorplan and scan check in CI.
+The project's scripts check the targets that sign-off does not measure. The table gives their results on the frozen design, beside the sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Result on the frozen design
+   * - Sign-off
+     - SIGNOFF PASS, 28 checks passed, latency 19 cycles, 1 sample a cycle
+   * - SLVT share (``scripts/vt_share.tcl``)
+     - 10.4% of 39,604 cells, limit 35%
+   * - Utilization (``scripts/utilization.tcl``)
+     - 53.4% at the floorplan for the starting 53%
+   * - Clock report (``scripts/clock_report.tcl``)
+     - tree reaches 6,328 clock pins
+   * - Slice check (``scripts/slice_check.tcl``)
+     - 749 registers within 2 um of their slots and in bit order
+   * - Floorplan and scan check (``scripts/check_floorplan.tcl``)
+     - passes on the placed layout
+   * - Scan shift simulation (``scripts/scan_shift.py``)
+     - 16 chains of 394 to 396 flops flush as traced
+   * - Four-state reset simulation (``scripts/reset_check.py``)
+     - outputs known and zero from the second edge of reset on the RTL and both netlists
