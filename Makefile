@@ -208,6 +208,9 @@ reset-check: $(SYNTH_NETLIST)
 		--out $(BUILD)/reset-check/rtl $(SIM_MODELS) $(RTL)
 	python3 scripts/reset_check.py --simulator '$(call simulate,reset_check_tb,1ns/1ps,,,)' \
 		--out $(BUILD)/reset-check/synth $(SIM_MODELS) $(SYNTH_NETLIST)
+	@test -f $(SCAN_NETLIST) || { echo "reset-check: $(SCAN_NETLIST) is missing"; exit 1; }
+	python3 scripts/reset_check.py --simulator '$(call simulate,reset_check_tb,1ns/1ps,,,)' \
+		--out $(BUILD)/reset-check/final $(SIM_MODELS) $(SCAN_NETLIST)
 
 scan-check:
 	@test -f scripts/scan_shift.py || { echo "scan-check: scripts/scan_shift.py is missing"; exit 1; }

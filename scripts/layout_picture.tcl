@@ -14,10 +14,14 @@ read_lef $lef/fakeram7_128x64.lef
 read_def $::env(PICTURE_DEF)
 
 # Draw cells, macros, pins and the keep-out without the supply nets
+set width 1200
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
 set hidden [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
-save_image -width 1200 {*}$hidden $out/layout.png
+save_image -width $width {*}$hidden $out/layout.png
 puts "layout_picture: wrote $out/layout.png"
 
 # Draw the placement density over it
-save_image -width 1200 {*}$hidden -display_option {{Heat Maps/Placement Density} true} $out/density.png
+save_image -width $width {*}$hidden -display_option {{Heat Maps/Placement Density} true} $out/density.png
 puts "layout_picture: wrote $out/density.png"
