@@ -40,8 +40,9 @@ CHECKS_DIR := $(BUILD)/checks
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/views.mk
 
-all: cases sim synth equiv layout
+all: cases sim synth equiv layout views
 
 .PHONY: all cases sim synth equiv placed layout placed-netlist placed-check placed-equiv placed-floorplan \
 	signoff-early tools-present signoff-ci ci signoff checks vt-share utilization clock-report slice-check \

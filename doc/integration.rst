@@ -34,13 +34,13 @@ Views
      - the script that places the bit-sliced registers of the multipliers and the adder tree
      - ``flow/scripts/slices.tcl``
    * - LEF
-     - not built yet
-     -
+     - abstract with the signal pins, M1 to M7 obstructed outside the keep-out, VDD and VSS pins on M8 and M9
+     - ``build/views/dpd.lef``
    * - Liberty SS, Liberty FF
-     - not built yet
-     -
+     - timing models of the routed block, one corner each
+     - ``build/views/dpd_ss.lib``, ``build/views/dpd_ff.lib``
 
-The Makefile does not build the LEF abstract or the Liberty timing models yet. Until it does, the block cannot be placed and timed as a hard macro from the outputs of this repository alone, and the pin positions, obstructions and insertion delay on this page stand in for them. When the Liberty views are built, the macro arcs inside them will be estimates, because the SRAM macros have only a typical timing model.
+``make views`` collects every view under ``build/views/`` (``dpd.lef``, ``dpd_ss.lib``, ``dpd_ff.lib``, ``dpd.v``, ``dpd.gds``, ``dpd.def``, ``dpd.spef`` and ``dpd.sdc``, the last a copy of the functional SDC). Each Liberty model is written in a session of its own, from the functional SDC without its ``set_driving_cell`` lines, so that the fast view carries fast delays and no driver is counted into its arcs. It takes the sign-off parasitics of its corner when they are newer than the routed database, and the flow's SPEF otherwise. The models include the block's derates but not the clock uncertainty, so time the SoC with your own derate and uncertainty, and with propagated clocks. ``rst_n`` has a setup arc and no hold arc, because its hold check is waived at the synchronizer. The macro arcs inside the models are estimates, because the SRAM macros have only a typical timing model.
 
 The kit provides the SRAM macro as an abstract only, so the GDS holds no layout inside the macro outlines. The SDC files are the constraints of the repository and are not built. They take the mean clock arrival from the helper that the sign-off command installs. The flow also writes ``6_final.sdc``, its own variant with ``scan_en`` left free for hold repair. Do not use it to time the block in the SoC. The sign-off extracts its own parasitics for each corner into ``build/signoff/full/parasitics/``, and its timing rests on those, not on the flow's SPEF.
 
@@ -110,7 +110,7 @@ The 20 by 20 um corner at the north-east of the block, from (132.851, 89.753) to
 Clock and latency
 -----------------
 
-``dpd_clk`` is the only clock. It runs at 1228.8 MHz in function and at up to 100 MHz in scan shift. Until the Liberty views carry the insertion delay, balance the SoC clock at the block's pin with the figures below.
+``dpd_clk`` is the only clock. It runs at 1228.8 MHz in function and at up to 100 MHz in scan shift. The Liberty models carry the insertion delay. The figures below are those of the sign-off.
 
 .. list-table::
    :header-rows: 1
