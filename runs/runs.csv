@@ -6,3 +6,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 05,2026-12-20,a3616d4-dirty,final,10.9,0.0,8.5,0,0,9322,0.96 um between the macros of a column; sign-off failed ir (VSS 3.18%) and drc (57 M7.W.2 markers)
 06,2026-12-20,a3616d4-dirty,final,16.9,0.0,7.6,0,0,9314,M9 straps every 5.4 um for each net and two cut columns in the macro stacks; SIGNOFF PASS with setup +21.7 ps and hold +7.5 ps
 07,2026-12-20,a3616d4-dirty,final,18.6,0.0,9.3,0,0,9306,each macro clock on a leaf buffer of its own; SIGNOFF PASS with setup +26.6 ps and hold +9.1 ps and clock slew 26.0 ps
+08,2026-12-20,f07e236,final,14.5,0.0,7.8,0,0,9118,RTL freeze: basis fed from the top's pipeline and shared adder trees (33644 cells); SIGNOFF PASS with setup +14.5 ps and hold +7.8 ps
+09,2026-12-20,f289be2,final,14.5,0.0,7.8,0,0,9118,outline set directly at the frozen 152.851 x 109.753 um; same layout; SIGNOFF PASS recorded in runs/signoff.csv
