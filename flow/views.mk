@@ -7,7 +7,7 @@ views_sdc := $(VIEWS_DIR)/$(TOP)_views.sdc
 signoff_parasitics := $(BUILD)/signoff/full/parasitics
 kit_corner_ss := SS
 kit_corner_ff := FF
-inputs_views := flow/views.mk flow/scripts/abstract.tcl flow/scripts/timing_model.tcl $(FUNC_SDC)
+inputs_views := flow/views.mk flow/scripts/abstract.tcl flow/scripts/timing_model.tcl scripts/kit.tcl $(FUNC_SDC)
 
 .PHONY: views
 

@@ -54,12 +54,8 @@ close $file
 
 # Load the layout
 puts "check_floorplan: reading $def_file"
-set lef $::env(FLOW_HOME)/platforms/asap7/lef
-read_lef $lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $lef/fakeram7_128x64.lef
+source [file join [file dirname [info script]] kit.tcl]
+read_kit_lefs
 read_def $def_file
 
 set block [ord::get_db_block]

@@ -23,25 +23,12 @@ foreach file $spef_files {
 
 # Load the kit with the SS and FF libraries
 puts "clock_report: reading $def_file"
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram7_128x64.lef
-
-# Quiet the warnings that the kit's libraries always give
-suppress_message STA 1111
-suppress_message STA 1212
+source [file join [file dirname [info script]] kit.tcl]
+read_kit_lefs
 
 define_corners slow fast
 foreach corner {slow fast} kit_corner {SS FF} {
-  foreach vt {LVT RVT SLVT} {
-    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-      read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_${date}.lib*]
-    }
-  }
-  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_128x64.lib
+  read_kit_libraries $kit_corner -corner $corner
 }
 
 # Read the layout quietly, because reading it lists hundreds of library cells as lacking a LEF view
@@ -73,7 +60,7 @@ if {[llength $spef_files]} {
   read_spef -corner fast $fast_spef
 } else {
   puts "clock_report: no parasitics given, so wires are estimated from the placement"
-  source $platform/setRC.tcl
+  source $kit_platform/setRC.tcl
   estimate_parasitics -placement
 }
 

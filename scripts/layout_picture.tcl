@@ -1,16 +1,12 @@
 # Layout picture
 
-set lef $::env(FLOW_HOME)/platforms/asap7/lef
 set out $::env(PICTURE_DIR)
 file mkdir $out
 
 # Load the layout
 puts "layout_picture: reading $::env(PICTURE_DEF)"
-read_lef $lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $lef/fakeram7_128x64.lef
+source [file join [file dirname [info script]] kit.tcl]
+read_kit_lefs
 read_def $::env(PICTURE_DEF)
 
 # Draw cells, macros, pins and the keep-out without the supply nets

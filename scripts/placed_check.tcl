@@ -31,23 +31,10 @@ foreach file [list $def_file $sdc_file] {
 
 # Load the kit with the SS libraries
 puts "placed_check: reading $def_file"
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram7_128x64.lef
+source [file join [file dirname [info script]] kit.tcl]
+read_kit_lefs
 
-# Quiet the warnings that the kit's libraries always give
-suppress_message STA 1111
-suppress_message STA 1212
-
-foreach vt {LVT RVT SLVT} {
-  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_${date}.lib*]
-  }
-}
-read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
+read_kit_libraries SS
 
 # Read the layout quietly, because reading it lists hundreds of library cells as lacking a LEF view
 utl::redirectStringBegin

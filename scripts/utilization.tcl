@@ -16,12 +16,8 @@ foreach file [list $floorplan {*}$stages] {
 }
 
 # Load the libraries
-set lef $::env(FLOW_HOME)/platforms/asap7/lef
-read_lef $lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $lef/fakeram7_128x64.lef
+source [file join [file dirname [info script]] kit.tcl]
+read_kit_lefs
 
 # Measure one layout as {utilization cells macros taps core}, areas in um2
 # Cells and macros count against the core, as when the floorplan sized it. Taps, fillers and decaps come later

@@ -14,12 +14,8 @@ if {$def_file eq "" || ![file isfile $def_file]} {
 
 # Load the layout
 puts "vt_share: reading $def_file"
-set lef $::env(FLOW_HOME)/platforms/asap7/lef
-read_lef $lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $lef/fakeram7_128x64.lef
+source [file join [file dirname [info script]] kit.tcl]
+read_kit_lefs
 if {[catch {read_def $def_file} message]} {
   finish 0 "cannot read $def_file: $message"
 }

@@ -2,21 +2,12 @@
 
 set_thread_count $::env(THREADS)
 
-# Quiet the kit's usual warnings
-suppress_message STA 1111
-suppress_message STA 1212
-
 # Read one corner's libraries
 # With both corners loaded, the fast corner's model gets the slow clock-to-output.
 set corner $::env(CORNER)
-set platform $::env(FLOW_HOME)/platforms/asap7
 puts "timing_model: reading the $corner libraries"
-foreach vt {LVT RVT SLVT} {
-  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib*]
-  }
-}
-read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
+source [file join [file dirname [info script]] .. .. scripts kit.tcl]
+read_kit_libraries $corner
 
 # Read layout and parasitics
 read_db $::env(ODB_FILE)

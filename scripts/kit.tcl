@@ -1,0 +1,27 @@
+# ASAP7 views for the checks
+
+set kit_platform $::env(FLOW_HOME)/platforms/asap7
+
+# Read the technology, the cells and the SRAM abstract
+proc read_kit_lefs {} {
+  global kit_platform
+  read_lef $kit_platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $kit_platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $kit_platform/lef/fakeram7_128x64.lef
+}
+
+# Read one corner's cell and SRAM libraries
+# kit_corner is SS, TT or FF; further words go to read_liberty, for example -corner slow.
+proc read_kit_libraries {kit_corner args} {
+  global kit_platform
+  suppress_message STA 1111
+  suppress_message STA 1212
+  foreach vt {LVT RVT SLVT} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+      read_liberty {*}$args [glob $kit_platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_${date}.lib*]
+    }
+  }
+  read_liberty {*}$args $kit_platform/lib/NLDM/fakeram7_128x64.lib
+}
