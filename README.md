@@ -58,7 +58,7 @@ The figures come from run 09 (commit f289be2, RTL of f07e236), recorded in `runs
 | `model/` | Bit-exact reference model, case generator and the interpolation check |
 | `tests/cases/` | Generated bench cases |
 | `flow/` | Constraints by mode, layout settings and the floorplan, grid, scan, slice and clock hooks |
-| `scripts/` | Own checks and the layout picture |
+| `scripts/` | Own checks and the layout picture ([scripts/README.rst](scripts/README.rst)) |
 | `signoff/` | Sign-off configuration and the locked limits |
 | `doc/` | Plan, interface specification, integration notes and design review |
 | `runs/` | Run table, run records and the recorded sign-off figures |
