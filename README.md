@@ -30,7 +30,7 @@ The whole sign-off passes on the frozen design: `signoff run signoff/dpd.toml` e
 | Scan | 16 chains, every flop | 16 chains of 394 to 396, all flush | `scripts/scan_shift.py` |
 | Reset | no control output unknown after reset | known from edge k+2 on RTL and netlists | `scripts/reset_check.py` |
 
-The figures come from run 09 (commit f289be2, RTL of f07e236), recorded in `runs/signoff.csv`, and the own checks on run 08's identical layout. The SRAM has a typical timing view and no layout, so every figure that touches the macros (their paths, power and IR drop) is an estimate, and LVS takes them as black boxes. The DRC deck of the kit is run by sign-off on a sample of windows.
+The figures come from run 09 (commit f289be2, RTL of f07e236), recorded in `runs/signoff.csv`. Run 10 repeated them from a clean clone of commit 26a4bd0: `make signoff` rebuilt every result, sign-off passed with its `record` check (18 of 18 figures within 2%), and every own check passed, in 16 minutes 38 seconds. The SRAM has a typical timing view and no layout, so every figure that touches the macros (their paths, power and IR drop) is an estimate, and LVS takes them as black boxes. The DRC deck of the kit is run by sign-off on a sample of windows.
 
 ## Open points
 
