@@ -127,64 +127,80 @@ Stage *k* is the register that holds a slot during its *k*-th cycle. Stage 0 is 
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 14 24 52
+   :widths: 9 12 21 44 14
 
    * - Stage
      - Unit
      - Module
      - Work
+     - Worst setup slack at SS (ps)
    * - 0
      - input
      - ``dpd``
      - port registers, slot flags, commit header decode, swap, bank tag and bypass bit of each slot
+     - +191.6
    * - 1 to 3
      - magnitude
      - ``dpd_magnitude``
      - I^2 + Q^2, 17 Booth rows compressed to four in stage 1 and to two in stage 2, final add in stage 3
+     - +57.9
    * - 4 to 10
      - magnitude
      - ``dpd_magnitude``
      - square root, clip to 32767, index and fraction registered at stage 10
+     - +63.2
    * - 7 to 12
      - basis
      - ``dpd_basis``
      - x(n)^2, product with conj(x(n-1)), truncation and saturation, five terms registered at stage 12
+     - +14.5
    * - 10 to 11
      - configuration
      - ``dpd_config``, ``dpd_tables``
      - table packet decode of the stage-10 slot, registered with the read address at stage 11 in the macro channel
+     - +346.9
    * - 11 to 13
      - static
      - ``dpd_static``
      - frac·x at full precision, compressed in stage 11, added in stage 12 and held at stage 13
+     - +105.5
    * - 12
      - tables
      - ``dpd_sram_128x64``
      - read of the slot's bank, write of the shadow bank
+     - +311.9
    * - 12 to 13
      - lanes
      - ``dpd_select``
      - selects of the slot's bank, select packet write, gate enables
+     - +204.9
    * - 13
      - tables
      - ``dpd_tables``
      - bank multiplexer and bypass force into the read-data registers
+     - +193.5
    * - 13
      - lanes
      - ``dpd_lane``
      - select multiplexer of each lane into its term register
+     - +159.6
    * - 14 to 16
      - static, lanes
      - ``dpd_static``, ``dpd_lane``, ``dpd_cmul``
      - complex products, compressed to four rows in stage 14 and to two in stage 15, added in stage 16, product registers in bit-sliced columns
+     - +25.6
    * - 17 to 18
      - output
      - ``dpd_output``
      - adder tree over the static term, ``LANES`` lane terms and the rounding constant, compressed in stage 17 and added in stage 18
+     - +45.5
    * - 19
      - output
      - ``dpd_output``
      - saturation and output register
+     - +336.3
+
+The last column is the worst setup slack at SS among the registers of each row, from ``scripts/stage_slack.tcl`` on the frozen layout with the parasitics that sign-off extracted. For the tables at stage 12 it is the slack at the macro inputs.
 
 The square root is a restoring recurrence of 15 steps. Stage 4 holds steps 1 to 3, which are the narrowest. Stages 5 to 9 hold two steps each, steps 4 to 13. Stage 10 holds step 14 and step 15, whose only work is the compare that gives the last bit of the root, followed by the clip and the index and fraction registers. A sum of squares of 2^30 or more clips the magnitude to 32767.
 
@@ -246,7 +262,7 @@ The sign-off of the frozen design (``runs/signoff.csv``) meets setup at SS by 14
      - 0
      - +14.5
 
-The logic of this stage takes 4 ps more than its budget, and the flop, at its light load, takes 17 ps less than the budget assumed. The next worst stages are the first stage of the static slope multiplier (+25.6 ps), the final add of a lane multiplier (+26.4 ps) and the final add of the adder tree (+45.5 ps). Hold is tightest at the write-data inputs of the macros (section Hold).
+The logic of this stage takes 4 ps more than its budget, and the flop, at its light load, takes 17 ps less than the budget assumed. The next worst stages are the first stage of the static slope multiplier (+25.6 ps), the final add of a lane multiplier (+26.4 ps), stage 11 of the basis unit (+40.6 ps) and the final add of the adder tree (+45.5 ps). Hold is tightest at the write-data inputs of the macros (section Hold).
 
 Configuration path
 ------------------
@@ -597,7 +613,7 @@ Neither budget is tight for a register at the pin, and that is the point. The in
 Macros
 ~~~~~~
 
-The macros have a typical view only, so they carry a 10% derate. Their clock to output of 218 ps becomes about 240 ps. The read stage then has 813.8 - 25 - 50 - 240 = about 500 ps for the bank multiplexer, the bypass force, the wire to the read-data registers and their setup. At sign-off of the frozen design the read stage has 364 ps of setup slack at SS and the macro inputs 312 ps. Each macro input has 50 ps of setup and 50 ps of hold. All macro figures rest on the typical-only model and are estimates.
+The macros have a typical view only, so they carry a 10% derate. Their clock to output of 218 ps becomes about 240 ps. The read stage then has 813.8 - 25 - 50 - 240 = about 500 ps for the bank multiplexer, the bypass force, the wire to the read-data registers and their setup. At sign-off of the frozen design the worst path out of the macros (``rd_out`` to the read-data registers) has 307 ps of setup slack at SS and the macro inputs 312 ps (``scripts/stage_slack.tcl``). Each macro input has 50 ps of setup and 50 ps of hold. All macro figures rest on the typical-only model and are estimates.
 
 Hold
 ~~~~
