@@ -14,6 +14,8 @@ The whole sign-off passes on the frozen design: `signoff run signoff/dpd.toml` e
 |---|---|---|---|
 | Setup at SS (0.63 V, 100 C), 5% OCV, 25 ps uncertainty | met at 813.8 ps | +14.5 ps | sign-off, run 09 |
 | Hold at FF, 8 ps uncertainty | met | +7.8 ps | sign-off, run 09 |
+| Every pipeline stage within its budget | setup met per stage | worst stage 10, +14.5 ps | `scripts/stage_slack.tcl`, run 09 |
+| Size | about 48,000 cells (estimate), `LANES` 2 to 6 | 33,644 cells at `LANES` = 6, eight SRAMs | synthesis, [runs/01](runs/01-first-synthesis.rst) |
 | Latency, input register to output register | fixed, at most 26 cycles | 19 in every run, spread 0 | bench, run 09 |
 | Throughput | 1 sample a cycle | 1.000 | bench run `workload` |
 | Bit-exact against the reference model | every result | 10 of 10 runs, RTL and both netlists | bench, gatesim |
