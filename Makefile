@@ -46,7 +46,7 @@ all: cases sim synth equiv layout views
 
 .PHONY: all cases sim synth equiv placed layout placed-netlist placed-check placed-equiv placed-floorplan \
 	signoff-early tools-present signoff-ci ci signoff checks vt-share utilization clock-report slice-check \
-	reset-check scan-check stage-slack FORCE
+	reset-check scan-check stage-slack routed-floorplan FORCE
 
 # Content stamps
 # Each stage depends on the stamp of its inputs, which is rewritten only when their checksums change. A file
@@ -205,6 +205,11 @@ stage-slack: $(CHECKS_DIR)/6_final.def
 	CHECK_DEF=$< CHECK_SDC=$(FUNC_SDC) CHECK_SPEF=$(BUILD)/signoff/full/parasitics/SS.spef $(run_check) scripts/stage_slack.tcl \
 		| tee $(CHECKS_DIR)/stage_slack.log
 
+# Floorplan and scan targets on the routed layout
+routed-floorplan: $(CHECKS_DIR)/6_final.def
+	CHECK_DEF=$< CHECK_SLOTS=$(flow_results)/3_slices.csv $(run_check) scripts/check_floorplan.tcl \
+		| tee $(CHECKS_DIR)/check_floorplan.log
+
 # Four-state reset simulation and scan shift simulation
 SCAN_NETLIST ?= $(flow_results)/6_final.v
 
@@ -231,5 +236,5 @@ signoff: all
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(signoff_failed)
 	signoff run signoff/dpd.toml --out $(BUILD)/signoff/full || touch $(signoff_failed)
-	$(MAKE) --no-print-directory -k checks stage-slack reset-check scan-check || touch $(signoff_failed)
+	$(MAKE) --no-print-directory -k checks stage-slack routed-floorplan reset-check scan-check || touch $(signoff_failed)
 	@if [ -f $(signoff_failed) ]; then echo "signoff: failed, see above"; exit 1; fi

@@ -5,7 +5,8 @@ set config_file [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) 
 set slots_file [expr {[info exists ::env(CHECK_SLOTS)] ? $::env(CHECK_SLOTS) : ""}]
 
 # Leave room for the clock tree and timing repair, which add up to ten points
-set utilization_ceiling 70.0
+set placed_ceiling 70.0
+set routed_ceiling 80.0
 
 set passed 0
 set failed 0
@@ -41,6 +42,42 @@ proc overlaps {box x0 y0 x1 y1} {
   expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
 }
 
+# Follow a net through buffers and inverters to the scan inputs and scan outputs that it reaches
+# Repair puts hold buffers in front of scan inputs and may split a net at a buffer, so one net can fan out
+# through a tree of buffers before it reaches the next flop.
+proc scan_stops {net} {
+  set found {}
+  set pending [list $net]
+  set visited {}
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $visited $net]} {
+      continue
+    }
+    dict set visited $net 1
+    foreach port [$net getBTerms] {
+      if {[string match {scan_out\[*} [plain $port]]} {
+        lappend found [list port $port]
+      }
+    }
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      set name [[$pin getMTerm] getName]
+      if {$name eq "SI" && [string match SDFH* $master]} {
+        lappend found [list flop $inst]
+      } elseif {$name eq "A" && [regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # Load the settings
 puts "check_floorplan: reading $config_file"
 set settings {}
@@ -65,6 +102,16 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set um [expr {double($dbu)}]
 
+# Tell a routed layout from a placed one
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+puts "check_floorplan: [expr {$routed ? "routed" : "placed"}] layout"
+
 # Check the outline against the floorplan rules
 set ratio [expr {double([$die dx]) / [$die dy]}]
 verdict [expr {abs($ratio - 1.4) <= 0.02}] outline \
@@ -74,18 +121,26 @@ verdict [expr {[setting DPD_START_UTILIZATION] == 53 && abs($core_ratio - 1.4) <
   [format "starting utilization %s%%, core width to height %.3f" [setting DPD_START_UTILIZATION] $core_ratio]
 
 # Measure utilization over the core
+# Fillers and decaps are both spacers in the kit's LEFs and fill what the cells leave free, so they do not count.
 set area 0.0
 set macros {}
+set spacers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "BLOCK"} {
     lappend macros $inst
   }
+  if {[$master getType] eq "CORE_SPACER"} {
+    incr spacers
+    continue
+  }
   set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
-verdict [expr {$utilization >= [setting DPD_START_UTILIZATION] && $utilization <= $utilization_ceiling}] utilization \
-  [format "%.1f%% of the core, cells, taps and macros, ceiling %.0f%%" $utilization $utilization_ceiling]
+set ceiling [expr {$routed ? $routed_ceiling : $placed_ceiling}]
+verdict [expr {$utilization >= [setting DPD_START_UTILIZATION] && $utilization <= $ceiling}] utilization \
+  [format "%.1f%% of the core, cells, taps and macros, %d fillers and decaps left out, ceiling %.0f%% when %s" \
+    $utilization $spacers $ceiling [expr {$routed ? "routed" : "placed"}]]
 
 # Check that nothing but the top straps enters the keep-out
 set size [expr {round([setting DPD_KEEPOUT] * $dbu)}]
@@ -176,8 +231,19 @@ foreach layer $low_layers {
     lappend open_layers $layer
   }
 }
-verdict [expr {$placement_blocked && [llength $open_layers] == 0}] keepout_blockages \
-  "placement [expr {$placement_blocked ? "blocked" : "open"}], routing open on [expr {[llength $open_layers] ? $open_layers : "no layer"}]"
+set placement [expr {$placement_blocked ? "blocked" : "open"}]
+
+# Judge a routed layout by what lies in the keep-out
+# The flow leaves the routing obstructions out of the final DEF, so there the item checks the outcome that the
+# blockages were for: no cell and no M1 to M7 shape inside.
+if {$routed} {
+  set obstructed [expr {[llength $blocked_layers] ? [lsort -unique $blocked_layers] : "no layer"}]
+  verdict [expr {[llength $inside] == 0 && $shapes == 0}] keepout_blockages \
+    "routed DEF, which keeps no routing obstructions, so the outcome is checked instead: [llength $inside] cells and $shapes M1 to M7 shapes inside (DEF has placement $placement, routing obstructions on $obstructed)"
+} else {
+  verdict [expr {$placement_blocked && [llength $open_layers] == 0}] keepout_blockages \
+    "placement $placement, routing open on [expr {[llength $open_layers] ? $open_layers : "no layer"}]"
+}
 
 # Sort the pins by edge and bus
 set buses {}
@@ -364,50 +430,46 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
   set last ""
-  set ended 0
-  while {$net ne "NULL" && $length <= [dict size $scan_flops]} {
-    set next ""
-    foreach pin [$net getITerms] {
-      if {[[$pin getMTerm] getName] eq "SI"} {
-        set next [$pin getInst]
-      }
-    }
-    if {$next ne ""} {
-      if {[dict get $scan_flops [$next getName]]} {
-        lappend broken "chain $chain passes [plain $next] twice"
-        break
-      }
-      dict set scan_flops [$next getName] 1
-      set last $next
-      incr length
-      set net [[$next findITerm QN] getNet]
-      continue
-    }
-
-    # Follow buffers to the port
-    foreach port [$net getBTerms] {
-      if {[plain $port] eq "scan_out\[$chain\]"} {
-        set ended 1
-      }
-    }
-    if {$ended} {
+  set fault ""
+  while {$fault eq ""} {
+    set where [expr {$last eq "" ? "at scan_in" : "after [plain $last]"}]
+    if {$net eq "NULL"} {
+      set fault "ends $where at an unconnected pin"
       break
     }
-    set forward "NULL"
-    foreach pin [$net getITerms] {
-      if {[$pin getIoType] eq "INPUT" && [regexp {^(BUF|INV)} [[[$pin getInst] getMaster] getName]]} {
-        set forward [[[$pin getInst] findITerm Y] getNet]
-      }
+    set stops [scan_stops $net]
+    if {[llength $stops] == 0} {
+      set fault "ends $where, which reaches no scan input or scan_out"
+      break
     }
-    set net $forward
+    if {[llength $stops] > 1} {
+      set fault "forks $where"
+      break
+    }
+    lassign [lindex $stops 0] kind object
+    if {$kind eq "port"} {
+      if {[plain $object] ne "scan_out\[$chain\]"} {
+        set fault "reaches [plain $object] $where"
+      }
+      break
+    }
+    if {[dict get $scan_flops [$object getName]]} {
+      set fault "passes [plain $object] twice"
+      break
+    }
+    dict set scan_flops [$object getName] 1
+    set last $object
+    incr length
+    set net [[$object findITerm QN] getNet]
   }
-  if {!$ended} {
-    lappend broken "chain $chain does not reach scan_out\[$chain\]"
+  if {$fault ne ""} {
+    lappend broken "chain $chain $fault"
   }
   if {$last ne "" && [string match u_reset_sync.meta_r* [plain $last]]} {
     lappend reset_ends $chain
   }
   lappend lengths $length
+  puts "check_floorplan: chain $chain traced through $length flops[expr {$fault eq "" ? "" : ", then it $fault"}]"
 }
 set missed [llength [lsearch -all [dict values $scan_flops] 0]]
 verdict [expr {[llength $lengths] == [setting DPD_SCAN_CHAINS] && [llength $broken] == 0 && $missed == 0}] chains \

@@ -25,7 +25,7 @@ The whole sign-off passes on the frozen design: `signoff run signoff/dpd.toml` e
 | Outline | 1.4:1 | core 1.403, die 1.393 | sign-off, floorplan check |
 | Slice registers after routing | within 2 um, bit order | 749 of 749, 0.000 um | `scripts/slice_check.tcl` |
 | Signal layers / supply layers | M1 to M7 / M8, M9 | M2 to M7 / M8, M9 | sign-off `routing`, floorplan check |
-| Keep-out 20 x 20 um, north-east | no cell, row or M1 to M7 shape | none | `scripts/check_floorplan.tcl` |
+| Keep-out 20 x 20 um, north-east | no cell, row or M1 to M7 shape | none, placed and routed | `scripts/check_floorplan.tcl` |
 | DRC, LVS | clean | 0 markers beyond a stock block's, LVS pass | sign-off `drc`, `lvs` |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off `coverage` |
 | Mutants | 85% and 70% | 96.7% and 95% | sign-off `mutants` |
@@ -37,7 +37,6 @@ The figures come from run 09 (commit f289be2, RTL of f07e236), recorded in `runs
 ## Open points
 
 - Two mutants survive: the read enables of the macros not cleared by a reset (`dpd_tables.sv`, `ce_r`), and a kernel header naming a missing pair that still opens an empty packet (`dpd_config.sv`, `open_r`). Neither changes a port value by the specification's rules, but neither was proved so. The mutant bars are met.
-- `scripts/check_floorplan.tcl` is written for the placed design, which CI checks. On the routed DEF its keep-out, pin, macro, slice and layer items pass, but its utilization (fill counted), blockage (the flow drops the obstructions from the final DEF) and chain items (it does not follow the hold buffers on the scan inputs) fail. The routed chains are checked by `scripts/scan_shift.py` instead.
 - The locked limit `cells = 96000` is meant as a ceiling of twice the 48,000-cell estimate, but sign-off reads it as the planned size and allows 1.5 times that. The design meets either reading, and the row stays in `signoff/pending` until the limit is restated.
 - The views for chip integration (`make views`: LEF, Liberty at SS and FF, netlist, GDS, DEF, SPEF, SDC) are built and checked by reading them back, but no SoC-level run has used them yet. See [doc/integration.rst](doc/integration.rst).
 
@@ -49,7 +48,7 @@ The figures come from run 09 (commit f289be2, RTL of f07e236), recorded in `runs
 | `make` | Every result from the committed files: cases, bench runs, synthesis, equivalence, the layout to GDS and the hand-off views |
 | `make signoff` | The same, then the whole sign-off and the own checks |
 | `make sim` | The ten bench runs in the simulator |
-| `make checks`, `make reset-check`, `make scan-check` | The own checks on what the flow built |
+| `make checks`, `make stage-slack`, `make routed-floorplan`, `make reset-check`, `make scan-check` | The own checks on what the flow built |
 
 `build/` is a link that you make by hand to a folder outside the checkout (for example `ln -s /var/cache/dpd-build build`). The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, KLayout, Python 3 and the four tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
 
