@@ -46,7 +46,7 @@ all: cases sim synth equiv layout views
 
 .PHONY: all cases sim synth equiv placed layout placed-netlist placed-check placed-equiv placed-floorplan \
 	signoff-early tools-present signoff-ci ci signoff checks vt-share utilization clock-report slice-check \
-	reset-check scan-check stage-slack routed-floorplan FORCE
+	reset-check scan-check stage-slack routed-floorplan formal FORCE
 
 # Content stamps
 # Each stage depends on the stamp of its inputs, which is rewritten only when their checksums change. A file
@@ -165,8 +165,12 @@ tools-present:
 signoff-ci: cases
 	signoff run signoff/dpd.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
 
-ci: tools-present signoff-ci synth placed placed-check placed-equiv signoff-early placed-floorplan
+ci: tools-present signoff-ci formal synth placed placed-check placed-equiv signoff-early placed-floorplan
 	@echo "ci: passed"
+
+# Proofs that the decoder's surviving mutant changes no write, and that the top keeps its premise
+formal:
+	bash tests/formal/run.sh survivor reach count_inverted free_header slot slot_unreset
 
 # Own checks on the newest layout that the flow has written
 layout_stages := 3_place 4_cts 5_route 6_final

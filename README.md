@@ -36,7 +36,7 @@ The figures come from run 09 (commit f289be2, RTL of f07e236), recorded in `runs
 
 ## Open points
 
-- Two mutants survive: the read enables of the macros not cleared by a reset (`dpd_tables.sv`, `ce_r`), and a kernel header naming a missing pair that still opens an empty packet (`dpd_config.sv`, `open_r`). Neither changes a port value by the specification's rules, but neither was proved so. The mutant bars are met.
+- Two mutants survive sign-off's draw. The one in the configuration decoder (`dpd_config.sv` line 58, a kernel header naming a missing pair opens an empty packet) is proved to change no write: `make formal` (`tests/formal/`) proves the decoder and its mutant equal at every write by k-induction, under the premise that a header reaching stage 10 is a valid configuration word, and proves that premise on the top; both proofs fail on a mutation that does change behaviour. The other (`dpd_tables.sv`, the macros' read enables `ce_r` not cleared by a reset) only adds reads that no valid sample uses; that is argued, not proved. The mutant bars are met.
 - The locked limit `cells = 96000` is meant as a ceiling of twice the 48,000-cell estimate, but sign-off reads it as the planned size and allows 1.5 times that. The design meets either reading, and the row stays in `signoff/pending` until the limit is restated.
 - The views for chip integration (`make views`: LEF, Liberty at SS and FF, netlist, GDS, DEF, SPEF, SDC) are built and checked by reading them back, but no SoC-level run has used them yet. See [doc/integration.rst](doc/integration.rst).
 
@@ -44,7 +44,7 @@ The figures come from run 09 (commit f289be2, RTL of f07e236), recorded in `runs
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: sign-off's lock, design, bench, mutants and coverage checks, synthesis, the flow through placement with its constraint, macro and supply checks, the placed netlist's equivalence, the early sign-off and the floorplan check (about 8 minutes) |
+| `make ci` | The test command, run by `.ci/run`: sign-off's lock, design, bench, mutants and coverage checks, the decoder proofs, synthesis, the flow through placement with its constraint, macro and supply checks, the placed netlist's equivalence, the early sign-off and the floorplan check (about 8 minutes) |
 | `make` | Every result from the committed files: cases, bench runs, synthesis, equivalence, the layout to GDS and the hand-off views |
 | `make signoff` | The same, then the whole sign-off and the own checks |
 | `make sim` | The ten bench runs in the simulator |
