@@ -31,11 +31,9 @@ foreach corner {slow fast} kit_corner {SS FF} {
   read_kit_libraries $kit_corner -corner $corner
 }
 
-# Read the layout quietly, because reading it lists hundreds of library cells as lacking a LEF view
-utl::redirectStringBegin
-set def_error [catch {read_def $def_file} message]
-utl::redirectStringEnd
-if {$def_error} {
+# Read the layout
+set message [read_layout_quietly $def_file]
+if {$message ne ""} {
   finish 0 "cannot read $def_file: $message"
 }
 

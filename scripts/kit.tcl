@@ -25,3 +25,15 @@ proc read_kit_libraries {kit_corner args} {
   }
   read_liberty {*}$args $kit_platform/lib/NLDM/fakeram7_128x64.lib
 }
+
+# Read a layout quietly
+# Reading a DEF lists hundreds of library cells as lacking a LEF view. Returns the reader's error, or nothing.
+proc read_layout_quietly {def_file} {
+  utl::redirectStringBegin
+  set failed [catch {read_def $def_file} message]
+  utl::redirectStringEnd
+  if {$failed} {
+    return $message
+  }
+  return ""
+}

@@ -33,14 +33,11 @@ foreach file [list $def_file $sdc_file] {
 puts "placed_check: reading $def_file"
 source [file join [file dirname [info script]] kit.tcl]
 read_kit_lefs
-
 read_kit_libraries SS
 
-# Read the layout quietly, because reading it lists hundreds of library cells as lacking a LEF view
-utl::redirectStringBegin
-set def_error [catch {read_def $def_file} message]
-utl::redirectStringEnd
-if {$def_error} {
+# Read the layout
+set message [read_layout_quietly $def_file]
+if {$message ne ""} {
   puts "FAIL placed_check: cannot read $def_file: $message"
   exit 1
 }
