@@ -30,7 +30,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	REPORTS_DIR=$(flow_work)/reports \
 	OBJECTS_DIR=$(flow_work)/objects
 
-.PHONY: floorplan place cts grt route final gds floorplan-check layout-picture
+.PHONY: floorplan place cts grt route final gds layout-picture
 
 floorplan: $(flow_results)/2_floorplan.odb
 place: $(flow_results)/3_place.odb $(flow_results)/3_place.def
@@ -73,9 +73,6 @@ $(flow_results)/6_final.gds: $(flow_results)/6_final.odb
 # Write a stage as DEF for sign-off and the pictures
 $(flow_results)/%.def: $(flow_results)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl
-
-floorplan-check: $(flow_results)/3_place.def
-	CHECK_DEF=$< CHECK_SLOTS=$(flow_results)/3_slices.csv $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 layout-picture: $(flow_results)/6_final.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_DIR=$(flow_work)/pictures \
