@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling on synthesized size: twice the planned 48,000 cells
-cells = 96000
+# planned size, the specification's estimate of 48,000 cells; sign-off allows 1.5 times this
+cells = 48000
 
 [limits]
 ir_drop_pct = 3
@@ -61,3 +61,15 @@ max = 26
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline fixed at RTL freeze: a 1.4:1 rectangle at the starting utilization of 53%
+[[goal]]
+figure = "die_area_um2"
+min = 16650
+max = 16900
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.395
+max = 1.405
