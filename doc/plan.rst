@@ -430,23 +430,32 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is a rectangle of 1.4 to 1. The core holds the cells and the macros at the specification's starting utilization of 53%, counting the macros and the cells against the core area:
+The outline is a rectangle of 1.4 to 1, measured on the die, which is the outline that chip integration sees in the LEF and the DEF. The core holds the cells and the macros at the specification's starting utilization of 53%, counting the macros and the cells against the core area:
 
 ::
 
-   W x H = (cell area + macros x 361.2 um^2) / 0.53,   W = 1.4 H
+   core area = (cell area + macros x 361.2 um^2) / 0.53
 
-One ``fakeram7_128x64`` is 16.72 by 21.6 um (361.2 um²). The cell area is the synthesized area with each flop counted as the scan flop that replaces it after the floorplan. The scan flop is 1.35 by 0.27 um against 1.08 by 0.27 um for the plain flop, so each flop grows by 0.073 um² in the swap. Up to the freeze the floorplan sized the core from the netlist that it read, with the utilization scaled so that the core held the swapped netlist at 53%. With the frozen netlist at ``LANES`` = 6 (5,265 um² of cells, 6,320 flops and eight macros) the outline comes out as follows:
+One ``fakeram7_128x64`` is 16.72 by 21.6 um (361.2 um²). The cell area is the synthesized area with each flop counted as the scan flop that replaces it after the floorplan. The scan flop is 1.35 by 0.27 um against 1.08 by 0.27 um for the plain flop, so each flop grows by 0.073 um² in the swap. With the frozen netlist at ``LANES`` = 6 (5,265 um² of cells, 6,320 flops and eight macros) the core must hold the following:
 
 ::
 
    cells after the swap   5,265 + 6,320 x 0.073   =  5,726 um^2
    cells and macros       5,726 + 8 x 361.2       =  8,615 um^2
-   core at 53%            8,615 / 0.53            = 16,255 um^2, or 150.85 x 107.75 um
-   core on the row grid   150.822 x 107.460 um    = 16,207 um^2 (398 rows of 0.27 um)
-   die                    152.851 x 109.753 um    = 16,776 um^2
+   core at 53%            8,615 / 0.53            = 16,255 um^2 at least
 
-The die adds a margin of about 1 um on each side of the core. Its ratio is 1.393, and the ratio of the core is 1.404. The floorplan then holds 5,759 um² of cells, a little more than the sizing figure, and ``scripts/utilization.tcl`` measures 53.4% at the floorplan, 54.4% after placement and 56.3% in the routed layout, fillers left out. The tap cells add 0.5 points. The freeze fixed this outline, and ``flow/config.mk`` now gives the die and the core directly (``DIE_AREA``, ``CORE_AREA``), so a later netlist does not move it (section RTL freeze).
+The die and the core are both laid on the placement grid, whose site is 0.054 um wide and whose rows are 0.27 um high. Seven sites are 0.378 um, which is exactly 1.4 row heights, so a die of 7k sites by k rows has a ratio of exactly 1.400. The margin between die and core is 19 sites (1.026 um) at the west and east and 4 rows (1.080 um) at the south and north. The smallest k whose core reaches 16,255 um² is 406:
+
+::
+
+   k = 405   die 2,835 sites x 405 rows   core 2,797 x 397 = 151.038 x 107.190 um = 16,190 um^2, too small
+   k = 406   die 2,842 sites x 406 rows   = 153.468 x 109.620 um = 16,823 um^2, ratio 1.400
+             core 2,804 sites x 398 rows  = 151.416 x 107.460 um = 16,271 um^2, ratio 1.409
+   sizing utilization                     8,615 / 16,271 = 52.9%
+
+Because the die is a whole number of sites and rows, copies of the block placed at any multiple of its size stay on the SoC's placement grid. ``flow/config.mk`` gives the die and the core directly (``DIE_AREA``, ``CORE_AREA``), and the locked limits hold the die area within 16,650 to 16,900 um² and its ratio within 1.395 to 1.405. The floorplan holds 5,759 um² of cells, a little more than the sizing figure, and ``scripts/utilization.tcl`` measures 53.2% at the floorplan, 54.2% after placement and 55.4% in the routed layout, fillers left out (run 11). The tap cells add 0.5 points.
+
+The outline of the freeze (152.851 x 109.753 um) had a core of the same height and a ratio of 1.404, but a die of 1.393 because its margins were unequal. The present outline replaced it after the freeze, with the RTL unchanged (``runs/11-outline.rst``).
 
 The 20 by 20 um keep-out takes 400 um² of the core, which raises the density of the remaining area at the floorplan to 54.7%.
 
@@ -472,7 +481,7 @@ Regions
    * - North-east corner
      - 20 by 20 um keep-out for the thermal and process monitor of the chain
 
-The west zone takes 0.15 of the width that the band leaves free (``DPD_WEST_SHARE`` in ``flow/config.mk``), which was set from the density maps of the first placements. The share of 0.29 that the cell areas gave left the west zone at 35% density against 55% in the east, because the basis terms pull their logic towards the lanes. In the frozen floorplan the west zone has 14.3 um of rows beside the band and the east zone 81.0 um.
+The west zone takes 0.15 of the width that the band leaves free (``DPD_WEST_SHARE`` in ``flow/config.mk``), which was set from the density maps of the first placements. The share of 0.29 that the cell areas gave left the west zone at 35% density against 55% in the east, because the basis terms pull their logic towards the lanes. In the floorplan of run 11 the west zone has 14.4 um of rows beside the band and the east zone 81.4 um.
 
 Macro columns
 ~~~~~~~~~~~~~
@@ -486,10 +495,10 @@ The channel between the columns keeps at least 14 um of rows, with a halo of 2 u
 ::
 
    gap between columns   14 + 2 x 2 + 2 x 0.054   = 18.108 um, 18.128 um on the 48 nm grid
-   rows in the channel   18.128 - 2 x 2           = 14.13 um, 14.09 um on the site grid
+   rows in the channel   18.128 - 2 x 2           = 14.13 um, 14.04 um on the site grid
    macro band            2 x 16.72 + 18.128       = 51.57 um wide
 
-The band width does not depend on ``LANES``, so the 53% bound sets the outline, not the macros. In the routed layout the channel rows (14.09 by 89.3 um, 1,259 um²) hold 818 um² of cells, which makes them 65% full. 598 of the 2,092 hold buffers of the block are among them.
+The band width does not depend on ``LANES``, so the 53% bound sets the outline, not the macros. In the routed layout of run 11 the channel rows (14.04 by 89.3 um, 1,254 um²) hold 744 um² of cells, which makes them 59% full. 587 of the 1,858 hold buffers of the block are among them.
 
 The macros block only M1 to M4. Data from the west reaches the east zone through the north strip and over the macros on M5 to M7.
 
@@ -504,12 +513,12 @@ A column holds one macro for the static table and one for each kernel pair. At `
    centred, each strip    (107.46 - 89.28) / 2 - 2        =  7.09 um, under 14 um
    on the south edge      107.46 - 0.024 - 89.28 - 2      = 16.16 um of rows to the north
 
-The 0.024 um is the step from the core edge to the 48 nm grid. ``scripts/check_floorplan.tcl`` fails on any strip or channel with less than 14 um of rows. On the placed layout of the frozen design it measures 16.16 um in the north strip and 14.09 um in the channel.
+The 0.024 um is the step from the core edge to the 48 nm grid. ``scripts/check_floorplan.tcl`` fails on any strip or channel with less than 14 um of rows. On the placed and the routed layout of run 11 it measures 16.16 um in the north strip and 14.04 um in the channel.
 
 Keep-out
 ~~~~~~~~
 
-The rows under the 20 by 20 um north-east corner are cut before the tap cells and the power grid are made, so that no followpin or via stack enters it. The rows stop two row heights short of the corner, because a rail that ends closer sits within the spacing of the M1 and M2 blockages, and the grid then leaves the cells beneath it without that rail. A placement blockage and routing blockages on M1 to M7 cover the corner. Only the M8 and M9 straps cross it. In the frozen floorplan the corner runs from (132.851, 89.753) to (152.851, 109.753) um.
+The rows under the 20 by 20 um north-east corner are cut before the tap cells and the power grid are made, so that no followpin or via stack enters it. The rows stop two row heights short of the corner, because a rail that ends closer sits within the spacing of the M1 and M2 blockages, and the grid then leaves the cells beneath it without that rail. A placement blockage and routing blockages on M1 to M7 cover the corner. Only the M8 and M9 straps cross it. The corner runs from (133.468, 89.620) to (153.468, 109.620) um.
 
 Pins
 ~~~~
@@ -563,7 +572,7 @@ Cells take VDD and VSS from the M1 and M2 followpins of their rows. Straps run o
 
 The M8 straps sit between rails, because a strap over a rail cuts the rails beneath it off from M9. Two columns of cuts keep each stack narrow, so that it takes few M3 to M7 tracks under the wide M9 straps. In the stacks over the macros, a full-width stack under a 1.2 um strap left M7 pads wider than the 0.64 um that M7 allows across its direction, and run 05 had 57 such markers. The M9 pitch of 5.4 um a net comes from the same run. At 10.8 um a row of the 14 um channel reached one stack of VSS near its east end, and the clock buffers at its west end dropped 3.18% (``runs/05-power-grid.rst``). At 5.4 um every rail meets a stack of its net within 2.7 um.
 
-Static IR drop is held to 3% of 0.63 V, 18.9 mV on each rail, at the SS corner. Each macro is taken as read in each cycle at 0.9 mW, 1.43 mA at 0.63 V, which is 11.4 mA for the eight macros. The current of the logic comes from the activity of the sustained workload run. The analysis feeds each net over its 28 M9 straps along their whole length, because that is where the SoC grid lands on the block.
+Static IR drop is held to 3% of 0.63 V, 18.9 mV on each rail, at the SS corner. The current comes from the power of the sustained workload run. For each macro, sign-off counts the power that its Liberty view gives for the workload's activity and adds the 0.9 mW of the limits (``macro_mw``) on top. The eight macros then count 34.7 mW of the 61.1 mW, about 4.3 mW (6.9 mA at 0.63 V) each, and the drop is measured at that load. The analysis feeds each net over its 28 M9 straps along their whole length, because that is where the SoC grid lands on the block.
 
 .. list-table::
    :header-rows: 1
@@ -661,6 +670,8 @@ The plan estimated the cell count of each unit at ``LANES`` = 4. The table sets 
 The frozen netlist has 6,320 registers and 8,017 um² of cells and macros. Its cells are 34.8% LVT, 57.9% RVT and 7.3% SLVT. Sign-off counts 33,606 cells with buffers and ties left out. The count fell from 34,218 when the basis unit stopped keeping its own copy of x(n) and took the registers of the top instead, which removed 372 flops with the same results.
 
 The macros add 2,889 um². The floorplan above is derived from these figures.
+
+The design measures about 33,600 cells with ``LANES`` = 6, and that is the corrected planned size. The locked limits keep the specification's estimate of 48,000 cells as the planned size, and sign-off allows 1.5 times it (72,000).
 
 LANES
 -----

@@ -46,13 +46,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into 16 chains after global placement; the RTL only declares the ports and ties scan_out low"
 
-# Outline fixed at RTL freeze
+# Outline: 2,842 sites by 406 rows, 1.400:1 (doc/plan.rst, section Outline)
 [[goal]]
 figure = "die_width_um"
-min = 152.850
-max = 152.852
+min = 153.467
+max = 153.469
 
 [[goal]]
 figure = "die_height_um"
-min = 109.752
-max = 109.754
+min = 109.619
+max = 109.621
