@@ -138,75 +138,75 @@ Stage *k* is the register that holds a slot during its *k*-th cycle. Stage 0 is 
      - input
      - ``dpd``
      - port registers, slot flags, commit header decode, swap, bank tag and bypass bit of each slot
-     - +191.6
+     - +233.8
    * - 1 to 3
      - magnitude
      - ``dpd_magnitude``
      - I^2 + Q^2, 17 Booth rows compressed to four in stage 1 and to two in stage 2, final add in stage 3
-     - +57.9
+     - +33.7
    * - 4 to 10
      - magnitude
      - ``dpd_magnitude``
      - square root, clip to 32767, index and fraction registered at stage 10
-     - +63.2
+     - +42.9
    * - 7 to 12
      - basis
      - ``dpd_basis``
      - x(n)^2, product with conj(x(n-1)), truncation and saturation, five terms registered at stage 12
-     - +14.5
+     - +31.3
    * - 10 to 11
      - configuration
      - ``dpd_config``, ``dpd_tables``
      - table packet decode of the stage-10 slot, registered with the read address at stage 11 in the macro channel
-     - +346.9
+     - +287.9
    * - 11 to 13
      - static
      - ``dpd_static``
      - frac·x at full precision, compressed in stage 11, added in stage 12 and held at stage 13
-     - +105.5
+     - +32.6
    * - 12
      - tables
      - ``dpd_sram_128x64``
      - read of the slot's bank, write of the shadow bank
-     - +311.9
+     - +361.2
    * - 12 to 13
      - lanes
      - ``dpd_select``
      - selects of the slot's bank, select packet write, gate enables
-     - +204.9
+     - +206.1
    * - 13
      - tables
      - ``dpd_tables``
      - bank multiplexer and bypass force into the read-data registers
-     - +193.5
+     - +214.0
    * - 13
      - lanes
      - ``dpd_lane``
      - select multiplexer of each lane into its term register
-     - +159.6
+     - +137.7
    * - 14 to 16
      - static, lanes
      - ``dpd_static``, ``dpd_lane``, ``dpd_cmul``
      - complex products, compressed to four rows in stage 14 and to two in stage 15, added in stage 16, product registers in bit-sliced columns
-     - +25.6
+     - +28.0
    * - 17 to 18
      - output
      - ``dpd_output``
      - adder tree over the static term, ``LANES`` lane terms and the rounding constant, compressed in stage 17 and added in stage 18
-     - +45.5
+     - +50.6
    * - 19
      - output
      - ``dpd_output``
      - saturation and output register
-     - +336.3
+     - +358.0
 
-The last column is the worst setup slack at SS among the registers of each row, from ``scripts/stage_slack.tcl`` on the frozen layout with the parasitics that sign-off extracted. For the tables at stage 12 it is the slack at the macro inputs.
+The last column is the worst setup slack at SS among the registers of each row, from ``scripts/stage_slack.tcl`` on the layout of run 11 with the parasitics that sign-off extracted. For the tables at stage 12 it is the slack at the macro inputs.
 
 The square root is a restoring recurrence of 15 steps. Stage 4 holds steps 1 to 3, which are the narrowest. Stages 5 to 9 hold two steps each, steps 4 to 13. Stage 10 holds step 14 and step 15, whose only work is the compare that gives the last bit of the root, followed by the clip and the index and fraction registers. A sum of squares of 2^30 or more clips the magnitude to 32767.
 
 ``dpd_basis`` keeps no copy of x(n) of its own. It takes the x registers of the top at stages 6, 7, 9 and 12 and the sample flags at stages 9 and 12, and its own registers span stages 7 to 12. I + Q and I - Q are registered at stage 7, from x at stage 6. The products (I + Q)(I - Q) and I·Q, the latter from x at stage 7, are compressed in stage 8 and added in stage 9, which gives AI and AQ. A register loaded from x at stage 9 whenever a sample passes there holds x(n-1) for the product term. Stage 10 forms and compresses the rows of AI·I1 + AQ·Q1 and AQ·I1 - AI·Q1, stage 11 adds them, and stage 12 saturates term 5. Terms 1 to 4 are the delay line itself (section Delay line).
 
-The five basis candidates, 12 bits each for I and for Q, fan out to the select multiplexer of each lane. Each lane registers its selected term at stage 13, so the fanout and the multiplexer share one stage and the multiplier starts from a local register. The term register holds the plain 12-bit term, and ``dpd_cmul`` recodes it into Booth digits at the start of stage 14. The basis registers were not duplicated for each lane pair, because after routing neither stage sets the clock. At sign-off of the frozen design the paths into the term registers have 160 ps of setup slack at SS and the paths from them into the first multiplier stage 79 ps.
+The five basis candidates, 12 bits each for I and for Q, fan out to the select multiplexer of each lane. Each lane registers its selected term at stage 13, so the fanout and the multiplexer share one stage and the multiplier starts from a local register. The term register holds the plain 12-bit term, and ``dpd_cmul`` recodes it into Booth digits at the start of stage 14. The basis registers were not duplicated for each lane pair, because after routing neither stage sets the clock. At sign-off of run 11 the paths into the term registers have 137.7 ps of setup slack at SS and the paths from them into the first multiplier stage 63.4 ps.
 
 Stage budget
 ~~~~~~~~~~~~
@@ -230,11 +230,11 @@ Each stage in the table is checked against the logic budget below, at the SS cor
    * - Left for logic and wire in one stage
      - 620
 
-An RVT scan flop takes 159 ps and would leave 579 ps, which is why the flops are LVT. SLVT cells are left to timing repair, within the specification's limit of 35% of cells. The routed design has 10.4% SLVT cells (``scripts/vt_share.tcl`` on the final layout).
+An RVT scan flop takes 159 ps and would leave 579 ps, which is why the flops are LVT. SLVT cells are left to timing repair, within the specification's limit of 35% of cells. The routed design has 4.2% SLVT cells (``scripts/vt_share.tcl`` on the final layout).
 
 Two stages needed this budget to be planned in detail. The sum of squares takes 648 ps as one tree and is spread over three stages. A square-root step takes about 233 ps at 9 bits and 260 ps at 17 bits, and two fit in a stage. The first three steps are only a few bits wide and fit together in stage 4.
 
-The sign-off of the frozen design (``runs/signoff.csv``) meets setup at SS by 14.5 ps and hold at FF by 7.8 ps. The worst setup path is stage 10 of the basis unit, from the x(n-1) register ``u_basis.previous_i_r[9]`` through the Booth rows of the product term and the first compression into ``u_basis.cubic_rows_r[84]``. The table checks it against the budget. The logic and wire include their own 5% late derate, so the budget for them is the 620 ps above plus the 35 ps of derate on the launch path.
+The sign-off of run 11 (``runs/signoff.csv``) meets setup at SS by 28.0 ps and hold at FF by 8.4 ps. The worst setup path is the final add of the static gain multiplier at stage 16, from ``u_static.u_gain_mul.pair_r[33]`` through the carry chain of full adders and majority gates into ``u_static.u_gain_mul.product_q_r[32]``. The table checks it against the budget. The logic and wire include their own 5% late derate, so the budget for them is the 620 ps above plus the 35 ps of derate on the launch path.
 
 .. list-table::
    :header-rows: 1
@@ -251,18 +251,18 @@ The sign-off of the frozen design (``runs/signoff.csv``) meets setup at SS by 14
      - -25
    * - Clock branches below the common point, after pessimism removal
      - -15
-     - -14.1
+     - -22.5
    * - Scan flop, clock to output plus setup
      - -118
-     - -101.1 (78.3 + 22.8)
+     - -95.9 (73.3 + 22.6)
    * - Logic and wire, with their late derate
      - -655
-     - -659.2
+     - -642.4
    * - Setup slack
      - 0
-     - +14.5
+     - +28.0
 
-The logic of this stage takes 4 ps more than its budget, and the flop, at its light load, takes 17 ps less than the budget assumed. The next worst stages are the first stage of the static slope multiplier (+25.6 ps), the final add of a lane multiplier (+26.4 ps), stage 11 of the basis unit (+40.6 ps) and the final add of the adder tree (+45.5 ps). Hold is tightest at the write-data inputs of the macros (section Hold).
+The capture clock of this path arrives 22.5 ps before the launch clock, 7.5 ps more than the budget allows, and the logic and the flop take 30 ps less than theirs. The next worst stages are the final add of a lane multiplier (+31.9 ps), stages 9 and 10 of the basis unit (+31.3 ps and +31.8 ps), stage 12 of the static path (+32.6 ps) and stage 1 of the magnitude (+33.7 ps). Hold is tightest on the scan path out of the macros' write-data registers (section Hold).
 
 Configuration path
 ------------------
@@ -395,23 +395,23 @@ The tree is built with a skew bound of 30 ps (``CLOCK_SKEW_PS`` in ``flow/flow.m
      - TT
      - FF
    * - Mean insertion delay, pin to register clock pins (ps)
-     - 257.8
-     - 183.4
-     - 141.5
+     - 253.6
+     - 179.5
+     - 137.7
    * - Earliest to latest clock pin (ps)
-     - 253.3 to 278.4
+     - 245.5 to 267.2
      -
-     - 136.3 to 156.7
+     - 132.5 to 145.8
    * - Port registers, farthest from the mean arrival (ps)
-     - 6.3
-     - 5.3
-     - 6.0
+     - 10.0
+     - 8.6
+     - 7.9
    * - Clock slew at the register clock pins (ps)
      -
-     - 26.4
+     - 27.0
      -
 
-The insertion, port-register and slew figures come from the sign-off of the frozen design (``runs/signoff.csv`` and its report), which also reports 16.4 ps of clock skew. The earliest and latest arrivals come from ``scripts/clock_report.tcl`` on the same layout with the flow's parasitics, over 6,328 clock pins. Sign-off allows 5% of the period (40.7 ps) between a port register and the mean arrival, and 60 ps of clock slew at TT.
+The insertion, port-register and slew figures come from the sign-off of run 11 (``runs/signoff.csv`` and its report), which also reports 18.2 ps of clock skew. The earliest and latest arrivals come from ``scripts/clock_report.tcl`` on the same layout with the parasitics that sign-off extracted, over 6,328 clock pins. Sign-off allows 5% of the period (40.7 ps) between a port register and the mean arrival, and 60 ps of clock slew at TT.
 
 Scan
 ----
@@ -572,7 +572,7 @@ Cells take VDD and VSS from the M1 and M2 followpins of their rows. Straps run o
 
 The M8 straps sit between rails, because a strap over a rail cuts the rails beneath it off from M9. Two columns of cuts keep each stack narrow, so that it takes few M3 to M7 tracks under the wide M9 straps. In the stacks over the macros, a full-width stack under a 1.2 um strap left M7 pads wider than the 0.64 um that M7 allows across its direction, and run 05 had 57 such markers. The M9 pitch of 5.4 um a net comes from the same run. At 10.8 um a row of the 14 um channel reached one stack of VSS near its east end, and the clock buffers at its west end dropped 3.18% (``runs/05-power-grid.rst``). At 5.4 um every rail meets a stack of its net within 2.7 um.
 
-Static IR drop is held to 3% of 0.63 V, 18.9 mV on each rail, at the SS corner. The current comes from the power of the sustained workload run. For each macro, sign-off counts the power that its Liberty view gives for the workload's activity and adds the 0.9 mW of the limits (``macro_mw``) on top. The eight macros then count 34.7 mW of the 61.1 mW, about 4.3 mW (6.9 mA at 0.63 V) each, and the drop is measured at that load. The analysis feeds each net over its 28 M9 straps along their whole length, because that is where the SoC grid lands on the block.
+Static IR drop is held to 3% of 0.63 V, 18.9 mV on each rail, at the SS corner. The current comes from the power of the sustained workload run. For each macro, sign-off counts the power that its Liberty view gives for the workload's activity and adds the 0.9 mW of the limits (``macro_mw``) on top. The eight macros then count 34.7 mW of the 60.0 mW, about 4.3 mW (6.9 mA at 0.63 V) each, and the drop is measured at that load. The analysis feeds each net over its 28 M9 straps along their whole length, because that is where the SoC grid lands on the block.
 
 .. list-table::
    :header-rows: 1
@@ -583,15 +583,15 @@ Static IR drop is held to 3% of 0.63 V, 18.9 mV on each rail, at the SS corner. 
      - Budget
      - Worst point
    * - VDD
-     - 0.74% (4.64 mV)
+     - 0.86% (5.40 mV)
      - 3% (18.9 mV)
-     - at a kernel macro, ``gen_pair[0].u_kernel_bank0``
+     - at an input register at the west edge, (1.8, 59.7) um
    * - VSS
-     - 0.92% (5.82 mV)
+     - 0.86% (5.45 mV)
      - 3% (18.9 mV)
-     - in the channel, at (36.4, 67.5) um
+     - at a macro clock buffer in the channel, (36.7, 50.2) um
 
-The figures come from the sign-off of the frozen design (``runs/signoff.csv``), with 61.1 mW on the workload at SS. The macro figures rest on the typical-only SRAM model, so the drop and the power are estimates. The drop is measured from the M9 pins of the block. In the SoC the drop of the SoC grid up to those pins adds to it, and the chip team must share the 3% between the two levels. With the block at 0.92%, the SoC grid may drop at most 2.08% at the block's pins.
+The figures come from the sign-off of run 11 (``runs/signoff.csv``), with 60.0 mW on the workload at SS. The macro figures rest on the typical-only SRAM model, so the drop and the power are estimates. The drop is measured from the M9 pins of the block. In the SoC the drop of the SoC grid up to those pins adds to it, and the chip team must share the 3% between the two levels. With the block at 0.86%, the SoC grid may drop at most 2.14% at the block's pins.
 
 Timing budget
 -------------
@@ -627,7 +627,7 @@ The macros have a typical view only, so they carry a 10% derate. Their clock to 
 Hold
 ~~~~
 
-Hold is checked at the FF corner with 8 ps of uncertainty. Between flops it is met by placement and a few buffers. At the macro inputs, the 50 ps hold and 8 ps uncertainty face a clock to output of only about 30 ps from the stage-11 registers at FF, and the difference comes from hold buffers on each input. Timing repair inserted 2,092 hold buffers in the frozen design, 1,536 after the clock tree and 556 after global routing, which includes those on the shift paths. The worst hold slack at FF is 7.8 ps, from ``u_tables.wdata_r[24]`` to the write-data input of ``gen_pair[2].u_kernel_bank1``.
+Hold is checked at the FF corner with 8 ps of uncertainty. Between flops it is met by placement and a few buffers. At the macro inputs, the 50 ps hold and 8 ps uncertainty face a clock to output of only about 30 ps from the stage-11 registers at FF, and the difference comes from hold buffers on each input. Timing repair inserted 1,858 hold buffers in the layout of run 11, 1,355 after the clock tree and 503 after global routing, which includes those on the shift paths. The worst hold slack at FF is 8.4 ps, on the scan path from ``u_tables.wdata_r[52]`` to the scan input of ``u_config.first_word_r[20]``, which sign-off times in ``func`` as well because the scan flop's input multiplexer is not disabled by case analysis.
 
 Size
 ----
@@ -732,20 +732,27 @@ The select packet keeps its format, and the fields of lanes that the block does 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``f07e236``, the commit that ``git log -1 --format=%h -- rtl/`` gives. The freeze fixes the outline at the die of the routed layout of that commit (``DIEAREA`` of ``6_final.def``):
+The RTL is frozen at commit ``f07e236``, the commit that ``git log -1 --format=%h -- rtl/`` gives. The freeze fixed the outline at the die of the routed layout of that commit, 152.851 by 109.753 um. That die was 1.393:1, and it was replaced by the outline of section Outline, which the locked limits now hold, with the RTL unchanged:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 40 30 30
 
    * - Figure
-     - Value
+     - At the freeze
+     - Now (run 11)
    * - Die width
      - 152.851 um
+     - 153.468 um
    * - Die height
      - 109.753 um
+     - 109.620 um
    * - Die area
      - 16,775.9 um²
+     - 16,823.2 um²
+   * - Width to height
+     - 1.393
+     - 1.400
 
 A later change to ``rtl/`` needs a reason from a report, a review or a failing test. You must record that reason in the commit message and in the record of the run that follows the change in ``runs/``.
 
@@ -754,27 +761,31 @@ Verification
 
 The reference model is bit-exact and written from the interface specification. The self-checking testbench compares the RTL and the netlists with the model, and its runs are listed in the design review. The sustained workload run prints ``FIGURE samples_per_cycle R`` over a stream with a sample in each cycle. Each run that carries samples prints ``FIGURE latency_cycles N``, counted from the edge that loads a sample into the input register to the edge that loads its result into the output register. The locked limits hold both as goals, and a missing line fails.
 
-The project's scripts check the targets that sign-off does not measure. The table gives their results on the frozen design, beside the sign-off.
+The project's scripts check the targets that sign-off does not measure. The table gives their results on the layout of run 11, beside the sign-off.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 66
 
    * - Check
-     - Result on the frozen design
+     - Result on run 11
    * - Sign-off
      - SIGNOFF PASS, 28 checks passed, latency 19 cycles, 1 sample a cycle
    * - SLVT share (``scripts/vt_share.tcl``)
-     - 10.4% of 39,604 cells, limit 35%
+     - 4.2% of 38,215 cells, limit 35%
    * - Utilization (``scripts/utilization.tcl``)
-     - 53.4% at the floorplan for the starting 53%
+     - 53.2% at the floorplan for the starting 53%, 55.4% routed
    * - Clock report (``scripts/clock_report.tcl``)
-     - tree reaches 6,328 clock pins
+     - tree reaches 6,328 clock pins, skew 21.7 ps at SS and 13.2 ps at FF
    * - Slice check (``scripts/slice_check.tcl``)
      - 749 registers within 2 um of their slots and in bit order
    * - Floorplan and scan check (``scripts/check_floorplan.tcl``)
-     - passes on the placed layout
+     - 24 of 24 items on the placed and the routed layout
    * - Scan shift simulation (``scripts/scan_shift.py``)
      - 16 chains of 394 to 396 flops flush as traced
    * - Four-state reset simulation (``scripts/reset_check.py``)
      - outputs known and zero from the second edge of reset on the RTL and both netlists
+   * - Per-stage slack (``scripts/stage_slack.tcl``)
+     - every register in one of stages 0 to 19, worst setup slack +28.0 ps at SS in stage 16
+   * - Proofs of the surviving mutants (``make formal``)
+     - every task as expected, see below
