@@ -178,11 +178,12 @@ formal:
 layout_stages := 3_place 4_cts 5_route 6_final
 reached_stage := $(lastword $(foreach stage,$(layout_stages),$(if $(wildcard $(flow_results)/$(stage).odb),$(stage))))
 reached_def := $(CHECKS_DIR)/$(or $(reached_stage),3_place).def
-# The clock report reads the parasitics that sign-off extracted at each corner where they are newer than the final
-# database, or else the flow's own.
-signoff_spef := $(BUILD)/signoff/full/parasitics/SS.spef $(BUILD)/signoff/full/parasitics/FF.spef
-fresh_spef := $(shell for file in $(signoff_spef); do [ $$file -nt $(flow_results)/6_final.odb ] || exit 0; done; echo fresh)
-final_spef := $(if $(fresh_spef),$(signoff_spef),$(wildcard $(flow_results)/6_final.spef))
+# The clock report reads the parasitics that sign-off extracted at each corner where sign-off read the DEF that is
+# there now, and the flow's own otherwise. The match goes by checksum, not by date.
+signoff_report := $(BUILD)/signoff/full/report.json
+signoff_spef = $(shell python3 scripts/signoff_parasitics.py --report $(signoff_report) \
+	--def $(flow_results:$(CURDIR)/%=%)/6_final.def SS FF)
+final_spef = $(or $(signoff_spef),$(wildcard $(flow_results)/6_final.spef))
 CLOCK_SPEF ?= $(if $(filter 6_final,$(reached_stage)),$(final_spef))
 
 checks: vt-share utilization clock-report slice-check
