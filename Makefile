@@ -168,11 +168,12 @@ signoff-ci: cases
 ci: tools-present signoff-ci formal synth placed placed-check placed-equiv signoff-early placed-floorplan
 	@echo "ci: passed"
 
-# Proofs that the surviving mutants of the decoder and the tables change no macro access, and that the top keeps
-# the premises of both proofs
+# Proofs that the surviving mutants of the decoder and the tables change no macro access and no output, and that
+# the top keeps the premises of the proofs
 formal:
 	bash tests/formal/run.sh survivor reach count_inverted free_header slot slot_unreset \
-		tables tables_reach tables_free_premise tables_we_unreset tables_premise tables_premise_unreset
+		tables tables_reach tables_free_premise tables_we_unreset tables_premise tables_premise_unreset \
+		output_flow output_flow_wrong_stage output_flow_unmasked
 
 # Own checks on the newest layout that the flow has written
 layout_stages := 3_place 4_cts 5_route 6_final

@@ -789,3 +789,7 @@ The project's scripts check the targets that sign-off does not measure. The tabl
      - every register in one of stages 0 to 19, worst setup slack +28.0 ps at SS in stage 16
    * - Proofs of the surviving mutants (``make formal``)
      - every task as expected, see below
+
+Sign-off's mutation check leaves one mutant alive in the tables. It keeps the bank-0 read enables (``ce_r[0]``) through a reset instead of clearing them, so the bank-0 macros can be read while the block is in reset. ``make formal`` proves that this mutant changes nothing at the outputs, in three steps. First, a miter of ``dpd_tables`` against a copy with that one line changed shows by k-induction, from any common start state and with a reset in any cycle, that every macro gets the same write enable in every cycle and the same address and data whenever it writes, that the mutant makes every read of the original at the same address, and that the static and kernel words are equal in the first cycle and in every cycle that follows a sample at stage 12. Second, that result assumes two facts about the top, which a proof on ``dpd`` with the datapath units as black boxes shows: a sample at stage 12 was a sample of the same bank at stage 10 two cycles before, with no reset since, and no table write falls in a sample's slot. Third, an information-flow proof on ``dpd`` cuts the tables, the magnitude unit and the basis unit, drives their outputs freely in every cycle, and marks the table words as possibly different in every cycle except those in which the first proof shows them equal. From a state with no marks, k-induction then shows that no mark ever reaches ``out_valid``, ``out_i`` or ``out_q``, and that none reaches an input of the tables, the magnitude unit or the basis unit. So the tables of the original and of the mutant always see the same inputs, as the first two proofs require, and the outputs depend on the table words only where they are proved equal. This proof takes about 15 seconds. What remains argued, not proved, is that the mark logic is conservative (a mark passes every cell that could pass on a change, and every bit of an adder), and the chaining of the three proofs over the cycles of one run. All three proofs are made at the RTL's default of six lanes. A direct miter of two whole tops did not close in ten minutes, nor did a two-copy miter of the datapath from stage 13 in eight, because the solver had to show the copied multipliers equal. Five runs must fail and do: bank 0's write enables held through a reset in place of its read enables, the table miter without the top's premise, the top without the reset of its sample flags, the output proof with the words taken as equal one stage early, and the output proof on an output stage that no longer clears the slots that hold no sample.
+
+Sign-off's mutation check also leaves one mutant alive in the configuration decoder (``rtl/dpd_config.sv`` line 58), where a kernel header that names a missing pair opens an empty packet. ``make formal`` proves the decoder and that mutant equal at every write by k-induction, under the premise that a header reaching stage 10 is a valid configuration word, and proves that premise on the top. Both proofs fail on a mutation that does change behaviour.
