@@ -42,7 +42,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
 
-all: cases sim synth equiv layout views
+all: cases sim synth equiv layout
 
 .PHONY: all cases sim synth equiv placed layout placed-netlist placed-check placed-equiv placed-floorplan \
 	signoff-early tools-present signoff-ci ci signoff checks vt-share utilization clock-report slice-check \
@@ -236,7 +236,7 @@ scan-check:
 	python3 scripts/scan_shift.py --simulator '$(call simulate,scan_shift_tb,1ns/1ps,,,)' \
 		--out $(BUILD)/scan-check/final --model $(SIM_MODELS) $(SCAN_NETLIST)
 
-# Every result from the sources, then sign-off and the own checks
+# Every result from the sources, then sign-off, the own checks and the hand-off views
 # The own checks run even when sign-off fails, so that one run shows every miss, and the target fails at the end.
 signoff_failed := $(BUILD)/signoff/full.failed
 
@@ -244,5 +244,5 @@ signoff: all
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(signoff_failed)
 	signoff run signoff/dpd.toml --out $(BUILD)/signoff/full || touch $(signoff_failed)
-	$(MAKE) --no-print-directory -k checks stage-slack routed-floorplan reset-check scan-check || touch $(signoff_failed)
+	$(MAKE) --no-print-directory -k checks stage-slack routed-floorplan reset-check scan-check views || touch $(signoff_failed)
 	@if [ -f $(signoff_failed) ]; then echo "signoff: failed, see above"; exit 1; fi

@@ -19,7 +19,8 @@ def sha256(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--report", required=True, help="report.json of the whole sign-off run")
-    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF, as sign-off names it")
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
+    parser.add_argument("--key", help="the DEF's path as sign-off's report names it, if another")
     parser.add_argument("--require", action="store_true", help="fail where the parasitics do not match")
     parser.add_argument("corners", nargs="+", help="corner names, for example SS FF")
     args = parser.parse_args()
@@ -28,17 +29,18 @@ def main():
     # Sign-off records the checksum of every input, so its parasitics belong to this layout only when the DEF that
     # it read has the checksum of the DEF that is there now.
     report = Path(args.report)
+    key = args.key or args.def_file
     problem = None
     if not report.is_file():
         problem = f"{report} is missing"
     elif not Path(args.def_file).is_file():
         problem = f"{args.def_file} is missing"
     else:
-        recorded = json.loads(report.read_text()).get("inputs", {}).get(args.def_file)
+        recorded = json.loads(report.read_text()).get("inputs", {}).get(key)
         if recorded is None:
-            problem = f"{report} lists no input {args.def_file}"
+            problem = f"{report} lists no input {key}"
         elif recorded != sha256(args.def_file):
-            problem = f"{report} was made from another {args.def_file}"
+            problem = f"{report} was made from another layout than {args.def_file}"
 
     # List each corner's file
     files = [report.parent / "parasitics" / f"{corner}.spef" for corner in args.corners]

@@ -2,58 +2,12 @@
 
 read_db $::env(ODB_FILE)
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
-# Add M8 to supply pins
-# Only the M9 straps are pins in the database. The via stacks from the rails to M9 also leave an M8 pad at
-# every rail, so the abstract gives all M8 metal of a supply as its pin and leaves M8 open.
-set supply_layers {}
-foreach name {VDD VSS} {
-  set bterm [$block findBTerm $name]
-  set bpin [lindex [$bterm getBPins] 0]
-  foreach box [$bpin getBoxes] {
-    dict set supply_layers [[$box getTechLayer] getName] 1
-  }
-  set stacks {}
-  foreach wire [[$bterm getNet] getSWires] {
-    foreach box [$wire getWires] {
-      foreach shape [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}] {
-        if {[[$shape getTechLayer] getName] eq "M8"} {
-          set centre [list [expr {[$shape xMin] + [$shape xMax]}] [expr {[$shape yMin] + [$shape yMax]}]]
-          dict set stacks $centre [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] 1
-        }
-      }
-    }
-  }
-  if {![dict size $stacks]} {
-    error "abstract: $name has no M8 shapes"
-  }
-
-  # Skip shapes inside a pad
-  # The pad of a stack covers the enclosures of the vias above and below it, which share its centre.
-  set count 0
-  dict for {centre shapes} $stacks {
-    set shapes [dict keys $shapes]
-    foreach shape $shapes {
-      lassign $shape x0 y0 x1 y1
-      set inside 0
-      foreach other $shapes {
-        lassign $other other_x0 other_y0 other_x1 other_y1
-        if {$other ne $shape && $other_x0 <= $x0 && $other_y0 <= $y0 && $other_x1 >= $x1 && $other_y1 >= $y1} {
-          set inside 1
-          break
-        }
-      }
-      if {!$inside} {
-        odb::dbBox_create $bpin [$tech findLayer M8] {*}$shape
-        incr count
-      }
-    }
-  }
-  dict set supply_layers M8 1
-  puts "abstract: $name pins on [join [lsort [dict keys $supply_layers]] {, }], $count M8 shapes added"
+# Give a coordinate in microns
+proc microns {value} {
+  return [format %.3f [expr {$value / double($::dbu)}]]
 }
 
 # Find the keep-out
@@ -69,34 +23,56 @@ foreach blockage [$block getBlockages] {
 if {$keepout eq ""} {
   error "abstract: no placement blockage in the north-east corner of the die"
 }
-
-# Give a coordinate in microns
-proc microns {value} {
-  return [format %.3f [expr {$value / double($::dbu)}]]
-}
 puts "abstract: keep-out from [microns [$keepout xMin]] [microns [$keepout yMin]] um"
 
-# Write the blocked abstract
+# Check that the supply pins are the M9 straps
+foreach name {VDD VSS} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "abstract: no supply pin $name"
+  }
+  set layers {}
+  set count 0
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      dict set layers [[$box getTechLayer] getName] 1
+      incr count
+    }
+  }
+  if {[dict keys $layers] ne "M9"} {
+    error "abstract: $name has pin shapes on [dict keys $layers], not on M9 alone"
+  }
+  puts "abstract: $name pins are $count shapes on M9"
+}
+
+# Write the abstract with every used layer blocked
 set lef_file $::env(LEF_FILE)
 write_abstract_lef -bloat_occupied_layers $lef_file
 set file [open $lef_file]
 set text [read $file]
 close $file
 
-# Open supplies and keep-out
+# Open M9 and the keep-out
+# M9 holds only the supply straps, which are pins. M8 carries the lower straps, which cross the keep-out, so it
+# stays blocked over the whole die. Every other layer is blocked outside the keep-out.
 if {![regexp -indices {\n  OBS\n.*?\n  END\n} $text section]} {
   error "abstract: $lef_file has no obstructions"
 }
+set whole [join [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]]
 set below [join [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$keepout yMin]]]]
 set beside [join [list [microns [$die xMin]] [microns [$keepout yMin]] [microns [$keepout xMin]] [microns [$die yMax]]]]
 set blocked {}
 set obstructions "\n  OBS\n"
 foreach {word layer} [regexp -all -inline {LAYER (\S+)} [string range $text {*}$section]] {
-  if {[dict exists $supply_layers $layer]} {
+  if {$layer eq "M9"} {
     continue
   }
   lappend blocked $layer
-  append obstructions "    LAYER $layer ;\n     RECT  $below ;\n     RECT  $beside ;\n"
+  if {$layer eq "M8"} {
+    append obstructions "    LAYER $layer ;\n     RECT  $whole ;\n"
+  } else {
+    append obstructions "    LAYER $layer ;\n     RECT  $below ;\n     RECT  $beside ;\n"
+  }
 }
 append obstructions "  END\n"
 set text [string replace $text {*}$section $obstructions]
