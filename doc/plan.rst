@@ -538,7 +538,7 @@ Pins
      - on M4, bit order, spread at 2.64 um below the keep-out
    * - South
      - ``rst_n``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]`` (34 pins)
-     - on M5, each ``scan_in[k]`` beside ``scan_out[k]`` in bit order, ``rst_n`` and ``scan_en`` in the middle, 2.86 um apart, clear of the macro band that rests on the edge
+     - on M5, each ``scan_in[k]`` beside ``scan_out[k]`` in bit order, ``rst_n`` and ``scan_en`` in the middle, 2.88 um apart, clear of the macro band that rests on the edge
    * - North
      - none
      -
