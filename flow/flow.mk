@@ -17,7 +17,9 @@ cts_scripts := $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl wire_rc.tcl)
 CLOCK_SKEW_PS := 30
 
 # The platform sets SET_RC_TCL after the design's settings, so the flow's own wire values go on the command line.
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's steps run one after another even under make -j, because a call that names several steps expects them
+# in order, and each step takes NUM_CORES threads of its own.
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(flow_config) \
 	OPENROAD_EXE=$(PNR_EXE) \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST_FILES)) \

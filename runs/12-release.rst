@@ -1,7 +1,7 @@
-Run 12: release 1.0
-===================
+Run 12: first release candidate
+===============================
 
-Release 1.0 is commit ``93ddf2f``, tagged ``v1.0``. Run 12 cloned that commit into a folder beside the locked limits, linked ``build/`` to an empty folder and ran ``make signoff`` with an empty HOME. It rebuilt every result from the committed files: cases, bench runs, synthesis, equivalence, the layout to GDS, the whole sign-off, the own checks and the hand-off views. It took 35 minutes 38 seconds and ended with exit code 0::
+Run 12 cloned commit ``93ddf2f``, the first candidate for release 1.0, into a folder beside the locked limits, linked ``build/`` to an empty folder and ran ``make signoff`` with an empty HOME. It rebuilt every result from the committed files: cases, bench runs, synthesis, equivalence, the layout to GDS, the whole sign-off, the own checks and the hand-off views. It took 35 minutes 38 seconds and ended with exit code 0::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  slack        36 of 36 items passed, 185 s
@@ -35,3 +35,5 @@ Placement script in a trial top        6 of 6 items
 CI (``.ci/run``) passed on the same commit from a clean clone with an empty HOME in 12 minutes 21 seconds, four of them in the mutant proofs.
 
 The figures that touch the SRAM macros are estimates, because the macro has a typical-only model and no layout. LVS took the macros as black boxes, and the DRC deck ran on 36 of the die's 176 windows. No SoC-level run has used the views.
+
+After this run, ``make views -j4`` from another clean clone of the same commit stopped in the layout flow with ``cp: cannot stat '.../5_3_fillcell.odb'``. The flow include calls the flow's Makefile with several steps in one call, and under ``-j`` those steps ran side by side. The plain ``make`` of this run was not affected. ``flow/flow.mk`` now calls the flow with ``-j1``, and release 1.0 moved to the commit with that fix.
