@@ -31,13 +31,13 @@ The routed block is 153.468 x 109.620 um, 1.400:1. The two macro columns stand a
 | Scan | 16 chains, every flop | 16 chains of 394 to 396, all flush | `scripts/scan_shift.py` |
 | Reset | outputs known after reset | known and zero from edge 2 on RTL and netlists | `scripts/reset_check.py` |
 
-The figures come from run 11 ([runs/11-outline.rst](runs/11-outline.rst), recorded in [runs/signoff.csv](runs/signoff.csv)), the sign-off of the layout on the 1.400:1 outline at commit 5be1092, and run 12 repeated them from a clean clone. The RTL is frozen at commit f07e236 ([doc/plan.rst](doc/plan.rst), RTL freeze). `signoff/pending` is empty. The plan derives the outline and every budget, and the integration notes ([doc/integration.rst](doc/integration.rst)) give what chip integration needs.
+The figures come from run 11 ([runs/11-outline.rst](runs/11-outline.rst), recorded in [runs/signoff.csv](runs/signoff.csv)), the sign-off of the layout on the 1.400:1 outline at commit 5be1092, and run 13 repeated them on the release commit. The RTL is frozen at commit f07e236 ([doc/plan.rst](doc/plan.rst), RTL freeze). `signoff/pending` is empty. The plan derives the outline and every budget, and the integration notes ([doc/integration.rst](doc/integration.rst)) give what chip integration needs.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. The release run is recorded in the commit after it. The release holds the frozen RTL, the layout on the 1.400:1 outline and the hand-off views that `make views` builds into `build/views/`: GDS, LEF, Liberty at SS and FF, the routed netlist and DEF, sign-off's SPEF at SS and FF, stand-alone constraints for `func` and `shift` at each corner, and a placement script. Every view is checked against the routed layout as the integration notes describe.
+Release 1.0 is commit 3ecc11a, tagged `v1.0`. Run 13 ([runs/13-release.rst](runs/13-release.rst)) cloned it, ran `make signoff` with an empty HOME and rebuilt every result, which gave `SIGNOFF PASS dpd: 29 passed` with `record` (19 of 19 figures within 2% of run 11) and every own check and view check passing, in 32 minutes 14 seconds. `signoff run signoff/dpd.toml --release` passed on the same clone with nothing open. The release holds the frozen RTL, the layout on the 1.400:1 outline and the hand-off views that `make views` builds into `build/views/`: GDS, LEF, Liberty at SS and FF, the routed netlist and DEF, sign-off's SPEF at SS and FF, stand-alone constraints for `func` and `shift` at each corner, and a placement script. Every view is checked against the routed layout as the integration notes describe.
 
-Signed off: the layout of run 11, which run 12 rebuilt exactly from commit 93ddf2f (same DEF checksum and figures). `make formal` proves both mutants that survive sign-off's draw.
+Signed off: the layout of run 11, which runs 12 and 13 rebuilt exactly (same DEF checksum and figures). Run 12, on the first candidate 93ddf2f, is kept in `runs/`: `make views -j4` found a fault in the flow include after it, which the release fixes. `make formal` proves both mutants that survive sign-off's draw.
 
 Open:
 
@@ -50,7 +50,7 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: sign-off's lock, design, bench, mutants and coverage checks, the mutant proofs, synthesis, the flow through placement with its constraint, macro and supply checks, the placed netlist's equivalence, the early sign-off and the floorplan check (12 minutes in run 12) |
+| `make ci` | The test command, run by `.ci/run`: sign-off's lock, design, bench, mutants and coverage checks, the mutant proofs, synthesis, the flow through placement with its constraint, macro and supply checks, the placed netlist's equivalence, the early sign-off and the floorplan check (10 minutes on the release commit) |
 | `make` | Every result from the committed files: cases, bench runs, synthesis, equivalence and the layout to GDS |
 | `make signoff` | The same, then the whole sign-off, the own checks and the hand-off views |
 | `make views` | The layout, then the hand-off views in `build/views/` with their checks, on the parasitics that sign-off extracted from that layout (it extracts them alone where no sign-off of the layout exists) |
