@@ -11,18 +11,6 @@ set routed_ceiling 80.0
 set passed 0
 set failed 0
 
-# Print one verdict and count it
-proc verdict {ok name detail} {
-  global passed failed
-  if {$ok} {
-    incr passed
-    puts "PASS $name: $detail"
-  } else {
-    incr failed
-    puts "FAIL $name: $detail"
-  }
-}
-
 # Read one setting of the flow
 proc setting {name} {
   global settings

@@ -37,3 +37,15 @@ proc read_layout_quietly {def_file} {
   }
   return ""
 }
+
+# Print one verdict and count it in the global passed and failed
+proc verdict {ok name detail} {
+  global passed failed
+  if {$ok} {
+    incr passed
+    puts "PASS $name: $detail"
+  } else {
+    incr failed
+    puts "FAIL $name: $detail"
+  }
+}

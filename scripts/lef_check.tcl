@@ -7,18 +7,6 @@ set config_file [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) 
 set passed 0
 set failed 0
 
-# Print one verdict and count it
-proc verdict {ok name detail} {
-  global passed failed
-  if {$ok} {
-    incr passed
-    puts "PASS $name: $detail"
-  } else {
-    incr failed
-    puts "FAIL $name: $detail"
-  }
-}
-
 # Stop on an input that cannot be read
 proc give_up {text} {
   puts "FAIL lef_check: $text"

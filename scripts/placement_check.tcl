@@ -9,18 +9,6 @@ set design [expr {[info exists ::env(CHECK_DESIGN)] ? $::env(CHECK_DESIGN) : ""}
 set passed 0
 set failed 0
 
-# Print one verdict and count it
-proc verdict {ok name detail} {
-  global passed failed
-  if {$ok} {
-    incr passed
-    puts "PASS $name: $detail"
-  } else {
-    incr failed
-    puts "FAIL $name: $detail"
-  }
-}
-
 # Check the inputs
 foreach file [list $script_file $lef_file $liberty_file] {
   if {$file eq "" || ![file isfile $file]} {
