@@ -8,28 +8,28 @@ The routed block is 153.468 x 109.620 um, 1.400:1. The two macro columns stand a
 
 ## Targets and results
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 5% OCV, 25 ps uncertainty | met at 813.8 ps | +28.0 ps | sign-off `slack` |
-| Hold at FF, 8 ps uncertainty | met | +8.4 ps | sign-off `slack` |
-| Every pipeline stage within its budget | setup met per stage | worst stage 16, +28.0 ps | `scripts/stage_slack.tcl` |
-| Size | planned 48,000 cells, at most 72,000; `LANES` 2 to 6 | 33,606 cells at `LANES` = 6, eight SRAMs | sign-off `size` |
-| Latency, input register to output register | fixed, at most 26 cycles | 19 in every run, spread 0 | bench |
-| Throughput | 1 sample a cycle | 1.000 | bench run `workload` |
-| Bit-exact against the reference model | every result | 10 of 10 runs, RTL and both netlists | sign-off `bench`, `gatesim` |
-| SLVT share | at most 35% of cells | 4.2% | `scripts/vt_share.tcl` |
-| Starting utilization | 53% | 53.2% at floorplan, 55.9% routed | `scripts/utilization.tcl`, sign-off |
-| Outline | 1.4:1, 16,650 to 16,900 um2 | 1.400, 16,823 um2 | sign-off `goals` |
-| Static IR drop per rail, at the workload's power | at most 3% | 0.86% (VDD and VSS) | sign-off `ir` |
-| Power on the workload, SS | reported | 60.0 mW, 34.7 mW of it in the SRAMs | sign-off `power` |
-| Slice registers after routing | within 2 um, bit order | 749 of 749, 0.000 um | `scripts/slice_check.tcl` |
-| Signal layers / supply layers | M1 to M7 / M8, M9 | M2 to M7 / M8, M9 | sign-off `routing`, floorplan check |
-| Keep-out 20 x 20 um, north-east | no cell, row or M1 to M7 shape | none, placed and routed | `scripts/check_floorplan.tcl` |
-| DRC, LVS | clean | 0 markers beyond a stock block's, LVS pass | sign-off `drc`, `lvs` |
-| Coverage | 90% lines and branches | 100% and 100% | sign-off `coverage` |
-| Mutants | 85% and 70% | 96.7% and 95%, both survivors proved (see Open) | sign-off `mutants`, `make formal` |
-| Scan | 16 chains, every flop | 16 chains of 394 to 396, all flush | `scripts/scan_shift.py` |
-| Reset | outputs known after reset | known and zero from edge 2 on RTL and netlists | `scripts/reset_check.py` |
+| Target | Limit | Measured | Source | Run (commit) |
+|---|---|---|---|---|
+| Setup at SS (0.63 V, 100 C), 5% OCV, 25 ps uncertainty | met at 813.8 ps | +28.0 ps | sign-off `slack` | 11 (5be1092), 13 (3ecc11a) |
+| Hold at FF, 8 ps uncertainty | met | +8.4 ps | sign-off `slack` | 11 (5be1092), 13 (3ecc11a) |
+| Every pipeline stage within its budget | setup met per stage | worst stage 16, +28.0 ps | `scripts/stage_slack.tcl` | 11 (5be1092), 13 (3ecc11a) |
+| Size | planned 48,000 cells, at most 72,000; `LANES` 2 to 6 | 33,606 cells at `LANES` = 6, eight SRAMs | sign-off `size` | 11 (5be1092), 13 (3ecc11a) |
+| Latency, input register to output register | fixed, at most 26 cycles | 19 in every run, spread 0 | bench | 11 (5be1092), 13 (3ecc11a) |
+| Throughput | 1 sample a cycle | 1.000 | bench run `workload` | 11 (5be1092), 13 (3ecc11a) |
+| Bit-exact against the reference model | every result | 10 of 10 runs, RTL and both netlists | sign-off `bench`, `gatesim` | 11 (5be1092), 13 (3ecc11a) |
+| SLVT share | at most 35% of cells | 4.2% | `scripts/vt_share.tcl` | 11 (5be1092), 13 (3ecc11a) |
+| Starting utilization | 53% | 53.2% at floorplan, 55.9% routed | `scripts/utilization.tcl`, sign-off | 11 (5be1092), 13 (3ecc11a) |
+| Outline | 1.4:1, 16,650 to 16,900 um2 | 1.400, 16,823 um2 | sign-off `goals` | 11 (5be1092), 13 (3ecc11a) |
+| Static IR drop per rail, at the workload's power | at most 3% | 0.86% (VDD and VSS) | sign-off `ir` | 11 (5be1092), 13 (3ecc11a) |
+| Power on the workload, SS | reported | 60.0 mW, 34.7 mW of it in the SRAMs | sign-off `power` | 11 (5be1092), 13 (3ecc11a) |
+| Slice registers after routing | within 2 um, bit order | 749 of 749, 0.000 um | `scripts/slice_check.tcl` | 11 (5be1092), 13 (3ecc11a) |
+| Signal layers / supply layers | M1 to M7 / M8, M9 | M2 to M7 / M8, M9 | sign-off `routing`, floorplan check | 11 (5be1092), 13 (3ecc11a) |
+| Keep-out 20 x 20 um, north-east | no cell, row or M1 to M7 shape | none, placed and routed | `scripts/check_floorplan.tcl` | 11 (5be1092), 13 (3ecc11a) |
+| DRC, LVS | clean | 0 markers beyond a stock block's, LVS pass | sign-off `drc`, `lvs` | 11 (5be1092), 13 (3ecc11a) |
+| Coverage | 90% lines and branches | 100% and 100% | sign-off `coverage` | 11 (5be1092), 13 (3ecc11a) |
+| Mutants | 85% and 70% | 96.7% and 95%, both survivors proved (see Open) | sign-off `mutants`, `make formal` | 11 (5be1092); proofs 13 (3ecc11a) |
+| Scan | 16 chains, every flop | 16 chains of 394 to 396, all flush | `scripts/scan_shift.py` | 11 (5be1092), 13 (3ecc11a) |
+| Reset | outputs known after reset | known and zero from edge 2 on RTL and netlists | `scripts/reset_check.py` | 11 (5be1092), 13 (3ecc11a) |
 
 The figures come from run 11 ([runs/11-outline.rst](runs/11-outline.rst), recorded in [runs/signoff.csv](runs/signoff.csv)), the sign-off of the layout on the 1.400:1 outline at commit 5be1092, and run 13 repeated them on the release commit. The RTL is frozen at commit f07e236 ([doc/plan.rst](doc/plan.rst), RTL freeze). `signoff/pending` is empty. The plan derives the outline and every budget, and the integration notes ([doc/integration.rst](doc/integration.rst)) give what chip integration needs.
 
