@@ -77,16 +77,22 @@ def lane_term(term, gain_i, gain_q):
     return (term_i * gain_i - term_q * gain_q) << 11, (term_i * gain_q + term_q * gain_i) << 11
 
 
-def round_output(total):
-    return saturate((total + (1 << 21)) >> 22, 16)
+def round_output(total, symmetric=False):
+    rounded = saturate((total + (1 << 21)) >> 22, 16)
+
+    # Lift -32768 to -32767 under symmetric saturation
+    if symmetric:
+        return max(rounded, -FULL_SCALE)
+    return rounded
 
 
 class DpdModel:
 
-    def __init__(self, lanes=4):
+    def __init__(self, lanes=4, symmetric_saturation=False):
         if not 2 <= lanes <= 6:
             raise ValueError(f"LANES must be 2 to 6, not {lanes}")
         self.lanes = lanes
+        self.symmetric_saturation = symmetric_saturation
         self.pairs = (lanes + 1) // 2
 
         # Leave the tables unknown until written
@@ -241,4 +247,5 @@ class DpdModel:
         # Shift the delay line
         self.history = [(i, q)] + self.history[:3]
 
-        return (self.edge, round_output(total_i), round_output(total_q), None)
+        symmetric = self.symmetric_saturation
+        return (self.edge, round_output(total_i, symmetric), round_output(total_q, symmetric), None)

@@ -185,13 +185,14 @@ def pattern(shift, lanes):
 # Case builder
 class Case:
 
-    def __init__(self, name, title, lanes, seed):
+    def __init__(self, name, title, lanes, seed, symmetric_saturation=False):
         self.name = name
         self.title = title
         self.lanes = lanes
         self.pairs = (lanes + 1) // 2
+        self.symmetric_saturation = symmetric_saturation
         self.rng = Random(seed)
-        self.model = DpdModel(lanes)
+        self.model = DpdModel(lanes, symmetric_saturation)
         self.words = []
         self.results = []
         self.reset_edges = 0
@@ -287,7 +288,8 @@ class Case:
         self.idle(LATENCY + 2)
 
     def write_files(self, directory):
-        comment = f"// {self.name}: {self.title} (LANES {self.lanes})"
+        settings = f"LANES {self.lanes}, symmetric saturation" if self.symmetric_saturation else f"LANES {self.lanes}"
+        comment = f"// {self.name}: {self.title} ({settings})"
         with open(os.path.join(directory, self.name + ".stim"), "w", newline="\n") as stim:
             stim.write(f"{GENERATED}\n{comment}\n{len(self.words):09x}\n")
             stim.writelines(f"{flags:x}{i:04x}{q:04x}\n" for flags, i, q in self.words)
@@ -1188,10 +1190,14 @@ def main():
     parser.add_argument("--lanes", type=int, default=6, help="number of lanes, 2 to 6")
     parser.add_argument("--out", default="tests/cases", help="output directory")
     parser.add_argument("--only", nargs="*", help="write only these cases")
+    parser.add_argument("--symmetric-saturation", action="store_true",
+                        help="clip every output to -32767 .. 32767 (ECO rehearsal, not the specification)")
     args = parser.parse_args()
     if not 2 <= args.lanes <= 6:
         parser.error("--lanes must be 2 to 6")
     os.makedirs(args.out, exist_ok=True)
+    if args.symmetric_saturation:
+        print("gen_cases: symmetric saturation, outputs clip to -32767 .. 32767", flush=True)
 
     # Build and write each case
     started = time.monotonic()
@@ -1200,7 +1206,7 @@ def main():
         if args.only and name not in args.only:
             continue
         case_started = time.monotonic()
-        case = Case(name, title, args.lanes, seed * 1000 + args.lanes)
+        case = Case(name, title, args.lanes, seed * 1000 + args.lanes, args.symmetric_saturation)
         note = build(case)
         case.write_files(args.out)
         total_cycles += case.edge

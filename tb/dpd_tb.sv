@@ -13,6 +13,7 @@ module dpd_tb;
   localparam int PROGRESS_INTERVAL = 2000;
   localparam int MIN_STRETCH = 64;
   localparam real DEFAULT_PERIOD_NS = 0.8138;
+  localparam string DEFAULT_CASES_FOLDER = "tests/cases";
 
   // Mark unread words with a top nibble that no case line can set, so short
   // and long files are both caught after loading.
@@ -55,6 +56,7 @@ module dpd_tb;
   logic [67:0] expected [DEPTH];
 
   string test_name;
+  string cases_folder;
   real   period_ns;
   int    cycle_count;
   int    result_count;
@@ -284,10 +286,14 @@ module dpd_tb;
     if (period_ns <= 0.0)
       fail_setup($sformatf("bad +period_ns=%f", period_ns));
     is_workload = (test_name == "workload");
+    if ($value$plusargs("cases=%s", cases_folder))
+      $display("dpd_tb: cases from %s", cases_folder);
+    else
+      cases_folder = DEFAULT_CASES_FOLDER;
 
     // Load the case
-    load_stimulus({"tests/cases/", test_name, ".stim"});
-    load_expected({"tests/cases/", test_name, ".exp"});
+    load_stimulus({cases_folder, "/", test_name, ".stim"});
+    load_expected({cases_folder, "/", test_name, ".exp"});
     check_cases();
     find_stretch();
     run_cycles = cycle_count + TAIL_CYCLES;
