@@ -46,7 +46,7 @@ all: cases sim synth equiv layout
 
 .PHONY: all cases sim synth equiv placed layout placed-netlist placed-check placed-equiv placed-floorplan \
 	signoff-early tools-present signoff-ci ci signoff checks vt-share utilization clock-report slice-check \
-	reset-check scan-check stage-slack routed-floorplan formal FORCE
+	reset-check scan-check stage-slack routed-floorplan formal spare-check FORCE
 
 # Content stamps
 # Each stage depends on the stamp of its inputs, which is rewritten only when their checksums change. A file
@@ -187,7 +187,7 @@ signoff_spef = $(shell python3 scripts/signoff_parasitics.py --report $(signoff_
 final_spef = $(or $(signoff_spef),$(wildcard $(flow_results)/6_final.spef))
 CLOCK_SPEF ?= $(if $(filter 6_final,$(reached_stage)),$(final_spef))
 
-checks: vt-share utilization clock-report slice-check
+checks: vt-share utilization clock-report slice-check spare-check
 
 $(CHECKS_DIR)/%.def: FORCE
 	@mkdir -p $(@D)
@@ -208,6 +208,10 @@ slice-check: $(reached_def)
 	CHECK_DEF=$< CHECK_SLOTS=$(flow_results)/3_slices.csv $(run_check) scripts/slice_check.tcl \
 		| tee $(CHECKS_DIR)/slice_check.log
 
+# Spare cells on the newest layout
+spare-check: $(reached_def)
+	CHECK_DEF=$< $(run_check) scripts/spare_check.tcl | tee $(CHECKS_DIR)/spare_check.log
+
 # Worst setup slack by pipeline stage, on sign-off's parasitics
 stage-slack: $(CHECKS_DIR)/6_final.def
 	CHECK_DEF=$< CHECK_SDC=$(FUNC_SDC) CHECK_SPEF=$(BUILD)/signoff/full/parasitics/SS.spef $(run_check) scripts/stage_slack.tcl \
@@ -220,6 +224,7 @@ routed-floorplan: $(CHECKS_DIR)/6_final.def
 
 # Four-state reset simulation and scan shift simulation
 SCAN_NETLIST ?= $(flow_results)/6_final.v
+SCAN_OUT ?= $(BUILD)/scan-check/final
 
 reset-check: $(SYNTH_NETLIST)
 	@test -f scripts/reset_check.py || { echo "reset-check: scripts/reset_check.py is missing"; exit 1; }
@@ -234,7 +239,7 @@ reset-check: $(SYNTH_NETLIST)
 scan-check:
 	@test -f scripts/scan_shift.py || { echo "scan-check: scripts/scan_shift.py is missing"; exit 1; }
 	python3 scripts/scan_shift.py --simulator '$(call simulate,scan_shift_tb,1ns/1ps,,,)' \
-		--out $(BUILD)/scan-check/final --model $(SIM_MODELS) $(SCAN_NETLIST)
+		--out $(SCAN_OUT) --model $(SIM_MODELS) $(SCAN_NETLIST)
 
 # Every result from the sources, then sign-off, the own checks and the hand-off views
 # The own checks run even when sign-off fails, so that one run shows every miss, and the target fails at the end.

@@ -62,6 +62,15 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scripts/slices.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scripts/scan_chains.tcl
 export DPD_SCAN_CHAINS = 16
 
+# Spare cells
+# Clusters of the same mix stand on a grid of about 15 um, so that every register lies within 15 um (Manhattan)
+# of one, and the largest likely fix near one place finds some 50 gates within that reach (doc/plan.rst, section
+# Spare cells). They are added after the chains are stitched, so no spare flop joins a chain.
+export PRE_RESIZE_TCL = $(DESIGN_DIR)/scripts/spares.tcl
+export DPD_SPARE_PITCH = 15
+export DPD_SPARE_REACH = 15
+export DPD_SPARE_CLUSTER = INVx2:2 BUFx2:1 NAND2x1:2 NOR2x1:2 NAND3x1:1 NOR3x1:1 AOI22x1:1 OAI22x1:1 AO22x1:1 XOR2x1:1 SDFHx1:1
+
 export PLACE_DENSITY = 0.66
 
 # Clock tree

@@ -9,7 +9,7 @@ flow_work := $(abspath $(FLOW_WORK))
 flow_results := $(flow_work)/results
 flow_config := $(abspath flow/config.mk)
 floorplan_scripts := $(addprefix flow/scripts/,scan_swap.tcl pins.tcl plan.tcl macros.tcl taps.tcl pdn.tcl)
-place_scripts := $(addprefix flow/scripts/,slices.tcl scan_chains.tcl)
+place_scripts := $(addprefix flow/scripts/,slices.tcl scan_chains.tcl spares.tcl)
 cts_scripts := $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl wire_rc.tcl)
 
 # Bound the clock tree's skew
@@ -19,18 +19,20 @@ CLOCK_SKEW_PS := 30
 # The platform sets SET_RC_TCL after the design's settings, so the flow's own wire values go on the command line.
 # The flow's steps run one after another even under make -j, because a call that names several steps expects them
 # in order, and each step takes NUM_CORES threads of its own.
-orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+# $(call orfs_in,WORK_FOLDER) runs the flow in another folder, as the ECO stage does.
+orfs_in = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(flow_config) \
 	OPENROAD_EXE=$(PNR_EXE) \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST_FILES)) \
 	SDC_FILE=$(abspath $(SDC_FILE)) \
 	SET_RC_TCL=$(abspath flow/scripts/wire_rc.tcl) \
 	CTS_SKEW_ARGS="$(call pnr_cts_skew,$(CLOCK_SKEW_PS))" \
-	WORK_HOME=$(flow_work) \
-	RESULTS_DIR=$(flow_results) \
-	LOG_DIR=$(flow_work)/logs \
-	REPORTS_DIR=$(flow_work)/reports \
-	OBJECTS_DIR=$(flow_work)/objects
+	WORK_HOME=$(1) \
+	RESULTS_DIR=$(1)/results \
+	LOG_DIR=$(1)/logs \
+	REPORTS_DIR=$(1)/reports \
+	OBJECTS_DIR=$(1)/objects
+orfs = $(call orfs_in,$(flow_work))
 
 .PHONY: floorplan place cts grt route final gds layout-picture
 

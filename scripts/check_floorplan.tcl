@@ -66,6 +66,22 @@ proc scan_stops {net} {
   return $found
 }
 
+# Tell whether a spare flop is wired as a spare
+# Its D, SI and SE must be on its own cluster's tie-low net and its QN must be open.
+proc spare_flop_tied {inst} {
+  if {![regexp {^spare_([0-9]+)_([0-9]+)_flop_[0-9]+$} [plain $inst] -> column row]} {
+    return 0
+  }
+  foreach pin {D SI SE} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || [plain $net] ne "spare_${column}_${row}_low"} {
+      return 0
+    }
+  }
+  set net [[$inst findITerm QN] getNet]
+  expr {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)}
+}
+
 # Load the settings
 puts "check_floorplan: reading $config_file"
 set settings {}
@@ -399,18 +415,38 @@ verdict [expr {$narrowest ne "" && $narrowest >= $rule}] row_width \
   [expr {$narrowest eq "" ? "no rows" : [format "narrowest row %.3f um" [expr {$narrowest / $um}]]}]
 
 # Trace every chain from scan_in to scan_out
+# Spare flops stay off the chains, so that a metal-only change can take one without cutting a chain. A flop
+# named as a spare but not tied as one is still counted as a scan flop, and fails the chains when it is on none.
 set scan_flops {}
 set plain_flops {}
+set spare_flops {}
+set untied_spares {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[string match SDFH* $master] && [spare_flop_tied $inst]} {
+    lappend spare_flops [plain $inst]
+  } elseif {[string match SDFH* $master]} {
     dict set scan_flops [$inst getName] 0
+    if {[string match spare_* [plain $inst]]} {
+      lappend untied_spares [plain $inst]
+    }
   } elseif {[regexp {^(DFF|DHL|DLL|ASYNC)} $master]} {
     lappend plain_flops [plain $inst]
   }
 }
+if {[llength $spare_flops]} {
+  puts "check_floorplan: [llength $spare_flops] spare flops left out of the chains, so that a metal-only change can take\
+    one without cutting a chain (D, SI and SE tied low, QN open):"
+  set sorted [lsort -dictionary $spare_flops]
+  for {set first 0} {$first < [llength $sorted]} {incr first 8} {
+    puts "check_floorplan:   [lrange $sorted $first [expr {$first + 7}]]"
+  }
+}
+if {[llength $untied_spares]} {
+  puts "check_floorplan: [llength $untied_spares] spare flops not tied as spares, counted as scan flops: $untied_spares"
+}
 verdict [expr {[llength $plain_flops] == 0}] scan_flops \
-  "[dict size $scan_flops] scan flops, [llength $plain_flops] flops left without scan [lrange $plain_flops 0 3]"
+  "[dict size $scan_flops] scan flops and [llength $spare_flops] spares, [llength $plain_flops] flops left without scan [lrange $plain_flops 0 3]"
 set lengths {}
 set broken {}
 set reset_ends {}
@@ -460,8 +496,9 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
   puts "check_floorplan: chain $chain traced through $length flops[expr {$fault eq "" ? "" : ", then it $fault"}]"
 }
 set missed [llength [lsearch -all [dict values $scan_flops] 0]]
+set untied_text [expr {[llength $untied_spares] ? " (spares not tied low: [lrange $untied_spares 0 2])" : ""}]
 verdict [expr {[llength $lengths] == [setting DPD_SCAN_CHAINS] && [llength $broken] == 0 && $missed == 0}] chains \
-  "[llength $lengths] chains, $missed scan flops on none [lrange $broken 0 2]"
+  "[llength $lengths] chains, $missed scan flops on none$untied_text [lrange $broken 0 2]"
 if {[llength $lengths]} {
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest [tcl::mathfunc::max {*}$lengths]
@@ -471,12 +508,13 @@ verdict [expr {[llength $reset_ends] == 0}] chain_ends \
   "[expr {[llength $reset_ends] ? "chains $reset_ends end" : "no chain ends"}] on the first synchronizer stage"
 
 # Trace every SE pin back to scan_en through buffers
+# The spare flops are skipped, because their SE is tied low.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set unreached 0
 set deepest 0
 set widest 0
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [plain $inst] in $spare_flops} {
     continue
   }
   set net [[$inst findITerm SE] getNet]
