@@ -186,6 +186,10 @@ foreach end $ends {
     continue
   }
   set instance [get_full_name [$pin instance]]
+  if {[string match spare_* $instance]} {
+    add_path "spare flops" $end
+    continue
+  }
   if {![dict exists $stages $instance]} {
     dict set stages $instance [match_stages $instance]
   }
@@ -211,8 +215,14 @@ foreach end $ends {
 }
 
 # Check that the table places every register once
+# Spare flops hold no stage of the pipeline, so they are counted apart.
+set spares 0
 foreach cell [all_registers -cells] {
   set instance [get_full_name $cell]
+  if {[string match spare_* $instance]} {
+    incr spares
+    continue
+  }
   if {![dict exists $stages $instance]} {
     dict set stages $instance [match_stages $instance]
   }
@@ -226,7 +236,7 @@ dict for {instance stage} $stages {
     lappend ambiguous "[short_name $instance] ([join $stage ", "])"
   }
 }
-puts "stage_slack: [llength $ends] endpoints on [dict size $stages] registers, clock gates and macros"
+puts "stage_slack: [llength $ends] endpoints on [dict size $stages] registers, clock gates and macros, and $spares spare flops"
 if {[llength $unmatched] || [llength $ambiguous]} {
   foreach instance [lrange [lsort $unmatched] 0 9] {
     puts "stage_slack: no stage for $instance"
