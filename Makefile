@@ -41,6 +41,7 @@ CHECKS_DIR := $(BUILD)/checks
 include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
+include flow/eco.mk
 
 all: cases sim synth equiv layout
 

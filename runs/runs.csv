@@ -11,5 +11,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 10,2026-12-20,26a4bd0,final,14.5,0.0,7.8,0,0,9118,make signoff from a clean clone with an empty HOME in 16 min 38 s: SIGNOFF PASS with record 18 of 18 and every own check passed; same figures as run 09
 11,2026-12-20,5be1092,final,28.0,0.0,8.4,0,0,9008,outline on the placement grid at 153.468 x 109.620 um (1.400:1) from the floorplan on; SIGNOFF PASS with setup +28.0 ps and hold +8.4 ps; figures recorded
 12,2026-12-20,93ddf2f,final,28.0,0.0,8.4,0,0,9008,first release candidate: make signoff from a clean clone with an empty HOME in 35 min 38 s and signoff --release both SIGNOFF PASS with nothing open; same layout and figures as run 11; make views -j4 from a clean clone then stopped in the flow, whose steps ran side by side
-13,2026-12-21,3ecc11a,final,28.0,0.0,8.4,0,0,9008,release 1.0 (tag v1.0): make signoff from a clean clone with an empty HOME in 32 min 14 s and signoff --release both SIGNOFF PASS with nothing open; make views -j4 from a clean clone passed; same layout and figures as run 11
+13,2026-12-21,3ecc11a,final,28.0,0.0,8.4,0,0,9008,release 1.0: make signoff from a clean clone with an empty HOME in 32 min 14 s and signoff --release both SIGNOFF PASS with nothing open; make views -j4 from a clean clone passed; same layout and figures as run 11
 14,2026-12-21,b429e3c,final,19.3,0.0,9.4,0,0,9195,spare cells: 81 clusters of 13 gates a flop and two ties added after global placement; SIGNOFF PASS with the record renewed; own checks and make views passed
+15,2026-12-21,6b9e99d,eco,19.3,0.0,9.4,0,0,9195,metal-only ECO rehearsal (symmetric output saturation; not released) on the run 14 layout: 38 spare gates rewired and 92 nets routed again with no cell added moved or resized; SIGNOFF PASS dpd-eco with the base layers frozen

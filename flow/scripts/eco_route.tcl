@@ -1,0 +1,193 @@
+# Metal-only ECO on spare cells
+
+# Read the routed layout and the patch
+# The patch file sets eco_gates, a list of {name master {pin net ...}}, and eco_registers, a list of
+# {instance pin net}. A net named eco_net_* is new; any other net must exist in the layout.
+read_db $::env(ECO_DB_IN)
+source $::env(ECO_PATCH)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set touched {}
+
+# Open an incremental routing session before the edits
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+global_route -start_incremental
+
+proc eco_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco_net {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\[ [ \\] ]} $name]]
+  }
+  if {$net eq "NULL"} {
+    if {![string match eco_net_* $name]} {
+      error "eco: net $name is not in the layout"
+    }
+    set net [odb::dbNet_create $block $name]
+    $net setSigType SIGNAL
+  }
+  return $net
+}
+
+# Collect the free spares by master
+# A spare is free while its inputs are on its cluster's tie nets and its outputs are open.
+set free {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [string match *_tie* [$inst getName]]} {
+    continue
+  }
+  set used 0
+  foreach pin [$inst getITerms] {
+    set mterm [$pin getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net [$pin getNet]
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      if {$net ne "NULL"} {
+        set used 1
+      }
+    } elseif {[$mterm getName] ne "CLK" && ($net eq "NULL" || ![string match spare_*_low [$net getName]])} {
+      set used 1
+    }
+  }
+  if {!$used} {
+    dict lappend free [[$inst getMaster] getName] $inst
+  }
+}
+foreach {master insts} $free {
+  puts "eco: [llength $insts] free $master"
+}
+
+# Place each gate from the registers backwards
+# A gate goes to the free spare of its master nearest to the mean place of the pins that it will drive and of
+# the existing nets that feed it, so the patch stays compact round the changed registers.
+set sinks {}
+foreach register $eco_registers {
+  lassign $register name pin net
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+    error "eco: register pin $name/$pin is not in the layout"
+  }
+  dict lappend sinks $net [eco_centre $inst]
+}
+set placed {}
+set order [lreverse $eco_gates]
+foreach gate $order {
+  lassign $gate name master pins
+  set points {}
+  foreach {pin net} $pins {
+    if {[dict exists $sinks $net]} {
+      lappend points {*}[dict get $sinks $net]
+    }
+    if {![string match eco_net_* $net]} {
+      set existing [eco_net $block $net]
+      if {$existing eq "NULL"} {
+        error "eco: net $net of gate $name is not in the layout"
+      }
+      foreach driver [$existing getITerms] {
+        if {[$driver isOutputSignal]} {
+          lappend points [eco_centre [$driver getInst]]
+        }
+      }
+    }
+  }
+  if {[llength $points] == 0} {
+    error "eco: gate $name has no placed neighbour"
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  if {![dict exists $free $master] || [llength [dict get $free $master]] == 0} {
+    error "eco: no free spare $master is left for gate $name"
+  }
+  set best ""
+  foreach inst [dict get $free $master] {
+    lassign [eco_centre $inst] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $inst]
+    }
+  }
+  lassign $best distance spare
+  dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $spare]
+  dict set placed $name $spare
+  puts [format "eco: gate %s (%s) on %s, %.2f um from the mean of its neighbours" $name $master \
+    [$spare getName] [expr {double($distance) / $dbu}]]
+
+  # Take the spare's pins off the tie net and onto the patch's nets
+  # The spare and its tie net are dont_touch, so that no repair step takes them. The hold is lifted for the edit
+  # and put back after it.
+  $spare setDoNotTouch 0
+  foreach {pin net} $pins {
+    set iterm [$spare findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco: $master has no pin $pin"
+    }
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      dict set touched [$old getName] 1
+      set held [$old isDoNotTouch]
+      $old setDoNotTouch 0
+      $iterm disconnect
+      $old setDoNotTouch $held
+    }
+    set target [eco_net $block $net]
+    $iterm connect $target
+    dict set touched $net 1
+    if {[$iterm isInputSignal] && [string match eco_net_* $net]} {
+      dict lappend sinks $net [eco_centre $spare]
+    }
+  }
+  $spare setDoNotTouch 1
+}
+
+# Move the changed register pins onto the patch's outputs
+foreach register $eco_registers {
+  lassign $register name pin net
+  set iterm [[$block findInst $name] findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set touched [$old getName] 1
+    $iterm disconnect
+  }
+  $iterm connect [eco_net $block $net]
+  dict set touched $net 1
+  puts "eco: $name/$pin now on $net"
+}
+
+# Report the spare cells used
+set used_file [open $::env(ECO_REPORTS)/eco_spares.csv w]
+puts $used_file "gate,master,spare,x_um,y_um"
+foreach {name spare} $placed {
+  lassign [eco_centre $spare] sx sy
+  puts $used_file [format "%s,%s,%s,%.3f,%.3f" $name [[$spare getMaster] getName] [$spare getName] \
+    [expr {double($sx) / $dbu}] [expr {double($sy) / $dbu}]]
+}
+close $used_file
+
+# Reroute the touched nets in metal
+# Their old wires go, so that the router draws each of them anew from the global route; no cell moves.
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+# Keep the nets that were routed again
+set names [open $::env(ECO_REPORTS)/eco_nets.txt w]
+puts $names [join [lsort [dict keys $touched]] \n]
+close $names
+write_db $::env(ECO_DB_OUT)

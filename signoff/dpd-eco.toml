@@ -1,0 +1,15 @@
+# Rehearsal of a metal-only ECO on the layout of the release
+
+include = ["signoff/dpd.limits.toml", "signoff/dpd.block.toml"]
+name = "dpd-eco"
+design = "build/eco/design.json"
+
+[files]
+synth = "build/eco/synth/dpd.v"
+def = "build/eco/flow/results/6_final.def"
+gds = "build/eco/flow/results/6_final.gds"
+
+[frozen]
+start = "build/flow/results/6_final.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
+reason = "a metal-only change: the cells, their places and the fill of the release stay, and only spare cells already in the base layers are rewired"
