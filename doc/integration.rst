@@ -3,7 +3,7 @@ Albula-DPD integration
 
 The block ``dpd`` is the transmit digital predistorter of one radio chain, delivered as one flat hard block on ASAP7. The SoC contains eight copies, each placed between crest-factor reduction on its west side and the interpolator on its east side. Its function and the behaviour of every port are given in the interface specification (Albula-DPD interface). This page gives what you need to place, connect and time the block from its views alone.
 
-The figures come from run 11 (``runs/11-outline.rst``): the sign-off of the routed layout on the 1.400:1 outline, recorded in ``runs/signoff.csv``, and ``make views`` on the same layout. Release 1.0 repeats them from a clean clone (README, section Release 1.0).
+This page describes release 1.1, whose layout is that of run 14 (``runs/14-spares.rst``). Release 1.1 keeps the RTL, the outline, the pins, the macro columns, the channel, the strip and the keep-out of release 1.0 (run 11, commit ``3ecc11a``), and adds 81 clusters of spare cells to the base layers, so that a late fix can be made in metal alone (section Spare cells and metal-only fixes). The figures come from the sign-off of the routed layout of run 14, recorded in ``runs/signoff.csv``, from the block's own checks and from ``make views`` on the same layout. The routed DEF that sign-off read, and that ``make views`` hands off as ``dpd.def``, has the SHA-256 checksum ``e9588f324993bd521b0fe7b7024876196faf485c6da075a8a11dd4be8d998008``.
 
 Views
 -----
@@ -23,7 +23,7 @@ Views
    * - ``dpd_ss.lib``, ``dpd_ff.lib``
      - timing models of the routed block, one corner each
    * - ``dpd.v``
-     - routed netlist with the scan chains stitched
+     - routed netlist with the scan chains stitched and the spare cells tied off
    * - ``dpd.def``
      - routed layout, with the outline, pins and supply straps
    * - ``dpd_ss.spef``, ``dpd_ff.spef``
@@ -37,6 +37,8 @@ Views
 
 Outline and pins
 ----------------
+
+The outline and the pins are those of release 1.0. Every figure of this section was checked again in the LEF and the DEF of run 14, so a floorplan made for release 1.0 takes release 1.1 as it is.
 
 The outline is a rectangle of 153.468 by 109.620 um (16,823.2 um², width to height 1.400). It is 2,842 sites by 406 rows of the ASAP7 placement grid (0.054 by 0.270 um), so a copy placed on the grid stays on it. The core inside is 151.416 by 107.460 um, 1.026 um in from the west and east edges and 1.080 um from the south and north edges. Place the block unrotated (R0). Any other orientation moves the keep-out away from the north-east corner and reverses the pin order along an edge.
 
@@ -59,7 +61,7 @@ The outline is a rectangle of 153.468 by 109.620 um (16,823.2 um², width to hei
    * - South
      - ``scan_in[k]`` then ``scan_out[k]`` for *k* = 0 to 15, from west to east, with ``rst_n`` and ``scan_en`` between chain 7 and chain 8
      - M5
-     - x = 3.468 to 14.988 and x = 69.420 to 150.012 at a pitch of 2.88, clear of the macros that rest on the south edge between x = 17.424 and 68.992
+     - x = 3.468 to 14.988 and x = 69.420 to 150.012 at a pitch of 2.88 (2.832 from ``scan_en`` to ``scan_in[8]``), clear of the macros that rest on the south edge between x = 17.424 and 68.992
    * - North
      - none
      -
@@ -72,7 +74,7 @@ Placing the block
 
 Source ``dpd_place.tcl`` once your floorplan has rows and tracks, and call ``place_dpd NAME X Y`` for each copy, with the lower-left corner in microns. The script moves the corner to the first point at or above and to the right of X Y where it lies on your row and site grid and every pin of the block lands on one of your M4 or M5 tracks. It then places the copy FIRM, in R0, with a halo of 2 um on every side. It refuses any other orientation and a copy that comes within the halo of another, and it stops if the abstract that you read is not the size of the routed block. The keep-out lies inside the outline of the block, so a monitor placed there overlaps the instance (``place_macro -allow_overlap``).
 
-``scripts/placement_check.tcl`` places three copies in a trial top with the script and the kit's tracks. In run 11 they landed at x = 7.776, 164.592 and 322.272 um and y = 8.640 um, each on the grid with all 103 pins on tracks, and the script refused MX and a copy inside another's halo.
+``scripts/placement_check.tcl`` places three copies in a trial top with the script and the kit's tracks. In run 14 they landed at x = 7.776, 164.592 and 322.272 um and y = 8.640 um, each on the grid with all 103 pins on tracks, and the script refused MX and a copy inside another's halo.
 
 Supply
 ------
@@ -85,27 +87,27 @@ The block holds its static IR drop to 3% of 0.63 V, 18.9 mV on each rail at the 
    :header-rows: 1
    :widths: 60 40
 
-   * - Figure (sign-off, run 11)
+   * - Figure (sign-off, run 14)
      - Value
    * - Static drop of the block, VDD
-     - 0.86% (5.40 mV), at an input register at the west edge
+     - 0.73% (4.60 mV), at the SRAM of kernel pair 0, bank 0, in the west macro column
    * - Static drop of the block, VSS
-     - 0.86% (5.45 mV), at a macro clock buffer in the channel
+     - 1.03% (6.46 mV), at a leaf clock buffer in the channel
    * - Left for the SoC grid at the block's pins, worst rail
-     - 2.14% (13.5 mV)
+     - 1.97% (12.4 mV)
    * - Total power on the sustained workload, SS corner
-     - 60.0 mW
+     - 60.7 mW
    * - Of which in the eight SRAM macros
      - 34.7 mW
    * - Leakage at SS
-     - 1.3 mW
+     - 1.4 mW
 
 For each SRAM, sign-off counts the power of its Liberty view at the workload's activity and adds 0.9 mW on top, so the eight macros count 34.7 mW, about 4.3 mW each, and the drop above is measured at that load. The macros have only a typical model, so their power, and with it the drop, are estimates.
 
 Keep-out
 --------
 
-The 20 by 20 um corner at the north-east of the block, from (133.468, 89.620) to (153.468, 109.620) um, is kept free for the thermal and process monitor of the chain. The block has no cells, rows or M1 to M7 shapes there, and the LEF has no obstruction and no pin on M1 to M7 there. Its M8 and M9 straps cross the corner with no via below M8. Place the monitor in the corner and route its connections on M1 to M7 out across the block's north or east edge.
+The 20 by 20 um corner at the north-east of the block, from (133.468, 89.620) to (153.468, 109.620) um, is kept free for the thermal and process monitor of the chain. The block has no cells, rows or M1 to M7 shapes there, spare cells included, and the LEF has no obstruction and no pin on M1 to M7 there. Its M8 and M9 straps cross the corner with no via below M8. Place the monitor in the corner and route its connections on M1 to M7 out across the block's north or east edge.
 
 Clock and latency
 -----------------
@@ -116,18 +118,18 @@ Clock and latency
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - Figure (sign-off, run 11)
+   * - Figure (sign-off, run 14)
      - SS
      - TT
      - FF
    * - Mean insertion delay from ``dpd_clk`` to the register clock pins (ps)
-     - 253.6
-     - 179.5
-     - 137.7
+     - 284.3
+     - 202.3
+     - 155.7
    * - Port registers, farthest from the mean arrival (ps)
-     - 10.0
-     - 8.6
-     - 7.9
+     - 5.5
+     - 6.9
+     - 7.2
 
 The latency is fixed at 19 cycles from the input register to the output register, for all samples, all configurations and any value of ``LANES``. A sample presented at rising edge *n* gives its result at edge *n* + 19. A configuration word or an idle cycle at the input gives one cycle with ``out_valid`` low at the output, so the output stream keeps the spacing of the input stream.
 
@@ -158,12 +160,12 @@ Scan
      - 396
      - not inverted
 
-The lengths and polarities are those that the scan shift simulation flushed through the routed netlist of run 11 (``scripts/scan_shift.py``).
+The lengths and polarities are those that the scan shift simulation flushed through the routed netlist of run 14 (``scripts/scan_shift.py``). They are the same as in release 1.0. The chains hold the 6,320 flops of the design, and the 81 spare flops are in no chain.
 
 Timing at the ports
 -------------------
 
-The port budgets count from the mean clock arrival at the registers of the block. Each input passes one buffer at its pin and goes straight into a register beside it at the west edge, and each output comes straight from a register at the east pins through one buffer.
+The port budgets count from the mean clock arrival at the registers of the block. Each data input passes a buffer at its pin and three or four hold buffers into a register beside it at the west edge, and each output comes from a register at the east pins through an inverter and one buffer.
 
 .. list-table::
    :header-rows: 1
@@ -178,36 +180,36 @@ The port budgets count from the mean clock arrival at the registers of the block
      - ``func``
      - input delay 330 ps at most, 0 ps at least
      - driven by ``BUFx2_ASAP7_75t_R``
-     - +233.8 ps, +10.7 ps
+     - +189.1 ps, +30.6 ps
    * - ``out_valid``, ``out_i``, ``out_q``
      - ``func``
      - output delay 410 ps at most, 0 ps at least
      - 5 fF
-     - +239.3 ps, +46.3 ps
+     - +244.0 ps, +43.3 ps
    * - ``rst_n``
      - all
      - asynchronous, at most 813.8 ps from the pin to the first synchronizer flop
      - driven by ``BUFx2_ASAP7_75t_R``
-     - +760.8 ps, not checked
+     - +760.4 ps, not checked
    * - ``scan_in``
      - ``shift``
      - input delay 330 ps at most, 0 ps at least, at a 10 ns period
      - driven by ``BUFx2_ASAP7_75t_R``
-     - +9,412.4 ps, +15.6 ps
+     - +9,386.1 ps, +15.1 ps
    * - ``scan_out``
      - ``shift``
      - output delay 410 ps at most, 0 ps at least, at a 10 ns period
      - 5 fF
-     - +9,393.0 ps, +38.7 ps
+     - +9,383.2 ps, +36.5 ps
 
-``scan_en`` is held by case analysis in each mode and is not timed as a data input. The slacks are the worst of each group in run 11, flat on the routed netlist with 5% OCV and the parasitics that sign-off extracted, from the tables that ``make views`` writes. The worst slack of the whole block is +28.0 ps for setup at SS and +8.4 ps for hold at FF.
+``scan_en`` is held by case analysis in each mode and is not timed as a data input. The slacks are the worst of each group in run 14, flat on the routed netlist with 5% OCV and the parasitics that sign-off extracted, from the tables that ``make views`` writes. The worst slack of the whole block is +19.3 ps for setup at SS and +9.4 ps for hold at FF.
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 
 The block's own constraints (``flow/constraints/``) count every port budget from the mean clock arrival at the registers, which a helper of the sign-off command measures on the built tree while the constraints are read. The hand-off files carry the same constraints with that arrival written as numbers, so that they stand alone: clock, uncertainty, derates, case analysis of ``scan_en``, port budgets, drivers and loads, and the bound on ``rst_n``. ``flow/scripts/handoff_sdc.tcl`` writes them from the routed netlist, the sign-off parasitics of the corner and the block's own constraints, in the open timer that sign-off runs, and says so in each file's first line.
 
-The arrival depends on the corner, so there is one file for each mode and corner. Read the file of the corner that a session times, with that corner alone loaded, as sign-off does. A file read at another corner shifts every port budget by the difference in arrival, 116 ps between SS and FF. Each file sets two numbers. ``clock_arrival`` is the mean arrival of the clock at the registers, counted from the edge at ``dpd_clk``. ``clock_spread`` is half the difference between the late and the early arrival, under the 5% derates, at the register nearest that mean. Sign-off counts a maximum delay from that register's late arrival and a minimum delay from its early arrival, at inputs and outputs alike, so the files set the input delays to the budget plus ``clock_arrival``, plus ``clock_spread`` for the maximum and minus it for the minimum, and the output delays to the budget less ``clock_arrival``, less ``clock_spread`` for the maximum and plus it for the minimum.
+The arrival depends on the corner, so there is one file for each mode and corner. Read the file of the corner that a session times, with that corner alone loaded, as sign-off does. A file read at another corner shifts every port budget by the difference in arrival, 128.5 ps between SS and FF. Each file sets two numbers. ``clock_arrival`` is the mean arrival of the clock at the registers, counted from the edge at ``dpd_clk``. ``clock_spread`` is half the difference between the late and the early arrival, under the 5% derates, at the register nearest that mean. Sign-off counts a maximum delay from that register's late arrival and a minimum delay from its early arrival, at inputs and outputs alike, so the files set the input delays to the budget plus ``clock_arrival``, plus ``clock_spread`` for the maximum and minus it for the minimum, and the output delays to the budget less ``clock_arrival``, less ``clock_spread`` for the maximum and plus it for the minimum.
 
 .. list-table::
    :header-rows: 1
@@ -216,17 +218,17 @@ The arrival depends on the corner, so there is one file for each mode and corner
    * - Corner
      - ``clock_arrival`` (ps)
      - ``clock_spread`` (ps)
-     - Register nearest the mean (run 11)
+     - Register nearest the mean (run 14)
    * - SS
-     - 253.612
-     - 21.852
-     - ``u_basis.cubic_rows_r[151]``
+     - 284.252
+     - 25.269
+     - ``gen_lane[2].u_lane.u_cmul.pair_r[20]``
    * - FF
-     - 137.712
-     - 11.697
-     - ``gen_lane[5].u_lane.u_cmul.rows_r[163]``
+     - 155.737
+     - 12.199
+     - ``gen_lane[4].u_lane.u_cmul.pair_r[9]``
 
-The arrival is measured in functional mode, and the shift files take the same numbers, because the clock gates are open in shift and the tree is the same. ``make views`` times the routed netlist flat with each hand-off file and with the block's own file of that mode, at each corner, on the sign-off parasitics, and requires the worst setup and hold slack of every port group, and the worst overall, to agree within 0.05 ps. In run 11 they agreed within 0.001 ps:
+The arrival is measured in functional mode, and the shift files take the same numbers, because the clock gates are open in shift and the tree is the same. ``make views`` times the routed netlist flat with each hand-off file and with the block's own file of that mode, at each corner, on the sign-off parasitics, and requires the worst setup and hold slack of every port group, and the worst overall, to agree within 0.05 ps. In run 14 they agreed within 0.002 ps. The table gives the worst slacks under the block's own constraints.
 
 .. list-table::
    :header-rows: 1
@@ -239,24 +241,24 @@ The arrival is measured in functional mode, and the shift files take the same nu
      - Largest difference of a port group (ps)
    * - ``func``
      - SS
-     - 28.010
-     - 24.770
+     - 19.280
+     - 19.154
      - 0.001
    * - ``shift``
      - SS
-     - 760.768
-     - 24.770
-     - 0.000
+     - 760.376
+     - 19.154
+     - 0.001
    * - ``func``
      - FF
-     - 294.283
-     - 8.448
-     - 0.001
+     - 281.984
+     - 9.360
+     - 0.002
    * - ``shift``
      - FF
-     - 786.352
-     - 8.448
-     - 0.001
+     - 786.216
+     - 9.360
+     - 0.002
 
 With ``clock_arrival`` raised by 2 ps in ``dpd_func_ss.sdc`` the comparison fails, with each port group 2 ps off (run on the layout of run 09). OpenSTA passes no clock through the kit's clock gate while its SE input is held at 1, as long as the CLK to GCLK arc keeps its ``when`` condition, and the gated registers are then untimed in shift mode. Sign-off and the check above read the clock gates without that condition. Do the same if you time the shift mode flat.
 
@@ -270,14 +272,14 @@ To time the SoC flat, read ``dpd.v`` for each copy, and ``dpd_ss.spef`` or ``dpd
 Parasitics
 ~~~~~~~~~~
 
-``dpd_ss.spef`` and ``dpd_ff.spef`` are the parasitics that sign-off extracted from the routed layout and timed, one file for each corner, and the Liberty models and the checks rest on them. The flow's own ``6_final.spef`` is not handed off. ASAP7 has one set of extraction rules, so the two files have the same content, and both are given so that a flow can read one file for each corner. A run of sign-off's extraction alone gives files that differ from the whole run's only in the date line.
+``dpd_ss.spef`` and ``dpd_ff.spef`` are the parasitics that sign-off extracted from the routed layout and timed, one file for each corner, and the Liberty models and the checks rest on them. The flow's own ``6_final.spef`` is not handed off. ASAP7 has one set of extraction rules, so the two files have the same content, and both are given so that a flow can read one file for each corner. On the layout of release 1.0, a run of sign-off's extraction alone gave files that differ from the whole run's only in the date line (run 13).
 
 Port timing of the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each Liberty model is written in a session with one corner loaded, from the functional hand-off file of that corner without its ``set_driving_cell`` lines, so that the fast model has fast delays and no driver is counted into its arcs. ``scan_en`` is left free, so that the models also hold the arcs of ``scan_en`` and of the shift paths. The models come from the place-and-route tool's ``write_timing_model``. OpenROAD's own models of the same layout missed flat timing by 13 to 42 ps (layout of run 09) and are not used.
 
-``make views`` compares each model with flat timing of the routed block at the same corner and with the same constraints. Both sessions give every data port a budget of zero, with no uncertainty and no setup exception, so that each slack gives the arc at the clock pin. For an input, setup and hold are the times that the input needs before and after the edge at ``dpd_clk``. For an output, setup is the longest and hold the shortest delay from that edge. The check requires 1 ps. The table gives the worst of each port group in run 11.
+``make views`` compares each model with flat timing of the routed block at the same corner and with the same constraints. Both sessions give every data port a budget of zero, with no uncertainty and no setup exception, so that each slack gives the arc at the clock pin. For an input, setup and hold are the times that the input needs before and after the edge at ``dpd_clk``. For an output, setup is the longest and hold the shortest delay from that edge. The check requires 1 ps. The table gives the worst of each port group in run 14.
 
 .. list-table::
    :header-rows: 1
@@ -293,94 +295,94 @@ Each Liberty model is written in a session with one corner loaded, from the func
      - FF difference
    * - ``in_*``
      - setup
-     - -45.760
-     - -45.802
-     - +0.042
-     - -39.200
-     - -39.237
-     - +0.037
+     - -33.460
+     - -33.486
+     - +0.026
+     - -40.120
+     - -40.088
+     - -0.032
    * - ``in_*``
      - hold
-     - 170.580
-     - 170.659
-     - -0.079
-     - 102.750
-     - 102.823
-     - -0.073
-   * - ``scan_in*``
-     - setup
-     - -36.840
-     - -36.903
-     - +0.063
-     - -37.140
-     - -37.120
-     - -0.020
-   * - ``scan_in*``
-     - hold
-     - 166.740
-     - 166.821
+     - 152.580
+     - 152.661
      - -0.081
-     - 99.390
-     - 99.444
-     - -0.054
+     - 100.280
+     - 100.275
+     - +0.005
+   * - ``scan_in*``
+     - setup
+     - -43.990
+     - -44.021
+     - +0.031
+     - -44.530
+     - -44.489
+     - -0.041
+   * - ``scan_in*``
+     - hold
+     - 194.490
+     - 194.512
+     - -0.022
+     - 114.850
+     - 114.824
+     - +0.026
    * - ``scan_en``
      - setup
-     - 388.510
-     - 388.572
-     - -0.062
-     - 186.510
-     - 186.467
-     - +0.043
+     - 382.140
+     - 382.301
+     - -0.161
+     - 181.750
+     - 181.777
+     - -0.027
    * - ``scan_en``
      - hold
-     - 89.550
-     - 89.591
-     - -0.041
-     - 47.100
-     - 47.147
-     - -0.047
+     - 111.650
+     - 111.766
+     - -0.116
+     - 59.800
+     - 59.815
+     - -0.015
    * - ``rst_n``
      - setup
-     - -174.010
-     - -174.091
-     - +0.081
-     - -96.740
-     - -96.801
-     - +0.061
+     - -201.400
+     - -201.487
+     - +0.087
+     - -114.700
+     - -114.689
+     - -0.011
    * - ``out_*``
      - setup
-     - 397.993
-     - 397.621
-     - +0.372
-     - 208.120
-     - 207.987
-     - +0.133
+     - 427.389
+     - 426.972
+     - +0.417
+     - 227.199
+     - 227.022
+     - +0.177
    * - ``out_*``
      - hold
-     - 324.877
-     - 324.919
-     - -0.042
-     - 174.200
-     - 174.316
-     - -0.116
+     - 355.467
+     - 355.505
+     - -0.038
+     - 188.744
+     - 188.849
+     - -0.105
    * - ``scan_out*``
      - setup
-     - 430.485
-     - 430.142
-     - +0.343
-     - 226.203
-     - 226.019
-     - +0.184
+     - 474.159
+     - 473.900
+     - +0.259
+     - 256.989
+     - 256.820
+     - +0.169
    * - ``scan_out*``
      - hold
-     - 308.143
-     - 308.298
-     - -0.155
-     - 166.701
-     - 166.765
-     - -0.064
+     - 338.211
+     - 338.454
+     - -0.243
+     - 181.988
+     - 181.984
+     - +0.004
 
-The input arcs differ by up to 0.08 ps either way. On the layout of run 09, the SS model equalled the place-and-route tool's own flat timing at the inputs within 0.004 ps, so that difference is its delay calculation against OpenSTA's. Leave 0.1 ps for it. At the outputs the models give up to 0.37 ps more delay on the setup side and up to 0.16 ps less on the hold side, the safe direction in both. That difference stayed with a load of 11.52 fF, a point of the models' load table, so it comes from the way the model folds the output stage and its net into a table and not from interpolation.
+The input arcs differ by up to 0.16 ps either way, the most at ``scan_en``. On the layout of run 09, the SS model equalled the place-and-route tool's own flat timing at the inputs within 0.004 ps, so that difference is its delay calculation against OpenSTA's. Leave 0.2 ps for it. At the outputs the models give up to 0.42 ps more delay on the setup side, the safe direction. On the hold side they give up to 0.24 ps less, also safe, except at ``scan_out`` at FF, where the model's shortest delay is 0.004 ps longer than flat timing. The output difference stayed with a load of 11.52 fF, a point of the models' load table, so it comes from the way the model folds the output stage and its net into a table and not from interpolation (layout of run 09).
 
 The setup and hold arcs of the models hold the block's 5% derates. The clock-to-output arcs are written without them and take the cell derate of your constraints (``out_*`` at SS on the layout of run 09: 377.6 ps without a derate, 396.5 ps under a late derate of 1.05). The models hold no clock uncertainty. ``rst_n`` has a setup arc and no hold arc, because its hold check is waived at the synchronizer. The arcs through the SRAM macros rest on their typical-only model and are estimates.
 
@@ -395,12 +397,77 @@ Abstract check
 * Every shape of the layout (cells and macros by their outline on each layer that they use, supply wiring and routed wires) lies under an obstruction or a pin of its layer, no obstruction leaves the die, and no layer is obstructed where the layout has nothing.
 * M1 to M7 carry no obstruction and no pin in the north-east keep-out, and the layout has no shape there.
 
-In run 11 all five items pass: 103 signal pins, 84 M9 shapes on 28 straps for each supply, and 1,246,801 shapes of the layout from M1 to M9, none of them in the keep-out on M1 to M7. With one pin moved up by one M4 track the check fails on ``signal_pins``, and the earlier abstract, which gave every M8 shape of a supply as part of its pin, fails on ``supply_pins`` (both on the layout of run 09).
+In run 14 all five items pass: 103 signal pins, 84 M9 shapes on 28 straps for each supply, and 1,261,105 shapes of the layout from M1 to M9, none of them in the keep-out on M1 to M7. With one pin moved up by one M4 track the check fails on ``signal_pins``, and the earlier abstract, which gave every M8 shape of a supply as part of its pin, fails on ``supply_pins`` (both on the layout of run 09).
+
+Spare cells and metal-only fixes
+--------------------------------
+
+Every copy of ``dpd`` carries unused spare cells in its base layers, so that a late fix to the block can be made in metal alone and the base layers of the SoC stay as they are. The eight copies share one layout, so a fix changes all of them alike.
+
+The spares stand in 81 clusters on a grid of 11 columns by 8 rows over the core, 13.77 by 13.43 um apart, with 14 clusters in the west zone, 14 in the macro channel, 6 in the north strip above the macros and 47 in the east zone. Each cluster holds 13 LVT gates (two ``INVx2``, one ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, and one each of ``NAND3x1``, ``NOR3x1``, ``AOI22x1``, ``OAI22x1``, ``AO22x1`` and ``XOR2x1``), one ``SDFHx1`` scan flop, and a ``TIEHIx1`` and a ``TIELOx1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure (spare check, run 14)
+     - Value
+   * - Spare gates and flops
+     - 1,134 (1,053 gates and 81 flops), and 162 tie cells
+   * - Share of the block's logic cells
+     - 3.00% of 37,777
+   * - Spares in the keep-out or over a macro
+     - none
+   * - Register farthest from its nearest cluster
+     - 13.43 um, every register within 15 um (cell centre to cluster centre, Manhattan)
+
+In ``dpd.v`` and ``dpd.def`` the spares are the instances ``spare_<column>_<row>_*`` (for example ``spare_8_2_nand2_1``). Every spare input is tied low by its cluster's tie cell and every spare output is open. A check of the SoC netlist that reports constant inputs or unloaded outputs will list them, and they must be left as they are. The figures of this page include the spares, their leakage and their clock load.
+
+The spare flops are on the clock tree. Each clock pin is on a leaf of the ungated functional clock, and the tree was built and balanced with them (6,409 clock pins in all), so a fix that takes a spare flop rewires only its D and QN. Their D, SI and SE are tied low, so they are in no scan chain. The chains are unchanged from release 1.0, with 16 chains of 394 to 396 flops (section Scan). A register added in metal is in no chain unless a chain is also rewired through it, so its logic is not covered by scan until then.
+
+A fix in metal alone can reach the following:
+
+* A change to the next-state logic of existing registers with up to a few tens of gates in one place. The four clusters round any point hold 52 gates and four flops. The spares were sized for a change of the output saturation or rounding, an opcode or packet rule of the configuration decoder, and a select code of the lanes or its default after reset.
+* A new register bit for each spare flop within reach, on the ungated clock. A flop that needs the clock of a lane gate or of the configuration gate must also have its clock pin moved in metal onto a leaf of that gate, and the move must be timed at both corners.
+
+The macro columns hold no spares, and spares are thin in the north-east corner round the keep-out. The registers beside the macros are served from the west zone, the channel and the strips. These changes need new base layers:
+
+* a change of the SRAM macros or of their number
+* a new or moved pin
+* a new pipeline stage of a wide word, because there are only 81 spare flops, about four within reach of any place
+* a change inside a multiplier or the adder tree that needs more than a few tens of gates
+* a timing fix that needs larger cells than the spares offer
+
+The block team makes a metal-only fix with ``make eco`` on the routed layout of the release, which it leaves unchanged. The fix is signed off with the release's limits and with the base layers, the placement, the clock tree, the pins, their order, the outline and the ports frozen against the release's routed layout. ``make views`` then writes the views of the fixed layout and runs every check of the views on them again. The views change as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - View
+     - After a metal-only fix
+   * - ``dpd.gds``
+     - new metal and vias over the base layers of release 1.1
+   * - ``dpd.v``, ``dpd.def``
+     - rewired spares, with the same cells in the same places
+   * - ``dpd_ss.spef``, ``dpd_ff.spef``
+     - extracted again by sign-off
+   * - ``dpd_ss.lib``, ``dpd_ff.lib``
+     - written again and compared with flat timing
+   * - ``dpd_func_*.sdc``, ``dpd_shift_*.sdc``
+     - written again from the new netlist and parasitics and compared with the block's own constraints
+   * - ``dpd.lef``, ``dpd_place.tcl``
+     - unchanged, with the same pins, pin order and outline
+
+Your floorplan, the placement of the copies and your routing to the block therefore stand. You merge the new GDS and time the SoC again with the new models, or with the new netlist and parasitics.
+
+A rehearsal on this layout (run 15, ``runs/15-eco-rehearsal.rst``) made a symmetric output saturation in metal. It used 38 spare cells, rerouted 92 nets, added, moved or resized no cell, and passed its own sign-off with the base layers frozen. It was not released.
 
 Not tried
 ---------
 
 * No SoC-level run has used the views. The placement script was tried only in a trial top of three copies, and the models, the hand-off constraints and the SPEF only against the block's own flat timing.
-* Flat timing of the block inside an SoC clock tree has not been measured. Hold inside a block can read a few picoseconds worse there than alone, and the block keeps +8.4 ps of hold at FF.
+* Flat timing of the block inside an SoC clock tree has not been measured. Hold inside a block can read a few picoseconds worse there than alone, and the block keeps +9.4 ps of hold at FF.
+* No metal-only fix has been handed off, and ``make views`` has not been run on a fixed layout. The rehearsal of run 15 stopped at its own sign-off.
 * The SRAM macros have a typical timing model and no layout. Every figure that touches them (their paths, power and IR drop) is an estimate, the GDS holds only their outlines, and LVS takes them as black boxes.
-* The kit's DRC deck ran on a sample of 36 of the die's 176 windows.
+* The kit's DRC deck ran on a sample of 36 of the die's 176 windows in run 14.

@@ -138,75 +138,75 @@ Stage *k* is the register that holds a slot during its *k*-th cycle. Stage 0 is 
      - input
      - ``dpd``
      - port registers, slot flags, commit header decode, swap, bank tag and bypass bit of each slot
-     - +233.8
+     - +189.1
    * - 1 to 3
      - magnitude
      - ``dpd_magnitude``
      - I^2 + Q^2, 17 Booth rows compressed to four in stage 1 and to two in stage 2, final add in stage 3
-     - +33.7
+     - +37.6
    * - 4 to 10
      - magnitude
      - ``dpd_magnitude``
      - square root, clip to 32767, index and fraction registered at stage 10
-     - +42.9
+     - +40.6
    * - 7 to 12
      - basis
      - ``dpd_basis``
      - x(n)^2, product with conj(x(n-1)), truncation and saturation, five terms registered at stage 12
-     - +31.3
+     - +19.3
    * - 10 to 11
      - configuration
      - ``dpd_config``, ``dpd_tables``
      - table packet decode of the stage-10 slot, registered with the read address at stage 11 in the macro channel
-     - +287.9
+     - +265.2
    * - 11 to 13
      - static
      - ``dpd_static``
      - frac·x at full precision, compressed in stage 11, added in stage 12 and held at stage 13
-     - +32.6
+     - +82.6
    * - 12
      - tables
      - ``dpd_sram_128x64``
      - read of the slot's bank, write of the shadow bank
-     - +361.2
+     - +264.6
    * - 12 to 13
      - lanes
      - ``dpd_select``
      - selects of the slot's bank, select packet write, gate enables
-     - +206.1
+     - +255.9
    * - 13
      - tables
      - ``dpd_tables``
      - bank multiplexer and bypass force into the read-data registers
-     - +214.0
+     - +230.4
    * - 13
      - lanes
      - ``dpd_lane``
      - select multiplexer of each lane into its term register
-     - +137.7
+     - +127.0
    * - 14 to 16
      - static, lanes
      - ``dpd_static``, ``dpd_lane``, ``dpd_cmul``
      - complex products, compressed to four rows in stage 14 and to two in stage 15, added in stage 16, product registers in bit-sliced columns
-     - +28.0
+     - +26.8
    * - 17 to 18
      - output
      - ``dpd_output``
      - adder tree over the static term, ``LANES`` lane terms and the rounding constant, compressed in stage 17 and added in stage 18
-     - +50.6
+     - +50.2
    * - 19
      - output
      - ``dpd_output``
      - saturation and output register
-     - +358.0
+     - +269.6
 
-The last column is the worst setup slack at SS among the registers of each row, from ``scripts/stage_slack.tcl`` on the layout of run 11 with the parasitics that sign-off extracted. For the tables at stage 12 it is the slack at the macro inputs.
+The last column is the worst setup slack at SS among the registers and clock gates of each row, from ``scripts/stage_slack.tcl`` on the layout of run 14 with the parasitics that sign-off extracted. For the tables at stage 12 it is the slack at the macro inputs. The 81 spare flops belong to no stage, and the script counts them apart.
 
 The square root is a restoring recurrence of 15 steps. Stage 4 holds steps 1 to 3, which are the narrowest. Stages 5 to 9 hold two steps each, steps 4 to 13. Stage 10 holds step 14 and step 15, whose only work is the compare that gives the last bit of the root, followed by the clip and the index and fraction registers. A sum of squares of 2^30 or more clips the magnitude to 32767.
 
 ``dpd_basis`` keeps no copy of x(n) of its own. It takes the x registers of the top at stages 6, 7, 9 and 12 and the sample flags at stages 9 and 12, and its own registers span stages 7 to 12. I + Q and I - Q are registered at stage 7, from x at stage 6. The products (I + Q)(I - Q) and I·Q, the latter from x at stage 7, are compressed in stage 8 and added in stage 9, which gives AI and AQ. A register loaded from x at stage 9 whenever a sample passes there holds x(n-1) for the product term. Stage 10 forms and compresses the rows of AI·I1 + AQ·Q1 and AQ·I1 - AI·Q1, stage 11 adds them, and stage 12 saturates term 5. Terms 1 to 4 are the delay line itself (section Delay line).
 
-The five basis candidates, 12 bits each for I and for Q, fan out to the select multiplexer of each lane. Each lane registers its selected term at stage 13, so the fanout and the multiplexer share one stage and the multiplier starts from a local register. The term register holds the plain 12-bit term, and ``dpd_cmul`` recodes it into Booth digits at the start of stage 14. The basis registers were not duplicated for each lane pair, because after routing neither stage sets the clock. At sign-off of run 11 the paths into the term registers have 137.7 ps of setup slack at SS and the paths from them into the first multiplier stage 63.4 ps.
+The five basis candidates, 12 bits each for I and for Q, fan out to the select multiplexer of each lane. Each lane registers its selected term at stage 13, so the fanout and the multiplexer share one stage and the multiplier starts from a local register. The term register holds the plain 12-bit term, and ``dpd_cmul`` recodes it into Booth digits at the start of stage 14. The basis registers were not duplicated for each lane pair, because after routing neither stage sets the clock. In run 14 the worst path into stage 13 of a lane has 127.0 ps of setup slack at SS and ends at the enable of the lane's clock gate, not at a term register. The first multiplier stage of the lanes has 56.4 ps.
 
 Stage budget
 ~~~~~~~~~~~~
@@ -230,11 +230,11 @@ Each stage in the table is checked against the logic budget below, at the SS cor
    * - Left for logic and wire in one stage
      - 620
 
-An RVT scan flop takes 159 ps and would leave 579 ps, which is why the flops are LVT. SLVT cells are left to timing repair, within the specification's limit of 35% of cells. The routed design has 4.2% SLVT cells (``scripts/vt_share.tcl`` on the final layout).
+An RVT scan flop takes 159 ps and would leave 579 ps, which is why the flops are LVT. SLVT cells are left to timing repair, within the specification's limit of 35% of cells. The routed layout of run 14 has 5.5% SLVT cells (``scripts/vt_share.tcl``).
 
 Two stages needed this budget to be planned in detail. The sum of squares takes 648 ps as one tree and is spread over three stages. A square-root step takes about 233 ps at 9 bits and 260 ps at 17 bits, and two fit in a stage. The first three steps are only a few bits wide and fit together in stage 4.
 
-The sign-off of run 11 (``runs/signoff.csv``) meets setup at SS by 28.0 ps and hold at FF by 8.4 ps. The worst setup path is the final add of the static gain multiplier at stage 16, from ``u_static.u_gain_mul.pair_r[33]`` through the carry chain of full adders and majority gates into ``u_static.u_gain_mul.product_q_r[32]``. The table checks it against the budget. The logic and wire include their own 5% late derate, so the budget for them is the 620 ps above plus the 35 ps of derate on the launch path.
+The sign-off of run 14 (``runs/signoff.csv``) meets setup at SS by 19.3 ps and hold at FF by 9.4 ps. The worst setup path is in the product term of the basis unit at stage 10. It runs from ``u_basis.previous_i_r[3]``, a bit of the held x(n-1), through its Booth digit, a row select and four full adders of the compressor into ``u_basis.cubic_rows_r[42]``. The table checks it against the budget. The logic and wire include their own 5% late derate, so the budget for them is the 620 ps above plus the 35 ps of derate on the launch path.
 
 .. list-table::
    :header-rows: 1
@@ -251,18 +251,18 @@ The sign-off of run 11 (``runs/signoff.csv``) meets setup at SS by 28.0 ps and h
      - -25
    * - Clock branches below the common point, after pessimism removal
      - -15
-     - -22.5
+     - -15.9
    * - Scan flop, clock to output plus setup
      - -118
-     - -95.9 (73.3 + 22.6)
+     - -128.8 (98.0 + 30.8)
    * - Logic and wire, with their late derate
      - -655
-     - -642.4
+     - -624.8
    * - Setup slack
      - 0
-     - +28.0
+     - +19.3
 
-The capture clock of this path arrives 22.5 ps before the launch clock, 7.5 ps more than the budget allows, and the logic and the flop take 30 ps less than theirs. The next worst stages are the final add of a lane multiplier (+31.9 ps), stages 9 and 10 of the basis unit (+31.3 ps and +31.8 ps), stage 12 of the static path (+32.6 ps) and stage 1 of the magnitude (+33.7 ps). Hold is tightest on the scan path out of the macros' write-data registers (section Hold).
+The capture clock of this path arrives 15.9 ps before the launch clock, 0.9 ps more than the budget allows. The flop takes 10.8 ps more than its budget, and the logic and wire take 30.2 ps less than theirs. The next worst stages are the final add of the static slope multiplier at stage 16 (+26.8 ps), the first stage of the static gain multiplier at stage 14 (+28.7 ps), stage 9 of the basis unit (+29.0 ps) and the final add of a lane multiplier (+29.4 ps). Hold is tightest on a scan path between two stage-12 registers of the static path (section Hold).
 
 Configuration path
 ------------------
@@ -395,23 +395,23 @@ The tree is built with a skew bound of 30 ps (``CLOCK_SKEW_PS`` in ``flow/flow.m
      - TT
      - FF
    * - Mean insertion delay, pin to register clock pins (ps)
-     - 253.6
-     - 179.5
-     - 137.7
+     - 284.3
+     - 202.3
+     - 155.7
    * - Earliest to latest clock pin (ps)
-     - 245.5 to 267.2
+     - 279.4 to 301.9
      -
-     - 132.5 to 145.8
+     - 146.2 to 167.2
    * - Port registers, farthest from the mean arrival (ps)
-     - 10.0
-     - 8.6
-     - 7.9
+     - 5.5
+     - 6.9
+     - 7.2
    * - Clock slew at the register clock pins (ps)
      -
-     - 27.0
+     - 26.3
      -
 
-The insertion, port-register and slew figures come from the sign-off of run 11 (``runs/signoff.csv`` and its report), which also reports 18.2 ps of clock skew. The earliest and latest arrivals come from ``scripts/clock_report.tcl`` on the same layout with the parasitics that sign-off extracted, over 6,328 clock pins. Sign-off allows 5% of the period (40.7 ps) between a port register and the mean arrival, and 60 ps of clock slew at TT.
+The insertion, port-register and slew figures come from the sign-off of run 14 (``runs/signoff.csv`` and its report), which also reports 18.0 ps of clock skew. The earliest and latest arrivals come from ``scripts/clock_report.tcl`` on the same layout with the parasitics that sign-off extracted, over 6,409 clock pins, the 81 spare flops included. Sign-off allows 5% of the period (40.7 ps) between a port register and the mean arrival, and 60 ps of clock slew at TT.
 
 Scan
 ----
@@ -453,7 +453,7 @@ The die and the core are both laid on the placement grid, whose site is 0.054 um
              core 2,804 sites x 398 rows  = 151.416 x 107.460 um = 16,271 um^2, ratio 1.409
    sizing utilization                     8,615 / 16,271 = 52.9%
 
-Because the die is a whole number of sites and rows, copies of the block placed at any multiple of its size stay on the SoC's placement grid. ``flow/config.mk`` gives the die and the core directly (``DIE_AREA``, ``CORE_AREA``), and the locked limits hold the die area within 16,650 to 16,900 um² and its ratio within 1.395 to 1.405. The floorplan holds 5,759 um² of cells, a little more than the sizing figure, and ``scripts/utilization.tcl`` measures 53.2% at the floorplan, 54.2% after placement and 55.4% in the routed layout, fillers left out (run 11). The tap cells add 0.5 points.
+Because the die is a whole number of sites and rows, copies of the block placed at any multiple of its size stay on the SoC's placement grid. ``flow/config.mk`` gives the die and the core directly (``DIE_AREA``, ``CORE_AREA``), and the locked limits hold the die area within 16,650 to 16,900 um² and its ratio within 1.395 to 1.405. The floorplan holds 5,759 um² of cells, a little more than the sizing figure, and ``scripts/utilization.tcl`` measures 53.2% at the floorplan, 55.2% after placement and 56.5% in the routed layout, fillers left out (run 14). The tap cells add 0.5 points.
 
 The outline of the freeze (152.851 x 109.753 um) had a core of the same height and a ratio of 1.404, but a die of 1.393 because its margins were unequal. The present outline replaced it after the freeze, with the RTL unchanged (``runs/11-outline.rst``).
 
@@ -481,7 +481,7 @@ Regions
    * - North-east corner
      - 20 by 20 um keep-out for the thermal and process monitor of the chain
 
-The west zone takes 0.15 of the width that the band leaves free (``DPD_WEST_SHARE`` in ``flow/config.mk``), which was set from the density maps of the first placements. The share of 0.29 that the cell areas gave left the west zone at 35% density against 55% in the east, because the basis terms pull their logic towards the lanes. In the floorplan of run 11 the west zone has 14.4 um of rows beside the band and the east zone 81.4 um.
+The west zone takes 0.15 of the width that the band leaves free (``DPD_WEST_SHARE`` in ``flow/config.mk``), which was set from the density maps of the first placements. The share of 0.29 that the cell areas gave left the west zone at 35% density against 55% in the east, because the basis terms pull their logic towards the lanes. In the floorplan of run 11, which run 14 keeps, the west zone has 14.4 um of rows beside the band and the east zone 81.4 um.
 
 Macro columns
 ~~~~~~~~~~~~~
@@ -498,7 +498,7 @@ The channel between the columns keeps at least 14 um of rows, with a halo of 2 u
    rows in the channel   18.128 - 2 x 2           = 14.13 um, 14.04 um on the site grid
    macro band            2 x 16.72 + 18.128       = 51.57 um wide
 
-The band width does not depend on ``LANES``, so the 53% bound sets the outline, not the macros. In the routed layout of run 11 the channel rows (14.04 by 89.3 um, 1,254 um²) hold 744 um² of cells, which makes them 59% full. 587 of the 1,858 hold buffers of the block are among them.
+The band width does not depend on ``LANES``, so the 53% bound sets the outline, not the macros. In the routed layout of run 11 the channel rows (14.04 by 89.3 um, 1,254 um²) held 744 um² of cells, which made them 59% full, and 587 of its 1,858 hold buffers were among them. The channel of run 14 also holds 14 spare clusters and has not been measured in this way.
 
 The macros block only M1 to M4. Data from the west reaches the east zone through the north strip and over the macros on M5 to M7.
 
@@ -513,7 +513,7 @@ A column holds one macro for the static table and one for each kernel pair. At `
    centred, each strip    (107.46 - 89.28) / 2 - 2        =  7.09 um, under 14 um
    on the south edge      107.46 - 0.024 - 89.28 - 2      = 16.16 um of rows to the north
 
-The 0.024 um is the step from the core edge to the 48 nm grid. ``scripts/check_floorplan.tcl`` fails on any strip or channel with less than 14 um of rows. On the placed and the routed layout of run 11 it measures 16.16 um in the north strip and 14.04 um in the channel.
+The 0.024 um is the step from the core edge to the 48 nm grid. ``scripts/check_floorplan.tcl`` fails on any strip or channel with less than 14 um of rows. On the placed and the routed layout of run 14 it measures 16.16 um in the north strip and 14.04 um in the channel.
 
 Keep-out
 ~~~~~~~~
@@ -548,7 +548,117 @@ The supply pins are the M9 straps (section Power grid). The integration notes gi
 Bit-sliced placement
 ~~~~~~~~~~~~~~~~~~~~
 
-The slice script (``flow/scripts/slices.tcl``) places the product registers of the static multipliers and of each lane, and the registers of the adder tree, in bit-ordered columns, one column group for each lane, aligned to the east pins. The rest of the logic is placed around them. After routing, the slice check (``scripts/slice_check.tcl``) confirms that each of the 749 scripted registers sits within 2 um of its slot and in bit order. In the routed frozen design the farthest is 0.000 um from its slot.
+The slice script (``flow/scripts/slices.tcl``) places the product registers of the static multipliers and of each lane, and the registers of the adder tree, in bit-ordered columns, one column group for each lane, aligned to the east pins. The rest of the logic is placed around them. After routing, the slice check (``scripts/slice_check.tcl``) confirms that each of the 749 scripted registers sits within 2 um of its slot and in bit order. In the routed layout of run 14 the farthest is 0.000 um from its slot.
+
+Spare cells
+-----------
+
+The SoC places eight copies of ``dpd``. Once its base layers are committed, a late fix to this block can only be made in metal, so the base layers carry unused spare cells that such a fix can wire up. The spares are added by ``flow/scripts/spares.tcl`` after global placement, before the repair and legalization steps, and are placed and routed with the rest of the design.
+
+Mix
+~~~
+
+Every cluster holds the same mix, in LVT like the flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - ``INVx2``
+     - 2
+     - polarity, select and enable inversion
+   * - ``BUFx2``
+     - 1
+     - a new load on a long net, or a delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - compares and enables
+   * - ``NAND3x1``, ``NOR3x1``
+     - 1 each
+     - wide compares in fewer levels
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - two-way selects and and-or terms
+   * - ``AO22x1``
+     - 1
+     - a two-input multiplexer with one inverter (ASAP7 has no MUX2)
+   * - ``XOR2x1``
+     - 1
+     - parity, sign and equality bits
+   * - ``SDFHx1``
+     - 1
+     - a new register bit, as the design's own flops
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - tie-offs of the cluster
+
+A cluster has 14 spare cells (13 gates and one flop) and 7.07 um of cell width, 1.91 um² in all.
+
+Count
+~~~~~
+
+The count follows from the fixes that this design is most likely to need after its base layers are committed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - Fix
+     - Where
+     - Cells
+   * - Output stage: the saturation or rounding rule
+     - output registers at the east pins
+     - a compare of one 16-bit word and its merge, about 15 gates a word and 30 for both
+   * - Configuration decoder: an opcode or a packet rule
+     - decoder and hold registers in the macro channel
+     - 10 to 20 gates and one or two state flops
+   * - Lane selects: a select code or its default after reset
+     - each lane's term register in the east zone
+     - about 6 gates a lane, spread over the six lanes
+
+The largest of these needs about 30 gates in one place. The four clusters round any point hold 52 gates and four flops, so such a fix can be made from spares within about 30 um of its registers, and a fix of a few gates from the nearest cluster alone. The grid below sets 81 clusters, which makes 1,134 spare cells and 162 tie cells. The spare check counts the spare gates and flops against the design's logic cells (taps, fillers, ties, macros and spares left out): 3.0% in the routed layout, against the minimum of 1.5%.
+
+Spread
+~~~~~~
+
+The clusters stand on a regular grid over the core of 11 columns by 8 rows, 13.77 um by 13.43 um apart (``DPD_SPARE_PITCH`` of 15 um rounded down to a whole division of the core). A grid point that falls on a macro, in its 2 um halo or in the keep-out moves to the nearest row with 2 um of room on each side. The points of column 1 lie on the west macro column and move 8.3 um into the west zone. Those of columns 2 and 3 land in the channel, which so holds two columns of clusters. The points of column 4 lie on the east macro column. Below the north strip they would move 10 um east, to within 5 um of column 5, and are dropped, so only their two points in the north strip stay. The point in the keep-out is dropped too. That leaves 81 clusters: 14 in the west zone, 14 in the channel, 6 in the north strip above the macros and 47 in the east zone. None lies over a macro or in the keep-out.
+
+Every register of the design lies within 15 um (Manhattan, cell centre to cluster centre) of a cluster, which ``DPD_SPARE_REACH`` holds. The farthest lies 13.43 um from its nearest cluster.
+
+Spare flops and the clock
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Spare flops sit on the clock tree in the base layers. Their clock pin is on the ungated functional clock before the tree is built, so the tree builder balances them with the other flops and a metal change only rewires D and QN. Their D, SI and SE are tied low, so they are in no scan chain, and the scan check and the scan shift simulation name them and leave them out. The spare gates and the tie cells are ``dont_touch``, so that no repair step removes or resizes them. The flops are left free, because the tree builder stops on a ``dont_touch`` sink.
+
+A spare flop that must take a gated clock (a lane's or the configuration path's) needs its clock pin moved in metal onto a leaf net of that gate. The leaves of the tree drive 10 to 43 flops (27 at the median, run 14). One more flop adds its clock pin (about 0.6 fF) and up to 15 um of wire, which is small against a leaf's load, but the move must be timed at both corners, because it changes the arrival at that leaf.
+
+What a metal-only fix can reach
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix in metal alone can change the next-state logic of existing registers with up to a few tens of gates near one place, and can add a register bit for each cluster within reach, on the ungated clock. ``make eco`` works such a fix out from an RTL patch and wires it onto the spares, as the next section describes.
+
+Spares are thin over the macro columns, where there are none, and in the north-east corner round the keep-out. The registers beside the macros are served from the west zone, the channel and the strips. A register added in metal is in no scan chain unless a chain is also rewired through it, so its logic is not covered by scan until then.
+
+These changes need new base layers: a change of the macros or of their number, a new or moved pin, a new pipeline stage of a wide word (there are only 81 spare flops, about four within reach of any place), a change inside a multiplier or the adder tree that needs more than a few tens of gates, and a timing fix that needs larger cells than the spares offer.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+``make eco`` applies a late change to a copy of the design and makes it in metal on the routed layout of the release, which it never changes. The change is a patch under ``eco/`` (``ECO_PATCH``) whose first lines state the change and its reason. Every result goes to ``build/eco/``, and ``make signoff`` of the release does not run it. The steps are:
+
+1. Copy the RTL to ``build/eco/rtl`` and apply the patch.
+2. Synthesize the patched copy as the release is synthesized (``build/eco/synth/dpd.v``). Sign-off compares the patched layout with this netlist.
+3. Find the registers whose next state changes and the smallest logic that gives them their new functions (``scripts/eco_logic.py``). The script compares the next-state function of every register, macro input and output port of the routed netlist with that of the new netlist, by random simulation and then by proof. It walks each changed register's new fan-in cone back to nets whose function the routed netlist already has, proves each such match, and maps only the logic above them onto the masters of the spare mix, fewest cells first. It then proves the routed netlist with the patch equal to the new netlist at every register. A change that needs a new register, a change at a macro input or an output port, or a function that the spare masters cannot build stops the script.
+4. Wire the patch onto free spares and route the touched nets again (``flow/scripts/eco_route.tcl``). Each gate takes the free spare of its master nearest to the pins that it drives and the nets that feed it, from the changed registers backwards. Its inputs leave the cluster's tie net, the wires of every touched net are removed, and an incremental global route and a detailed route draw them anew. No cell is added, moved or resized.
+5. Write the final reports, the netlist and the GDS with the flow's own final steps, in ``build/eco/flow``.
+6. Check the result: equivalence with the patched RTL, the spare check (with the used spares listed), the floorplan and scan check, the scan shift, and sign-off with ``signoff/dpd-eco.toml``. That configuration includes the locked limits, freezes the base layers, the placement, the clock tree, the pins, their order, the outline and the ports against the release's routed layout, and runs the bench with cases from the model with the change's switch.
+
+The rehearsal of run 15 (``runs/15-eco-rehearsal.rst``) made symmetric output saturation in this way. It is not released. The script found the two changed registers (bit 0 of ``out_i_r`` and ``out_q_r``), fed the patch from 44 existing nets and built it from 38 spares of 11 clusters near the output registers, and the router drew 92 nets anew with no cell added, moved or resized. A patch fed from the old D inputs of the output registers would need about 18 gates, but the search stops at the first nets that the routed netlist already has, which here are the outputs of the stage-18 sum registers.
+
+The scripts handle a change to the next-state logic of existing registers. A new register needs a spare flop, which the scripts do not yet place: its D and QN must be wired by hand in the same way, and its clock stays the ungated one unless its clock pin is moved as described above.
 
 Power grid
 ----------
@@ -572,7 +682,7 @@ Cells take VDD and VSS from the M1 and M2 followpins of their rows. Straps run o
 
 The M8 straps sit between rails, because a strap over a rail cuts the rails beneath it off from M9. Two columns of cuts keep each stack narrow, so that it takes few M3 to M7 tracks under the wide M9 straps. In the stacks over the macros, a full-width stack under a 1.2 um strap left M7 pads wider than the 0.64 um that M7 allows across its direction, and run 05 had 57 such markers. The M9 pitch of 5.4 um a net comes from the same run. At 10.8 um a row of the 14 um channel reached one stack of VSS near its east end, and the clock buffers at its west end dropped 3.18% (``runs/05-power-grid.rst``). At 5.4 um every rail meets a stack of its net within 2.7 um.
 
-Static IR drop is held to 3% of 0.63 V, 18.9 mV on each rail, at the SS corner. The current comes from the power of the sustained workload run. For each macro, sign-off counts the power that its Liberty view gives for the workload's activity and adds the 0.9 mW of the limits (``macro_mw``) on top. The eight macros then count 34.7 mW of the 60.0 mW, about 4.3 mW (6.9 mA at 0.63 V) each, and the drop is measured at that load. The analysis feeds each net over its 28 M9 straps along their whole length, because that is where the SoC grid lands on the block.
+Static IR drop is held to 3% of 0.63 V, 18.9 mV on each rail, at the SS corner. The current comes from the power of the sustained workload run. For each macro, sign-off counts the power that its Liberty view gives for the workload's activity and adds the 0.9 mW of the limits (``macro_mw``) on top. The eight macros then count 34.7 mW of the 60.7 mW, about 4.3 mW (6.9 mA at 0.63 V) each, and the drop is measured at that load. The analysis feeds each net over its 28 M9 straps along their whole length, because that is where the SoC grid lands on the block.
 
 .. list-table::
    :header-rows: 1
@@ -583,15 +693,15 @@ Static IR drop is held to 3% of 0.63 V, 18.9 mV on each rail, at the SS corner. 
      - Budget
      - Worst point
    * - VDD
-     - 0.86% (5.40 mV)
+     - 0.73% (4.60 mV)
      - 3% (18.9 mV)
-     - at an input register at the west edge, (1.8, 59.7) um
+     - at the SRAM of kernel pair 0, bank 0, in the west macro column, (25.8, 57.0) um
    * - VSS
-     - 0.86% (5.45 mV)
+     - 1.03% (6.46 mV)
      - 3% (18.9 mV)
-     - at a macro clock buffer in the channel, (36.7, 50.2) um
+     - at a leaf clock buffer in the channel, (36.8, 70.7) um
 
-The figures come from the sign-off of run 11 (``runs/signoff.csv``), with 60.0 mW on the workload at SS. The macro figures rest on the typical-only SRAM model, so the drop and the power are estimates. The drop is measured from the M9 pins of the block. In the SoC the drop of the SoC grid up to those pins adds to it, and the chip team must share the 3% between the two levels. With the block at 0.86%, the SoC grid may drop at most 2.14% at the block's pins.
+The figures come from the sign-off of run 14 (``runs/14-spares.rst``), with 60.7 mW on the workload at SS. The macro figures rest on the typical-only SRAM model, so the drop and the power are estimates. The drop is measured from the M9 pins of the block. In the SoC the drop of the SoC grid up to those pins adds to it, and the chip team must share the 3% between the two levels. With the block at 1.03% on VSS, the SoC grid may drop at most 1.97% (12.4 mV) at the block's pins.
 
 Timing budget
 -------------
@@ -622,12 +732,12 @@ Neither budget is tight for a register at the pin, and that is the point. The in
 Macros
 ~~~~~~
 
-The macros have a typical view only, so they carry a 10% derate. Their clock to output of 218 ps becomes about 240 ps. The read stage then has 813.8 - 25 - 50 - 240 = about 500 ps for the bank multiplexer, the bypass force, the wire to the read-data registers and their setup. At sign-off of the frozen design the worst path out of the macros (``rd_out`` to the read-data registers) has 307 ps of setup slack at SS and the macro inputs 312 ps (``scripts/stage_slack.tcl``). Each macro input has 50 ps of setup and 50 ps of hold. All macro figures rest on the typical-only model and are estimates.
+The macros have a typical view only, so they carry a 10% derate. Their clock to output of 218 ps becomes about 240 ps. The read stage then has 813.8 - 25 - 50 - 240 = about 500 ps for the bank multiplexer, the bypass force, the wire to the read-data registers and their setup. In run 14 the worst path out of the macros (``rd_out`` to the read-data registers) has 318.6 ps of setup slack at SS and the macro inputs 264.6 ps (``scripts/stage_slack.tcl``). Each macro input has 50 ps of setup and 50 ps of hold. All macro figures rest on the typical-only model and are estimates.
 
 Hold
 ~~~~
 
-Hold is checked at the FF corner with 8 ps of uncertainty. Between flops it is met by placement and a few buffers. At the macro inputs, the 50 ps hold and 8 ps uncertainty face a clock to output of only about 30 ps from the stage-11 registers at FF, and the difference comes from hold buffers on each input. Timing repair inserted 1,858 hold buffers in the layout of run 11, 1,355 after the clock tree and 503 after global routing, which includes those on the shift paths. The worst hold slack at FF is 8.4 ps, on the scan path from ``u_tables.wdata_r[52]`` to the scan input of ``u_config.first_word_r[20]``, which sign-off times in ``func`` as well because the scan flop's input multiplexer is not disabled by case analysis.
+Hold is checked at the FF corner with 8 ps of uncertainty. Between flops it is met by placement and a few buffers. At the macro inputs, the 50 ps hold and 8 ps uncertainty face a clock to output of only about 30 ps from the stage-11 registers at FF, and the difference comes from hold buffers on each input. Timing repair inserted 2,204 hold buffers in the layout of run 14, 1,535 after the clock tree and 669 after global routing, which includes those on the shift paths. The worst hold slack at FF is 9.4 ps, on the scan path from ``u_static.fx_q_r[12][21]`` to the scan input of ``u_static.fx_q_r[12][22]``, which sign-off times in ``func`` as well because the scan flop's input multiplexer is not disabled by case analysis.
 
 Size
 ----
@@ -740,7 +850,7 @@ The RTL is frozen at commit ``f07e236``, the commit that ``git log -1 --format=%
 
    * - Figure
      - At the freeze
-     - Now (run 11)
+     - Now (run 14)
    * - Die width
      - 152.851 um
      - 153.468 um
@@ -761,24 +871,26 @@ Verification
 
 The reference model is bit-exact and written from the interface specification. The self-checking testbench compares the RTL and the netlists with the model, and its runs are listed in the design review. The sustained workload run prints ``FIGURE samples_per_cycle R`` over a stream with a sample in each cycle. Each run that carries samples prints ``FIGURE latency_cycles N``, counted from the edge that loads a sample into the input register to the edge that loads its result into the output register. The locked limits hold both as goals, and a missing line fails.
 
-The project's scripts check the targets that sign-off does not measure. The table gives their results on the layout of run 11, beside the sign-off.
+The project's scripts check the targets that sign-off does not measure. The table gives their results on the layout of run 14, beside the sign-off.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 66
 
    * - Check
-     - Result on run 11
+     - Result on run 14
    * - Sign-off
      - SIGNOFF PASS, 28 checks passed, latency 19 cycles, 1 sample a cycle
    * - SLVT share (``scripts/vt_share.tcl``)
-     - 4.2% of 38,215 cells, limit 35%
+     - 5.5% of 39,841 cells, limit 35%
    * - Utilization (``scripts/utilization.tcl``)
-     - 53.2% at the floorplan for the starting 53%, 55.4% routed
+     - 53.2% at the floorplan for the starting 53%, 56.5% routed
    * - Clock report (``scripts/clock_report.tcl``)
-     - tree reaches 6,328 clock pins, skew 21.7 ps at SS and 13.2 ps at FF
+     - tree reaches 6,409 clock pins, skew 22.6 ps at SS and 21.0 ps at FF
    * - Slice check (``scripts/slice_check.tcl``)
      - 749 registers within 2 um of their slots and in bit order
+   * - Spare check (``scripts/spare_check.tcl``)
+     - 81 clusters of the full mix, 3.00% of 37,777 logic cells, none in the keep-out or on a macro, every register within 13.43 um of a cluster
    * - Floorplan and scan check (``scripts/check_floorplan.tcl``)
      - 24 of 24 items on the placed and the routed layout
    * - Scan shift simulation (``scripts/scan_shift.py``)
@@ -786,9 +898,9 @@ The project's scripts check the targets that sign-off does not measure. The tabl
    * - Four-state reset simulation (``scripts/reset_check.py``)
      - outputs known and zero from the second edge of reset on the RTL and both netlists
    * - Per-stage slack (``scripts/stage_slack.tcl``)
-     - every register in one of stages 0 to 19, worst setup slack +28.0 ps at SS in stage 16
+     - every register in one of stages 0 to 19, the 81 spare flops counted apart, worst setup slack +19.3 ps at SS in stage 10
    * - Proofs of the surviving mutants (``make formal``)
-     - every task as expected, see below
+     - every task as expected on the RTL of the freeze, see below
 
 Sign-off's mutation check leaves one mutant alive in the tables. It keeps the bank-0 read enables (``ce_r[0]``) through a reset instead of clearing them, so the bank-0 macros can be read while the block is in reset. ``make formal`` proves that this mutant changes nothing at the outputs, in three steps. First, a miter of ``dpd_tables`` against a copy with that one line changed shows by k-induction, from any common start state and with a reset in any cycle, that every macro gets the same write enable in every cycle and the same address and data whenever it writes, that the mutant makes every read of the original at the same address, and that the static and kernel words are equal in the first cycle and in every cycle that follows a sample at stage 12. Second, that result assumes two facts about the top, which a proof on ``dpd`` with the datapath units as black boxes shows: a sample at stage 12 was a sample of the same bank at stage 10 two cycles before, with no reset since, and no table write falls in a sample's slot. Third, an information-flow proof on ``dpd`` cuts the tables, the magnitude unit and the basis unit, drives their outputs freely in every cycle, and marks the table words as possibly different in every cycle except those in which the first proof shows them equal. From a state with no marks, k-induction then shows that no mark ever reaches ``out_valid``, ``out_i`` or ``out_q``, and that none reaches an input of the tables, the magnitude unit or the basis unit. So the tables of the original and of the mutant always see the same inputs, as the first two proofs require, and the outputs depend on the table words only where they are proved equal. This proof takes about 15 seconds. What remains argued, not proved, is that the mark logic is conservative (a mark passes every cell that could pass on a change, and every bit of an adder), and the chaining of the three proofs over the cycles of one run. All three proofs are made at the RTL's default of six lanes. A direct miter of two whole tops did not close in ten minutes, nor did a two-copy miter of the datapath from stage 13 in eight, because the solver had to show the copied multipliers equal. Five runs must fail and do: bank 0's write enables held through a reset in place of its read enables, the table miter without the top's premise, the top without the reset of its sample flags, the output proof with the words taken as equal one stage early, and the output proof on an output stage that no longer clears the slots that hold no sample.
 

@@ -1,7 +1,7 @@
 Run 13: release 1.0
 ===================
 
-Release 1.0 is commit ``3ecc11a``, tagged ``v1.0``. It differs from the candidate of run 12 only in the flow include, which now calls the flow's Makefile with ``-j1``, and in the README and run records. Run 13 cloned it into a folder beside the locked limits, linked ``build/`` to an empty folder and ran ``make signoff`` with an empty HOME, which rebuilt every result from the committed files in 32 minutes 14 seconds and ended with exit code 0::
+Release 1.0 is commit ``3ecc11a``. The repository names releases by commit and holds no tag for them. It differs from the candidate of run 12 only in the flow include, which now calls the flow's Makefile with ``-j1``, and in the README and run records. Run 13 cloned it into a folder beside the locked limits, linked ``build/`` to an empty folder and ran ``make signoff`` with an empty HOME, which rebuilt every result from the committed files in 32 minutes 14 seconds and ended with exit code 0::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  slack        36 of 36 items passed, 176 s

@@ -4,40 +4,51 @@ Albula-DPD is the transmit digital predistorter of one radio chain, hardened as 
 
 ![Routed layout](doc/layout.png)
 
-The routed block is 153.468 x 109.620 um, 1.400:1. The two macro columns stand against the south edge west of centre, with the lanes, the adder tree and the output registers in the east zone and the 20 x 20 um keep-out in the north-east corner.
+The routed block is 153.468 x 109.620 um, 1.400:1. The two macro columns stand against the south edge west of centre, with the lanes, the adder tree and the output registers in the east zone and the 20 x 20 um keep-out in the north-east corner. Since release 1.1 the base layers also carry 81 clusters of spare cells, so that a late fix can be made in metal alone.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source | Run (commit) |
 |---|---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 5% OCV, 25 ps uncertainty | met at 813.8 ps | +28.0 ps | sign-off `slack` | 11 (5be1092), 13 (3ecc11a) |
-| Hold at FF, 8 ps uncertainty | met | +8.4 ps | sign-off `slack` | 11 (5be1092), 13 (3ecc11a) |
-| Every pipeline stage within its budget | setup met per stage | worst stage 16, +28.0 ps | `scripts/stage_slack.tcl` | 11 (5be1092), 13 (3ecc11a) |
-| Size | planned 48,000 cells, at most 72,000; `LANES` 2 to 6 | 33,606 cells at `LANES` = 6, eight SRAMs | sign-off `size` | 11 (5be1092), 13 (3ecc11a) |
-| Latency, input register to output register | fixed, at most 26 cycles | 19 in every run, spread 0 | bench | 11 (5be1092), 13 (3ecc11a) |
-| Throughput | 1 sample a cycle | 1.000 | bench run `workload` | 11 (5be1092), 13 (3ecc11a) |
-| Bit-exact against the reference model | every result | 10 of 10 runs, RTL and both netlists | sign-off `bench`, `gatesim` | 11 (5be1092), 13 (3ecc11a) |
-| SLVT share | at most 35% of cells | 4.2% | `scripts/vt_share.tcl` | 11 (5be1092), 13 (3ecc11a) |
-| Starting utilization | 53% | 53.2% at floorplan, 55.9% routed | `scripts/utilization.tcl`, sign-off | 11 (5be1092), 13 (3ecc11a) |
-| Outline | 1.4:1, 16,650 to 16,900 um2 | 1.400, 16,823 um2 | sign-off `goals` | 11 (5be1092), 13 (3ecc11a) |
-| Static IR drop per rail, at the workload's power | at most 3% | 0.86% (VDD and VSS) | sign-off `ir` | 11 (5be1092), 13 (3ecc11a) |
-| Power on the workload, SS | reported | 60.0 mW, 34.7 mW of it in the SRAMs | sign-off `power` | 11 (5be1092), 13 (3ecc11a) |
-| Slice registers after routing | within 2 um, bit order | 749 of 749, 0.000 um | `scripts/slice_check.tcl` | 11 (5be1092), 13 (3ecc11a) |
-| Signal layers / supply layers | M1 to M7 / M8, M9 | M2 to M7 / M8, M9 | sign-off `routing`, floorplan check | 11 (5be1092), 13 (3ecc11a) |
-| Keep-out 20 x 20 um, north-east | no cell, row or M1 to M7 shape | none, placed and routed | `scripts/check_floorplan.tcl` | 11 (5be1092), 13 (3ecc11a) |
-| DRC, LVS | clean | 0 markers beyond a stock block's, LVS pass | sign-off `drc`, `lvs` | 11 (5be1092), 13 (3ecc11a) |
-| Coverage | 90% lines and branches | 100% and 100% | sign-off `coverage` | 11 (5be1092), 13 (3ecc11a) |
-| Mutants | 85% and 70% | 96.7% and 95%, both survivors proved (see Open) | sign-off `mutants`, `make formal` | 11 (5be1092); proofs 13 (3ecc11a) |
-| Scan | 16 chains, every flop | 16 chains of 394 to 396, all flush | `scripts/scan_shift.py` | 11 (5be1092), 13 (3ecc11a) |
-| Reset | outputs known after reset | known and zero from edge 2 on RTL and netlists | `scripts/reset_check.py` | 11 (5be1092), 13 (3ecc11a) |
+| Setup at SS (0.63 V, 100 C), 5% OCV, 25 ps uncertainty | met at 813.8 ps | +19.3 ps | sign-off `slack` | 14 (b429e3c) |
+| Hold at FF, 8 ps uncertainty | met | +9.4 ps | sign-off `slack` | 14 (b429e3c) |
+| Every pipeline stage within its budget | setup met per stage | worst stage 10, +19.3 ps | `scripts/stage_slack.tcl` | 14 (6b9e99d) |
+| Size | planned 48,000 cells, at most 72,000; `LANES` 2 to 6 | 33,606 cells at `LANES` = 6, eight SRAMs | sign-off `size` | 14 (b429e3c) |
+| Latency, input register to output register | fixed, at most 26 cycles | 19 in every run, spread 0 | bench | 14 (b429e3c) |
+| Throughput | 1 sample a cycle | 1.000 | bench run `workload` | 14 (b429e3c) |
+| Bit-exact against the reference model | every result | 10 of 10 runs, RTL and both netlists | sign-off `bench`, `gatesim` | 14 (b429e3c) |
+| SLVT share | at most 35% of cells | 5.5% | `scripts/vt_share.tcl` | 14 (b429e3c) |
+| Starting utilization | 53% | 53.2% at floorplan, 56.5% routed with the spares | `scripts/utilization.tcl` | 14 (b429e3c) |
+| Outline | 1.4:1, 16,650 to 16,900 um2 | 1.400, 16,823 um2 | sign-off `goals` | 14 (b429e3c) |
+| Static IR drop per rail, at the workload's power | at most 3% | 0.73% (VDD), 1.03% (VSS) | sign-off `ir` | 14 (b429e3c) |
+| Power on the workload, SS | reported | 60.7 mW, 34.7 mW of it in the SRAMs | sign-off `power` | 14 (b429e3c) |
+| Slice registers after routing | within 2 um, bit order | 749 of 749, 0.000 um | `scripts/slice_check.tcl` | 14 (b429e3c) |
+| Signal layers / supply layers | M1 to M7 / M8, M9 | M2 to M7 / M8, M9 | sign-off `routing`, floorplan check | 14 (b429e3c) |
+| Keep-out 20 x 20 um, north-east | no cell, row or M1 to M7 shape | none, placed and routed | `scripts/check_floorplan.tcl` | 14 (b429e3c) |
+| DRC, LVS | clean | 0 markers beyond a stock block's, LVS pass | sign-off `drc`, `lvs` | 14 (b429e3c) |
+| Coverage | 90% lines and branches | 100% and 100% | sign-off `coverage` | 14 (b429e3c) |
+| Mutants | 85% and 70% | 96.7% and 95%, both survivors proved (see Open) | sign-off `mutants`, `make formal` | 14 (b429e3c); proofs 13 (3ecc11a) |
+| Scan | 16 chains, every flop | 16 chains of 394 to 396, all flush; 81 spare flops named and left out | `scripts/scan_shift.py`, `scripts/check_floorplan.tcl` | 14 (b429e3c) |
+| Reset | outputs known after reset | known and zero from edge 2 on RTL and netlists | `scripts/reset_check.py` | 14 (b429e3c) |
+| Spare cells | at least 1.5% of the logic cells, every register within 15 um of a cluster, none in the keep-out | 3.00% (1,134 cells), farthest register 13.43 um, none in the keep-out | `scripts/spare_check.tcl` | 14 (b429e3c) |
+| Metal-only ECO, rehearsed | SIGNOFF PASS with the base layers frozen | PASS, 0 cells added, moved or resized, 38 spares used, 92 nets routed again | sign-off of `signoff/dpd-eco.toml` | 15 (81a0eea) |
 
-The figures come from run 11 ([runs/11-outline.rst](runs/11-outline.rst), recorded in [runs/signoff.csv](runs/signoff.csv)), the sign-off of the layout on the 1.400:1 outline at commit 5be1092, and run 13 repeated them on the release commit. The RTL is frozen at commit f07e236 ([doc/plan.rst](doc/plan.rst), RTL freeze). `signoff/pending` is empty. The plan derives the outline and every budget, and the integration notes ([doc/integration.rst](doc/integration.rst)) give what chip integration needs.
+The figures come from run 14 ([runs/14-spares.rst](runs/14-spares.rst), recorded in [runs/signoff.csv](runs/signoff.csv)), the sign-off of the spare-cell layout at commit b429e3c, and the rehearsal from run 15 ([runs/15-eco-rehearsal.rst](runs/15-eco-rehearsal.rst)). The RTL is frozen at commit f07e236 ([doc/plan.rst](doc/plan.rst), RTL freeze). `signoff/pending` is empty. The plan derives the outline, the spare population and every budget, and the integration notes ([doc/integration.rst](doc/integration.rst)) give what chip integration needs.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 3ecc11a, tagged `v1.0`. Run 13 ([runs/13-release.rst](runs/13-release.rst)) cloned it, ran `make signoff` with an empty HOME and rebuilt every result, which gave `SIGNOFF PASS dpd: 29 passed` with `record` (19 of 19 figures within 2% of run 11) and every own check and view check passing, in 32 minutes 14 seconds. `signoff run signoff/dpd.toml --release` passed on the same clone with nothing open. The release holds the frozen RTL, the layout on the 1.400:1 outline and the hand-off views that `make views` builds into `build/views/`: GDS, LEF, Liberty at SS and FF, the routed netlist and DEF, sign-off's SPEF at SS and FF, stand-alone constraints for `func` and `shift` at each corner, and a placement script. Every view is checked against the routed layout as the integration notes describe.
+The repository names releases by commit and holds no tag for them.
 
-Signed off: the layout of run 11, which runs 12 and 13 rebuilt exactly (same DEF checksum and figures). Run 12, on the first candidate 93ddf2f, is kept in `runs/`: `make views -j4` found a fault in the flow include after it, which the release fixes. `make formal` proves both mutants that survive sign-off's draw.
+| Release | Commit | Runs | What changed |
+|---|---|---|---|
+| 1.0 | 3ecc11a | 11 (layout), 13 (clean clone) | Frozen RTL, layout on the 1.400:1 outline, hand-off views |
+| 1.1 | the commit titled "Release 1.1" | 14 (layout), 16 (clean clone) | 81 clusters of spare cells in the base layers; the metal-only ECO stage (`make eco`), rehearsed in run 15 and not part of the release's function |
+
+Release 1.1 is the commit titled "Release 1.1", which holds the layout of run 14, the ECO stage and these documents. Its clean-clone run (run 16) is recorded in the commit after it. Signed off: the layout of run 14, `SIGNOFF PASS dpd: 28 passed` with the record renewed, and every own check and view check passing on it.
+
+Release 1.1 keeps the RTL, the outline, the pins, the macro columns and the keep-out of release 1.0, and every target of release 1.0 holds on its layout. The spares cost 8.7 ps of setup (+28.0 to +19.3 ps), 346 more hold buffers, 1.1 points of routed utilization, 0.7 mW and 31 ps of mean clock insertion at SS (run 14 against run 11). The hand-off views come from `make views`: GDS, LEF, Liberty at SS and FF, the routed netlist and DEF, sign-off's SPEF at SS and FF, stand-alone constraints for `func` and `shift` at each corner, and a placement script, each checked against the routed layout as the integration notes describe. The pins and outline in the LEF are those of release 1.0.
+
+`make eco` makes a late change in metal on the release's routed layout from a patch under `eco/`, into `build/eco/`, and never changes the release. The rehearsal of run 15 applied symmetric output saturation (`eco/symmetric_saturation.patch`, with bench cases from the model's `--symmetric-saturation` switch) and passed its own sign-off, `SIGNOFF PASS dpd-eco: 29 passed`, with the base layers, placement, clock tree, pins, outline and ports frozen. The release keeps the specification's saturation.
 
 Open:
 
@@ -45,6 +56,8 @@ Open:
 - LVS takes the macros as black boxes, and the kit's DRC deck runs on a sample of windows (36 of the die's 176).
 - The proof of the tables' surviving mutant rests on an information-flow pass whose mark logic is taken as conservative, and the chaining of its three proofs over one run is argued. The proofs hold at `LANES` = 6.
 - No SoC-level run has used the views.
+- The ECO scripts do not place a spare flop: a change that needs a new register stops them. Their patch is not the smallest (38 gates where about 18 would serve in the rehearsal), and one of its gates lies 51 um from the register that it feeds.
+- A register added in metal on a spare flop is in no scan chain until a chain is rewired through it.
 
 ## Using the repository
 
@@ -56,7 +69,8 @@ Open:
 | `make views` | The layout, then the hand-off views in `build/views/` with their checks, on the parasitics that sign-off extracted from that layout (it extracts them alone where no sign-off of the layout exists) |
 | `make sim` | The ten bench runs in the simulator |
 | `make formal` | The proofs of the two surviving mutants |
-| `make checks`, `make stage-slack`, `make routed-floorplan`, `make reset-check`, `make scan-check` | The own checks on what the flow built |
+| `make eco` | The metal-only ECO of `eco/symmetric_saturation.patch` (or `ECO_PATCH`) on the release's routed layout, its checks and its sign-off, all in `build/eco/` |
+| `make checks`, `make stage-slack`, `make routed-floorplan`, `make reset-check`, `make scan-check`, `make spare-check` | The own checks on what the flow built |
 
 `build/` is a link that you make by hand to a folder outside the checkout (for example `ln -s /var/cache/dpd-build build`). The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, KLayout, Yosys with SymbiYosys and Yices, Python 3 and the four tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
 
@@ -67,9 +81,10 @@ Open:
 | `model/` | Bit-exact reference model, case generator and the interpolation check |
 | `tests/cases/` | Generated bench cases |
 | `tests/formal/` | Proofs of the surviving mutants |
-| `flow/` | Constraints by mode, layout settings, the floorplan, grid, scan, slice and clock hooks, and the view writers |
+| `flow/` | Constraints by mode, layout settings, the floorplan, grid, scan, slice, spare-cell and clock hooks, the ECO stage and the view writers |
 | `scripts/` | Own checks and the layout picture ([scripts/README.rst](scripts/README.rst)) |
-| `signoff/` | Sign-off configuration and the locked limits |
+| `signoff/` | Sign-off configurations of the release and of the ECO rehearsal, and the locked limits |
+| `eco/` | Patches of metal-only ECOs, each with its change and reason in its first lines |
 | `doc/` | Plan, interface specification, integration notes and design review |
 | `runs/` | Run table, run records and the recorded sign-off figures |
 | `tools/` | Tool command lines, synthesis script and tool notes |
