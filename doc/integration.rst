@@ -3,7 +3,7 @@ Albula-DPD integration
 
 The block ``dpd`` is the transmit digital predistorter of one radio chain, delivered as one flat hard block on ASAP7. The SoC contains eight copies, each placed between crest-factor reduction on its west side and the interpolator on its east side. Its function and the behaviour of every port are given in the interface specification (Albula-DPD interface). This page gives what you need to place, connect and time the block from its views alone.
 
-This page describes release 1.1, whose layout is that of run 14 (``runs/14-spares.rst``). Release 1.1 keeps the RTL, the outline, the pins, the macro columns, the channel, the strip and the keep-out of release 1.0 (run 11, commit ``3ecc11a``), and adds 81 clusters of spare cells to the base layers, so that a late fix can be made in metal alone (section Spare cells and metal-only fixes). The figures come from the sign-off of the routed layout of run 14, recorded in ``runs/signoff.csv``, from the block's own checks and from ``make views`` on the same layout. The routed DEF that sign-off read, and that ``make views`` hands off as ``dpd.def``, has the SHA-256 checksum ``e9588f324993bd521b0fe7b7024876196faf485c6da075a8a11dd4be8d998008``.
+This page describes release 1.1 (commit ``4050b8a``), whose layout is that of run 14 (``runs/14-spares.rst``), rebuilt exactly from a clean clone in run 16 (``runs/16-release.rst``). Release 1.1 keeps the RTL, the outline, the pins, the macro columns, the channel, the strip and the keep-out of release 1.0 (run 11, commit ``3ecc11a``), and adds 81 clusters of spare cells to the base layers, so that a late fix can be made in metal alone (section Spare cells and metal-only fixes). The figures come from the sign-off of the routed layout of run 14, recorded in ``runs/signoff.csv``, from the block's own checks and from ``make views`` on the same layout. The routed DEF that sign-off read, and that ``make views`` hands off as ``dpd.def``, has the SHA-256 checksum ``e9588f324993bd521b0fe7b7024876196faf485c6da075a8a11dd4be8d998008``.
 
 Views
 -----

@@ -653,7 +653,7 @@ Metal-only ECO
 2. Synthesize the patched copy as the release is synthesized (``build/eco/synth/dpd.v``). Sign-off compares the patched layout with this netlist.
 3. Find the registers whose next state changes and the smallest logic that gives them their new functions (``scripts/eco_logic.py``). The script compares the next-state function of every register, macro input and output port of the routed netlist with that of the new netlist, by random simulation and then by proof. It walks each changed register's new fan-in cone back to nets whose function the routed netlist already has, proves each such match, and maps only the logic above them onto the masters of the spare mix, fewest cells first. It then proves the routed netlist with the patch equal to the new netlist at every register. A change that needs a new register, a change at a macro input or an output port, or a function that the spare masters cannot build stops the script.
 4. Wire the patch onto free spares and route the touched nets again (``flow/scripts/eco_route.tcl``). Each gate takes the free spare of its master nearest to the pins that it drives and the nets that feed it, from the changed registers backwards. Its inputs leave the cluster's tie net, the wires of every touched net are removed, and an incremental global route and a detailed route draw them anew. No cell is added, moved or resized.
-5. Write the final reports, the netlist and the GDS with the flow's own final steps, in ``build/eco/flow``.
+5. Write the final reports, the netlist and the GDS with the flow's own final steps, in ``build/eco/flow``. The patched database takes the place of the flow's fill result (``6_1_fill.odb``). On ASAP7 the flow has no metal fill rules, so its fill step only copies the routed database, and the filler cells of the release stay where they are as part of the base layers.
 6. Check the result: equivalence with the patched RTL, the spare check (with the used spares listed), the floorplan and scan check, the scan shift, and sign-off with ``signoff/dpd-eco.toml``. That configuration includes the locked limits, freezes the base layers, the placement, the clock tree, the pins, their order, the outline and the ports against the release's routed layout, and runs the bench with cases from the model with the change's switch.
 
 The rehearsal of run 15 (``runs/15-eco-rehearsal.rst``) made symmetric output saturation in this way. It is not released. The script found the two changed registers (bit 0 of ``out_i_r`` and ``out_q_r``), fed the patch from 44 existing nets and built it from 38 spares of 11 clusters near the output registers, and the router drew 92 nets anew with no cell added, moved or resized. A patch fed from the old D inputs of the output registers would need about 18 gates, but the search stops at the first nets that the routed netlist already has, which here are the outputs of the stage-18 sum registers.

@@ -10,28 +10,28 @@ The routed block is 153.468 x 109.620 um, 1.400:1. The two macro columns stand a
 
 | Target | Limit | Measured | Source | Run (commit) |
 |---|---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 5% OCV, 25 ps uncertainty | met at 813.8 ps | +19.3 ps | sign-off `slack` | 14 (b429e3c) |
-| Hold at FF, 8 ps uncertainty | met | +9.4 ps | sign-off `slack` | 14 (b429e3c) |
-| Every pipeline stage within its budget | setup met per stage | worst stage 10, +19.3 ps | `scripts/stage_slack.tcl` | 14 (6b9e99d) |
-| Size | planned 48,000 cells, at most 72,000; `LANES` 2 to 6 | 33,606 cells at `LANES` = 6, eight SRAMs | sign-off `size` | 14 (b429e3c) |
-| Latency, input register to output register | fixed, at most 26 cycles | 19 in every run, spread 0 | bench | 14 (b429e3c) |
-| Throughput | 1 sample a cycle | 1.000 | bench run `workload` | 14 (b429e3c) |
-| Bit-exact against the reference model | every result | 10 of 10 runs, RTL and both netlists | sign-off `bench`, `gatesim` | 14 (b429e3c) |
-| SLVT share | at most 35% of cells | 5.5% | `scripts/vt_share.tcl` | 14 (b429e3c) |
-| Starting utilization | 53% | 53.2% at floorplan, 56.5% routed with the spares | `scripts/utilization.tcl` | 14 (b429e3c) |
-| Outline | 1.4:1, 16,650 to 16,900 um2 | 1.400, 16,823 um2 | sign-off `goals` | 14 (b429e3c) |
-| Static IR drop per rail, at the workload's power | at most 3% | 0.73% (VDD), 1.03% (VSS) | sign-off `ir` | 14 (b429e3c) |
-| Power on the workload, SS | reported | 60.7 mW, 34.7 mW of it in the SRAMs | sign-off `power` | 14 (b429e3c) |
-| Slice registers after routing | within 2 um, bit order | 749 of 749, 0.000 um | `scripts/slice_check.tcl` | 14 (b429e3c) |
-| Signal layers / supply layers | M1 to M7 / M8, M9 | M2 to M7 / M8, M9 | sign-off `routing`, floorplan check | 14 (b429e3c) |
-| Keep-out 20 x 20 um, north-east | no cell, row or M1 to M7 shape | none, placed and routed | `scripts/check_floorplan.tcl` | 14 (b429e3c) |
-| DRC, LVS | clean | 0 markers beyond a stock block's, LVS pass | sign-off `drc`, `lvs` | 14 (b429e3c) |
-| Coverage | 90% lines and branches | 100% and 100% | sign-off `coverage` | 14 (b429e3c) |
-| Mutants | 85% and 70% | 96.7% and 95%, both survivors proved (see Open) | sign-off `mutants`, `make formal` | 14 (b429e3c); proofs 13 (3ecc11a) |
-| Scan | 16 chains, every flop | 16 chains of 394 to 396, all flush; 81 spare flops named and left out | `scripts/scan_shift.py`, `scripts/check_floorplan.tcl` | 14 (b429e3c) |
-| Reset | outputs known after reset | known and zero from edge 2 on RTL and netlists | `scripts/reset_check.py` | 14 (b429e3c) |
-| Spare cells | at least 1.5% of the logic cells, every register within 15 um of a cluster, none in the keep-out | 3.00% (1,134 cells), farthest register 13.43 um, none in the keep-out | `scripts/spare_check.tcl` | 14 (b429e3c) |
-| Metal-only ECO, rehearsed | SIGNOFF PASS with the base layers frozen | PASS, 0 cells added, moved or resized, 38 spares used, 92 nets routed again | sign-off of `signoff/dpd-eco.toml` | 15 (81a0eea) |
+| Setup at SS (0.63 V, 100 C), 5% OCV, 25 ps uncertainty | met at 813.8 ps | +19.3 ps | sign-off `slack` | 14 (b429e3c), 16 (4050b8a) |
+| Hold at FF, 8 ps uncertainty | met | +9.4 ps | sign-off `slack` | 14 (b429e3c), 16 (4050b8a) |
+| Every pipeline stage within its budget | setup met per stage | worst stage 10, +19.3 ps | `scripts/stage_slack.tcl` | 14 (6b9e99d), 16 (4050b8a) |
+| Size | planned 48,000 cells, at most 72,000; `LANES` 2 to 6 | 33,606 cells at `LANES` = 6, eight SRAMs | sign-off `size` | 14 (b429e3c), 16 (4050b8a) |
+| Latency, input register to output register | fixed, at most 26 cycles | 19 in every run, spread 0 | bench | 14 (b429e3c), 16 (4050b8a) |
+| Throughput | 1 sample a cycle | 1.000 | bench run `workload` | 14 (b429e3c), 16 (4050b8a) |
+| Bit-exact against the reference model | every result | 10 of 10 runs, RTL and both netlists | sign-off `bench`, `gatesim` | 14 (b429e3c), 16 (4050b8a) |
+| SLVT share | at most 35% of cells | 5.5% | `scripts/vt_share.tcl` | 14 (b429e3c), 16 (4050b8a) |
+| Starting utilization | 53% | 53.2% at floorplan, 56.5% routed with the spares | `scripts/utilization.tcl` | 14 (b429e3c), 16 (4050b8a) |
+| Outline | 1.4:1, 16,650 to 16,900 um2 | 1.400, 16,823 um2 | sign-off `goals` | 14 (b429e3c), 16 (4050b8a) |
+| Static IR drop per rail, at the workload's power | at most 3% | 0.73% (VDD), 1.03% (VSS) | sign-off `ir` | 14 (b429e3c), 16 (4050b8a) |
+| Power on the workload, SS | reported | 60.7 mW, 34.7 mW of it in the SRAMs | sign-off `power` | 14 (b429e3c), 16 (4050b8a) |
+| Slice registers after routing | within 2 um, bit order | 749 of 749, 0.000 um | `scripts/slice_check.tcl` | 14 (b429e3c), 16 (4050b8a) |
+| Signal layers / supply layers | M1 to M7 / M8, M9 | M2 to M7 / M8, M9 | sign-off `routing`, floorplan check | 14 (b429e3c), 16 (4050b8a) |
+| Keep-out 20 x 20 um, north-east | no cell, row or M1 to M7 shape | none, placed and routed | `scripts/check_floorplan.tcl` | 14 (b429e3c), 16 (4050b8a) |
+| DRC, LVS | clean | 0 markers beyond a stock block's, LVS pass | sign-off `drc`, `lvs` | 14 (b429e3c), 16 (4050b8a) |
+| Coverage | 90% lines and branches | 100% and 100% | sign-off `coverage` | 14 (b429e3c), 16 (4050b8a) |
+| Mutants | 85% and 70% | 96.7% and 95%, both survivors proved (see Open) | sign-off `mutants`, `make formal` | 14 (b429e3c), 16 (4050b8a); proofs in CI on 4050b8a |
+| Scan | 16 chains, every flop | 16 chains of 394 to 396, all flush; 81 spare flops named and left out | `scripts/scan_shift.py`, `scripts/check_floorplan.tcl` | 14 (b429e3c), 16 (4050b8a) |
+| Reset | outputs known after reset | known and zero from edge 2 on RTL and netlists | `scripts/reset_check.py` | 14 (b429e3c), 16 (4050b8a) |
+| Spare cells | at least 1.5% of the logic cells, every register within 15 um of a cluster, none in the keep-out | 3.00% (1,134 cells), farthest register 13.43 um, none in the keep-out | `scripts/spare_check.tcl` | 14 (b429e3c), 16 (4050b8a) |
+| Metal-only ECO, rehearsed | SIGNOFF PASS with the base layers frozen | PASS, 0 cells added, moved or resized, 38 spares used, 92 nets routed again | sign-off of `signoff/dpd-eco.toml` | 15 (81a0eea), 16 (4050b8a) |
 
 The figures come from run 14 ([runs/14-spares.rst](runs/14-spares.rst), recorded in [runs/signoff.csv](runs/signoff.csv)), the sign-off of the spare-cell layout at commit b429e3c, and the rehearsal from run 15 ([runs/15-eco-rehearsal.rst](runs/15-eco-rehearsal.rst)). The RTL is frozen at commit f07e236 ([doc/plan.rst](doc/plan.rst), RTL freeze). `signoff/pending` is empty. The plan derives the outline, the spare population and every budget, and the integration notes ([doc/integration.rst](doc/integration.rst)) give what chip integration needs.
 
@@ -42,9 +42,9 @@ The repository names releases by commit and holds no tag for them.
 | Release | Commit | Runs | What changed |
 |---|---|---|---|
 | 1.0 | 3ecc11a | 11 (layout), 13 (clean clone) | Frozen RTL, layout on the 1.400:1 outline, hand-off views |
-| 1.1 | the commit titled "Release 1.1" | 14 (layout), 16 (clean clone) | 81 clusters of spare cells in the base layers; the metal-only ECO stage (`make eco`), rehearsed in run 15 and not part of the release's function |
+| 1.1 | 4050b8a | 14 (layout), 16 (clean clone) | 81 clusters of spare cells in the base layers; the metal-only ECO stage (`make eco`), rehearsed in run 15 and not part of the release's function |
 
-Release 1.1 is the commit titled "Release 1.1", which holds the layout of run 14, the ECO stage and these documents. Its clean-clone run (run 16) is recorded in the commit after it. Signed off: the layout of run 14, `SIGNOFF PASS dpd: 28 passed` with the record renewed, and every own check and view check passing on it.
+Release 1.1 is commit 4050b8a. Run 16 ([runs/16-release.rst](runs/16-release.rst)) cloned it, ran `make signoff` with an empty HOME and rebuilt every result, which gave `SIGNOFF PASS dpd: 29 passed` with `record` (19 of 19 figures within 2% of run 14) and every own check and view check passing, in 31 minutes 36 seconds, on the routed DEF of run 14. `signoff run signoff/dpd.toml --release` passed on the same clone with nothing open, and `make eco` repeated the rehearsal of run 15 there, to the same patched DEF, with `SIGNOFF PASS dpd-eco: 30 passed`. Signed off: the layout of run 14, `SIGNOFF PASS dpd: 28 passed` with the record renewed, and every own check and view check passing on it. Run 16 rebuilt it exactly (same DEF checksum and figures).
 
 Release 1.1 keeps the RTL, the outline, the pins, the macro columns and the keep-out of release 1.0, and every target of release 1.0 holds on its layout. The spares cost 8.7 ps of setup (+28.0 to +19.3 ps), 346 more hold buffers, 1.1 points of routed utilization, 0.7 mW and 31 ps of mean clock insertion at SS (run 14 against run 11). The hand-off views come from `make views`: GDS, LEF, Liberty at SS and FF, the routed netlist and DEF, sign-off's SPEF at SS and FF, stand-alone constraints for `func` and `shift` at each corner, and a placement script, each checked against the routed layout as the integration notes describe. The pins and outline in the LEF are those of release 1.0.
 
@@ -63,7 +63,7 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: sign-off's lock, design, bench, mutants and coverage checks, the mutant proofs, synthesis, the flow through placement with its constraint, macro and supply checks, the placed netlist's equivalence, the early sign-off and the floorplan check (10 minutes on the release commit) |
+| `make ci` | The test command, run by `.ci/run`: sign-off's lock, design, bench, mutants and coverage checks, the mutant proofs, synthesis, the flow through placement with its constraint, macro and supply checks, the placed netlist's equivalence, the early sign-off and the floorplan check (13 minutes on the release commit) |
 | `make` | Every result from the committed files: cases, bench runs, synthesis, equivalence and the layout to GDS |
 | `make signoff` | The same, then the whole sign-off, the own checks and the hand-off views |
 | `make views` | The layout, then the hand-off views in `build/views/` with their checks, on the parasitics that sign-off extracted from that layout (it extracts them alone where no sign-off of the layout exists) |
@@ -72,7 +72,7 @@ Open:
 | `make eco` | The metal-only ECO of `eco/symmetric_saturation.patch` (or `ECO_PATCH`) on the release's routed layout, its checks and its sign-off, all in `build/eco/` |
 | `make checks`, `make stage-slack`, `make routed-floorplan`, `make reset-check`, `make scan-check`, `make spare-check` | The own checks on what the flow built |
 
-`build/` is a link that you make by hand to a folder outside the checkout (for example `ln -s /var/cache/dpd-build build`). The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, KLayout, Yosys with SymbiYosys and Yices, Python 3 and the four tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
+`build/` is a link that you make by hand to a folder outside the checkout (for example `ln -s /var/cache/dpd-build build`). The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, KLayout, Yosys with SymbiYosys and Yices, ABC, Python 3, `patch` for `make eco`, and the four tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
 
 | Folder | Contents |
 |---|---|
