@@ -438,7 +438,7 @@ The macro columns hold no spares, and spares are thin in the north-east corner r
 * a change inside a multiplier or the adder tree that needs more than a few tens of gates
 * a timing fix that needs larger cells than the spares offer
 
-The block team makes a metal-only fix with ``make eco`` on the routed layout of the release, which it leaves unchanged. The fix is signed off with the release's limits and with the base layers, the placement, the clock tree, the pins, their order, the outline and the ports frozen against the release's routed layout. ``make views`` then writes the views of the fixed layout and runs every check of the views on them again. The views change as follows:
+The block team makes a metal-only fix with ``make eco`` on the routed layout of the release, which it leaves unchanged. The fix is signed off with the release's limits and with the base layers, the placement, the clock tree, the pins, their order, the outline and the ports frozen against the release's routed layout. The views of a fixed layout are to be written again by ``make views`` with ``VIEWS_RESULTS`` pointed at it, with every check of the views run on them again. That has not been run yet (section Not tried), and the parasitics lookup of ``flow/views.mk`` names the release's DEF path, so it needs the fix's sign-off folder too. The views would change as follows:
 
 .. list-table::
    :header-rows: 1

@@ -58,6 +58,7 @@ Open:
 - No SoC-level run has used the views.
 - The ECO scripts do not place a spare flop: a change that needs a new register stops them. Their patch is not the smallest (38 gates where about 18 would serve in the rehearsal), and one of its gates lies 51 um from the register that it feeds.
 - A register added in metal on a spare flop is in no scan chain until a chain is rewired through it.
+- `make views` has not been run on an ECO layout. Its parasitics lookup names the release's DEF path, so views of a fixed layout need that path and the fix's sign-off folder set by hand.
 
 ## Using the repository
 
