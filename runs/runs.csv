@@ -12,6 +12,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 11,2026-12-20,5be1092,final,28.0,0.0,8.4,0,0,9008,outline on the placement grid at 153.468 x 109.620 um (1.400:1) from the floorplan on; SIGNOFF PASS with setup +28.0 ps and hold +8.4 ps; figures recorded
 12,2026-12-20,93ddf2f,final,28.0,0.0,8.4,0,0,9008,first release candidate: make signoff from a clean clone with an empty HOME in 35 min 38 s and signoff --release both SIGNOFF PASS with nothing open; same layout and figures as run 11; make views -j4 from a clean clone then stopped in the flow, whose steps ran side by side
 13,2026-12-21,3ecc11a,final,28.0,0.0,8.4,0,0,9008,release 1.0: make signoff from a clean clone with an empty HOME in 32 min 14 s and signoff --release both SIGNOFF PASS with nothing open; make views -j4 from a clean clone passed; same layout and figures as run 11
-14,2026-12-21,b429e3c,final,19.3,0.0,9.4,0,0,9195,spare cells: 81 clusters of 13 gates a flop and two ties added after global placement; SIGNOFF PASS with the record renewed; own checks and make views passed
+14,2026-12-21,b429e3c,final,19.3,0.0,9.4,0,0,9195,spare cells: 81 clusters of 13 gates a flop and two ties added after global placement; the first build left the spare flops' clock pins open and failed structure, the second failed only record; the third SIGNOFF PASS with the record renewed; own checks and make views passed
 15,2026-12-21,6b9e99d,eco,19.3,0.0,9.4,0,0,9195,metal-only ECO rehearsal (symmetric output saturation; not released) on the run 14 layout: 38 spare gates rewired and 92 nets routed again with no cell added moved or resized; SIGNOFF PASS dpd-eco with the base layers frozen
 16,2026-12-21,4050b8a,final,19.3,0.0,9.4,0,0,9195,release 1.1: make signoff from a clean clone with an empty HOME in 31 min 36 s and signoff --release both SIGNOFF PASS with nothing open; same DEF and figures as run 14; make eco on the same clone repeated run 15 (same patched DEF) with SIGNOFF PASS dpd-eco

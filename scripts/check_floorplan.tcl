@@ -84,18 +84,11 @@ proc spare_flop_tied {inst} {
 
 # Load the settings
 puts "check_floorplan: reading $config_file"
-set settings {}
-set file [open $config_file]
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^\s*export\s+([A-Z0-9_]+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
-  }
-}
-close $file
+source [file join [file dirname [info script]] kit.tcl]
+set settings [read_flow_settings $config_file]
 
 # Load the layout
 puts "check_floorplan: reading $def_file"
-source [file join [file dirname [info script]] kit.tcl]
 read_kit_lefs
 read_def $def_file
 

@@ -135,28 +135,21 @@ def substitute(node, mapping):
     return (kind, [substitute(term, mapping) for term in node[1]])
 
 
-def python_text(node, names):
+# Spellings of a constant 1, a constant 0 and an inversion
+PYTHON_SPELLING = ("M", "0", "(M ^ {})")
+VERILOG_SPELLING = ("1'b1", "1'b0", "~{}")
+
+
+def expression_text(node, names, spelling):
     kind = node[0]
     if kind == "var":
         return names[node[1]]
     if kind == "const":
-        return "M" if node[1] else "0"
+        return spelling[0] if node[1] else spelling[1]
     if kind == "not":
-        return f"(M ^ {python_text(node[1], names)})"
+        return spelling[2].format(expression_text(node[1], names, spelling))
     operator = {"and": " & ", "or": " | ", "xor": " ^ "}[kind]
-    return "(" + operator.join(python_text(term, names) for term in node[1]) + ")"
-
-
-def verilog_text(node, names):
-    kind = node[0]
-    if kind == "var":
-        return names[node[1]]
-    if kind == "const":
-        return "1'b1" if node[1] else "1'b0"
-    if kind == "not":
-        return f"~{verilog_text(node[1], names)}"
-    operator = {"and": " & ", "or": " | ", "xor": " ^ "}[kind]
-    return "(" + operator.join(verilog_text(term, names) for term in node[1]) + ")"
+    return "(" + operator.join(expression_text(term, names, spelling) for term in node[1]) + ")"
 
 
 def evaluate(node, values):
@@ -182,7 +175,7 @@ def compile_function(node, count):
     key = (repr(node), count)
     if key not in COMPILED:
         arguments = [f"a{i}" for i in range(count)]
-        text = python_text(node, {f"${i}": arguments[i] for i in range(count)})
+        text = expression_text(node, {f"${i}": arguments[i] for i in range(count)}, PYTHON_SPELLING)
         COMPILED[key] = eval(f"lambda {', '.join(arguments)}: {text}", {"M": MASK})
     return COMPILED[key]
 
@@ -1387,7 +1380,7 @@ def run(arguments):
                     names[f"${i}"] = ("~" if inverted else "") + inputs[old_net]
             else:
                 names[f"${i}"] = f"n{source}"
-        lines.append(f"  assign n{net} = {verilog_text(function, names)};")
+        lines.append(f"  assign n{net} = {expression_text(function, names, VERILOG_SPELLING)};")
     outputs = []
     for number, target in enumerate(targets):
         net = target["new_net"]

@@ -26,6 +26,20 @@ proc read_kit_libraries {kit_corner args} {
   read_liberty {*}$args $kit_platform/lib/NLDM/fakeram7_128x64.lib
 }
 
+# Read the exported settings of the flow's configuration
+# A value continued on the next line with a backslash is joined. Returns a dict of name and value.
+proc read_flow_settings {config_file} {
+  set settings {}
+  set file [open $config_file]
+  foreach line [split [regsub -all {\\\n} [read $file] " "] "\n"] {
+    if {[regexp {^\s*export\s+([A-Z0-9_]+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
+  }
+  close $file
+  return $settings
+}
+
 # Read a layout quietly
 # Reading a DEF lists hundreds of library cells as lacking a LEF view. Returns the reader's error, or nothing.
 proc read_layout_quietly {def_file} {

@@ -115,19 +115,15 @@ foreach file [list $lef_file $def_file $config_file] {
     give_up "missing input '$file' (CHECK_LEF '$lef_file', CHECK_DEF '$def_file', CHECK_CONFIG '$config_file')"
   }
 }
-set keepout_um ""
-set file [open $config_file]
-foreach line [split [read $file] "\n"] {
-  regexp {^\s*export\s+DPD_KEEPOUT\s*\??=\s*(\S+)\s*$} $line -> keepout_um
-}
-close $file
+source [file join [file dirname [info script]] kit.tcl]
+set settings [read_flow_settings $config_file]
+set keepout_um [expr {[dict exists $settings DPD_KEEPOUT] ? [dict get $settings DPD_KEEPOUT] : ""}]
 if {$keepout_um eq ""} {
   give_up "DPD_KEEPOUT is not set in $config_file"
 }
 
 # Read the kit, the abstract and the routed layout
 puts "lef_check: reading $lef_file and $def_file"
-source [file join [file dirname [info script]] kit.tcl]
 read_kit_lefs
 if {[catch {read_lef $lef_file} message]} {
   give_up "cannot read $lef_file: $message"

@@ -88,14 +88,8 @@ foreach file [list $def_file $config_file] {
   }
 }
 puts "spare_check: reading $config_file"
-set settings {}
-set file [open $config_file]
-foreach line [split [regsub -all {\\\n} [read $file] " "] "\n"] {
-  if {[regexp {^\s*export\s+([A-Z0-9_]+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
-  }
-}
-close $file
+source [file join [file dirname [info script]] kit.tcl]
+set settings [read_flow_settings $config_file]
 foreach name {DPD_KEEPOUT DPD_SPARE_CLUSTER DPD_SPARE_REACH} {
   if {![dict exists $settings $name] || [dict get $settings $name] eq ""} {
     give_up "$name is not set in $config_file"
@@ -112,7 +106,6 @@ foreach entry [dict get $settings DPD_SPARE_CLUSTER] {
 
 # Load the layout
 puts "spare_check: reading $def_file"
-source [file join [file dirname [info script]] kit.tcl]
 read_kit_lefs
 set message [read_layout_quietly $def_file]
 if {$message ne ""} {
