@@ -438,7 +438,7 @@ The macro columns hold no spares, and spares are thin in the north-east corner r
 * a change inside a multiplier or the adder tree that needs more than a few tens of gates
 * a timing fix that needs larger cells than the spares offer
 
-The block team makes a metal-only fix with ``make eco`` on the routed layout of the release, which it leaves unchanged. The fix is signed off with the release's limits and with the base layers, the placement, the clock tree, the pins, their order, the outline and the ports frozen against the release's routed layout. The views of a fixed layout are to be written again by ``make views`` with ``VIEWS_RESULTS`` pointed at it, with every check of the views run on them again. That has not been run yet (section Not tried), and the parasitics lookup of ``flow/views.mk`` names the release's DEF path, so it needs the fix's sign-off folder too. The views would change as follows:
+The block team makes a metal-only fix with ``make eco`` on the routed layout of the release, which it leaves unchanged. The fix is signed off with the release's limits and with the base layers, the placement, the clock tree, the pins, their order, the outline and the ports frozen against the release's routed layout. The views of a fixed layout are written again by ``make views`` with ``VIEWS_RESULTS`` pointed at the fixed layout and ``VIEWS_SIGNOFF`` at its sign-off folder, and every check of the views runs on them again. Run 18 did so for the rehearsal of run 15 (``runs/18-eco-views.rst``), with all 13 views written and all 8 checks passed. The views change as follows:
 
 .. list-table::
    :header-rows: 1
@@ -457,7 +457,7 @@ The block team makes a metal-only fix with ``make eco`` on the routed layout of 
    * - ``dpd_func_*.sdc``, ``dpd_shift_*.sdc``
      - written again from the new netlist and parasitics and compared with the block's own constraints
    * - ``dpd.lef``, ``dpd_place.tcl``
-     - unchanged, with the same pins, pin order and outline
+     - unchanged, with the same pins, pin order and outline (byte for byte in run 18)
 
 Your floorplan, the placement of the copies and your routing to the block therefore stand. You merge the new GDS and time the SoC again with the new models, or with the new netlist and parasitics.
 
@@ -468,6 +468,6 @@ Not tried
 
 * No SoC-level run has used the views. The placement script was tried only in a trial top of three copies, and the models, the hand-off constraints and the SPEF only against the block's own flat timing.
 * Flat timing of the block inside an SoC clock tree has not been measured. Hold inside a block can read a few picoseconds worse there than alone, and the block keeps +9.4 ps of hold at FF.
-* No metal-only fix has been handed off, and ``make views`` has not been run on a fixed layout. The rehearsal of run 15 stopped at its own sign-off.
+* No metal-only fix has been handed off. The views of the rehearsal (run 18) were checked only against the block's own flat timing, as the release's were.
 * The SRAM macros have a typical timing model and no layout. Every figure that touches them (their paths, power and IR drop) is an estimate, the GDS holds only their outlines, and LVS takes them as black boxes.
 * The kit's DRC deck ran on a sample of 36 of the die's 176 windows in run 14.

@@ -2,10 +2,12 @@
 
 # Inputs and outputs
 # By default the views come from the flow's routed layout. VIEWS_RESULTS and VIEWS_SIGNOFF can point at another
-# layout and the sign-off run that read it, with VIEWS_DIR pointing away from build/views.
+# layout and the sign-off run that read it, with VIEWS_DIR pointing away from build/views. VIEWS_SIGNOFF_CONFIG is
+# the configuration that extracts the parasitics where no sign-off run matches, and must name the same layout.
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_RESULTS ?= $(flow_results)
 VIEWS_SIGNOFF ?=
+VIEWS_SIGNOFF_CONFIG ?= signoff/dpd.toml
 VIEWS_THREADS := 4
 
 views_work := $(VIEWS_DIR)/work
@@ -32,10 +34,10 @@ views_layout := $(if $(filter $(flow_results),$(abspath $(VIEWS_RESULTS))),$(STA
 	$(addprefix $(VIEWS_RESULTS)/6_final.,odb def v gds))
 views_matched := $(views_work)/parasitics.txt
 views_spef = $$(cut -d ' ' -f 1 $(views_matched))/$(kit_corner_$(1)).spef
-views_extract := $(BUILD)/signoff/views
-views_def_key := build/flow/results/6_final.def
+# Extract beside the views of another layout, so that the release's extraction in build/signoff/views is kept
+views_extract := $(if $(filter $(BUILD)/views,$(VIEWS_DIR)),$(BUILD)/signoff/views,$(views_work)/signoff)
 views_find = python3 scripts/signoff_parasitics.py --require --report $(1)/report.json --def $(VIEWS_RESULTS)/6_final.def \
-	--key $(views_def_key) $(foreach corner,$(views_corners),$(kit_corner_$(corner))) > /dev/null
+	--gds $(VIEWS_RESULTS)/6_final.gds $(foreach corner,$(views_corners),$(kit_corner_$(corner))) > /dev/null
 
 inputs_views := flow/views.mk flow/scripts/abstract.tcl flow/scripts/timing_model.tcl flow/scripts/handoff_sdc.tcl \
 	flow/scripts/placement_script.tcl scripts/kit.tcl $(mode_sdc_func) $(mode_sdc_shift)
@@ -63,10 +65,12 @@ views: $(views_files) views-checks
 views-checks: $(views_checks)
 
 # Find sign-off's parasitics of the layout
-# Sign-off's report holds the checksum of the DEF that it read, so the parasitics of the whole sign-off serve only
-# where that checksum is the layout's. Otherwise sign-off extracts them alone, with the same rules and the same
-# result, into a folder of its own. The file names the folder and the layout's checksum, and changes only when
-# either does.
+# Sign-off's report holds the checksum of every file that it read, under its path from the project's root, so the
+# parasitics of the whole sign-off serve only where the layout's DEF is listed under its own path with its present
+# checksum. The GDS must match too wherever the report lists one, because an ECO sign-off also lists the release's
+# DEF, as the start that it freezes, and its parasitics are not that layout's. Otherwise sign-off extracts them
+# alone, with the same rules and the same result, into a folder of its own. The file names the folder and the
+# layout's checksum, and changes only when either does.
 $(views_matched): $(views_layout) FORCE
 	@mkdir -p $(@D)
 	@if [ -n "$(VIEWS_SIGNOFF)" ]; then \
@@ -75,7 +79,7 @@ $(views_matched): $(views_layout) FORCE
 	    folder=$(BUILD)/signoff/full; \
 	else \
 	    echo "views: no sign-off of this layout, extracting its parasitics"; \
-	    signoff run signoff/dpd.toml --only parasitics --out $(views_extract) | tail -n 2; \
+	    signoff run $(VIEWS_SIGNOFF_CONFIG) --only parasitics --out $(views_extract) | tail -n 2; \
 	    folder=$(views_extract); $(call views_find,$(views_extract)); \
 	fi; \
 	echo "views: parasitics from $$folder/parasitics"; \

@@ -58,7 +58,6 @@ Open:
 - No SoC-level run has used the views.
 - The ECO scripts do not place a spare flop: a change that needs a new register stops them. Their patch is not the smallest (38 gates where about 18 would serve in the rehearsal), and one of its gates lies 51 um from the register that it feeds.
 - A register added in metal on a spare flop is in no scan chain until a chain is rewired through it.
-- `make views` has not been run on an ECO layout. Its parasitics lookup names the release's DEF path, so views of a fixed layout need that path and the fix's sign-off folder set by hand.
 
 ## Using the repository
 
@@ -67,7 +66,7 @@ Open:
 | `make ci` | The test command, run by `.ci/run`: sign-off's lock, design, bench, mutants and coverage checks, the mutant proofs, synthesis, the flow through placement with its constraint, macro and supply checks, the placed netlist's equivalence, the early sign-off and the floorplan check (13 minutes on the release commit) |
 | `make` | Every result from the committed files: cases, bench runs, synthesis, equivalence and the layout to GDS |
 | `make signoff` | The same, then the whole sign-off, the own checks and the hand-off views |
-| `make views` | The layout, then the hand-off views in `build/views/` with their checks, on the parasitics that sign-off extracted from that layout (it extracts them alone where no sign-off of the layout exists) |
+| `make views` | The layout, then the hand-off views in `build/views/` with their checks, on the parasitics that sign-off extracted from that layout (it extracts them alone where no sign-off of the layout exists). `VIEWS_RESULTS`, `VIEWS_SIGNOFF` and `VIEWS_DIR` point it at another layout, such as an ECO's (`runs/18-eco-views.rst`) |
 | `make sim` | The ten bench runs in the simulator |
 | `make formal` | The proofs of the two surviving mutants |
 | `make eco` | The metal-only ECO of `eco/symmetric_saturation.patch` (or `ECO_PATCH`) on the release's routed layout, its checks and its sign-off, all in `build/eco/` |
