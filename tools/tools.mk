@@ -8,6 +8,9 @@ synthesize = $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3)
 # Place and route, which the ORFS flow runs as its OPENROAD_EXE
 PNR_EXE := /usr/local/bin/laypnr
 
+# Hook before global placement, with the router's own power pricing
+PNR_PLACE_TCL := $(abspath tools/place_power.tcl)
+
 # Bound on the clock tree's skew, as the tree builder takes it
 # $(call pnr_cts_skew,PS)
 pnr_cts_skew = -max_skew $(1)
