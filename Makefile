@@ -47,7 +47,7 @@ all: cases sim synth equiv layout
 
 .PHONY: all cases sim synth equiv placed layout placed-netlist placed-check placed-equiv placed-floorplan \
 	signoff-early tools-present signoff-ci ci signoff checks vt-share utilization clock-report slice-check \
-	reset-check scan-check stage-slack routed-floorplan formal spare-check FORCE
+	reset-check scan-check stage-slack routed-floorplan formal spare-check hold-buffers power-breakdown FORCE
 
 # Content stamps
 # Each stage depends on the stamp of its inputs, which is rewritten only when their checksums change. A file
@@ -109,7 +109,7 @@ $(EQUIV_DIR)/passed: $(STAMPS)/equiv.sum
 # Layout
 # The flow's own rules go by dates, so they are called only when the content of the layout's inputs changes.
 inputs_layout := $(SYNTH_NETLIST) $(SYNTH_SDC) tools/tools.mk flow/flow.mk flow/config.mk \
-	$(wildcard flow/constraints/*.sdc flow/scripts/*.tcl)
+	$(wildcard flow/constraints/*.sdc flow/scripts/*.tcl) $(PNR_PLACE_TCL)
 
 placed: $(STAMPS)/placed.done
 
@@ -188,7 +188,7 @@ signoff_spef = $(shell python3 scripts/signoff_parasitics.py --report $(signoff_
 final_spef = $(or $(signoff_spef),$(wildcard $(flow_results)/6_final.spef))
 CLOCK_SPEF ?= $(if $(filter 6_final,$(reached_stage)),$(final_spef))
 
-checks: vt-share utilization clock-report slice-check spare-check
+checks: vt-share utilization clock-report slice-check spare-check hold-buffers
 
 $(CHECKS_DIR)/%.def: FORCE
 	@mkdir -p $(@D)
@@ -212,6 +212,16 @@ slice-check: $(reached_def)
 # Spare cells on the newest layout
 spare-check: $(reached_def)
 	CHECK_DEF=$< $(run_check) scripts/spare_check.tcl | tee $(CHECKS_DIR)/spare_check.log
+
+# Hold buffers on the newest layout, by the endpoints that they serve
+hold-buffers: $(reached_def)
+	CHECK_DEF=$< CHECK_TABLE=$(CHECKS_DIR)/hold_buffers.tsv $(run_check) scripts/hold_buffers.tcl \
+		| tee $(CHECKS_DIR)/hold_buffers.log
+
+# Power and cell area by class, unit and threshold flavour, from sign-off's power run
+power-breakdown:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/power_breakdown.py $(BUILD)/signoff/full/power/instances.tsv | tee $(CHECKS_DIR)/power_breakdown.log
 
 # Worst setup slack by pipeline stage, on sign-off's parasitics
 stage-slack: $(CHECKS_DIR)/6_final.def
@@ -250,5 +260,6 @@ signoff: all
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(signoff_failed)
 	signoff run signoff/dpd.toml --out $(BUILD)/signoff/full || touch $(signoff_failed)
-	$(MAKE) --no-print-directory -k checks stage-slack routed-floorplan reset-check scan-check views || touch $(signoff_failed)
+	$(MAKE) --no-print-directory -k checks stage-slack power-breakdown routed-floorplan reset-check scan-check views \
+		|| touch $(signoff_failed)
 	@if [ -f $(signoff_failed) ]; then echo "signoff: failed, see above"; exit 1; fi

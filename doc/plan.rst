@@ -363,7 +363,7 @@ The stage-0 registers ``valid_r[0]``, ``config_r[0]`` and ``frame_r[0]`` are not
 Clock and clock gating
 ----------------------
 
-``dpd_clk`` enters at mid-height of the west edge, and the tree reaches the west zone, the macro channel and the east zone over similar distances from there. The clock pins of the macros are in the channel and must be clocked with the channel registers, not ahead of them, because an early macro clock adds directly to the 50 ps hold that the macro inputs need.
+``dpd_clk`` enters at mid-height of the west edge, and the tree reaches the west zone, the macro channel and the east zone over similar distances from there. The clock pins of the macros are in the channel. The macros are clocked about 50 ps at FF ahead of the registers around them, on purpose: that pays the 50 ps hold of the macro inputs out of their large setup slack and gives the read paths the same time (section Power and area).
 
 Each lane has one clock gate (``dpd_clock_gate``, a wrapper of the ASAP7 ICG cell). It clocks the term register of the lane at stage 13 and its multiplier registers at stages 14 to 16. Because the ICG latches its enable while the clock is low, the enable in a cycle must cover all slots that the next edge loads into the lane:
 
@@ -416,7 +416,7 @@ The insertion, port-register and slew figures come from the sign-off of run 14 (
 Scan
 ----
 
-The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. The ports are declared in the RTL with ``scan_out`` tied low, so that the RTL and the abstract agree. Synthesis maps each register to a plain LVT flop with a scan equivalent. After the floorplan, a script swaps each flop for the scan flop of the same size and threshold voltage. After global placement the flops are cut into 16 strips of equal count from west to east, and each chain runs north along the west half of its strip and back south along the east half, so that it starts and ends near its pins on the south edge. The 6,320 flops make chains of 394 to 396 flops.
+The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. The ports are declared in the RTL with ``scan_out`` tied low, so that the RTL and the abstract agree. Synthesis maps each register to a plain LVT flop with a scan equivalent. After the floorplan, a script swaps each flop for the scan flop of the same size and threshold voltage. After global placement the flops are cut into 16 strips of equal count from west to east, and each chain runs north along the west half of its strip and back south along the east half, so that it starts and ends near its pins on the south edge. The 6,320 flops make chains of 394 to 396 flops. Once the clock tree stands, each chain keeps its flops and ports but is stitched again leaf by leaf, so that shift neighbours share a leaf wherever they can and need no hold buffers (section Power and area). A chain then crosses 16 to 33 leaves.
 
 The ASAP7 scan flop has only an inverting output (QN), and each flop in a chain inverts the data. The scan shift simulation (``scripts/scan_shift.py``) allows for the parity of the length of each chain, and all 16 chains flush on the routed netlist.
 
@@ -633,6 +633,8 @@ Spare flops and the clock
 
 Spare flops sit on the clock tree in the base layers. Their clock pin is on the ungated functional clock before the tree is built, so the tree builder balances them with the other flops and a metal change only rewires D and QN. Their D, SI and SE are tied low, so they are in no scan chain, and the scan check and the scan shift simulation name them and leave them out. The spare gates and the tie cells are ``dont_touch``, so that no repair step removes or resizes them. The flops are left free, because the tree builder stops on a ``dont_touch`` sink.
 
+The spare flops stay on the tree in release 1.2. Taking them off would save about 0.1 mW, their clock pins alone. A flop with its clock pin tied has no clock in the timer, so sign-off would have to accept 81 registers without one (not tried), and a later fix would have to hang its flop on a leaf in metal and time that leaf again.
+
 A spare flop that must take a gated clock (a lane's or the configuration path's) needs its clock pin moved in metal onto a leaf net of that gate. The leaves of the tree drive 10 to 43 flops (27 at the median, run 14). One more flop adds its clock pin (about 0.6 fF) and up to 15 um of wire, which is small against a leaf's load, but the move must be timed at both corners, because it changes the arrival at that leaf.
 
 What a metal-only fix can reach
@@ -738,6 +740,78 @@ Hold
 ~~~~
 
 Hold is checked at the FF corner with 8 ps of uncertainty. Between flops it is met by placement and a few buffers. At the macro inputs, the 50 ps hold and 8 ps uncertainty face a clock to output of only about 30 ps from the stage-11 registers at FF, and the difference comes from hold buffers on each input. Timing repair inserted 2,204 hold buffers in the layout of run 14, 1,535 after the clock tree and 669 after global routing, which includes those on the shift paths. The worst hold slack at FF is 9.4 ps, on the scan path from ``u_static.fx_q_r[12][21]`` to the scan input of ``u_static.fx_q_r[12][22]``, which sign-off times in ``func`` as well because the scan flop's input multiplexer is not disabled by case analysis.
+
+Power and area
+--------------
+
+Release 1.2 takes power and area out of the layout of release 1.1 without changing what the block does or how it is integrated: the RTL, the outline, the pins, the latency and every target of release 1.1 stay. Its own targets are at most 58.5 mW on the workload at SS and at most 6,050 um² of standard cells, both goals of ``signoff/dpd.toml``, at most 1,100 hold buffers (``scripts/hold_buffers.tcl`` against ``DPD_HOLD_BUFFER_LIMIT``), setup met with at least +10 ps at SS for later metal fixes, hold met at FF, and at most 5.5% SLVT cells.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's 60.69 mW for the layout of release 1.1 (run 14) are 34.70 mW in the macros, their Liberty power and 0.9 mW each from the limits, and 25.99 mW in the standard cells (``runs/17-power-breakdown.rst``). The target therefore asks the cells for 2.2 mW, 8.5% of their power. The registers take 11.39 mW and the clock tree 3.70 mW, nearly all of it on the clock edge, the logic 8.78 mW, the repair buffers 1.43 mW and the hold buffers 0.53 mW. Leakage at SS is only 0.35 mW in the cells. Of the 2,204 hold buffers, 1,405 sat on scan inputs and only 279 on macro inputs: a scan input needed one whenever its chain neighbour hung on another leaf of the clock tree, and never when both shared a leaf.
+
+Levers
+~~~~~~
+
+Each lever was judged on the layout flow from the placement of run 14, at the clock tree or the global route, with power from an estimate that reads sign-off's activity of the workload pin by pin. On sign-off's parasitics of run 14 it gives sign-off's own figure, and on the flow's parasitics it reads 1.1% high, which foretold sign-off within 0.02 mW on two later layouts. ``runs/19-recovery.rst`` gives every trial.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 24 22
+
+   * - Lever
+     - Measured saving
+     - Cost
+     - Decision
+   * - Chains stitched again leaf by leaf once the tree stands (``post_cts.tcl``)
+     - 1,405 hold buffers on scan inputs down to 215
+     - scan wires a little longer, no measurable power
+     - taken
+   * - Macro clocks 50 ps ahead of the registers at FF (``DPD_MACRO_CLOCK_EARLY``)
+     - all 279 buffers on macro inputs
+     - about 90 ps of the macro inputs' setup slack at SS (+265 ps before), and of the read paths' hold at FF (+180 ps before); the read paths gain as much setup
+     - taken
+   * - Threshold recovery after the last repair, keeping 20 ps of setup at global route (``post_grt.tcl``)
+     - 1.3 mW after the tree, 0.8 mW of it in the registers
+     - setup slack above 20 ps given up; run after the tree instead, the repair at global routing took most of it back
+     - taken
+   * - Downsizing after the repair that follows the tree, keeping 30 ps
+     - 24 um²
+     - none measured
+     - taken
+   * - Leaves of up to 40 sinks within 40 um, tree buffers up to BUFx10
+     - 0.42 mW and 26 um² on top of the placement below, 0.34 mW and 54 um² without it
+     - skew 13 ps before routing (bound 30 ps), 46 ps of clock slew at SS
+     - taken
+   * - Power-priced placement, the router's own setting (``tools/place_power.tcl``)
+     - 0.33 mW and 35 um² alone, 15% less clock wire
+     - none measured
+     - taken
+   * - Delay cells for hold
+     - at most about 12 um² on the 390 buffers left
+     - the platform bars them with every fractional size, so each other family would have to be barred by name
+     - left
+   * - Spare flops off the tree
+     - about 0.1 mW
+     - an unclocked register at sign-off, and a later fix would have to hang the flop on a leaf in metal and time that leaf again
+     - left
+   * - Synthesis with a price on power
+     - none: 34,319 cells and 1.2% more area, 25 ps short of the clock by synthesis's estimate
+     -
+     - left
+   * - Drop the 768 registers whose D is tied to a constant
+     - 313 um² with their tie cells, about 0.85 mW
+     - the comparison with the RTL pairs registers by name, so dropped registers would leave the logic behind them to random runs; an RTL change needs the constant bits of each compressor derived first
+     - left for a later release
+
+The chains keep their flops, their ports and their lengths of 394 to 396. From the scan input the chain goes to the nearest flop left, then through every other flop of that flop's leaf, nearest first, before it moves on, and the reset synchronizer keeps its second stage right behind its first. The macro clock buffer stands beside the nearest leaf buffer as before, but hangs on the net above that leaf whose arrival at the fast corner lands the macro clock closest to 50 ps before the registers' mean. 40 ps would meet the 50 ps hold and 8 ps uncertainty of a macro input against a clock to output of about 30 ps, with 10 ps of margin for the skew among the launching registers. In the layout of release 1.2 the registers' mean arrival at FF is 141.8 ps before routing, and the eight macro clocks land at 90.9 to 94.1 ps.
+
+Threshold recovery moves every cell that is not in the clock tree, a spare or under ``dont_touch`` one flavour up (SLVT to LVT, LVT to RVT) while its setup slack at the slow corner is above a falling threshold, and takes a move back whenever a moved cell ends on a path below the margin. It changes no outline or pin, so the global routes stand. A moved cell can still slow a path that was below the margin through its input load, which cost the worst path up to 2.5 ps at global route. The margin of 20 ps left +20.7 ps at sign-off. A margin of 12 ps gave only 0.02 mW more.
+
+Downsizing takes a cell one size down in the same flavour while its setup slack stays above 30 ps and its hold slack above ``HOLD_SLACK_MARGIN``, and takes back every move that breaks a slew or capacitance limit. The clock tree, the spares, the port and ``scan_en`` buffers and the hold buffers keep their size.
+
+The area target is missed: 6,124 um² against 6,050. Against run 14 the area fell by 182 um². The hold buffers gave 124 um² at the global route, downsizing 24 um², and the clock tree and the placement 61 um², while the repairs with the new chains took 27 um² back (trials A, G20, D1 and B1 of run 19). What remains is nearly all fixed by the netlist: 2,306 um² of scan flops, 3,411 um² of logic and 155 um² of spares. The 768 registers with a tied D are what stands between the layout and the target, and they are kept on purpose (last row of the table).
 
 Size
 ----

@@ -74,18 +74,36 @@ export DPD_SPARE_CLUSTER = INVx2:2 BUFx2:1 NAND2x1:2 NOR2x1:2 NAND3x1:1 NOR3x1:1
 export PLACE_DENSITY = 0.66
 
 # Clock tree
-# The macros' clock pins leave the net before the tree is built and join its leaves afterwards. Timing is
-# repaired only once the constraints have been read against the built tree, because the port budgets count
-# from the mean arrival at the registers. The bound on skew comes from flow.mk as CTS_SKEW_ARGS, because only
-# the tool include knows how the tree builder takes it.
+# The macros' clock pins leave the net before the tree is built and join it afterwards, ahead of the registers
+# by a designed amount. The chains are stitched again leaf by leaf once the tree stands. Timing is repaired only
+# once the constraints have been read against the built tree, because the port budgets count from the mean
+# arrival at the registers. The bound on skew comes from flow.mk as CTS_SKEW_ARGS, because only the tool include
+# knows how the tree builder takes it. Leaves of up to 40 sinks within 40 um, built from buffers up to BUFx10,
+# took 0.3 mW off the tree at the same skew bound (doc/plan.rst, section Power and area).
 export PRE_CTS_TCL = $(DESIGN_DIR)/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/scripts/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CTS_SKEW_ARGS)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CTS_SKEW_ARGS) \
+	-sink_clustering_size 40 -sink_clustering_max_diameter 40 \
+	-buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R}
+
+# Macro clocks ahead of the registers' mean arrival at the fast corner, in ps
+export DPD_MACRO_CLOCK_EARLY = 50
 
 # Repair
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
+
+# Setup slack that downsizing after the repair keeps, in ps
+export DPD_DOWNSIZE_MARGIN = 30
+
+# Hold buffers allowed in the routed layout, half of those of release 1.1
+export DPD_HOLD_BUFFER_LIMIT = 1100
+
+# Global route
+# Threshold recovery after the last repair keeps this much setup slack at the slow corner, in ps
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/scripts/post_grt.tcl
+export DPD_VT_RECOVERY_MARGIN = 20
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/scripts/final_rc.tcl

@@ -9,14 +9,16 @@ flow_work := $(abspath $(FLOW_WORK))
 flow_results := $(flow_work)/results
 flow_config := $(abspath flow/config.mk)
 floorplan_scripts := $(addprefix flow/scripts/,scan_swap.tcl pins.tcl plan.tcl macros.tcl taps.tcl pdn.tcl)
-place_scripts := $(addprefix flow/scripts/,slices.tcl scan_chains.tcl spares.tcl)
-cts_scripts := $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl wire_rc.tcl)
+place_scripts := $(addprefix flow/scripts/,slices.tcl scan_chains.tcl spares.tcl) $(PNR_PLACE_TCL)
+cts_scripts := $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl downsize.tcl wire_rc.tcl)
+grt_scripts := $(addprefix flow/scripts/,post_grt.tcl vt_recovery.tcl)
 
 # Bound the clock tree's skew
 # 30 ps keeps every port register well inside sign-off's window round the mean clock arrival (5% of the period).
 CLOCK_SKEW_PS := 30
 
 # The platform sets SET_RC_TCL after the design's settings, so the flow's own wire values go on the command line.
+# The tool include may name a hook that runs before global placement (PNR_PLACE_TCL).
 # The flow's steps run one after another even under make -j, because a call that names several steps expects them
 # in order, and each step takes NUM_CORES threads of its own.
 # $(call orfs_in,WORK_FOLDER) runs the flow in another folder, as the ECO stage does.
@@ -27,6 +29,7 @@ orfs_in = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SDC_FILE=$(abspath $(SDC_FILE)) \
 	SET_RC_TCL=$(abspath flow/scripts/wire_rc.tcl) \
 	CTS_SKEW_ARGS="$(call pnr_cts_skew,$(CLOCK_SKEW_PS))" \
+	PRE_GLOBAL_PLACE_TCL=$(PNR_PLACE_TCL) \
 	WORK_HOME=$(1) \
 	RESULTS_DIR=$(1)/results \
 	LOG_DIR=$(1)/logs \
@@ -61,7 +64,7 @@ $(flow_results)/3_place.odb: $(flow_results)/2_floorplan.odb $(place_scripts)
 $(flow_results)/4_cts.odb: $(flow_results)/3_place.odb $(cts_scripts)
 	$(orfs) do-cts
 
-$(flow_results)/5_1_grt.odb: $(flow_results)/4_cts.odb
+$(flow_results)/5_1_grt.odb: $(flow_results)/4_cts.odb $(grt_scripts)
 	$(orfs) do-grt
 
 $(flow_results)/5_route.odb: $(flow_results)/5_1_grt.odb

@@ -1,0 +1,142 @@
+# Downsizing after repair
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set margin $::env(DPD_DOWNSIZE_MARGIN)
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Sizes of each function in each flavour, smallest first
+# Cells that the platform bars (the fractional sizes) stay out. The flow sources this file inside a procedure,
+# so the table that the procedures below read is global.
+set sizes {}
+foreach library [$db getLibs] {
+  foreach master [$library getMasters] {
+    set name [$master getName]
+    if {[regexp {^([A-Z][A-Za-z0-9]*?)x([0-9]+)(f?)_ASAP7_75t_(L|R|SL)$} $name -> base drive fast flavour]} {
+      dict lappend sizes "$base$fast/$flavour" [list [expr {[$master getWidth] * [$master getHeight]}] $name]
+    }
+  }
+}
+set ::size_table {}
+dict for {family list} $sizes {
+  dict set ::size_table $family [lmap entry [lsort -integer -index 0 $list] {lindex $entry 1}]
+}
+
+# Next smaller master of the same function and flavour, or NULL
+proc size_smaller {master} {
+  if {![regexp {^([A-Z][A-Za-z0-9]*?)x[0-9]+(f?)_ASAP7_75t_(L|R|SL)$} [$master getName] -> base fast flavour]} {
+    return "NULL"
+  }
+  set list [dict get $::size_table "$base$fast/$flavour"]
+  set at [lsearch -exact $list [$master getName]]
+  if {$at <= 0} {
+    return "NULL"
+  }
+  return [[ord::get_db] findMaster [lindex $list [expr {$at - 1}]]]
+}
+
+# Least setup and hold slack over an instance's signal pins, in ps
+proc size_slacks {inst} {
+  set setup ""
+  set hold ""
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction != internal"] {
+    if {[get_property $pin is_clock] || [get_property $pin is_register_clock]} {
+      continue
+    }
+    foreach {kind property} {setup slack_max hold slack_min} {
+      set slack [get_property $pin $property]
+      if {$slack ne "" && $slack ne "INF" && ([set $kind] eq "" || $slack < [set $kind])} {
+        set $kind $slack
+      }
+    }
+  }
+  return [list $setup $hold]
+}
+
+# Instances with a slew or capacitance limit broken at one of their pins
+proc size_limit_breakers {} {
+  sta::with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  set names {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+/[A-Za-z0-9]+)\s+.*\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    lappend names [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]]
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      lappend names [string map {\\ ""} [get_full_name [get_cells -of_objects $driver]]]
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# Collect the cells that may shrink
+# The clock tree, the spares, the port and scan_en buffers, the hold buffers and everything under dont_touch
+# keep their size.
+set candidates {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst isDoNotTouch] || [[$inst getMaster] getType] ne "CORE" ||
+      [regexp {^(clkbuf|clkload|spare_|hold[0-9]|input[0-9]|output[0-9]|scan_)} $name]} {
+    continue
+  }
+  if {[size_smaller [$inst getMaster]] ne "NULL"} {
+    lappend candidates $inst
+  }
+}
+set before [size_limit_breakers]
+puts "downsize: [llength $candidates] cells may shrink, setup margin $margin ps, [llength $before] cells at a broken limit before"
+
+# Shrink in rounds of falling slack
+# Each round takes every cell one size down whose setup slack is above its threshold and whose hold slack is
+# above the hold margin, then takes back every move that left a path below a margin or broke a slew or
+# capacitance limit, until none does.
+set shrunk {}
+foreach threshold {200 120 80 60 45} {
+  set moved {}
+  foreach inst $candidates {
+    set smaller [size_smaller [$inst getMaster]]
+    if {$smaller eq "NULL"} {
+      continue
+    }
+    lassign [size_slacks $inst] setup hold
+    if {$setup ne "" && $setup > $threshold && ($hold eq "" || $hold > $hold_margin)} {
+      dict set moved [string map {\\ ""} [$inst getName]] [list $inst [$inst getMaster]]
+      $inst swapMaster $smaller
+    }
+  }
+  set count [dict size $moved]
+  set undone 0
+  for {set pass 0} {$pass < 10} {incr pass} {
+    set back {}
+    foreach name [size_limit_breakers] {
+      if {[lsearch -exact $before $name] < 0 && [dict exists $moved $name]} {
+        lappend back $name
+      }
+    }
+    dict for {name entry} $moved {
+      lassign [size_slacks [lindex $entry 0]] setup hold
+      if {($setup ne "" && $setup < $margin) || ($hold ne "" && $hold < $hold_margin)} {
+        lappend back $name
+      }
+    }
+    foreach name [lsort -unique $back] {
+      lassign [dict get $moved $name] inst master
+      $inst swapMaster $master
+      dict unset moved $name
+      incr undone
+    }
+    if {![llength $back]} {
+      break
+    }
+  }
+  dict for {name entry} $moved {
+    dict set shrunk $name 1
+  }
+  puts [format "downsize: above %d ps shrank %d cells, took %d back, worst slack %.1f ps" \
+    $threshold $count $undone [expr {[sta::worst_slack_cmd max] * 1e12}]]
+}
+puts "downsize: [dict size $shrunk] cells shrank"

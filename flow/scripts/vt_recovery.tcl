@@ -1,0 +1,97 @@
+# Threshold recovery
+
+# Setup slack through an instance at the slow corner, the least over its signal pins
+proc vt_slack {inst} {
+  set least ""
+  foreach pin [get_pins -of_objects $inst -filter "direction != internal"] {
+    if {[get_property $pin is_clock] || [get_property $pin is_register_clock]} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF"} {
+      continue
+    }
+    if {$least eq "" || $slack < $least} {
+      set least $slack
+    }
+  }
+  return $least
+}
+
+# Master one flavour up: SLVT to LVT, LVT to RVT
+proc vt_higher {db master} {
+  foreach {from to} {_SL _L _L _R} {
+    if {[string match *_ASAP7_75t$from [$master getName]]} {
+      return [$db findMaster [string range [$master getName] 0 end-[string length $from]]$to]
+    }
+  }
+  return "NULL"
+}
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set margin $::env(DPD_VT_RECOVERY_MARGIN)
+
+# Collect the cells that may move up
+# The clock tree, the spares and everything under dont_touch keep their flavour, because their delays are
+# balanced or frozen.
+set candidates {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst isDoNotTouch] || [string match clkbuf* $name] || [string match clkload* $name] ||
+      [string match spare_* $name] || [[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  if {[vt_higher $db [$inst getMaster]] ne "NULL"} {
+    lappend candidates $inst
+  }
+}
+puts "vt_recovery: [llength $candidates] cells below RVT may move up, setup margin $margin ps"
+
+# Worst setup slack in ps
+proc vt_worst {} {
+  expr {[sta::worst_slack_cmd max] * 1e12}
+}
+
+# Move cells up in rounds of falling slack
+# Each round moves every cell with more slack than its threshold one flavour up. Then every moved cell that now
+# lies on a path below the margin goes back, until none does. Cells on paths that started below the margin keep
+# their flavour, though the input load of a moved cell beside them can still slow such a path a little.
+set moved {}
+foreach threshold {300 200 150 110 80 60 45 40} {
+  set count 0
+  foreach inst $candidates {
+    set higher [vt_higher $db [$inst getMaster]]
+    if {$higher eq "NULL"} {
+      continue
+    }
+    set slack [vt_slack [get_cells [$inst getName]]]
+    if {$slack ne "" && $slack > $threshold} {
+      if {![dict exists $moved [$inst getName]]} {
+        dict set moved [$inst getName] [list $inst [$inst getMaster]]
+      }
+      $inst swapMaster $higher
+      incr count
+    }
+  }
+  set undone 0
+  for {set pass 0} {$pass < 10} {incr pass} {
+    set back 0
+    dict for {name entry} $moved {
+      lassign $entry inst master
+      set slack [vt_slack [get_cells $name]]
+      if {$slack ne "" && $slack < $margin} {
+        $inst swapMaster $master
+        dict unset moved $name
+        incr back
+      }
+    }
+    incr undone $back
+    if {$back == 0} {
+      break
+    }
+  }
+  puts [format "vt_recovery: above %d ps moved %d cells up, took %d back, worst slack %.1f ps" \
+    $threshold $count $undone [vt_worst]]
+}
+puts "vt_recovery: [dict size $moved] cells moved up"
