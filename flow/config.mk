@@ -94,8 +94,10 @@ export DPD_MACRO_CLOCK_EARLY = 50
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
-# Setup slack that downsizing after the repair keeps, in ps
+# Setup slack that downsizing after the repair keeps, in ps, and the share of a slew or capacitance limit that
+# downsizing and threshold recovery may fill on the nets that they touch
 export DPD_DOWNSIZE_MARGIN = 30
+export DPD_RECOVERY_LOAD_SHARE = 0.7
 
 # Hold buffers allowed in the routed layout, half of those of release 1.1
 export DPD_HOLD_BUFFER_LIMIT = 1100

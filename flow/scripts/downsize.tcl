@@ -1,9 +1,11 @@
 # Downsizing after repair
 
+source [file join [file dirname [info script]] load_share.tcl]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set margin $::env(DPD_DOWNSIZE_MARGIN)
 set hold_margin $::env(HOLD_SLACK_MARGIN)
+set load_limit $::env(DPD_RECOVERY_LOAD_SHARE)
 
 # Sizes of each function in each flavour, smallest first
 # Cells that the platform bars (the fractional sizes) stay out. The flow sources this file inside a procedure,
@@ -53,26 +55,6 @@ proc size_slacks {inst} {
   return [list $setup $hold]
 }
 
-# Instances with a slew or capacitance limit broken at one of their pins
-proc size_limit_breakers {} {
-  sta::with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
-  set names {}
-  foreach line [split $text "\n"] {
-    if {![regexp {^\s*(\S+/[A-Za-z0-9]+)\s+.*\(VIOLATED\)} $line -> pin_name]} {
-      continue
-    }
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} {
-      continue
-    }
-    lappend names [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]]
-    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
-      lappend names [string map {\\ ""} [get_full_name [get_cells -of_objects $driver]]]
-    }
-  }
-  return [lsort -unique $names]
-}
-
 # Collect the cells that may shrink
 # The clock tree, the spares, the port and scan_en buffers, the hold buffers and everything under dont_touch
 # keep their size.
@@ -87,13 +69,12 @@ foreach inst [$block getInsts] {
     lappend candidates $inst
   }
 }
-set before [size_limit_breakers]
-puts "downsize: [llength $candidates] cells may shrink, setup margin $margin ps, [llength $before] cells at a broken limit before"
+puts "downsize: [llength $candidates] cells may shrink, setup margin $margin ps, load share $load_limit"
 
 # Shrink in rounds of falling slack
 # Each round takes every cell one size down whose setup slack is above its threshold and whose hold slack is
-# above the hold margin, then takes back every move that left a path below a margin or broke a slew or
-# capacitance limit, until none does.
+# above the hold margin, unless that puts its nets above the load share. Then it takes back every move that
+# left a path below a margin, until none does.
 set shrunk {}
 foreach threshold {200 120 80 60 45} {
   set moved {}
@@ -104,19 +85,19 @@ foreach threshold {200 120 80 60 45} {
     }
     lassign [size_slacks $inst] setup hold
     if {$setup ne "" && $setup > $threshold && ($hold eq "" || $hold > $hold_margin)} {
-      dict set moved [string map {\\ ""} [$inst getName]] [list $inst [$inst getMaster]]
+      set master [$inst getMaster]
       $inst swapMaster $smaller
+      if {[load_share [$inst getName]] > $load_limit} {
+        $inst swapMaster $master
+      } else {
+        dict set moved [$inst getName] [list $inst $master]
+      }
     }
   }
   set count [dict size $moved]
   set undone 0
   for {set pass 0} {$pass < 10} {incr pass} {
     set back {}
-    foreach name [size_limit_breakers] {
-      if {[lsearch -exact $before $name] < 0 && [dict exists $moved $name]} {
-        lappend back $name
-      }
-    }
     dict for {name entry} $moved {
       lassign [size_slacks [lindex $entry 0]] setup hold
       if {($setup ne "" && $setup < $margin) || ($hold ne "" && $hold < $hold_margin)} {

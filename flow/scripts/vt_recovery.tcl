@@ -28,9 +28,11 @@ proc vt_higher {db master} {
   return "NULL"
 }
 
+source [file join [file dirname [info script]] load_share.tcl]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set margin $::env(DPD_VT_RECOVERY_MARGIN)
+set load_limit $::env(DPD_RECOVERY_LOAD_SHARE)
 
 # Collect the cells that may move up
 # The clock tree, the spares and everything under dont_touch keep their flavour, because their delays are
@@ -54,7 +56,8 @@ proc vt_worst {} {
 }
 
 # Move cells up in rounds of falling slack
-# Each round moves every cell with more slack than its threshold one flavour up. Then every moved cell that now
+# Each round moves every cell with more slack than its threshold one flavour up, unless that puts its nets above
+# the load share. Then every moved cell that now
 # lies on a path below the margin goes back, until none does. Cells on paths that started below the margin keep
 # their flavour, though the input load of a moved cell beside them can still slow such a path a little.
 set moved {}
@@ -67,10 +70,15 @@ foreach threshold {300 200 150 110 80 60 45 40} {
     }
     set slack [vt_slack [get_cells [$inst getName]]]
     if {$slack ne "" && $slack > $threshold} {
-      if {![dict exists $moved [$inst getName]]} {
-        dict set moved [$inst getName] [list $inst [$inst getMaster]]
-      }
+      set master [$inst getMaster]
       $inst swapMaster $higher
+      if {[load_share [$inst getName]] > $load_limit} {
+        $inst swapMaster $master
+        continue
+      }
+      if {![dict exists $moved [$inst getName]]} {
+        dict set moved [$inst getName] [list $inst $master]
+      }
       incr count
     }
   }

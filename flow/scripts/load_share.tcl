@@ -1,0 +1,21 @@
+# Load share of a cell's outputs
+
+# Largest share of a slew or capacitance limit on the nets that a cell drives
+# The recovery steps keep every net they touch well inside its limits, because the estimates before routing
+# read slews low: a net at 0.90 of its slew limit after the tree ended at 1.01 at sign-off.
+proc load_share {name} {
+  set share 0.0
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    sta::with_output_to_variable text {report_check_types -max_slew -max_capacitance -net $net}
+    foreach line [split $text "\n"] {
+      if {[regexp {^\s*\S+\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $line -> limit value] && $limit > 0} {
+        set share [expr {max($share, $value / $limit)}]
+      }
+    }
+  }
+  return $share
+}
