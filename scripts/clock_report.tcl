@@ -67,11 +67,13 @@ set block [ord::get_db_block]
 set root [[$block findBTerm dpd_clk] getNet]
 set sinks [all_registers -clock_pins]
 set macros 0
+set macro_pins {}
 set untreed {}
 foreach pin $sinks {
   set iterm [sta::sta_to_db_pin $pin]
   if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
     incr macros
+    dict set macro_pins [get_full_name $pin] 1
   }
   if {[$iterm getNet] eq $root} {
     lappend untreed [get_full_name $pin]
@@ -138,13 +140,27 @@ foreach corner {slow fast} label {SS FF} {
   if {![dict exists $arrivals $corner]} {
     continue
   }
-  set times [dict values [dict get $arrivals $corner]]
+  # The macros are clocked ahead of the registers on purpose, so the skew is that of the registers alone.
+  set times {}
+  set macro_times {}
+  dict for {name time} [dict get $arrivals $corner] {
+    if {[dict exists $macro_pins $name]} {
+      lappend macro_times $time
+    } else {
+      lappend times $time
+    }
+  }
   set low [tcl::mathfunc::min {*}$times]
   set high [tcl::mathfunc::max {*}$times]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   dict set skews $label [expr {$high - $low}]
-  puts [format "clock_report: %s insertion min %.1f max %.1f mean %.1f ps, skew %.1f ps over %d sinks" \
+  puts [format "clock_report: %s insertion min %.1f max %.1f mean %.1f ps, skew %.1f ps over %d registers" \
     $label $low $high $mean [expr {$high - $low}] [llength $times]]
+  if {[llength $macro_times]} {
+    puts [format "clock_report: %s macros  %3d from %+.1f to %+.1f ps of the registers' mean" $label \
+      [llength $macro_times] [expr {[tcl::mathfunc::min {*}$macro_times] - $mean}] \
+      [expr {[tcl::mathfunc::max {*}$macro_times] - $mean}]]
+  }
   dict for {group registers} $groups {
     set offsets {}
     foreach register $registers {
@@ -170,5 +186,5 @@ if {[llength $untreed]} {
 if {[llength $unclocked]} {
   finish 0 "[llength $unclocked] sink arrivals missing, such as [lindex $unclocked 0]"
 }
-finish 1 [format "dpd_clk tree reaches %d sinks, skew %.1f ps at SS and %.1f ps at FF" \
+finish 1 [format "dpd_clk tree reaches %d sinks, register skew %.1f ps at SS and %.1f ps at FF" \
   [llength $sinks] [dict get $skews SS] [dict get $skews FF]]

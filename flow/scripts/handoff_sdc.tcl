@@ -46,10 +46,12 @@ sta::with_output_to_variable text [list report_arrival -digits 6 $reference]
 if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
   fail "no rising arrival at [get_full_name $reference]"
 }
+# The budgets count from that register, which need not lie exactly at the mean, so its own midpoint is written.
+set arrival [expr {($late + $early) / 2.0}]
 set spread [expr {($late - $early) / 2.0}]
 set register [string map {\\ ""} [get_full_name [$reference instance]]]
-puts [format "handoff_sdc: %s mean arrival %.3f ps, %s at %.3f to %.3f ps, spread %.3f ps" \
-  $corner $mean $register $early $late $spread]
+puts [format "handoff_sdc: %s mean arrival %.3f ps, %s at %.3f to %.3f ps, midpoint %.3f ps, spread %.3f ps" \
+  $corner $mean $register $early $late $arrival $spread]
 
 # Write each mode with the arrival as numbers
 # A maximum delay counts from the late arrival and a minimum delay from the early one, at inputs and outputs alike.
@@ -70,10 +72,11 @@ foreach {mode sdc_file} $::env(MODE_SDCS) {
     }
     if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\S+)\]\s*$} $line -> variable clock_name]} {
       append text "# At $corner the clock reaches the registers [format %.3f $mean] ps after the edge at $clock_name on average.\
-        The budgets count\n# from the register nearest that mean, whose late arrival under the derates above is the mean\
-        plus the spread\n# and whose early arrival is the mean less the spread. That register is $register.\n#\
+        The budgets count\n# from the register nearest that mean, $register, which it reaches\
+        [format %.3f $arrival] ps after the edge,\n# midway between its late arrival under the derates above\
+        (that plus the spread) and its early one.\n#\
         The numbers hold at $corner alone, so read this file in a session that times $corner and no other corner.\n"
-      append text [format "set clock_arrival %.3f\nset clock_spread %.3f\n" $mean $spread]
+      append text [format "set clock_arrival %.3f\nset clock_spread %.3f\n" $arrival $spread]
       continue
     }
     if {$variable ne "" && [regexp "^(\\s*)set_(input|output)_delay\\s+\\{\\*\\}\\\$$variable\\s+-(max|min)\\s+(\\S+)\\s+(.*)\$" \
