@@ -382,9 +382,9 @@ A second gate in ``dpd_config`` clocks the hold registers of the decoder. Its en
 Clock tree
 ~~~~~~~~~~
 
-The tree builder would put the macros on a tree of their own, clocked well ahead of the registers, which costs hold buffers on every macro input. The clock pins of the eight macros are therefore taken off ``dpd_clk`` before the tree is built. Once the register tree stands, each macro clock gets a leaf buffer of its own. The buffer copies the nearest leaf buffer of the register tree, stands beside it (4 to 12 um from the macro pin) and hangs on the same branch, so the macro is clocked with the registers around it. A macro clock pin loads 25 fF, about fifty register clock pins, and on a shared leaf it slowed the edges of that leaf's registers to 57.7 ps of the 60 ps allowed (``runs/06-macro-clocks.rst``).
+The tree builder would put the macros on a tree of their own, clocked ahead of the registers by whatever its own balance gives. The clock pins of the eight macros are therefore taken off ``dpd_clk`` before the tree is built. Once the register tree stands, each macro clock gets a buffer of its own, a copy of the nearest leaf buffer that stands beside it, 3 to 14 um from the macro pin. It hangs on the net above that leaf whose arrival lands the macro clock closest to 50 ps at FF ahead of the registers' mean (``DPD_MACRO_CLOCK_EARLY``, section Power and area). A macro clock pin loads 25 fF, about fifty register clock pins, and on a shared leaf it slowed the edges of that leaf's registers to 57.7 ps of the 60 ps allowed (``runs/06-macro-clocks.rst``).
 
-The tree is built with a skew bound of 30 ps (``CLOCK_SKEW_PS`` in ``flow/flow.mk``), and its wires are estimated as M5 wires. The constraints are read again against the built tree before timing repair, because the port budgets count from the mean clock arrival at the registers. tools/ holds the option that passes the bound to the tree builder.
+The tree is built with a skew bound of 30 ps (``CLOCK_SKEW_PS`` in ``flow/flow.mk``), from leaves of up to 40 sinks within 40 um and buffers up to BUFx10, and its wires are estimated as M5 wires. The constraints are read again against the built tree before timing repair, because the port budgets count from the mean clock arrival at the registers. tools/ holds the option that passes the bound to the tree builder.
 
 .. list-table::
    :header-rows: 1
@@ -395,23 +395,27 @@ The tree is built with a skew bound of 30 ps (``CLOCK_SKEW_PS`` in ``flow/flow.m
      - TT
      - FF
    * - Mean insertion delay, pin to register clock pins (ps)
-     - 284.3
-     - 202.3
-     - 155.7
-   * - Earliest to latest clock pin (ps)
-     - 279.4 to 301.9
+     - 272.8
+     - 190.6
+     - 144.3
+   * - Earliest to latest register clock pin (ps)
+     - 265.1 to 283.7
      -
-     - 146.2 to 167.2
+     - 137.7 to 150.1
+   * - Macro clock pins, ahead of the registers' mean (ps)
+     - 61.5 to 70.0
+     -
+     - 33.9 to 39.6
    * - Port registers, farthest from the mean arrival (ps)
-     - 5.5
-     - 6.9
-     - 7.2
+     - 9.2
+     -
+     - 5.4
    * - Clock slew at the register clock pins (ps)
      -
-     - 26.3
+     - 32.3
      -
 
-The insertion, port-register and slew figures come from the sign-off of run 14 (``runs/signoff.csv`` and its report), which also reports 18.0 ps of clock skew. The earliest and latest arrivals come from ``scripts/clock_report.tcl`` on the same layout with the parasitics that sign-off extracted, over 6,409 clock pins, the 81 spare flops included. Sign-off allows 5% of the period (40.7 ps) between a port register and the mean arrival, and 60 ps of clock slew at TT.
+The insertion and slew figures come from the sign-off of run 20 (``runs/signoff.csv`` and its report), which also reports 18.6 ps of clock skew. The earliest and latest arrivals, the macros and the port registers come from ``scripts/clock_report.tcl`` on the same layout with the parasitics that sign-off extracted, over 6,401 register clock pins, the 81 spare flops included, and the eight macro clock pins. The routed tree puts the macros 34 to 40 ps ahead at FF, less than the 50 ps aimed at before routing, and no macro input needed a hold buffer. Sign-off allows 5% of the period (40.7 ps) between a port register and the mean arrival, and 60 ps of clock slew at TT.
 
 Scan
 ----
@@ -734,12 +738,12 @@ Neither budget is tight for a register at the pin, and that is the point. The in
 Macros
 ~~~~~~
 
-The macros have a typical view only, so they carry a 10% derate. Their clock to output of 218 ps becomes about 240 ps. The read stage then has 813.8 - 25 - 50 - 240 = about 500 ps for the bank multiplexer, the bypass force, the wire to the read-data registers and their setup. In run 14 the worst path out of the macros (``rd_out`` to the read-data registers) has 318.6 ps of setup slack at SS and the macro inputs 264.6 ps (``scripts/stage_slack.tcl``). Each macro input has 50 ps of setup and 50 ps of hold. All macro figures rest on the typical-only model and are estimates.
+The macros have a typical view only, so they carry a 10% derate. Their clock to output of 218 ps becomes about 240 ps. The read stage then has 813.8 - 25 - 50 - 240 = about 500 ps for the bank multiplexer, the bypass force, the wire to the read-data registers and their setup. In run 14 the worst path out of the macros (``rd_out`` to the read-data registers) had 318.6 ps of setup slack at SS and the macro inputs 264.6 ps (``scripts/stage_slack.tcl``). With the macros clocked 62 to 70 ps ahead at SS in run 20, the read paths have 452.7 ps and the macro inputs 248.5 ps. Each macro input has 50 ps of setup and 50 ps of hold. All macro figures rest on the typical-only model and are estimates.
 
 Hold
 ~~~~
 
-Hold is checked at the FF corner with 8 ps of uncertainty. Between flops it is met by placement and a few buffers. At the macro inputs, the 50 ps hold and 8 ps uncertainty face a clock to output of only about 30 ps from the stage-11 registers at FF, and the difference comes from hold buffers on each input. Timing repair inserted 2,204 hold buffers in the layout of run 14, 1,535 after the clock tree and 669 after global routing, which includes those on the shift paths. The worst hold slack at FF is 9.4 ps, on the scan path from ``u_static.fx_q_r[12][21]`` to the scan input of ``u_static.fx_q_r[12][22]``, which sign-off times in ``func`` as well because the scan flop's input multiplexer is not disabled by case analysis.
+Hold is checked at the FF corner with 8 ps of uncertainty. Between flops it is met by placement and a few buffers. At the macro inputs, the 50 ps hold and 8 ps uncertainty face a clock to output of only about 30 ps from the stage-11 registers at FF. Release 1.1 made up the difference with hold buffers on each input. Release 1.2 clocks the macros about 50 ps ahead of the registers instead, and stitches the scan chains again leaf by leaf after the tree, so that shift neighbours share a leaf (section Power and area). Timing repair then inserted 391 hold buffers (270 after the clock tree and 121 after global routing), against 2,204 in run 14: 216 serve 175 scan inputs and 175 serve 97 register data inputs, and none serves a macro input (``scripts/hold_buffers.tcl``). Sign-off times the scan paths in ``func`` as well, because the scan flop's input multiplexer is not disabled by case analysis.
 
 Power and area
 --------------
@@ -749,7 +753,7 @@ Release 1.2 takes power and area out of the layout of release 1.1 without changi
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's 60.69 mW for the layout of release 1.1 (run 14) are 34.70 mW in the macros, their Liberty power and 0.9 mW each from the limits, and 25.99 mW in the standard cells (``runs/17-power-breakdown.rst``). The target therefore asks the cells for 2.2 mW, 8.5% of their power. The registers take 11.39 mW and the clock tree 3.70 mW, nearly all of it on the clock edge, the logic 8.78 mW, the repair buffers 1.43 mW and the hold buffers 0.53 mW. Leakage at SS is only 0.35 mW in the cells. Of the 2,204 hold buffers, 1,405 sat on scan inputs and only 279 on macro inputs: a scan input needed one whenever its chain neighbour hung on another leaf of the clock tree, and never when both shared a leaf.
+Sign-off's 60.69 mW for the layout of release 1.1 (run 14) are 34.70 mW in the macros, their Liberty power and 0.9 mW each from the limits, and 25.99 mW in the standard cells (``runs/17-power-breakdown.rst``). The target therefore asks the cells for 2.2 mW, 8.5% of their power. The registers take 11.39 mW and the clock tree 3.70 mW, nearly all of it on the clock edge, the logic 8.78 mW, the repair buffers 1.43 mW and the hold buffers 0.53 mW. Leakage at SS is only 0.35 mW in the cells. Of the 2,204 hold buffers, 1,405 sat on scan inputs and only 279 on macro inputs: a scan input needed one only where its chain neighbour hung on another leaf of the clock tree (1,178 of 2,318 such pairs), and never where both shared a leaf.
 
 Levers
 ~~~~~~
@@ -765,12 +769,12 @@ Each lever was judged on the layout flow from the placement of run 14, at the cl
      - Cost
      - Decision
    * - Chains stitched again leaf by leaf once the tree stands (``post_cts.tcl``)
-     - 1,405 hold buffers on scan inputs down to 215
+     - 1,405 hold buffers on scan inputs down to 216
      - scan wires a little longer, no measurable power
      - taken
    * - Macro clocks 50 ps ahead of the registers at FF (``DPD_MACRO_CLOCK_EARLY``)
      - all 279 buffers on macro inputs
-     - about 90 ps of the macro inputs' setup slack at SS (+265 ps before), and of the read paths' hold at FF (+180 ps before); the read paths gain as much setup
+     - macro inputs' setup at SS from +264.6 to +248.5 ps, read paths' hold at FF from +180.4 to +139.3 ps; the read paths' setup at SS went from +318.6 to +452.7 ps (run 20)
      - taken
    * - Threshold recovery after the last repair, keeping 20 ps of setup at global route (``post_grt.tcl``)
      - 1.3 mW after the tree, 0.8 mW of it in the registers
@@ -789,7 +793,7 @@ Each lever was judged on the layout flow from the placement of run 14, at the cl
      - none measured
      - taken
    * - Delay cells for hold
-     - at most about 12 um² on the 390 buffers left
+     - at most about 12 um² on the 391 buffers left
      - the platform bars them with every fractional size, so each other family would have to be barred by name
      - left
    * - Spare flops off the tree
@@ -805,13 +809,13 @@ Each lever was judged on the layout flow from the placement of run 14, at the cl
      - the comparison with the RTL pairs registers by name, so dropped registers would leave the logic behind them to random runs; an RTL change needs the constant bits of each compressor derived first
      - left for a later release
 
-The chains keep their flops, their ports and their lengths of 394 to 396. From the scan input the chain goes to the nearest flop left, then through every other flop of that flop's leaf, nearest first, before it moves on, and the reset synchronizer keeps its second stage right behind its first. The macro clock buffer stands beside the nearest leaf buffer as before, but hangs on the net above that leaf whose arrival at the fast corner lands the macro clock closest to 50 ps before the registers' mean. 40 ps would meet the 50 ps hold and 8 ps uncertainty of a macro input against a clock to output of about 30 ps, with 10 ps of margin for the skew among the launching registers. In the layout of release 1.2 the registers' mean arrival at FF is 141.8 ps before routing, and the eight macro clocks land at 90.9 to 94.1 ps.
+Each chain keeps the flops and ports that the stitch after global placement gave it, and so its length of 394 to 396. Which two chains are the short and the long one follows the placement of the reset synchronizer, whose second stage joins the chain of its first: chains 6 and 7 in release 1.2, against 5 and 8 in release 1.1. From the scan input the chain goes to the nearest flop left, then through every other flop of that flop's leaf, nearest first, before it moves on, and the reset synchronizer keeps its second stage right behind its first. The macro clock buffer stands beside the nearest leaf buffer as before, but hangs on the net above that leaf whose arrival at the fast corner lands the macro clock closest to 50 ps before the registers' mean. 40 ps would meet the 50 ps hold and 8 ps uncertainty of a macro input against a clock to output of about 30 ps, with 10 ps of margin for the skew among the launching registers. In the layout of release 1.2 the registers' mean arrival at FF is 141.8 ps before routing, and the eight macro clocks are expected at 90.9 to 94.1 ps.
 
-Threshold recovery moves every cell that is not in the clock tree, a spare or under ``dont_touch`` one flavour up (SLVT to LVT, LVT to RVT) while its setup slack at the slow corner is above a falling threshold, and takes a move back whenever a moved cell ends on a path below the margin. It changes no outline or pin, so the global routes stand. A moved cell can still slow a path that was below the margin through its input load, which cost the worst path up to 2.5 ps at global route. The margin of 20 ps left +20.7 ps at sign-off. A margin of 12 ps gave only 0.02 mW more.
+Threshold recovery moves every cell that is not in the clock tree, a spare or under ``dont_touch`` one flavour up (SLVT to LVT, LVT to RVT) while its setup slack at the slow corner is above a falling threshold, and takes a move back whenever a moved cell ends on a path below the margin or fills more than 0.7 of a slew or capacitance limit on a net that it drives. It changes no outline or pin, so the global routes stand. A moved cell can still slow a path that was below the margin through its input load, which cost the worst path up to 2.5 ps at global route. The margin of 20 ps left +20.5 ps at sign-off (run 20). A margin of 12 ps gave only 0.02 mW more.
 
-Downsizing takes a cell one size down in the same flavour while its setup slack stays above 30 ps and its hold slack above ``HOLD_SLACK_MARGIN``, and takes back every move that breaks a slew or capacitance limit. The clock tree, the spares, the port and ``scan_en`` buffers and the hold buffers keep their size.
+Downsizing takes a cell one size down in the same flavour while its setup slack stays above 30 ps and its hold slack above ``HOLD_SLACK_MARGIN``, and keeps every net that it drives below 0.7 of its slew and capacitance limits (``DPD_RECOVERY_LOAD_SHARE``). The estimate after the tree reads slews low: in the first build of run 20 a net at 0.90 of its limit there ended at 1.01 at sign-off. The clock tree, the spares, the port and ``scan_en`` buffers and the hold buffers keep their size.
 
-The area target is missed: 6,124 um² against 6,050. Against run 14 the area fell by 182 um². The hold buffers gave 124 um² at the global route, downsizing 24 um², and the clock tree and the placement 61 um², while the repairs with the new chains took 27 um² back (trials A, G20, D1 and B1 of run 19). What remains is nearly all fixed by the netlist: 2,306 um² of scan flops, 3,411 um² of logic and 155 um² of spares. The 768 registers with a tied D are what stands between the layout and the target, and they are kept on purpose (last row of the table).
+The area target is missed: 6,125 um² against 6,050 (run 20). Against run 14 the area fell by 181 um². The hold buffers gave 124 um² at the global route, downsizing 24 um², and the clock tree and the placement 61 um², while the repairs with the new chains took 27 um² back (trials A, G20, D1 and B1 of run 19). What remains is nearly all fixed by the netlist: 2,306 um² of scan flops, 3,411 um² of logic and 155 um² of spares. The 768 registers with a tied D are what stands between the layout and the target, and they are kept on purpose (last row of the table). Dropping them would also take 1.9 points off the 53.2% at which the fixed outline starts, outside the half point that the floorplan check allows around 53%. Synthesis without the rule that keeps every register gave 5,362 registers and 7,567 um² of cells and macros against 8,017 um², which would take the start down by about 3 points.
 
 Size
 ----

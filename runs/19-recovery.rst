@@ -50,4 +50,4 @@ Not laid out
 Constant registers
 ------------------
 
-768 registers of the netlist (734 loading 0, 34 loading 1) have their D on a tie cell: 336 in the lanes' multipliers, 100 and 60 in the basis unit's square and cubic rows, 68 each in the static multipliers, 79 in the magnitude unit and 28 in the output adder tree. They are carry-save bits that the compressors always leave constant. Synthesis keeps every register under its RTL name, so that the comparison of the final netlist with the RTL can pair them by name, and these registers stay. They take 280 um² and their tie cells 34 um², and as idle registers on the clock about 0.85 mW. Without them the area and power targets would be met with room, but the registers would have to go from the RTL, with the constant bits of each compressor derived, or the comparison would have to leave the logic behind them to random runs. Neither was done in this release.
+768 registers of the netlist (734 loading 0, 34 loading 1) have their D on a tie cell: 336 in the lanes' multipliers, 100 and 60 in the basis unit's square and cubic rows, 68 each in the static multipliers, 79 in the magnitude unit and 28 in the output adder tree. They are carry-save bits that the compressors always leave constant. Synthesis keeps every register under its RTL name, so that the comparison of the final netlist with the RTL can pair them by name, and these registers stay. They take 280 um² and their tie cells 34 um², and as idle registers on the clock about 0.85 mW. Without them the area and power targets would be met with room, but the registers would have to go from the RTL, with the constant bits of each compressor derived, or the comparison would have to leave the logic behind them to random runs. Synthesis without the rule that keeps every register was tried once and not laid out: it gave 31,258 cells, 5,362 registers (constant ones gone and equal ones merged) and 7,567 um² of cells and macros against 8,017 um², with the clock met by 1 ps by its own estimate. That netlist would put the fixed outline about 3 points below the 53% starting utilization that the floorplan check holds, and the 768 constant registers alone 1.9 points. Neither was done in this release.

@@ -15,4 +15,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 14,2026-12-21,b429e3c,final,19.3,0.0,9.4,0,0,9195,spare cells: 81 clusters of 13 gates a flop and two ties added after global placement; the first build left the spare flops' clock pins open and failed structure, the second failed only record; the third SIGNOFF PASS with the record renewed; own checks and make views passed
 15,2026-12-21,6b9e99d,eco,19.3,0.0,9.4,0,0,9195,metal-only ECO rehearsal (symmetric output saturation; not released) on the run 14 layout: 38 spare gates rewired and 92 nets routed again with no cell added moved or resized; SIGNOFF PASS dpd-eco with the base layers frozen
 16,2026-12-21,4050b8a,final,19.3,0.0,9.4,0,0,9195,release 1.1: make signoff from a clean clone with an empty HOME in 31 min 36 s and signoff --release both SIGNOFF PASS with nothing open; same DEF and figures as run 14; make eco on the same clone repeated run 15 (same patched DEF) with SIGNOFF PASS dpd-eco
+17,2026-12-21,e7a595f,final,19.3,0.0,9.4,0,0,9195,power and area breakdown of release 1.1 from its sign-off power table: cells 25.99 of 60.69 mW (registers 11.39 and clock tree 3.70 mW); 1405 of 2204 hold buffers on scan inputs whose chain neighbour hangs on another leaf and 279 on macro inputs; 768 registers with a tied D
 18,2026-12-21,e7a595f,views,19.3,,9.4,,,,views of the ECO rehearsal (DEF 9c2db519) from its own sign-off through VIEWS_RESULTS and VIEWS_SIGNOFF: 13 views and 8 checks passed in 16 min 51 s; clock arrival 284.275 ps at SS and 155.749 ps at FF; Liberty within 0.421 ps at SS and 0.179 ps at FF; hand-off within 0.001 ps; LEF and placement script equal to release 1.1's; the ECO layout with the release sign-off fails the lookup
+19,2026-12-21,07c5170,final,16.1,0.0,,0,0,9013,power and area levers judged one by one from run 14's placement (trials A to B1 in build/exp): chains by leaf and early macro clocks 2204 to 552 hold buffers; threshold recovery after the global route; downsizing; leaves of 40 sinks and buffers up to BUFx10; power-priced placement; best B1 58.34 mW and +20.7 ps at sign-off (--only power and slack)
+20,2026-12-21,b6f4114,final,20.5,0.0,8.9,0,0,9015,release 1.2 layout: first build failed electrical (24 pins at 0.3241 ns slew after downsizing) and was fixed by a 0.7 load share; second SIGNOFF OPEN dpd 27 passed with the record renewed and the cell area goal (6125 um2 against 6050) pending; 58.35 mW and 391 hold buffers; views failed the SS hand-off check by 0.141 ps until handoff_sdc wrote the reference register's midpoint; make eco SIGNOFF PASS dpd-eco with its record renewed

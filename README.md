@@ -4,36 +4,38 @@ Albula-DPD is the transmit digital predistorter of one radio chain, hardened as 
 
 ![Routed layout](doc/layout.png)
 
-The routed block is 153.468 x 109.620 um, 1.400:1. The two macro columns stand against the south edge west of centre, with the lanes, the adder tree and the output registers in the east zone and the 20 x 20 um keep-out in the north-east corner. Since release 1.1 the base layers also carry 81 clusters of spare cells, so that a late fix can be made in metal alone.
+The routed block is 153.468 x 109.620 um, 1.400:1. The two macro columns stand against the south edge west of centre, with the lanes, the adder tree and the output registers in the east zone and the 20 x 20 um keep-out in the north-east corner. Since release 1.1 the base layers also carry 81 clusters of spare cells, so that a late fix can be made in metal alone. Release 1.2 takes 2.3 mW and 181 um² of cells out of the same outline, with 391 hold buffers where release 1.1 had 2,204.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source | Run (commit) |
 |---|---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 5% OCV, 25 ps uncertainty | met at 813.8 ps | +19.3 ps | sign-off `slack` | 14 (b429e3c), 16 (4050b8a) |
-| Hold at FF, 8 ps uncertainty | met | +9.4 ps | sign-off `slack` | 14 (b429e3c), 16 (4050b8a) |
-| Every pipeline stage within its budget | setup met per stage | worst stage 10, +19.3 ps | `scripts/stage_slack.tcl` | 14 (6b9e99d), 16 (4050b8a) |
-| Size | planned 48,000 cells, at most 72,000; `LANES` 2 to 6 | 33,606 cells at `LANES` = 6, eight SRAMs | sign-off `size` | 14 (b429e3c), 16 (4050b8a) |
-| Latency, input register to output register | fixed, at most 26 cycles | 19 in every run, spread 0 | bench | 14 (b429e3c), 16 (4050b8a) |
-| Throughput | 1 sample a cycle | 1.000 | bench run `workload` | 14 (b429e3c), 16 (4050b8a) |
-| Bit-exact against the reference model | every result | 10 of 10 runs, RTL and both netlists | sign-off `bench`, `gatesim` | 14 (b429e3c), 16 (4050b8a) |
-| SLVT share | at most 35% of cells | 5.5% | `scripts/vt_share.tcl` | 14 (b429e3c), 16 (4050b8a) |
-| Starting utilization | 53% | 53.2% at floorplan, 56.5% routed with the spares | `scripts/utilization.tcl` | 14 (b429e3c), 16 (4050b8a) |
-| Outline | 1.4:1, 16,650 to 16,900 um2 | 1.400, 16,823 um2 | sign-off `goals` | 14 (b429e3c), 16 (4050b8a) |
-| Static IR drop per rail, at the workload's power | at most 3% | 0.73% (VDD), 1.03% (VSS) | sign-off `ir` | 14 (b429e3c), 16 (4050b8a) |
-| Power on the workload, SS | reported | 60.7 mW, 34.7 mW of it in the SRAMs | sign-off `power` | 14 (b429e3c), 16 (4050b8a) |
-| Slice registers after routing | within 2 um, bit order | 749 of 749, 0.000 um | `scripts/slice_check.tcl` | 14 (b429e3c), 16 (4050b8a) |
-| Signal layers / supply layers | M1 to M7 / M8, M9 | M2 to M7 / M8, M9 | sign-off `routing`, floorplan check | 14 (b429e3c), 16 (4050b8a) |
-| Keep-out 20 x 20 um, north-east | no cell, row or M1 to M7 shape | none, placed and routed | `scripts/check_floorplan.tcl` | 14 (b429e3c), 16 (4050b8a) |
-| DRC, LVS | clean | 0 markers beyond a stock block's, LVS pass | sign-off `drc`, `lvs` | 14 (b429e3c), 16 (4050b8a) |
-| Coverage | 90% lines and branches | 100% and 100% | sign-off `coverage` | 14 (b429e3c), 16 (4050b8a) |
-| Mutants | 85% and 70% | 96.7% and 95%, both survivors proved (see Open) | sign-off `mutants`, `make formal` | 14 (b429e3c), 16 (4050b8a); proofs in CI on 4050b8a |
-| Scan | 16 chains, every flop | 16 chains of 394 to 396, all flush; 81 spare flops named and left out | `scripts/scan_shift.py`, `scripts/check_floorplan.tcl` | 14 (b429e3c), 16 (4050b8a) |
-| Reset | outputs known after reset | known and zero from edge 2 on RTL and netlists | `scripts/reset_check.py` | 14 (b429e3c), 16 (4050b8a) |
-| Spare cells | at least 1.5% of the logic cells, every register within 15 um of a cluster, none in the keep-out | 3.00% (1,134 cells), farthest register 13.43 um, none in the keep-out | `scripts/spare_check.tcl` | 14 (b429e3c), 16 (4050b8a) |
-| Metal-only ECO, rehearsed | SIGNOFF PASS with the base layers frozen | PASS, 0 cells added, moved or resized, 38 spares used, 92 nets routed again | sign-off of `signoff/dpd-eco.toml` | 15 (81a0eea), 16 (4050b8a) |
+| Setup at SS (0.63 V, 100 C), 5% OCV, 25 ps uncertainty | met at 813.8 ps, with at least +10 ps kept for late metal fixes | +20.5 ps | sign-off `slack` | 20 (b6f4114) |
+| Hold at FF, 8 ps uncertainty | met | +8.9 ps | sign-off `slack` | 20 (b6f4114) |
+| Every pipeline stage within its budget | setup met per stage | worst stage 16, +20.5 ps | `scripts/stage_slack.tcl` | 20 (b6f4114) |
+| Size | planned 48,000 cells, at most 72,000; `LANES` 2 to 6 | 33,606 cells at `LANES` = 6, eight SRAMs | sign-off `size` | 20 (b6f4114) |
+| Latency, input register to output register | fixed, at most 26 cycles | 19 in every run, spread 0 | bench | 20 (b6f4114) |
+| Throughput | 1 sample a cycle | 1.000 | bench run `workload` | 20 (b6f4114) |
+| Bit-exact against the reference model | every result | 10 of 10 runs, RTL and both netlists | sign-off `bench`, `gatesim` | 20 (b6f4114) |
+| SLVT share | at most 35% of cells; at most 5.5% in release 1.2 | 3.4% | `scripts/vt_share.tcl` | 20 (b6f4114) |
+| Starting utilization | 53% | 53.2% at floorplan, 55.4% routed with the spares | `scripts/utilization.tcl` | 20 (b6f4114) |
+| Outline | 1.4:1, 16,650 to 16,900 um2 | 1.400, 16,823 um2 | sign-off `goals` | 20 (b6f4114) |
+| Static IR drop per rail, at the workload's power | at most 3% | 0.73% (VDD), 1.19% (VSS) | sign-off `ir` | 20 (b6f4114) |
+| Power on the workload, SS | at most 58.5 mW (release 1.2) | 58.35 mW, 34.70 mW of it in the SRAMs | sign-off `power`, goal | 20 (b6f4114) |
+| Hold buffers in the routed layout | at most 1,100 (release 1.2) | 391 | `scripts/hold_buffers.tcl` | 20 (b6f4114) |
+| Standard-cell area | at most 6,050 um2 (release 1.2) | **6,125 um2, open** (see Open) | sign-off `cell_area_um2`, goal | 20 (b6f4114) |
+| Slice registers after routing | within 2 um, bit order | 749 of 749, 0.000 um | `scripts/slice_check.tcl` | 20 (b6f4114) |
+| Signal layers / supply layers | M1 to M7 / M8, M9 | M2 to M7 / M8, M9 | sign-off `routing`, floorplan check | 20 (b6f4114) |
+| Keep-out 20 x 20 um, north-east | no cell, row or M1 to M7 shape | none, placed and routed | `scripts/check_floorplan.tcl` | 20 (b6f4114) |
+| DRC, LVS | clean | 0 markers beyond a stock block's, LVS pass | sign-off `drc`, `lvs` | 20 (b6f4114) |
+| Coverage | 90% lines and branches | 100% and 100% | sign-off `coverage` | 20 (b6f4114) |
+| Mutants | 85% and 70% | 100% and 95%; sign-off now sets the tables' mutant aside as one that changes only a RAM's idle pins, and the configuration survivor is proved (see Open) | sign-off `mutants`, `make formal` | 20 (b6f4114); proofs in CI |
+| Scan | 16 chains, every flop | 16 chains of 394 to 396, all flush; 81 spare flops named and left out | `scripts/scan_shift.py`, `scripts/check_floorplan.tcl` | 20 (b6f4114) |
+| Reset | outputs known after reset | known and zero from edge 2 on RTL and netlists | `scripts/reset_check.py` | 20 (b6f4114) |
+| Spare cells | at least 1.5% of the logic cells, every register within 15 um of a cluster, none in the keep-out | 3.14% (1,134 cells), farthest register 13.59 um, none in the keep-out | `scripts/spare_check.tcl` | 20 (b6f4114) |
+| Metal-only ECO, rehearsed | SIGNOFF PASS with the base layers frozen | PASS, 0 cells added, moved or resized, 38 spares used, 92 nets routed again | sign-off of `signoff/dpd-eco.toml` | 15 (81a0eea), 20 (b6f4114) |
 
-The figures come from run 14 ([runs/14-spares.rst](runs/14-spares.rst), recorded in [runs/signoff.csv](runs/signoff.csv)), the sign-off of the spare-cell layout at commit b429e3c, and the rehearsal from run 15 ([runs/15-eco-rehearsal.rst](runs/15-eco-rehearsal.rst)). The RTL is frozen at commit f07e236 ([doc/plan.rst](doc/plan.rst), RTL freeze). `signoff/pending` is empty. The plan derives the outline, the spare population and every budget, and the integration notes ([doc/integration.rst](doc/integration.rst)) give what chip integration needs.
+The figures come from run 20 ([runs/20-recovery-release.rst](runs/20-recovery-release.rst), recorded in [runs/signoff.csv](runs/signoff.csv)), the sign-off of the recovered layout at commit b6f4114, which gave `SIGNOFF OPEN dpd: 27 passed; open: goals`, the open item being the cell area. The rehearsal figures come from run 15 ([runs/15-eco-rehearsal.rst](runs/15-eco-rehearsal.rst)). The RTL is frozen at commit f07e236 ([doc/plan.rst](doc/plan.rst), RTL freeze). `signoff/pending` holds the one row of the area goal. The plan derives the outline, the spare population and every budget, and the integration notes ([doc/integration.rst](doc/integration.rst)) give what chip integration needs.
 
 ## Releases
 
@@ -43,15 +45,19 @@ The repository names releases by commit and holds no tag for them.
 |---|---|---|---|
 | 1.0 | 3ecc11a | 11 (layout), 13 (clean clone) | Frozen RTL, layout on the 1.400:1 outline, hand-off views |
 | 1.1 | 4050b8a | 14 (layout), 16 (clean clone) | 81 clusters of spare cells in the base layers; the metal-only ECO stage (`make eco`), rehearsed in run 15 and not part of the release's function |
+| 1.2 | the commit titled "Release 1.2" | 17 (breakdown), 19 (levers), 20 (layout) | Power and area recovery at the same outline, pins, latency and targets: chains stitched by leaf, early macro clocks, threshold recovery, downsizing, a lighter clock tree and power-priced placement |
+
+Release 1.2 is the commit titled "Release 1.2", which holds the layout of run 20 and these documents. Its clean-clone run is recorded in the commit after it. The layout of run 20 meets every target of release 1.1 and two of the three recovery targets: 58.35 mW on the workload at SS (60.69 mW before) and 391 hold buffers (2,204), with +20.5 ps of setup and +8.9 ps of hold and 3.4% SLVT cells. The cell area came down from 6,306 to 6,125 um2 and misses its bound of 6,050 um2, so sign-off gives `SIGNOFF OPEN dpd: 27 passed; open: goals` and not SIGNOFF PASS, and `--release`, which allows nothing open, cannot pass on it. The plan ([doc/plan.rst](doc/plan.rst), section Power and area) gives the levers, what each saved and why the rest of the area is fixed by the netlist.
 
 Release 1.1 is commit 4050b8a. Run 16 ([runs/16-release.rst](runs/16-release.rst)) cloned it, ran `make signoff` with an empty HOME and rebuilt every result, which gave `SIGNOFF PASS dpd: 29 passed` with `record` (19 of 19 figures within 2% of run 14) and every own check and view check passing, in 31 minutes 36 seconds, on the routed DEF of run 14. `signoff run signoff/dpd.toml --release` passed on the same clone with nothing open, and `make eco` repeated the rehearsal of run 15 there, to the same patched DEF, with `SIGNOFF PASS dpd-eco: 30 passed`. Signed off: the layout of run 14, `SIGNOFF PASS dpd: 28 passed` with the record renewed, and every own check and view check passing on it. Run 16 rebuilt it exactly (same DEF checksum and figures).
 
 Release 1.1 keeps the RTL, the outline, the pins, the macro columns and the keep-out of release 1.0, and every target of release 1.0 holds on its layout. The spares cost 8.7 ps of setup (+28.0 to +19.3 ps), 346 more hold buffers, 1.1 points of routed utilization, 0.7 mW and 31 ps of mean clock insertion at SS (run 14 against run 11). The hand-off views come from `make views`: GDS, LEF, Liberty at SS and FF, the routed netlist and DEF, sign-off's SPEF at SS and FF, stand-alone constraints for `func` and `shift` at each corner, and a placement script, each checked against the routed layout as the integration notes describe. The pins and outline in the LEF are those of release 1.0.
 
-`make eco` makes a late change in metal on the release's routed layout from a patch under `eco/`, into `build/eco/`, and never changes the release. The rehearsal of run 15 applied symmetric output saturation (`eco/symmetric_saturation.patch`, with bench cases from the model's `--symmetric-saturation` switch) and passed its own sign-off, `SIGNOFF PASS dpd-eco: 29 passed`, with the base layers, placement, clock tree, pins, outline and ports frozen. The release keeps the specification's saturation.
+`make eco` makes a late change in metal on the release's routed layout from a patch under `eco/`, into `build/eco/`, and never changes the release. The rehearsal of run 15 applied symmetric output saturation (`eco/symmetric_saturation.patch`, with bench cases from the model's `--symmetric-saturation` switch) and passed its own sign-off, `SIGNOFF PASS dpd-eco: 29 passed`, with the base layers, placement, clock tree, pins, outline and ports frozen. The release keeps the specification's saturation. On the layout of release 1.2 the same patch again took 38 spares and rerouted 92 nets, and gave `SIGNOFF PASS dpd-eco: 29 passed` with its record renewed (run 20).
 
 Open:
 
+- The cell area is 6,125 um2 against the release 1.2 bound of 6,050 um2 (run 20), after three attempts: fewer hold buffers, downsizing after repair, and a lighter clock tree with power-priced placement. 768 registers whose D is tied to a constant take 313 um2 with their tie cells. Synthesis keeps them so that the comparison with the RTL can pair every register by name, and a netlist without them would leave the fixed outline about 2 points below its 53% starting utilization. The goal is on `signoff/pending`.
 - The SRAM macro has a typical-only timing model and no layout, so every figure that touches the macros (their paths, power and IR drop) is an estimate. Sign-off adds 0.9 mW to each macro's Liberty power, and the drop is measured at that load.
 - LVS takes the macros as black boxes, and the kit's DRC deck runs on a sample of windows (36 of the die's 176).
 - The proof of the tables' surviving mutant rests on an information-flow pass whose mark logic is taken as conservative, and the chaining of its three proofs over one run is argued. The proofs hold at `LANES` = 6.
@@ -70,7 +76,7 @@ Open:
 | `make sim` | The ten bench runs in the simulator |
 | `make formal` | The proofs of the two surviving mutants |
 | `make eco` | The metal-only ECO of `eco/symmetric_saturation.patch` (or `ECO_PATCH`) on the release's routed layout, its checks and its sign-off, all in `build/eco/` |
-| `make checks`, `make stage-slack`, `make routed-floorplan`, `make reset-check`, `make scan-check`, `make spare-check` | The own checks on what the flow built |
+| `make checks`, `make stage-slack`, `make power-breakdown`, `make routed-floorplan`, `make reset-check`, `make scan-check`, `make spare-check`, `make hold-buffers` | The own checks on what the flow built |
 
 `build/` is a link that you make by hand to a folder outside the checkout (for example `ln -s /var/cache/dpd-build build`). The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, KLayout, Yosys with SymbiYosys and Yices, ABC, Python 3, `patch` for `make eco`, and the four tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
 
@@ -81,7 +87,7 @@ Open:
 | `model/` | Bit-exact reference model, case generator and the interpolation check |
 | `tests/cases/` | Generated bench cases |
 | `tests/formal/` | Proofs of the surviving mutants |
-| `flow/` | Constraints by mode, layout settings, the floorplan, grid, scan, slice, spare-cell and clock hooks, the ECO stage and the view writers |
+| `flow/` | Constraints by mode, layout settings, the floorplan, grid, scan, slice, spare-cell, clock and recovery hooks, the ECO stage and the view writers |
 | `scripts/` | Own checks and the layout picture ([scripts/README.rst](scripts/README.rst)) |
 | `signoff/` | Sign-off configurations of the release and of the ECO rehearsal, and the locked limits |
 | `eco/` | Patches of metal-only ECOs, each with its change and reason in its first lines |
