@@ -10,8 +10,8 @@ flow_results := $(flow_work)/results
 flow_config := $(abspath flow/config.mk)
 floorplan_scripts := $(addprefix flow/scripts/,scan_swap.tcl pins.tcl plan.tcl macros.tcl taps.tcl pdn.tcl)
 place_scripts := $(addprefix flow/scripts/,slices.tcl scan_chains.tcl spares.tcl) $(PNR_PLACE_TCL)
-cts_scripts := $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl downsize.tcl load_share.tcl wire_rc.tcl)
-grt_scripts := $(addprefix flow/scripts/,post_grt.tcl vt_recovery.tcl load_share.tcl)
+cts_scripts := $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl downsize.tcl recovery.tcl wire_rc.tcl)
+grt_scripts := $(addprefix flow/scripts/,post_grt.tcl vt_recovery.tcl recovery.tcl)
 
 # Bound the clock tree's skew
 # 30 ps keeps every port register well inside sign-off's window round the mean clock arrival (5% of the period).

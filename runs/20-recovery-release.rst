@@ -10,7 +10,7 @@ The first build (commit ``07c5170``, DEF ``36cc2097``, the same as trial B1 of r
     OPEN  goals        12 of 13 items passed, 0 s
     SIGNOFF FAIL dpd (not signed off): 26 passed; failed: electrical; open: goals
 
-The net is driven by ``u_static.u_slope_mul._7914_``, an INVx3 in run 14 that downsizing had taken to INVx1. The estimate after the tree put the net at 0.90 of its slew limit, the global route at 1.10 and sign-off at 1.01, so a check against the limit itself at the tree let it through. Downsizing and threshold recovery now take back every move that puts a net they drive above 0.7 of a slew or capacitance limit (``DPD_RECOVERY_LOAD_SHARE``, ``flow/scripts/load_share.tcl``). The rows that this first sign-off wrote to ``runs/signoff.csv`` were discarded.
+The net is driven by ``u_static.u_slope_mul._7914_``, an INVx3 in run 14 that downsizing had taken to INVx1. The estimate after the tree put the net at 0.90 of its slew limit, the global route at 1.10 and sign-off at 1.01, so a check against the limit itself at the tree let it through. Downsizing and threshold recovery now take back every move that puts a net they drive above 0.7 of a slew or capacitance limit (``DPD_RECOVERY_LOAD_SHARE``, in ``flow/scripts/load_share.tcl`` at that commit and ``flow/scripts/recovery.tcl`` since). The rows that this first sign-off wrote to ``runs/signoff.csv`` were discarded.
 
 The second build (commit ``b6f4114``, DEF ``6b563e9e``) passed every check but the area goal, which is on the pending list, and its figures were recorded with ``--record``::
 

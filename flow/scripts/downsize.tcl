@@ -1,6 +1,6 @@
 # Downsizing after repair
 
-source [file join [file dirname [info script]] load_share.tcl]
+source [file join [file dirname [info script]] recovery.tcl]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set margin $::env(DPD_DOWNSIZE_MARGIN)
@@ -37,24 +37,6 @@ proc size_smaller {master} {
   return [[ord::get_db] findMaster [lindex $list [expr {$at - 1}]]]
 }
 
-# Least setup and hold slack over an instance's signal pins, in ps
-proc size_slacks {inst} {
-  set setup ""
-  set hold ""
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction != internal"] {
-    if {[get_property $pin is_clock] || [get_property $pin is_register_clock]} {
-      continue
-    }
-    foreach {kind property} {setup slack_max hold slack_min} {
-      set slack [get_property $pin $property]
-      if {$slack ne "" && $slack ne "INF" && ([set $kind] eq "" || $slack < [set $kind])} {
-        set $kind $slack
-      }
-    }
-  }
-  return [list $setup $hold]
-}
-
 # Collect the cells that may shrink
 # The clock tree, the spares, the port and scan_en buffers, the hold buffers and everything under dont_touch
 # keep their size.
@@ -83,7 +65,7 @@ foreach threshold {200 120 80 60 45} {
     if {$smaller eq "NULL"} {
       continue
     }
-    lassign [size_slacks $inst] setup hold
+    lassign [recovery_slacks [$inst getName]] setup hold
     if {$setup ne "" && $setup > $threshold && ($hold eq "" || $hold > $hold_margin)} {
       set master [$inst getMaster]
       $inst swapMaster $smaller
@@ -99,7 +81,7 @@ foreach threshold {200 120 80 60 45} {
   for {set pass 0} {$pass < 10} {incr pass} {
     set back {}
     dict for {name entry} $moved {
-      lassign [size_slacks [lindex $entry 0]] setup hold
+      lassign [recovery_slacks $name] setup hold
       if {($setup ne "" && $setup < $margin) || ($hold ne "" && $hold < $hold_margin)} {
         lappend back $name
       }

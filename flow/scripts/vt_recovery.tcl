@@ -1,23 +1,5 @@
 # Threshold recovery
 
-# Setup slack through an instance at the slow corner, the least over its signal pins
-proc vt_slack {inst} {
-  set least ""
-  foreach pin [get_pins -of_objects $inst -filter "direction != internal"] {
-    if {[get_property $pin is_clock] || [get_property $pin is_register_clock]} {
-      continue
-    }
-    set slack [get_property $pin slack_max]
-    if {$slack eq "" || $slack eq "INF"} {
-      continue
-    }
-    if {$least eq "" || $slack < $least} {
-      set least $slack
-    }
-  }
-  return $least
-}
-
 # Master one flavour up: SLVT to LVT, LVT to RVT
 proc vt_higher {db master} {
   foreach {from to} {_SL _L _L _R} {
@@ -28,7 +10,7 @@ proc vt_higher {db master} {
   return "NULL"
 }
 
-source [file join [file dirname [info script]] load_share.tcl]
+source [file join [file dirname [info script]] recovery.tcl]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set margin $::env(DPD_VT_RECOVERY_MARGIN)
@@ -57,9 +39,9 @@ proc vt_worst {} {
 
 # Move cells up in rounds of falling slack
 # Each round moves every cell with more slack than its threshold one flavour up, unless that puts its nets above
-# the load share. Then every moved cell that now
-# lies on a path below the margin goes back, until none does. Cells on paths that started below the margin keep
-# their flavour, though the input load of a moved cell beside them can still slow such a path a little.
+# the load share. Then every moved cell that now lies on a path below the margin goes back, until none does.
+# Cells on paths that started below the margin keep their flavour, though the input load of a moved cell beside
+# them can still slow such a path a little.
 set moved {}
 foreach threshold {300 200 150 110 80 60 45 40} {
   set count 0
@@ -68,7 +50,7 @@ foreach threshold {300 200 150 110 80 60 45 40} {
     if {$higher eq "NULL"} {
       continue
     }
-    set slack [vt_slack [get_cells [$inst getName]]]
+    set slack [lindex [recovery_slacks [$inst getName]] 0]
     if {$slack ne "" && $slack > $threshold} {
       set master [$inst getMaster]
       $inst swapMaster $higher
@@ -87,7 +69,7 @@ foreach threshold {300 200 150 110 80 60 45 40} {
     set back 0
     dict for {name entry} $moved {
       lassign $entry inst master
-      set slack [vt_slack [get_cells $name]]
+      set slack [lindex [recovery_slacks $name] 0]
       if {$slack ne "" && $slack < $margin} {
         $inst swapMaster $master
         dict unset moved $name

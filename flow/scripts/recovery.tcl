@@ -1,4 +1,22 @@
-# Load share of a cell's outputs
+# Helpers of the recovery steps
+
+# Least setup and hold slack over an instance's signal pins, in ps
+proc recovery_slacks {name} {
+  set setup ""
+  set hold ""
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction != internal"] {
+    if {[get_property $pin is_clock] || [get_property $pin is_register_clock]} {
+      continue
+    }
+    foreach {kind property} {setup slack_max hold slack_min} {
+      set slack [get_property $pin $property]
+      if {$slack ne "" && $slack ne "INF" && ([set $kind] eq "" || $slack < [set $kind])} {
+        set $kind $slack
+      }
+    }
+  }
+  return [list $setup $hold]
+}
 
 # Largest share of a slew or capacitance limit on the nets that a cell drives
 # The recovery steps keep every net they touch well inside its limits, because the estimates before routing
