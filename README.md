@@ -45,9 +45,9 @@ The repository names releases by commit and holds no tag for them.
 |---|---|---|---|
 | 1.0 | 3ecc11a | 11 (layout), 13 (clean clone) | Frozen RTL, layout on the 1.400:1 outline, hand-off views |
 | 1.1 | 4050b8a | 14 (layout), 16 (clean clone) | 81 clusters of spare cells in the base layers; the metal-only ECO stage (`make eco`), rehearsed in run 15 and not part of the release's function |
-| 1.2 | the commit titled "Release 1.2" | 17 (breakdown), 19 (levers), 20 (layout) | Power and area recovery at the same outline, pins, latency and targets: chains stitched by leaf, early macro clocks, threshold recovery, downsizing, a lighter clock tree and power-priced placement |
+| 1.2 | f14ece3 | 17 (breakdown), 19 (levers), 20 (layout), 21 (clean clone) | Power and area recovery at the same outline, pins, latency and targets: chains stitched by leaf, early macro clocks, threshold recovery, downsizing, a lighter clock tree and power-priced placement |
 
-Release 1.2 is the commit titled "Release 1.2", which holds the layout of run 20 and these documents. Its clean-clone run is recorded in the commit after it. The layout of run 20 meets every target of release 1.1 and two of the three recovery targets: 58.35 mW on the workload at SS (60.69 mW before) and 391 hold buffers (2,204), with +20.5 ps of setup and +8.9 ps of hold and 3.4% SLVT cells. The cell area came down from 6,306 to 6,125 um2 and misses its bound of 6,050 um2, so sign-off gives `SIGNOFF OPEN dpd: 27 passed; open: goals` and not SIGNOFF PASS, and `--release`, which allows nothing open, cannot pass on it. The plan ([doc/plan.rst](doc/plan.rst), section Power and area) gives the levers, what each saved and why the rest of the area is fixed by the netlist.
+Release 1.2 is commit f14ece3. Run 21 ([runs/21-release.rst](runs/21-release.rst)) cloned it, ran `make signoff` with an empty HOME and rebuilt every result in 40 minutes 7 seconds, to the same DEF as run 20, with `SIGNOFF OPEN dpd: 28 passed; open: goals` (`record` 19 of 19) and every own check and view check passing. `signoff run signoff/dpd.toml --release` on that clone gave `SIGNOFF FAIL dpd: 28 passed; failed: goals`, since the release bars allow no open item, and `make eco` there gave `SIGNOFF PASS dpd-eco: 30 passed`. CI passed on the release commit in 12 minutes 30 seconds. The commits after f14ece3 change no result: a shared helper file for the recovery steps (same DEF) and the record of run 21. The layout of run 20 meets every target of release 1.1 and two of the three recovery targets: 58.35 mW on the workload at SS (60.69 mW before) and 391 hold buffers (2,204), with +20.5 ps of setup and +8.9 ps of hold and 3.4% SLVT cells. The cell area came down from 6,306 to 6,125 um2 and misses its bound of 6,050 um2, so sign-off gives `SIGNOFF OPEN dpd: 27 passed; open: goals` and not SIGNOFF PASS, and `--release`, which allows nothing open, cannot pass on it. The plan ([doc/plan.rst](doc/plan.rst), section Power and area) gives the levers, what each saved and why the rest of the area is fixed by the netlist.
 
 Release 1.1 is commit 4050b8a. Run 16 ([runs/16-release.rst](runs/16-release.rst)) cloned it, ran `make signoff` with an empty HOME and rebuilt every result, which gave `SIGNOFF PASS dpd: 29 passed` with `record` (19 of 19 figures within 2% of run 14) and every own check and view check passing, in 31 minutes 36 seconds, on the routed DEF of run 14. `signoff run signoff/dpd.toml --release` passed on the same clone with nothing open, and `make eco` repeated the rehearsal of run 15 there, to the same patched DEF, with `SIGNOFF PASS dpd-eco: 30 passed`. Signed off: the layout of run 14, `SIGNOFF PASS dpd: 28 passed` with the record renewed, and every own check and view check passing on it. Run 16 rebuilt it exactly (same DEF checksum and figures).
 
