@@ -71,14 +71,11 @@ def flavour_of(master):
     return FLAVOURS[match.group(1)] if match else "macro"
 
 
-def table(title, rows, total_mw, columns):
+def table(title, rows, total_mw):
     print(f"\n{title}")
-    print(f"{'':32s} {'cells':>7s} {'mW':>8s} {'share':>6s}" + ("" if "area" not in columns else f" {'um2':>8s}"))
+    print(f"{'':32s} {'cells':>7s} {'mW':>8s} {'share':>6s} {'um2':>8s}")
     for key, (count, power, area) in sorted(rows.items(), key=lambda item: -item[1][1]):
-        line = f"{key:32s} {count:7d} {power * 1e3:8.3f} {100 * power * 1e3 / total_mw:5.1f}%"
-        if "area" in columns:
-            line += f" {area:8.1f}"
-        print(line)
+        print(f"{key:32s} {count:7d} {power * 1e3:8.3f} {100 * power * 1e3 / total_mw:5.1f}% {area:8.1f}")
 
 
 def main():
@@ -129,8 +126,8 @@ def main():
     print(f"power_breakdown: {rows} instances, {total_mw:.2f} mW (internal {parts['internal'] * 1e3:.2f}, "
           f"switching {parts['switching'] * 1e3:.2f}, leakage {parts['leakage'] * 1e3:.3f}), "
           f"cell area {cell_area:.1f} um2 without macros, taps and fillers")
-    table("By class", classes, total_mw, ["area"])
-    table("By unit", units, total_mw, ["area"])
+    table("By class", classes, total_mw)
+    table("By unit", units, total_mw)
     print("\nLeakage by threshold flavour")
     for key, (count, power, area) in sorted(leakage.items(), key=lambda item: -item[1][1]):
         print(f"{key:32s} {count:7d} {power * 1e3:8.3f} mW")
