@@ -47,7 +47,7 @@ all: cases sim synth equiv layout
 
 .PHONY: all cases sim synth equiv placed layout placed-netlist placed-check placed-equiv placed-floorplan \
 	signoff-early tools-present signoff-ci ci signoff checks vt-share utilization clock-report slice-check \
-	reset-check scan-check stage-slack routed-floorplan formal spare-check hold-buffers power-breakdown FORCE
+	reset-check scan-check stage-slack routed-floorplan formal spare-check hold-buffers power-breakdown register-check FORCE
 
 # Content stamps
 # Each stage depends on the stamp of its inputs, which is rewritten only when their checksums change. A file
@@ -166,15 +166,21 @@ tools-present:
 signoff-ci: cases
 	signoff run signoff/dpd.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
 
-ci: tools-present signoff-ci formal synth placed placed-check placed-equiv signoff-early placed-floorplan
+ci: tools-present signoff-ci formal synth register-check placed placed-check placed-equiv signoff-early placed-floorplan
 	@echo "ci: passed"
 
-# Proofs that the surviving mutants of the decoder and the tables change no macro access and no output, and that
-# the top keeps the premises of the proofs
+# Proofs that the surviving mutants of the decoder and the tables change no macro access and no output, that
+# the top keeps the premises of the proofs, and that the compressor bits which the RTL leaves out are zero
 formal:
 	bash tests/formal/run.sh survivor reach count_inverted free_header slot slot_unreset \
 		tables tables_reach tables_free_premise tables_we_unreset tables_premise tables_premise_unreset \
 		output_flow output_flow_wrong_stage output_flow_unmasked
+	bash tests/formal/constant_bits.sh
+
+# Registers of the synthesized netlist, none of them constant, unobserved or equal to another
+register-check: $(SYNTH_NETLIST)
+	python3 scripts/register_check.py $(SYNTH_NETLIST) --liberty-list $(SYNTH_DIR)/liberty.txt \
+		--report $(SYNTH_DIR)/registers.txt
 
 # Own checks on the newest layout that the flow has written
 layout_stages := 3_place 4_cts 5_route 6_final

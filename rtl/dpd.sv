@@ -55,8 +55,8 @@ module dpd #(
   logic [LANES-1:0]        gate_enable;
   logic signed [32:0]      gain_i;
   logic signed [32:0]      gain_q;
-  logic signed [40:0]      slope_i;
-  logic signed [40:0]      slope_q;
+  logic signed [40:8]      slope_i;
+  logic signed [40:8]      slope_q;
   logic [LANES-1:0][28:0]  product_i;
   logic [LANES-1:0][28:0]  product_q;
 
@@ -184,7 +184,7 @@ module dpd #(
     .wr_pair     (wr_pair),
     .wr_bank     (wr_bank),
     .wr_addr     (wr_addr),
-    .wr_data     (wr_data),
+    .wr_data     ({wr_data[63:32], x_i_r[11], x_q_r[11]}),
     .tag12       (slot_tag_r[12]),
     .bypass12    (slot_bypass_r[12]),
     .static_word (static_word),

@@ -41,6 +41,66 @@ module dpd_basis (
     return chosen ^ {19{negative}};
   endfunction
 
+  // Describe the rows of (I + Q)(I - Q) in sum 0 and I * Q in sum 1
+  // A row varies over its Booth multiple and the +1 bit of the row before it. I * Q has one digit fewer, so
+  // its last row holds only its last +1 bit, and the constant row of (I + Q)(I - Q) varies only in its own.
+  function automatic array_constant_t square_constant();
+    array_constant_t rows;
+    array_bits_t varying;
+    rows = '0;
+    for (int j = 0; j < 9; j++) begin
+      if (j == 0) begin
+        varying = varying_bits(0, 17, 1, SQUARE_WIDTH);
+      end else begin
+        varying = varying_bits(2 * j - 2, 2 * j - 2, 1, SQUARE_WIDTH) | varying_bits(2 * j, 2 * j + 17, 1, SQUARE_WIDTH);
+      end
+      if (j < 8) begin
+        varying = varying | (varying << SQUARE_WIDTH);
+      end else begin
+        varying = varying | (varying_bits(14, 14, 1, SQUARE_WIDTH) << SQUARE_WIDTH);
+      end
+      rows = place_row(rows, j, ~varying, '0, 2 * SQUARE_WIDTH);
+    end
+    varying = varying_bits(16, 16, 1, SQUARE_WIDTH);
+    rows = place_row(rows, 9, ~varying, array_bits_t'({PRODUCT_CONSTANT, DIFFERENCE_CONSTANT}), 2 * SQUARE_WIDTH);
+    return rows;
+  endfunction
+
+  // Describe the rows of AI*I1 + AQ*Q1 in sum 0 and AQ*I1 - AI*Q1 in sum 1
+  function automatic array_constant_t cubic_constant();
+    array_constant_t rows;
+    array_bits_t varying;
+    rows = '0;
+    for (int j = 0; j < 8; j++) begin
+      if (j == 0) begin
+        varying = varying_bits(0, 18, 2, CUBIC_WIDTH);
+      end else begin
+        varying = varying_bits(2 * j - 2, 2 * j - 2, 2, CUBIC_WIDTH) | varying_bits(2 * j, 2 * j + 18, 2, CUBIC_WIDTH);
+      end
+      rows = place_row(rows, 2 * j, ~varying, '0, 2 * CUBIC_WIDTH);
+      rows = place_row(rows, 2 * j + 1, ~varying, '0, 2 * CUBIC_WIDTH);
+    end
+    varying = varying_bits(14, 15, 2, CUBIC_WIDTH);
+    rows = place_row(rows, 16, ~varying, array_bits_t'({CUBIC_CONSTANT, CUBIC_CONSTANT}), 2 * CUBIC_WIDTH);
+    return rows;
+  endfunction
+
+  // Find the pair bits that reach the scaled sums
+  // AI keeps bits 15 up and AQ bits 14 up of their sums, and the cubic sums bits 19 up.
+  function automatic array_bits_t square_pair_needed(array_constant_t pair);
+    array_bits_t sum_i;
+    sum_i = varying_bits(0, SQUARE_WIDTH - 1, 1, SQUARE_WIDTH);
+    sum_i = sum_i | (sum_i << (2 * SQUARE_WIDTH));
+    return (add_needed(pair, 15, 2, SQUARE_WIDTH) & sum_i) | (add_needed(pair, 14, 2, SQUARE_WIDTH) & ~sum_i);
+  endfunction
+
+  localparam array_constant_t SQUARE_ROWS_CONSTANT = compress_constant(square_constant(), SQUARE_ROWS, 4, 2, SQUARE_WIDTH);
+  localparam array_constant_t SQUARE_PAIR_CONSTANT = compress_constant(SQUARE_ROWS_CONSTANT, 4, 2, 2, SQUARE_WIDTH);
+  localparam array_bits_t SQUARE_ROWS_NEEDED = compress_needed(SQUARE_ROWS_CONSTANT, square_pair_needed(SQUARE_PAIR_CONSTANT), 4, 2, 2, SQUARE_WIDTH);
+  localparam array_constant_t CUBIC_ROWS_CONSTANT = compress_constant(cubic_constant(), CUBIC_ROWS, 4, 2, CUBIC_WIDTH);
+  localparam array_constant_t CUBIC_PAIR_CONSTANT = compress_constant(CUBIC_ROWS_CONSTANT, 4, 2, 2, CUBIC_WIDTH);
+  localparam array_bits_t CUBIC_ROWS_NEEDED = compress_needed(CUBIC_ROWS_CONSTANT, add_needed(CUBIC_PAIR_CONSTANT, 19, 2, CUBIC_WIDTH), 4, 2, 2, CUBIC_WIDTH);
+
   function automatic logic [11:0] saturate(input logic [14:0] value);
     if (value[14:11] == {4{value[11]}}) begin
       return value[11:0];
@@ -49,18 +109,19 @@ module dpd_basis (
   endfunction
 
   logic signed [16:0] i_plus_q_r;
-  logic signed [16:0] i_minus_q_r;
+  logic [16:1] i_minus_q_r;
+  logic [16:0] i_minus_q;
   logic [18:0] padded_difference;
   logic [16:0] padded_q;
   logic [8:0][2:0] digit_difference;
   logic [7:0][2:0] digit_q;
   logic [SQUARE_ROWS-1:0][1:0][SQUARE_WIDTH-1:0] square_partial;
-  logic [3:0][1:0][SQUARE_WIDTH-1:0] square_rows;
-  logic [3:0][1:0][SQUARE_WIDTH-1:0] square_rows_r;
+  logic [8*SQUARE_WIDTH-1:0] square_rows;
+  logic [8*SQUARE_WIDTH-1:0] square_rows_r;
   logic [1:0][1:0][SQUARE_WIDTH-1:0] square_pair;
   logic [16:0] square_i_scaled;
   logic [17:0] square_q_scaled;
-  logic [17:0] square_i_r;
+  logic [16:0] square_i_r;
   logic [17:0] square_q_r;
   logic signed [15:0] previous_i_r;
   logic signed [15:0] previous_q_r;
@@ -69,8 +130,8 @@ module dpd_basis (
   logic [7:0][2:0] digit_previous_i;
   logic [7:0][2:0] digit_previous_q;
   logic [CUBIC_ROWS-1:0][1:0][CUBIC_WIDTH-1:0] cubic_partial;
-  logic [3:0][1:0][CUBIC_WIDTH-1:0] cubic_rows;
-  logic [3:0][1:0][CUBIC_WIDTH-1:0] cubic_rows_r;
+  logic [8*CUBIC_WIDTH-1:0] cubic_rows;
+  logic [8*CUBIC_WIDTH-1:0] cubic_rows_r;
   logic [1:0][1:0][CUBIC_WIDTH-1:0] cubic_pair;
   logic [14:0] cubic_i_scaled;
   logic [14:0] cubic_q_scaled;
@@ -83,13 +144,16 @@ module dpd_basis (
 
   // Form I + Q and I - Q in stage 7
   // The cubic term starts late so that the sample, not wider partial sums, rides the early stages.
+  // The sum and the difference share their low bit, I[0] ^ Q[0], so the difference keeps only the bits above it.
+  assign i_minus_q = 17'(x6_i) - 17'(x6_q);
+
   always_ff @(posedge clk) begin
     i_plus_q_r <= 17'(x6_i) + 17'(x6_q);
-    i_minus_q_r <= 17'(x6_i) - 17'(x6_q);
+    i_minus_q_r <= i_minus_q[16:1];
   end
 
   // Recode I - Q and Q
-  assign padded_difference = {i_minus_q_r[16], i_minus_q_r, 1'b0};
+  assign padded_difference = {i_minus_q_r[16], i_minus_q_r, i_plus_q_r[0], 1'b0};
   assign padded_q = {x7_q, 1'b0};
 
   for (genvar j = 0; j < 9; j++) begin : gen_square_digit
@@ -119,13 +183,13 @@ module dpd_basis (
       assign square_partial[j][1] = SQUARE_WIDTH'({~product_row[17], product_row[16:0], 1'b0, digit_q[j-1][2]}) << (2 * j - 2);
     end else begin : gen_last
       assign square_partial[j][0] = SQUARE_WIDTH'({~difference_row[17], difference_row[16:0], 1'b0, digit_difference[j-1][2]}) << (2 * j - 2);
-      assign square_partial[j][1] = '0;
+      assign square_partial[j][1] = SQUARE_WIDTH'(digit_q[j-1][2]) << 14;
     end
   end
 
   // Fill the constant rows
   assign square_partial[9][0] = DIFFERENCE_CONSTANT | (SQUARE_WIDTH'(digit_difference[8][2]) << 16);
-  assign square_partial[9][1] = PRODUCT_CONSTANT | (SQUARE_WIDTH'(digit_q[7][2]) << 14);
+  assign square_partial[9][1] = PRODUCT_CONSTANT;
 
   // Compress in stage 8
   dpd_compressor #(
@@ -138,8 +202,14 @@ module dpd_basis (
     .rows_out (square_rows)
   );
 
-  always_ff @(posedge clk) begin
-    square_rows_r <= square_rows;
+  for (genvar bit_index = 0; bit_index < 8 * SQUARE_WIDTH; bit_index++) begin : gen_square_rows_r
+    if (SQUARE_ROWS_NEEDED[bit_index]) begin : gen_register
+      always_ff @(posedge clk) begin
+        square_rows_r[bit_index] <= square_rows[bit_index];
+      end
+    end else begin : gen_constant
+      assign square_rows_r[bit_index] = SQUARE_ROWS_CONSTANT.value[bit_index];
+    end
   end
 
   // Compress and add in stage 9
@@ -158,7 +228,7 @@ module dpd_basis (
   assign square_q_scaled = 18'((square_pair[0][1] + square_pair[1][1]) >> 14);
 
   always_ff @(posedge clk) begin
-    square_i_r <= {square_i_scaled[16], square_i_scaled};
+    square_i_r <= square_i_scaled;
     square_q_r <= square_q_scaled;
   end
 
@@ -190,10 +260,10 @@ module dpd_basis (
     logic [18:0] row_qi;
     logic [18:0] row_iq;
 
-    assign row_ii = cubic_select(digit_previous_i[j][1:0], digit_previous_i[j][2], square_i_r);
+    assign row_ii = cubic_select(digit_previous_i[j][1:0], digit_previous_i[j][2], {square_i_r[16], square_i_r});
     assign row_qq = cubic_select(digit_previous_q[j][1:0], digit_previous_q[j][2], square_q_r);
     assign row_qi = cubic_select(digit_previous_i[j][1:0], digit_previous_i[j][2], square_q_r);
-    assign row_iq = cubic_select(digit_previous_q[j][1:0], ~digit_previous_q[j][2], square_i_r);
+    assign row_iq = cubic_select(digit_previous_q[j][1:0], ~digit_previous_q[j][2], {square_i_r[16], square_i_r});
 
     if (j == 0) begin : gen_first
       assign cubic_partial[2*j][0] = CUBIC_WIDTH'({~row_ii[18], row_ii[17:0]});
@@ -224,8 +294,14 @@ module dpd_basis (
     .rows_out (cubic_rows)
   );
 
-  always_ff @(posedge clk) begin
-    cubic_rows_r <= cubic_rows;
+  for (genvar bit_index = 0; bit_index < 8 * CUBIC_WIDTH; bit_index++) begin : gen_cubic_rows_r
+    if (CUBIC_ROWS_NEEDED[bit_index]) begin : gen_register
+      always_ff @(posedge clk) begin
+        cubic_rows_r[bit_index] <= cubic_rows[bit_index];
+      end
+    end else begin : gen_constant
+      assign cubic_rows_r[bit_index] = CUBIC_ROWS_CONSTANT.value[bit_index];
+    end
   end
 
   // Compress and add in stage 11

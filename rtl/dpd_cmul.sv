@@ -1,15 +1,16 @@
 // Complex multiplier
 module dpd_cmul #(
   parameter int A_WIDTH = 12,
-  parameter int B_WIDTH = 16
+  parameter int B_WIDTH = 16,
+  parameter int DROP = 0
 ) (
   input  logic                             clk,
   input  logic signed [A_WIDTH-1:0]        a_i,
   input  logic signed [A_WIDTH-1:0]        a_q,
   input  logic signed [B_WIDTH-1:0]        b_i,
   input  logic signed [B_WIDTH-1:0]        b_q,
-  output logic signed [A_WIDTH+B_WIDTH:0]  product_i,
-  output logic signed [A_WIDTH+B_WIDTH:0]  product_q
+  output logic signed [A_WIDTH+B_WIDTH:DROP] product_i,
+  output logic signed [A_WIDTH+B_WIDTH:DROP] product_q
 );
 
   import dpd_arith_pkg::*;
@@ -23,6 +24,34 @@ module dpd_cmul #(
   // Sum the sign-extension constants
   // Each sum holds the rows of two products, whose sign bits pair up into one bit a place higher.
   localparam logic [WIDTH-1:0] SIGN_CONSTANT = WIDTH'(sign_constant(DIGITS, B_WIDTH + 1, 2));
+
+  // Describe the partial product rows
+  // A row varies over its Booth multiple and the +1 bit of the row before it, and every other bit is a known
+  // zero. The constant row varies only in the last two +1 bits.
+  function automatic array_constant_t partial_constant();
+    array_constant_t rows;
+    array_bits_t varying;
+    rows = '0;
+    for (int j = 0; j < DIGITS; j++) begin
+      if (j == 0) begin
+        varying = varying_bits(0, B_WIDTH, 2, WIDTH);
+      end else begin
+        varying = varying_bits(2 * j - 2, 2 * j - 2, 2, WIDTH) | varying_bits(2 * j, 2 * j + B_WIDTH, 2, WIDTH);
+      end
+      rows = place_row(rows, 2 * j, ~varying, '0, 2 * WIDTH);
+      rows = place_row(rows, 2 * j + 1, ~varying, '0, 2 * WIDTH);
+    end
+    varying = varying_bits(2 * DIGITS - 2, 2 * DIGITS - 1, 2, WIDTH);
+    rows = place_row(rows, ROWS - 1, ~varying, array_bits_t'({SIGN_CONSTANT, SIGN_CONSTANT}), 2 * WIDTH);
+    return rows;
+  endfunction
+
+  // Keep only the bits that vary and reach the product
+  localparam array_constant_t PARTIAL_CONSTANT = partial_constant();
+  localparam array_constant_t ROWS_CONSTANT = compress_constant(PARTIAL_CONSTANT, ROWS, 4, 2, WIDTH);
+  localparam array_constant_t PAIR_CONSTANT = compress_constant(ROWS_CONSTANT, 4, 2, 2, WIDTH);
+  localparam array_bits_t PAIR_NEEDED = add_needed(PAIR_CONSTANT, DROP, 2, WIDTH);
+  localparam array_bits_t ROWS_NEEDED = compress_needed(ROWS_CONSTANT, PAIR_NEEDED, 4, 2, 2, WIDTH);
 
   function automatic logic [B_WIDTH:0] booth_select(input logic [1:0] size, input logic negative, input logic [B_WIDTH-1:0] multiplicand);
     logic [B_WIDTH:0] chosen;
@@ -42,12 +71,15 @@ module dpd_cmul #(
   logic [DIGITS-1:0][B_WIDTH:0] row_qi;
   logic [ROWS-1:0][1:0][WIDTH-1:0] partial;
   logic [1:0][WIDTH-1:0] constant_row;
-  logic [3:0][1:0][WIDTH-1:0] rows;
-  logic [3:0][1:0][WIDTH-1:0] rows_r;
-  logic [1:0][1:0][WIDTH-1:0] pair;
-  logic [1:0][1:0][WIDTH-1:0] pair_r;
-  logic signed [WIDTH-1:0] product_i_r;
-  logic signed [WIDTH-1:0] product_q_r;
+  logic [8*WIDTH-1:0] rows;
+  logic [8*WIDTH-1:0] rows_r;
+  logic [4*WIDTH-1:0] pair;
+  logic [4*WIDTH-1:0] pair_r;
+  logic [1:0][1:0][WIDTH-1:0] held_pair;
+  logic [WIDTH-1:0] sum_i;
+  logic [WIDTH-1:0] sum_q;
+  logic signed [WIDTH-1:DROP] product_i_r;
+  logic signed [WIDTH-1:DROP] product_q_r;
 
   // Recode a
   assign padded_i = {{(2 * DIGITS - A_WIDTH){a_i[A_WIDTH-1]}}, a_i, 1'b0};
@@ -102,8 +134,15 @@ module dpd_cmul #(
     .rows_out (rows)
   );
 
-  always_ff @(posedge clk) begin
-    rows_r <= rows;
+  // Register the rows in stage 14
+  for (genvar bit_index = 0; bit_index < 8 * WIDTH; bit_index++) begin : gen_rows_r
+    if (ROWS_NEEDED[bit_index]) begin : gen_register
+      always_ff @(posedge clk) begin
+        rows_r[bit_index] <= rows[bit_index];
+      end
+    end else begin : gen_constant
+      assign rows_r[bit_index] = ROWS_CONSTANT.value[bit_index];
+    end
   end
 
   // Compress to two rows
@@ -117,14 +156,25 @@ module dpd_cmul #(
     .rows_out (pair)
   );
 
-  always_ff @(posedge clk) begin
-    pair_r <= pair;
+  // Register the pair in stage 15
+  for (genvar bit_index = 0; bit_index < 4 * WIDTH; bit_index++) begin : gen_pair_r
+    if (PAIR_NEEDED[bit_index]) begin : gen_register
+      always_ff @(posedge clk) begin
+        pair_r[bit_index] <= pair[bit_index];
+      end
+    end else begin : gen_constant
+      assign pair_r[bit_index] = PAIR_CONSTANT.value[bit_index];
+    end
   end
 
-  // Add the carry-save pair
+  // Add the carry-save pair in stage 16
+  assign held_pair = pair_r;
+  assign sum_i = held_pair[0][0] + held_pair[1][0];
+  assign sum_q = held_pair[0][1] + held_pair[1][1];
+
   always_ff @(posedge clk) begin
-    product_i_r <= pair_r[0][0] + pair_r[1][0];
-    product_q_r <= pair_r[0][1] + pair_r[1][1];
+    product_i_r <= sum_i[WIDTH-1:DROP];
+    product_q_r <= sum_q[WIDTH-1:DROP];
   end
 
   assign product_i = product_i_r;

@@ -46,6 +46,44 @@ module dpd_magnitude (
     return next;
   endfunction
 
+  // Describe the rows of I^2 + Q^2
+  // A row varies over its Booth multiple and the +1 bit of the row before it, and the constant row only in
+  // the last two +1 bits.
+  function automatic array_constant_t partial_constant();
+    array_constant_t rows;
+    array_bits_t varying;
+    rows = '0;
+    for (int j = 0; j < DIGITS; j++) begin
+      if (j == 0) begin
+        varying = varying_bits(0, 16, 1, WIDTH);
+      end else begin
+        varying = varying_bits(2 * j - 2, 2 * j - 2, 1, WIDTH) | varying_bits(2 * j, 2 * j + 16, 1, WIDTH);
+      end
+      rows = place_row(rows, 2 * j, ~varying, '0, WIDTH);
+      rows = place_row(rows, 2 * j + 1, ~varying, '0, WIDTH);
+    end
+    rows = place_row(rows, ROWS - 1, ~varying_bits(2 * DIGITS - 2, 2 * DIGITS - 1, 1, WIDTH), array_bits_t'(SIGN_CONSTANT), WIDTH);
+    return rows;
+  endfunction
+
+  // Keep only the bits that vary
+  // Bit 4 of row 1 is also zero for every I and Q. That follows from how the bits of a square depend on each
+  // other, so the bit rule cannot find it, and tests/formal/constant_bits.ys proves it.
+  localparam array_bits_t ROWS_ZERO = array_bits_t'(1) << (WIDTH + 4);
+  localparam array_constant_t ROWS_CONSTANT = with_zeros(compress_constant(partial_constant(), ROWS, 4, 1, WIDTH), ROWS_ZERO);
+  localparam array_constant_t PAIR_CONSTANT = compress_constant(ROWS_CONSTANT, 4, 2, 1, WIDTH);
+  localparam array_bits_t PAIR_NEEDED = add_needed(PAIR_CONSTANT, 0, 1, WIDTH);
+  localparam array_bits_t ROWS_NEEDED = compress_needed(ROWS_CONSTANT, PAIR_NEEDED, 4, 2, 1, WIDTH);
+
+  // Mark the state bits that a number of steps can have set
+  // After n steps the root holds n bits and the remainder n + 1.
+  function automatic logic [31:0] state_varying(int steps);
+    root_state_t varying;
+    varying.remainder = (17'd1 << (steps + 1)) - 17'd1;
+    varying.root = (15'd1 << steps) - 15'd1;
+    return varying;
+  endfunction
+
   logic [16:0] padded_i;
   logic [16:0] padded_q;
   logic [DIGITS-1:0][2:0] digit_i;
@@ -53,10 +91,11 @@ module dpd_magnitude (
   logic [DIGITS-1:0][16:0] row_i;
   logic [DIGITS-1:0][16:0] row_q;
   logic [ROWS-1:0][WIDTH-1:0] partial;
-  logic [3:0][WIDTH-1:0] rows;
-  logic [3:0][WIDTH-1:0] rows_r;
-  logic [1:0][WIDTH-1:0] pair;
-  logic [1:0][WIDTH-1:0] pair_r;
+  logic [4*WIDTH-1:0] rows;
+  logic [4*WIDTH-1:0] rows_r;
+  logic [2*WIDTH-1:0] pair;
+  logic [2*WIDTH-1:0] pair_r;
+  logic [1:0][WIDTH-1:0] held_pair;
   logic [31:0] square_r;
   root_state_t state_r [4:9];
   logic [29:0] radicand_r [4:9];
@@ -107,8 +146,14 @@ module dpd_magnitude (
     .rows_out (rows)
   );
 
-  always_ff @(posedge clk) begin
-    rows_r <= rows;
+  for (genvar bit_index = 0; bit_index < 4 * WIDTH; bit_index++) begin : gen_rows_r
+    if (ROWS_NEEDED[bit_index]) begin : gen_register
+      always_ff @(posedge clk) begin
+        rows_r[bit_index] <= rows[bit_index];
+      end
+    end else begin : gen_constant
+      assign rows_r[bit_index] = ROWS_CONSTANT.value[bit_index];
+    end
   end
 
   // Compress in stage 2
@@ -121,13 +166,21 @@ module dpd_magnitude (
     .rows_out (pair)
   );
 
-  always_ff @(posedge clk) begin
-    pair_r <= pair;
+  for (genvar bit_index = 0; bit_index < 2 * WIDTH; bit_index++) begin : gen_pair_r
+    if (PAIR_NEEDED[bit_index]) begin : gen_register
+      always_ff @(posedge clk) begin
+        pair_r[bit_index] <= pair[bit_index];
+      end
+    end else begin : gen_constant
+      assign pair_r[bit_index] = PAIR_CONSTANT.value[bit_index];
+    end
   end
 
   // Add in stage 3
+  assign held_pair = pair_r;
+
   always_ff @(posedge clk) begin
-    square_r <= pair_r[0] + pair_r[1];
+    square_r <= held_pair[0] + held_pair[1];
   end
 
   // Run steps 1 to 3 in stage 4
@@ -136,8 +189,19 @@ module dpd_magnitude (
   assign step_2 = root_step(step_1, square_r[27:26], 2);
   assign step_3 = root_step(step_2, square_r[25:24], 3);
 
+  localparam logic [31:0] STATE_4_VARYING = state_varying(3);
+
+  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : gen_state_4
+    if (STATE_4_VARYING[bit_index]) begin : gen_register
+      always_ff @(posedge clk) begin
+        state_r[4][bit_index] <= step_3[bit_index];
+      end
+    end else begin : gen_constant
+      assign state_r[4][bit_index] = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    state_r[4] <= step_3;
     radicand_r[4] <= {square_r[23:0], 6'd0};
     clip_r[4] <= square_r[31] | square_r[30];
   end
@@ -145,14 +209,24 @@ module dpd_magnitude (
   // Run two steps in each of stages 5 to 9
   for (genvar stage = 5; stage <= 9; stage++) begin : gen_stage
     localparam int FIRST = 2 * stage - 6;
+    localparam logic [31:0] VARYING = state_varying(FIRST + 1);
     root_state_t first_step;
     root_state_t second_step;
 
     assign first_step = root_step(state_r[stage-1], radicand_r[stage-1][29:28], FIRST);
     assign second_step = root_step(first_step, radicand_r[stage-1][27:26], FIRST + 1);
 
+    for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : gen_state
+      if (VARYING[bit_index]) begin : gen_register
+        always_ff @(posedge clk) begin
+          state_r[stage][bit_index] <= second_step[bit_index];
+        end
+      end else begin : gen_constant
+        assign state_r[stage][bit_index] = 1'b0;
+      end
+    end
+
     always_ff @(posedge clk) begin
-      state_r[stage] <= second_step;
       radicand_r[stage] <= {radicand_r[stage-1][25:0], 4'd0};
       clip_r[stage] <= clip_r[stage-1];
     end

@@ -7,8 +7,8 @@ module dpd_output #(
   input  logic                   sample,
   input  logic signed [32:0]     gain_i,
   input  logic signed [32:0]     gain_q,
-  input  logic signed [40:0]     slope_i,
-  input  logic signed [40:0]     slope_q,
+  input  logic signed [40:8]     slope_i,
+  input  logic signed [40:8]     slope_q,
   input  logic [LANES-1:0][28:0] product_i,
   input  logic [LANES-1:0][28:0] product_q,
   input  logic [LANES-1:0]       active,
@@ -33,10 +33,31 @@ module dpd_output #(
     return value[21] ? 16'h8000 : 16'h7fff;
   endfunction
 
+  // Describe the aligned terms
+  // The gain term varies from bit 8, the slope term from bit 8 and each lane term from bit 11 to 39, and the
+  // rounding and sign-extension row is constant.
+  function automatic array_constant_t partial_constant();
+    array_constant_t rows;
+    rows = '0;
+    rows = place_row(rows, 0, ~varying_bits(8, 40, 2, WIDTH), '0, 2 * WIDTH);
+    rows = place_row(rows, 1, ~varying_bits(8, 40, 2, WIDTH), '0, 2 * WIDTH);
+    for (int lane = 0; lane < LANES; lane++) begin
+      rows = place_row(rows, lane + 2, ~varying_bits(11, 39, 2, WIDTH), '0, 2 * WIDTH);
+    end
+    rows = place_row(rows, ROWS - 1, '1, array_bits_t'({ROUNDED_CONSTANT, ROUNDED_CONSTANT}), 2 * WIDTH);
+    return rows;
+  endfunction
+
+  // Keep only the tree bits that vary and reach the rounded sum
+  localparam array_constant_t TREE_CONSTANT = compress_constant(partial_constant(), ROWS, 2, 2, WIDTH);
+  localparam array_bits_t TREE_NEEDED = add_needed(TREE_CONSTANT, 22, 2, WIDTH);
+
   logic [ROWS-1:0][1:0][WIDTH-1:0] partial;
   logic [1:0][1:0][WIDTH-1:0] tree;
-  logic [1:0][WIDTH-1:0] tree_i_r;
-  logic [1:0][WIDTH-1:0] tree_q_r;
+  logic [2*WIDTH-1:0] tree_i_r;
+  logic [2*WIDTH-1:0] tree_q_r;
+  logic [1:0][WIDTH-1:0] held_i;
+  logic [1:0][WIDTH-1:0] held_q;
   logic [21:0] rounded_i;
   logic [21:0] rounded_q;
   logic [21:0] sum_i_r;
@@ -49,8 +70,8 @@ module dpd_output #(
   // Align the static and lane terms to 37 fraction bits
   assign partial[0][0] = WIDTH'({~gain_i[32], gain_i[31:0]}) << 8;
   assign partial[0][1] = WIDTH'({~gain_q[32], gain_q[31:0]}) << 8;
-  assign partial[1][0] = WIDTH'({~slope_i[40], slope_i[39:0]});
-  assign partial[1][1] = WIDTH'({~slope_q[40], slope_q[39:0]});
+  assign partial[1][0] = WIDTH'({~slope_i[40], slope_i[39:8]}) << 8;
+  assign partial[1][1] = WIDTH'({~slope_q[40], slope_q[39:8]}) << 8;
 
   // Drop the terms of lanes that are off
   // A stopped lane keeps stale products, which its own active bit masks here.
@@ -78,15 +99,33 @@ module dpd_output #(
     .rows_out (tree)
   );
 
-  always_ff @(posedge clk) begin
-    tree_i_r <= {tree[1][0], tree[0][0]};
-    tree_q_r <= {tree[1][1], tree[0][1]};
+  for (genvar bit_index = 0; bit_index < 2 * WIDTH; bit_index++) begin : gen_tree_r
+    localparam int ROW = bit_index / WIDTH;
+    localparam int POSITION = bit_index % WIDTH;
+
+    if (TREE_NEEDED[2 * ROW * WIDTH + POSITION]) begin : gen_register_i
+      always_ff @(posedge clk) begin
+        tree_i_r[bit_index] <= tree[ROW][0][POSITION];
+      end
+    end else begin : gen_constant_i
+      assign tree_i_r[bit_index] = TREE_CONSTANT.value[2 * ROW * WIDTH + POSITION];
+    end
+
+    if (TREE_NEEDED[(2 * ROW + 1) * WIDTH + POSITION]) begin : gen_register_q
+      always_ff @(posedge clk) begin
+        tree_q_r[bit_index] <= tree[ROW][1][POSITION];
+      end
+    end else begin : gen_constant_q
+      assign tree_q_r[bit_index] = TREE_CONSTANT.value[(2 * ROW + 1) * WIDTH + POSITION];
+    end
   end
 
   // Add in stage 18
   // The rounding half step is already in the tree.
-  assign rounded_i = 22'((tree_i_r[0] + tree_i_r[1]) >> 22);
-  assign rounded_q = 22'((tree_q_r[0] + tree_q_r[1]) >> 22);
+  assign held_i = tree_i_r;
+  assign held_q = tree_q_r;
+  assign rounded_i = 22'((held_i[0] + held_i[1]) >> 22);
+  assign rounded_q = 22'((held_q[0] + held_q[1]) >> 22);
 
   always_ff @(posedge clk) begin
     sum_i_r <= rounded_i;

@@ -55,10 +55,13 @@ module dpd_tables #(
   end
 
   // Share one address and one write word
+  // The low data word comes already registered, from the sample register of stage 11.
   always_ff @(posedge clk) begin
     addr_r <= sample ? index : wr_addr;
-    wdata_r <= wr_data;
+    wdata_r[63:32] <= wr_data[63:32];
   end
+
+  assign wdata_r[31:0] = wr_data[31:0];
 
   // Static table banks
   dpd_sram_128x64 u_static_bank0 (
