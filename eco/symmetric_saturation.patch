@@ -32,4 +32,4 @@ matching bench cases come from the reference model with --symmetric-saturation.
 +    return value[21] ? 16'h8001 : 16'h7fff;
    endfunction
  
-   logic [ROWS-1:0][1:0][WIDTH-1:0] partial;
+   // Describe the aligned terms
