@@ -20,3 +20,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 19,2026-12-21,07c5170,final,16.1,0.0,,0,0,9013,power and area levers judged one by one from run 14's placement (trials A to B1 in build/exp): chains by leaf and early macro clocks 2204 to 552 hold buffers; threshold recovery after the global route; downsizing; leaves of 40 sinks and buffers up to BUFx10; power-priced placement; best B1 58.34 mW and +20.7 ps at sign-off (--only power and slack)
 20,2026-12-21,b6f4114,final,20.5,0.0,8.9,0,0,9015,release 1.2 layout: first build failed electrical (24 pins at 0.3241 ns slew after downsizing) and was fixed by a 0.7 load share; second SIGNOFF OPEN dpd 27 passed with the record renewed and the cell area goal (6125 um2 against 6050) pending; 58.35 mW and 391 hold buffers; views failed the SS hand-off check by 0.141 ps until handoff_sdc wrote the reference register's midpoint; make eco SIGNOFF PASS dpd-eco with its record renewed
 21,2026-12-21,f14ece3,final,20.5,0.0,8.9,0,0,9015,release 1.2 from a clean clone with an empty HOME: make signoff in 40 min 7 s to the same DEF as run 20 with SIGNOFF OPEN dpd 28 passed (record 19 of 19; area goal open) and every own and view check passing; --release SIGNOFF FAIL on the open area goal alone; make eco SIGNOFF PASS dpd-eco 30 passed (same patched DEF as run 20); CI passed in 12 min 30 s
+22,2026-12-21,bf986dc,synth,12.0,0.0,,,,7587.0,constant unobserved and equal registers taken out of the RTL: 5358 registers against 6320 and 7587 um2 of cells and macros against 8017; register check fails on release 1.2 (859 constant 64 unobserved 35 equal) and passes on the new netlist; bench mutants coverage equivalence and proofs pass
