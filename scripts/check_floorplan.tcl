@@ -368,10 +368,32 @@ if {[llength [lsort -unique $west_x]] > 1 || [llength [lsort -unique $east_x]] >
 if {[llength $heights] && [lindex $heights 0] != [tcl::mathfunc::max {*}$heights]} {
   lappend faults "the static table is not on top"
 }
+
+# Check that the macros of a column stand equally apart, no closer than the set gap
+set gaps {}
+foreach bank {0 1} {
+  set boxes {}
+  foreach table [dict keys $tables] {
+    if {[dict exists $tables $table $bank]} {
+      lappend boxes [dict get $tables $table $bank]
+    }
+  }
+  set boxes [lsort -integer -index 1 $boxes]
+  for {set index 1} {$index < [llength $boxes]} {incr index} {
+    lappend gaps [expr {[lindex $boxes $index 1] - [lindex $boxes [expr {$index - 1}] 3]}]
+  }
+}
+set gap_rule [expr {round([setting DPD_MACRO_GAP] * $dbu)}]
+if {[llength $gaps] && [tcl::mathfunc::min {*}$gaps] < $gap_rule} {
+  lappend faults [format "macros %.3f um apart, under the %s um gap" [expr {[tcl::mathfunc::min {*}$gaps] / $um}] [setting DPD_MACRO_GAP]]
+}
+if {[llength [lsort -unique $gaps]] > 1} {
+  lappend faults "gaps between macros differ ([lsort -unique -integer $gaps] dbu)"
+}
 verdict [expr {[llength $macros] > 0 && [llength $faults] == 0}] macros \
   [expr {[llength $faults] ? [join [lrange $faults 0 3] "; "] : "[llength $macros] macros, bank 0 west and mirrored, bank 1 east"}]
 
-# Measure the channel and the strips in rows
+# Measure the channel in rows
 if {[llength $heights]} {
   set channel_x0 [lindex [dict get $tables 0 0] 2]
   set channel_x1 [lindex [dict get $tables 0 1] 0]
@@ -385,17 +407,57 @@ if {[llength $heights]} {
       set channel [expr {$channel eq "" ? $width : min($channel, $width)}]
     }
   }
-  set halo [expr {round([setting MACRO_ROWS_HALO_Y] * $dbu)}]
-  set below [expr {$band_y0 - [$core yMin] - $halo}]
-  set above [expr {[$core yMax] - $band_y1 - $halo}]
   set rule [expr {round([setting DPD_CHANNEL] * $dbu)}]
   verdict [expr {$channel ne "" && $channel >= $rule}] channel \
     [expr {$channel eq "" ? "no rows between the columns" : [format "%.3f um of rows between the columns" [expr {$channel / $um}]]}]
-  set rule [expr {round([setting DPD_STRIP] * $dbu)}]
-  verdict [expr {$above >= $rule && ($below >= $rule || $below < 0)}] strips \
-    [format "%.3f um of rows above the macros, %s below" [expr {$above / $um}] \
-      [expr {$below < 0 ? "none, columns on the south edge" : [format "%.3f um" [expr {$below / $um}]]}]]
 }
+
+# Measure the rows beside each end of each macro
+# Rows between a macro's end and the next macro of its column, or the core edge, must either make a strip of
+# at least DPD_STRIP or be absent. A thinner strip gets no tap cells.
+set rule [expr {round([setting DPD_STRIP] * $dbu)}]
+set strips {}
+set thin {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set north [$core yMax]
+  set south [$core yMin]
+  foreach other $macros {
+    set edge [$other getBBox]
+    if {$other eq $inst || [$edge xMax] <= [$box xMin] || [$edge xMin] >= [$box xMax]} {
+      continue
+    }
+    if {[$edge yMin] >= [$box yMax]} {
+      set north [expr {min($north, [$edge yMin])}]
+    } elseif {[$edge yMax] <= [$box yMin]} {
+      set south [expr {max($south, [$edge yMax])}]
+    }
+  }
+  foreach {end y0 y1} [list north [$box yMax] $north south $south [$box yMin]] {
+    set low ""
+    set high ""
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[overlaps $row_box [$box xMin] $y0 [$box xMax] $y1]} {
+        set low [expr {$low eq "" ? [$row_box yMin] : min($low, [$row_box yMin])}]
+        set high [expr {$high eq "" ? [$row_box yMax] : max($high, [$row_box yMax])}]
+      }
+    }
+    if {$low eq ""} {
+      continue
+    }
+    lappend strips [expr {$high - $low}]
+    if {$high - $low < $rule} {
+      lappend thin [format "%s end of %s %.3f um" $end [plain $inst] [expr {($high - $low) / $um}]]
+    }
+  }
+}
+set ends [expr {2 * [llength $macros]}]
+set bare [expr {$ends - [llength $strips]}]
+verdict [expr {[llength $macros] > 0 && [llength $thin] == 0}] macro_ends \
+  [format "%d of %d macro ends with no rows, %d with a strip%s, %d under %s um %s" $bare $ends [llength $strips] \
+    [expr {[llength $strips] ? [format " (thinnest %.3f um)" [expr {[tcl::mathfunc::min {*}$strips] / $um}]] : ""}] \
+    [llength $thin] [setting DPD_STRIP] [lrange $thin 0 1]]
 
 # Check that no row is too narrow for a tap
 set narrowest ""

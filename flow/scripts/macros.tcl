@@ -40,28 +40,51 @@ puts [format "macros: %s, channel %.3f um of rows, strips %.3f and %.3f um, west
   [dict get $plan placement] [expr {[dict get $plan channel] / double($dbu)}] \
   [expr {$below / double($dbu)}] [expr {$above / double($dbu)}] [dict get $plan share]]
 
+# Cut every row that crosses a box, keeping the pieces on either side of it
+proc cut_rows_across {block x0 y0 x1 y1} {
+  set cut 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+      continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set site_width [$site getWidth]
+    set west_sites [expr {($x0 - [$box xMin]) / $site_width}]
+    set east_start [expr {[$box xMin] + ($x1 - [$box xMin] + $site_width - 1) / $site_width * $site_width}]
+    set east_sites [expr {([$box xMax] - $east_start) / $site_width}]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+      odb::dbRow_create $block $name $site [$box xMin] [$box yMin] $orient HORIZONTAL $west_sites $site_width
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_start [$box yMin] $orient HORIZONTAL $east_sites $site_width
+    }
+    incr cut
+  }
+  return $cut
+}
+
+# Cut the rows under each column and its halo
+# This takes out the rows of widened gaps between macros as well, which would be too thin for taps.
+lassign [dict get $plan band] band_x0 band_y0 band_x1 band_y1
+set halo_y [expr {round([plan_setting MACRO_ROWS_HALO_Y 2] * $dbu)}]
+foreach column [dict get $plan columns] {
+  lassign $column column_x0 column_x1
+  set cut [cut_rows_across $block [expr {$column_x0 - $halo}] [expr {$band_y0 - $halo_y}] \
+    [expr {$column_x1 + $halo}] [expr {$band_y1 + $halo_y}]]
+  puts [format "macros: %d rows cut under the column at %.3f um, gaps %.3f um" $cut \
+    [expr {$column_x0 / double($dbu)}] [expr {[dict get $plan spacing] / double($dbu)}]]
+}
+
 # Cut the rows under the keep-out
 # The rows stop two row heights short of it. A rail that ends closer sits within the spacing of the M1 and M2
 # blockages, and the grid then leaves the cells beneath it without that rail.
 lassign [dict get $plan keepout] keep_x0 keep_y0 keep_x1 keep_y1
 set clearance [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set cut 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= $keep_y0 - $clearance || [$box xMax] <= $keep_x0 - $clearance} {
-    continue
-  }
-  set name [$row getName]
-  set site [$row getSite]
-  set orient [$row getOrient]
-  set site_width [$site getWidth]
-  set sites [expr {($keep_x0 - $clearance - [$box xMin]) / $site_width}]
-  odb::dbRow_destroy $row
-  if {$sites > 0} {
-    odb::dbRow_create $block $name $site [$box xMin] [$box yMin] $orient HORIZONTAL $sites $site_width
-  }
-  incr cut
-}
+set cut [cut_rows_across $block [expr {$keep_x0 - $clearance}] [expr {$keep_y0 - $clearance}] $keep_x1 $keep_y1]
 puts "macros: $cut rows cut under the keep-out"
 
 # Block cells and M1 to M7 in the keep-out

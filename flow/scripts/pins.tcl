@@ -102,7 +102,7 @@ puts [format "pins: %d on the east edge at %.3f um, top pin %.3f um below the ke
 
 # Spread reset and scan along the south edge, clear of macros that rest on it
 set segments [list [list [expr {$core_x0 + $margin}] [expr {$core_x1 - $margin}]]]
-if {[dict get $plan placement] eq "south"} {
+if {[dict get $plan placement] in {south full}} {
   lassign [dict get $plan band] band_x0 band_y0 band_x1
   set segments [list [list [expr {$core_x0 + $margin}] $band_x0] [list $band_x1 [expr {$core_x1 - $margin}]]]
 }

@@ -156,8 +156,21 @@ proc dpd_plan {} {
     set above [expr {$core_y1 - $y0 - $column_height - $halo_y}]
     set placement south
   }
+
+  # Stretch the columns over the full core height when the north strip is too thin
+  # The gaps widen equally on the 48 nm grid. Their rows are cut with the column in macros.tcl, because rows
+  # that thin beside a macro get no taps.
   if {$above < $strip_min} {
-    error "plan: [expr {$above / double($dbu)}] um of rows above the macros, under the [expr {$strip_min / double($dbu)}] um rule"
+    set y_top [expr {$core_y1 / $track * $track}]
+    set spacing [expr {($y_top - $y0 - $count * $macro_height) / max($count - 1, 1) / $track * $track}]
+    set minimum [expr {round([plan_setting DPD_MACRO_GAP 0.96] * $dbu)}]
+    if {$count < 2 || $spacing < $minimum} {
+      error "plan: [expr {($core_y1 - $core_y0) / double($dbu)}] um of core height holds no column of $count macros"
+    }
+    set pitch [expr {$macro_height + $spacing}]
+    set column_height [expr {$count * $pitch - $spacing}]
+    set above 0
+    set placement full
   }
 
   # Split the free width between the zones, by the set share or else by their cell area
@@ -168,7 +181,8 @@ proc dpd_plan {} {
     lassign [plan_zone_areas $block] west_area east_area
     set share [expr {$west_area / ($west_area + $east_area)}]
   }
-  set west_x [plan_snap [expr {$core_x0 + $halo_x + max($share * $free, $strip_min)}] $track up]
+  set west_rows [expr {max($share * $free, [plan_snap $strip_min $site_width up])}]
+  set west_x [plan_snap [expr {$core_x0 + $halo_x + $west_rows}] $track up]
   set east_x [plan_snap [expr {$west_x + $macro_width + $gap}] $track up]
 
   # Stack each column, static table on top
@@ -186,6 +200,8 @@ proc dpd_plan {} {
   dict set plan core [list $core_x0 $core_y0 $core_x1 $core_y1]
   dict set plan keepout [list [expr {[$die xMax] - $keepout}] [expr {[$die yMax] - $keepout}] [$die xMax] [$die yMax]]
   dict set plan band [list $west_x $y0 [expr {$east_x + $macro_width}] [expr {$y0 + $column_height}]]
+  dict set plan columns [list [list $west_x [expr {$west_x + $macro_width}]] [list $east_x [expr {$east_x + $macro_width}]]]
+  dict set plan spacing $spacing
   dict set plan placement $placement
   dict set plan strips [list $below $above]
   dict set plan channel [expr {$east_x - $west_x - $macro_width - 2 * $halo_x}]
