@@ -28,6 +28,11 @@ proc load_share {name} {
     if {$net eq ""} {
       continue
     }
+
+    # Skip an output that drives nothing, such as the unused carry of a full adder, which the report refuses
+    if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} {
+      continue
+    }
     sta::with_output_to_variable text {report_check_types -max_slew -max_capacitance -net $net}
     foreach line [split $text "\n"] {
       if {[regexp {^\s*\S+\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $line -> limit value] && $limit > 0} {
