@@ -18,12 +18,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-# The frozen netlist takes about 8,600 um2 of cells and macros with every flop at its scan size, which a core of
-# 16,255 um2 holds at the starting utilization of 53%. The core is 2,804 sites by 398 rows (151.416 x 107.460 um)
-# and the die adds 19 sites and 4 rows on each side, so that the die is 2,842 sites by 406 rows, 1.400:1 (doc/plan.rst,
-# section Outline).
-export DIE_AREA = 0 0 153.468 109.620
-export CORE_AREA = 1.026 1.080 152.442 108.540
+# The frozen netlist places 8,116 um2 of cells and macros at the floorplan, with every flop at its scan size, which
+# a core of 15,313 um2 holds at the starting utilization of 53%. The core is 2,727 sites by 387 rows
+# (147.258 x 104.490 um) and the die adds 19 sites and 4 rows on each side, so that the die is 2,765 sites by 395
+# rows, 1.400:1 (doc/plan.rst, section Outline).
+export DIE_AREA = 0 0 149.310 106.650
+export CORE_AREA = 1.026 1.080 148.284 105.570
 export DPD_START_UTILIZATION = 53
 
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scripts/scan_swap.tcl

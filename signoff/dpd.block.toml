@@ -40,13 +40,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into 16 chains after global placement; the RTL only declares the ports and ties scan_out low"
 
-# Outline: 2,842 sites by 406 rows, 1.400:1 (doc/plan.rst, section Outline)
+# Outline: 2,765 sites by 395 rows, 1.400:1 (doc/plan.rst, section Outline)
 [[goal]]
 figure = "die_width_um"
-min = 153.467
-max = 153.469
+min = 149.309
+max = 149.311
 
 [[goal]]
 figure = "die_height_um"
-min = 109.619
-max = 109.621
+min = 106.649
+max = 106.651
