@@ -208,6 +208,24 @@ The square root is a restoring recurrence of 15 steps. Stage 4 holds steps 1 to 
 
 The five basis candidates, 12 bits each for I and for Q, fan out to the select multiplexer of each lane. Each lane registers its selected term at stage 13, so the fanout and the multiplexer share one stage and the multiplier starts from a local register. The term register holds the plain 12-bit term, and ``dpd_cmul`` recodes it into Booth digits at the start of stage 14. The basis registers were not duplicated for each lane pair, because after routing neither stage sets the clock. In run 14 the worst path into stage 13 of a lane has 127.0 ps of setup slack at SS and ends at the enable of the lane's clock gate, not at a term register. The first multiplier stage of the lanes has 56.4 ps.
 
+Constant and unused bits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pipeline register holds only bits that vary and that can reach an output. Where a bit of a carry-save row is the same for every input, the logic after the register takes it as a constant and no flop is built for it. Synthesis keeps every register by name, so a constant bit that the RTL registered stayed in the netlist as a flop with a tied input, and up to release 1.2 that was 768 flops.
+
+The bits are derived at elaboration, from each unit's description of its rows, by functions in ``dpd_arith_pkg``:
+
+* A bit of a partial-product row is known where it lies outside the row: below its Booth multiple and the +1 bit of the row before it, in the zero between them, and above the row's sign. The sign-extension row is known except for the last +1 bits that it carries.
+* A 3:2 level gives a known sum bit where its three input bits are known, and a known carry bit where two input bits are known and equal. Bit 0 of each carry row is a known zero (``compress_constant``).
+* A bit is needed where it can change a bit that the unit passes on. A pair that is added into a sum of which only the bits from *f* up are kept needs its bits from the lowest place below *f* at which both rows can hold a one, because no carry arises below that place (``add_needed``). ``compress_needed`` takes the needed bits back through the 3:2 levels.
+* A register bit is built where it is needed and not known. Every other bit is assigned its constant, or zero where it is not needed.
+
+Three bits are zero for every input although the rule above cannot show it, because it follows from how the input bits depend on each other, not from any one of them: bit 4 of row 1 after the first compressor of the sum of squares, and the top bit of each carry row of frac·x. The RTL lists them, and ``tests/formal/constant_bits.ys`` proves them by SAT on the unit alone (``make formal``, in CI). The slope product leaves out its low 8 bits, because the output sum has no other term below bit 8, so those bits never carry into the rounded result.
+
+Three registers that equalled another were merged in the RTL. The low half of the table write word is the sample register of stage 11, which loads the same configuration word on the same edge. AI is registered with 17 bits and sign-extended after the register. The low bit of I − Q equals that of I + Q, so the difference keeps only its upper 16 bits. The last +1 bit of I·Q moved from the sign-extension row into its free row 8, because in the constant row it passed the tree unchanged and its register equalled the sign bit of the top's x register at stage 8.
+
+``scripts/register_check.py`` holds the synthesized netlist to this in CI. It propagates constants through the cells' Liberty functions and through registers, traces which registers an output, a macro or a clock gate can observe, and splits the registers into classes of equal ones by the structure of each D cone until no class splits. Every count must be zero, and a register kept equal to another on purpose would need a line with its reason in the list that ``--allowed`` reads. No such register is kept. On the netlist of release 1.2 it gives ``FAIL register_check: 859 constant registers (768 with a constant D), 64 registers that no output observes, 35 registers equal to another without a listed reason``, which is the 958 registers that synthesis without the keep rule removed (run 19).
+
 Stage budget
 ~~~~~~~~~~~~
 
@@ -420,7 +438,7 @@ The insertion and slew figures come from the sign-off of run 20 (``runs/signoff.
 Scan
 ----
 
-The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. The ports are declared in the RTL with ``scan_out`` tied low, so that the RTL and the abstract agree. Synthesis maps each register to a plain LVT flop with a scan equivalent. After the floorplan, a script swaps each flop for the scan flop of the same size and threshold voltage. After global placement the flops are cut into 16 strips of equal count from west to east, and each chain runs north along the west half of its strip and back south along the east half, so that it starts and ends near its pins on the south edge. The 6,320 flops make chains of 394 to 396 flops. Once the clock tree stands, each chain keeps its flops and ports but is stitched again leaf by leaf, so that shift neighbours share a leaf wherever they can and need no hold buffers (section Power and area). A chain then crosses 16 to 33 leaves.
+The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. The ports are declared in the RTL with ``scan_out`` tied low, so that the RTL and the abstract agree. Synthesis maps each register to a plain LVT flop with a scan equivalent. After the floorplan, a script swaps each flop for the scan flop of the same size and threshold voltage. After global placement the flops are cut into 16 strips of equal count from west to east, and each chain runs north along the west half of its strip and back south along the east half, so that it starts and ends near its pins on the south edge. The 5,358 flops make chains of 334 to 335 flops. Once the clock tree stands, each chain keeps its flops and ports but is stitched again leaf by leaf, so that shift neighbours share a leaf wherever they can and need no hold buffers (section Power and area). In release 1.2 a chain then crossed 16 to 33 leaves.
 
 The ASAP7 scan flop has only an inverting output (QN), and each flop in a chain inverts the data. The scan shift simulation (``scripts/scan_shift.py``) allows for the parity of the length of each chain, and all 16 chains flush on the routed netlist.
 
@@ -440,28 +458,28 @@ The outline is a rectangle of 1.4 to 1, measured on the die, which is the outlin
 
    core area = (cell area + macros x 361.2 um^2) / 0.53
 
-One ``fakeram7_128x64`` is 16.72 by 21.6 um (361.2 um²). The cell area is the synthesized area with each flop counted as the scan flop that replaces it after the floorplan. The scan flop is 1.35 by 0.27 um against 1.08 by 0.27 um for the plain flop, so each flop grows by 0.073 um² in the swap. With the frozen netlist at ``LANES`` = 6 (5,265 um² of cells, 6,320 flops and eight macros) the core must hold the following:
+One ``fakeram7_128x64`` is 16.72 by 21.6 um (361.2 um²). The cell area is the area that the cells take in the rows, from their LEF outlines, with each flop counted as the scan flop that replaces it after the floorplan. The scan flop is 1.35 by 0.27 um against 1.08 by 0.27 um for the plain flop, so each flop grows by 0.073 um² in the swap. Synthesis reports Liberty areas, which for this netlist are 2.9% below the LEF outlines (4,697 against 4,835 um²). Up to release 1.2 the plan sized the core from the Liberty figure, and the floorplan then measured 53.2%. With the netlist of the freeze at ``LANES`` = 6 (4,835 um² of cells by their outlines, 5,358 flops and eight macros) the core must hold the following:
 
 ::
 
-   cells after the swap   5,265 + 6,320 x 0.073   =  5,726 um^2
-   cells and macros       5,726 + 8 x 361.2       =  8,615 um^2
-   core at 53%            8,615 / 0.53            = 16,255 um^2 at least
+   cells after the swap   4,835 + 5,358 x 0.073   =  5,226 um^2
+   cells and macros       5,226 + 8 x 361.2       =  8,115 um^2
+   core at 53%            8,115 / 0.53            = 15,312 um^2 at least
 
-The die and the core are both laid on the placement grid, whose site is 0.054 um wide and whose rows are 0.27 um high. Seven sites are 0.378 um, which is exactly 1.4 row heights, so a die of 7k sites by k rows has a ratio of exactly 1.400. The margin between die and core is 19 sites (1.026 um) at the west and east and 4 rows (1.080 um) at the south and north. The smallest k whose core reaches 16,255 um² is 406:
+The die and the core are both laid on the placement grid, whose site is 0.054 um wide and whose rows are 0.27 um high. Seven sites are 0.378 um, which is exactly 1.4 row heights, so a die of 7k sites by k rows has a ratio of exactly 1.400. The margin between die and core is 19 sites (1.026 um) at the west and east and 4 rows (1.080 um) at the south and north. The smallest k whose core reaches 15,312 um² is 395:
 
 ::
 
-   k = 405   die 2,835 sites x 405 rows   core 2,797 x 397 = 151.038 x 107.190 um = 16,190 um^2, too small
-   k = 406   die 2,842 sites x 406 rows   = 153.468 x 109.620 um = 16,823 um^2, ratio 1.400
-             core 2,804 sites x 398 rows  = 151.416 x 107.460 um = 16,271 um^2, ratio 1.409
-   sizing utilization                     8,615 / 16,271 = 52.9%
+   k = 394   die 2,758 sites x 394 rows   core 2,720 x 386 = 146.880 x 104.220 um = 15,308 um^2, too small
+   k = 395   die 2,765 sites x 395 rows   = 149.310 x 106.650 um = 15,924 um^2, ratio 1.400
+             core 2,727 sites x 387 rows  = 147.258 x 104.490 um = 15,387 um^2, ratio 1.409
+   sizing utilization                     8,115 / 15,387 = 52.7%
 
-Because the die is a whole number of sites and rows, copies of the block placed at any multiple of its size stay on the SoC's placement grid. ``flow/config.mk`` gives the die and the core directly (``DIE_AREA``, ``CORE_AREA``), and the locked limits hold the die area within 16,650 to 16,900 um² and its ratio within 1.395 to 1.405. The floorplan holds 5,759 um² of cells, a little more than the sizing figure, and ``scripts/utilization.tcl`` measures 53.2% at the floorplan, 55.2% after placement and 56.5% in the routed layout, fillers left out (run 14). The tap cells add 0.5 points.
+Because the die is a whole number of sites and rows, copies of the block placed at any multiple of its size stay on the SoC's placement grid. ``flow/config.mk`` gives the die and the core directly (``DIE_AREA``, ``CORE_AREA``), and ``signoff/dpd.block.toml`` holds the die's width and height as goals. ``scripts/utilization.tcl`` measures the start at the floorplan, after placement and in the routed layout, fillers left out, and the floorplan check holds the start within half a point of 53%. The tap cells add 0.5 points.
 
-The outline of the freeze (152.851 x 109.753 um) had a core of the same height and a ratio of 1.404, but a die of 1.393 because its margins were unequal. The present outline replaced it after the freeze, with the RTL unchanged (``runs/11-outline.rst``).
+The outline of release 1.2, 153.468 by 109.620 um (2,842 sites by 406 rows), came from the netlist of the first freeze, whose 768 constant registers and their tie cells this netlist no longer has (section RTL freeze). The locked limits still hold that outline's area, 16,650 to 16,900 um², and ``signoff/pending`` lists the die-area goal until they are restated to this outline.
 
-The 20 by 20 um keep-out takes 400 um² of the core, which raises the density of the remaining area at the floorplan to 54.7%.
+The 20 by 20 um keep-out takes 400 um² of the core, which raises the density of the remaining area at the floorplan to 54.1%.
 
 Regions
 ~~~~~~~
@@ -475,26 +493,59 @@ Regions
    * - West zone
      - input registers at the pins, stage-0 decode, magnitude unit, basis unit
    * - Macro band
-     - two facing macro columns, bank 0 of the tables in one and bank 1 in the other
+     - two facing macro columns over the full core height, bank 0 of the tables in one and bank 1 in the other
    * - Macro channel
      - between the columns: address and write-data registers, table-write decoder and its hold registers, bank and bypass multiplexers, read-data registers, and the hold buffers of the macro inputs
    * - East zone
      - static and lane multipliers with their bit-sliced product columns, the adder tree, and the output registers at the pins
-   * - North strip
-     - rows above the macro band that carry data from the west zone to the east zone
+   * - Gaps between macros
+     - no rows, only routing from the west zone to the channel and the east zone
    * - North-east corner
      - 20 by 20 um keep-out for the thermal and process monitor of the chain
 
-The west zone takes 0.15 of the width that the band leaves free (``DPD_WEST_SHARE`` in ``flow/config.mk``), which was set from the density maps of the first placements. The share of 0.29 that the cell areas gave left the west zone at 35% density against 55% in the east, because the basis terms pull their logic towards the lanes. In the floorplan of run 11, which run 14 keeps, the west zone has 14.4 um of rows beside the band and the east zone 81.4 um.
+The die is 7k sites by k rows and the core (7k − 38) sites by (k − 8) rows, from (1.026, 1.080) um, so the sizes below are given for a general k and for the die of k = 395.
+
+The west zone takes 0.15 of the width that the band leaves free (``DPD_WEST_SHARE`` in ``flow/config.mk``), which was set from the density maps of the first placements, but never less than 14.04 um of rows, the 14 um row rule rounded up to whole sites:
+
+::
+
+   free width      0.054 (7k - 38) - 2 x 16.72 - 18.108 - 2 x 2  =  0.378 k - 57.600     91.710 um at k = 395
+   west rows       max(0.15 x free width, 14.04)                                     14.040 um
+   west column     x = 17.088 (the west rows and the 2 um halo from 1.026, on the 48 nm grid)
+   east column     x = 51.936
+   east rows       from 70.656 to 0.378 k - 1.026                                    77.628 um
+
+0.15 of the free width reaches 14.04 um only from k = 400, so on this die the row rule sets the west zone and not the share. The share of 0.29 that the cell areas gave left the west zone at 35% density against 55% in the east in the first placements, because the basis terms pull their logic towards the lanes. Trial placements of this floorplan at k = 391 and 392 put the three zones within about 3 points of each other (west 56%, channel 57 to 59%, east 59 to 60%, with the netlist of release 1.2), which gives no reason to change the share.
 
 Macro columns
 ~~~~~~~~~~~~~
 
 Bank 0 of all tables sits in the west column, mirrored so that its pins face east. Bank 1 sits in the east column with its pins facing west. The two banks of a table are at the same height and face the same address, data and read-data registers across the channel. The static table sits at the top of each column, with the kernel pairs below it in pair order. The macros are only mirrored, not rotated, because their pins are on M4, which runs horizontally, and a rotated macro would present its pins along a horizontal edge.
 
-The macros of a column stand 0.96 um apart (``DPD_MACRO_GAP``, 20 M4 tracks). The lowest read-data pin lies 48 nm above the bottom edge of a macro, and with the macros abutted its access wire ran into the macro below and left spacing and short markers (``runs/04-macro-gap.rst``).
+How a column stands depends on the height of the core. ``flow/scripts/plan.tcl`` tries three placements in turn and takes the first that leaves no rows thinner than 14 um beside a macro:
 
-The channel between the columns keeps at least 14 um of rows, with a halo of 2 um on each macro side. Rows narrower than 14 um beside a macro get no tap cells, and the same minimum applies to the strip. Macro corners sit on a 48 nm grid, which puts the M4 pins on their tracks.
+#. Centred, if that leaves at least 14 um of rows above and below the column.
+#. On the south core edge, with the macros 0.96 um apart (``DPD_MACRO_GAP``, 20 M4 tracks), if that leaves at least 14 um of rows to the north.
+#. Over the full core height, flush with the south and north core edges, with the gaps between the macros widened equally on the 48 nm grid and no rows in them.
+
+With four macros a column the north strip of the second placement is
+
+::
+
+   north strip     0.27 (k - 8) + 1.080 - 1.104 - 89.28 - 2  =  0.27 k - 93.464
+
+which reaches 14 um only from k = 399 (14.266 um). The outline of release 1.2 (k = 406) used the second placement with a strip of 16.16 um. On this die the strip would be 13.186 um, so the columns stand over the full height. The 1.104 is the first point of the 48 nm grid above the core edge:
+
+::
+
+   top of column   T = the last point of the 48 nm grid at or below 0.27 (k - 8) + 1.080     105.552 um
+   gap             g = (T - 1.104 - 4 x 21.6) / 3, rounded down to 48 nm                      6.000 um
+   macro pitch     21.6 + g                                                                   27.600 um
+   macros at       y = 1.104, 28.704, 56.304 and 83.904 (static table)
+
+The lowest read-data pin lies 48 nm above the bottom edge of a macro, and with the macros abutted its access wire ran into the macro below and left spacing and short markers (``runs/04-macro-gap.rst``). The widened gaps leave far more room than the 0.96 um that this needs.
+
+The channel between the columns keeps at least 14 um of rows, with a halo of 2 um on each macro side. Rows narrower than 14 um beside a macro get no tap cells. Macro corners sit on a 48 nm grid, which puts the M4 pins on their tracks.
 
 ::
 
@@ -502,27 +553,19 @@ The channel between the columns keeps at least 14 um of rows, with a halo of 2 u
    rows in the channel   18.128 - 2 x 2           = 14.13 um, 14.04 um on the site grid
    macro band            2 x 16.72 + 18.128       = 51.57 um wide
 
-The band width does not depend on ``LANES``, so the 53% bound sets the outline, not the macros. In the routed layout of run 11 the channel rows (14.04 by 89.3 um, 1,254 um²) held 744 um² of cells, which made them 59% full, and 587 of its 1,858 hold buffers were among them. The channel of run 14 also holds 14 spare clusters and has not been measured in this way.
+The band width does not depend on ``LANES``, so the 53% bound sets the outline, not the macros. The macros block only M1 to M4. Data from the west zone reaches the channel and the east zone over the macros on M5 to M7 and through the gaps between the macros, which hold no rows.
 
-The macros block only M1 to M4. Data from the west reaches the east zone through the north strip and over the macros on M5 to M7.
+Macro ends
+~~~~~~~~~~
 
-Strip
-~~~~~
+Each end of a macro either faces a strip of at least 14 um of rows (``DPD_STRIP``) or no rows at all. ``flow/scripts/macros.tcl`` cuts every row under each column and its 2 um halo, from the bottom of the column to its top, before the tap cells and the power grid are made, in the same way as the rows under the keep-out. With the columns over the full height this takes out the rows in the widened gaps, which would otherwise be g − 4 um thick (2.0 um on this die). With the columns on the south edge it cuts what the tap cell step would cut round the macros anyway.
 
-A column holds one macro for the static table and one for each kernel pair. At ``LANES`` = 6 that is four macros a column. The floorplan script centres the columns vertically while that leaves at least 14 um of rows above and below them, and otherwise places them flush with the south core edge. In the frozen floorplan they rest on the south edge:
-
-::
-
-   column height          4 x 21.6 + 3 x 0.96             = 89.28 um
-   centred, each strip    (107.46 - 89.28) / 2 - 2        =  7.09 um, under 14 um
-   on the south edge      107.46 - 0.024 - 89.28 - 2      = 16.16 um of rows to the north
-
-The 0.024 um is the step from the core edge to the 48 nm grid. ``scripts/check_floorplan.tcl`` fails on any strip or channel with less than 14 um of rows. On the placed and the routed layout of run 14 it measures 16.16 um in the north strip and 14.04 um in the channel.
+``scripts/check_floorplan.tcl`` measures, for each end of each macro, the rows within the macro's width between that end and the next macro of the column or the core edge. Its item ``macro_ends`` fails on any such strip thinner than 14 um, so a single row left in a gap fails it. The item ``channel`` fails on less than 14 um of rows between the columns, and ``macros`` fails if the macros of a column stand closer than ``DPD_MACRO_GAP`` or at unequal gaps.
 
 Keep-out
 ~~~~~~~~
 
-The rows under the 20 by 20 um north-east corner are cut before the tap cells and the power grid are made, so that no followpin or via stack enters it. The rows stop two row heights short of the corner, because a rail that ends closer sits within the spacing of the M1 and M2 blockages, and the grid then leaves the cells beneath it without that rail. A placement blockage and routing blockages on M1 to M7 cover the corner. Only the M8 and M9 straps cross it. The corner runs from (133.468, 89.620) to (153.468, 109.620) um.
+The keep-out is the 20 by 20 um north-east corner of the die, from (0.378 k − 20, 0.27 k − 20) to (0.378 k, 0.27 k), which is (129.310, 86.650) to (149.310, 106.650) um. The rows under it are cut before the tap cells and the power grid are made, so that no followpin or via stack enters it. The rows stop two row heights short of the corner, because a rail that ends closer sits within the spacing of the M1 and M2 blockages, and the grid then leaves the cells beneath it without that rail. A placement blockage and routing blockages on M1 to M7 cover the corner. Only the M8 and M9 straps cross it.
 
 Pins
 ~~~~
@@ -536,23 +579,30 @@ Pins
      - Placement
    * - West
      - ``dpd_clk``, ``in_valid``, ``in_config``, ``in_frame``, ``in_i[15:0]``, ``in_q[15:0]`` (36 pins)
-     - on M4, bit order, ``dpd_clk`` at mid-height and the inputs packed round it at 1.2 um, so that the input registers stay beside their pins
+     - on M4, bit order, ``dpd_clk`` at mid-height (53.340 um) and the inputs packed round it at 1.2 um (``DPD_WEST_PIN_PITCH``), so that the input registers stay beside their pins
    * - East
      - ``out_valid``, ``out_i[15:0]``, ``out_q[15:0]`` (33 pins)
-     - on M4, bit order, spread at 2.64 um below the keep-out
+     - on M4, bit order, below the keep-out at the pitch p below
    * - South
      - ``rst_n``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]`` (34 pins)
-     - on M5, each ``scan_in[k]`` beside ``scan_out[k]`` in bit order, ``rst_n`` and ``scan_en`` in the middle, 2.88 um apart, clear of the macro band that rests on the edge
+     - on M5, each ``scan_in[k]`` beside ``scan_out[k]`` in bit order, ``rst_n`` and ``scan_en`` in the middle, spread evenly over the two stretches of the south edge that the band leaves (2.756 um apart)
    * - North
      - none
      -
 
-The supply pins are the M9 straps (section Power grid). The integration notes give the pin positions.
+The east pins keep 1 um above the core edge and 2 um below the keep-out. Their pitch is the largest multiple of the 48 nm M4 track that fits 32 steps into that span, and the row of pins is centred in it:
+
+::
+
+   span            (0.27 k - 20 - 2) - (1.080 + 1)  =  0.27 k - 24.08     82.570 um
+   pitch p         span / 32, rounded down to 48 nm                      2.544 um (53 tracks)
+
+The 2.64 um of release 1.2 needs a span of 84.48 um, which a die below k = 402 does not have. The south stretches run from 1 um inside the west core edge to the west column (15.062 um) and from the east column to 1 um inside the east core edge (78.628 um). The supply pins are the M9 straps (section Power grid). The integration notes give the pin positions.
 
 Bit-sliced placement
 ~~~~~~~~~~~~~~~~~~~~
 
-The slice script (``flow/scripts/slices.tcl``) places the product registers of the static multipliers and of each lane, and the registers of the adder tree, in bit-ordered columns, one column group for each lane, aligned to the east pins. The rest of the logic is placed around them. After routing, the slice check (``scripts/slice_check.tcl``) confirms that each of the 749 scripted registers sits within 2 um of its slot and in bit order. In the routed layout of run 14 the farthest is 0.000 um from its slot.
+The slice script (``flow/scripts/slices.tcl``) places the product registers of the static multipliers and of each lane, and the registers of the adder tree, in bit-ordered columns, one column group for each lane, aligned to the east pins. The rest of the logic is placed around them. After routing, the slice check (``scripts/slice_check.tcl``) confirms that each scripted register sits within 2 um of its slot and in bit order. In the routed layout of run 23 all 681 scripted registers (749 before the second freeze) are 0.000 um from their slots.
 
 Spare cells
 -----------
@@ -623,21 +673,21 @@ The count follows from the fixes that this design is most likely to need after i
      - each lane's term register in the east zone
      - about 6 gates a lane, spread over the six lanes
 
-The largest of these needs about 30 gates in one place. The four clusters round any point hold 52 gates and four flops, so such a fix can be made from spares within about 30 um of its registers, and a fix of a few gates from the nearest cluster alone. The grid below sets 81 clusters, which makes 1,134 spare cells and 162 tie cells. The spare check counts the spare gates and flops against the design's logic cells (taps, fillers, ties, macros and spares left out): 3.0% in the routed layout, against the minimum of 1.5%.
+The largest of these needs about 30 gates in one place. The four clusters round any point hold 52 gates and four flops, so such a fix can be made from spares within about 30 um of its registers, and a fix of a few gates from the nearest cluster alone. The grid below sets 62 clusters, which makes 868 spare cells and 124 tie cells. The spare check counts the spare gates and flops against the design's logic cells (taps, fillers, ties, macros and spares left out): 2.58% in the routed layout of release 1.3, against the minimum of 1.5%. Release 1.2 had 81 clusters on its larger die.
 
 Spread
 ~~~~~~
 
-The clusters stand on a regular grid over the core of 11 columns by 8 rows, 13.77 um by 13.43 um apart (``DPD_SPARE_PITCH`` of 15 um rounded down to a whole division of the core). A grid point that falls on a macro, in its 2 um halo or in the keep-out moves to the nearest row with 2 um of room on each side. The points of column 1 lie on the west macro column and move 8.3 um into the west zone. Those of columns 2 and 3 land in the channel, which so holds two columns of clusters. The points of column 4 lie on the east macro column. Below the north strip they would move 10 um east, to within 5 um of column 5, and are dropped, so only their two points in the north strip stay. The point in the keep-out is dropped too. That leaves 81 clusters: 14 in the west zone, 14 in the channel, 6 in the north strip above the macros and 47 in the east zone. None lies over a macro or in the keep-out.
+The clusters stand on a regular grid over the core of 10 columns by 7 rows, 14.726 um by 14.927 um apart (``DPD_SPARE_PITCH`` of 15 um rounded down to a whole division of the core). A grid point that falls on a macro, in its 2 um halo, in a cut gap between macros or in the keep-out moves to the nearest row with 2 um of room on each side, and a point that lands within a third of the pitch of another cluster is dropped. Because the columns stand over the full core height, no point stays above them. The points of column 1 lie in the west zone. Those of column 2 lie on the west macro column and would move beside column 1, so they are dropped. Column 3 lands in the channel, column 4 lies on the east macro column and moves 4.7 um west into the channel, which so holds two columns of clusters, and column 5 lies in the halo of the east column and moves into the east zone. The point in the keep-out is dropped too. That leaves 62 clusters: 7 in the west zone, 14 in the channel and 41 in the east zone. None lies over a macro, in a gap between macros or in the keep-out.
 
-Every register of the design lies within 15 um (Manhattan, cell centre to cluster centre) of a cluster, which ``DPD_SPARE_REACH`` holds. The farthest lies 13.43 um from its nearest cluster.
+Every register of the design lies within 15 um (Manhattan, cell centre to cluster centre) of a cluster, which ``DPD_SPARE_REACH`` holds. In the routed layout of release 1.3 the farthest lies 14.83 um from its nearest cluster, a product register of lane 4 in the east zone, against 13.43 um on the die of release 1.2.
 
 Spare flops and the clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Spare flops sit on the clock tree in the base layers. Their clock pin is on the ungated functional clock before the tree is built, so the tree builder balances them with the other flops and a metal change only rewires D and QN. Their D, SI and SE are tied low, so they are in no scan chain, and the scan check and the scan shift simulation name them and leave them out. The spare gates and the tie cells are ``dont_touch``, so that no repair step removes or resizes them. The flops are left free, because the tree builder stops on a ``dont_touch`` sink.
 
-The spare flops stay on the tree in release 1.2. Taking them off would save about 0.1 mW, their clock pins alone. A flop with its clock pin tied has no clock in the timer, so sign-off would have to accept 81 registers without one (not tried), and a later fix would have to hang its flop on a leaf in metal and time that leaf again.
+The spare flops stay on the tree. Taking them off would save about 0.1 mW, their clock pins alone. A flop with its clock pin tied has no clock in the timer, so sign-off would have to accept 62 registers without one (not tried), and a later fix would have to hang its flop on a leaf in metal and time that leaf again.
 
 A spare flop that must take a gated clock (a lane's or the configuration path's) needs its clock pin moved in metal onto a leaf net of that gate. The leaves of the tree drive 10 to 43 flops (27 at the median, run 14). One more flop adds its clock pin (about 0.6 fF) and up to 15 um of wire, which is small against a leaf's load, but the move must be timed at both corners, because it changes the arrival at that leaf.
 
@@ -646,9 +696,9 @@ What a metal-only fix can reach
 
 A fix in metal alone can change the next-state logic of existing registers with up to a few tens of gates near one place, and can add a register bit for each cluster within reach, on the ungated clock. ``make eco`` works such a fix out from an RTL patch and wires it onto the spares, as the next section describes.
 
-Spares are thin over the macro columns, where there are none, and in the north-east corner round the keep-out. The registers beside the macros are served from the west zone, the channel and the strips. A register added in metal is in no scan chain unless a chain is also rewired through it, so its logic is not covered by scan until then.
+Spares are thin over the macro columns, where there are none, and in the north-east corner round the keep-out. The registers beside the macros are served from the west zone and the channel. A register added in metal is in no scan chain unless a chain is also rewired through it, so its logic is not covered by scan until then.
 
-These changes need new base layers: a change of the macros or of their number, a new or moved pin, a new pipeline stage of a wide word (there are only 81 spare flops, about four within reach of any place), a change inside a multiplier or the adder tree that needs more than a few tens of gates, and a timing fix that needs larger cells than the spares offer.
+These changes need new base layers: a change of the macros or of their number, a new or moved pin, a new pipeline stage of a wide word (there are only 62 spare flops, about four within reach of any place), a change inside a multiplier or the adder tree that needs more than a few tens of gates, and a timing fix that needs larger cells than the spares offer.
 
 Metal-only ECO
 ~~~~~~~~~~~~~~
@@ -680,15 +730,17 @@ Cells take VDD and VSS from the M1 and M2 followpins of their rows. Straps run o
    * - M1, M2
      - followpins on every row, 18 nm wide
    * - M8
-     - straps 0.12 um wide, VDD and VSS 5.4 um apart, so each net repeats every 10.8 um, each strap centred between two rails
+     - straps 0.12 um wide, VDD and VSS 5.4 um apart, so each net repeats every 10.8 um, each strap centred between two rails, drawn over the rows of each zone
    * - M9
-     - straps 1.2 um wide and 1.5 um apart, each net repeating every 5.4 um, 28 straps for each net over the full height of the die, all of them pins
+     - straps 1.2 um wide and 1.5 um apart, each net repeating every 5.4 um, 27 straps for each net over the full height of the die, all of them pins
    * - Via stacks
      - from the M2 rails to M9 and from the M4 supply stripes of the macros to M9, two columns of cuts 0.114 um apart
 
 The M8 straps sit between rails, because a strap over a rail cuts the rails beneath it off from M9. Two columns of cuts keep each stack narrow, so that it takes few M3 to M7 tracks under the wide M9 straps. In the stacks over the macros, a full-width stack under a 1.2 um strap left M7 pads wider than the 0.64 um that M7 allows across its direction, and run 05 had 57 such markers. The M9 pitch of 5.4 um a net comes from the same run. At 10.8 um a row of the 14 um channel reached one stack of VSS near its east end, and the clock buffers at its west end dropped 3.18% (``runs/05-power-grid.rst``). At 5.4 um every rail meets a stack of its net within 2.7 um.
 
-Static IR drop is held to 3% of 0.63 V, 18.9 mV on each rail, at the SS corner. The current comes from the power of the sustained workload run. For each macro, sign-off counts the power that its Liberty view gives for the workload's activity and adds the 0.9 mW of the limits (``macro_mw``) on top. The eight macros then count 34.7 mW of the 60.7 mW, about 4.3 mW (6.9 mA at 0.63 V) each, and the drop is measured at that load. The analysis feeds each net over its 28 M9 straps along their whole length, because that is where the SoC grid lands on the block.
+With the macro columns over the full core height, the rows fall into three zones, and the grid builder draws the M8 straps over the rows of each zone only. The zones are joined inside the block by the M8 straps that pass through a gap between two macros, one of each net on this die, which the grid builder finds after it has first seen the zones cut off and has built the grid again. Whether a strap of each net falls into a gap depends on the die, so sign-off's ``grid`` check, which fails on a net in more than one piece, must pass on every new outline. The M9 straps cross the band as everywhere else, and the macros hang on the straps above them through their own stacks.
+
+Static IR drop is held to 3% of 0.63 V, 18.9 mV on each rail, at the SS corner. The current comes from the power of the sustained workload run. For each macro, sign-off counts the power that its Liberty view gives for the workload's activity and adds the 0.9 mW of the limits (``macro_mw``) on top. The eight macros then count 34.7 mW of the 56.5 mW, about 4.3 mW (6.9 mA at 0.63 V) each, and the drop is measured at that load. The analysis feeds each net over its 27 M9 straps along their whole length (81 pin shapes, as sign-off counts them), because that is where the SoC grid lands on the block.
 
 .. list-table::
    :header-rows: 1
@@ -699,15 +751,15 @@ Static IR drop is held to 3% of 0.63 V, 18.9 mV on each rail, at the SS corner. 
      - Budget
      - Worst point
    * - VDD
-     - 0.73% (4.60 mV)
+     - 0.70% (4.38 mV)
      - 3% (18.9 mV)
-     - at the SRAM of kernel pair 0, bank 0, in the west macro column, (25.8, 57.0) um
+     - at the SRAM of kernel pair 1, bank 0, in the west macro column, (25.4, 39.5) um
    * - VSS
-     - 1.03% (6.46 mV)
+     - 0.99% (6.25 mV)
      - 3% (18.9 mV)
-     - at a leaf clock buffer in the channel, (36.8, 70.7) um
+     - at a leaf clock buffer in the channel, (49.4, 24.8) um
 
-The figures come from the sign-off of run 14 (``runs/14-spares.rst``), with 60.7 mW on the workload at SS. The macro figures rest on the typical-only SRAM model, so the drop and the power are estimates. The drop is measured from the M9 pins of the block. In the SoC the drop of the SoC grid up to those pins adds to it, and the chip team must share the 3% between the two levels. With the block at 1.03% on VSS, the SoC grid may drop at most 1.97% (12.4 mV) at the block's pins.
+The figures come from the sign-off of run 23 (``runs/23-outline.rst``), with 56.5 mW on the workload at SS. The macro figures rest on the typical-only SRAM model, so the drop and the power are estimates. The drop is measured from the M9 pins of the block. In the SoC the drop of the SoC grid up to those pins adds to it, and the chip team must share the 3% between the two levels. With the block at 0.99% on VSS, the SoC grid may drop at most 2.01% (12.6 mV) at the block's pins.
 
 Timing budget
 -------------
@@ -807,7 +859,7 @@ Each lever was judged on the layout flow from the placement of run 14, at the cl
    * - Drop the 768 registers whose D is tied to a constant
      - 313 um² with their tie cells, about 0.85 mW
      - the comparison with the RTL pairs registers by name, so dropped registers would leave the logic behind them to random runs; an RTL change needs the constant bits of each compressor derived first
-     - left for a later release
+     - left in release 1.2; taken in release 1.3 at the source, in the RTL (section Constant and unused bits)
 
 Each chain keeps the flops and ports that the stitch after global placement gave it, and so its length of 394 to 396. Which two chains are the short and the long one follows the placement of the reset synchronizer, whose second stage joins the chain of its first: chains 6 and 7 in release 1.2, against 5 and 8 in release 1.1. From the scan input the chain goes to the nearest flop left, then through every other flop of that flop's leaf, nearest first, before it moves on, and the reset synchronizer keeps its second stage right behind its first. The macro clock buffer stands beside the nearest leaf buffer as before, but hangs on the net above that leaf whose arrival at the fast corner lands the macro clock closest to 50 ps before the registers' mean. 40 ps would meet the 50 ps hold and 8 ps uncertainty of a macro input against a clock to output of about 30 ps, with 10 ps of margin for the skew among the launching registers. In the layout of release 1.2 the registers' mean arrival at FF is 141.8 ps before routing, and the eight macro clocks are expected at 90.9 to 94.1 ps.
 
@@ -815,7 +867,9 @@ Threshold recovery moves every cell that is not in the clock tree, a spare or un
 
 Downsizing takes a cell one size down in the same flavour while its setup slack stays above 30 ps and its hold slack above ``HOLD_SLACK_MARGIN``, and keeps every net that it drives below 0.7 of its slew and capacitance limits (``DPD_RECOVERY_LOAD_SHARE``). The estimate after the tree reads slews low: in the first build of run 20 a net at 0.90 of its limit there ended at 1.01 at sign-off. The clock tree, the spares, the port and ``scan_en`` buffers and the hold buffers keep their size.
 
-The area target is missed: 6,125 um² against 6,050 (run 20). Against run 14 the area fell by 181 um². The hold buffers gave 124 um² at the global route, downsizing 24 um², and the clock tree and the placement 61 um², while the repairs with the new chains took 27 um² back (trials A, G20, D1 and B1 of run 19). What remains is nearly all fixed by the netlist: 2,306 um² of scan flops, 3,411 um² of logic and 155 um² of spares. The 768 registers with a tied D are what stands between the layout and the target, and they are kept on purpose (last row of the table). Dropping them would also take 1.9 points off the 53.2% at which the fixed outline starts, outside the half point that the floorplan check allows around 53%. Synthesis without the rule that keeps every register gave 5,362 registers and 7,567 um² of cells and macros against 8,017 um², which would take the start down by about 3 points.
+The area target is missed: 6,125 um² against 6,050 (run 20). Against run 14 the area fell by 181 um². The hold buffers gave 124 um² at the global route, downsizing 24 um², and the clock tree and the placement 61 um², while the repairs with the new chains took 27 um² back (trials A, G20, D1 and B1 of run 19). What remains is nearly all fixed by the netlist: 2,306 um² of scan flops, 3,411 um² of logic and 155 um² of spares. The 768 registers with a tied D are what stands between the layout and the target, and release 1.2 keeps them on purpose (last row of the table). Dropping them would also take 1.9 points off the 53.2% at which the fixed outline starts, outside the half point that the floorplan check allows around 53%. Synthesis without the rule that keeps every register gave 5,362 registers and 7,567 um² of cells and macros against 8,017 um², which would take the start down by about 3 points.
+
+Release 1.3 takes those registers out of the RTL (second freeze, section RTL freeze) and derives a smaller outline from the smaller netlist, so the start stays at 53%. On that outline the routed layout of run 23 has 5,549 um² of cells, within the bound of 6,050 um², and takes 56.50 mW on the workload at SS (``runs/23-outline.rst``).
 
 Size
 ----
@@ -833,38 +887,38 @@ The plan estimated the cell count of each unit at ``LANES`` = 4. The table sets 
    * - Magnitude
      - ``u_magnitude``
      - 4,000
-     - 2,465
+     - 2,239
    * - Basis
      - ``u_basis``
      - 5,000
-     - 5,219
+     - 4,666
    * - Static path
      - ``u_static``
      - 8,500
-     - 8,038
+     - 7,448
    * - Lanes
      - ``gen_lane[*].u_lane``
      - 9,500 (four)
-     - 13,872 (six of 2,312)
+     - 13,068 (six of 2,178)
    * - Tables, configuration, alignment, output
      - ``u_tables`` (eight macros included), ``u_config``, ``u_select``, ``u_output``, ``u_reset_sync``, top level
      - 6,000
-     - 4,050
+     - 3,948
    * - Total
      -
      - 33,000
-     - 33,644
+     - 31,369
 
-The frozen netlist has 6,320 registers and 8,017 um² of cells and macros. Its cells are 34.8% LVT, 57.9% RVT and 7.3% SLVT. Sign-off counts 33,606 cells with buffers and ties left out. The count fell from 34,218 when the basis unit stopped keeping its own copy of x(n) and took the registers of the top instead, which removed 372 flops with the same results.
+The frozen netlist has 5,358 registers and 7,587 um² of cells and macros by their Liberty areas. Its cells are 34.6% LVT, 56.8% RVT and 8.6% SLVT. The netlist of the first freeze had 33,644 cells, 6,320 registers and 8,017 um², and the difference is the registers that served no function (section RTL freeze). Before that, the count had fallen from 34,218 when the basis unit stopped keeping its own copy of x(n) and took the registers of the top instead, which removed 372 flops with the same results.
 
 The macros add 2,889 um². The floorplan above is derived from these figures.
 
-The design measures about 33,600 cells with ``LANES`` = 6, and that is the corrected planned size. The locked limits keep the specification's estimate of 48,000 cells as the planned size, and sign-off allows 1.5 times it (72,000).
+The design measures about 31,400 cells with ``LANES`` = 6, and that is the corrected planned size. The locked limits keep the specification's estimate of 48,000 cells as the planned size, and sign-off allows 1.5 times it (72,000).
 
 LANES
 -----
 
-``LANES`` is set within 2 to 6 to the value whose cell count is nearest the specification's estimate of 48,000 cells. The first synthesis gave 28,895 cells at ``LANES`` = 4 and 34,218 at 6 (``runs/01-first-synthesis.rst``). A lane costs about 2,300 cells, so even the largest accepted value stays below the estimate, and ``LANES`` was set to 6. The frozen design has about 33,600 cells. ASAP7 maps the multipliers to fewer cells than the plan assumed, and no logic was added to reach a size. Throughput stays at one sample a cycle and the latency stays at 19 cycles for all values.
+``LANES`` is set within 2 to 6 to the value whose cell count is nearest the specification's estimate of 48,000 cells. The first synthesis gave 28,895 cells at ``LANES`` = 4 and 34,218 at 6 (``runs/01-first-synthesis.rst``). A lane costs about 2,300 cells, so even the largest accepted value stays below the estimate, and ``LANES`` was set to 6. The frozen design has about 31,400 cells. ASAP7 maps the multipliers to fewer cells than the plan assumed, and no logic was added to reach a size. The second freeze took about 2,300 cells out, which leaves the choice unchanged. Throughput stays at one sample a cycle and the latency stays at 19 cycles for all values.
 
 .. list-table::
    :header-rows: 1
@@ -907,7 +961,7 @@ LANES
      - 89.28
      - 7
 
-The column heights include the 0.96 um between macros. These change together with ``LANES``:
+The column heights include the 0.96 um between macros of a column that stands on the south core edge. A column over the full core height spreads its macros further apart (section Macro columns). These change together with ``LANES``:
 
 * the number of kernel pairs, ceil(``LANES``/2), and with it the macro count and the column height
 * the placement of the columns and the outline
@@ -920,27 +974,38 @@ The select packet keeps its format, and the fields of lanes that the block does 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``f07e236``, the commit that ``git log -1 --format=%h -- rtl/`` gives. The freeze fixed the outline at the die of the routed layout of that commit, 152.851 by 109.753 um. That die was 1.393:1, and it was replaced by the outline of section Outline, which the locked limits now hold, with the RTL unchanged:
+The RTL is frozen at commit ``bf986dc``, the commit that ``git log -1 --format=%h -- rtl/`` gives. This is the second freeze. The first, at commit ``f07e236``, held for releases 1.0 to 1.2. The record of run 19 then showed that 958 registers of that netlist served no function: 768 with a tied D, 91 constant behind them, 64 that no output observes and 35 equal to another register. That record is the reason for the change. The RTL now leaves those bits out (section Constant and unused bits, ``runs/22-register-cleanup.rst``). The function, the bit-exact results, the latency of 19, the throughput, the ports, the clocking, scan and reset did not change, and neither did the model, the bench or its cases. ``LANES`` stays at 6, which is still the value within 2 to 6 nearest the estimate of 48,000 cells.
+
+The outline follows the netlist, so it was derived anew from the new synthesis (section Outline):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 24 24 24
 
    * - Figure
-     - At the freeze
-     - Now (run 14)
+     - First freeze
+     - Releases 1.0 to 1.2
+     - Second freeze (release 1.3)
    * - Die width
      - 152.851 um
      - 153.468 um
+     - 149.310 um
    * - Die height
      - 109.753 um
      - 109.620 um
+     - 106.650 um
    * - Die area
      - 16,775.9 um²
      - 16,823.2 um²
+     - 15,923.9 um²
    * - Width to height
      - 1.393
      - 1.400
+     - 1.400
+   * - Sites by rows
+     - 
+     - 2,842 by 406
+     - 2,765 by 395
 
 A later change to ``rtl/`` needs a reason from a report, a review or a failing test. You must record that reason in the commit message and in the record of the run that follows the change in ``runs/``.
 
