@@ -266,6 +266,6 @@ signoff: all
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(signoff_failed)
 	signoff run signoff/dpd.toml --out $(BUILD)/signoff/full || touch $(signoff_failed)
-	$(MAKE) --no-print-directory -k checks register-check stage-slack power-breakdown routed-floorplan reset-check scan-check views \
+	$(MAKE) --no-print-directory -k checks register-check stage-slack power-breakdown routed-floorplan reset-check scan-check views eco \
 		|| touch $(signoff_failed)
 	@if [ -f $(signoff_failed) ]; then echo "signoff: failed, see above"; exit 1; fi
