@@ -1,7 +1,7 @@
 Albula-DPD design review
 ========================
 
-Before any design work, the plan was reviewed against the requirements alone. The review worked concrete cases through it, one kind of failure at a time (ordinary operation, limits and mode changes, budgets), and kept only the faults that a case could show. The plan was fixed for every finding. A second review found R2-1 and R2-2, and the plan and the specification were fixed for both as well.
+Before any design work, the plan was reviewed against the requirements alone. The review worked concrete cases through it, one kind of failure at a time (ordinary operation, limits and mode changes, budgets), and kept only the faults that a case could show. The plan was fixed for every finding. A second review found R2-1 and R2-2, and the plan and the specification were fixed for both as well. A third review took the sections that the second RTL freeze changed (constant and unused bits, the outline and floorplan, the spare cells, the power grid, the size, ``LANES`` and the freeze), with the requirements alone, and found R3-1 to R3-23. The plan was fixed for each, or the row gives the reason for none.
 
 The runs named in the last column are cases of the testbench (``tb/dpd_tb.sv``, with its inputs in ``tests/cases/``), listed as bench runs in ``design.json``. Sign-off repeats every case on the synthesized and the routed netlist, from three random starts and from all ones, which gives the gate-level runs that some rows name.
 
@@ -84,3 +84,118 @@ The runs named in the last column are cases of the testbench (``tb/dpd_tb.sv``, 
      - high
      - When the first sample of a new bank passes the select stage, the selects of its bank are copied into the other bank. The specification states this in its section on banks, the swap and bypass.
      - ``selects_kept``
+   * - R3-1 Merged registers miscounted
+     - The plan said three registers were merged but listed four, and used AI without defining it.
+     - low
+     - Four merges of 35 bits in all, each with its bit count, and AI defined.
+     - ``scripts/register_check.py`` on the netlist of release 1.2 (35 equal registers) and on that of the freeze (none), run 22
+   * - R3-2 Keep-out area in the core
+     - The keep-out was counted as 400 um² of the core, but only 359 um² of it lies inside the core, and the direction of the row setback was not given.
+     - low
+     - The plan gives the 359 um², the rows cut two row heights to the south and west (about 380 um²) and the 54.1% of the remaining core.
+     - ``macros: 73 rows cut under the keep-out`` in the floorplan log, run 23
+   * - R3-3 Which utilization the check holds
+     - A netlist that sizes the core at exactly 53.0% with 0.5 points of taps would stand at 53.5%, the edge of the check, if the check counted taps.
+     - low
+     - The plan states that the check counts cells and macros over the whole core, taps, fillers and keep-out left out, and that the smallest k keeps the start between 53% and the next smaller die's figure.
+     - ``scripts/utilization.tcl``, 52.7% at the floorplan of run 23
+   * - R3-4 Sizing history not reproducible
+     - The sentence on sizing release 1.2 from Liberty areas could not be reproduced from the figures given.
+     - note
+     - Sentence dropped. The core is sized from the LEF outlines.
+     - the sizing of run 23 (8,115 um², k = 395)
+   * - R3-5 Free width and west share
+     - The free-width formula used 18.108 um where the columns stand 18.128 um apart, and trials at k = 391 and 392, where the share has no effect, were cited for the share.
+     - low
+     - The plan says that the script works out the free width before the snap, that the share acts only from k = 400, and what the trials do show.
+     - ``flow/scripts/plan.tcl``; floorplan log of run 23 (east column at 51.936 um)
+   * - R3-6 East pitch threshold
+     - A pitch of 2.64 um needs a span of 84.48 um, which k = 402 (84.46 um) does not have.
+     - low
+     - Threshold corrected to k = 403.
+     - arithmetic in the plan, section Pins
+   * - R3-7 Track of the clock pin
+     - ``dpd_clk`` at 53.340 um is not on a 48 nm grid from the origin, and the plan did not give the track offset.
+     - low
+     - The plan gives the M4 and M5 tracks (0.012 + n x 0.048 um) and places the clock on the track nearest mid-height.
+     - pin positions in the routed DEF of run 23
+   * - R3-8 Pin order and south spacing
+     - The order of the west and south pins could not be derived, and 34 pins cannot sit at one pitch of 2.756 um over two stretches.
+     - low
+     - The plan gives every edge's order and range, the 5 and 29 pins of the two south stretches and their spacing of 2.736 to 2.784 um, each on a track.
+     - pin positions in the routed DEF of run 23; ``scripts/check_floorplan.tcl`` (pins item)
+   * - R3-9 Spare grid column 5
+     - Column 5 of the spare grid lies on the east macro column, not in its halo.
+     - low
+     - Text corrected. The count of 62 clusters is unchanged.
+     - ``scripts/spare_check.tcl``, 62 clusters, run 23
+   * - R3-10 Spare count against the rehearsal
+     - The rehearsal of the output fix took 38 spares from 11 clusters, more than the 30 gates in four clusters that the count assumes.
+     - low
+     - The plan gives the rehearsal's figures and their cause, the search from the nearest existing nets.
+     - ``make eco`` on the layout of run 23 (``runs/23-outline.rst``)
+   * - R3-11 Denominator of the spare share
+     - 2.58% could be read as 868 spares over the 33,644 cells of the first freeze.
+     - note
+     - The plan names the 33,594 logic cells of the routed layout of run 23.
+     - ``scripts/spare_check.tcl``, run 23
+   * - R3-12 Clock power of the spare flops
+     - 62 clock pins of 0.6 fF draw 0.018 mW, not the 0.1 mW given.
+     - low
+     - The plan gives the spare flops' clock power from sign-off's power run on the layout of run 23.
+     - sign-off ``power``, ``build/signoff/full/power/instances.tsv``
+   * - R3-13 New registers and ``make eco``
+     - One section said that ``make eco`` works out a fix with a new register, another that such a change stops it, and a third that it is wired by hand.
+     - low
+     - The plan states that a change needing a new register is outside ``make eco`` until the scripts place a spare flop, and that such a flop would be in no scan chain.
+     - ``scripts/eco_logic.py`` stops on a new register; listed open in the README
+   * - R3-14 ``make signoff`` without the ECO
+     - The requirements have ``make signoff`` rebuild every level with its ECOs, but it did not run ``make eco``.
+     - high
+     - ``make signoff`` now runs ``make eco`` after the release's checks. The ECO's configuration includes the locked limits and the block's goals.
+     - ``Makefile`` target ``signoff``; ``make eco`` on the layout of run 23
+   * - R3-15 M8 straps over the keep-out
+     - The plan said that M8 is drawn over the rows of each zone, and the keep-out has no rows, so no M8 strap would cross it.
+     - high
+     - The layout already runs the east zone's M8 straps over the keep-out to the core edge, and the plan now says so. The zones are joined by straps in the gaps between macros, which cover every strap offset on this die.
+     - routed DEF of run 23 (M8 from 70.7 to 146.7 um at y = 89.2 to 105.4 um); sign-off ``grid``, run 23
+   * - R3-16 M9 pin shapes
+     - 81 pin shapes did not match 27 straps a net.
+     - low
+     - The plan says that each strap is written as three shapes, the strap and one at each die edge.
+     - PINS section of the routed DEF of run 23 (81 M9 shapes a net)
+   * - R3-17 IR budget not shared
+     - The block was held to the whole 3% and the SoC given what was left, where the requirements share the limit between the levels.
+     - high
+     - A fixed split of 1.5% a rail for the block and 1.5% for the SoC grid, in the plan. The block meets its share. No own check holds the 1.5%.
+     - sign-off ``ir``, run 23 (0.70% and 0.99%)
+   * - R3-18 SRAM power assumption
+     - Each macro is counted at about 4.3 mW, not at the 0.9 mW that the requirements assume.
+     - low
+     - None in the count, which is sign-off's: it adds the 0.9 mW to each macro's Liberty power, the more cautious reading. The plan gives the figure at 0.9 mW a macro (about 29.0 mW).
+     - sign-off ``power``, run 23
+   * - R3-19 Four registers unaccounted
+     - 6,320 − 5,358 = 962 registers, where 958 were accounted for.
+     - low
+     - The plan names the other 4: three bits zero by the range of the inputs and one that follows from them.
+     - ``tests/formal/constant_bits.ys`` (``make formal``); ``runs/22-register-cleanup.rst``
+   * - R3-20 Cost of a lane
+     - The cited synthesis gives 2,661 cells a lane, not about 2,300.
+     - low
+     - Figures corrected (2,661 in the first synthesis, 2,178 at the second freeze).
+     - ``runs/01-first-synthesis.rst``; ``build/synth/modules.txt``
+   * - R3-21 Outline of the first freeze
+     - The outline changed between the first freeze and release 1.0 under the same RTL, at a ratio of 1.393, with no reason given.
+     - low
+     - The plan gives the reason (laid on whole sites and rows at 1.400) and that the new die takes the place of that outline.
+     - ``signoff/dpd.block.toml`` die goals, sign-off ``goals``, run 23
+   * - R3-22 Naming the freeze
+     - The freeze was named by a command whose answer changes with the next RTL commit, and the chain length changed while scan was said not to.
+     - note
+     - The plan names the commit and says what a different answer of the command means. The repository keeps no tags. The chain length is given.
+     - ``scripts/check_floorplan.tcl`` and ``scripts/scan_shift.py`` (chains of 334 to 335), run 23
+   * - R3-23 Thin rows and flush columns
+     - The tap rule for thin rows had no case left to apply to, and the columns stand 0.024 and 0.066 um inside the core edges, not flush.
+     - note
+     - The plan says that no rows under 14 um are left and that the columns take the first and last points of the 48 nm grid inside the core.
+     - ``scripts/check_floorplan.tcl`` item ``macro_ends``

@@ -222,7 +222,7 @@ The bits are derived at elaboration, from each unit's description of its rows, b
 
 Three bits are zero for every input although the rule above cannot show it, because it follows from how the input bits depend on each other, not from any one of them: bit 4 of row 1 after the first compressor of the sum of squares, and the top bit of each carry row of frac·x. The RTL lists them, and ``tests/formal/constant_bits.ys`` proves them by SAT on the unit alone (``make formal``, in CI). The slope product leaves out its low 8 bits, because the output sum has no other term below bit 8, so those bits never carry into the rounded result.
 
-Three registers that equalled another were merged in the RTL. The low half of the table write word is the sample register of stage 11, which loads the same configuration word on the same edge. AI is registered with 17 bits and sign-extended after the register. The low bit of I − Q equals that of I + Q, so the difference keeps only its upper 16 bits. The last +1 bit of I·Q moved from the sign-extension row into its free row 8, because in the constant row it passed the tree unchanged and its register equalled the sign bit of the top's x register at stage 8.
+Four registers that equalled another were merged in the RTL, 35 bits in all. The low half of the table write word (32 bits) is the sample register of stage 11, which loads the same configuration word on the same edge. AI, the in-phase sum (I + Q)(I − Q) of the basis unit, is registered with 17 bits and sign-extended after the register, which takes out its duplicate sign bit. The low bit of I − Q equals that of I + Q, so the difference keeps only its upper 16 bits (one bit). The last +1 bit of I·Q moved from the sign-extension row into its free row 8, because in the constant row it passed the tree unchanged and its register equalled the sign bit of the top's x register at stage 8 (one bit).
 
 ``scripts/register_check.py`` holds the synthesized netlist to this in CI. It propagates constants through the cells' Liberty functions and through registers, traces which registers an output, a macro or a clock gate can observe, and splits the registers into classes of equal ones by the structure of each D cone until no class splits. Every count must be zero, and a register kept equal to another on purpose would need a line with its reason in the list that ``--allowed`` reads. No such register is kept. On the netlist of release 1.2 it gives ``FAIL register_check: 859 constant registers (768 with a constant D), 64 registers that no output observes, 35 registers equal to another without a listed reason``, which is the 958 registers that synthesis without the keep rule removed (run 19).
 
@@ -458,7 +458,7 @@ The outline is a rectangle of 1.4 to 1, measured on the die, which is the outlin
 
    core area = (cell area + macros x 361.2 um^2) / 0.53
 
-One ``fakeram7_128x64`` is 16.72 by 21.6 um (361.2 um²). The cell area is the area that the cells take in the rows, from their LEF outlines, with each flop counted as the scan flop that replaces it after the floorplan. The scan flop is 1.35 by 0.27 um against 1.08 by 0.27 um for the plain flop, so each flop grows by 0.073 um² in the swap. Synthesis reports Liberty areas, which for this netlist are 2.9% below the LEF outlines (4,697 against 4,835 um²). Up to release 1.2 the plan sized the core from the Liberty figure, and the floorplan then measured 53.2%. With the netlist of the freeze at ``LANES`` = 6 (4,835 um² of cells by their outlines, 5,358 flops and eight macros) the core must hold the following:
+One ``fakeram7_128x64`` is 16.72 by 21.6 um (361.2 um²). The cell area is the area that the cells take in the rows, from their LEF outlines, with each flop counted as the scan flop that replaces it after the floorplan. The scan flop is 1.35 by 0.27 um against 1.08 by 0.27 um for the plain flop, so each flop grows by 0.073 um² in the swap. Synthesis reports Liberty areas, which for this netlist are 2.9% below the LEF outlines (4,697 against 4,835 um²), so the core is sized from the outlines. With the netlist of the freeze at ``LANES`` = 6 (4,835 um² of cells by their outlines, 5,358 flops and eight macros) the core must hold the following:
 
 ::
 
@@ -475,11 +475,11 @@ The die and the core are both laid on the placement grid, whose site is 0.054 um
              core 2,727 sites x 387 rows  = 147.258 x 104.490 um = 15,387 um^2, ratio 1.409
    sizing utilization                     8,115 / 15,387 = 52.7%
 
-Because the die is a whole number of sites and rows, copies of the block placed at any multiple of its size stay on the SoC's placement grid. ``flow/config.mk`` gives the die and the core directly (``DIE_AREA``, ``CORE_AREA``), and ``signoff/dpd.block.toml`` holds the die's width and height as goals. ``scripts/utilization.tcl`` measures the start at the floorplan, after placement and in the routed layout, fillers left out, and the floorplan check holds the start within half a point of 53%. The tap cells add 0.5 points.
+Because the die is a whole number of sites and rows, copies of the block placed at any multiple of its size stay on the SoC's placement grid. ``flow/config.mk`` gives the die and the core directly (``DIE_AREA``, ``CORE_AREA``), and ``signoff/dpd.block.toml`` holds the die's width and height as goals. ``scripts/utilization.tcl`` measures the start at the floorplan, after placement and in the routed layout, as the cells and macros over the whole core area, with taps, fillers and the keep-out left out, as in the sizing above. It holds the start at the floorplan within half a point of 53%. Because k is the smallest that reaches 53%, the start always lies between 53% and the figure of the next smaller die, 52.7% here. The tap cells add 0.5 points, which the check reports apart.
 
 The outline of release 1.2, 153.468 by 109.620 um (2,842 sites by 406 rows), came from the netlist of the first freeze, whose 768 constant registers and their tie cells this netlist no longer has (section RTL freeze). The locked limits still hold that outline's area, 16,650 to 16,900 um², and ``signoff/pending`` lists the die-area goal until they are restated to this outline.
 
-The 20 by 20 um keep-out takes 400 um² of the core, which raises the density of the remaining area at the floorplan to 54.1%.
+The 20 by 20 um keep-out lies 18.974 by 18.920 um inside the core (359 um²). Its rows are cut two row heights further to the south and west (section Keep-out), which takes about 380 um² of rows and raises the density of the remaining core at the floorplan to 54.1%.
 
 Regions
 ~~~~~~~
@@ -505,7 +505,7 @@ Regions
 
 The die is 7k sites by k rows and the core (7k − 38) sites by (k − 8) rows, from (1.026, 1.080) um, so the sizes below are given for a general k and for the die of k = 395.
 
-The west zone takes 0.15 of the width that the band leaves free (``DPD_WEST_SHARE`` in ``flow/config.mk``), which was set from the density maps of the first placements, but never less than 14.04 um of rows, the 14 um row rule rounded up to whole sites:
+The west zone takes 0.15 of the width that the band leaves free (``DPD_WEST_SHARE`` in ``flow/config.mk``), which was set from the density maps of the first placements, but never less than 14.04 um of rows, the 14 um row rule rounded up to whole sites. ``flow/scripts/plan.tcl`` works out the free width with the gap between the columns before it is snapped (18.108 um), and snaps the east column to the 48 nm grid after:
 
 ::
 
@@ -515,7 +515,7 @@ The west zone takes 0.15 of the width that the band leaves free (``DPD_WEST_SHAR
    east column     x = 51.936
    east rows       from 70.656 to 0.378 k - 1.026                                    77.628 um
 
-0.15 of the free width reaches 14.04 um only from k = 400, so on this die the row rule sets the west zone and not the share. The share of 0.29 that the cell areas gave left the west zone at 35% density against 55% in the east in the first placements, because the basis terms pull their logic towards the lanes. Trial placements of this floorplan at k = 391 and 392 put the three zones within about 3 points of each other (west 56%, channel 57 to 59%, east 59 to 60%, with the netlist of release 1.2), which gives no reason to change the share.
+0.15 of the free width reaches 14.04 um only from k = 400, so on this die the row rule sets the west zone and the share has no effect. It acts on larger dies, as on the outline of release 1.2. The share of 0.29 that the cell areas gave there left the west zone at 35% density against 55% in the east in the first placements, because the basis terms pull their logic towards the lanes. Trial placements of this floorplan at k = 391 and 392, with the west zone at the row rule, put the three zones within about 3 points of each other (west 56%, channel 57 to 59%, east 59 to 60%, with the netlist of release 1.2), so the row rule alone leaves no zone crowded on this die.
 
 Macro columns
 ~~~~~~~~~~~~~
@@ -526,7 +526,7 @@ How a column stands depends on the height of the core. ``flow/scripts/plan.tcl``
 
 #. Centred, if that leaves at least 14 um of rows above and below the column.
 #. On the south core edge, with the macros 0.96 um apart (``DPD_MACRO_GAP``, 20 M4 tracks), if that leaves at least 14 um of rows to the north.
-#. Over the full core height, flush with the south and north core edges, with the gaps between the macros widened equally on the 48 nm grid and no rows in them.
+#. Over the full core height, from the first to the last point of the 48 nm grid inside the core, with the gaps between the macros widened equally on that grid and no rows in them.
 
 With four macros a column the north strip of the second placement is
 
@@ -545,7 +545,7 @@ which reaches 14 um only from k = 399 (14.266 um). The outline of release 1.2 (k
 
 The lowest read-data pin lies 48 nm above the bottom edge of a macro, and with the macros abutted its access wire ran into the macro below and left spacing and short markers (``runs/04-macro-gap.rst``). The widened gaps leave far more room than the 0.96 um that this needs.
 
-The channel between the columns keeps at least 14 um of rows, with a halo of 2 um on each macro side. Rows narrower than 14 um beside a macro get no tap cells. Macro corners sit on a 48 nm grid, which puts the M4 pins on their tracks.
+The channel between the columns keeps at least 14 um of rows, with a halo of 2 um on each macro side. Rows narrower than 14 um beside a macro would get no tap cells, so the floorplan leaves none (section Macro ends). Macro corners sit on a 48 nm grid, which puts the M4 pins on their tracks.
 
 ::
 
@@ -565,7 +565,7 @@ Each end of a macro either faces a strip of at least 14 um of rows (``DPD_STRIP`
 Keep-out
 ~~~~~~~~
 
-The keep-out is the 20 by 20 um north-east corner of the die, from (0.378 k − 20, 0.27 k − 20) to (0.378 k, 0.27 k), which is (129.310, 86.650) to (149.310, 106.650) um. The rows under it are cut before the tap cells and the power grid are made, so that no followpin or via stack enters it. The rows stop two row heights short of the corner, because a rail that ends closer sits within the spacing of the M1 and M2 blockages, and the grid then leaves the cells beneath it without that rail. A placement blockage and routing blockages on M1 to M7 cover the corner. Only the M8 and M9 straps cross it.
+The keep-out is the 20 by 20 um north-east corner of the die, from (0.378 k − 20, 0.27 k − 20) to (0.378 k, 0.27 k), which is (129.310, 86.650) to (149.310, 106.650) um. The rows under it are cut before the tap cells and the power grid are made, so that no followpin or via stack enters it. The rows are cut from two row heights (0.54 um) west and south of the corner, because a rail that ends closer sits within the spacing of the M1 and M2 blockages, and the grid then leaves the cells beneath it without that rail. A placement blockage and routing blockages on M1 to M7 cover the corner. Only the M8 and M9 straps cross it.
 
 Pins
 ~~~~
@@ -579,25 +579,25 @@ Pins
      - Placement
    * - West
      - ``dpd_clk``, ``in_valid``, ``in_config``, ``in_frame``, ``in_i[15:0]``, ``in_q[15:0]`` (36 pins)
-     - on M4, bit order, ``dpd_clk`` at mid-height (53.340 um) and the inputs packed round it at 1.2 um (``DPD_WEST_PIN_PITCH``), so that the input registers stay beside their pins
+     - on M4, from south to north ``in_config``, ``in_frame``, ``in_i[0]`` to ``in_i[15]``, ``dpd_clk``, ``in_q[0]`` to ``in_q[15]``, ``in_valid``, 1.2 um apart (``DPD_WEST_PIN_PITCH``) from 31.740 to 73.740 um, with ``dpd_clk`` at mid-height (53.340 um), so that the input registers stay beside their pins
    * - East
      - ``out_valid``, ``out_i[15:0]``, ``out_q[15:0]`` (33 pins)
-     - on M4, bit order, below the keep-out at the pitch p below
+     - on M4, from south to north ``out_i[0]`` to ``out_i[15]``, ``out_q[0]`` to ``out_q[15]``, ``out_valid``, from 2.652 to 84.060 um, below the keep-out at the pitch p below
    * - South
      - ``rst_n``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]`` (34 pins)
-     - on M5, each ``scan_in[k]`` beside ``scan_out[k]`` in bit order, ``rst_n`` and ``scan_en`` in the middle, spread evenly over the two stretches of the south edge that the band leaves (2.756 um apart)
+     - on M5, from west to east ``scan_in[0]``, ``scan_out[0]`` to ``scan_in[7]``, ``scan_out[7]``, then ``rst_n``, ``scan_en``, then ``scan_in[8]``, ``scan_out[8]`` to ``scan_out[15]``, spread evenly along the two stretches of the south edge that the band leaves, taken as one length (2.756 um apart on average)
    * - North
      - none
      -
 
-The east pins keep 1 um above the core edge and 2 um below the keep-out. Their pitch is the largest multiple of the 48 nm M4 track that fits 32 steps into that span, and the row of pins is centred in it:
+Every pin sits on a track of its layer. The M4 and M5 tracks are 48 nm apart from an offset of 12 nm (y = 0.012 + n x 0.048 um on M4, x likewise on M5), which also puts ``dpd_clk`` at 53.340 um, the track nearest mid-height (53.325 um). The macro corners on the 48 nm grid put the macros' M4 pins on the same tracks. The east pins keep 1 um above the core edge and 2 um below the keep-out. Their pitch is the largest multiple of the M4 track that fits 32 steps into that span, and the row of pins is centred in it and snapped to a track:
 
 ::
 
    span            (0.27 k - 20 - 2) - (1.080 + 1)  =  0.27 k - 24.08     82.570 um
    pitch p         span / 32, rounded down to 48 nm                      2.544 um (53 tracks)
 
-The 2.64 um of release 1.2 needs a span of 84.48 um, which a die below k = 402 does not have. The south stretches run from 1 um inside the west core edge to the west column (15.062 um) and from the east column to 1 um inside the east core edge (78.628 um). The supply pins are the M9 straps (section Power grid). The integration notes give the pin positions.
+The 2.64 um of release 1.2 needs a span of 84.48 um, which a die below k = 403 does not have. The south stretches run from 1 um inside the west core edge to the west column (15.062 um) and from the east column to 1 um inside the east core edge (78.628 um). The 34 south pins are spread over the 93.690 um of both stretches at 2.756 um, each snapped to its nearest M5 track, so 5 pins fall in the west stretch and 29 in the east one, and neighbours within a stretch stand 2.736 to 2.784 um apart. The supply pins are the M9 straps (section Power grid). The integration notes give the pin positions.
 
 Bit-sliced placement
 ~~~~~~~~~~~~~~~~~~~~
@@ -673,12 +673,12 @@ The count follows from the fixes that this design is most likely to need after i
      - each lane's term register in the east zone
      - about 6 gates a lane, spread over the six lanes
 
-The largest of these needs about 30 gates in one place. The four clusters round any point hold 52 gates and four flops, so such a fix can be made from spares within about 30 um of its registers, and a fix of a few gates from the nearest cluster alone. The grid below sets 62 clusters, which makes 868 spare cells and 124 tie cells. The spare check counts the spare gates and flops against the design's logic cells (taps, fillers, ties, macros and spares left out): 2.58% in the routed layout of release 1.3, against the minimum of 1.5%. Release 1.2 had 81 clusters on its larger die.
+The largest of these needs about 30 gates in one place. The rehearsal of that fix (section Metal-only ECO) took 38 gates from 11 clusters, because its search feeds the patch from the nearest nets that already exist rather than from the fewest gates. The four clusters round any point hold 52 gates and four flops, so such a fix can be made from spares within about 30 um of its registers, and a fix of a few gates from the nearest cluster alone. The grid below sets 62 clusters, which makes 868 spare cells and 124 tie cells. The spare check counts the 868 spare gates and flops against the 33,594 logic cells of the routed layout (taps, fillers, ties, macros and spares left out): 2.58% in the routed layout of run 23, against the minimum of 1.5%. Release 1.2 had 81 clusters on its larger die.
 
 Spread
 ~~~~~~
 
-The clusters stand on a regular grid over the core of 10 columns by 7 rows, 14.726 um by 14.927 um apart (``DPD_SPARE_PITCH`` of 15 um rounded down to a whole division of the core). A grid point that falls on a macro, in its 2 um halo, in a cut gap between macros or in the keep-out moves to the nearest row with 2 um of room on each side, and a point that lands within a third of the pitch of another cluster is dropped. Because the columns stand over the full core height, no point stays above them. The points of column 1 lie in the west zone. Those of column 2 lie on the west macro column and would move beside column 1, so they are dropped. Column 3 lands in the channel, column 4 lies on the east macro column and moves 4.7 um west into the channel, which so holds two columns of clusters, and column 5 lies in the halo of the east column and moves into the east zone. The point in the keep-out is dropped too. That leaves 62 clusters: 7 in the west zone, 14 in the channel and 41 in the east zone. None lies over a macro, in a gap between macros or in the keep-out.
+The clusters stand on a regular grid over the core of 10 columns by 7 rows, 14.726 um by 14.927 um apart (``DPD_SPARE_PITCH`` of 15 um rounded down to a whole division of the core). A grid point that falls on a macro, in its 2 um halo, in a cut gap between macros or in the keep-out moves to the nearest row with 2 um of room on each side, and a point that lands within a third of the pitch of another cluster is dropped. Because the columns stand over the full core height, no point stays above them. The points of column 1 lie in the west zone. Those of column 2 lie on the west macro column and would move beside column 1, so they are dropped. Column 3 lands in the channel, column 4 lies on the east macro column and moves 4.7 um west into the channel, which so holds two columns of clusters, and column 5 lies on the east macro column near its east edge and moves east into the east zone. The point in the keep-out is dropped too. That leaves 62 clusters: 7 in the west zone, 14 in the channel and 41 in the east zone. None lies over a macro, in a gap between macros or in the keep-out.
 
 Every register of the design lies within 15 um (Manhattan, cell centre to cluster centre) of a cluster, which ``DPD_SPARE_REACH`` holds. In the routed layout of release 1.3 the farthest lies 14.83 um from its nearest cluster, a product register of lane 4 in the east zone, against 13.43 um on the die of release 1.2.
 
@@ -694,7 +694,7 @@ A spare flop that must take a gated clock (a lane's or the configuration path's)
 What a metal-only fix can reach
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A fix in metal alone can change the next-state logic of existing registers with up to a few tens of gates near one place, and can add a register bit for each cluster within reach, on the ungated clock. ``make eco`` works such a fix out from an RTL patch and wires it onto the spares, as the next section describes.
+A fix in metal alone can change the next-state logic of existing registers with up to a few tens of gates near one place. ``make eco`` works such a fix out from an RTL patch and wires it onto the spares, as the next section describes. The spare flops could also give a new register bit on the ungated clock, one for each cluster within reach, but the scripts do not yet place a spare flop, so a change that needs a new register is outside ``make eco``.
 
 Spares are thin over the macro columns, where there are none, and in the north-east corner round the keep-out. The registers beside the macros are served from the west zone and the channel. A register added in metal is in no scan chain unless a chain is also rewired through it, so its logic is not covered by scan until then.
 
@@ -703,18 +703,18 @@ These changes need new base layers: a change of the macros or of their number, a
 Metal-only ECO
 ~~~~~~~~~~~~~~
 
-``make eco`` applies a late change to a copy of the design and makes it in metal on the routed layout of the release, which it never changes. The change is a patch under ``eco/`` (``ECO_PATCH``) whose first lines state the change and its reason. Every result goes to ``build/eco/``, and ``make signoff`` of the release does not run it. The steps are:
+``make eco`` applies a late change to a copy of the design and makes it in metal on the routed layout of the release, which it never changes. The change is a patch under ``eco/`` (``ECO_PATCH``) whose first lines state the change and its reason. Every result goes to ``build/eco/``. ``make signoff`` runs it after the release's own checks, so that every rebuild also rebuilds the rehearsal and its sign-off, and its result does not change the release. The steps are:
 
 1. Copy the RTL to ``build/eco/rtl`` and apply the patch.
 2. Synthesize the patched copy as the release is synthesized (``build/eco/synth/dpd.v``). Sign-off compares the patched layout with this netlist.
-3. Find the registers whose next state changes and the smallest logic that gives them their new functions (``scripts/eco_logic.py``). The script compares the next-state function of every register, macro input and output port of the routed netlist with that of the new netlist, by random simulation and then by proof. It walks each changed register's new fan-in cone back to nets whose function the routed netlist already has, proves each such match, and maps only the logic above them onto the masters of the spare mix, fewest cells first. It then proves the routed netlist with the patch equal to the new netlist at every register. A change that needs a new register, a change at a macro input or an output port, or a function that the spare masters cannot build stops the script.
+3. Find the registers whose next state changes and the logic that gives them their new functions from the nearest nets that the routed netlist already has (``scripts/eco_logic.py``). The script compares the next-state function of every register, macro input and output port of the routed netlist with that of the new netlist, by random simulation and then by proof. It walks each changed register's new fan-in cone back to nets whose function the routed netlist already has, proves each such match, and maps only the logic above them onto the masters of the spare mix, fewest cells first. It then proves the routed netlist with the patch equal to the new netlist at every register. A change that needs a new register, a change at a macro input or an output port, or a function that the spare masters cannot build stops the script.
 4. Wire the patch onto free spares and route the touched nets again (``flow/scripts/eco_route.tcl``). Each gate takes the free spare of its master nearest to the pins that it drives and the nets that feed it, from the changed registers backwards. Its inputs leave the cluster's tie net, the wires of every touched net are removed, and an incremental global route and a detailed route draw them anew. No cell is added, moved or resized.
 5. Write the final reports, the netlist and the GDS with the flow's own final steps, in ``build/eco/flow``. The patched database takes the place of the flow's fill result (``6_1_fill.odb``). On ASAP7 the flow has no metal fill rules, so its fill step only copies the routed database, and the filler cells of the release stay where they are as part of the base layers.
-6. Check the result: equivalence with the patched RTL, the spare check (with the used spares listed), the floorplan and scan check, the scan shift, and sign-off with ``signoff/dpd-eco.toml``. That configuration includes the locked limits, freezes the base layers, the placement, the clock tree, the pins, their order, the outline and the ports against the release's routed layout, and runs the bench with cases from the model with the change's switch.
+6. Check the result: equivalence with the patched RTL, the spare check (with the used spares listed), the floorplan and scan check, the scan shift, and sign-off with ``signoff/dpd-eco.toml``. That configuration includes the locked limits and the block's goals, so the patched layout must meet every target of the release, and freezes the base layers, the placement, the clock tree, the pins, their order, the outline and the ports against the release's routed layout, and runs the bench with cases from the model with the change's switch.
 
 The rehearsal of run 15 (``runs/15-eco-rehearsal.rst``) made symmetric output saturation in this way. It is not released. The script found the two changed registers (bit 0 of ``out_i_r`` and ``out_q_r``), fed the patch from 44 existing nets and built it from 38 spares of 11 clusters near the output registers, and the router drew 92 nets anew with no cell added, moved or resized. A patch fed from the old D inputs of the output registers would need about 18 gates, but the search stops at the first nets that the routed netlist already has, which here are the outputs of the stage-18 sum registers.
 
-The scripts handle a change to the next-state logic of existing registers. A new register needs a spare flop, which the scripts do not yet place: its D and QN must be wired by hand in the same way, and its clock stays the ungated one unless its clock pin is moved as described above.
+The scripts handle a change to the next-state logic of existing registers. A new register needs a spare flop, which the scripts do not yet place, so such a change is outside ``make eco`` until they wire its D and QN as they wire a gate. Its clock would stay the ungated one unless its clock pin is moved as described above, and it would be in no scan chain, so full scan would not hold for it until a chain is rewired through it.
 
 Power grid
 ----------
@@ -738,9 +738,9 @@ Cells take VDD and VSS from the M1 and M2 followpins of their rows. Straps run o
 
 The M8 straps sit between rails, because a strap over a rail cuts the rails beneath it off from M9. Two columns of cuts keep each stack narrow, so that it takes few M3 to M7 tracks under the wide M9 straps. In the stacks over the macros, a full-width stack under a 1.2 um strap left M7 pads wider than the 0.64 um that M7 allows across its direction, and run 05 had 57 such markers. The M9 pitch of 5.4 um a net comes from the same run. At 10.8 um a row of the 14 um channel reached one stack of VSS near its east end, and the clock buffers at its west end dropped 3.18% (``runs/05-power-grid.rst``). At 5.4 um every rail meets a stack of its net within 2.7 um.
 
-With the macro columns over the full core height, the rows fall into three zones, and the grid builder draws the M8 straps over the rows of each zone only. The zones are joined inside the block by the M8 straps that pass through a gap between two macros, one of each net on this die, which the grid builder finds after it has first seen the zones cut off and has built the grid again. Whether a strap of each net falls into a gap depends on the die, so sign-off's ``grid`` check, which fails on a net in more than one piece, must pass on every new outline. The M9 straps cross the band as everywhere else, and the macros hang on the straps above them through their own stacks.
+With the macro columns over the full core height, the rows fall into three zones, and the grid builder draws the M8 straps across each zone from its west to its east edge, stopping at the macro halos. The straps of the east zone run on over the keep-out to the east core edge, because the zone's outline includes it. The zones are joined inside the block by the M8 straps that pass through a gap between two macros. The grid builder checks after its first build that each net is in one piece. On this die it found the zones cut off from each other and built the grid again, after which one M8 strap of each net runs through a gap. The three gaps of 6.000 um at a pitch of 27.600 um cover every offset of the 10.8 um strap pitch, so on this die a strap of each net always falls into a gap. Whether a strap of each net falls into a gap depends on the die, so sign-off's ``grid`` check, which fails on a net in more than one piece, must pass on every new outline. The M9 straps cross the band as everywhere else, and the macros hang on the straps above them through their own stacks.
 
-Static IR drop is held to 3% of 0.63 V, 18.9 mV on each rail, at the SS corner. The current comes from the power of the sustained workload run. For each macro, sign-off counts the power that its Liberty view gives for the workload's activity and adds the 0.9 mW of the limits (``macro_mw``) on top. The eight macros then count 34.7 mW of the 56.5 mW, about 4.3 mW (6.9 mA at 0.63 V) each, and the drop is measured at that load. The analysis feeds each net over its 27 M9 straps along their whole length (81 pin shapes, as sign-off counts them), because that is where the SoC grid lands on the block.
+Static IR drop is held to 3% of 0.63 V, 18.9 mV on each rail, at the SS corner. The current comes from the power of the sustained workload run. For each macro, sign-off counts the power that its Liberty view gives for the workload's activity and adds the 0.9 mW of the limits (``macro_mw``) on top. The eight macros then count 34.7 mW of the 56.5 mW, about 4.3 mW (6.9 mA at 0.63 V) each, and the drop is measured at that load. The analysis feeds each net over its 27 M9 straps along their whole length (81 pin shapes a net, as sign-off counts them: each strap is written as the full strap and one short shape at each die edge), because that is where the SoC grid lands on the block.
 
 .. list-table::
    :header-rows: 1
@@ -759,7 +759,25 @@ Static IR drop is held to 3% of 0.63 V, 18.9 mV on each rail, at the SS corner. 
      - 3% (18.9 mV)
      - at a leaf clock buffer in the channel, (49.4, 24.8) um
 
-The figures come from the sign-off of run 23 (``runs/23-outline.rst``), with 56.5 mW on the workload at SS. The macro figures rest on the typical-only SRAM model, so the drop and the power are estimates. The drop is measured from the M9 pins of the block. In the SoC the drop of the SoC grid up to those pins adds to it, and the chip team must share the 3% between the two levels. With the block at 0.99% on VSS, the SoC grid may drop at most 2.01% (12.6 mV) at the block's pins.
+The figures come from the sign-off of run 23 (``runs/23-outline.rst``), with 56.5 mW on the workload at SS. The macro figures rest on the typical-only SRAM model, so the drop and the power are estimates. The drop is measured from the M9 pins of the block. In the SoC the drop of the SoC grid up to those pins adds to it, so the 3% is shared between the two levels by a fixed split:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Share of each rail
+     - Measured (run 23)
+   * - Block, from its M9 pins to its cells
+     - 1.5% (9.45 mV)
+     - 0.70% VDD, 0.99% VSS
+   * - SoC grid, up to the block's M9 pins
+     - 1.5% (9.45 mV)
+     - not measured here
+
+Sign-off holds the block to the locked 3%. No own check holds the block's share of 1.5%, which is read from sign-off's ``ir`` report at each release.
+
+The requirements assume 0.9 mW for each SRAM, read every cycle. Sign-off adds that figure to the power that each macro's Liberty view gives for the workload, which is the more cautious reading for the drop. With 0.9 mW a macro in place of the 4.3 mW counted, the block would take about 29.0 mW on the workload (56.5 − 34.7 + 8 x 0.9).
 
 Timing budget
 -------------
@@ -909,7 +927,7 @@ The plan estimated the cell count of each unit at ``LANES`` = 4. The table sets 
      - 33,000
      - 31,369
 
-The frozen netlist has 5,358 registers and 7,587 um² of cells and macros by their Liberty areas. Its cells are 34.6% LVT, 56.8% RVT and 8.6% SLVT. The netlist of the first freeze had 33,644 cells, 6,320 registers and 8,017 um², and the difference is the registers that served no function (section RTL freeze). Before that, the count had fallen from 34,218 when the basis unit stopped keeping its own copy of x(n) and took the registers of the top instead, which removed 372 flops with the same results.
+The frozen netlist has 5,358 registers and 7,587 um² of cells and macros by their Liberty areas. Its cells are 34.6% LVT, 56.8% RVT and 8.6% SLVT. The netlist of the first freeze had 33,644 cells, 6,320 registers and 8,017 um², and the difference is the registers that served no function (section RTL freeze). Of the 962 registers fewer, 958 are those that synthesis without its keep rule removed, and 4 are the three compressor bits that are zero only by the range of the inputs and one magnitude bit that follows from them, which synthesis could not see (section Constant and unused bits). Before that, the count had fallen from 34,218 when the basis unit stopped keeping its own copy of x(n) and took the registers of the top instead, which removed 372 flops with the same results.
 
 The macros add 2,889 um². The floorplan above is derived from these figures.
 
@@ -918,7 +936,7 @@ The design measures about 31,400 cells with ``LANES`` = 6, and that is the corre
 LANES
 -----
 
-``LANES`` is set within 2 to 6 to the value whose cell count is nearest the specification's estimate of 48,000 cells. The first synthesis gave 28,895 cells at ``LANES`` = 4 and 34,218 at 6 (``runs/01-first-synthesis.rst``). A lane costs about 2,300 cells, so even the largest accepted value stays below the estimate, and ``LANES`` was set to 6. The frozen design has about 31,400 cells. ASAP7 maps the multipliers to fewer cells than the plan assumed, and no logic was added to reach a size. The second freeze took about 2,300 cells out, which leaves the choice unchanged. Throughput stays at one sample a cycle and the latency stays at 19 cycles for all values.
+``LANES`` is set within 2 to 6 to the value whose cell count is nearest the specification's estimate of 48,000 cells. The first synthesis gave 28,895 cells at ``LANES`` = 4 and 34,218 at 6 (``runs/01-first-synthesis.rst``). A lane cost 2,661 cells in that synthesis (2,178 in the lane itself at the second freeze), so even the largest accepted value stays below the estimate, and ``LANES`` was set to 6. The frozen design has about 31,400 cells. ASAP7 maps the multipliers to fewer cells than the plan assumed, and no logic was added to reach a size. The second freeze took 2,275 cells out, which leaves the choice unchanged. Throughput stays at one sample a cycle and the latency stays at 19 cycles for all values.
 
 .. list-table::
    :header-rows: 1
@@ -974,9 +992,9 @@ The select packet keeps its format, and the fields of lanes that the block does 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``bf986dc``, the commit that ``git log -1 --format=%h -- rtl/`` gives. This is the second freeze. The first, at commit ``f07e236``, held for releases 1.0 to 1.2. The record of run 19 then showed that 958 registers of that netlist served no function: 768 with a tied D, 91 constant behind them, 64 that no output observes and 35 equal to another register. That record is the reason for the change. The RTL now leaves those bits out (section Constant and unused bits, ``runs/22-register-cleanup.rst``). The function, the bit-exact results, the latency of 19, the throughput, the ports, the clocking, scan and reset did not change, and neither did the model, the bench or its cases. ``LANES`` stays at 6, which is still the value within 2 to 6 nearest the estimate of 48,000 cells.
+The RTL is frozen at commit ``bf986dc``. As long as ``rtl/`` stays frozen, ``git log -1 --format=%h -- rtl/`` gives that commit, and any other answer means that the RTL has changed. This is the second freeze. The first, at commit ``f07e236``, held for releases 1.0 to 1.2. The record of run 19 then showed that 958 registers of that netlist served no function: 768 with a tied D, 91 constant behind them, 64 that no output observes and 35 equal to another register. That record is the reason for the change. The RTL now leaves those bits out (section Constant and unused bits, ``runs/22-register-cleanup.rst``). The function, the bit-exact results, the latency of 19, the throughput, the ports, the clocking, the scan architecture (16 chains, now of 334 to 335 flops) and reset did not change, and neither did the model, the bench or its cases. ``LANES`` stays at 6, which is still the value within 2 to 6 nearest the estimate of 48,000 cells.
 
-The outline follows the netlist, so it was derived anew from the new synthesis (section Outline):
+The outline follows the netlist, so it was derived anew from the new synthesis (section Outline). The first outline of the first freeze was sized before the plan laid the die on whole sites and rows, so its ratio came out at 1.393. Before release 1.0 it was laid on the placement grid at exactly 1.400 (2,842 sites by 406 rows), which is the outline of releases 1.0 to 1.2. The die of the second freeze takes the place of that outline in the block's own goals, and the locked limits are to be restated to it:
 
 .. list-table::
    :header-rows: 1
