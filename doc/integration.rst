@@ -5,7 +5,7 @@ The block ``dpd`` is the transmit digital predistorter of one radio chain, deliv
 
 This page describes release 1.2 (commit ``f14ece3``), whose layout is that of run 20 (``runs/20-recovery-release.rst``). Release 1.2 keeps the RTL, the synthesized netlist, the outline, the pins and their order, the macro columns, the channel, the strip, the keep-out and the 81 clusters of spare cells of release 1.1 (run 14, commit ``4050b8a``), and takes power and area out of its layout. Placement is priced for power, the clock tree is lighter, the SRAM macros are clocked ahead of the registers, the scan chains are stitched again leaf by leaf once the clock tree stands, and cells are downsized or moved to a higher threshold voltage where their slack allows. The figures come from the sign-off of the routed layout of run 20, recorded in ``runs/signoff.csv``, from the block's own checks and from ``make views`` on the same layout. Sign-off passed every check and left one goal open, the area of the standard cells (6,125 um² against 6,050). The routed DEF that sign-off read, and that ``make views`` hands off as ``dpd.def``, has the SHA-256 checksum ``6b563e9e8ce98a418295122e3126e7e0a71a1ba7ae6a0a882381f7c4efb99592``.
 
-The head of the repository is a candidate for release 1.3, which is not yet handed off. Plan for its footprint now: the die shrinks to 149.310 by 106.650 um (2,765 sites by 395 rows), the pins keep their sides and order but move with the smaller edges (the east outputs at a pitch of 2.544 um instead of 2.64 um), the macro columns stand over the full core height, and the keep-out stays in the north-east corner. Each copy took 56.50 mW on the workload at SS in run 23, and the static drop was 0.70% on VDD and 0.99% on VSS (``runs/23-outline.rst``). The views, the placement script and this page move to release 1.3 when it is released.
+The head of the repository is a candidate for release 1.3, which is not yet handed off. Plan for its footprint now: the die shrinks to 149.310 by 106.650 um (2,765 sites by 395 rows), the pins keep their sides and order but move with the smaller edges (the east outputs at a pitch of 2.544 um instead of 2.64 um), the macro columns stand over the full core height, and the keep-out stays in the north-east corner. Each copy took 56.50 mW on the workload at SS in run 23, and the static drop was 0.70% on VDD and 0.99% on VSS (``runs/23-outline.rst``). From release 1.3 the 3% drop limit of each rail is split into 1.5% for the block and 1.5% for the SoC grid up to the block's M9 pins, in place of the remainder that earlier releases left to the SoC. The views, the placement script and this page move to release 1.3 when it is released.
 
 If you have integrated release 1.1, the footprint of the block stands. ``dpd.lef`` and ``dpd_place.tcl`` are byte for byte those of release 1.1, and the pins, rows and tracks of ``dpd.def`` are unchanged, so your floorplan, the placement of the copies and your routing to the pins stay as they are. Take every other view again. The Liberty models have new arcs, and the hand-off constraints a new clock arrival (272.899 ps at SS against 284.252 ps, section Hand-off constraints). The order of the flops inside each scan chain has changed, and chains 5 to 8 changed length (section Scan), so scan patterns must be generated again from the new netlist. Each copy takes 58.35 mW on the workload at SS instead of 60.7 mW, and the static drop on VSS grew from 1.03% to 1.19%, which leaves 1.81% to the SoC grid instead of 1.97% (section Supply). The SRAM macros are now clocked 34 to 40 ps ahead of the registers at FF. That offset lies inside the block, does not reach a pin and is already in the models and constraints, so the SoC delivers ``dpd_clk`` to the pin as before.
 
