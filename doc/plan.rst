@@ -687,7 +687,7 @@ Spare flops and the clock
 
 Spare flops sit on the clock tree in the base layers. Their clock pin is on the ungated functional clock before the tree is built, so the tree builder balances them with the other flops and a metal change only rewires D and QN. Their D, SI and SE are tied low, so they are in no scan chain, and the scan check and the scan shift simulation name them and leave them out. The spare gates and the tie cells are ``dont_touch``, so that no repair step removes or resizes them. The flops are left free, because the tree builder stops on a ``dont_touch`` sink.
 
-The spare flops stay on the tree. Taking them off would save about 0.1 mW, their clock pins alone. A flop with its clock pin tied has no clock in the timer, so sign-off would have to accept 62 registers without one (not tried), and a later fix would have to hang its flop on a leaf in metal and time that leaf again.
+The spare flops stay on the tree. Taking them off would save about 0.1 mW: 0.080 mW of the 62 flops' own internal power on the clock edge (sign-off's power run of run 23) and about 0.02 mW for the load of their clock pins on the tree. A flop with its clock pin tied has no clock in the timer, so sign-off would have to accept 62 registers without one (not tried), and a later fix would have to hang its flop on a leaf in metal and time that leaf again.
 
 A spare flop that must take a gated clock (a lane's or the configuration path's) needs its clock pin moved in metal onto a leaf net of that gate. The leaves of the tree drive 10 to 43 flops (27 at the median, run 14). One more flop adds its clock pin (about 0.6 fF) and up to 15 um of wire, which is small against a leaf's load, but the move must be timed at both corners, because it changes the arrival at that leaf.
 
