@@ -1032,36 +1032,40 @@ Verification
 
 The reference model is bit-exact and written from the interface specification. The self-checking testbench compares the RTL and the netlists with the model, and its runs are listed in the design review. The sustained workload run prints ``FIGURE samples_per_cycle R`` over a stream with a sample in each cycle. Each run that carries samples prints ``FIGURE latency_cycles N``, counted from the edge that loads a sample into the input register to the edge that loads its result into the output register. The locked limits hold both as goals, and a missing line fails.
 
-The project's scripts check the targets that sign-off does not measure. The table gives their results on the layout of run 14, beside the sign-off.
+The project's scripts check the targets that sign-off does not measure. The table gives their results on the layout of run 23, the first layout of the second freeze, beside the sign-off.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 66
 
    * - Check
-     - Result on run 14
+     - Result on run 23
    * - Sign-off
-     - SIGNOFF PASS, 28 checks passed, latency 19 cycles, 1 sample a cycle
+     - SIGNOFF FAIL, 27 checks passed, the die-area goal open until the limits hold the new outline and the record to be renewed at the release, latency 19 cycles, 1 sample a cycle
    * - SLVT share (``scripts/vt_share.tcl``)
-     - 5.5% of 39,841 cells, limit 35%
+     - 3.4% of 34,586 cells, limit 35% (5.5% since release 1.2)
    * - Utilization (``scripts/utilization.tcl``)
-     - 53.2% at the floorplan for the starting 53%, 56.5% routed
+     - 52.7% at the floorplan for the starting 53%, 54.5% placed, 54.8% routed
    * - Clock report (``scripts/clock_report.tcl``)
-     - tree reaches 6,409 clock pins, skew 22.6 ps at SS and 21.0 ps at FF
+     - tree reaches 5,428 sinks, register skew 22.7 ps at SS and 13.3 ps at FF
    * - Slice check (``scripts/slice_check.tcl``)
-     - 749 registers within 2 um of their slots and in bit order
+     - 681 registers within 2 um of their slots and in bit order
    * - Spare check (``scripts/spare_check.tcl``)
-     - 81 clusters of the full mix, 3.00% of 37,777 logic cells, none in the keep-out or on a macro, every register within 13.43 um of a cluster
+     - 62 clusters of the full mix, 2.58% of 33,594 logic cells, none in the keep-out or on a macro, every register within 14.83 um of a cluster
+   * - Hold buffers (``scripts/hold_buffers.tcl``)
+     - 379, limit 1,100
+   * - Register check (``scripts/register_check.py``)
+     - 5,358 registers, none constant, unobserved or equal to another
    * - Floorplan and scan check (``scripts/check_floorplan.tcl``)
      - 24 of 24 items on the placed and the routed layout
    * - Scan shift simulation (``scripts/scan_shift.py``)
-     - 16 chains of 394 to 396 flops flush as traced
+     - 16 chains of 334 to 335 flops flush as traced
    * - Four-state reset simulation (``scripts/reset_check.py``)
      - outputs known and zero from the second edge of reset on the RTL and both netlists
    * - Per-stage slack (``scripts/stage_slack.tcl``)
-     - every register in one of stages 0 to 19, the 81 spare flops counted apart, worst setup slack +19.3 ps at SS in stage 10
-   * - Proofs of the surviving mutants (``make formal``)
-     - every task as expected on the RTL of the freeze, see below
+     - every register in one of stages 0 to 19, the 62 spare flops counted apart, worst setup slack +28.9 ps at SS in stage 16
+   * - Proofs of the surviving mutants and of the constant bits (``make formal``)
+     - every task as expected on the RTL of the second freeze, see below
 
 Sign-off's mutation check leaves one mutant alive in the tables. It keeps the bank-0 read enables (``ce_r[0]``) through a reset instead of clearing them, so the bank-0 macros can be read while the block is in reset. ``make formal`` proves that this mutant changes nothing at the outputs, in three steps. First, a miter of ``dpd_tables`` against a copy with that one line changed shows by k-induction, from any common start state and with a reset in any cycle, that every macro gets the same write enable in every cycle and the same address and data whenever it writes, that the mutant makes every read of the original at the same address, and that the static and kernel words are equal in the first cycle and in every cycle that follows a sample at stage 12. Second, that result assumes two facts about the top, which a proof on ``dpd`` with the datapath units as black boxes shows: a sample at stage 12 was a sample of the same bank at stage 10 two cycles before, with no reset since, and no table write falls in a sample's slot. Third, an information-flow proof on ``dpd`` cuts the tables, the magnitude unit and the basis unit, drives their outputs freely in every cycle, and marks the table words as possibly different in every cycle except those in which the first proof shows them equal. From a state with no marks, k-induction then shows that no mark ever reaches ``out_valid``, ``out_i`` or ``out_q``, and that none reaches an input of the tables, the magnitude unit or the basis unit. So the tables of the original and of the mutant always see the same inputs, as the first two proofs require, and the outputs depend on the table words only where they are proved equal. This proof takes about 15 seconds. What remains argued, not proved, is that the mark logic is conservative (a mark passes every cell that could pass on a change, and every bit of an adder), and the chaining of the three proofs over the cycles of one run. All three proofs are made at the RTL's default of six lanes. A direct miter of two whole tops did not close in ten minutes, nor did a two-copy miter of the datapath from stage 13 in eight, because the solver had to show the copied multipliers equal. Five runs must fail and do: bank 0's write enables held through a reset in place of its read enables, the table miter without the top's premise, the top without the reset of its sample flags, the output proof with the words taken as equal one stage early, and the output proof on an output stage that no longer clears the slots that hold no sample.
 
