@@ -138,69 +138,69 @@ Stage *k* is the register that holds a slot during its *k*-th cycle. Stage 0 is 
      - input
      - ``dpd``
      - port registers, slot flags, commit header decode, swap, bank tag and bypass bit of each slot
-     - +189.1
+     - +236.5
    * - 1 to 3
      - magnitude
      - ``dpd_magnitude``
      - I^2 + Q^2, 17 Booth rows compressed to four in stage 1 and to two in stage 2, final add in stage 3
-     - +37.6
+     - +33.0
    * - 4 to 10
      - magnitude
      - ``dpd_magnitude``
      - square root, clip to 32767, index and fraction registered at stage 10
-     - +40.6
+     - +30.3
    * - 7 to 12
      - basis
      - ``dpd_basis``
      - x(n)^2, product with conj(x(n-1)), truncation and saturation, five terms registered at stage 12
-     - +19.3
+     - +30.1
    * - 10 to 11
      - configuration
      - ``dpd_config``, ``dpd_tables``
      - table packet decode of the stage-10 slot, registered with the read address at stage 11 in the macro channel
-     - +265.2
+     - +112.2
    * - 11 to 13
      - static
      - ``dpd_static``
      - frac·x at full precision, compressed in stage 11, added in stage 12 and held at stage 13
-     - +82.6
+     - +34.7
    * - 12
      - tables
      - ``dpd_sram_128x64``
      - read of the slot's bank, write of the shadow bank
-     - +264.6
+     - +211.4
    * - 12 to 13
      - lanes
      - ``dpd_select``
      - selects of the slot's bank, select packet write, gate enables
-     - +255.9
+     - +71.2
    * - 13
      - tables
      - ``dpd_tables``
      - bank multiplexer and bypass force into the read-data registers
-     - +230.4
+     - +91.7
    * - 13
      - lanes
      - ``dpd_lane``
      - select multiplexer of each lane into its term register
-     - +127.0
+     - +61.8
    * - 14 to 16
      - static, lanes
      - ``dpd_static``, ``dpd_lane``, ``dpd_cmul``
      - complex products, compressed to four rows in stage 14 and to two in stage 15, added in stage 16, product registers in bit-sliced columns
-     - +26.8
+     - +28.9
    * - 17 to 18
      - output
      - ``dpd_output``
      - adder tree over the static term, ``LANES`` lane terms and the rounding constant, compressed in stage 17 and added in stage 18
-     - +50.2
+     - +44.1
    * - 19
      - output
      - ``dpd_output``
      - saturation and output register
-     - +269.6
+     - +161.5
 
-The last column is the worst setup slack at SS among the registers and clock gates of each row, from ``scripts/stage_slack.tcl`` on the layout of run 14 with the parasitics that sign-off extracted. For the tables at stage 12 it is the slack at the macro inputs. The 81 spare flops belong to no stage, and the script counts them apart.
+The last column is the worst setup slack at SS among the registers and clock gates of each row, from ``scripts/stage_slack.tcl`` on the layout of run 23 with the parasitics that sign-off extracted. For the tables at stage 12 it is the slack at the macro inputs. The 62 spare flops belong to no stage, and the script counts them apart.
 
 The square root is a restoring recurrence of 15 steps. Stage 4 holds steps 1 to 3, which are the narrowest. Stages 5 to 9 hold two steps each, steps 4 to 13. Stage 10 holds step 14 and step 15, whose only work is the compare that gives the last bit of the root, followed by the clip and the index and fraction registers. A sum of squares of 2^30 or more clips the magnitude to 32767.
 
@@ -252,7 +252,7 @@ An RVT scan flop takes 159 ps and would leave 579 ps, which is why the flops are
 
 Two stages needed this budget to be planned in detail. The sum of squares takes 648 ps as one tree and is spread over three stages. A square-root step takes about 233 ps at 9 bits and 260 ps at 17 bits, and two fit in a stage. The first three steps are only a few bits wide and fit together in stage 4.
 
-The sign-off of run 14 (``runs/signoff.csv``) meets setup at SS by 19.3 ps and hold at FF by 9.4 ps. The worst setup path is in the product term of the basis unit at stage 10. It runs from ``u_basis.previous_i_r[3]``, a bit of the held x(n-1), through its Booth digit, a row select and four full adders of the compressor into ``u_basis.cubic_rows_r[42]``. The table checks it against the budget. The logic and wire include their own 5% late derate, so the budget for them is the 620 ps above plus the 35 ps of derate on the launch path.
+The sign-off of run 14 (``runs/signoff.csv``) meets setup at SS by 19.3 ps and hold at FF by 9.4 ps. The worst setup path is in the product term of the basis unit at stage 10. It runs from ``u_basis.previous_i_r[3]``, a bit of the held x(n-1), through its Booth digit, a row select and four full adders of the compressor into ``u_basis.cubic_rows_r[42]``. The table checks it against the budget. The logic and wire include their own 5% late derate, so the budget for them is the 620 ps above plus the 35 ps of derate on the launch path. On the layout of the second freeze (run 23) setup is met by 28.9 ps and hold by 9.8 ps, and the worst setup path is the final add of the static gain multiplier at stage 16, from ``u_static.u_gain_mul.pair_r[71]`` into ``product_i_r[19]``.
 
 .. list-table::
    :header-rows: 1
