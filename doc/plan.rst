@@ -673,7 +673,7 @@ The count follows from the fixes that this design is most likely to need after i
      - each lane's term register in the east zone
      - about 6 gates a lane, spread over the six lanes
 
-The largest of these needs about 30 gates in one place. The rehearsal of that fix (section Metal-only ECO) took 38 gates from 11 clusters, because its search feeds the patch from the nearest nets that already exist rather than from the fewest gates. The four clusters round any point hold 52 gates and four flops, so such a fix can be made from spares within about 30 um of its registers, and a fix of a few gates from the nearest cluster alone. The grid below sets 62 clusters, which makes 868 spare cells and 124 tie cells. The spare check counts the 868 spare gates and flops against the 33,594 logic cells of the routed layout (taps, fillers, ties, macros and spares left out): 2.58% in the routed layout of run 23, against the minimum of 1.5%. Release 1.2 had 81 clusters on its larger die.
+The largest of these needs about 30 gates in one place. The rehearsal of that fix (section Metal-only ECO) took 38 gates from 11 clusters on the die of release 1.1 and from 10 on this one (run 23), because its search feeds the patch from the nearest nets that already exist rather than from the fewest gates. The four clusters round any point hold 52 gates and four flops, so such a fix can be made from spares within about 30 um of its registers, and a fix of a few gates from the nearest cluster alone. The grid below sets 62 clusters, which makes 868 spare cells and 124 tie cells. The spare check counts the 868 spare gates and flops against the 33,594 logic cells of the routed layout (taps, fillers, ties, macros and spares left out): 2.58% in the routed layout of run 23, against the minimum of 1.5%. Release 1.2 had 81 clusters on its larger die.
 
 Spread
 ~~~~~~
@@ -712,7 +712,7 @@ Metal-only ECO
 5. Write the final reports, the netlist and the GDS with the flow's own final steps, in ``build/eco/flow``. The patched database takes the place of the flow's fill result (``6_1_fill.odb``). On ASAP7 the flow has no metal fill rules, so its fill step only copies the routed database, and the filler cells of the release stay where they are as part of the base layers.
 6. Check the result: equivalence with the patched RTL, the spare check (with the used spares listed), the floorplan and scan check, the scan shift, and sign-off with ``signoff/dpd-eco.toml``. That configuration includes the locked limits and the block's goals, so the patched layout must meet every target of the release, and freezes the base layers, the placement, the clock tree, the pins, their order, the outline and the ports against the release's routed layout, and runs the bench with cases from the model with the change's switch.
 
-The rehearsal of run 15 (``runs/15-eco-rehearsal.rst``) made symmetric output saturation in this way. It is not released. The script found the two changed registers (bit 0 of ``out_i_r`` and ``out_q_r``), fed the patch from 44 existing nets and built it from 38 spares of 11 clusters near the output registers, and the router drew 92 nets anew with no cell added, moved or resized. A patch fed from the old D inputs of the output registers would need about 18 gates, but the search stops at the first nets that the routed netlist already has, which here are the outputs of the stage-18 sum registers.
+The rehearsal of run 15 (``runs/15-eco-rehearsal.rst``) made symmetric output saturation in this way. It is not released. The script found the two changed registers (bit 0 of ``out_i_r`` and ``out_q_r``), fed the patch from 44 existing nets and built it from 38 spares of 11 clusters near the output registers, and the router drew 92 nets anew with no cell added, moved or resized. On the layout of run 23 the same patch took 38 spares of 10 clusters, each at most 28.2 um from the mean position of the pins that it connects, and the router drew 91 nets anew. A patch fed from the old D inputs of the output registers would need about 18 gates, but the search stops at the first nets that the routed netlist already has, which here are the outputs of the stage-18 sum registers.
 
 The scripts handle a change to the next-state logic of existing registers. A new register needs a spare flop, which the scripts do not yet place, so such a change is outside ``make eco`` until they wire its D and QN as they wire a gate. Its clock would stay the ungated one unless its clock pin is moved as described above, and it would be in no scan chain, so full scan would not hold for it until a chain is rewired through it.
 

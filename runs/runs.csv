@@ -10,9 +10,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 09,2026-12-20,f289be2,final,14.5,0.0,7.8,0,0,9118,outline set directly at the frozen 152.851 x 109.753 um; same layout; SIGNOFF PASS recorded in runs/signoff.csv
 10,2026-12-20,26a4bd0,final,14.5,0.0,7.8,0,0,9118,make signoff from a clean clone with an empty HOME in 16 min 38 s: SIGNOFF PASS with record 18 of 18 and every own check passed; same figures as run 09
 11,2026-12-20,5be1092,final,28.0,0.0,8.4,0,0,9008,outline on the placement grid at 153.468 x 109.620 um (1.400:1) from the floorplan on; SIGNOFF PASS with setup +28.0 ps and hold +8.4 ps; figures recorded
-12,2026-12-20,93ddf2f,final,28.0,0.0,8.4,0,0,9008,first release candidate: make signoff from a clean clone with an empty HOME in 35 min 38 s and signoff --release both SIGNOFF PASS with nothing open; same layout and figures as run 11; make views -j4 from a clean clone then stopped in the flow, whose steps ran side by side
+12,2026-12-20,93ddf2f,final,28.0,0.0,8.4,0,0,9008,"first release candidate: make signoff from a clean clone with an empty HOME in 35 min 38 s and signoff --release both SIGNOFF PASS with nothing open; same layout and figures as run 11; make views -j4 from a clean clone then stopped in the flow, whose steps ran side by side"
 13,2026-12-21,3ecc11a,final,28.0,0.0,8.4,0,0,9008,release 1.0: make signoff from a clean clone with an empty HOME in 32 min 14 s and signoff --release both SIGNOFF PASS with nothing open; make views -j4 from a clean clone passed; same layout and figures as run 11
-14,2026-12-21,b429e3c,final,19.3,0.0,9.4,0,0,9195,spare cells: 81 clusters of 13 gates a flop and two ties added after global placement; the first build left the spare flops' clock pins open and failed structure, the second failed only record; the third SIGNOFF PASS with the record renewed; own checks and make views passed
+14,2026-12-21,b429e3c,final,19.3,0.0,9.4,0,0,9195,"spare cells: 81 clusters of 13 gates a flop and two ties added after global placement; the first build left the spare flops' clock pins open and failed structure, the second failed only record; the third SIGNOFF PASS with the record renewed; own checks and make views passed"
 15,2026-12-21,6b9e99d,eco,19.3,0.0,9.4,0,0,9195,metal-only ECO rehearsal (symmetric output saturation; not released) on the run 14 layout: 38 spare gates rewired and 92 nets routed again with no cell added moved or resized; SIGNOFF PASS dpd-eco with the base layers frozen
 16,2026-12-21,4050b8a,final,19.3,0.0,9.4,0,0,9195,release 1.1: make signoff from a clean clone with an empty HOME in 31 min 36 s and signoff --release both SIGNOFF PASS with nothing open; same DEF and figures as run 14; make eco on the same clone repeated run 15 (same patched DEF) with SIGNOFF PASS dpd-eco
 17,2026-12-21,e7a595f,final,19.3,0.0,9.4,0,0,9195,power and area breakdown of release 1.1 from its sign-off power table: cells 25.99 of 60.69 mW (registers 11.39 and clock tree 3.70 mW); 1405 of 2204 hold buffers on scan inputs whose chain neighbour hangs on another leaf and 279 on macro inputs; 768 registers with a tied D
@@ -21,3 +21,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 20,2026-12-21,b6f4114,final,20.5,0.0,8.9,0,0,9015,release 1.2 layout: first build failed electrical (24 pins at 0.3241 ns slew after downsizing) and was fixed by a 0.7 load share; second SIGNOFF OPEN dpd 27 passed with the record renewed and the cell area goal (6125 um2 against 6050) pending; 58.35 mW and 391 hold buffers; views failed the SS hand-off check by 0.141 ps until handoff_sdc wrote the reference register's midpoint; make eco SIGNOFF PASS dpd-eco with its record renewed
 21,2026-12-21,f14ece3,final,20.5,0.0,8.9,0,0,9015,release 1.2 from a clean clone with an empty HOME: make signoff in 40 min 7 s to the same DEF as run 20 with SIGNOFF OPEN dpd 28 passed (record 19 of 19; area goal open) and every own and view check passing; --release SIGNOFF FAIL on the open area goal alone; make eco SIGNOFF PASS dpd-eco 30 passed (same patched DEF as run 20); CI passed in 12 min 30 s
 22,2026-12-21,bf986dc,synth,12.0,0.0,,,,7587.0,constant unobserved and equal registers taken out of the RTL: 5358 registers against 6320 and 7587 um2 of cells and macros against 8017; register check fails on release 1.2 (859 constant 64 unobserved 35 equal) and passes on the new netlist; bench mutants coverage equivalence and proofs pass
+23,2026-12-21,a1631b1,final,28.9,0.0,9.8,0,0,8439,layout of the second freeze on its own outline (2765 sites x 395 rows; 52.7% at the floorplan; columns over the full core height): SIGNOFF FAIL dpd 27 passed with the record to renew and the die-area goal open (first run also failed a pending row without its bound); 56.50 mW; 5549 um2 of cells; 379 hold buffers; every own check passed; rebuilt on a new machine to the same DEF c620f832 with the views built and checked; make eco 38 spares in 10 clusters and 91 nets rerouted

@@ -4,77 +4,83 @@ Albula-DPD is the transmit digital predistorter of one radio chain, hardened as 
 
 ![Routed layout](doc/layout.png)
 
-The routed block is 153.468 x 109.620 um, 1.400:1. The two macro columns stand against the south edge west of centre, with the lanes, the adder tree and the output registers in the east zone and the 20 x 20 um keep-out in the north-east corner. Since release 1.1 the base layers also carry 81 clusters of spare cells, so that a late fix can be made in metal alone. Release 1.2 takes 2.3 mW and 181 um² of cells out of the same outline, with 391 hold buffers where release 1.1 had 2,204.
+The routed block of the head is 149.310 x 106.650 um, 1.400:1. The two macro columns stand over the full core height west of centre, with the lanes, the adder tree and the output registers in the east zone and the 20 x 20 um keep-out in the north-east corner. The base layers carry 62 clusters of spare cells, so that a late fix can be made in metal alone. Release 1.3 takes out of the RTL every register that served no function (768 with a constant D among them), and the outline follows the smaller netlist.
 
 ## Targets and results
 
+The figures are those of the head, a candidate for release 1.3: run 23 ([runs/23-outline.rst](runs/23-outline.rst)) laid out the RTL of commit bf986dc with the flow of commit a1631b1 and ran the whole sign-off once, without renewing the record. On a new machine, `make layout` at a1631b1 and `make signoff` at b1160fe, which has the same RTL and flow files, rebuilt the same routed DEF (SHA-256 beginning c620f832) and the same figures.
+
 | Target | Limit | Measured | Source | Run (commit) |
 |---|---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 5% OCV, 25 ps uncertainty | met at 813.8 ps, with at least +10 ps kept for late metal fixes | +20.5 ps | sign-off `slack` | 20 (b6f4114) |
-| Hold at FF, 8 ps uncertainty | met | +8.9 ps | sign-off `slack` | 20 (b6f4114) |
-| Every pipeline stage within its budget | setup met per stage | worst stage 16, +20.5 ps | `scripts/stage_slack.tcl` | 20 (b6f4114) |
-| Size | planned 48,000 cells, at most 72,000; `LANES` 2 to 6 | 33,606 cells at `LANES` = 6, eight SRAMs | sign-off `size` | 20 (b6f4114) |
-| Latency, input register to output register | fixed, at most 26 cycles | 19 in every run, spread 0 | bench | 20 (b6f4114) |
-| Throughput | 1 sample a cycle | 1.000 | bench run `workload` | 20 (b6f4114) |
-| Bit-exact against the reference model | every result | 10 of 10 runs, RTL and both netlists | sign-off `bench`, `gatesim` | 20 (b6f4114) |
-| SLVT share | at most 35% of cells; at most 5.5% in release 1.2 | 3.4% | `scripts/vt_share.tcl` | 20 (b6f4114) |
-| Starting utilization | 53% | 53.2% at floorplan, 55.4% routed with the spares | `scripts/utilization.tcl` | 20 (b6f4114) |
-| Outline | 1.4:1, 16,650 to 16,900 um2 | 1.400, 16,823 um2 | sign-off `goals` | 20 (b6f4114) |
-| Static IR drop per rail, at the workload's power | at most 3% | 0.73% (VDD), 1.19% (VSS) | sign-off `ir` | 20 (b6f4114) |
-| Power on the workload, SS | at most 58.5 mW (release 1.2) | 58.35 mW, 34.70 mW of it in the SRAMs | sign-off `power`, goal | 20 (b6f4114) |
-| Hold buffers in the routed layout | at most 1,100 (release 1.2) | 391 | `scripts/hold_buffers.tcl` | 20 (b6f4114) |
-| Standard-cell area | at most 6,050 um2 (release 1.2) | **6,125 um2, open** (see Open) | sign-off `cell_area_um2`, goal | 20 (b6f4114) |
-| Slice registers after routing | within 2 um, bit order | 749 of 749, 0.000 um | `scripts/slice_check.tcl` | 20 (b6f4114) |
-| Signal layers / supply layers | M1 to M7 / M8, M9 | M2 to M7 / M8, M9 | sign-off `routing`, floorplan check | 20 (b6f4114) |
-| Keep-out 20 x 20 um, north-east | no cell, row or M1 to M7 shape | none, placed and routed | `scripts/check_floorplan.tcl` | 20 (b6f4114) |
-| DRC, LVS | clean | 0 markers beyond a stock block's, LVS pass | sign-off `drc`, `lvs` | 20 (b6f4114) |
-| Coverage | 90% lines and branches | 100% and 100% | sign-off `coverage` | 20 (b6f4114) |
-| Mutants | 85% and 70% | 100% and 95%; sign-off now sets the tables' mutant aside as one that changes only a RAM's idle pins, and the configuration survivor is proved (see Open) | sign-off `mutants`, `make formal` | 20 (b6f4114); proofs in CI |
-| Scan | 16 chains, every flop | 16 chains of 394 to 396, all flush; 81 spare flops named and left out | `scripts/scan_shift.py`, `scripts/check_floorplan.tcl` | 20 (b6f4114) |
-| Reset | outputs known after reset | known and zero from edge 2 on RTL and netlists | `scripts/reset_check.py` | 20 (b6f4114) |
-| Spare cells | at least 1.5% of the logic cells, every register within 15 um of a cluster, none in the keep-out | 3.14% (1,134 cells), farthest register 13.59 um, none in the keep-out | `scripts/spare_check.tcl` | 20 (b6f4114) |
-| Metal-only ECO, rehearsed | SIGNOFF PASS with the base layers frozen | PASS, 0 cells added, moved or resized, 38 spares used, 92 nets routed again | sign-off of `signoff/dpd-eco.toml` | 15 (81a0eea), 20 (b6f4114) |
+| Setup at SS (0.63 V, 100 C), 5% OCV, 25 ps uncertainty | met at 813.8 ps, with at least +10 ps kept for late metal fixes | +28.9 ps | sign-off `slack` | 23 (a1631b1) |
+| Hold at FF, 8 ps uncertainty | met | +9.8 ps | sign-off `slack` | 23 (a1631b1) |
+| Every pipeline stage within its budget | setup met per stage | worst stage 16, +28.9 ps | `scripts/stage_slack.tcl` | 23 (a1631b1) |
+| Size | planned 48,000 cells, at most 72,000; `LANES` 2 to 6 | 31,344 cells at `LANES` = 6, eight SRAMs | sign-off `size` | 23 (a1631b1) |
+| Every register serves the function | no register constant, unobserved or equal to another without a reason | 5,358 registers, none | `scripts/register_check.py` | 22 (bf986dc), 23 |
+| Latency, input register to output register | fixed, at most 26 cycles | 19 in every run, spread 0 | bench | 23 (a1631b1) |
+| Throughput | 1 sample a cycle | 1.000 | bench run `workload` | 23 (a1631b1) |
+| Bit-exact against the reference model | every result | 10 of 10 runs, RTL and both netlists | sign-off `bench`, `gatesim` | 23 (a1631b1) |
+| SLVT share | at most 35% of cells; at most 5.5% since release 1.2 | 3.4% | `scripts/vt_share.tcl` | 23 (a1631b1) |
+| Starting utilization | 53% | 52.7% at floorplan, 54.8% routed with the spares | `scripts/utilization.tcl` | 23 (a1631b1) |
+| Outline | 1.4:1; the locked limits hold 16,650 to 16,900 um2, the outline of release 1.2 | 1.400, **15,924 um2, open** (see Open) | sign-off `goals` | 23 (a1631b1) |
+| Static IR drop per rail, at the workload's power | at most 3%, of which the block takes 1.5% and the SoC grid 1.5% (since release 1.3) | 0.70% (VDD), 0.99% (VSS) | sign-off `ir` (3%); the 1.5% share is read from its report | 23 (a1631b1) |
+| Power on the workload, SS | at most 58.5 mW (since release 1.2) | 56.50 mW, 34.72 mW of it in the SRAMs | sign-off `power`, goal | 23 (a1631b1) |
+| Hold buffers in the routed layout | at most 1,100 (since release 1.2) | 379 | `scripts/hold_buffers.tcl` | 23 (a1631b1) |
+| Standard-cell area | at most 6,050 um2 (since release 1.2) | 5,549 um2 | sign-off `cell_area_um2`, goal | 23 (a1631b1) |
+| Slice registers after routing | within 2 um, bit order | 681 of 681, 0.000 um | `scripts/slice_check.tcl` | 23 (a1631b1) |
+| Signal layers / supply layers | M1 to M7 / M8, M9 | M2 to M7 / M8, M9 | sign-off `routing`, floorplan check | 23 (a1631b1) |
+| Keep-out 20 x 20 um, north-east | no cell, row or M1 to M7 shape | none, placed and routed | `scripts/check_floorplan.tcl` | 23 (a1631b1) |
+| DRC, LVS | clean | 0 markers beyond a stock block's, LVS pass | sign-off `drc`, `lvs` | 23 (a1631b1) |
+| Coverage | 90% lines and branches | 100% and 100% | sign-off `coverage` | 23 (a1631b1) |
+| Mutants | 85% and 70% | 96.7% and 95%; both survivors proved to change no output | sign-off `mutants`, `make formal` | 23 (a1631b1); proofs in CI |
+| Scan | 16 chains, every flop | 16 chains of 334 to 335, all flush; 62 spare flops named and left out | `scripts/scan_shift.py`, `scripts/check_floorplan.tcl` | 23 (a1631b1) |
+| Reset | outputs known after reset | known and zero from edge 2 on RTL and netlists | `scripts/reset_check.py` | 23 (a1631b1) |
+| Spare cells | at least 1.5% of the logic cells, every register within 15 um of a cluster, none in the keep-out | 2.58% (992 cells with their ties), farthest register 14.83 um, none in the keep-out | `scripts/spare_check.tcl` | 23 (a1631b1) |
+| Metal-only ECO, rehearsed | SIGNOFF PASS with the base layers frozen | 38 spares in 10 clusters, 91 nets routed again, 0 cells added, moved or resized; `frozen` 7 of 7 and 28 checks passed, die-area goal open and record to renew as for the block | sign-off of `signoff/dpd-eco.toml` | 15 (81a0eea), 20 (b6f4114), 23 (a1631b1) |
 
-The figures come from run 20 ([runs/20-recovery-release.rst](runs/20-recovery-release.rst), recorded in [runs/signoff.csv](runs/signoff.csv)), the sign-off of the recovered layout at commit b6f4114, which gave `SIGNOFF OPEN dpd: 27 passed; open: goals`, the open item being the cell area. The rehearsal figures come from run 15 ([runs/15-eco-rehearsal.rst](runs/15-eco-rehearsal.rst)). The RTL is frozen at commit f07e236 ([doc/plan.rst](doc/plan.rst), RTL freeze). `signoff/pending` holds the one row of the area goal. The plan derives the outline, the spare population and every budget, and the integration notes ([doc/integration.rst](doc/integration.rst)) give what chip integration needs.
+Run 23 gave `SIGNOFF FAIL dpd: 27 passed; failed: goals, record`, because its pending row named the die-area goal without its bound and covered nothing. With the row corrected to `dpd:goals:die_area_um2/min`, the rebuild gave `SIGNOFF FAIL dpd (not signed off): 27 passed; failed: record; open: goals`. The open goal is the die area, whose locked bounds still hold the outline of release 1.2 and which `signoff/pending` lists until the limits are restated to the new outline. The record fails because the main figures moved by more than 2% from those recorded for release 1.2, as they were meant to, and the release run renews it. Every own check passed, and `make signoff` also built the hand-off views of the new outline, whose 8 checks passed. The plan derives the outline, the spare population and every budget ([doc/plan.rst](doc/plan.rst)), and the integration notes ([doc/integration.rst](doc/integration.rst)) give what chip integration needs.
 
 ## Releases
 
 The repository names releases by commit and holds no tag for them.
 
-| Release | Commit | Runs | What changed |
-|---|---|---|---|
-| 1.0 | 3ecc11a | 11 (layout), 13 (clean clone) | Frozen RTL, layout on the 1.400:1 outline, hand-off views |
-| 1.1 | 4050b8a | 14 (layout), 16 (clean clone) | 81 clusters of spare cells in the base layers; the metal-only ECO stage (`make eco`), rehearsed in run 15 and not part of the release's function |
-| 1.2 | f14ece3 | 17 (breakdown), 19 (levers), 20 (layout), 21 (clean clone) | Power and area recovery at the same outline, pins, latency and targets: chains stitched by leaf, early macro clocks, threshold recovery, downsizing, a lighter clock tree and power-priced placement |
+| Release | Commit | Runs | What changed | Sign-off |
+|---|---|---|---|---|
+| 1.0 | 3ecc11a | 11 (layout), 13 (clean clone) | Frozen RTL, layout on the 1.400:1 outline, hand-off views | SIGNOFF PASS |
+| 1.1 | 4050b8a | 14 (layout), 16 (clean clone) | 81 clusters of spare cells in the base layers; the metal-only ECO stage (`make eco`), rehearsed in run 15 and not part of the release's function | SIGNOFF PASS |
+| 1.2 | f14ece3 | 17 (breakdown), 19 (levers), 20 (layout), 21 (clean clone) | Power and area recovery at the same outline, pins, latency and targets: chains stitched by leaf, early macro clocks, threshold recovery, downsizing, a lighter clock tree and power-priced placement | SIGNOFF OPEN, cell area open |
+| 1.3 candidate | head | 22 (synthesis), 23 (layout) | Second RTL freeze without constant, unobserved or equal registers; outline derived anew (2,765 sites by 395 rows) with the macro columns over the full core height | not yet run as a release |
 
-Release 1.2 is commit f14ece3. Run 21 ([runs/21-release.rst](runs/21-release.rst)) cloned it, ran `make signoff` with an empty HOME and rebuilt every result in 40 minutes 7 seconds, to the same DEF as run 20, with `SIGNOFF OPEN dpd: 28 passed; open: goals` (`record` 19 of 19) and every own check and view check passing. `signoff run signoff/dpd.toml --release` on that clone gave `SIGNOFF FAIL dpd: 28 passed; failed: goals`, since the release bars allow no open item, and `make eco` there gave `SIGNOFF PASS dpd-eco: 30 passed`. CI passed on the release commit in 12 minutes 30 seconds. The commits after f14ece3 change no result: a shared helper file for the recovery steps (same DEF) and the record of run 21. The layout of run 20 meets every target of release 1.1 and two of the three recovery targets: 58.35 mW on the workload at SS (60.69 mW before) and 391 hold buffers (2,204), with +20.5 ps of setup and +8.9 ps of hold and 3.4% SLVT cells. The cell area came down from 6,306 to 6,125 um2 and misses its bound of 6,050 um2, so sign-off gives `SIGNOFF OPEN dpd: 27 passed; open: goals` and not SIGNOFF PASS, and `--release`, which allows nothing open, cannot pass on it. The plan ([doc/plan.rst](doc/plan.rst), section Power and area) gives the levers, what each saved and why the rest of the area is fixed by the netlist.
+Release 1.1 is the last release that is signed off, with `SIGNOFF PASS dpd: 29 passed` from a clean clone (run 16). Release 1.2 (commit f14ece3, rebuilt in run 21) met its power and hold-buffer targets and missed its cell-area bound, 6,125 um2 against 6,050 um2, so its sign-off reads `SIGNOFF OPEN dpd: 28 passed; open: goals` and `--release` fails on that goal alone.
 
-Release 1.1 is commit 4050b8a. Run 16 ([runs/16-release.rst](runs/16-release.rst)) cloned it, ran `make signoff` with an empty HOME and rebuilt every result, which gave `SIGNOFF PASS dpd: 29 passed` with `record` (19 of 19 figures within 2% of run 14) and every own check and view check passing, in 31 minutes 36 seconds, on the routed DEF of run 14. `signoff run signoff/dpd.toml --release` passed on the same clone with nothing open, and `make eco` repeated the rehearsal of run 15 there, to the same patched DEF, with `SIGNOFF PASS dpd-eco: 30 passed`. Signed off: the layout of run 14, `SIGNOFF PASS dpd: 28 passed` with the record renewed, and every own check and view check passing on it. Run 16 rebuilt it exactly (same DEF checksum and figures).
+The head is a candidate for release 1.3. It keeps the function, the bit-exact results, the latency of 19, the throughput, the ports, the pin sides and order, the clocking, scan, reset and every target of release 1.2, and meets the cell-area bound that release 1.2 missed. Its die-area goal stays open until the locked limits hold the new outline. The hand-off views, the record, the clean-clone run and the release row come with the release and have not been built for it.
 
-Release 1.1 keeps the RTL, the outline, the pins, the macro columns and the keep-out of release 1.0, and every target of release 1.0 holds on its layout. The spares cost 8.7 ps of setup (+28.0 to +19.3 ps), 346 more hold buffers, 1.1 points of routed utilization, 0.7 mW and 31 ps of mean clock insertion at SS (run 14 against run 11). The hand-off views come from `make views`: GDS, LEF, Liberty at SS and FF, the routed netlist and DEF, sign-off's SPEF at SS and FF, stand-alone constraints for `func` and `shift` at each corner, and a placement script, each checked against the routed layout as the integration notes describe. The pins and outline in the LEF are those of release 1.0.
-
-`make eco` makes a late change in metal on the release's routed layout from a patch under `eco/`, into `build/eco/`, and never changes the release. The rehearsal of run 15 applied symmetric output saturation (`eco/symmetric_saturation.patch`, with bench cases from the model's `--symmetric-saturation` switch) and passed its own sign-off, `SIGNOFF PASS dpd-eco: 29 passed`, with the base layers, placement, clock tree, pins, outline and ports frozen. The release keeps the specification's saturation. On the layout of release 1.2 the same patch again took 38 spares and rerouted 92 nets, and gave `SIGNOFF PASS dpd-eco: 29 passed` with its record renewed (run 20).
+`make eco` makes a late change in metal on the routed layout from a patch under `eco/`, into `build/eco/`, and never changes the release. The rehearsal applies symmetric output saturation (`eco/symmetric_saturation.patch`, with bench cases from the model's `--symmetric-saturation` switch). The release keeps the specification's saturation.
 
 Open:
 
-- The cell area is 6,125 um2 against the release 1.2 bound of 6,050 um2 (run 20), after three attempts: fewer hold buffers, downsizing after repair, and a lighter clock tree with power-priced placement. 768 registers whose D is tied to a constant take 313 um2 with their tie cells. Synthesis keeps them so that the comparison with the RTL can pair every register by name, and a netlist without them would leave the fixed outline about 2 points below its 53% starting utilization. The goal is on `signoff/pending`.
+- The die area is 15,924 um2 against the locked 16,650 to 16,900 um2, which hold the outline of release 1.2. The goal is on `signoff/pending` until the limits are restated to the new outline.
+- The sign-off record holds the figures of release 1.2 and is renewed by the release run. The ECO rehearsal's sign-off on the new layout reads `SIGNOFF FAIL dpd-eco (not signed off): 28 passed; failed: record; open: goals` for the same two reasons.
 - The SRAM macro has a typical-only timing model and no layout, so every figure that touches the macros (their paths, power and IR drop) is an estimate. Sign-off adds 0.9 mW to each macro's Liberty power, and the drop is measured at that load.
-- LVS takes the macros as black boxes, and the kit's DRC deck runs on a sample of windows (36 of the die's 176).
+- LVS takes the macros as black boxes, and the kit's DRC deck runs on a sample of windows (36 of the die's 165).
 - The proof of the tables' surviving mutant rests on an information-flow pass whose mark logic is taken as conservative, and the chaining of its three proofs over one run is argued. The proofs hold at `LANES` = 6.
-- No SoC-level run has used the views.
-- The ECO scripts do not place a spare flop: a change that needs a new register stops them. Their patch is not the smallest (38 gates where about 18 would serve in the rehearsal), and one of its gates lies 51 um from the register that it feeds.
+- Three compressor bits are left out of the RTL on SAT proofs of the units alone (`tests/formal/constant_bits.ys`), not on the bit rule that derives the others.
+- The spare reach is 14.83 um against its bound of 15 um on the new die.
+- No SoC-level run has used the views. `make signoff` built the views of the new outline and their 8 checks passed, but they are handed off only with the release.
+- No own check holds the block's 1.5% share of the IR limit; it is read from sign-off's report.
+- The ECO scripts do not place a spare flop: a change that needs a new register stops them. Their patch is not the smallest (38 gates where about 18 would serve in the rehearsal of release 1.1).
 - A register added in metal on a spare flop is in no scan chain until a chain is rewired through it.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: sign-off's lock, design, bench, mutants and coverage checks, the mutant proofs, synthesis, the flow through placement with its constraint, macro and supply checks, the placed netlist's equivalence, the early sign-off and the floorplan check (13 minutes on the release commit) |
+| `make ci` | The test command, run by `.ci/run`: sign-off's lock, design, bench, mutants and coverage checks, the proofs, synthesis, the register check, the flow through placement with its constraint, macro and supply checks, the placed netlist's equivalence, the early sign-off and the floorplan check (11 minutes 41 seconds at commit 5f5dd0f) |
 | `make` | Every result from the committed files: cases, bench runs, synthesis, equivalence and the layout to GDS |
-| `make signoff` | The same, then the whole sign-off, the own checks and the hand-off views |
+| `make signoff` | The same, then the whole sign-off, the own checks, the hand-off views and the ECO rehearsal (`make eco`) |
 | `make views` | The layout, then the hand-off views in `build/views/` with their checks, on the parasitics that sign-off extracted from that layout (it extracts them alone where no sign-off of the layout exists). `VIEWS_RESULTS`, `VIEWS_SIGNOFF` and `VIEWS_DIR` point it at another layout, such as an ECO's (`runs/18-eco-views.rst`) |
 | `make sim` | The ten bench runs in the simulator |
-| `make formal` | The proofs of the two surviving mutants |
+| `make formal` | The proofs of the two surviving mutants and of the three compressor bits that are zero by the range of the inputs |
 | `make eco` | The metal-only ECO of `eco/symmetric_saturation.patch` (or `ECO_PATCH`) on the release's routed layout, its checks and its sign-off, all in `build/eco/` |
 | `make checks`, `make stage-slack`, `make power-breakdown`, `make routed-floorplan`, `make reset-check`, `make scan-check`, `make spare-check`, `make hold-buffers` | The own checks on what the flow built |
 
