@@ -53,7 +53,7 @@ The repository names releases by commit and holds no tag for them.
 
 Release 1.1 is the last release that is signed off, with `SIGNOFF PASS dpd: 29 passed` from a clean clone (run 16). Release 1.2 (commit f14ece3, rebuilt in run 21) met its power and hold-buffer targets and missed its cell-area bound, 6,125 um2 against 6,050 um2, so its sign-off reads `SIGNOFF OPEN dpd: 28 passed; open: goals` and `--release` fails on that goal alone.
 
-The head is a candidate for release 1.3. It keeps the function, the bit-exact results, the latency of 19, the throughput, the ports, the pin sides and order, the clocking, scan, reset and every target of release 1.2, and meets the cell-area bound that release 1.2 missed. Its die-area goal stays open until the locked limits hold the new outline. The hand-off views, the record, the clean-clone run and the release row come with the release and have not been built for it.
+The head is a candidate for release 1.3. It keeps the function, the bit-exact results, the latency of 19, the throughput, the ports, the pin sides and order, the clocking, scan, reset and every target of release 1.2, and meets the cell-area bound that release 1.2 missed. Its die-area goal stays open until the locked limits hold the new outline. The hand-off of the views, the renewed record, the clean-clone release run and the release row come with the release. The views of the new outline were built and checked by `make signoff` (run 23) but are not handed off.
 
 `make eco` makes a late change in metal on the routed layout from a patch under `eco/`, into `build/eco/`, and never changes the release. The rehearsal applies symmetric output saturation (`eco/symmetric_saturation.patch`, with bench cases from the model's `--symmetric-saturation` switch). The release keeps the specification's saturation.
 
