@@ -111,6 +111,8 @@ The pending row ``dpd:goals:die_area_um2/min`` does not cover the configuration 
 
 The record of the rehearsal holds the figures of release 1.2 and is renewed with the release, as the block's is.
 
+``make signoff`` now runs ``make eco`` after the views (``doc/design_review.rst``, R3-14). A whole ``make signoff`` at ``e133f65`` took 33 minutes on the built layout and printed both verdicts, ``SIGNOFF FAIL dpd (not signed off): 27 passed; failed: record; open: goals`` and ``SIGNOFF FAIL dpd-eco (not signed off): 28 passed; failed: record; open: goals``, with every own check and view check passing, and so ended with an error on the two records.
+
 Open after this run
 -------------------
 
