@@ -69,7 +69,7 @@ $(eco_synth): $(STAMPS)/eco-synth.sum
 	@tail -n 3 $(@D)/synth.log
 
 # Changed logic, mapped onto the spare masters
-inputs_eco-logic := $(eco_synth) scripts/eco_logic.py scripts/eco_patch_tcl.py flow/config.mk $(STAMPS)/layout.done
+inputs_eco-logic := $(eco_synth) scripts/eco_logic.py scripts/liberty_function.py scripts/eco_patch_tcl.py flow/config.mk $(STAMPS)/layout.done
 
 eco-logic: $(ECO_DIR)/patch.tcl
 

@@ -9,6 +9,8 @@ import itertools
 import re
 import sys
 
+from liberty_function import parse_function
+
 
 def fail(message):
     print(f"FAIL register_check: {message}")
@@ -69,68 +71,21 @@ def read_liberty(paths):
 
 
 # Turn a Liberty function into Python
-# Precedence from low to high: or (+ |), exclusive or (^), and (* & or a space), not (! or a trailing ').
 def compile_function(function, pins):
-    tokens = re.findall(r"[A-Za-z_]\w*|[01]|[!*&+|^()']", function)
-    position = 0
+    def text(node):
+        kind = node[0]
+        if kind == "var":
+            if node[1] not in pins:
+                raise ValueError(f"unknown name {node[1]} in {function}")
+            return f"v[{pins.index(node[1])}]"
+        if kind == "const":
+            return str(node[1])
+        if kind == "not":
+            return f"(1^{text(node[1])})"
+        operator = {"and": "&", "or": "|", "xor": "^"}[kind]
+        return "(" + operator.join(text(term) for term in node[1]) + ")"
 
-    def peek():
-        return tokens[position] if position < len(tokens) else None
-
-    def take():
-        nonlocal position
-        position += 1
-        return tokens[position - 1]
-
-    def parse_or():
-        text = parse_xor()
-        while peek() in ("+", "|"):
-            take()
-            text = f"({text}|{parse_xor()})"
-        return text
-
-    def parse_xor():
-        text = parse_and()
-        while peek() == "^":
-            take()
-            text = f"({text}^{parse_and()})"
-        return text
-
-    def parse_and():
-        text = parse_not()
-        while peek() in ("*", "&") or (peek() is not None and (peek() in ("!", "(", "0", "1") or re.match(r"[A-Za-z_]", peek()))):
-            if peek() in ("*", "&"):
-                take()
-            text = f"({text}&{parse_not()})"
-        return text
-
-    def parse_not():
-        if peek() == "!":
-            take()
-            return f"(1^{parse_not()})"
-        text = parse_primary()
-        while peek() == "'":
-            take()
-            text = f"(1^{text})"
-        return text
-
-    def parse_primary():
-        token = take()
-        if token == "(":
-            text = parse_or()
-            if take() != ")":
-                raise ValueError(f"unbalanced {function}")
-            return text
-        if token in ("0", "1"):
-            return token
-        if token in pins:
-            return f"v[{pins.index(token)}]"
-        raise ValueError(f"unknown name {token} in {function}")
-
-    text = parse_or()
-    if position != len(tokens):
-        raise ValueError(f"cannot read {function}")
-    return eval("lambda v: " + text)
+    return eval("lambda v: " + text(parse_function(function)))
 
 
 # Read the flat netlist
