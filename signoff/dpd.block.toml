@@ -50,3 +50,10 @@ max = 149.311
 figure = "die_height_um"
 min = 106.649
 max = 106.651
+
+# The block's share of the static IR limit (doc/plan.rst, section Power grid): of the 3% that the limits give
+# each rail, 1.5% is the block's and 1.5% the SoC grid's up to the block's M9 pins. ir_drop_pct is the drop of
+# the worse rail, so this bound holds each rail; the ir check's items give each rail's own drop.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5

@@ -62,11 +62,13 @@ figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
 
-# outline fixed at RTL freeze: a 1.4:1 rectangle at the starting utilization of 53%
+# outline fixed at the second RTL freeze: a 1.4:1 rectangle at the starting
+# utilization of 53%, 2,765 sites by 395 rows (15,924 um2); the window holds
+# the next smaller and larger die of the same grid, 7k sites by k rows, k = 394 to 396
 [[goal]]
 figure = "die_area_um2"
-min = 16650
-max = 16900
+min = 15840
+max = 16010
 
 [[goal]]
 figure = "die_aspect_ratio"
