@@ -13,7 +13,7 @@ The lookup therefore also passes the layout's GDS. Wherever a report lists a GDS
 Build and checks
 ----------------
 
-The views were written from ``/work/main`` at commit ``e7a595f``, with the changes above not yet committed, and with 4 threads::
+The views were written from the root of a working copy at commit ``e7a595f``, with the changes above not yet committed, and with 4 threads::
 
     make views VIEWS_RESULTS=build/eco/flow/results VIEWS_SIGNOFF=build/signoff/eco VIEWS_DIR=build/eco/views
 
