@@ -1,35 +1,35 @@
 name,figure,value
 dpd,bench_latency_cycles,19
 dpd,bench_samples_per_cycle,1
-dpd,cell_area_um2,6125.34
-dpd,core_area_um2,16271.2
-dpd,die_area_um2,16823.2
+dpd,cell_area_um2,5549.32
+dpd,core_area_um2,15387
+dpd,die_area_um2,15923.9
 dpd,die_aspect_ratio,1.4
 dpd,excepted_endpoints,4
 dpd,exceptions,6
-dpd,hold_slack_ns,0.008883
+dpd,hold_slack_ns,0.009755
 dpd,latency_spread_cycles,0
 dpd,max_delays_ns,0.8138
 dpd,period_ns,0.8138
-dpd,power_mw,58.3497
-dpd,setup_slack_ns,0.020468
-dpd,synth_cells,33636
-dpd,timed_endpoints,25024
-dpd,wire_length_um,208438
+dpd,power_mw,56.5034
+dpd,setup_slack_ns,0.028885
+dpd,synth_cells,31361
+dpd,timed_endpoints,22712
+dpd,wire_length_um,201404
 dpd-eco,bench_latency_cycles,19
 dpd-eco,bench_samples_per_cycle,1
-dpd-eco,cell_area_um2,6125.34
-dpd-eco,core_area_um2,16271.2
-dpd-eco,die_area_um2,16823.2
+dpd-eco,cell_area_um2,5549.32
+dpd-eco,core_area_um2,15387
+dpd-eco,die_area_um2,15923.9
 dpd-eco,die_aspect_ratio,1.4
 dpd-eco,excepted_endpoints,4
 dpd-eco,exceptions,6
-dpd-eco,hold_slack_ns,0.008883
+dpd-eco,hold_slack_ns,0.009748
 dpd-eco,latency_spread_cycles,0
 dpd-eco,max_delays_ns,0.8138
 dpd-eco,period_ns,0.8138
-dpd-eco,power_mw,58.369
-dpd-eco,setup_slack_ns,0.020452
-dpd-eco,synth_cells,33689
-dpd-eco,timed_endpoints,25024
-dpd-eco,wire_length_um,209527
+dpd-eco,power_mw,56.5249
+dpd-eco,setup_slack_ns,0.028802
+dpd-eco,synth_cells,31460
+dpd-eco,timed_endpoints,22712
+dpd-eco,wire_length_um,202648
