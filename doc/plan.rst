@@ -477,7 +477,7 @@ The die and the core are both laid on the placement grid, whose site is 0.054 um
 
 Because the die is a whole number of sites and rows, copies of the block placed at any multiple of its size stay on the SoC's placement grid. ``flow/config.mk`` gives the die and the core directly (``DIE_AREA``, ``CORE_AREA``), and ``signoff/dpd.block.toml`` holds the die's width and height as goals. ``scripts/utilization.tcl`` measures the start at the floorplan, after placement and in the routed layout, as the cells and macros over the whole core area, with taps, fillers and the keep-out left out, as in the sizing above. It holds the start at the floorplan within half a point of 53%. Because k is the smallest that reaches 53%, the start always lies between 53% and the figure of the next smaller die, 52.7% here. The tap cells add 0.5 points, which the check reports apart.
 
-The outline of release 1.2, 153.468 by 109.620 um (2,842 sites by 406 rows), came from the netlist of the first freeze, whose 768 constant registers and their tie cells this netlist no longer has (section RTL freeze). The locked limits still hold that outline's area, 16,650 to 16,900 um², and ``signoff/pending`` lists the die-area goal until they are restated to this outline.
+The outline of release 1.2, 153.468 by 109.620 um (2,842 sites by 406 rows), came from the netlist of the first freeze, whose 768 constant registers and their tie cells this netlist no longer has (section RTL freeze). The limits of release 1.3 hold the die area from 15,840 to 16,010 um², the dies of this grid for k = 394 to 396 rows, which keeps this outline in the middle of the window.
 
 The 20 by 20 um keep-out lies 18.974 by 18.920 um inside the core (359 um²). Its rows are cut two row heights further to the south and west (section Keep-out), which takes about 380 um² of rows and raises the density of the remaining core at the floorplan to 54.1%.
 
@@ -775,7 +775,7 @@ The figures come from the sign-off of run 23 (``runs/23-outline.rst``), with 56.
      - 1.5% (9.45 mV)
      - not measured here
 
-Sign-off holds the block to the locked 3%. No own check holds the block's share of 1.5%, which is read from sign-off's ``ir`` report at each release.
+Sign-off's ``ir`` check holds each rail to the locked 3%, and a goal in ``signoff/dpd.block.toml`` holds ``ir_drop_pct``, the drop of the worse rail, to the block's 1.5% in the sign-off of the release and of the ECO rehearsal.
 
 The requirements assume 0.9 mW for each SRAM, read every cycle. Sign-off adds that figure to the power that each macro's Liberty view gives for the workload, which is the more cautious reading for the drop. With 0.9 mW a macro in place of the 4.3 mW counted, the block would take about 29.0 mW on the workload (56.5 − 34.7 + 8 x 0.9).
 
@@ -994,7 +994,7 @@ RTL freeze
 
 The RTL is frozen at commit ``bf986dc``. As long as ``rtl/`` stays frozen, ``git log -1 --format=%h -- rtl/`` gives that commit, and any other answer means that the RTL has changed. This is the second freeze. The first, at commit ``f07e236``, held for releases 1.0 to 1.2. The record of run 19 then showed that 958 registers of that netlist served no function: 768 with a tied D, 91 constant behind them, 64 that no output observes and 35 equal to another register. That record is the reason for the change. The RTL now leaves those bits out (section Constant and unused bits, ``runs/22-register-cleanup.rst``). The function, the bit-exact results, the latency of 19, the throughput, the ports, the clocking, the scan architecture (16 chains, now of 334 to 335 flops) and reset did not change, and neither did the model, the bench or its cases. ``LANES`` stays at 6, which is still the value within 2 to 6 nearest the estimate of 48,000 cells.
 
-The outline follows the netlist, so it was derived anew from the new synthesis (section Outline). The first outline of the first freeze was sized before the plan laid the die on whole sites and rows, so its ratio came out at 1.393. Before release 1.0 it was laid on the placement grid at exactly 1.400 (2,842 sites by 406 rows), which is the outline of releases 1.0 to 1.2. The die of the second freeze takes the place of that outline in the block's own goals, and the locked limits are to be restated to it:
+The outline follows the netlist, so it was derived anew from the new synthesis (section Outline). The first outline of the first freeze was sized before the plan laid the die on whole sites and rows, so its ratio came out at 1.393. Before release 1.0 it was laid on the placement grid at exactly 1.400 (2,842 sites by 406 rows), which is the outline of releases 1.0 to 1.2. The die of the second freeze takes the place of that outline in the block's own goals, and the limits of release 1.3 hold its area (section Outline):
 
 .. list-table::
    :header-rows: 1
@@ -1041,7 +1041,7 @@ The project's scripts check the targets that sign-off does not measure. The tabl
    * - Check
      - Result on run 23
    * - Sign-off
-     - SIGNOFF FAIL, 27 checks passed, the die-area goal open until the limits hold the new outline and the record to be renewed at the release, latency 19 cycles, 1 sample a cycle
+     - SIGNOFF FAIL in run 23 on the record and on the die-area bound of the old limits. On the same layout with the restated limits and the renewed record, SIGNOFF PASS with 28 checks passed and ``--release`` PASS with 29 (run 24). Latency 19 cycles, 1 sample a cycle
    * - SLVT share (``scripts/vt_share.tcl``)
      - 3.4% of 34,586 cells, limit 35% (5.5% since release 1.2)
    * - Utilization (``scripts/utilization.tcl``)
