@@ -413,27 +413,27 @@ The tree is built with a skew bound of 30 ps (``CLOCK_SKEW_PS`` in ``flow/flow.m
      - TT
      - FF
    * - Mean insertion delay, pin to register clock pins (ps)
-     - 272.8
-     - 190.6
-     - 144.3
+     - 273.4
+     - 191.0
+     - 144.8
    * - Earliest to latest register clock pin (ps)
-     - 265.1 to 283.7
+     - 265.0 to 287.8
      -
-     - 137.7 to 150.1
+     - 138.3 to 151.6
    * - Macro clock pins, ahead of the registers' mean (ps)
-     - 61.5 to 70.0
+     - 47.1 to 61.7
      -
-     - 33.9 to 39.6
+     - 23.6 to 33.4
    * - Port registers, farthest from the mean arrival (ps)
-     - 9.2
+     - 11.1
      -
-     - 5.4
+     - 5.6
    * - Clock slew at the register clock pins (ps)
      -
-     - 32.3
+     - 31.9
      -
 
-The insertion and slew figures come from the sign-off of run 20 (``runs/signoff.csv`` and its report), which also reports 18.6 ps of clock skew. The earliest and latest arrivals, the macros and the port registers come from ``scripts/clock_report.tcl`` on the same layout with the parasitics that sign-off extracted, over 6,401 register clock pins, the 81 spare flops included, and the eight macro clock pins. The routed tree puts the macros 34 to 40 ps ahead at FF, less than the 50 ps aimed at before routing, and no macro input needed a hold buffer. Sign-off allows 5% of the period (40.7 ps) between a port register and the mean arrival, and 60 ps of clock slew at TT.
+The insertion and slew figures come from the sign-off of run 24 (``runs/signoff.csv`` and its report), which also reports 22.7 ps of clock skew. The earliest and latest arrivals, the macros and the port registers come from ``scripts/clock_report.tcl`` on the same layout (run 23) with the parasitics that sign-off extracted, over 5,420 register clock pins, the 62 spare flops included, and the eight macro clock pins. The routed tree puts the macros 24 to 33 ps ahead at FF, less than the 50 ps aimed at before routing, and one macro input needed a hold buffer. Sign-off allows 5% of the period (40.7 ps) between a port register and the mean arrival, and 60 ps of clock slew at TT.
 
 Scan
 ----
