@@ -23,3 +23,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 22,2026-12-21,bf986dc,synth,12.0,0.0,,,,7587.0,constant unobserved and equal registers taken out of the RTL: 5358 registers against 6320 and 7587 um2 of cells and macros against 8017; register check fails on release 1.2 (859 constant 64 unobserved 35 equal) and passes on the new netlist; bench mutants coverage equivalence and proofs pass
 23,2026-12-21,a1631b1,final,28.9,0.0,9.8,0,0,8439,layout of the second freeze on its own outline (2765 sites x 395 rows; 52.7% at the floorplan; columns over the full core height): SIGNOFF FAIL dpd 27 passed with the record to renew and the die-area goal open (first run also failed a pending row without its bound); 56.50 mW; 5549 um2 of cells; 379 hold buffers; every own check passed; rebuilt on a new machine to the same DEF c620f832 with the views built and checked; make eco 38 spares in 10 clusters and 91 nets rerouted
 24,2026-12-21,7323f68,final,28.9,0.0,9.8,0,0,8439,release 1.3 record on the layout of run 23 (DEF c620f832) with the restated die-area limits and an IR goal of 1.5%: --record SIGNOFF PASS dpd 28 passed and dpd-eco 29 passed (ECO DEF ea2afb19); --release SIGNOFF PASS dpd 29 passed; ECO layout's views built with 8 of 8 checks
+25,2026-12-21,e264160,final,28.9,0.0,9.8,0,0,8439,release 1.3 from a clean clone with an empty HOME: make signoff in 41 min 11 s to the same DEF c620f832 with SIGNOFF PASS dpd 28 passed and SIGNOFF PASS dpd-eco 29 passed (ECO DEF ea2afb19) and every own and view check passing; --release SIGNOFF PASS dpd 28 passed (lock N/A without the reference folder)

@@ -4,41 +4,51 @@ Albula-DPD is the transmit digital predistorter of one radio chain, hardened as 
 
 ![Routed layout](doc/layout.png)
 
-The routed block of the head is 149.310 x 106.650 um, 1.400:1. The two macro columns stand over the full core height west of centre, with the lanes, the adder tree and the output registers in the east zone and the 20 x 20 um keep-out in the north-east corner. The base layers carry 62 clusters of spare cells, so that a late fix can be made in metal alone. Release 1.3 takes out of the RTL every register that served no function (768 with a constant D among them), and the outline follows the smaller netlist.
+The routed block of release 1.3 is 149.310 x 106.650 um, 1.400:1. The two macro columns stand over the full core height west of centre, with the lanes, the adder tree and the output registers in the east zone and the 20 x 20 um keep-out in the north-east corner. The base layers carry 62 clusters of spare cells, so that a late fix can be made in metal alone. Release 1.3 takes out of the RTL every register that served no function (768 with a constant D among them), and the outline follows the smaller netlist.
 
 ## Targets and results
 
-The figures are those of the head, a candidate for release 1.3: run 23 ([runs/23-outline.rst](runs/23-outline.rst)) laid out the RTL of commit bf986dc with the flow of commit a1631b1 and ran the whole sign-off once, without renewing the record. On a new machine, `make layout` at a1631b1 and `make signoff` at b1160fe, which has the same RTL and flow files, rebuilt the same routed DEF (SHA-256 beginning c620f832) and the same figures.
+The figures are those of release 1.3 (commit e264160), from its clean-clone release run, run 25 ([runs/25-release.rst](runs/25-release.rst)). Run 23 ([runs/23-outline.rst](runs/23-outline.rst)) first laid out the RTL of commit bf986dc with the flow of commit a1631b1, run 24 ([runs/24-release.rst](runs/24-release.rst)) signed that layout off against the restated limits and renewed the record, and run 25 rebuilt it from a clean clone to the same routed DEF (SHA-256 beginning c620f832) and the same figures.
 
 | Target | Limit | Measured | Source | Run (commit) |
 |---|---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 5% OCV, 25 ps uncertainty | met at 813.8 ps, with at least +10 ps kept for late metal fixes | +28.9 ps | sign-off `slack` | 23 (a1631b1) |
-| Hold at FF, 8 ps uncertainty | met | +9.8 ps | sign-off `slack` | 23 (a1631b1) |
-| Every pipeline stage within its budget | setup met per stage | worst stage 16, +28.9 ps | `scripts/stage_slack.tcl` | 23 (a1631b1) |
-| Size | planned 48,000 cells, at most 72,000; `LANES` 2 to 6 | 31,344 cells at `LANES` = 6, eight SRAMs | sign-off `size` | 23 (a1631b1) |
-| Every register serves the function | no register constant, unobserved or equal to another without a reason | 5,358 registers, none | `scripts/register_check.py` | 22 (bf986dc), 23 |
-| Latency, input register to output register | fixed, at most 26 cycles | 19 in every run, spread 0 | bench | 23 (a1631b1) |
-| Throughput | 1 sample a cycle | 1.000 | bench run `workload` | 23 (a1631b1) |
-| Bit-exact against the reference model | every result | 10 of 10 runs, RTL and both netlists | sign-off `bench`, `gatesim` | 23 (a1631b1) |
-| SLVT share | at most 35% of cells; at most 5.5% since release 1.2 | 3.4% | `scripts/vt_share.tcl` | 23 (a1631b1) |
-| Starting utilization | 53% | 52.7% at floorplan, 54.8% routed with the spares | `scripts/utilization.tcl` | 23 (a1631b1) |
-| Outline | 1.4:1; the locked limits hold 16,650 to 16,900 um2, the outline of release 1.2 | 1.400, **15,924 um2, open** (see Open) | sign-off `goals` | 23 (a1631b1) |
-| Static IR drop per rail, at the workload's power | at most 3%, of which the block takes 1.5% and the SoC grid 1.5% (since release 1.3) | 0.70% (VDD), 0.99% (VSS) | sign-off `ir` (3%); the 1.5% share is read from its report | 23 (a1631b1) |
-| Power on the workload, SS | at most 58.5 mW (since release 1.2) | 56.50 mW, 34.72 mW of it in the SRAMs | sign-off `power`, goal | 23 (a1631b1) |
-| Hold buffers in the routed layout | at most 1,100 (since release 1.2) | 379 | `scripts/hold_buffers.tcl` | 23 (a1631b1) |
-| Standard-cell area | at most 6,050 um2 (since release 1.2) | 5,549 um2 | sign-off `cell_area_um2`, goal | 23 (a1631b1) |
-| Slice registers after routing | within 2 um, bit order | 681 of 681, 0.000 um | `scripts/slice_check.tcl` | 23 (a1631b1) |
-| Signal layers / supply layers | M1 to M7 / M8, M9 | M2 to M7 / M8, M9 | sign-off `routing`, floorplan check | 23 (a1631b1) |
-| Keep-out 20 x 20 um, north-east | no cell, row or M1 to M7 shape | none, placed and routed | `scripts/check_floorplan.tcl` | 23 (a1631b1) |
-| DRC, LVS | clean | 0 markers beyond a stock block's, LVS pass | sign-off `drc`, `lvs` | 23 (a1631b1) |
-| Coverage | 90% lines and branches | 100% and 100% | sign-off `coverage` | 23 (a1631b1) |
-| Mutants | 85% and 70% | 96.7% and 95%; both survivors proved to change no output | sign-off `mutants`, `make formal` | 23 (a1631b1); proofs in CI |
-| Scan | 16 chains, every flop | 16 chains of 334 to 335, all flush; 62 spare flops named and left out | `scripts/scan_shift.py`, `scripts/check_floorplan.tcl` | 23 (a1631b1) |
-| Reset | outputs known after reset | known and zero from edge 2 on RTL and netlists | `scripts/reset_check.py` | 23 (a1631b1) |
-| Spare cells | at least 1.5% of the logic cells, every register within 15 um of a cluster, none in the keep-out | 2.58% (992 cells with their ties), farthest register 14.83 um, none in the keep-out | `scripts/spare_check.tcl` | 23 (a1631b1) |
-| Metal-only ECO, rehearsed | SIGNOFF PASS with the base layers frozen | 38 spares in 10 clusters, 91 nets routed again, 0 cells added, moved or resized; `frozen` 7 of 7 and 28 checks passed, die-area goal open and record to renew as for the block | sign-off of `signoff/dpd-eco.toml` | 15 (81a0eea), 20 (b6f4114), 23 (a1631b1) |
+| Setup at SS (0.63 V, 100 C), 5% OCV, 25 ps uncertainty | met at 813.8 ps, with at least +10 ps kept for late metal fixes | +28.9 ps | sign-off `slack` | 25 |
+| Hold at FF, 8 ps uncertainty | met | +9.8 ps | sign-off `slack` | 25 |
+| Every pipeline stage within its budget | setup met per stage | worst stage 16, +28.9 ps | `scripts/stage_slack.tcl` | 25 |
+| Size | planned 48,000 cells, at most 72,000; `LANES` 2 to 6 | 31,344 cells at `LANES` = 6, eight SRAMs | sign-off `size` | 25 |
+| Every register serves the function | no register constant, unobserved or equal to another without a reason | 5,358 registers, none | `scripts/register_check.py` | 22 (bf986dc), 25 |
+| Latency, input register to output register | fixed, at most 26 cycles | 19 in every run, spread 0 | bench | 25 |
+| Throughput | 1 sample a cycle | 1.000 | bench run `workload` | 25 |
+| Bit-exact against the reference model | every result | 10 of 10 runs, RTL and both netlists | sign-off `bench`, `gatesim` | 25 |
+| SLVT share | at most 35% of cells; at most 5.5% since release 1.2 | 3.4% | `scripts/vt_share.tcl` | 25 |
+| Starting utilization | 53% | 52.7% at floorplan, 54.8% routed with the spares | `scripts/utilization.tcl` | 25 |
+| Outline | 1.4:1, 15,840 to 16,010 um2 (since release 1.3) | 1.400, 15,924 um2 (2,765 sites by 395 rows) | sign-off `goals` | 25 |
+| Static IR drop per rail, at the workload's power | at most 3%, of which the block takes 1.5% and the SoC grid 1.5% (since release 1.3) | 0.70% (VDD), 0.99% (VSS) | sign-off `ir` (3% on each rail), goal on `ir_drop_pct`, the worse rail (1.5%) | 25 |
+| Power on the workload, SS | at most 58.5 mW (since release 1.2) | 56.50 mW, 34.72 mW of it in the SRAMs | sign-off `power`, goal | 25 |
+| Hold buffers in the routed layout | at most 1,100 (since release 1.2) | 379 | `scripts/hold_buffers.tcl` | 25 |
+| Standard-cell area | at most 6,050 um2 (since release 1.2) | 5,549 um2 | sign-off `cell_area_um2`, goal | 25 |
+| Slice registers after routing | within 2 um, bit order | 681 of 681, 0.000 um | `scripts/slice_check.tcl` | 25 |
+| Signal layers / supply layers | M1 to M7 / M8, M9 | M2 to M7 / M8, M9 | sign-off `routing`, floorplan check | 25 |
+| Keep-out 20 x 20 um, north-east | no cell, row or M1 to M7 shape | none, placed and routed | `scripts/check_floorplan.tcl` | 25 |
+| DRC, LVS | clean | 0 markers beyond a stock block's, LVS pass | sign-off `drc`, `lvs` | 25 |
+| Coverage | 90% lines and branches | 100% and 100% | sign-off `coverage` | 25 |
+| Mutants | 85% and 70% | 96.7% and 95%; both survivors proved to change no output | sign-off `mutants`, `make formal` | 25; proofs in CI |
+| Scan | 16 chains, every flop | 16 chains of 334 to 335, all flush; 62 spare flops named and left out | `scripts/scan_shift.py`, `scripts/check_floorplan.tcl` | 25 |
+| Reset | outputs known after reset | known and zero from edge 2 on RTL and netlists | `scripts/reset_check.py` | 25 |
+| Spare cells | at least 1.5% of the logic cells, every register within 15 um of a cluster, none in the keep-out | 2.58% (992 cells with their ties), farthest register 14.83 um, none in the keep-out | `scripts/spare_check.tcl` | 25 |
+| Metal-only ECO, rehearsed | SIGNOFF PASS with the base layers frozen | 38 spares in 10 clusters, 91 nets routed again, 0 cells added, moved or resized; `SIGNOFF PASS dpd-eco: 29 passed` with `frozen` 7 of 7; its 13 views built and their 8 checks passed | sign-off of `signoff/dpd-eco.toml` | 15 (81a0eea), 20 (b6f4114), 24, 25 |
 
-Run 23 gave `SIGNOFF FAIL dpd: 27 passed; failed: goals, record`, because its pending row named the die-area goal without its bound and covered nothing. With the row corrected to `dpd:goals:die_area_um2/min`, the rebuild gave `SIGNOFF FAIL dpd (not signed off): 27 passed; failed: record; open: goals`. The open goal is the die area, whose locked bounds still hold the outline of release 1.2 and which `signoff/pending` lists until the limits are restated to the new outline. The record fails because the main figures moved by more than 2% from those recorded for release 1.2, as they were meant to, and the release run renews it. Every own check passed, and `make signoff` also built the hand-off views of the new outline, whose 8 checks passed. The plan derives the outline, the spare population and every budget ([doc/plan.rst](doc/plan.rst)), and the integration notes ([doc/integration.rst](doc/integration.rst)) give what chip integration needs.
+Release 1.3 is signed off: `SIGNOFF PASS dpd: 28 passed`, `--release` `SIGNOFF PASS dpd: 29 passed` with the record 19 of 19, and `SIGNOFF PASS dpd-eco: 29 passed` for the ECO rehearsal on its layout (runs 24 and 25). Every own check and every check of the 13 hand-off views passed. The plan derives the outline, the spare population and every budget ([doc/plan.rst](doc/plan.rst)), and the integration notes ([doc/integration.rst](doc/integration.rst)) give what chip integration needs.
+
+Sign-off reports five checks as not applicable to this block, each with the reason that its report gives:
+
+| Check | Reason given |
+|---|---|
+| `frozen` | the configuration freezes nothing (the release starts from RTL; the ECO rehearsal's sign-off freezes the release layout and passes it, 7 of 7) |
+| `antenna` | the kit has no antenna rules |
+| `rebuilt` | no `[[rebuilt]]` view is listed (the views are built by `make views` and not committed) |
+| `levels` | no macro is a hardened block with a GDS and no netlist |
+| `faults` | no `[[fault]]` is listed for this run |
 
 ## Releases
 
@@ -49,33 +59,30 @@ The repository names releases by commit and holds no tag for them.
 | 1.0 | 3ecc11a | 11 (layout), 13 (clean clone) | Frozen RTL, layout on the 1.400:1 outline, hand-off views | SIGNOFF PASS |
 | 1.1 | 4050b8a | 14 (layout), 16 (clean clone) | 81 clusters of spare cells in the base layers; the metal-only ECO stage (`make eco`), rehearsed in run 15 and not part of the release's function | SIGNOFF PASS |
 | 1.2 | f14ece3 | 17 (breakdown), 19 (levers), 20 (layout), 21 (clean clone) | Power and area recovery at the same outline, pins, latency and targets: chains stitched by leaf, early macro clocks, threshold recovery, downsizing, a lighter clock tree and power-priced placement | SIGNOFF OPEN, cell area open |
-| 1.3 candidate | head | 22 (synthesis), 23 (layout) | Second RTL freeze without constant, unobserved or equal registers; outline derived anew (2,765 sites by 395 rows) with the macro columns over the full core height | not yet run as a release |
+| 1.3 | e264160 | 22 (synthesis), 23 (layout), 24 (record), 25 (clean clone) | Second RTL freeze without constant, unobserved or equal registers (5,358 against 6,320); outline derived anew from it (2,765 sites by 395 rows, 15,924 um2 against 16,823) with the macro columns over the full core height, east pins at 2.544 um, 62 spare clusters; the die-area limits restated to that outline and the block's 1.5% IR share held as a goal | SIGNOFF PASS |
 
-Release 1.1 is the last release that is signed off, with `SIGNOFF PASS dpd: 29 passed` from a clean clone (run 16). Release 1.2 (commit f14ece3, rebuilt in run 21) met its power and hold-buffer targets and missed its cell-area bound, 6,125 um2 against 6,050 um2, so its sign-off reads `SIGNOFF OPEN dpd: 28 passed; open: goals` and `--release` fails on that goal alone.
-
-The head is a candidate for release 1.3. It keeps the function, the bit-exact results, the latency of 19, the throughput, the ports, the pin sides and order, the clocking, scan, reset and every target of release 1.2, and meets the cell-area bound that release 1.2 missed. Its die-area goal stays open until the locked limits hold the new outline. The hand-off of the views, the renewed record, the clean-clone release run and the release row come with the release. The views of the new outline were built and checked by `make signoff` (run 23) but are not handed off.
+Release 1.3 is signed off, from a clean clone of commit e264160 (run 25). Against release 1.2 it keeps the function, the bit-exact results, the latency of 19, the throughput, the ports, the pin sides and order, the clocking, scan, reset and every target, and closes the cell-area miss of release 1.2 (5,549 um2 against the bound of 6,050 um2, where release 1.2 had 6,125 um2). Its footprint is new, so teams that integrated release 1.2 take every view and the scan patterns again (doc/integration.rst, section Moving from release 1.2). Release 1.2 (commit f14ece3, rebuilt in run 21) met its power and hold-buffer targets and missed its cell-area bound, so its sign-off reads `SIGNOFF OPEN dpd: 28 passed; open: goals`.
 
 `make eco` makes a late change in metal on the routed layout from a patch under `eco/`, into `build/eco/`, and never changes the release. The rehearsal applies symmetric output saturation (`eco/symmetric_saturation.patch`, with bench cases from the model's `--symmetric-saturation` switch). The release keeps the specification's saturation.
 
 Open:
 
-- The die area is 15,924 um2 against the locked 16,650 to 16,900 um2, which hold the outline of release 1.2. The goal is on `signoff/pending` until the limits are restated to the new outline.
-- The sign-off record holds the figures of release 1.2 and is renewed by the release run. The ECO rehearsal's sign-off on the new layout reads `SIGNOFF FAIL dpd-eco (not signed off): 28 passed; failed: record; open: goals` for the same two reasons.
 - The SRAM macro has a typical-only timing model and no layout, so every figure that touches the macros (their paths, power and IR drop) is an estimate. Sign-off adds 0.9 mW to each macro's Liberty power, and the drop is measured at that load.
 - LVS takes the macros as black boxes, and the kit's DRC deck runs on a sample of windows (36 of the die's 165).
 - The proof of the tables' surviving mutant rests on an information-flow pass whose mark logic is taken as conservative, and the chaining of its three proofs over one run is argued. The proofs hold at `LANES` = 6.
 - Three compressor bits are left out of the RTL on SAT proofs of the units alone (`tests/formal/constant_bits.ys`), not on the bit rule that derives the others.
 - The spare reach is 14.83 um against its bound of 15 um on the new die.
-- No SoC-level run has used the views. `make signoff` built the views of the new outline and their 8 checks passed, but they are handed off only with the release.
-- No own check holds the block's 1.5% share of the IR limit; it is read from sign-off's report.
+- No SoC-level run has used the views of any release.
+- Sign-off gives the static drop of each rail only as an item of its `ir` check. The goal on the block's 1.5% share bounds `ir_drop_pct`, the drop of the worse rail, which holds both rails. No figure gives each rail's drop on its own, and the SoC grid's 1.5% is not measured by the block.
 - The ECO scripts do not place a spare flop: a change that needs a new register stops them. Their patch is not the smallest (38 gates where about 18 would serve in the rehearsal of release 1.1).
 - A register added in metal on a spare flop is in no scan chain until a chain is rewired through it.
+- The first south pin east of the macro columns (`scan_out[2]`, pin centre at x = 68.748 um) lies 0.092 um east of the east column's edge, inside the 2 um halo that the columns keep from logic. The pin rule of the plan allows it, it routed with no violation, and sign-off's `routing` and `drc` pass, but the margin is the smallest on the south edge.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: sign-off's lock, design, bench, mutants and coverage checks, the proofs, synthesis, the register check, the flow through placement with its constraint, macro and supply checks, the placed netlist's equivalence, the early sign-off and the floorplan check (11 minutes 41 seconds at commit 5f5dd0f) |
+| `make ci` | The test command, run by `.ci/run`: sign-off's lock, design, bench, mutants and coverage checks, the proofs, synthesis, the register check, the flow through placement with its constraint, macro and supply checks, the placed netlist's equivalence, the early sign-off and the floorplan check (15 minutes 15 seconds at commit 86eb5cd) |
 | `make` | Every result from the committed files: cases, bench runs, synthesis, equivalence and the layout to GDS |
 | `make signoff` | The same, then the whole sign-off, the own checks, the hand-off views and the ECO rehearsal (`make eco`) |
 | `make views` | The layout, then the hand-off views in `build/views/` with their checks, on the parasitics that sign-off extracted from that layout (it extracts them alone where no sign-off of the layout exists). `VIEWS_RESULTS`, `VIEWS_SIGNOFF` and `VIEWS_DIR` point it at another layout, such as an ECO's (`runs/18-eco-views.rst`) |
