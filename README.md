@@ -12,31 +12,31 @@ The figures are those of release 1.3 (commit e264160), from its clean-clone rele
 
 | Target | Limit | Measured | Source | Run (commit) |
 |---|---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 5% OCV, 25 ps uncertainty | met at 813.8 ps, with at least +10 ps kept for late metal fixes | +28.9 ps | sign-off `slack` | 25 |
-| Hold at FF, 8 ps uncertainty | met | +9.8 ps | sign-off `slack` | 25 |
-| Every pipeline stage within its budget | setup met per stage | worst stage 16, +28.9 ps | `scripts/stage_slack.tcl` | 25 |
-| Size | planned 48,000 cells, at most 72,000; `LANES` 2 to 6 | 31,344 cells at `LANES` = 6, eight SRAMs | sign-off `size` | 25 |
-| Every register serves the function | no register constant, unobserved or equal to another without a reason | 5,358 registers, none | `scripts/register_check.py` | 22 (bf986dc), 25 |
-| Latency, input register to output register | fixed, at most 26 cycles | 19 in every run, spread 0 | bench | 25 |
-| Throughput | 1 sample a cycle | 1.000 | bench run `workload` | 25 |
-| Bit-exact against the reference model | every result | 10 of 10 runs, RTL and both netlists | sign-off `bench`, `gatesim` | 25 |
-| SLVT share | at most 35% of cells; at most 5.5% since release 1.2 | 3.4% | `scripts/vt_share.tcl` | 25 |
-| Starting utilization | 53% | 52.7% at floorplan, 54.8% routed with the spares | `scripts/utilization.tcl` | 25 |
-| Outline | 1.4:1, 15,840 to 16,010 um2 (since release 1.3) | 1.400, 15,924 um2 (2,765 sites by 395 rows) | sign-off `goals` | 25 |
-| Static IR drop per rail, at the workload's power | at most 3%, of which the block takes 1.5% and the SoC grid 1.5% (since release 1.3) | 0.70% (VDD), 0.99% (VSS) | sign-off `ir` (3% on each rail), goal on `ir_drop_pct`, the worse rail (1.5%) | 25 |
-| Power on the workload, SS | at most 58.5 mW (since release 1.2) | 56.50 mW, 34.72 mW of it in the SRAMs | sign-off `power`, goal | 25 |
-| Hold buffers in the routed layout | at most 1,100 (since release 1.2) | 379 | `scripts/hold_buffers.tcl` | 25 |
-| Standard-cell area | at most 6,050 um2 (since release 1.2) | 5,549 um2 | sign-off `cell_area_um2`, goal | 25 |
-| Slice registers after routing | within 2 um, bit order | 681 of 681, 0.000 um | `scripts/slice_check.tcl` | 25 |
-| Signal layers / supply layers | M1 to M7 / M8, M9 | M2 to M7 / M8, M9 | sign-off `routing`, floorplan check | 25 |
-| Keep-out 20 x 20 um, north-east | no cell, row or M1 to M7 shape | none, placed and routed | `scripts/check_floorplan.tcl` | 25 |
-| DRC, LVS | clean | 0 markers beyond a stock block's, LVS pass | sign-off `drc`, `lvs` | 25 |
-| Coverage | 90% lines and branches | 100% and 100% | sign-off `coverage` | 25 |
-| Mutants | 85% and 70% | 96.7% and 95%; both survivors proved to change no output | sign-off `mutants`, `make formal` | 25; proofs in CI |
-| Scan | 16 chains, every flop | 16 chains of 334 to 335, all flush; 62 spare flops named and left out | `scripts/scan_shift.py`, `scripts/check_floorplan.tcl` | 25 |
-| Reset | outputs known after reset | known and zero from edge 2 on RTL and netlists | `scripts/reset_check.py` | 25 |
-| Spare cells | at least 1.5% of the logic cells, every register within 15 um of a cluster, none in the keep-out | 2.58% (992 cells with their ties), farthest register 14.83 um, none in the keep-out | `scripts/spare_check.tcl` | 25 |
-| Metal-only ECO, rehearsed | SIGNOFF PASS with the base layers frozen | 38 spares in 10 clusters, 91 nets routed again, 0 cells added, moved or resized; `SIGNOFF PASS dpd-eco: 29 passed` with `frozen` 7 of 7; its 13 views built and their 8 checks passed | sign-off of `signoff/dpd-eco.toml` | 15 (81a0eea), 20 (b6f4114), 24, 25 |
+| Setup at SS (0.63 V, 100 C), 5% OCV, 25 ps uncertainty | met at 813.8 ps, with at least +10 ps kept for late metal fixes | +28.9 ps | sign-off `slack` | 25 (e264160) |
+| Hold at FF, 8 ps uncertainty | met | +9.8 ps | sign-off `slack` | 25 (e264160) |
+| Every pipeline stage within its budget | setup met per stage | worst stage 16, +28.9 ps | `scripts/stage_slack.tcl` | 25 (e264160) |
+| Size | planned 48,000 cells, at most 72,000; `LANES` 2 to 6 | 31,344 cells at `LANES` = 6, eight SRAMs | sign-off `size` | 25 (e264160) |
+| Every register serves the function | no register constant, unobserved or equal to another without a reason | 5,358 registers, none | `scripts/register_check.py` | 22 (bf986dc), 25 (e264160) |
+| Latency, input register to output register | fixed, at most 26 cycles | 19 in every run, spread 0 | bench | 25 (e264160) |
+| Throughput | 1 sample a cycle | 1.000 | bench run `workload` | 25 (e264160) |
+| Bit-exact against the reference model | every result | 10 of 10 runs, RTL and both netlists | sign-off `bench`, `gatesim` | 25 (e264160) |
+| SLVT share | at most 35% of cells; at most 5.5% since release 1.2 | 3.4% | `scripts/vt_share.tcl` | 25 (e264160) |
+| Starting utilization | 53% | 52.7% at floorplan, 54.8% routed with the spares | `scripts/utilization.tcl` | 25 (e264160) |
+| Outline | 1.4:1, 15,840 to 16,010 um2 (since release 1.3) | 1.400, 15,924 um2 (2,765 sites by 395 rows) | sign-off `goals` | 25 (e264160) |
+| Static IR drop per rail, at the workload's power | at most 3%, of which the block takes 1.5% and the SoC grid 1.5% (since release 1.3) | 0.70% (VDD), 0.99% (VSS) | sign-off `ir` (3% on each rail), goal on `ir_drop_pct`, the worse rail (1.5%) | 25 (e264160) |
+| Power on the workload, SS | at most 58.5 mW (since release 1.2) | 56.50 mW, 34.72 mW of it in the SRAMs | sign-off `power`, goal | 25 (e264160) |
+| Hold buffers in the routed layout | at most 1,100 (since release 1.2) | 379 | `scripts/hold_buffers.tcl` | 25 (e264160) |
+| Standard-cell area | at most 6,050 um2 (since release 1.2) | 5,549 um2 | sign-off `cell_area_um2`, goal | 25 (e264160) |
+| Slice registers after routing | within 2 um, bit order | 681 of 681, 0.000 um | `scripts/slice_check.tcl` | 25 (e264160) |
+| Signal layers / supply layers | M1 to M7 / M8, M9 | M2 to M7 / M8, M9 | sign-off `routing`, floorplan check | 25 (e264160) |
+| Keep-out 20 x 20 um, north-east | no cell, row or M1 to M7 shape | none, placed and routed | `scripts/check_floorplan.tcl` | 25 (e264160) |
+| DRC, LVS | clean | 0 markers beyond a stock block's, LVS pass | sign-off `drc`, `lvs` | 25 (e264160) |
+| Coverage | 90% lines and branches | 100% and 100% | sign-off `coverage` | 25 (e264160) |
+| Mutants | 85% and 70% | 96.7% and 95%; both survivors proved to change no output | sign-off `mutants`, `make formal` | 25 (e264160); proofs in CI |
+| Scan | 16 chains, every flop | 16 chains of 334 to 335, all flush; 62 spare flops named and left out | `scripts/scan_shift.py`, `scripts/check_floorplan.tcl` | 25 (e264160) |
+| Reset | outputs known after reset | known and zero from edge 2 on RTL and netlists | `scripts/reset_check.py` | 25 (e264160) |
+| Spare cells | at least 1.5% of the logic cells, every register within 15 um of a cluster, none in the keep-out | 2.58% (992 cells with their ties), farthest register 14.83 um, none in the keep-out | `scripts/spare_check.tcl` | 25 (e264160) |
+| Metal-only ECO, rehearsed | SIGNOFF PASS with the base layers frozen | 38 spares in 10 clusters, 91 nets routed again, 0 cells added, moved or resized; `SIGNOFF PASS dpd-eco: 29 passed` with `frozen` 7 of 7; its 13 views built and their 8 checks passed | sign-off of `signoff/dpd-eco.toml` | 15 (81a0eea), 20 (b6f4114), 24 (7323f68), 25 (e264160) |
 
 Release 1.3 is signed off: `SIGNOFF PASS dpd: 28 passed`, `--release` `SIGNOFF PASS dpd: 29 passed` with the record 19 of 19, and `SIGNOFF PASS dpd-eco: 29 passed` for the ECO rehearsal on its layout (runs 24 and 25). Every own check and every check of the 13 hand-off views passed. The plan derives the outline, the spare population and every budget ([doc/plan.rst](doc/plan.rst)), and the integration notes ([doc/integration.rst](doc/integration.rst)) give what chip integration needs.
 
@@ -49,6 +49,8 @@ Sign-off reports five checks as not applicable to this block, each with the reas
 | `rebuilt` | no `[[rebuilt]]` view is listed (the views are built by `make views` and not committed) |
 | `levels` | no macro is a hardened block with a GDS and no netlist |
 | `faults` | no `[[fault]]` is listed for this run |
+
+In a clone with no reference folder beside it, as in CI and run 25, `lock` is not applicable too. In the working copy `signoff lock` passes.
 
 ## Releases
 
@@ -82,7 +84,7 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: sign-off's lock, design, bench, mutants and coverage checks, the proofs, synthesis, the register check, the flow through placement with its constraint, macro and supply checks, the placed netlist's equivalence, the early sign-off and the floorplan check (15 minutes 15 seconds at commit 86eb5cd) |
+| `make ci` | The test command, run by `.ci/run`: sign-off's lock, design, bench, mutants and coverage checks, the proofs, synthesis, the register check, the flow through placement with its constraint, macro and supply checks, the placed netlist's equivalence, the early sign-off and the floorplan check (12 minutes 6 seconds at commit d705cd5) |
 | `make` | Every result from the committed files: cases, bench runs, synthesis, equivalence and the layout to GDS |
 | `make signoff` | The same, then the whole sign-off, the own checks, the hand-off views and the ECO rehearsal (`make eco`) |
 | `make views` | The layout, then the hand-off views in `build/views/` with their checks, on the parasitics that sign-off extracted from that layout (it extracts them alone where no sign-off of the layout exists). `VIEWS_RESULTS`, `VIEWS_SIGNOFF` and `VIEWS_DIR` point it at another layout, such as an ECO's (`runs/18-eco-views.rst`) |
