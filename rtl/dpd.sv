@@ -18,7 +18,19 @@ module dpd #(
   output logic [15:0] scan_out
 );
 
+  import dpd_arith_pkg::DEEP_PIPELINE;
+
   localparam int NPAIRS = (LANES + 1) / 2;
+
+  // Stages of the grade
+  // The deep pipeline gives the square root three more stages, which moves the tables, the lanes and the output
+  // three stages later. The lane selects are read one stage before the macros and registered there.
+  localparam int ROOT_STAGES = DEEP_PIPELINE ? 3 : 0;
+  localparam int INDEX_STAGE = 10 + ROOT_STAGES;
+  localparam int MACRO_STAGE = INDEX_STAGE + 2;
+  localparam int SELECT_STAGE = DEEP_PIPELINE ? MACRO_STAGE - 1 : MACRO_STAGE;
+  localparam int PRODUCT_STAGE = MACRO_STAGE + 4;
+  localparam int BASIS_STAGE = 6 + ROOT_STAGES;
 
   logic                    rst;
   logic                    accept_r;
@@ -30,15 +42,15 @@ module dpd #(
   logic                    tag_r;
   logic                    armed_r;
   logic                    bypass_r;
-  logic [12:0]             valid_r;
+  logic [SELECT_STAGE:0]   valid_r;
   logic [0:0]              config_r;
   logic [0:0]              frame_r;
-  logic [16:1]             sample_r;
-  logic [12:1]             header_r;
-  logic [12:2]             slot_tag_r;
-  logic [12:2]             slot_bypass_r;
-  logic [15:0]             x_i_r [14];
-  logic [15:0]             x_q_r [14];
+  logic [PRODUCT_STAGE:1]  sample_r;
+  logic [SELECT_STAGE:1]   header_r;
+  logic [MACRO_STAGE:2]    slot_tag_r;
+  logic [MACRO_STAGE:2]    slot_bypass_r;
+  logic [15:0]             x_i_r [MACRO_STAGE + 2];
+  logic [15:0]             x_q_r [MACRO_STAGE + 2];
   logic [6:0]              index10;
   logic [7:0]              frac10;
   logic [4:0][11:0]        term_i;
@@ -103,17 +115,17 @@ module dpd #(
   // Advance the slot flags
   always_ff @(posedge dpd_clk) begin
     if (rst) begin
-      valid_r[12:1] <= '0;
+      valid_r[SELECT_STAGE:1] <= '0;
       sample_r <= '0;
       header_r <= '0;
       slot_tag_r <= '0;
       slot_bypass_r <= '0;
     end else begin
-      valid_r[12:1] <= {valid_r[11:1], valid0};
-      sample_r <= {sample_r[15:1], sample0};
-      header_r <= {header_r[11:1], header0};
-      slot_tag_r <= {slot_tag_r[11:2], tag_r};
-      slot_bypass_r <= {slot_bypass_r[11:2], bypass_r};
+      valid_r[SELECT_STAGE:1] <= {valid_r[SELECT_STAGE-1:1], valid0};
+      sample_r <= {sample_r[PRODUCT_STAGE-1:1], sample0};
+      header_r <= {header_r[SELECT_STAGE-1:1], header0};
+      slot_tag_r <= {slot_tag_r[MACRO_STAGE-1:2], tag_r};
+      slot_bypass_r <= {slot_bypass_r[MACRO_STAGE-1:2], bypass_r};
     end
   end
 
@@ -121,7 +133,7 @@ module dpd #(
   always_ff @(posedge dpd_clk) begin
     x_i_r[0] <= in_i;
     x_q_r[0] <= in_q;
-    for (int k = 1; k < 14; k++) begin
+    for (int k = 1; k < MACRO_STAGE + 2; k++) begin
       x_i_r[k] <= x_i_r[k - 1];
       x_q_r[k] <= x_q_r[k - 1];
     end
@@ -139,16 +151,16 @@ module dpd #(
   dpd_basis u_basis (
     .clk      (dpd_clk),
     .rst      (rst),
-    .x6_i     (x_i_r[6]),
-    .x6_q     (x_q_r[6]),
-    .x7_i     (x_i_r[7]),
-    .x7_q     (x_q_r[7]),
-    .sample9  (sample_r[9]),
-    .x9_i     (x_i_r[9]),
-    .x9_q     (x_q_r[9]),
-    .sample12 (sample_r[12]),
-    .x12_i    (x_i_r[12][15:4]),
-    .x12_q    (x_q_r[12][15:4]),
+    .x6_i     (x_i_r[BASIS_STAGE]),
+    .x6_q     (x_q_r[BASIS_STAGE]),
+    .x7_i     (x_i_r[BASIS_STAGE+1]),
+    .x7_q     (x_q_r[BASIS_STAGE+1]),
+    .sample9  (sample_r[BASIS_STAGE+3]),
+    .x9_i     (x_i_r[BASIS_STAGE+3]),
+    .x9_q     (x_q_r[BASIS_STAGE+3]),
+    .sample12 (sample_r[MACRO_STAGE]),
+    .x12_i    (x_i_r[MACRO_STAGE][15:4]),
+    .x12_q    (x_q_r[MACRO_STAGE][15:4]),
     .term_i   (term_i),
     .term_q   (term_q)
   );
@@ -160,11 +172,11 @@ module dpd #(
     .clk           (dpd_clk),
     .rst           (rst),
     .scan_en       (scan_en),
-    .valid         (valid_r[10]),
-    .configuration (valid_r[10] && !sample_r[10]),
-    .header        (header_r[10]),
-    .word          ({x_i_r[10], x_q_r[10]}),
-    .tag           (slot_tag_r[10]),
+    .valid         (valid_r[INDEX_STAGE]),
+    .configuration (valid_r[INDEX_STAGE] && !sample_r[INDEX_STAGE]),
+    .header        (header_r[INDEX_STAGE]),
+    .word          ({x_i_r[INDEX_STAGE], x_q_r[INDEX_STAGE]}),
+    .tag           (slot_tag_r[INDEX_STAGE]),
     .wr_static     (wr_static),
     .wr_pair       (wr_pair),
     .wr_bank       (wr_bank),
@@ -178,15 +190,15 @@ module dpd #(
     .clk         (dpd_clk),
     .rst         (rst),
     .index       (index10),
-    .sample      (sample_r[10]),
-    .tag         (slot_tag_r[10]),
+    .sample      (sample_r[INDEX_STAGE]),
+    .tag         (slot_tag_r[INDEX_STAGE]),
     .wr_static   (wr_static),
     .wr_pair     (wr_pair),
     .wr_bank     (wr_bank),
     .wr_addr     (wr_addr),
-    .wr_data     ({wr_data[63:32], x_i_r[11], x_q_r[11]}),
-    .tag12       (slot_tag_r[12]),
-    .bypass12    (slot_bypass_r[12]),
+    .wr_data     ({wr_data[63:32], x_i_r[INDEX_STAGE+1], x_q_r[INDEX_STAGE+1]}),
+    .tag12       (slot_tag_r[MACRO_STAGE]),
+    .bypass12    (slot_bypass_r[MACRO_STAGE]),
     .static_word (static_word),
     .kernel_word (kernel_word)
   );
@@ -196,11 +208,11 @@ module dpd #(
   ) u_select (
     .clk         (dpd_clk),
     .rst         (rst),
-    .valid       (valid_r[12]),
-    .header      (header_r[12]),
-    .word        ({x_i_r[12], x_q_r[12]}),
-    .tag         (slot_tag_r[12]),
-    .sample      (sample_r[12]),
+    .valid       (valid_r[SELECT_STAGE]),
+    .header      (header_r[SELECT_STAGE]),
+    .word        ({x_i_r[SELECT_STAGE], x_q_r[SELECT_STAGE]}),
+    .tag         (slot_tag_r[SELECT_STAGE]),
+    .sample      (sample_r[SELECT_STAGE]),
     .select      (select),
     .active16    (active16),
     .gate_enable (gate_enable)
@@ -210,10 +222,10 @@ module dpd #(
   dpd_static u_static (
     .clk     (dpd_clk),
     .frac    (frac10),
-    .x_i     (x_i_r[10]),
-    .x_q     (x_q_r[10]),
-    .x13_i   (x_i_r[13]),
-    .x13_q   (x_q_r[13]),
+    .x_i     (x_i_r[INDEX_STAGE]),
+    .x_q     (x_q_r[INDEX_STAGE]),
+    .x13_i   (x_i_r[MACRO_STAGE+1]),
+    .x13_q   (x_q_r[MACRO_STAGE+1]),
     .word    (static_word),
     .gain_i  (gain_i),
     .gain_q  (gain_q),
@@ -245,7 +257,7 @@ module dpd #(
   ) u_output (
     .clk       (dpd_clk),
     .rst       (rst),
-    .sample    (sample_r[16]),
+    .sample    (sample_r[PRODUCT_STAGE]),
     .gain_i    (gain_i),
     .gain_q    (gain_q),
     .slope_i   (slope_i),

@@ -1,6 +1,15 @@
 // Arithmetic helpers
 package dpd_arith_pkg;
 
+  // Pipeline depth of the speed grade
+  // The 1474.56 MHz grade defines DPD_DEEP_PIPELINE in its design file. Every register that it adds stands
+  // behind this one parameter, so the 1228.8 MHz grade elaborates exactly as released.
+`ifdef DPD_DEEP_PIPELINE
+  localparam bit DEEP_PIPELINE = 1'b1;
+`else
+  localparam bit DEEP_PIPELINE = 1'b0;
+`endif
+
   // Count the rows left after some 3:2 levels
   function automatic int rows_after(int rows, int levels);
     int count;

@@ -23,6 +23,11 @@ module dpd_basis (
   localparam int CUBIC_WIDTH = 34;
   localparam int CUBIC_ROWS = 17;
 
+  // Rows after the first compressor of each product
+  // The deep pipeline moves 3:2 levels out of the stages that also recode and select.
+  localparam int SQUARE_FIRST_ROWS = DEEP_PIPELINE ? 5 : 4;
+  localparam int CUBIC_FIRST_ROWS = DEEP_PIPELINE ? 6 : 4;
+
   // Sum the sign-extension constants
   // Each cubic sum holds the rows of two products, whose sign bits pair up into one bit a place higher.
   localparam logic [SQUARE_WIDTH-1:0] DIFFERENCE_CONSTANT = SQUARE_WIDTH'(sign_constant(9, 17, 2));
@@ -94,12 +99,12 @@ module dpd_basis (
     return (add_needed(pair, 15, 2, SQUARE_WIDTH) & sum_i) | (add_needed(pair, 14, 2, SQUARE_WIDTH) & ~sum_i);
   endfunction
 
-  localparam array_constant_t SQUARE_ROWS_CONSTANT = compress_constant(square_constant(), SQUARE_ROWS, 4, 2, SQUARE_WIDTH);
-  localparam array_constant_t SQUARE_PAIR_CONSTANT = compress_constant(SQUARE_ROWS_CONSTANT, 4, 2, 2, SQUARE_WIDTH);
-  localparam array_bits_t SQUARE_ROWS_NEEDED = compress_needed(SQUARE_ROWS_CONSTANT, square_pair_needed(SQUARE_PAIR_CONSTANT), 4, 2, 2, SQUARE_WIDTH);
-  localparam array_constant_t CUBIC_ROWS_CONSTANT = compress_constant(cubic_constant(), CUBIC_ROWS, 4, 2, CUBIC_WIDTH);
-  localparam array_constant_t CUBIC_PAIR_CONSTANT = compress_constant(CUBIC_ROWS_CONSTANT, 4, 2, 2, CUBIC_WIDTH);
-  localparam array_bits_t CUBIC_ROWS_NEEDED = compress_needed(CUBIC_ROWS_CONSTANT, add_needed(CUBIC_PAIR_CONSTANT, 19, 2, CUBIC_WIDTH), 4, 2, 2, CUBIC_WIDTH);
+  localparam array_constant_t SQUARE_ROWS_CONSTANT = compress_constant(square_constant(), SQUARE_ROWS, SQUARE_FIRST_ROWS, 2, SQUARE_WIDTH);
+  localparam array_constant_t SQUARE_PAIR_CONSTANT = compress_constant(SQUARE_ROWS_CONSTANT, SQUARE_FIRST_ROWS, 2, 2, SQUARE_WIDTH);
+  localparam array_bits_t SQUARE_ROWS_NEEDED = compress_needed(SQUARE_ROWS_CONSTANT, square_pair_needed(SQUARE_PAIR_CONSTANT), SQUARE_FIRST_ROWS, 2, 2, SQUARE_WIDTH);
+  localparam array_constant_t CUBIC_ROWS_CONSTANT = compress_constant(cubic_constant(), CUBIC_ROWS, CUBIC_FIRST_ROWS, 2, CUBIC_WIDTH);
+  localparam array_constant_t CUBIC_PAIR_CONSTANT = compress_constant(CUBIC_ROWS_CONSTANT, CUBIC_FIRST_ROWS, 2, 2, CUBIC_WIDTH);
+  localparam array_bits_t CUBIC_ROWS_NEEDED = compress_needed(CUBIC_ROWS_CONSTANT, add_needed(CUBIC_PAIR_CONSTANT, 19, 2, CUBIC_WIDTH), CUBIC_FIRST_ROWS, 2, 2, CUBIC_WIDTH);
 
   function automatic logic [11:0] saturate(input logic [14:0] value);
     if (value[14:11] == {4{value[11]}}) begin
@@ -116,8 +121,8 @@ module dpd_basis (
   logic [8:0][2:0] digit_difference;
   logic [7:0][2:0] digit_q;
   logic [SQUARE_ROWS-1:0][1:0][SQUARE_WIDTH-1:0] square_partial;
-  logic [8*SQUARE_WIDTH-1:0] square_rows;
-  logic [8*SQUARE_WIDTH-1:0] square_rows_r;
+  logic [2*SQUARE_FIRST_ROWS*SQUARE_WIDTH-1:0] square_rows;
+  logic [2*SQUARE_FIRST_ROWS*SQUARE_WIDTH-1:0] square_rows_r;
   logic [1:0][1:0][SQUARE_WIDTH-1:0] square_pair;
   logic [16:0] square_i_scaled;
   logic [17:0] square_q_scaled;
@@ -130,8 +135,8 @@ module dpd_basis (
   logic [7:0][2:0] digit_previous_i;
   logic [7:0][2:0] digit_previous_q;
   logic [CUBIC_ROWS-1:0][1:0][CUBIC_WIDTH-1:0] cubic_partial;
-  logic [8*CUBIC_WIDTH-1:0] cubic_rows;
-  logic [8*CUBIC_WIDTH-1:0] cubic_rows_r;
+  logic [2*CUBIC_FIRST_ROWS*CUBIC_WIDTH-1:0] cubic_rows;
+  logic [2*CUBIC_FIRST_ROWS*CUBIC_WIDTH-1:0] cubic_rows_r;
   logic [1:0][1:0][CUBIC_WIDTH-1:0] cubic_pair;
   logic [14:0] cubic_i_scaled;
   logic [14:0] cubic_q_scaled;
@@ -194,7 +199,7 @@ module dpd_basis (
   // Compress in stage 8
   dpd_compressor #(
     .ROWS    (SQUARE_ROWS),
-    .OUTPUTS (4),
+    .OUTPUTS (SQUARE_FIRST_ROWS),
     .SUMS    (2),
     .WIDTH   (SQUARE_WIDTH)
   ) u_square_first (
@@ -202,7 +207,7 @@ module dpd_basis (
     .rows_out (square_rows)
   );
 
-  for (genvar bit_index = 0; bit_index < 8 * SQUARE_WIDTH; bit_index++) begin : gen_square_rows_r
+  for (genvar bit_index = 0; bit_index < 2 * SQUARE_FIRST_ROWS * SQUARE_WIDTH; bit_index++) begin : gen_square_rows_r
     if (SQUARE_ROWS_NEEDED[bit_index]) begin : gen_register
       always_ff @(posedge clk) begin
         square_rows_r[bit_index] <= square_rows[bit_index];
@@ -214,7 +219,7 @@ module dpd_basis (
 
   // Compress and add in stage 9
   dpd_compressor #(
-    .ROWS    (4),
+    .ROWS    (SQUARE_FIRST_ROWS),
     .OUTPUTS (2),
     .SUMS    (2),
     .WIDTH   (SQUARE_WIDTH)
@@ -286,7 +291,7 @@ module dpd_basis (
   // Compress in stage 10
   dpd_compressor #(
     .ROWS    (CUBIC_ROWS),
-    .OUTPUTS (4),
+    .OUTPUTS (CUBIC_FIRST_ROWS),
     .SUMS    (2),
     .WIDTH   (CUBIC_WIDTH)
   ) u_cubic_first (
@@ -294,7 +299,7 @@ module dpd_basis (
     .rows_out (cubic_rows)
   );
 
-  for (genvar bit_index = 0; bit_index < 8 * CUBIC_WIDTH; bit_index++) begin : gen_cubic_rows_r
+  for (genvar bit_index = 0; bit_index < 2 * CUBIC_FIRST_ROWS * CUBIC_WIDTH; bit_index++) begin : gen_cubic_rows_r
     if (CUBIC_ROWS_NEEDED[bit_index]) begin : gen_register
       always_ff @(posedge clk) begin
         cubic_rows_r[bit_index] <= cubic_rows[bit_index];
@@ -306,7 +311,7 @@ module dpd_basis (
 
   // Compress and add in stage 11
   dpd_compressor #(
-    .ROWS    (4),
+    .ROWS    (CUBIC_FIRST_ROWS),
     .OUTPUTS (2),
     .SUMS    (2),
     .WIDTH   (CUBIC_WIDTH)

@@ -21,6 +21,10 @@ module dpd_cmul #(
   localparam int WIDTH = A_WIDTH + B_WIDTH + 1;
   localparam int ROWS = 2 * DIGITS + 1;
 
+  // Rows after the first compressor
+  // The deep pipeline moves 3:2 levels out of the first stage, which also recodes and selects.
+  localparam int FIRST_ROWS = DEEP_PIPELINE ? 6 : 4;
+
   // Sum the sign-extension constants
   // Each sum holds the rows of two products, whose sign bits pair up into one bit a place higher.
   localparam logic [WIDTH-1:0] SIGN_CONSTANT = WIDTH'(sign_constant(DIGITS, B_WIDTH + 1, 2));
@@ -48,10 +52,10 @@ module dpd_cmul #(
 
   // Keep only the bits that vary and reach the product
   localparam array_constant_t PARTIAL_CONSTANT = partial_constant();
-  localparam array_constant_t ROWS_CONSTANT = compress_constant(PARTIAL_CONSTANT, ROWS, 4, 2, WIDTH);
-  localparam array_constant_t PAIR_CONSTANT = compress_constant(ROWS_CONSTANT, 4, 2, 2, WIDTH);
+  localparam array_constant_t ROWS_CONSTANT = compress_constant(PARTIAL_CONSTANT, ROWS, FIRST_ROWS, 2, WIDTH);
+  localparam array_constant_t PAIR_CONSTANT = compress_constant(ROWS_CONSTANT, FIRST_ROWS, 2, 2, WIDTH);
   localparam array_bits_t PAIR_NEEDED = add_needed(PAIR_CONSTANT, DROP, 2, WIDTH);
-  localparam array_bits_t ROWS_NEEDED = compress_needed(ROWS_CONSTANT, PAIR_NEEDED, 4, 2, 2, WIDTH);
+  localparam array_bits_t ROWS_NEEDED = compress_needed(ROWS_CONSTANT, PAIR_NEEDED, FIRST_ROWS, 2, 2, WIDTH);
 
   function automatic logic [B_WIDTH:0] booth_select(input logic [1:0] size, input logic negative, input logic [B_WIDTH-1:0] multiplicand);
     logic [B_WIDTH:0] chosen;
@@ -71,8 +75,8 @@ module dpd_cmul #(
   logic [DIGITS-1:0][B_WIDTH:0] row_qi;
   logic [ROWS-1:0][1:0][WIDTH-1:0] partial;
   logic [1:0][WIDTH-1:0] constant_row;
-  logic [8*WIDTH-1:0] rows;
-  logic [8*WIDTH-1:0] rows_r;
+  logic [2*FIRST_ROWS*WIDTH-1:0] rows;
+  logic [2*FIRST_ROWS*WIDTH-1:0] rows_r;
   logic [4*WIDTH-1:0] pair;
   logic [4*WIDTH-1:0] pair_r;
   logic [1:0][1:0][WIDTH-1:0] held_pair;
@@ -123,10 +127,10 @@ module dpd_cmul #(
   assign constant_row[1] = SIGN_CONSTANT | (WIDTH'({digit_i[DIGITS-1][2] & digit_q[DIGITS-1][2], digit_i[DIGITS-1][2] ^ digit_q[DIGITS-1][2]}) << (2 * DIGITS - 2));
   assign partial[ROWS-1] = constant_row;
 
-  // Compress to four rows
+  // Compress to four rows, or six
   dpd_compressor #(
     .ROWS    (ROWS),
-    .OUTPUTS (4),
+    .OUTPUTS (FIRST_ROWS),
     .SUMS    (2),
     .WIDTH   (WIDTH)
   ) u_first_compressor (
@@ -134,8 +138,8 @@ module dpd_cmul #(
     .rows_out (rows)
   );
 
-  // Register the rows in stage 14
-  for (genvar bit_index = 0; bit_index < 8 * WIDTH; bit_index++) begin : gen_rows_r
+  // Register the rows in the first product stage
+  for (genvar bit_index = 0; bit_index < 2 * FIRST_ROWS * WIDTH; bit_index++) begin : gen_rows_r
     if (ROWS_NEEDED[bit_index]) begin : gen_register
       always_ff @(posedge clk) begin
         rows_r[bit_index] <= rows[bit_index];
@@ -147,7 +151,7 @@ module dpd_cmul #(
 
   // Compress to two rows
   dpd_compressor #(
-    .ROWS    (4),
+    .ROWS    (FIRST_ROWS),
     .OUTPUTS (2),
     .SUMS    (2),
     .WIDTH   (WIDTH)
@@ -156,7 +160,7 @@ module dpd_cmul #(
     .rows_out (pair)
   );
 
-  // Register the pair in stage 15
+  // Register the pair in the second product stage
   for (genvar bit_index = 0; bit_index < 4 * WIDTH; bit_index++) begin : gen_pair_r
     if (PAIR_NEEDED[bit_index]) begin : gen_register
       always_ff @(posedge clk) begin
@@ -167,7 +171,7 @@ module dpd_cmul #(
     end
   end
 
-  // Add the carry-save pair in stage 16
+  // Add the carry-save pair in the third product stage
   assign held_pair = pair_r;
   assign sum_i = held_pair[0][0] + held_pair[1][0];
   assign sum_q = held_pair[0][1] + held_pair[1][1];

@@ -13,6 +13,11 @@ module dpd_magnitude (
   localparam int WIDTH = 32;
   localparam int ROWS = 2 * DIGITS + 1;
 
+  // Rows after the first compressor, and the stages of the square root
+  // The deep pipeline moves a third of the 3:2 levels into stage 2, and takes one step a stage from step 10 on.
+  localparam int FIRST_ROWS = DEEP_PIPELINE ? 6 : 4;
+  localparam int LAST_ROOT_STAGE = DEEP_PIPELINE ? 12 : 9;
+
   // Sum the sign-extension constants
   localparam logic [WIDTH-1:0] SIGN_CONSTANT = WIDTH'(sign_constant(DIGITS, 17, 2));
 
@@ -67,13 +72,26 @@ module dpd_magnitude (
   endfunction
 
   // Keep only the bits that vary
-  // Bit 4 of row 1 is also zero for every I and Q. That follows from how the bits of a square depend on each
-  // other, so the bit rule cannot find it, and tests/formal/constant_bits.ys proves it.
-  localparam array_bits_t ROWS_ZERO = array_bits_t'(1) << (WIDTH + 4);
-  localparam array_constant_t ROWS_CONSTANT = with_zeros(compress_constant(partial_constant(), ROWS, 4, 1, WIDTH), ROWS_ZERO);
-  localparam array_constant_t PAIR_CONSTANT = compress_constant(ROWS_CONSTANT, 4, 2, 1, WIDTH);
+  // Bit 4 of row 1 of the four rows is also zero for every I and Q. That follows from how the bits of a square
+  // depend on each other, so the bit rule cannot find it, and tests/formal/constant_bits.ys proves it.
+  localparam array_bits_t ROWS_ZERO = DEEP_PIPELINE ? '0 : array_bits_t'(1) << (WIDTH + 4);
+  localparam array_constant_t ROWS_CONSTANT = with_zeros(compress_constant(partial_constant(), ROWS, FIRST_ROWS, 1, WIDTH), ROWS_ZERO);
+  localparam array_constant_t PAIR_CONSTANT = compress_constant(ROWS_CONSTANT, FIRST_ROWS, 2, 1, WIDTH);
   localparam array_bits_t PAIR_NEEDED = add_needed(PAIR_CONSTANT, 0, 1, WIDTH);
-  localparam array_bits_t ROWS_NEEDED = compress_needed(ROWS_CONSTANT, PAIR_NEEDED, 4, 2, 1, WIDTH);
+  localparam array_bits_t ROWS_NEEDED = compress_needed(ROWS_CONSTANT, PAIR_NEEDED, FIRST_ROWS, 2, 1, WIDTH);
+
+  // Place the steps of the square root
+  // Stage 4 takes steps 1 to 3, and each later stage two steps, or one from step 10 on in the deep pipeline.
+  function automatic int stage_first_step(int stage);
+    if (DEEP_PIPELINE && stage > 7) begin
+      return stage + 2;
+    end
+    return 2 * stage - 6;
+  endfunction
+
+  function automatic int stage_steps(int stage);
+    return DEEP_PIPELINE && stage > 7 ? 1 : 2;
+  endfunction
 
   // Mark the state bits that a number of steps can have set
   // After n steps the root holds n bits and the remainder n + 1.
@@ -91,15 +109,15 @@ module dpd_magnitude (
   logic [DIGITS-1:0][16:0] row_i;
   logic [DIGITS-1:0][16:0] row_q;
   logic [ROWS-1:0][WIDTH-1:0] partial;
-  logic [4*WIDTH-1:0] rows;
-  logic [4*WIDTH-1:0] rows_r;
+  logic [FIRST_ROWS*WIDTH-1:0] rows;
+  logic [FIRST_ROWS*WIDTH-1:0] rows_r;
   logic [2*WIDTH-1:0] pair;
   logic [2*WIDTH-1:0] pair_r;
   logic [1:0][WIDTH-1:0] held_pair;
   logic [31:0] square_r;
-  root_state_t state_r [4:9];
-  logic [29:0] radicand_r [4:9];
-  logic clip_r [4:9];
+  root_state_t state_r [4:LAST_ROOT_STAGE];
+  logic [29:0] radicand_r [4:LAST_ROOT_STAGE];
+  logic clip_r [4:LAST_ROOT_STAGE];
   root_state_t step_1;
   root_state_t step_2;
   root_state_t step_3;
@@ -139,14 +157,14 @@ module dpd_magnitude (
   // Compress in stage 1
   dpd_compressor #(
     .ROWS    (ROWS),
-    .OUTPUTS (4),
+    .OUTPUTS (FIRST_ROWS),
     .WIDTH   (WIDTH)
   ) u_first_compressor (
     .rows_in  (partial),
     .rows_out (rows)
   );
 
-  for (genvar bit_index = 0; bit_index < 4 * WIDTH; bit_index++) begin : gen_rows_r
+  for (genvar bit_index = 0; bit_index < FIRST_ROWS * WIDTH; bit_index++) begin : gen_rows_r
     if (ROWS_NEEDED[bit_index]) begin : gen_register
       always_ff @(posedge clk) begin
         rows_r[bit_index] <= rows[bit_index];
@@ -158,7 +176,7 @@ module dpd_magnitude (
 
   // Compress in stage 2
   dpd_compressor #(
-    .ROWS    (4),
+    .ROWS    (FIRST_ROWS),
     .OUTPUTS (2),
     .WIDTH   (WIDTH)
   ) u_second_compressor (
@@ -206,15 +224,16 @@ module dpd_magnitude (
     clip_r[4] <= square_r[31] | square_r[30];
   end
 
-  // Run two steps in each of stages 5 to 9
-  for (genvar stage = 5; stage <= 9; stage++) begin : gen_stage
-    localparam int FIRST = 2 * stage - 6;
-    localparam logic [31:0] VARYING = state_varying(FIRST + 1);
+  // Run the steps of stages 5 on
+  for (genvar stage = 5; stage <= LAST_ROOT_STAGE; stage++) begin : gen_stage
+    localparam int FIRST = stage_first_step(stage);
+    localparam int STEPS = stage_steps(stage);
+    localparam logic [31:0] VARYING = state_varying(FIRST + STEPS - 1);
     root_state_t first_step;
     root_state_t second_step;
 
     assign first_step = root_step(state_r[stage-1], radicand_r[stage-1][29:28], FIRST);
-    assign second_step = root_step(first_step, radicand_r[stage-1][27:26], FIRST + 1);
+    assign second_step = STEPS == 2 ? root_step(first_step, radicand_r[stage-1][27:26], FIRST + 1) : first_step;
 
     for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : gen_state
       if (VARYING[bit_index]) begin : gen_register
@@ -227,17 +246,23 @@ module dpd_magnitude (
     end
 
     always_ff @(posedge clk) begin
-      radicand_r[stage] <= {radicand_r[stage-1][25:0], 4'd0};
+      radicand_r[stage] <= radicand_r[stage-1] << (2 * STEPS);
       clip_r[stage] <= clip_r[stage-1];
     end
   end
 
-  // Run step 14 and the compare of step 15 in stage 10
-  assign step_14 = root_step(state_r[9], radicand_r[9][29:28], 14);
-  assign last_bit = {step_14.remainder[14:0], radicand_r[9][27:26]} >= {1'b0, step_14.root[13:0], 2'b01};
+  // Run step 14 and the compare of step 15 in the last stage
+  // The deep pipeline has already taken step 14 in the stage before.
+  if (DEEP_PIPELINE) begin : gen_last_compare
+    assign step_14 = state_r[LAST_ROOT_STAGE];
+    assign last_bit = {step_14.remainder[14:0], radicand_r[LAST_ROOT_STAGE][29:28]} >= {1'b0, step_14.root[13:0], 2'b01};
+  end else begin : gen_last_steps
+    assign step_14 = root_step(state_r[9], radicand_r[9][29:28], 14);
+    assign last_bit = {step_14.remainder[14:0], radicand_r[9][27:26]} >= {1'b0, step_14.root[13:0], 2'b01};
+  end
 
   // Clip to 32767
-  assign magnitude = {step_14.root[13:0], last_bit} | {15{clip_r[9]}};
+  assign magnitude = {step_14.root[13:0], last_bit} | {15{clip_r[LAST_ROOT_STAGE]}};
 
   always_ff @(posedge clk) begin
     index_r <= magnitude[14:8];

@@ -22,6 +22,11 @@ module dpd_output #(
   localparam int WIDTH = 44;
   localparam int ROWS = LANES + 3;
 
+  // Rows into the last compressor
+  // The deep pipeline compresses the terms to four rows in a stage of its own.
+  localparam int TREE_ROWS = DEEP_PIPELINE ? 4 : ROWS;
+  localparam int LAST_STAGE = DEEP_PIPELINE ? 19 : 18;
+
   // Sum the rounding and sign-extension constants
   // The two static terms have their sign bits at 40 and the lane terms at 39.
   localparam logic [WIDTH-1:0] ROUNDED_CONSTANT = WIDTH'((64'(1) << 21) + sign_constant(2, 40, 0) + sign_constant(LANES, 39, 0));
@@ -49,10 +54,15 @@ module dpd_output #(
   endfunction
 
   // Keep only the tree bits that vary and reach the rounded sum
-  localparam array_constant_t TREE_CONSTANT = compress_constant(partial_constant(), ROWS, 2, 2, WIDTH);
+  localparam array_constant_t ROWS_CONSTANT = compress_constant(partial_constant(), ROWS, TREE_ROWS, 2, WIDTH);
+  localparam array_constant_t TREE_CONSTANT = compress_constant(ROWS_CONSTANT, TREE_ROWS, 2, 2, WIDTH);
   localparam array_bits_t TREE_NEEDED = add_needed(TREE_CONSTANT, 22, 2, WIDTH);
+  localparam array_bits_t ROWS_NEEDED = compress_needed(ROWS_CONSTANT, TREE_NEEDED, TREE_ROWS, 2, 2, WIDTH);
 
   logic [ROWS-1:0][1:0][WIDTH-1:0] partial;
+  logic [TREE_ROWS-1:0][1:0][WIDTH-1:0] tree_rows;
+  logic [2*TREE_ROWS*WIDTH-1:0] rows;
+  logic [2*TREE_ROWS*WIDTH-1:0] rows_r;
   logic [1:0][1:0][WIDTH-1:0] tree;
   logic [2*WIDTH-1:0] tree_i_r;
   logic [2*WIDTH-1:0] tree_q_r;
@@ -62,7 +72,7 @@ module dpd_output #(
   logic [21:0] rounded_q;
   logic [21:0] sum_i_r;
   logic [21:0] sum_q_r;
-  logic [18:17] sample_r;
+  logic [LAST_STAGE:17] sample_r;
   logic out_valid_r;
   logic [15:0] out_i_r;
   logic [15:0] out_q_r;
@@ -88,14 +98,41 @@ module dpd_output #(
   // Fill the constant row
   assign partial[ROWS-1] = {ROUNDED_CONSTANT, ROUNDED_CONSTANT};
 
-  // Compress in stage 17
+  // Compress to four rows in a stage of the deep pipeline
+  if (DEEP_PIPELINE) begin : gen_rows
+    dpd_compressor #(
+      .ROWS    (ROWS),
+      .OUTPUTS (TREE_ROWS),
+      .SUMS    (2),
+      .WIDTH   (WIDTH)
+    ) u_first_compressor (
+      .rows_in  (partial),
+      .rows_out (rows)
+    );
+
+    for (genvar bit_index = 0; bit_index < 2 * TREE_ROWS * WIDTH; bit_index++) begin : gen_rows_r
+      if (ROWS_NEEDED[bit_index]) begin : gen_register
+        always_ff @(posedge clk) begin
+          rows_r[bit_index] <= rows[bit_index];
+        end
+      end else begin : gen_constant
+        assign rows_r[bit_index] = ROWS_CONSTANT.value[bit_index];
+      end
+    end
+
+    assign tree_rows = rows_r;
+  end else begin : gen_terms
+    assign tree_rows = partial;
+  end
+
+  // Compress to the pair
   dpd_compressor #(
-    .ROWS    (ROWS),
+    .ROWS    (TREE_ROWS),
     .OUTPUTS (2),
     .SUMS    (2),
     .WIDTH   (WIDTH)
   ) u_compressor (
-    .rows_in  (partial),
+    .rows_in  (tree_rows),
     .rows_out (tree)
   );
 
@@ -120,7 +157,7 @@ module dpd_output #(
     end
   end
 
-  // Add in stage 18
+  // Add the pair
   // The rounding half step is already in the tree.
   assign held_i = tree_i_r;
   assign held_q = tree_q_r;
@@ -137,20 +174,20 @@ module dpd_output #(
     if (rst) begin
       sample_r <= '0;
     end else begin
-      sample_r <= {sample_r[17], sample};
+      sample_r <= {sample_r[LAST_STAGE-1:17], sample};
     end
   end
 
-  // Saturate in stage 19
+  // Saturate into the output register
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid_r <= 1'b0;
       out_i_r <= '0;
       out_q_r <= '0;
     end else begin
-      out_valid_r <= sample_r[18];
-      out_i_r <= sample_r[18] ? saturate(sum_i_r) : '0;
-      out_q_r <= sample_r[18] ? saturate(sum_q_r) : '0;
+      out_valid_r <= sample_r[LAST_STAGE];
+      out_i_r <= sample_r[LAST_STAGE] ? saturate(sum_i_r) : '0;
+      out_q_r <= sample_r[LAST_STAGE] ? saturate(sum_q_r) : '0;
     end
   end
 
