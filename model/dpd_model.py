@@ -3,8 +3,9 @@
 from collections import namedtuple
 from math import isqrt
 
-LATENCY = 19
-WRITE_DELAY = 12
+# Pipeline of each speed grade: the latency, and the edges from the input register to the table write
+GRADES = {"1228.8": (19, 12), "1474.56": (23, 15)}
+LATENCY, WRITE_DELAY = GRADES["1228.8"]
 ENTRIES = 128
 FULL_SCALE = 32767
 BYPASS_ENTRY = 0x4000 << 48
@@ -88,9 +89,10 @@ def round_output(total, symmetric=False):
 
 class DpdModel:
 
-    def __init__(self, lanes=4, symmetric_saturation=False):
+    def __init__(self, lanes=4, symmetric_saturation=False, grade="1228.8"):
         if not 2 <= lanes <= 6:
             raise ValueError(f"LANES must be 2 to 6, not {lanes}")
+        self.latency, self.write_delay = GRADES[grade]
         self.lanes = lanes
         self.symmetric_saturation = symmetric_saturation
         self.pairs = (lanes + 1) // 2
@@ -101,7 +103,7 @@ class DpdModel:
 
         # Start in reset, as if rst_n had been low
         self.synchronizer = [0, 0]
-        self.pipeline = [None] * LATENCY
+        self.pipeline = [None] * self.latency
         self.edge = -1
         self.result_edge = None
         self.reset_state()
@@ -151,10 +153,10 @@ class DpdModel:
         for slot in reversed(self.pipeline):
             if slot is None or slot[3] is None:
                 continue
-            if self.edge - slot[0] < WRITE_DELAY:
+            if self.edge - slot[0] < self.write_delay:
                 bank, table, address, previous = slot[3]
                 self.table(bank, table)[address] = previous
-        self.pipeline = [None] * LATENCY
+        self.pipeline = [None] * self.latency
 
     def table(self, bank, table):
         return self.static[bank] if table == "static" else self.kernel[bank][table]
