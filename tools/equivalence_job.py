@@ -45,6 +45,7 @@ def main():
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--hold", action="append", default=[], help="input=value")
     parser.add_argument("--remove-port", action="append", default=[])
+    parser.add_argument("--define", action="append", default=[], help="macro of the design file, NAME=VALUE")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=3600)
     parser.add_argument("sources", nargs="+")
@@ -71,6 +72,8 @@ def main():
         command += ["--lib", library]
     for port in args.remove_port:
         command += ["--remove-port", port]
+    for define in args.define:
+        command += ["-D", define]
     subprocess.run(command + [os.path.abspath(source) for source in args.sources], check=True)
 
     # Name what the reference leaves open, which the proof must then cover for every value

@@ -52,9 +52,18 @@ set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 
 # Read the design and its functional constraints
+# DPD_DEFINES holds the macros of the grade's design file, and the constraints read the clock period from that
+# file in the project's root.
 puts "synth: reading [llength $sources] sources"
-read_rtl -top dpd {*}$sources
-read_sdc -read_dir /opt/signoff $sdc
+set defines {}
+if {[info exists ::env(DPD_DEFINES)]} {
+    foreach define $::env(DPD_DEFINES) {
+        lappend defines -define $define
+        puts "synth: define $define"
+    }
+}
+read_rtl -top dpd {*}$defines {*}$sources
+read_sdc -read_dir /opt/signoff -read_dir [pwd] $sdc
 
 # Map against a late derate 5% above the layout's, to leave room for what placement and the clock tree take
 puts "synth: mapping"

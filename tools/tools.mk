@@ -1,9 +1,9 @@
 # Tools and their command lines
 
 # Synthesis
-# $(call synthesize,FOLDER,SDC,SOURCES)
+# $(call synthesize,FOLDER,SDC,SOURCES,DEFINES)
 SYNTH_EXE := gatesyn
-synthesize = $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3)
+synthesize = DPD_DEFINES="$(4)" $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3)
 
 # Place and route, which the ORFS flow runs as its OPENROAD_EXE
 PNR_EXE := /usr/local/bin/laypnr
@@ -16,15 +16,15 @@ PNR_PLACE_TCL := $(abspath tools/place_power.tcl)
 pnr_cts_skew = -max_skew $(1)
 
 # Simulation
-# $(call simulate,TOP,TIMESCALE,CELL_MODELS,SOURCES,PLUSARGS)
+# $(call simulate,TOP,TIMESCALE,CELL_MODELS,SOURCES,PLUSARGS,DEFINES)
 SIM_EXE := poppy
-simulate = $(SIM_EXE) sim --threads 4 --timescale $(2) --top $(1) $(addprefix -v ,$(3)) $(4) $(5)
+simulate = $(SIM_EXE) sim --threads 4 --timescale $(2) --top $(1) $(addprefix -v ,$(3)) $(addprefix -D ,$(6)) $(4) $(5)
 
 # Equivalence of the synthesized netlist with the RTL
-# $(call equiv_prepare,FOLDER,TOP,CLOCK,NETLIST,SYNTH_FOLDER,HELD_INPUT=VALUE,REMOVED_OUTPUT,SOURCES)
+# $(call equiv_prepare,FOLDER,TOP,CLOCK,NETLIST,SYNTH_FOLDER,HELD_INPUT=VALUE,REMOVED_OUTPUT,SOURCES,DEFINES)
 # eqcheck refuses a path through a link and inputs in its own folder, so the job runs in the real folder with
 # its inputs one level below.
 EQUIV_EXE := eqcheck
 equiv_prepare = python3 tools/equivalence_job.py $(1) --top $(2) --clock $(3) --netlist $(4) \
-	--stages $(5)/stages --liberty $(5)/liberty.txt --hold $(6) --remove-port $(7) $(8)
+	--stages $(5)/stages --liberty $(5)/liberty.txt --hold $(6) --remove-port $(7) $(addprefix --define ,$(9)) $(8)
 equiv_run = cd -P $(1) && $(EQUIV_EXE) --config job.yaml
