@@ -7,11 +7,34 @@ SHELL := bash
 
 all:
 
+# Speed grade
+# GRADE=1474 builds the 1474.56 MHz grade from its own design file into build/1474, and the default is the
+# 1228.8 MHz grade. The design file gives the grade's clock period to the constraints through DPD_DESIGN.
+GRADE ?= 1228
+ifeq ($(GRADE),1474)
+DESIGN_FILE := design-1474.json
+BUILD := build/1474
+SIGNOFF_CONFIG := signoff/dpd-1474.toml
+CASE_DIR := tests/cases/1474
+CASE_GRADE := 1474.56
+else ifeq ($(GRADE),1228)
+DESIGN_FILE := design.json
+BUILD := build
+SIGNOFF_CONFIG := signoff/dpd.toml
+CASE_DIR := tests/cases
+CASE_GRADE := 1228.8
+else
+$(error GRADE must be 1228 or 1474, not $(GRADE))
+endif
+export DPD_DESIGN := $(abspath $(DESIGN_FILE))
+export DPD_GRADE := $(GRADE)
+
 # Design
 export FLOW_HOME ?= /opt/orfs/flow
-design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+design = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_FILE)")); print($(1))')
 TOP := $(call design,d["top"])
 RTL := $(call design," ".join(d["files"]))
+DEFINES := $(call design," ".join(f"{name}={value}" for name, value in (d.get("defines") or {}).items()))
 CLOCK := $(call design,d["clocks"][0]["port"])
 PERIOD_NS := $(call design,d["clocks"][0]["period_ns"])
 FUNC_SDC := flow/constraints/dpd_func.sdc
@@ -20,14 +43,13 @@ FUNC_SDC := flow/constraints/dpd_func.sdc
 BENCH_TOP := $(call design,d["bench"]["top"])
 BENCH_FILES := $(call design," ".join(d["bench"]["files"]))
 BENCH_TIMESCALE := $(call design,d["bench"]["timescale"])
-BENCH_TESTS := $(call design," ".join(run.removeprefix("+test=") for run in d["bench"]["plusargs"]))
+BENCH_TESTS := $(call design," ".join(run.split()[0].removeprefix("+test=") for run in d["bench"]["plusargs"]))
 LANES := $(shell sed -n 's/.*parameter int LANES = \([0-9]\).*/\1/p' rtl/dpd.sv)
-CASES := $(foreach test,$(BENCH_TESTS),tests/cases/$(test).stim tests/cases/$(test).exp)
+CASES := $(foreach test,$(BENCH_TESTS),$(CASE_DIR)/$(test).stim $(CASE_DIR)/$(test).exp)
 SIM_MODELS := tb/models/fakeram7_128x64.sv
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # Outputs
-BUILD := build
 STAMPS := $(BUILD)/stamps
 SIM_DIR := $(BUILD)/sim
 SYNTH_DIR := $(BUILD)/synth
@@ -45,7 +67,7 @@ include flow/eco.mk
 
 all: cases sim synth equiv layout
 
-.PHONY: all cases sim synth equiv placed layout placed-netlist placed-check placed-equiv placed-floorplan \
+.PHONY: all cases sim synth equiv placed layout signoff signoff-grade lef-compare placed-netlist placed-check placed-equiv placed-floorplan \
 	signoff-early tools-present signoff-ci ci signoff checks vt-share utilization clock-report slice-check \
 	reset-check scan-check stage-slack routed-floorplan formal spare-check hold-buffers power-breakdown register-check FORCE
 
@@ -67,18 +89,18 @@ inputs_cases := model/gen_cases.py model/dpd_model.py rtl/dpd.sv
 cases: $(CASES)
 
 $(CASES) &: $(STAMPS)/cases.sum
-	python3 model/gen_cases.py --lanes $(LANES)
+	python3 model/gen_cases.py --lanes $(LANES) --grade $(CASE_GRADE) --out $(CASE_DIR)
 
 # Bench runs on the RTL
 $(foreach test,$(BENCH_TESTS),$(eval inputs_sim-$(test) := \
-	$(RTL) $(BENCH_FILES) $(SIM_MODELS) tests/cases/$(test).stim tests/cases/$(test).exp tools/tools.mk))
+	$(RTL) $(BENCH_FILES) $(SIM_MODELS) $(CASE_DIR)/$(test).stim $(CASE_DIR)/$(test).exp tools/tools.mk))
 
 sim: $(BENCH_TESTS:%=$(SIM_DIR)/%.log)
 
 $(SIM_DIR)/%.log: $(STAMPS)/sim-%.sum
 	@mkdir -p $(SIM_DIR)
 	@echo "sim: $*"
-	$(call simulate,$(BENCH_TOP),$(BENCH_TIMESCALE),$(CELL_MODELS),$(SIM_MODELS) $(RTL) $(BENCH_FILES),+test=$* +period_ns=$(PERIOD_NS)) > $@.run 2>&1 || true
+	$(call simulate,$(BENCH_TOP),$(BENCH_TIMESCALE),$(CELL_MODELS),$(SIM_MODELS) $(RTL) $(BENCH_FILES),+test=$* +cases=$(CASE_DIR) +period_ns=$(PERIOD_NS),$(DEFINES)) > $@.run 2>&1 || true
 	@grep '^FIGURE' $@.run || true
 	@if [ "$$(grep -E '^BENCH (PASS|FAIL)' $@.run | tail -n 1)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $@.run; then \
 	    mv $@.run $@; echo "sim: $* passed"; \
@@ -87,22 +109,22 @@ $(SIM_DIR)/%.log: $(STAMPS)/sim-%.sum
 	fi
 
 # Synthesis
-inputs_synth := $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+inputs_synth := $(RTL) $(FUNC_SDC) $(DESIGN_FILE) tools/synth.tcl tools/tools.mk
 
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST) $(SYNTH_SDC) &: $(STAMPS)/synth.sum
 	@mkdir -p $(SYNTH_DIR)
-	$(call synthesize,$(SYNTH_DIR),$(FUNC_SDC),$(RTL)) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	$(call synthesize,$(SYNTH_DIR),$(FUNC_SDC),$(RTL),$(DEFINES)) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/modules.txt $(SYNTH_DIR)/thresholds.txt
 
 # Equivalence of the netlist with the RTL, in functional mode
-inputs_equiv := $(SYNTH_NETLIST) $(RTL) tools/equivalence_job.py tools/tools.mk
+inputs_equiv := $(SYNTH_NETLIST) $(RTL) $(DESIGN_FILE) tools/equivalence_job.py tools/tools.mk
 
 equiv: $(EQUIV_DIR)/passed
 
 $(EQUIV_DIR)/passed: $(STAMPS)/equiv.sum
-	$(call equiv_prepare,$(EQUIV_DIR),$(TOP),$(CLOCK),$(SYNTH_NETLIST),$(SYNTH_DIR),scan_en=0,scan_out,$(RTL))
+	$(call equiv_prepare,$(EQUIV_DIR),$(TOP),$(CLOCK),$(SYNTH_NETLIST),$(SYNTH_DIR),scan_en=0,scan_out,$(RTL),$(DEFINES))
 	$(call equiv_run,$(EQUIV_DIR)) 2>&1 | tail -n 3
 	touch $@
 
@@ -137,7 +159,7 @@ $(PLACED_NETLIST): $(STAMPS)/placed.done $(STAMPS)/placed-netlist.sum
 placed-equiv: $(PLACED_DIR)/equiv/passed
 
 $(PLACED_DIR)/equiv/passed: $(STAMPS)/placed-equiv.sum
-	$(call equiv_prepare,$(PLACED_DIR)/equiv,$(TOP),$(CLOCK),$(PLACED_NETLIST),$(SYNTH_DIR),scan_en=0,scan_out,$(RTL))
+	$(call equiv_prepare,$(PLACED_DIR)/equiv,$(TOP),$(CLOCK),$(PLACED_NETLIST),$(SYNTH_DIR),scan_en=0,scan_out,$(RTL),$(DEFINES))
 	$(call equiv_run,$(PLACED_DIR)/equiv) 2>&1 | tail -n 3
 	touch $@
 
@@ -155,7 +177,7 @@ placed-floorplan: placed
 		$(run_check) scripts/check_floorplan.tcl | tee $(PLACED_DIR)/check_floorplan.log
 
 signoff-early: placed
-	signoff run signoff/dpd.toml --early $(flow_results)/3_place.def --out $(BUILD)/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(flow_results)/3_place.def --out $(BUILD)/signoff-early
 
 # Continuous integration
 tools-present:
@@ -164,7 +186,7 @@ tools-present:
 	done
 
 signoff-ci: cases
-	signoff run signoff/dpd.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
 
 ci: tools-present signoff-ci formal synth register-check placed placed-check placed-equiv signoff-early placed-floorplan
 	@echo "ci: passed"
@@ -245,7 +267,7 @@ SCAN_OUT ?= $(BUILD)/scan-check/final
 
 reset-check: $(SYNTH_NETLIST)
 	@test -f scripts/reset_check.py || { echo "reset-check: scripts/reset_check.py is missing"; exit 1; }
-	python3 scripts/reset_check.py --simulator '$(call simulate,reset_check_tb,1ns/1ps,,,)' \
+	python3 scripts/reset_check.py --simulator '$(call simulate,reset_check_tb,1ns/1ps,,,,$(DEFINES))' \
 		--out $(BUILD)/reset-check/rtl $(SIM_MODELS) $(RTL)
 	python3 scripts/reset_check.py --simulator '$(call simulate,reset_check_tb,1ns/1ps,,,)' \
 		--out $(BUILD)/reset-check/synth $(SIM_MODELS) $(SYNTH_NETLIST)
@@ -262,10 +284,27 @@ scan-check:
 # The own checks run even when sign-off fails, so that one run shows every miss, and the target fails at the end.
 signoff_failed := $(BUILD)/signoff/full.failed
 
-signoff: all
+# Abstract of the 1474.56 MHz grade against the 1228.8 MHz grade's, so that either fills the same slot
+RELEASE_LEF := build/views/$(TOP).lef
+
+lef-compare: $(VIEWS_DIR)/$(TOP).lef
+	@mkdir -p $(CHECKS_DIR)
+	@test -f $(RELEASE_LEF) || { echo "lef-compare: $(RELEASE_LEF) is missing, build the 1228.8 MHz views first"; exit 1; }
+	python3 scripts/lef_compare.py $(RELEASE_LEF) $< | tee $(CHECKS_DIR)/lef_compare.log
+
+# Both grades are built and signed off, and the ECO rehearsal runs on the layout of the 1228.8 MHz grade.
+grade_extras := $(if $(filter 1228,$(GRADE)),eco,lef-compare)
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory GRADE=1228 signoff-grade || status=1; \
+	$(MAKE) --no-print-directory GRADE=1474 signoff-grade || status=1; \
+	exit $$status
+
+signoff-grade: all
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(signoff_failed)
-	signoff run signoff/dpd.toml --out $(BUILD)/signoff/full || touch $(signoff_failed)
-	$(MAKE) --no-print-directory -k checks register-check stage-slack power-breakdown routed-floorplan reset-check scan-check views eco \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full || touch $(signoff_failed)
+	$(MAKE) --no-print-directory -k checks register-check stage-slack power-breakdown routed-floorplan reset-check scan-check views $(grade_extras) \
 		|| touch $(signoff_failed)
 	@if [ -f $(signoff_failed) ]; then echo "signoff: failed, see above"; exit 1; fi

@@ -9,7 +9,7 @@ Ports
 ==============  =====  =========  =====  =======================================================
 Port            Width  Direction  Edge   Meaning
 ==============  =====  =========  =====  =======================================================
-``dpd_clk``     1      in         west   clock, 1228.8 MHz in function, 100 MHz in scan shift
+``dpd_clk``     1      in         west   clock, the grade's rate in function, 100 MHz in scan shift
 ``in_valid``    1      in         west   a word is present
 ``in_config``   1      in         west   the word is configuration, not a sample
 ``in_frame``    1      in         west   frame mark on a sample, header mark on a configuration word
@@ -26,10 +26,22 @@ Port            Width  Direction  Edge   Meaning
 
 Inputs are sampled on the rising edge of ``dpd_clk``. There is no ready signal. The block never stalls, so you can present a word in every cycle. ``in_config``, ``in_frame``, ``in_i`` and ``in_q`` are ignored in a cycle where ``in_valid`` is low. In functional mode ``scan_en`` must be 0 and ``scan_in`` is ignored.
 
+Speed grades
+------------
+
+The block comes in two speed grades with the same ports, function and results. They differ only in the clock rate and in the fixed latency *L*, which the chain's feedback alignment must take.
+
+============  ===========  ===========  ======================================
+Grade         Clock        Latency *L*  Last table write kept by a reset (edge)
+============  ===========  ===========  ======================================
+1228.8 MHz    1228.8 MHz   19 cycles    *k* - 10
+1474.56 MHz   1474.56 MHz  23 cycles    *k* - 13
+============  ===========  ===========  ======================================
+
 Timing at the ports
 -------------------
 
-A sample that is present at rising edge *n* gives its result at rising edge *n* + 19. ``out_valid``, ``out_i`` and ``out_q`` change only just after a rising edge. The latency is the same for every sample, every configuration and every value of ``LANES``. A configuration word and an idle cycle each leave one cycle with ``out_valid`` low, 19 cycles later, so the output stream keeps the spacing of the input stream.
+A sample that is present at rising edge *n* gives its result at rising edge *n* + *L*. ``out_valid``, ``out_i`` and ``out_q`` change only just after a rising edge. The latency is the same for every sample, every configuration and every value of ``LANES``. A configuration word and an idle cycle each leave one cycle with ``out_valid`` low, *L* cycles later, so the output stream keeps the spacing of the input stream.
 
 Reset
 -----
@@ -38,8 +50,8 @@ Reset
 
 * Results loaded at edges up to *k* + 1 are delivered as usual.
 * From edge *k* + 2, ``out_valid`` is low and ``out_i`` and ``out_q`` are zero. Every word still in the pipeline is dropped, and words presented at edges *k* + 2 and later are ignored until the reset ends. Words presented at edges *k* and *k* + 1 enter, but are dropped by the reset before they leave.
-* A table packet whose last data word was presented at edge *k* - 10 or earlier is written. A later one is dropped.
-* If ``rst_n`` is first sampled high again at edge *j*, the first word accepted is the one presented at edge *j* + 2. Its result appears at edge *j* + 21.
+* A table packet whose last data word was presented at the edge that the table in section Speed grades gives for the grade (*k* - 10 at 1228.8 MHz) or earlier is written. A later one is dropped.
+* If ``rst_n`` is first sampled high again at edge *j*, the first word accepted is the one presented at edge *j* + 2. Its result appears at edge *j* + 2 + *L*.
 
 Before the first reset the outputs are undefined.
 The block needs ``rst_n`` low for at least one edge. If ``rst_n`` changes within the synchronizer's setup or hold window, each of the edges above can move one cycle later.

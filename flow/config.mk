@@ -26,6 +26,11 @@ export DIE_AREA = 0 0 149.310 106.650
 export CORE_AREA = 1.026 1.080 148.284 105.570
 export DPD_START_UTILIZATION = 53
 
+# The 1474.56 MHz grade keeps this outline, and its deeper pipeline starts at 55.9% in the same core. Its bound
+# leaves one point above that for the netlist to grow before the east zone must be judged again (doc/plan.rst,
+# section Speed grade 1474.56 MHz).
+export DPD_START_BOUND_1474 = 57
+
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scripts/scan_swap.tcl
 export IO_CONSTRAINTS = $(DESIGN_DIR)/scripts/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/scripts/macros.tcl

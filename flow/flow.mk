@@ -2,7 +2,7 @@
 
 SYNTH_NETLIST_FILES ?= $(SYNTH_NETLIST)
 SDC_FILE ?= flow/constraints/dpd_flow.sdc
-FLOW_WORK ?= build/flow
+FLOW_WORK ?= $(BUILD)/flow
 OPENROAD ?= openroad
 
 flow_work := $(abspath $(FLOW_WORK))

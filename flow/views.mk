@@ -7,7 +7,7 @@
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_RESULTS ?= $(flow_results)
 VIEWS_SIGNOFF ?=
-VIEWS_SIGNOFF_CONFIG ?= signoff/dpd.toml
+VIEWS_SIGNOFF_CONFIG ?= $(SIGNOFF_CONFIG)
 VIEWS_THREADS := 4
 
 views_work := $(VIEWS_DIR)/work
@@ -40,7 +40,7 @@ views_find = python3 scripts/signoff_parasitics.py --require --report $(1)/repor
 	--gds $(VIEWS_RESULTS)/6_final.gds $(foreach corner,$(views_corners),$(kit_corner_$(corner))) > /dev/null
 
 inputs_views := flow/views.mk flow/scripts/abstract.tcl flow/scripts/timing_model.tcl flow/scripts/handoff_sdc.tcl \
-	flow/scripts/placement_script.tcl scripts/kit.tcl $(mode_sdc_func) $(mode_sdc_shift)
+	flow/scripts/placement_script.tcl scripts/kit.tcl $(mode_sdc_func) $(mode_sdc_shift) $(DESIGN_FILE)
 inputs_views-checks := scripts/port_timing.tcl scripts/compare_timing.py scripts/lef_check.tcl scripts/placement_check.tcl \
 	flow/config.mk
 

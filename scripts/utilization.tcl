@@ -73,13 +73,24 @@ foreach file $stages {
   lappend summary [format "%s %.1f%%" $label [lindex $figures 0]]
 }
 
-# Judge the floorplan against the starting utilization
-# The core snaps to whole rows and sites, which moves the figure by a few tenths of a point.
-set target 53.0
-set tolerance 0.5
+# Judge the floorplan against the starting utilization of the grade
+# The 1228.8 MHz grade sized the core, which snaps to whole rows and sites and so moves the figure by a few tenths
+# of a point. The 1474.56 MHz grade keeps that core, and its start must stay under the bound of its own.
+set grade [expr {[info exists ::env(DPD_GRADE)] ? $::env(DPD_GRADE) : "1228"}]
+set settings [read_flow_settings [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) : "flow/config.mk"}]]
 set utilization [lindex $start 0]
-set text [format "core sized at %.1f%% for the starting %.0f%%" $utilization $target]
+if {$grade eq "1474"} {
+  set bound [dict get $settings DPD_START_BOUND_1474]
+  set ok [expr {$utilization >= 53.0 && $utilization <= $bound}]
+  set text [format "1474.56 MHz grade starts at %.1f%% in the core sized for 53%%, bound %s%%" $utilization $bound]
+} elseif {$grade eq "1228"} {
+  set target [dict get $settings DPD_START_UTILIZATION]
+  set ok [expr {abs($utilization - $target) <= 0.5}]
+  set text [format "core sized at %.1f%% for the starting %s%%" $utilization $target]
+} else {
+  finish 0 "unknown grade '$grade' in DPD_GRADE"
+}
 if {[llength $summary]} {
   append text ", then [join $summary {, }]"
 }
-finish [expr {abs($utilization - $target) <= $tolerance}] $text
+finish $ok $text

@@ -1,6 +1,6 @@
 # Rehearsal of a metal-only ECO on the layout of the release
 
-include = ["signoff/dpd.limits.toml", "signoff/dpd.block.toml"]
+include = ["signoff/dpd.limits.toml", "signoff/dpd.block.toml", "signoff/dpd.1228.toml"]
 name = "dpd-eco"
 design = "build/eco/design.json"
 

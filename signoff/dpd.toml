@@ -1,4 +1,4 @@
-include = ["signoff/dpd.limits.toml", "signoff/dpd.block.toml"]
+include = ["signoff/dpd.limits.toml", "signoff/dpd.block.toml", "signoff/dpd.1228.toml"]
 design = "design.json"
 
 [files]

@@ -2,8 +2,17 @@
 
 source /opt/signoff/sdc.tcl
 
-# dpd_clk at 1228.8 MHz
-set period 813.8
+# dpd_clk of the speed grade
+# The period comes from the grade's design file, design.json (1228.8 MHz) unless DPD_DESIGN names another, so
+# that the bench, synthesis, layout and sign-off all take it from one place.
+set design_file [expr {[info exists ::env(DPD_DESIGN)] ? $::env(DPD_DESIGN) : "design.json"}]
+set file [open $design_file]
+set design_text [read $file]
+close $file
+if {![regexp {"period_ns":\s*([0-9.]+)} $design_text -> period_ns]} {
+  error "no clock period in $design_file"
+}
+set period [expr {round($period_ns * 10000.0) / 10.0}]
 create_clock -name dpd_clk -period $period [get_ports dpd_clk]
 set_clock_uncertainty -setup 25 [get_clocks dpd_clk]
 set_clock_uncertainty -hold 8 [get_clocks dpd_clk]

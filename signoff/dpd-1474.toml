@@ -1,0 +1,17 @@
+include = ["signoff/dpd-1474.limits.toml", "signoff/dpd.block.toml"]
+design = "design-1474.json"
+
+[files]
+synth = "build/1474/synth/dpd.v"
+def = "build/1474/flow/results/6_final.def"
+gds = "build/1474/flow/results/6_final.gds"
+
+# The functional SDC takes the period from the grade's design file
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/dpd_func.sdc"]
+vars = { DPD_DESIGN = "design-1474.json" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/dpd_shift.sdc"]
