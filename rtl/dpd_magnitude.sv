@@ -13,9 +13,8 @@ module dpd_magnitude (
   localparam int WIDTH = 32;
   localparam int ROWS = 2 * DIGITS + 1;
 
-  // Rows after the first compressor, and the stages of the square root
-  // The deep pipeline moves a third of the 3:2 levels into stage 2, and takes one step a stage from step 10 on.
-  localparam int FIRST_ROWS = DEEP_PIPELINE ? 6 : 4;
+  // Last stage of the square root
+  // The deep pipeline takes one step a stage from step 10 on.
   localparam int LAST_ROOT_STAGE = DEEP_PIPELINE ? 12 : 9;
 
   // Sum the sign-extension constants
@@ -72,13 +71,13 @@ module dpd_magnitude (
   endfunction
 
   // Keep only the bits that vary
-  // Bit 4 of row 1 of the four rows is also zero for every I and Q. That follows from how the bits of a square
-  // depend on each other, so the bit rule cannot find it, and tests/formal/constant_bits.ys proves it.
-  localparam array_bits_t ROWS_ZERO = DEEP_PIPELINE ? '0 : array_bits_t'(1) << (WIDTH + 4);
-  localparam array_constant_t ROWS_CONSTANT = with_zeros(compress_constant(partial_constant(), ROWS, FIRST_ROWS, 1, WIDTH), ROWS_ZERO);
-  localparam array_constant_t PAIR_CONSTANT = compress_constant(ROWS_CONSTANT, FIRST_ROWS, 2, 1, WIDTH);
+  // Bit 4 of row 1 is also zero for every I and Q. That follows from how the bits of a square depend on each
+  // other, so the bit rule cannot find it, and tests/formal/constant_bits.ys proves it.
+  localparam array_bits_t ROWS_ZERO = array_bits_t'(1) << (WIDTH + 4);
+  localparam array_constant_t ROWS_CONSTANT = with_zeros(compress_constant(partial_constant(), ROWS, 4, 1, WIDTH), ROWS_ZERO);
+  localparam array_constant_t PAIR_CONSTANT = compress_constant(ROWS_CONSTANT, 4, 2, 1, WIDTH);
   localparam array_bits_t PAIR_NEEDED = add_needed(PAIR_CONSTANT, 0, 1, WIDTH);
-  localparam array_bits_t ROWS_NEEDED = compress_needed(ROWS_CONSTANT, PAIR_NEEDED, FIRST_ROWS, 2, 1, WIDTH);
+  localparam array_bits_t ROWS_NEEDED = compress_needed(ROWS_CONSTANT, PAIR_NEEDED, 4, 2, 1, WIDTH);
 
   // Place the steps of the square root
   // Stage 4 takes steps 1 to 3, and each later stage two steps, or one from step 10 on in the deep pipeline.
@@ -109,8 +108,8 @@ module dpd_magnitude (
   logic [DIGITS-1:0][16:0] row_i;
   logic [DIGITS-1:0][16:0] row_q;
   logic [ROWS-1:0][WIDTH-1:0] partial;
-  logic [FIRST_ROWS*WIDTH-1:0] rows;
-  logic [FIRST_ROWS*WIDTH-1:0] rows_r;
+  logic [4*WIDTH-1:0] rows;
+  logic [4*WIDTH-1:0] rows_r;
   logic [2*WIDTH-1:0] pair;
   logic [2*WIDTH-1:0] pair_r;
   logic [1:0][WIDTH-1:0] held_pair;
@@ -157,14 +156,14 @@ module dpd_magnitude (
   // Compress in stage 1
   dpd_compressor #(
     .ROWS    (ROWS),
-    .OUTPUTS (FIRST_ROWS),
+    .OUTPUTS (4),
     .WIDTH   (WIDTH)
   ) u_first_compressor (
     .rows_in  (partial),
     .rows_out (rows)
   );
 
-  for (genvar bit_index = 0; bit_index < FIRST_ROWS * WIDTH; bit_index++) begin : gen_rows_r
+  for (genvar bit_index = 0; bit_index < 4 * WIDTH; bit_index++) begin : gen_rows_r
     if (ROWS_NEEDED[bit_index]) begin : gen_register
       always_ff @(posedge clk) begin
         rows_r[bit_index] <= rows[bit_index];
@@ -176,7 +175,7 @@ module dpd_magnitude (
 
   // Compress in stage 2
   dpd_compressor #(
-    .ROWS    (FIRST_ROWS),
+    .ROWS    (4),
     .OUTPUTS (2),
     .WIDTH   (WIDTH)
   ) u_second_compressor (

@@ -121,9 +121,101 @@ set stage_table {
   u_output.out_?_r[*]                        19
 }
 
+# The 1474.56 MHz grade's deep pipeline keeps the names of the 1228.8 MHz grade, and #+3 is the stage that the
+# name's number gives plus three.
+set deep_table {
+  accept_r                                   0
+  config_r                                   0
+  frame_r                                    0
+  valid_r[#]                                 #
+  x_?_r[#][*]                                #
+  u_reset_sync.*                             0
+  tag_r                                      1
+  armed_r                                    1
+  bypass_r                                   1
+  sample_r[#]                                #
+  header_r[#]                                #
+  slot_tag_r[#]                              #
+  slot_bypass_r[#]                           #
+
+  u_magnitude.rows_r[*]                      1
+  u_magnitude.pair_r[*]                      2
+  u_magnitude.square_r[*]                    3
+  u_magnitude.state_r[#][*]                  #
+  u_magnitude.radicand_r[#][*]               #
+  u_magnitude.clip_r[#]                      #
+  u_magnitude.index_r[*]                     13
+  u_magnitude.frac_r[*]                      13
+
+  u_basis.i_plus_q_r[*]                      10
+  u_basis.i_minus_q_r[*]                     10
+  u_basis.square_rows_r[*]                   11
+  u_basis.square_?_r[*]                      12
+  u_basis.previous_?_r[*]                    13
+  u_basis.cubic_rows_r[*]                    13
+  u_basis.cubic_?_sum_r[*]                   14
+  u_basis.cubic_?_r[*]                       15
+  u_basis.delay_?_r[*]                       15
+
+  u_config.open_r                            14
+  u_config.have_first_r                      14
+  u_config.target_r[*]                       14
+  u_config.addr_r[*]                         14
+  u_config.first_word_r[*]                   14
+  u_config.u_clock_gate.*                    14
+
+  u_tables.ce_r[*]                           14
+  u_tables.we_r[*]                           14
+  u_tables.addr_r[*]                         14
+  u_tables.wdata_r[*]                        14
+  u_tables.*.u_macro                         15
+  u_tables.static_word_r[*]                  16
+  u_tables.kernel_word_r[*]                  16
+
+  u_select.bank_r[*]                         15
+  u_select.last_tag_r                        15
+  u_select.select_r[*]                       15
+  u_select.on_r[*]                           15
+  u_select.active#_r[*]                      #+3
+
+  u_static.pair_r[*]                         14
+  u_static.fx_?_r[#][*]                      #+3
+  u_static.u_*_mul.rows_r[*]                 17
+  u_static.u_*_mul.pair_r[*]                 18
+  u_static.u_*_mul.product_?_r[*]            19
+
+  gen_lane[*].u_lane.u_clock_gate.*          16
+  gen_lane[*].u_lane.term_?_r[*]             16
+  gen_lane[*].u_lane.u_cmul.rows_r[*]        17
+  gen_lane[*].u_lane.u_cmul.pair_r[*]        18
+  gen_lane[*].u_lane.u_cmul.product_?_r[*]   19
+
+  u_output.rows_r[*]                         20
+  u_output.tree_?_r[*]                       21
+  u_output.sample_r[#]                       #+3
+  u_output.sum_?_r[*]                        22
+  u_output.out_valid_r                       23
+  u_output.out_?_r[*]                        23
+}
+
+# Take the table and the last stage of the grade
+set grade [expr {[info exists ::env(DPD_GRADE)] ? $::env(DPD_GRADE) : "1228"}]
+if {$grade eq "1474"} {
+  set table $deep_table
+  set last_stage 23
+  set macro_stage 15
+} elseif {$grade eq "1228"} {
+  set table $stage_table
+  set last_stage 19
+  set macro_stage 12
+} else {
+  finish 0 "unknown grade '$grade' in DPD_GRADE"
+}
+puts "stage_slack: stages of the $grade grade, 0 to $last_stage"
+
 # Turn the patterns into expressions
 set expressions {}
-foreach {pattern stage} $stage_table {
+foreach {pattern stage} $table {
   set escaped [string map {. \\. [ \\[ ] \\]} $pattern]
   lappend expressions "^[string map {* .* ? . # (\\d+)} $escaped]\$" $stage
 }
@@ -135,7 +227,10 @@ proc match_stages {name} {
   set stages {}
   foreach {expression stage} $expressions {
     if {[regexp $expression $name -> number]} {
-      lappend stages [expr {$stage eq "#" ? $number : $stage}]
+      if {[regexp {^#(\+\d+)?$} $stage -> offset]} {
+        set stage [expr {$number $offset}]
+      }
+      lappend stages $stage
     }
   }
   return [lsort -unique -integer $stages]
@@ -182,7 +277,7 @@ foreach end $ends {
   set pin [get_property $end endpoint]
   set name [get_full_name $pin]
   if {[$pin is_top_level_port]} {
-    add_path [expr {[string match out_* $name] ? "19 output ports" : "scan chains"}] $end
+    add_path [expr {[string match out_* $name] ? "$last_stage output ports" : "scan chains"}] $end
     continue
   }
   set instance [get_full_name [$pin instance]]
@@ -200,7 +295,7 @@ foreach end $ends {
   }
   if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
     dict set macros $instance [$pin instance]
-    add_path "12 macro inputs" $end
+    add_path "$macro_stage macro inputs" $end
   } else {
     add_path $stage $end
   }
@@ -251,20 +346,20 @@ if {[llength $unmatched] || [llength $ambiguous]} {
 if {[dict size $macros]} {
   set ends [find_timing_paths -from [dict values $macros] -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
   foreach end $ends {
-    add_path "13 from macros" $end
+    add_path "[expr {$macro_stage + 1}] from macros" $end
   }
 }
 
 # Report the worst path of each row
 set order {}
-for {set stage 0} {$stage <= 19} {incr stage} {
+for {set stage 0} {$stage <= $last_stage} {incr stage} {
   lappend order $stage
-  if {$stage == 12} {
-    lappend order "12 macro inputs"
-  } elseif {$stage == 13} {
-    lappend order "13 from macros"
-  } elseif {$stage == 19} {
-    lappend order "19 output ports"
+  if {$stage == $macro_stage} {
+    lappend order "$stage macro inputs"
+  } elseif {$stage == $macro_stage + 1} {
+    lappend order "$stage from macros"
+  } elseif {$stage == $last_stage} {
+    lappend order "$stage output ports"
   }
 }
 lappend order "scan chains"
@@ -289,7 +384,7 @@ set columns {top reset_sync magnitude basis config tables select static lanes ou
 set layout "%-6s[string repeat " %10s" [llength $columns]]"
 puts ""
 puts [format $layout Stage {*}$columns]
-for {set stage 0} {$stage <= 19} {incr stage} {
+for {set stage 0} {$stage <= $last_stage} {incr stage} {
   set cells {}
   foreach unit $columns {
     if {[dict exists $units $unit $stage]} {
@@ -307,5 +402,5 @@ if {[llength $empty]} {
   finish 0 "no endpoint in [join $empty ", "]"
 }
 lassign $worst slack row endpoint startpoint
-finish 1 [format "every register in one of stages 0 to 19, worst setup slack %+.1f ps at SS in row %s, %s to %s" \
-  $slack $row $startpoint $endpoint]
+finish 1 [format "every register in one of stages 0 to %d, worst setup slack %+.1f ps at SS in row %s, %s to %s" \
+  $last_stage $slack $row $startpoint $endpoint]
