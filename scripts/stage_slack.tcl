@@ -228,7 +228,7 @@ proc match_stages {name} {
   foreach {expression stage} $expressions {
     if {[regexp $expression $name -> number]} {
       if {[regexp {^#(\+\d+)?$} $stage -> offset]} {
-        set stage [expr {$number $offset}]
+        set stage [expr {$number + ($offset eq "" ? 0 : $offset)}]
       }
       lappend stages $stage
     }
