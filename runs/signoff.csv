@@ -16,6 +16,23 @@ dpd,setup_slack_ns,0.028885
 dpd,synth_cells,31361
 dpd,timed_endpoints,22712
 dpd,wire_length_um,201404
+dpd-1474,bench_latency_cycles,23
+dpd-1474,bench_samples_per_cycle,1
+dpd-1474,cell_area_um2,6075.59
+dpd-1474,core_area_um2,15387
+dpd-1474,die_area_um2,15923.9
+dpd-1474,die_aspect_ratio,1.4
+dpd-1474,excepted_endpoints,4
+dpd-1474,exceptions,6
+dpd-1474,hold_slack_ns,0.010066
+dpd-1474,latency_spread_cycles,0
+dpd-1474,max_delays_ns,1.4919
+dpd-1474,period_ns,0.6781
+dpd-1474,power_mw,71.1717
+dpd-1474,setup_slack_ns,0.01165
+dpd-1474,synth_cells,33236
+dpd-1474,timed_endpoints,27200
+dpd-1474,wire_length_um,215653
 dpd-eco,bench_latency_cycles,19
 dpd-eco,bench_samples_per_cycle,1
 dpd-eco,cell_area_um2,5549.32

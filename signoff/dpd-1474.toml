@@ -15,3 +15,8 @@ vars = { DPD_DESIGN = "design-1474.json" }
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/dpd_shift.sdc"]
+
+# Setup kept at SS for late metal fixes (doc/plan.rst, section Speed grade 1474.56 MHz)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
