@@ -17,12 +17,14 @@ BUILD := build/1474
 SIGNOFF_CONFIG := signoff/dpd-1474.toml
 CASE_DIR := tests/cases/1474
 CASE_GRADE := 1474.56
+CI_SIGNOFF := lock,design,bench
 else ifeq ($(GRADE),1228)
 DESIGN_FILE := design.json
 BUILD := build
 SIGNOFF_CONFIG := signoff/dpd.toml
 CASE_DIR := tests/cases
 CASE_GRADE := 1228.8
+CI_SIGNOFF := lock,design,bench,mutants,coverage
 else
 $(error GRADE must be 1228 or 1474, not $(GRADE))
 endif
@@ -67,7 +69,7 @@ include flow/eco.mk
 
 all: cases sim synth equiv layout
 
-.PHONY: all cases sim synth equiv placed layout signoff signoff-grade lef-compare placed-netlist placed-check placed-equiv placed-floorplan \
+.PHONY: all cases sim synth equiv equiv-release placed layout signoff signoff-grade lef-compare placed-netlist placed-check placed-equiv placed-floorplan \
 	signoff-early tools-present signoff-ci ci signoff checks vt-share utilization clock-report slice-check \
 	reset-check scan-check stage-slack routed-floorplan formal spare-check hold-buffers power-breakdown register-check FORCE
 
@@ -128,6 +130,18 @@ $(EQUIV_DIR)/passed: $(STAMPS)/equiv.sum
 	$(call equiv_run,$(EQUIV_DIR)) 2>&1 | tail -n 3
 	touch $@
 
+# Equivalence of the netlist with the RTL of release 1.3, which the 1228.8 MHz grade must keep
+RELEASE_COMMIT := e264160
+RELEASE_EQUIV_DIR := $(BUILD)/equiv-release
+
+equiv-release: $(SYNTH_NETLIST)
+	@test "$(GRADE)" = 1228 || { echo "equiv-release: only the 1228.8 MHz grade keeps release 1.3"; exit 1; }
+	rm -rf $(RELEASE_EQUIV_DIR)/rtl
+	mkdir -p $(RELEASE_EQUIV_DIR)/rtl
+	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_EQUIV_DIR)
+	$(call equiv_prepare,$(RELEASE_EQUIV_DIR)/job,$(TOP),$(CLOCK),$(SYNTH_NETLIST),$(SYNTH_DIR),scan_en=0,scan_out,$(addprefix $(RELEASE_EQUIV_DIR)/,$(RTL)),)
+	$(call equiv_run,$(RELEASE_EQUIV_DIR)/job) 2>&1 | tail -n 3
+
 # Layout
 # The flow's own rules go by dates, so they are called only when the content of the layout's inputs changes.
 inputs_layout := $(SYNTH_NETLIST) $(SYNTH_SDC) tools/tools.mk flow/flow.mk flow/config.mk \
@@ -186,18 +200,27 @@ tools-present:
 	done
 
 signoff-ci: cases
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF) --out $(BUILD)/signoff-ci
 
-ci: tools-present signoff-ci formal synth register-check placed placed-check placed-equiv signoff-early placed-floorplan
+# Both grades through synthesis, the register check, placement, the placed equivalence, the early sign-off and the
+# floorplan check. Mutants and coverage run in CI for the 1228.8 MHz grade and in make signoff for both.
+ci_grade := signoff-ci synth register-check placed placed-check placed-equiv signoff-early placed-floorplan
+
+ci: tools-present formal
+	$(MAKE) --no-print-directory GRADE=1228 $(ci_grade)
+	$(MAKE) --no-print-directory GRADE=1474 $(ci_grade)
 	@echo "ci: passed"
 
 # Proofs that the surviving mutants of the decoder and the tables change no macro access and no output, that
 # the top keeps the premises of the proofs, and that the compressor bits which the RTL leaves out are zero
+# Each proof on RTL that reads the grade runs at both grades, and the others once for both. FORMAL_JOBS sets how
+# many run at a time, four unless set.
 formal:
-	bash tests/formal/run.sh survivor reach count_inverted free_header slot slot_unreset \
+	bash tests/formal/run.sh --grade both \
+		survivor reach count_inverted free_header gate_enable gate_enable_reach gate_closed slot slot_unreset \
 		tables tables_reach tables_free_premise tables_we_unreset tables_premise tables_premise_unreset \
 		output_flow output_flow_wrong_stage output_flow_unmasked
-	bash tests/formal/constant_bits.sh
+	bash tests/formal/constant_bits.sh --grade both
 
 # Registers of the synthesized netlist, none of them constant, unobserved or equal to another
 register-check: $(SYNTH_NETLIST)

@@ -117,12 +117,18 @@ module config_miter #(
     end
   end
 
-  // Reach a write of each kind and the mutant's extra packet
+  // Reach a write of each kind and what the mutant does more
+  // The mutant of line 58 writes an extra, empty packet, and the mutant of line 70 (GATE_ENABLE) clocks its hold
+  // registers where the original does not.
   always_comb begin
     if (started_r) begin
       cover (original_static);
       cover (original_pair[NPAIRS-1]);
+`ifdef GATE_ENABLE
+      cover (u_mutant.gated_clk && !u_original.gated_clk);
+`else
       cover (u_mutant.write && !u_original.write);
+`endif
     end
   end
 

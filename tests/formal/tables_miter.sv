@@ -1,4 +1,6 @@
 // Table mutant miter
+// The stages are counted as in the 1228.8 MHz grade, after which the ports of dpd_tables are named. The tables
+// read no grade, and the 1474.56 MHz grade feeds them the same slots three stages later.
 
 module tables_miter #(
   parameter int  LANES = 6,
