@@ -2,9 +2,9 @@
 
 source /opt/signoff/sdc.tcl
 
-# dpd_clk of the speed grade
-# The period comes from the grade's design file, design.json (1228.8 MHz) unless DPD_DESIGN names another, so
-# that the bench, synthesis, layout and sign-off all take it from one place.
+# dpd_clk at the grade's period
+# The grade's design file gives the period, design.json (1228.8 MHz) unless DPD_DESIGN names another, so that
+# the bench, synthesis, layout and sign-off all take it from one place.
 set design_file [expr {[info exists ::env(DPD_DESIGN)] ? $::env(DPD_DESIGN) : "design.json"}]
 set file [open $design_file]
 set design_text [read $file]

@@ -66,8 +66,21 @@ foreach {mode sdc_file} $::env(MODE_SDCS) {
     [file tail $spef_file] at $corner\n"
   set variable ""
   set rewritten 0
+  set reading_period 0
   foreach line $lines {
     if {[regexp {^\s*source\s+\S*sdc\.tcl\s*$} $line]} {
+      continue
+    }
+
+    # Write the period that the grade's design file gave as a number
+    if {[regexp {^\s*# The grade's design file gives the period} $line]} {
+      set reading_period 1
+    }
+    if {$reading_period} {
+      if {[regexp {^\s*set\s+period\s+\[expr} $line]} {
+        append text [format "set period %.1f\n" [get_property [get_clocks $clock] period]]
+        set reading_period 0
+      }
       continue
     }
     if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\S+)\]\s*$} $line -> variable clock_name]} {
@@ -86,10 +99,13 @@ foreach {mode sdc_file} $::env(MODE_SDCS) {
       incr rewritten
       continue
     }
-    if {[regexp {at_mean_arrival|mean_clock_arrival|reference_pin|/opt/} $line] || ($variable ne "" && [string match "*\$$variable*" $line])} {
+    if {[regexp {at_mean_arrival|mean_clock_arrival|reference_pin|/opt/|design_file} $line] || ($variable ne "" && [string match "*\$$variable*" $line])} {
       fail "$sdc_file has a line that needs the sign-off helper: $line"
     }
     append text "$line\n"
+  }
+  if {$reading_period} {
+    fail "$sdc_file reads the period from the design file but never sets it"
   }
   regsub -all {\n{3,}} $text "\n\n" text
   if {!$rewritten} {
