@@ -71,7 +71,7 @@ all: cases sim synth equiv layout
 
 .PHONY: all cases sim synth equiv equiv-release placed layout signoff signoff-grade lef-compare placed-netlist placed-check placed-equiv placed-floorplan \
 	signoff-early tools-present signoff-ci ci signoff checks vt-share utilization clock-report slice-check \
-	reset-check scan-check stage-slack routed-floorplan formal spare-check hold-buffers power-breakdown register-check FORCE
+	reset-check scan-check stage-slack routed-floorplan formal spare-check hold-buffers power-breakdown register-check zone-density FORCE
 
 # Content stamps
 # Each stage depends on the stamp of its inputs, which is rewritten only when their checksums change. A file
@@ -239,7 +239,7 @@ signoff_spef = $(shell python3 scripts/signoff_parasitics.py --report $(signoff_
 final_spef = $(or $(signoff_spef),$(wildcard $(flow_results)/6_final.spef))
 CLOCK_SPEF ?= $(if $(filter 6_final,$(reached_stage)),$(final_spef))
 
-checks: vt-share utilization clock-report slice-check spare-check hold-buffers
+checks: vt-share utilization zone-density clock-report slice-check spare-check hold-buffers
 
 $(CHECKS_DIR)/%.def: FORCE
 	@mkdir -p $(@D)
@@ -251,6 +251,10 @@ vt-share: $(reached_def)
 utilization: $(CHECKS_DIR)/2_floorplan.def $(CHECKS_DIR)/3_place.def $(reached_def)
 	CHECK_FLOORPLAN=$< CHECK_DEFS="$(wordlist 2,3,$^)" $(run_check) scripts/utilization.tcl \
 		| tee $(CHECKS_DIR)/utilization.log
+
+# Density of the west zone, the channel and the east zone in the placed layout
+zone-density: $(CHECKS_DIR)/3_place.def
+	CHECK_DEF=$< $(run_check) scripts/zone_density.tcl | tee $(CHECKS_DIR)/zone_density.log
 
 clock-report: $(reached_def)
 	CHECK_DEF=$< CHECK_SDC=$(FUNC_SDC) CHECK_SPEF="$(CLOCK_SPEF)" $(run_check) scripts/clock_report.tcl \
