@@ -1,7 +1,7 @@
 Albula-DPD design review
 ========================
 
-Before any design work, the plan was reviewed against the requirements alone. The review worked concrete cases through it, one kind of failure at a time (ordinary operation, limits and mode changes, budgets), and kept only the faults that a case could show. The plan was fixed for every finding. A second review found R2-1 and R2-2, and the plan and the specification were fixed for both as well. A third review took the sections that the second RTL freeze changed (constant and unused bits, the outline and floorplan, the spare cells, the power grid, the size, ``LANES`` and the freeze), with the requirements alone, and found R3-1 to R3-23. The plan was fixed for each, or the row gives the reason for none.
+Before any design work, the plan was reviewed against the requirements alone. The review worked concrete cases through it, one kind of failure at a time (ordinary operation, limits and mode changes, budgets), and kept only the faults that a case could show. The plan was fixed for every finding. A second review found R2-1 and R2-2, and the plan and the specification were fixed for both as well. A third review took the sections that the second RTL freeze changed (constant and unused bits, the outline and floorplan, the spare cells, the power grid, the size, ``LANES`` and the freeze), with the requirements alone, and found R3-1 to R3-23. The plan was fixed for each, or the row gives the reason for none. The architecture's review of the 1474.56 MHz grade found DR-13 to DR-16 before the grade was planned. A fourth review took the plan's section on that grade, with the requirements alone and the grade's locked targets, and found R4-1 to R4-8.
 
 The runs named in the last column are cases of the testbench (``tb/dpd_tb.sv``, with its inputs in ``tests/cases/``), listed as bench runs in ``design.json``. Sign-off repeats every case on the synthesized and the routed netlist, from three random starts and from all ones, which gives the gate-level runs that some rows name.
 
@@ -199,3 +199,63 @@ The runs named in the last column are cases of the testbench (``tb/dpd_tb.sv``, 
      - note
      - The plan says that no rows under 14 um are left and that the columns take the first and last points of the 48 nm grid inside the core.
      - ``scripts/check_floorplan.tcl`` item ``macro_ends``
+   * - DR-13 Power bound below the deeper pipeline's need
+     - The released 56.50 mW scaled to 1474.56 MHz is 67.5 mW, and the registers that the extra stages need (at least about 1,050 at 2.67 uW) and the lost threshold recovery bring it to about 72 mW, above the 70.2 mW first set from the energy per sample.
+     - medium
+     - The bound is set from the scaled figures plus a budget of about 1,500 registers, 74 mW. The plan counts the registers that the grade adds (1,122) against that budget and names the SRAM clock gate as a saving, which it did not need.
+     - ``power_mw`` goal of ``signoff/dpd-1474.toml`` (71.17 mW), run 28; register count in the plan
+   * - DR-14 Fixed outline against 53% starting utilization
+     - 1,050 more scan flops start the fixed floorplan at about 55%, over the utilization check's bound of 53.5%.
+     - medium
+     - The grade keeps the outline, its start is reported by grade, and ``scripts/utilization.tcl`` holds it to the grade's own bound (``DPD_START_BOUND_1474``, 57%). The east zone is judged on the placed database before the routed result.
+     - ``scripts/utilization.tcl`` (55.8%), ``scripts/zone_density.tcl`` (east zone 57.3% placed), run 28
+   * - DR-15 Die limits that allow another outline
+     - A die of 2,772 sites by 396 rows (149.688 x 106.920 um) passed the first die-area and aspect goals, and moves the keep-out and the east pins.
+     - medium
+     - The grade's limits bound the die's width and height to the released outline within 1 nm, and ``scripts/lef_compare.py`` holds the grade's LEF (outline, pins, obstructions) to the 1228.8 MHz grade's. It fails on a moved pin.
+     - ``die_width_um`` and ``die_height_um`` goals, ``make GRADE=1474 lef-compare``, run 28
+   * - DR-16 Stage budget at the new period
+     - The library's flop figure of 118 ps gives 490 ps for logic and wire, but the worst path of a released layout (run 14) measures 128.8 ps for the flop and 15.9 ps for the clock branch, which leaves about 485 ps, and a square-root stage of two steps (243 + 247 ps) then fails.
+     - medium
+     - The plan takes 484 ps and one square-root step a stage from step 10 on.
+     - ``scripts/stage_slack.tcl`` on the grade's layout, run 28 (stages 8 to 13 at +29.3 ps or more)
+   * - R4-1 The added stages relieve the compressors, not the tightest adds
+     - The stage budget was derived from released slacks that threshold recovery had taken up, and the final adds of the sum of squares (stage 3) and of the lane products (stage 19), which the grade leaves as released, are the two tightest stages of run 28 (+11.7 and +15.8 ps).
+     - medium
+     - The plan says that the shortfalls were recovered slack rather than logic delay, gives the SLVT share and hold buffers of runs 26 and 28, names the two tight adds, and gives the fix that a later change can take without a cycle of latency (the low half of each add into the stage before it). Both meet the +10 ps kept for late metal fixes.
+     - ``setup_slack_ns`` goal of ``signoff/dpd-1474.toml`` (at least +10 ps), ``scripts/stage_slack.tcl``, run 28
+   * - R4-2 Mutant proofs not carried to the new grade
+     - ``make formal`` ran at the default of the parameter, and its premises name stages 10 and 12, which are a square-root stage and the I + Q stage in the new grade.
+     - medium
+     - ``make formal`` runs every proof at both settings of ``DEEP_PIPELINE`` and takes the stage numbers of the premises from the top's parameters. The grade's one new survivor, the decoder's clock-gate enable, gets a proof of its own.
+     - ``make formal`` (in CI), every task as expected at both settings
+   * - R4-3 Own checks of the grade not given
+     - The plan gave no SLVT share, hold buffers, spare, slice, reset or scan figures of the grade, and said the scan scheme is kept while the chains hold 404 to 406 flops, not 334 to 335.
+     - low
+     - The Verification section gives the results of both grades. The cell-area goal of 6,050 um² belongs to the 1228.8 MHz grade alone, and the grade's 6,076 um² is reported without a bound.
+     - every own check in ``make signoff`` for both grades, run 28
+   * - R4-4 Power derivation
+     - 56.50 mW times 1.2 is 67.80 mW, not 67.5 mW, and the registers of run 14 cost 2.84 uW each at the new clock, so the bound rebuilds to 73.66 mW, not 73.1 mW.
+     - low
+     - None in the bound, which is locked. The plan states the measured 71.17 mW, 2.83 mW under it, and takes its register count from the netlist.
+     - ``power_mw`` goal, run 28
+   * - R4-5 Width of the two-step square-root stages
+     - Stage 7 holds steps 8 and 9, whose compares are 10 and 11 bits wide, about 476 ps against 484 ps, not at most 10 bits.
+     - low
+     - Text corrected, with the margin by the step delays and the measured slack.
+     - ``scripts/stage_slack.tcl`` stage 7 (+35.8 ps), run 28
+   * - R4-6 Basis gains no stage
+     - The basis unit has six stages in both grades, and its five- and six-row split moves a 3:2 level into the stages that also add.
+     - low
+     - Text corrected, with the level counts of each stage.
+     - ``scripts/stage_slack.tcl`` stages 10 to 15 (+18.7 ps or more), run 28
+   * - R4-7 Latency ceiling of the plan
+     - The plan kept 22 as its own ceiling, and the grade uses 23.
+     - low
+     - The plan keeps 24 as its ceiling for this grade and 22 for the 1228.8 MHz grade.
+     - ``bench_max_latency_cycles`` goal (23, at most 26)
+   * - R4-8 Freeze record stale
+     - The added registers change the answer of ``git log -1 -- rtl/`` from ``bf986dc`` with no reason recorded.
+     - low
+     - The plan records the third freeze at ``0368725`` with its reason, and ``make equiv-release`` proves the 1228.8 MHz netlist equal to the RTL of release 1.3.
+     - ``make equiv-release``, run 28

@@ -5,7 +5,7 @@ The block ``dpd`` is the transmit digital predistorter of one radio chain, deliv
 
 This page describes release 1.3, whose layout is that of run 23 (``runs/23-outline.rst``), recorded and signed off in run 24 on the same routed DEF. Its RTL is the second freeze (commit ``bf986dc``), which takes out every register that served no function, so the netlist holds 5,358 registers instead of the 6,320 of release 1.2 and the outline was derived anew from it. The pins keep their sides and their order, the macro columns now stand over the full core height, the keep-out stays in the north-east corner, and the base layers carry 62 clusters of spare cells. Every lever of release 1.2 that takes power and area out of the layout is kept. The figures come from the sign-off of run 24, recorded in ``runs/signoff.csv``, from the block's own checks on the layout of run 23 and from ``make views`` on the same layout. Sign-off passed every check and every goal (``SIGNOFF PASS dpd: 28 passed``). The routed DEF that sign-off read, and that ``make views`` hands off as ``dpd.def``, has the SHA-256 checksum ``c620f832833a44aff7e9e9c17bc1e3d0c0b09992e1bf221ae6b6d5ab50fe9ada``.
 
-If you have integrated release 1.2, section Moving from release 1.2 lists what changes for you.
+If you have integrated release 1.2, section Moving from release 1.2 lists what changes for you. Release 2.0 adds a 1474.56 MHz grade that fills the same slot with the same LEF, and section Speed grade 1474.56 MHz gives what differs. The 1228.8 MHz grade of release 2.0 is the layout of release 1.3, rebuilt to the same DEF.
 
 Views
 -----
@@ -118,7 +118,7 @@ The 20 by 20 um corner at the north-east of the block, from (129.310, 86.650) to
 Clock and latency
 -----------------
 
-``dpd_clk`` is the only clock. It runs at 1228.8 MHz in function and at up to 100 MHz in scan shift. The Liberty models carry the insertion delay.
+``dpd_clk`` is the only clock. It runs at 1228.8 MHz in function, or at 1474.56 MHz in the grade of that rate (section Speed grade 1474.56 MHz), and at up to 100 MHz in scan shift. The Liberty models carry the insertion delay.
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +151,7 @@ Clock and latency
 
 The insertion delay, the clock slew, the port registers and the skew at SS come from the sign-off of run 24. The skew at FF and the macro clock pins come from ``scripts/clock_report.tcl`` on the layout of run 23 with the parasitics that sign-off extracted. The macros are clocked early on purpose, so that their inputs meet hold with almost no hold buffers (one macro input needed one in run 23). Their clocks are branches of the block's own tree and reach no pin, and the models already hold the paths through them.
 
-The latency is fixed at 19 cycles from the input register to the output register, for all samples, all configurations and any value of ``LANES``. A sample presented at rising edge *n* gives its result at edge *n* + 19. A configuration word or an idle cycle at the input gives one cycle with ``out_valid`` low at the output, so the output stream keeps the spacing of the input stream.
+The latency is fixed at 19 cycles (23 in the 1474.56 MHz grade) from the input register to the output register, for all samples, all configurations and any value of ``LANES``. A sample presented at rising edge *n* gives its result at edge *n* + 19. A configuration word or an idle cycle at the input gives one cycle with ``out_valid`` low at the output, so the output stream keeps the spacing of the input stream.
 
 Reset
 -----
@@ -547,6 +547,63 @@ Take every view again. The abstract, the placement script, the DEF and the GDS c
    * - Worst setup at SS, worst hold at FF
      - +20.5 ps, +8.9 ps
      - +28.9 ps, +9.8 ps
+
+Speed grade 1474.56 MHz
+-----------------------
+
+The block also comes in a 1474.56 MHz grade, for chains that run at twelve times the NR base rate. It fills the same slot with the same abstract: ``make GRADE=1474 views`` writes its views into ``build/1474/views/``, and its ``dpd.lef`` is byte for byte the LEF of the 1228.8 MHz grade (``scripts/lef_compare.py``, which fails on any difference of outline, pin or obstruction). Everything else on this page holds for it except what the table below gives. Its figures come from the sign-off of run 28 (``signoff run signoff/dpd-1474.toml --release``: ``SIGNOFF PASS dpd-1474: 29 passed``) and from ``make GRADE=1474 views`` on the same routed DEF, whose SHA-256 checksum is ``404a518fb91c4e79c1522ec805b49dbe0d7a397250e7c3d58e628469f0b04763``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 1228.8 MHz grade (release 1.3)
+     - 1474.56 MHz grade (run 28)
+   * - ``dpd_clk`` in function
+     - 813.8 ps
+     - 678.1 ps
+   * - Latency, input register to output register
+     - 19 cycles
+     - 23 cycles
+   * - Last table write that a reset keeps
+     - edge *k* - 10
+     - edge *k* - 13
+   * - First result after reset, for the word presented at edge *j* + 2
+     - edge *j* + 21
+     - edge *j* + 25
+   * - ``clock_arrival`` of the hand-off SDC at SS and FF
+     - 273.421 ps and 144.777 ps
+     - 275.287 ps and 145.764 ps
+   * - Register skew at SS and FF
+     - 22.7 ps and 13.3 ps
+     - 22.9 ps and 15.1 ps
+   * - Worst slack of the block, setup at SS and hold at FF
+     - +28.9 ps and +9.8 ps
+     - +11.7 ps and +10.1 ps
+   * - Input ports, setup at SS and hold at FF
+     - +236.5 ps and +22.1 ps
+     - +72.0 ps and +27.5 ps
+   * - Output ports, setup at SS and hold at FF
+     - +201.5 ps and +52.3 ps
+     - +73.4 ps and +50.5 ps
+   * - Liberty models against flat timing
+     - within 0.392 ps at SS and 0.122 ps at FF
+     - within 0.539 ps at SS and 0.113 ps at FF
+   * - Power on the workload at SS
+     - 56.50 mW (bound 58.5 mW)
+     - 71.17 mW (bound 74 mW), 41.44 mW of it in the SRAMs at 1.08 mW each
+   * - Static drop, VDD and VSS
+     - 0.70% and 0.99%
+     - 0.83% and 1.03%, against the block's share of 1.5%
+   * - Registers and scan chains
+     - 5,358 registers, chains of 334 to 335 flops
+     - 6,480 registers, chains of 404 to 406 flops
+   * - Cells
+     - 34,586 cells, 5,549 um² (3.4% SLVT)
+     - 36,969 cells, 6,076 um² (4.3% SLVT)
+
+The outline (149.310 x 106.650 um), the pins with their sides, order and positions, the keep-out, the M9 supply straps, the placement script, the scan ports and the reset scheme are the same. The GDS has the same footprint, but its cells differ, and so do the netlist, the Liberty models and the parasitics. A top that swaps the grades keeps its floorplan and wiring and must take the grade's netlist, Liberty, SPEF and hand-off SDC, generate its scan patterns again for the grade's chains, and allow for the four cycles of latency in the chain's feedback alignment. The port budgets are the same in time (330 ps west, 410 ps east), so the ports leave less slack inside the block at the shorter period, as the table shows. The hand-off constraints of each grade write its period as a number.
 
 Not tried
 ---------

@@ -1,7 +1,7 @@
 Albula-DPD plan
 ===============
 
-The block ``dpd`` is the transmit digital predistorter of one radio chain. It is hardened as one flat block on ASAP7 and runs at 1228.8 MHz, ten times the NR base rate. It takes one word a cycle from crest-factor reduction on its west edge and returns one predistorted sample a cycle to the interpolator on its east edge. The SoC contains eight copies, one for each transmit chain.
+The block ``dpd`` is the transmit digital predistorter of one radio chain. It is hardened as one flat block on ASAP7 in two speed grades: 1228.8 MHz, ten times the NR base rate, and 1474.56 MHz, twelve times that rate, for radio units that run their chains faster. Both grades have the same function, ports and outline, and either fills the same slot (section Speed grade 1474.56 MHz). It takes one word a cycle from crest-factor reduction on its west edge and returns one predistorted sample a cycle to the interpolator on its east edge. The SoC contains eight copies, one for each transmit chain.
 
 The result is the sum of a static term and a set of kernel lanes. The static term multiplies x(n) by a complex gain G(\|x\|), which is linearly interpolated from a table of gain and slope indexed by the sample magnitude. Each lane multiplies one selected basis term, x(n-1) to x(n-4) or x(n)^2 conj(x(n-1)), by a complex gain read from a kernel table at the same index. All coefficients sit in SRAM banks that are written in band by configuration packets and swapped at a frame mark without losing a sample. The block does not stall and has no ready signal.
 
@@ -22,7 +22,10 @@ Level, clock and modes
      - one flat block, no sub-partitions
    * - Clock
      - ``dpd_clk``
-     - 813.8 ps in ``func``, 10 ns in ``shift``, on the same pin
+     - 813.8 ps (1228.8 MHz grade) or 678.1 ps (1474.56 MHz grade) in ``func``, 10 ns in ``shift``, on the same pin
+   * - Grade parameter
+     - ``DEEP_PIPELINE``
+     - 0 in the 1228.8 MHz grade (``design.json``), 1 in the 1474.56 MHz grade (``design-1474.json``, through the define ``DPD_DEEP_PIPELINE``)
    * - Modes
      - ``func``, ``shift``
      - ``scan_en`` is held at 0 in ``func`` and 1 in ``shift`` by case analysis
@@ -123,7 +126,7 @@ frac·x is formed at its full 24 bits in stages 11 and 12, while the macros are 
 Pipeline
 --------
 
-Stage *k* is the register that holds a slot during its *k*-th cycle. Stage 0 is the input register and stage 19 is the output register, which makes the latency 19 cycles for any value of ``LANES``. The specification allows 26. The plan keeps 22 as its own ceiling and spends the difference only on timing fixes. None was needed, and the frozen design has a latency of 19.
+Stage *k* is the register that holds a slot during its *k*-th cycle. In the 1228.8 MHz grade, which this section describes, stage 0 is the input register and stage 19 is the output register, which makes the latency 19 cycles for any value of ``LANES``. Section Speed grade 1474.56 MHz gives the stages of the other grade. The specification allows 26. The plan keeps 22 as its own ceiling and spends the difference only on timing fixes. None was needed, and the frozen design has a latency of 19.
 
 .. list-table::
    :header-rows: 1
@@ -248,39 +251,53 @@ Each stage in the table is checked against the logic budget below, at the SS cor
    * - Left for logic and wire in one stage
      - 620
 
-An RVT scan flop takes 159 ps and would leave 579 ps, which is why the flops are LVT. SLVT cells are left to timing repair, within the specification's limit of 35% of cells. The routed layout of run 14 has 5.5% SLVT cells (``scripts/vt_share.tcl``).
+An RVT scan flop takes 159 ps and would leave 579 ps, which is why the flops are LVT. SLVT cells are left to timing repair, within the specification's limit of 35% of cells. The routed layout of release 1.3 has 3.4% SLVT cells and that of the 1474.56 MHz grade 4.3% (``scripts/vt_share.tcl``).
 
 Two stages needed this budget to be planned in detail. The sum of squares takes 648 ps as one tree and is spread over three stages. A square-root step takes about 233 ps at 9 bits and 260 ps at 17 bits, and two fit in a stage. The first three steps are only a few bits wide and fit together in stage 4.
 
-The sign-off of run 14 (``runs/signoff.csv``) meets setup at SS by 19.3 ps and hold at FF by 9.4 ps. The worst setup path is in the product term of the basis unit at stage 10. It runs from ``u_basis.previous_i_r[3]``, a bit of the held x(n-1), through its Booth digit, a row select and four full adders of the compressor into ``u_basis.cubic_rows_r[42]``. The table checks it against the budget. The logic and wire include their own 5% late derate, so the budget for them is the 620 ps above plus the 35 ps of derate on the launch path. On the layout of the second freeze (run 23) setup is met by 28.9 ps and hold by 9.8 ps, and the worst setup path is the final add of the static gain multiplier at stage 16, from ``u_static.u_gain_mul.pair_r[71]`` into ``product_i_r[19]``.
+The table checks the worst setup path of each grade's current layout against its budget, from the sign-off reports of run 28, which timed the routed DEF of release 1.3 (``c620f832``) and that of the 1474.56 MHz grade (``404a518f``). The logic and wire include their own 5% late derate, so their budget is the 620 ps above plus the 35 ps of derate on the launch path at 1228.8 MHz, and the 508.4 ps of the grade's own budget at 1474.56 MHz (section Speed grade 1474.56 MHz).
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 36 16 16 16 16
 
-   * - Item
-     - Budget (ps)
-     - Worst path at SS (ps)
+   * - Item (ps)
+     - Budget, 1228.8 MHz
+     - Worst path, 1228.8 MHz
+     - Budget, 1474.56 MHz
+     - Worst path, 1474.56 MHz
    * - Period
      - 813.8
      - 813.8
+     - 678.1
+     - 678.1
    * - Setup uncertainty
+     - -25
+     - -25
      - -25
      - -25
    * - Clock branches below the common point, after pessimism removal
      - -15
+     - -12.2
      - -15.9
+     - -28.1
    * - Scan flop, clock to output plus setup
      - -118
-     - -128.8 (98.0 + 30.8)
+     - -108.3 (77.4 + 30.9)
+     - -128.8
+     - -101.0 (76.6 + 24.4)
    * - Logic and wire, with their late derate
      - -655
-     - -624.8
+     - -639.4
+     - -508.4
+     - -512.3
    * - Setup slack
      - 0
-     - +19.3
+     - +28.9
+     - 0
+     - +11.7
 
-The capture clock of this path arrives 15.9 ps before the launch clock, 0.9 ps more than the budget allows. The flop takes 10.8 ps more than its budget, and the logic and wire take 30.2 ps less than theirs. The next worst stages are the final add of the static slope multiplier at stage 16 (+26.8 ps), the first stage of the static gain multiplier at stage 14 (+28.7 ps), stage 9 of the basis unit (+29.0 ps) and the final add of a lane multiplier (+29.4 ps). Hold is tightest on a scan path between two stage-12 registers of the static path (section Hold).
+At 1228.8 MHz the worst path is the final add of the static gain multiplier at stage 16, from ``u_static.u_gain_mul.pair_r[71]`` into ``product_i_r[19]``. Its logic and wire take 15.6 ps less than their budget, its flop 9.7 ps less and its clock branches 2.8 ps less. At 1474.56 MHz it is the final add of the sum of squares at stage 3, from ``u_magnitude.pair_r[37]`` into ``square_r[28]``. Its logic and wire take 3.9 ps more than the budget and its clock branches 12.2 ps more, which its flop, 27.8 ps under the budget, makes up. The next worst stages at 1228.8 MHz are the final add of the static slope multiplier (+26.8 ps), the first stage of the static gain multiplier (+28.7 ps), stage 9 of the basis unit (+29.0 ps) and the final add of a lane multiplier (+29.4 ps). Hold is tightest on a scan path between two stage-12 registers of the static path (section Hold). In the first layouts of release 1.0 (run 14) the worst path was the product term of the basis unit at stage 10, from ``u_basis.previous_i_r[3]`` into ``u_basis.cubic_rows_r[42]``, with +19.3 ps.
 
 Configuration path
 ------------------
@@ -992,7 +1009,7 @@ The select packet keeps its format, and the fields of lanes that the block does 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``bf986dc``. As long as ``rtl/`` stays frozen, ``git log -1 --format=%h -- rtl/`` gives that commit, and any other answer means that the RTL has changed. This is the second freeze. The first, at commit ``f07e236``, held for releases 1.0 to 1.2. The record of run 19 then showed that 958 registers of that netlist served no function: 768 with a tied D, 91 constant behind them, 64 that no output observes and 35 equal to another register. That record is the reason for the change. The RTL now leaves those bits out (section Constant and unused bits, ``runs/22-register-cleanup.rst``). The function, the bit-exact results, the latency of 19, the throughput, the ports, the clocking, the scan architecture (16 chains, now of 334 to 335 flops) and reset did not change, and neither did the model, the bench or its cases. ``LANES`` stays at 6, which is still the value within 2 to 6 nearest the estimate of 48,000 cells.
+The RTL is frozen at commit ``0368725``. As long as ``rtl/`` stays frozen, ``git log -1 --format=%h -- rtl/`` gives that commit, and any other answer means that the RTL has changed. This is the third freeze. It adds the deeper pipeline of the 1474.56 MHz grade behind ``DEEP_PIPELINE`` (commits ``e6de876`` and ``0368725``, section Speed grade 1474.56 MHz), which the limits of the new grade are the reason for. With the parameter at 0 the synthesized netlist is byte for byte that of the second freeze, and ``make equiv-release`` proves it equal to the RTL of release 1.3. The second freeze, at commit ``bf986dc``, held for release 1.3. The first, at commit ``f07e236``, held for releases 1.0 to 1.2. The record of run 19 then showed that 958 registers of that netlist served no function: 768 with a tied D, 91 constant behind them, 64 that no output observes and 35 equal to another register. That record is the reason for the change. The RTL now leaves those bits out (section Constant and unused bits, ``runs/22-register-cleanup.rst``). The function, the bit-exact results, the latency of 19, the throughput, the ports, the clocking, the scan architecture (16 chains, now of 334 to 335 flops) and reset did not change, and neither did the model, the bench or its cases. ``LANES`` stays at 6, which is still the value within 2 to 6 nearest the estimate of 48,000 cells.
 
 The outline follows the netlist, so it was derived anew from the new synthesis (section Outline). The first outline of the first freeze was sized before the plan laid the die on whole sites and rows, so its ratio came out at 1.393. Before release 1.0 it was laid on the placement grid at exactly 1.400 (2,842 sites by 406 rows), which is the outline of releases 1.0 to 1.2. The die of the second freeze takes the place of that outline in the block's own goals, and the limits of release 1.3 hold its area (section Outline):
 
@@ -1026,6 +1043,182 @@ The outline follows the netlist, so it was derived anew from the new synthesis (
      - 2,765 by 395
 
 A later change to ``rtl/`` needs a reason from a report, a review or a failing test. You must record that reason in the commit message and in the record of the run that follows the change in ``runs/``.
+
+Speed grade 1474.56 MHz
+-----------------------
+
+The second grade runs ``dpd_clk`` at 1474.56 MHz, twelve times the NR base rate, so that a chain can take 1474.56 MSPS. It keeps the function, the bit-exact results, the ports, the modes, the scan and reset scheme, the outline, the pins and the keep-out of the 1228.8 MHz grade, so that its LEF is the same and either grade fills the same slot. Only the clock, the latency, the timing views and the power differ. Its sign-off configuration is ``signoff/dpd-1474.toml``, named ``dpd-1474``, with the locked limits of the grade.
+
+Both grades are built from one RTL source. ``design-1474.json`` defines ``DPD_DEEP_PIPELINE``, which sets the package parameter ``DEEP_PIPELINE``, and every register that the deeper pipeline adds stands behind that parameter. With the parameter at 0 the synthesized netlist is byte for byte the netlist of release 1.3, the equivalence checker proves it equal to the RTL of release 1.3 (``make equiv-release``), and the layout rebuilds to the released DEF. The functional SDC takes the period from the grade's design file, so the two grades share one set of constraints, and the port budgets stay the same in time (330 ps west, 410 ps east).
+
+Stage budget
+~~~~~~~~~~~~
+
+The budget of a stage at 678.1 ps takes the flop and the clock branches as the worst path of run 14 measured them, not the library's flop figure. The worst path of release 1.3 measures less (108.3 ps and 12.2 ps, section Stage budget), so the budget leans to the cautious side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Period at 1474.56 MHz
+     - 678.1
+   * - Setup uncertainty
+     - -25
+   * - Clock branches below the common point, as measured in run 14
+     - -15.9
+   * - Scan flop, clock to output plus setup, as measured in run 14
+     - -128.8
+   * - Logic and wire with their 5% late derate
+     - 508.4
+   * - Logic and wire before the derate
+     - 484
+
+Every stage of the 1228.8 MHz grade that is not a port register or the macro input stage had 24 to 107 ps too little at that budget, by its slack at 813.8 ps less the 135.7 ps that the shorter period takes. Two steps of the square root no longer fit a stage from about step 10 on (243 + 247 ps), and the first stage of each multiplier, which recodes, selects and compresses, was the tightest of the products.
+
+A trial layout of the RTL of release 1.3 at 678.1 ps (run 26) met setup in the flow with only +8.3 ps, with 7.7% SLVT cells and 601 hold buffers, because repair filled the stages with faster and larger cells. These shortfalls are therefore not logic delays. They are the slack that threshold recovery and downsizing took up at 813.8 ps, which the flow spends on power wherever a stage has time. The deeper pipeline of run 28 needs 4.3% SLVT cells and 481 hold buffers, and its sign-off slack is +11.7 ps.
+
+Pipeline
+~~~~~~~~
+
+The grade spends four of the seven cycles that the specification allows beyond 19. The square root takes three of them and the adder tree one, and the latency is 23 cycles. The plan keeps 24 as its own ceiling for this grade, so that one cycle is left for a timing fix, as the 1228.8 MHz grade keeps 22. The other changes move logic between existing stages. The table gives each stage of the 1474.56 MHz grade and its worst setup slack at SS on the layout of run 28, from ``scripts/stage_slack.tcl`` with the parasitics that sign-off extracted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 14 59 18
+
+   * - Stage
+     - Unit
+     - Work
+     - Worst setup slack at SS (ps)
+   * - 0
+     - input
+     - port registers, slot flags, commit header decode, swap, bank tag and bypass bit of each slot
+     - +72.0
+   * - 1 to 3
+     - magnitude
+     - I^2 + Q^2 as in the 1228.8 MHz grade: 17 Booth rows compressed to four, then to two, final add
+     - +11.7 (stage 3)
+   * - 4 to 7
+     - magnitude
+     - square root steps 1 to 3, then two steps a stage up to step 9
+     - +31.6
+   * - 8 to 13
+     - magnitude
+     - one square-root step a stage, steps 10 to 14, then the compare of step 15, the clip and the index and fraction registers at stage 13
+     - +29.3
+   * - 10 to 15
+     - basis
+     - I + Q and I - Q at 10, x(n)^2 compressed to five rows at 11 and added at 12, the product with conj(x(n-1)) compressed to six rows at 13 and added at 14, saturation and the delay line at 15
+     - +18.7
+   * - 13 to 14
+     - configuration
+     - table packet decode of the stage-13 slot, registered with the read address at stage 14
+     - +80.4
+   * - 14 to 16
+     - static
+     - frac·x compressed at 14, added at 15 and held at 16
+     - +27.4
+   * - 14 to 15
+     - lanes
+     - selects and lane-active bits of the stage-14 slot, registered beside the lanes at 15
+     - +59.0
+   * - 15
+     - tables
+     - read of the slot's bank, write of the shadow bank
+     - +115.1 at the macro inputs
+   * - 16
+     - tables, lanes
+     - bank multiplexer and bypass force into the read-data registers, each lane's select multiplexer into its term register
+     - +69.4
+   * - 17 to 19
+     - static, lanes
+     - complex products: recode, select and compress to six rows at 17, to two at 18, final add at 19
+     - +15.8 (stage 19)
+   * - 20 to 22
+     - output
+     - adder tree: terms compressed to four rows at 20, to two at 21, added at 22
+     - +28.1
+   * - 23
+     - output
+     - saturation and output register
+     - +75.0
+
+The square root runs steps 1 to 3 in stage 4 and two steps a stage in stages 5 to 7. Stage 7 holds steps 8 and 9, whose compares are 10 and 11 bits wide, about 476 ps by the step delays above against the 484 ps of the budget, and it met with +35.8 ps in run 28. From step 10 on it takes one step a stage, and stage 13 holds only the compare that gives the last bit, the clip and the index and fraction registers. The tables, the selects, the static path, the lanes and the output all follow three stages later than in the 1228.8 MHz grade, and the basis unit starts three stages later too, so its terms are ready at stage 15, the stage of the macro read.
+
+The lane selects are read from the slot at stage 14, one stage before the lanes load their terms, and registered beside the lanes with the lane-active bits. The select multiplexer and each lane's clock gate then start from a local register, and the basis fan-out has the stage to itself. The select packet writes and the copy at a swap move to stage 14 with the read, so every write still takes effect in stream order with the samples.
+
+Each multiplier keeps three stages. Its first compressor stops at six rows instead of four, which takes one 3:2 level out of the lanes' first stage and one out of the static multipliers', and the second stage compresses the six rows to two. A fourth stage would have added a register of three to six rows to each of the eight multipliers, about 1,000 registers more than these, most of the register budget. The adder tree takes a stage of its own for the compression to four rows, ahead of the compression to two and the add. The basis unit keeps its six stages and splits the compressors of both of its products at five and six rows. That moves 3:2 levels from the stages that recode and select into the stages that also add: the add of x(n)^2 follows three levels (5 to 2) instead of two, and the add of the cubic term three (6 to 2) instead of two.
+
+After the layout the two tightest stages are final adds that the grade leaves as in release 1.3: the sum of squares at stage 3 (+11.7 ps) and a lane product at stage 19 (+15.8 ps). The extra stages of the plan relieved the compressors ahead of them, which stage 18 (+120.5 ps) and stage 21 (+162.3 ps) show to have room left. Both adds meet the +10 ps that a layout must keep for late metal fixes. Where a later change needs more, the low half of each add can move into the stage before it, which holds two rows with room to spare, without a cycle of latency.
+
+The sum of squares keeps the split of the 1228.8 MHz grade. Splitting it at six or eight rows passed sign bits of the Booth digits straight through the first compressor, and the register check then found flops equal to a bit of the stage-1 sample register and one constant flop. With the release's split its proved constant bit holds in both grades.
+
+The interface specification gives the latency of each grade and the edge before a reset up to which a table write is kept (*k* - 13 in this grade, because the macros are written at stage 15). The reference model takes both from the grade, and ``model/gen_cases.py --grade 1474.56`` writes the grade's cases into ``tests/cases/1474``, which the grade's design file names. The testbench is the same.
+
+Registers and power
+~~~~~~~~~~~~~~~~~~~
+
+The power bound of 74 mW assumes about 1,500 more registers than release 1.3. The deeper pipeline adds 1,122, from 5,358 to 6,480, all of them passing the register check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Unit
+     - Registers added
+     - Where
+   * - lanes
+     - 384
+     - six rows in each lane's first product stage
+   * - output
+     - 247
+     - the stage of four rows in the adder tree
+   * - static
+     - 158
+     - six rows in both static multipliers
+   * - top
+     - 109
+     - x(n) and the slot flags carried three stages further
+   * - basis
+     - 104
+     - five and six rows in the first stages of its products
+   * - magnitude
+     - 96
+     - the three added square-root stages
+   * - select
+     - 24
+     - selects and lane-active bits registered beside the lanes
+   * - total
+     - 1,122
+     -
+
+Sign-off measures 71.17 mW on the workload at SS for the layout of run 28, of which the eight SRAMs take about 41 mW at 1.08 mW each plus their Liberty power. The clock gate on each idle SRAM, which the architecture allows as a saving, is not needed and is not built.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the outline of 2,765 sites by 395 rows. Its netlist starts at 55.8% of the core at the floorplan, against 52.7% for the 1228.8 MHz grade, and ``scripts/utilization.tcl`` holds it to the grade's own bound of 57% (``DPD_START_BOUND_1474`` in ``flow/config.mk``). The flow of runs 27 and 28 ran from the floorplan to the routed layout in one call, so the east zone of the new netlist was judged on the placed database that the flow saves (``3_place``) before the routed result was read. ``scripts/zone_density.tcl`` gives the cells of each zone against its rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Placed layout
+     - West zone
+     - Channel
+     - East zone
+   * - 1228.8 MHz grade (release 1.3)
+     - 45.6%
+     - 55.4%
+     - 51.9%
+   * - 1474.56 MHz grade (run 28)
+     - 45.5%
+     - 61.5%
+     - 57.3%
+
+The east zone takes the added registers at 57.3%, below the 59 to 60% of the trial placements that first set the outline. Global routing ended with 3 tracks of overflow on 3 gcell edges (1 in release 1.3), which detailed routing cleared. The layout picture of the grade shows the same zones filled more densely. ``scripts/lef_compare.py`` compares the grade's LEF with the 1228.8 MHz grade's outline, pins and obstructions and fails on any difference.
 
 Verification
 ------------
@@ -1067,6 +1260,45 @@ The project's scripts check the targets that sign-off does not measure. The tabl
    * - Proofs of the surviving mutants and of the constant bits (``make formal``)
      - every task as expected on the RTL of the second freeze, see below
 
-Sign-off's mutation check leaves one mutant alive in the tables. It keeps the bank-0 read enables (``ce_r[0]``) through a reset instead of clearing them, so the bank-0 macros can be read while the block is in reset. ``make formal`` proves that this mutant changes nothing at the outputs, in three steps. First, a miter of ``dpd_tables`` against a copy with that one line changed shows by k-induction, from any common start state and with a reset in any cycle, that every macro gets the same write enable in every cycle and the same address and data whenever it writes, that the mutant makes every read of the original at the same address, and that the static and kernel words are equal in the first cycle and in every cycle that follows a sample at stage 12. Second, that result assumes two facts about the top, which a proof on ``dpd`` with the datapath units as black boxes shows: a sample at stage 12 was a sample of the same bank at stage 10 two cycles before, with no reset since, and no table write falls in a sample's slot. Third, an information-flow proof on ``dpd`` cuts the tables, the magnitude unit and the basis unit, drives their outputs freely in every cycle, and marks the table words as possibly different in every cycle except those in which the first proof shows them equal. From a state with no marks, k-induction then shows that no mark ever reaches ``out_valid``, ``out_i`` or ``out_q``, and that none reaches an input of the tables, the magnitude unit or the basis unit. So the tables of the original and of the mutant always see the same inputs, as the first two proofs require, and the outputs depend on the table words only where they are proved equal. This proof takes about 15 seconds. What remains argued, not proved, is that the mark logic is conservative (a mark passes every cell that could pass on a change, and every bit of an adder), and the chaining of the three proofs over the cycles of one run. All three proofs are made at the RTL's default of six lanes. A direct miter of two whole tops did not close in ten minutes, nor did a two-copy miter of the datapath from stage 13 in eight, because the solver had to show the copied multipliers equal. Five runs must fail and do: bank 0's write enables held through a reset in place of its read enables, the table miter without the top's premise, the top without the reset of its sample flags, the output proof with the words taken as equal one stage early, and the output proof on an output stage that no longer clears the slots that hold no sample.
+The same checks on the layout of the 1474.56 MHz grade (run 28) give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Result on run 28
+   * - Sign-off
+     - SIGNOFF PASS with 28 checks passed and the record written (``--record``), latency 23 cycles, 1 sample a cycle, setup +11.65 ps at SS, hold +10.07 ps at FF, 71.17 mW, drop 0.83% (VDD) and 1.03% (VSS)
+   * - SLVT share (``scripts/vt_share.tcl``)
+     - 4.3% of 36,969 cells, limit 35%
+   * - Utilization (``scripts/utilization.tcl``)
+     - 55.8% at the floorplan against the grade's bound of 57%, 57.8% placed, 58.3% routed
+   * - Clock report (``scripts/clock_report.tcl``)
+     - tree reaches 6,550 sinks, register skew 22.9 ps at SS and 15.1 ps at FF
+   * - Slice check (``scripts/slice_check.tcl``)
+     - 681 registers within 2 um of their slots and in bit order
+   * - Spare check (``scripts/spare_check.tcl``)
+     - 62 clusters, 2.41% of 35,977 logic cells, none in the keep-out or on a macro, every register within 14.82 um of a cluster
+   * - Hold buffers (``scripts/hold_buffers.tcl``)
+     - 481, limit 1,100
+   * - Register check (``scripts/register_check.py``)
+     - 6,480 registers, none constant, unobserved or equal to another
+   * - Floorplan and scan check (``scripts/check_floorplan.tcl``)
+     - 24 of 24 items on the routed layout
+   * - Scan shift simulation (``scripts/scan_shift.py``)
+     - 16 chains of 404 to 406 flops flush as traced
+   * - Four-state reset simulation (``scripts/reset_check.py``)
+     - outputs known and zero from the second edge of reset on the RTL and both netlists
+   * - Per-stage slack (``scripts/stage_slack.tcl``)
+     - every register in one of stages 0 to 23, worst setup slack +11.7 ps at SS in stage 3
+   * - Abstract against the 1228.8 MHz grade's (``scripts/lef_compare.py``)
+     - 105 pins with 265 shapes, 27 obstruction shapes and the size 149.31 x 106.65 um, the same as the 1228.8 MHz grade's (the files are byte for byte equal)
+   * - Proofs of the surviving mutants and of the constant bits (``make formal``)
+     - every task as expected at both settings of ``DEEP_PIPELINE``, see below
+
+``make formal`` runs each proof at both settings of ``DEEP_PIPELINE``. The premises of the proofs on the top take their stage numbers from the top's own parameters (``INDEX_STAGE``, ``MACRO_STAGE``), so at the 1474.56 MHz setting they read a header at stage 13 and a sample at stage 15. The proofs of ``dpd_config`` and ``dpd_tables``, whose RTL does not read the parameter, run once for both grades. The grade's mutation run leaves the two survivors of the tables and the decoder that the proofs below cover, and one more in the decoder: the enable of its clock gate with the configuration flag stuck at 1 (``rtl/dpd_config.sv`` line 70), which opens the gate on every valid slot. The hold registers load only on a header or a first data word, so nothing changes. ``make formal`` proves the decoder and that mutant equal at every write, with a cover that the mutant's gate does clock the hold registers where the original's does not, and a run that must fail with the gate held closed.
+
+Sign-off's mutation check leaves one mutant alive in the tables. It keeps the bank-0 read enables (``ce_r[0]``) through a reset instead of clearing them, so the bank-0 macros can be read while the block is in reset. ``make formal`` proves that this mutant changes nothing at the outputs, in three steps. First, a miter of ``dpd_tables`` against a copy with that one line changed shows by k-induction, from any common start state and with a reset in any cycle, that every macro gets the same write enable in every cycle and the same address and data whenever it writes, that the mutant makes every read of the original at the same address, and that the static and kernel words are equal in the first cycle and in every cycle that follows a sample at stage 12. Second, that result assumes two facts about the top, which a proof on ``dpd`` with the datapath units as black boxes shows: a sample at stage 12 was a sample of the same bank at stage 10 two cycles before, with no reset since, and no table write falls in a sample's slot. Third, an information-flow proof on ``dpd`` cuts the tables, the magnitude unit and the basis unit, drives their outputs freely in every cycle, and marks the table words as possibly different in every cycle except those in which the first proof shows them equal. From a state with no marks, k-induction then shows that no mark ever reaches ``out_valid``, ``out_i`` or ``out_q``, and that none reaches an input of the tables, the magnitude unit or the basis unit. So the tables of the original and of the mutant always see the same inputs, as the first two proofs require, and the outputs depend on the table words only where they are proved equal. This proof takes about 15 seconds. What remains argued, not proved, is that the mark logic is conservative (a mark passes every cell that could pass on a change, and every bit of an adder), and the chaining of the three proofs over the cycles of one run. All three proofs are made at the RTL's default of six lanes. A direct miter of two whole tops did not close in ten minutes, nor did a two-copy miter of the datapath from stage 13 in eight, because the solver had to show the copied multipliers equal. At each setting five runs must fail and do: bank 0's write enables held through a reset in place of its read enables, the table miter without the top's premise, the top without the reset of its sample flags, the output proof with the words taken as equal one stage early, and the output proof on an output stage that no longer clears the slots that hold no sample.
 
 Sign-off's mutation check also leaves one mutant alive in the configuration decoder (``rtl/dpd_config.sv`` line 58), where a kernel header that names a missing pair opens an empty packet. ``make formal`` proves the decoder and that mutant equal at every write by k-induction, under the premise that a header reaching stage 10 is a valid configuration word, and proves that premise on the top. Both proofs fail on a mutation that does change behaviour.

@@ -24,3 +24,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 23,2026-12-21,a1631b1,final,28.9,0.0,9.8,0,0,8439,layout of the second freeze on its own outline (2765 sites x 395 rows; 52.7% at the floorplan; columns over the full core height): SIGNOFF FAIL dpd 27 passed with the record to renew and the die-area goal open (first run also failed a pending row without its bound); 56.50 mW; 5549 um2 of cells; 379 hold buffers; every own check passed; rebuilt on a new machine to the same DEF c620f832 with the views built and checked; make eco 38 spares in 10 clusters and 91 nets rerouted
 24,2026-12-21,7323f68,final,28.9,0.0,9.8,0,0,8439,release 1.3 record on the layout of run 23 (DEF c620f832) with the restated die-area limits and an IR goal of 1.5%: --record SIGNOFF PASS dpd 28 passed and dpd-eco 29 passed (ECO DEF ea2afb19); --release SIGNOFF PASS dpd 29 passed; ECO layout's views built with 8 of 8 checks
 25,2026-12-21,e264160,final,28.9,0.0,9.8,0,0,8439,release 1.3 from a clean clone with an empty HOME: make signoff in 41 min 11 s to the same DEF c620f832 with SIGNOFF PASS dpd 28 passed and SIGNOFF PASS dpd-eco 29 passed (ECO DEF ea2afb19) and every own and view check passing; --release SIGNOFF PASS dpd 28 passed (lock N/A without the reference folder)
+26,2026-12-21,f4cfc68,final,8.3,0.0,,6,,,trial of the RTL of release 1.3 at the 1474.56 MHz period (678.1 ps) in a scratch work tree: flow timing +8.3 ps with 7.7% SLVT and 601 hold buffers and no sign-off; decided the deeper pipeline
+27,2026-12-21,ca564b6,final,20.6,0.0,9.3,,0,8967,first layout of the 1474.56 MHz grade (DEEP_PIPELINE with the sum of squares split at six rows): SIGNOFF FAIL dpd-1474 28 passed with no record yet; 70.90 mW; 0.91% IR; own checks passed but the register check (1 constant and 1 equal register in the split); decided to keep the release split of the sum of squares
+28,2026-12-21,e2d98d0,final,11.65,0.0,10.07,3,0,8965,layout of the 1474.56 MHz grade from RTL 0368725 (6480 registers; DEF 404a518f): --record SIGNOFF PASS dpd-1474 28 passed; --release SIGNOFF PASS dpd-1474 29 passed; 71.17 mW; IR 0.83%/1.03%; 4.3% SLVT; 481 hold buffers; 55.8% at the floorplan; LEF byte-equal to the 1228.8 MHz grade's; 1228.8 MHz grade rebuilt to DEF c620f832 and --release SIGNOFF PASS dpd 29 passed on the release record

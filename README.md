@@ -1,14 +1,16 @@
 # Albula-DPD
 
-Albula-DPD is the transmit digital predistorter of one radio chain, hardened as one flat block (`dpd`) on ASAP7 at 1228.8 MHz. It takes one complex sample a cycle from crest-factor reduction on its west edge and returns one predistorted sample a cycle, 19 cycles later, to the interpolator on its east edge. The correction is a static complex gain, linearly interpolated from a table indexed by the sample magnitude, plus six kernel lanes that each multiply a selected Volterra basis term by a complex gain read at the same index. The coefficients sit in eight 128x64 SRAMs, written in band and swapped at a frame mark without losing a sample. The SoC places eight copies, one for each transmit chain.
+Albula-DPD is the transmit digital predistorter of one radio chain, hardened as one flat block (`dpd`) on ASAP7 in two speed grades: 1228.8 MHz and 1474.56 MHz, ten and twelve times the NR base rate. It takes one complex sample a cycle from crest-factor reduction on its west edge and returns one predistorted sample a cycle, 19 cycles later at 1228.8 MHz and 23 at 1474.56 MHz, to the interpolator on its east edge. The correction is a static complex gain, linearly interpolated from a table indexed by the sample magnitude, plus six kernel lanes that each multiply a selected Volterra basis term by a complex gain read at the same index. The coefficients sit in eight 128x64 SRAMs, written in band and swapped at a frame mark without losing a sample. The SoC places eight copies, one for each transmit chain.
 
 ![Routed layout](doc/layout.png)
 
-The routed block of release 1.3 is 149.310 x 106.650 um, 1.400:1. The two macro columns stand over the full core height west of centre, with the lanes, the adder tree and the output registers in the east zone and the 20 x 20 um keep-out in the north-east corner. The base layers carry 62 clusters of spare cells, so that a late fix can be made in metal alone. Release 1.3 takes out of the RTL every register that served no function (768 with a constant D among them), and the outline follows the smaller netlist.
+The routed block of the 1228.8 MHz grade is 149.310 x 106.650 um, 1.400:1. The two macro columns stand over the full core height west of centre, with the lanes, the adder tree and the output registers in the east zone and the 20 x 20 um keep-out in the north-east corner. The base layers carry 62 clusters of spare cells, so that a late fix can be made in metal alone. Release 1.3 takes out of the RTL every register that served no function (768 with a constant D among them), and the outline follows the smaller netlist. Both grades are built from one RTL source. The 1474.56 MHz grade adds four pipeline stages behind one parameter, `DEEP_PIPELINE`, which its design file `design-1474.json` sets, and fills the same slot with the same LEF ([its layout](doc/layout-1474.png)).
 
 ## Targets and results
 
-The figures are those of release 1.3 (commit e264160), from its clean-clone release run, run 25 ([runs/25-release.rst](runs/25-release.rst)). Run 23 ([runs/23-outline.rst](runs/23-outline.rst)) first laid out the RTL of commit bf986dc with the flow of commit a1631b1, run 24 ([runs/24-release.rst](runs/24-release.rst)) signed that layout off against the restated limits and renewed the record, and run 25 rebuilt it from a clean clone to the same routed DEF (SHA-256 beginning c620f832) and the same figures.
+### 1228.8 MHz grade
+
+The 1228.8 MHz grade of release 2.0 is the layout of release 1.3: with `DEEP_PIPELINE` at 0 the synthesized netlist is byte for byte that of release 1.3, the equivalence checker proves it equal to the RTL of release 1.3 (`make equiv-release`), and the flow rebuilds the same routed DEF (run 28). The figures are those of release 1.3 (commit e264160), from its clean-clone release run, run 25 ([runs/25-release.rst](runs/25-release.rst)). Run 23 ([runs/23-outline.rst](runs/23-outline.rst)) first laid out the RTL of commit bf986dc with the flow of commit a1631b1, run 24 ([runs/24-release.rst](runs/24-release.rst)) signed that layout off against the restated limits and renewed the record, and run 25 rebuilt it from a clean clone to the same routed DEF (SHA-256 beginning c620f832) and the same figures.
 
 | Target | Limit | Measured | Source | Run (commit) |
 |---|---|---|---|---|
@@ -40,7 +42,41 @@ The figures are those of release 1.3 (commit e264160), from its clean-clone rele
 
 Release 1.3 is signed off: `SIGNOFF PASS dpd: 28 passed`, `--release` `SIGNOFF PASS dpd: 29 passed` with the record 19 of 19, and `SIGNOFF PASS dpd-eco: 29 passed` for the ECO rehearsal on its layout (runs 24 and 25). Every own check and every check of the 13 hand-off views passed. The plan derives the outline, the spare population and every budget ([doc/plan.rst](doc/plan.rst)), and the integration notes ([doc/integration.rst](doc/integration.rst)) give what chip integration needs.
 
-Sign-off reports five checks as not applicable to this block, each with the reason that its report gives:
+### 1474.56 MHz grade
+
+The figures come from run 28 ([runs/28-1474-layout.rst](runs/28-1474-layout.rst)), which laid out the RTL of commit 0368725 and was recorded and released at commit e2d98d0. Runs 26 and 27 ([runs/26-release-rtl-at-1474.rst](runs/26-release-rtl-at-1474.rst), [runs/27-first-1474-layout.rst](runs/27-first-1474-layout.rst)) decided the pipeline. The limits are the grade's locked limits in `signoff/dpd-1474.limits.toml`, and every target of the 1228.8 MHz grade that sign-off does not measure holds for it too.
+
+| Target | Limit | Measured | Source | Run (commit) |
+|---|---|---|---|---|
+| Setup at SS (0.63 V, 100 C), 5% OCV, 25 ps uncertainty | met at 678.1 ps, with at least +10 ps kept for late metal fixes | +11.65 ps | sign-off `slack`, goal on `setup_slack_ns` | 28 (e2d98d0) |
+| Hold at FF, 8 ps uncertainty | met | +10.07 ps | sign-off `slack` | 28 (e2d98d0) |
+| Every pipeline stage within its budget | setup met per stage | worst stage 3 (add of the sum of squares), +11.7 ps; next stage 19 (a lane product's add), +15.8 ps | `scripts/stage_slack.tcl` | 28 (0368725) |
+| Size | planned 48,000 cells, at most 72,000 | 33,236 cells at `LANES` = 6, eight SRAMs | sign-off `size` | 28 (e2d98d0) |
+| Every register serves the function | no register constant, unobserved or equal to another without a reason | 6,480 registers, none | `scripts/register_check.py` | 28 (0368725) |
+| Latency, input register to output register | fixed, at most 26 cycles | 23 in every run, spread 0 | bench | 28 (e2d98d0) |
+| Throughput | 1 sample a cycle | 1.000 | bench run `workload` | 28 (e2d98d0) |
+| Bit-exact against the reference model | every result | 10 of 10 runs, RTL and both netlists | sign-off `bench`, `gatesim` | 28 (e2d98d0) |
+| SLVT share | at most 35% of cells | 4.3% of 36,969 cells | `scripts/vt_share.tcl` | 28 (0368725) |
+| Starting utilization | the outline of the 1228.8 MHz grade, start at most 57% (the grade's bound) | 55.8% at floorplan, 58.3% routed; east zone 57.3% placed | `scripts/utilization.tcl`, `scripts/zone_density.tcl` | 28 (0368725) |
+| Outline | 149.310 x 106.650 um within 1 nm, 1.4:1 | 149.310 x 106.650 um, 1.400 | sign-off `goals` | 28 (e2d98d0) |
+| Same abstract as the 1228.8 MHz grade | outline, pins and obstructions the same | the same, the LEF files byte for byte equal | `scripts/lef_compare.py` | 28 (0368725) |
+| Static IR drop per rail, at the workload's power | at most 3%, of which the block takes 1.5% | 0.83% (VDD), 1.03% (VSS) | sign-off `ir`, goal on `ir_drop_pct` | 28 (e2d98d0) |
+| Power on the workload, SS | at most 74 mW | 71.17 mW, 41.44 mW of it in the SRAMs | sign-off `power`, goal | 28 (e2d98d0) |
+| Hold buffers in the routed layout | at most 1,100 | 481 | `scripts/hold_buffers.tcl` | 28 (0368725) |
+| Standard-cell area | no bound for this grade | 6,076 um2 | sign-off `cell_area_um2` | 28 (e2d98d0) |
+| Slice registers after routing | within 2 um, bit order | 681 of 681, 0.000 um | `scripts/slice_check.tcl` | 28 (0368725) |
+| Signal layers / supply layers | M1 to M7 / M8, M9 | M2 to M7 / M8, M9 | sign-off `routing`, floorplan check | 28 (0368725) |
+| Keep-out 20 x 20 um, north-east | no cell, row or M1 to M7 shape | none, placed and routed | `scripts/check_floorplan.tcl` | 28 (0368725) |
+| DRC, LVS | clean | 0 markers beyond a stock block's, LVS pass | sign-off `drc`, `lvs` | 28 (e2d98d0) |
+| Coverage | 90% lines and branches | 100% and 100% | sign-off `coverage` | 28 (e2d98d0) |
+| Mutants | 85% and 70% | 96.7% and 85%; the four survivors proved to change no output | sign-off `mutants`, `make formal` | 28 (e2d98d0); proofs in CI |
+| Scan | 16 chains, every flop | 16 chains of 404 to 406, all flush | `scripts/scan_shift.py`, `scripts/check_floorplan.tcl` | 28 (0368725) |
+| Reset | outputs known after reset | known and zero from edge 2 on RTL and netlists | `scripts/reset_check.py` | 28 (0368725) |
+| Spare cells | at least 1.5% of the logic cells, every register within 15 um of a cluster, none in the keep-out | 2.41%, farthest register 14.82 um, none in the keep-out | `scripts/spare_check.tcl` | 28 (0368725) |
+
+Both grades are signed off. The 1474.56 MHz grade gives `SIGNOFF PASS dpd-1474: 28 passed` with `--record` and `SIGNOFF PASS dpd-1474: 29 passed` with `--release` (record 19 of 19), and the 1228.8 MHz grade `SIGNOFF PASS dpd: 29 passed` with `--release` on the same record as release 1.3 (run 28). The plan gives the grade's stage budget, pipeline, registers and outline ([doc/plan.rst](doc/plan.rst), section Speed grade 1474.56 MHz), and the integration notes what differs between the grades ([doc/integration.rst](doc/integration.rst)).
+
+Sign-off reports the same five checks as not applicable in both grades, each with the reason that its report gives:
 
 | Check | Reason given |
 |---|---|
@@ -50,7 +86,7 @@ Sign-off reports five checks as not applicable to this block, each with the reas
 | `levels` | no macro is a hardened block with a GDS and no netlist |
 | `faults` | no `[[fault]]` is listed for this run |
 
-In a clone with no reference folder beside it, as in CI and run 25, `lock` is not applicable too. In the working copy `signoff lock` passes.
+In a clone with no reference folder beside it, as in CI and runs 25 and 29, `lock` is not applicable too. In the working copy `signoff lock` passes.
 
 ## Releases
 
@@ -62,10 +98,13 @@ The repository names releases by commit and holds no tag for them.
 | 1.1 | 4050b8a | 14 (layout), 16 (clean clone) | 81 clusters of spare cells in the base layers; the metal-only ECO stage (`make eco`), rehearsed in run 15 and not part of the release's function | SIGNOFF PASS |
 | 1.2 | f14ece3 | 17 (breakdown), 19 (levers), 20 (layout), 21 (clean clone) | Power and area recovery at the same outline, pins, latency and targets: chains stitched by leaf, early macro clocks, threshold recovery, downsizing, a lighter clock tree and power-priced placement | SIGNOFF OPEN, cell area open |
 | 1.3 | e264160 | 22 (synthesis), 23 (layout), 24 (record), 25 (clean clone) | Second RTL freeze without constant, unobserved or equal registers (5,358 against 6,320); outline derived anew from it (2,765 sites by 395 rows, 15,924 um2 against 16,823) with the macro columns over the full core height, east pins at 2.544 um, 62 spare clusters; the die-area limits restated to that outline and the block's 1.5% IR share held as a goal | SIGNOFF PASS |
+| 2.0 | commit "Release 2.0" | 26 (trial), 27 and 28 (layout), 29 (clean clone) | A 1474.56 MHz grade beside the 1228.8 MHz grade, from one RTL source: the third RTL freeze puts four more stages behind `DEEP_PIPELINE` (latency 23), the constraints take the period from each grade's design file, and the grade keeps the outline, pins and LEF; the 1228.8 MHz grade rebuilds to the DEF of release 1.3 | SIGNOFF PASS, both grades |
+
+Release 2.0 adds the 1474.56 MHz grade and keeps the 1228.8 MHz grade as released in 1.3: the same netlist, routed DEF and record. Its views are those of release 1.3 but for the comment above the period in the hand-off SDC, which the constraints of release 2.0 read from the design file, so teams that integrated release 1.3 need nothing new for that grade. The new grade takes its own netlist, Liberty, SPEF, hand-off SDC and scan patterns, and four more cycles of latency (doc/integration.rst, section Speed grade 1474.56 MHz). The interface specification gives the latency of each grade, and the reference model and the bench cases take the grade's pipeline timing for reset (`model/gen_cases.py --grade`); the model's arithmetic is unchanged.
 
 Release 1.3 is signed off, from a clean clone of commit e264160 (run 25). Against release 1.2 it keeps the function, the bit-exact results, the latency of 19, the throughput, the ports, the pin sides and order, the clocking, scan, reset and every target, and closes the cell-area miss of release 1.2 (5,549 um2 against the bound of 6,050 um2, where release 1.2 had 6,125 um2). Its footprint is new, so teams that integrated release 1.2 take every view and the scan patterns again (doc/integration.rst, section Moving from release 1.2). Release 1.2 (commit f14ece3, rebuilt in run 21) met its power and hold-buffer targets and missed its cell-area bound, so its sign-off reads `SIGNOFF OPEN dpd: 28 passed; open: goals`.
 
-`make eco` makes a late change in metal on the routed layout from a patch under `eco/`, into `build/eco/`, and never changes the release. The rehearsal applies symmetric output saturation (`eco/symmetric_saturation.patch`, with bench cases from the model's `--symmetric-saturation` switch). The release keeps the specification's saturation.
+`make eco` makes a late change in metal on the routed layout of the 1228.8 MHz grade from a patch under `eco/`, into `build/eco/`, and never changes the release. No ECO is rehearsed on the 1474.56 MHz grade. The rehearsal applies symmetric output saturation (`eco/symmetric_saturation.patch`, with bench cases from the model's `--symmetric-saturation` switch). The release keeps the specification's saturation.
 
 Open:
 
@@ -73,7 +112,11 @@ Open:
 - LVS takes the macros as black boxes, and the kit's DRC deck runs on a sample of windows (36 of the die's 165).
 - The proof of the tables' surviving mutant rests on an information-flow pass whose mark logic is taken as conservative, and the chaining of its three proofs over one run is argued. The proofs hold at `LANES` = 6.
 - Three compressor bits are left out of the RTL on SAT proofs of the units alone (`tests/formal/constant_bits.ys`), not on the bit rule that derives the others.
-- The spare reach is 14.83 um against its bound of 15 um on the new die.
+- The spare reach is 14.83 um (1228.8 MHz) and 14.82 um (1474.56 MHz) against the bound of 15 um.
+- The 1474.56 MHz grade keeps +11.65 ps of setup at SS against the +10 ps kept for late metal fixes, and +10.07 ps of hold at FF. Its two tightest stages are final adds that the deeper pipeline left as released, the sum of squares (+11.7 ps) and a lane product (+15.8 ps), while the compressor stages ahead of them have room (+120.5 and +162.3 ps). The plan names the fix, the low half of each add moved into the stage before it, which is not built (doc/design_review.rst, R4-1).
+- The 1474.56 MHz grade's power bound of 74 mW in the locked limits is derived with two arithmetic slips (56.50 mW x 1.2 is 67.80 mW, not 67.5, and the register cost is nearer 2.84 uW than 2.67 uW), which put the rebuilt bound at 73.66 mW. The limit stays as locked, and the grade measures 71.17 mW.
+- Several RTL names keep the stage numbers of the 1228.8 MHz grade, so that its netlist stays byte for byte the same: in the 1474.56 MHz grade `u_select.active13_r` to `active16_r` hold stages 16 to 19, and `u_static.fx_i_r[12]` and `[13]` stages 15 and 16. `scripts/stage_slack.tcl` and the proofs map them by grade.
+- CI takes the 1474.56 MHz grade through the bench, synthesis, the register check, placement, the placed equivalence, the early sign-off and the floorplan check. Its mutants, coverage, gate-level runs and everything after placement run only in `make signoff`, as does everything after placement for the 1228.8 MHz grade.
 - No SoC-level run has used the views of any release.
 - Sign-off gives the static drop of each rail only as an item of its `ir` check. The goal on the block's 1.5% share bounds `ir_drop_pct`, the drop of the worse rail, which holds both rails. No figure gives each rail's drop on its own, and the SoC grid's 1.5% is not measured by the block.
 - The ECO scripts do not place a spare flop: a change that needs a new register stops them. Their patch is not the smallest (38 gates where about 18 would serve in the rehearsal of release 1.1).
@@ -84,27 +127,29 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: sign-off's lock, design, bench, mutants and coverage checks, the proofs, synthesis, the register check, the flow through placement with its constraint, macro and supply checks, the placed netlist's equivalence, the early sign-off and the floorplan check (12 minutes 6 seconds at commit d705cd5) |
-| `make` | Every result from the committed files: cases, bench runs, synthesis, equivalence and the layout to GDS |
-| `make signoff` | The same, then the whole sign-off, the own checks, the hand-off views and the ECO rehearsal (`make eco`) |
+| `make ci` | The test command, run by `.ci/run`: the proofs at both settings of `DEEP_PIPELINE`, then for each grade sign-off's lock, design and bench checks (and mutants and coverage for the 1228.8 MHz grade), synthesis, the register check, the flow through placement with its constraint, macro and supply checks, the placed netlist's equivalence, the early sign-off and the floorplan check (21 minutes 53 seconds at commit 431bfc2, beside a sign-off run on the same machine) |
+| `make` | Every result from the committed files for the 1228.8 MHz grade: cases, bench runs, synthesis, equivalence and the layout to GDS. `GRADE=1474` before any target builds the 1474.56 MHz grade into `build/1474/` instead |
+| `make signoff` | For both grades, every result, then the whole sign-off, the own checks and the hand-off views, and the ECO rehearsal (`make eco`) on the 1228.8 MHz grade |
+| `make equiv-release` | Proves the 1228.8 MHz grade's synthesized netlist equal to the RTL of release 1.3 |
+| `make GRADE=1474 lef-compare` | Compares the 1474.56 MHz grade's LEF with the 1228.8 MHz grade's (both built by `make views`) |
 | `make views` | The layout, then the hand-off views in `build/views/` with their checks, on the parasitics that sign-off extracted from that layout (it extracts them alone where no sign-off of the layout exists). `VIEWS_RESULTS`, `VIEWS_SIGNOFF` and `VIEWS_DIR` point it at another layout, such as an ECO's (`runs/18-eco-views.rst`) |
 | `make sim` | The ten bench runs in the simulator |
-| `make formal` | The proofs of the two surviving mutants and of the three compressor bits that are zero by the range of the inputs |
+| `make formal` | The proofs of the surviving mutants and of the three compressor bits that are zero by the range of the inputs, at both settings of `DEEP_PIPELINE` |
 | `make eco` | The metal-only ECO of `eco/symmetric_saturation.patch` (or `ECO_PATCH`) on the release's routed layout, its checks and its sign-off, all in `build/eco/` |
-| `make checks`, `make stage-slack`, `make power-breakdown`, `make routed-floorplan`, `make reset-check`, `make scan-check`, `make spare-check`, `make hold-buffers` | The own checks on what the flow built |
+| `make checks`, `make stage-slack`, `make power-breakdown`, `make routed-floorplan`, `make reset-check`, `make scan-check`, `make spare-check`, `make hold-buffers`, `make zone-density` | The own checks on what the flow built |
 
-`build/` is a link that you make by hand to a folder outside the checkout (for example `ln -s /var/cache/dpd-build build`). The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, KLayout, Yosys with SymbiYosys and Yices, ABC, Python 3, `patch` for `make eco`, and the four tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
+`build/` is a link that you make by hand to a folder outside the checkout (for example `ln -s /var/cache/dpd-build build`). The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, KLayout, Yosys with SymbiYosys and Yices, ABC, Python 3, `patch` for `make eco`, `git` and `tar` for `make equiv-release`, and the four tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `tb/` | Self-checking testbench and the project's SRAM model |
 | `model/` | Bit-exact reference model, case generator and the interpolation check |
-| `tests/cases/` | Generated bench cases |
+| `tests/cases/` | Generated bench cases, those of the 1474.56 MHz grade in `tests/cases/1474/` |
 | `tests/formal/` | Proofs of the surviving mutants |
 | `flow/` | Constraints by mode, layout settings, the floorplan, grid, scan, slice, spare-cell, clock and recovery hooks, the ECO stage and the view writers |
 | `scripts/` | Own checks and the layout picture ([scripts/README.rst](scripts/README.rst)) |
-| `signoff/` | Sign-off configurations of the release and of the ECO rehearsal, and the locked limits |
+| `signoff/` | Sign-off configurations of both grades and of the ECO rehearsal, and the locked limits |
 | `eco/` | Patches of metal-only ECOs, each with its change and reason in its first lines |
 | `doc/` | Plan, interface specification, integration notes and design review |
 | `runs/` | Run table, run records and the recorded sign-off figures |
