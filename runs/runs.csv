@@ -27,3 +27,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 26,2026-12-21,f4cfc68,final,8.3,0.0,,6,,,trial of the RTL of release 1.3 at the 1474.56 MHz period (678.1 ps) in a scratch work tree: flow timing +8.3 ps with 7.7% SLVT and 601 hold buffers and no sign-off; decided the deeper pipeline
 27,2026-12-21,ca564b6,final,20.6,0.0,9.3,,0,8967,first layout of the 1474.56 MHz grade (DEEP_PIPELINE with the sum of squares split at six rows): SIGNOFF FAIL dpd-1474 28 passed with no record yet; 70.90 mW; 0.91% IR; own checks passed but the register check (1 constant and 1 equal register in the split); decided to keep the release split of the sum of squares
 28,2026-12-21,e2d98d0,final,11.65,0.0,10.07,3,0,8965,layout of the 1474.56 MHz grade from RTL 0368725 (6480 registers; DEF 404a518f): --record SIGNOFF PASS dpd-1474 28 passed; --release SIGNOFF PASS dpd-1474 29 passed; 71.17 mW; IR 0.83%/1.03%; 4.3% SLVT; 481 hold buffers; 55.8% at the floorplan; LEF byte-equal to the 1228.8 MHz grade's; 1228.8 MHz grade rebuilt to DEF c620f832 and --release SIGNOFF PASS dpd 29 passed on the release record
+29,2026-12-21,708926d,final,11.65,0.0,10.07,3,0,8965,release 2.0 from a clean clone (figures of the 1474.56 MHz grade; the 1228.8 MHz grade gives those of run 25) with an empty HOME: make signoff of both grades and the ECO in 75 min 46 s; SIGNOFF PASS dpd 28 passed (DEF c620f832) and dpd-eco 29 passed (ECO DEF ea2afb19) and dpd-1474 28 passed (DEF 404a518f); every own and view check and lef_compare passed; --release on the clone SIGNOFF PASS dpd-1474 28 passed and dpd 28 passed (record 19 of 19; lock N/A without the reference folder)

@@ -10,48 +10,48 @@ The routed block of the 1228.8 MHz grade is 149.310 x 106.650 um, 1.400:1. The t
 
 ### 1228.8 MHz grade
 
-The 1228.8 MHz grade of release 2.0 is the layout of release 1.3: with `DEEP_PIPELINE` at 0 the synthesized netlist is byte for byte that of release 1.3, the equivalence checker proves it equal to the RTL of release 1.3 (`make equiv-release`), and the flow rebuilds the same routed DEF (run 28). The figures are those of release 1.3 (commit e264160), from its clean-clone release run, run 25 ([runs/25-release.rst](runs/25-release.rst)). Run 23 ([runs/23-outline.rst](runs/23-outline.rst)) first laid out the RTL of commit bf986dc with the flow of commit a1631b1, run 24 ([runs/24-release.rst](runs/24-release.rst)) signed that layout off against the restated limits and renewed the record, and run 25 rebuilt it from a clean clone to the same routed DEF (SHA-256 beginning c620f832) and the same figures.
+The 1228.8 MHz grade of release 2.0 is the layout of release 1.3: with `DEEP_PIPELINE` at 0 the synthesized netlist is byte for byte that of release 1.3, the equivalence checker proves it equal to the RTL of release 1.3 (`make equiv-release`), and the flow rebuilds the same routed DEF (SHA-256 beginning c620f832). The figures come from the clean-clone run of release 2.0, run 29 ([runs/29-release.rst](runs/29-release.rst)), which measured that DEF again, and equal those of release 1.3 (run 25, [runs/25-release.rst](runs/25-release.rst)) but for the mutants, which sign-off draws anew from the changed RTL text. Run 23 ([runs/23-outline.rst](runs/23-outline.rst)) first laid out the RTL of commit bf986dc.
 
 | Target | Limit | Measured | Source | Run (commit) |
 |---|---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 5% OCV, 25 ps uncertainty | met at 813.8 ps, with at least +10 ps kept for late metal fixes | +28.9 ps | sign-off `slack` | 25 (e264160) |
-| Hold at FF, 8 ps uncertainty | met | +9.8 ps | sign-off `slack` | 25 (e264160) |
-| Every pipeline stage within its budget | setup met per stage | worst stage 16, +28.9 ps | `scripts/stage_slack.tcl` | 25 (e264160) |
-| Size | planned 48,000 cells, at most 72,000; `LANES` 2 to 6 | 31,344 cells at `LANES` = 6, eight SRAMs | sign-off `size` | 25 (e264160) |
-| Every register serves the function | no register constant, unobserved or equal to another without a reason | 5,358 registers, none | `scripts/register_check.py` | 22 (bf986dc), 25 (e264160) |
-| Latency, input register to output register | fixed, at most 26 cycles | 19 in every run, spread 0 | bench | 25 (e264160) |
-| Throughput | 1 sample a cycle | 1.000 | bench run `workload` | 25 (e264160) |
-| Bit-exact against the reference model | every result | 10 of 10 runs, RTL and both netlists | sign-off `bench`, `gatesim` | 25 (e264160) |
-| SLVT share | at most 35% of cells; at most 5.5% since release 1.2 | 3.4% | `scripts/vt_share.tcl` | 25 (e264160) |
-| Starting utilization | 53% | 52.7% at floorplan, 54.8% routed with the spares | `scripts/utilization.tcl` | 25 (e264160) |
-| Outline | 1.4:1, 15,840 to 16,010 um2 (since release 1.3) | 1.400, 15,924 um2 (2,765 sites by 395 rows) | sign-off `goals` | 25 (e264160) |
-| Static IR drop per rail, at the workload's power | at most 3%, of which the block takes 1.5% and the SoC grid 1.5% (since release 1.3) | 0.70% (VDD), 0.99% (VSS) | sign-off `ir` (3% on each rail), goal on `ir_drop_pct`, the worse rail (1.5%) | 25 (e264160) |
-| Power on the workload, SS | at most 58.5 mW (since release 1.2) | 56.50 mW, 34.72 mW of it in the SRAMs | sign-off `power`, goal | 25 (e264160) |
-| Hold buffers in the routed layout | at most 1,100 (since release 1.2) | 379 | `scripts/hold_buffers.tcl` | 25 (e264160) |
-| Standard-cell area | at most 6,050 um2 (since release 1.2) | 5,549 um2 | sign-off `cell_area_um2`, goal | 25 (e264160) |
-| Slice registers after routing | within 2 um, bit order | 681 of 681, 0.000 um | `scripts/slice_check.tcl` | 25 (e264160) |
-| Signal layers / supply layers | M1 to M7 / M8, M9 | M2 to M7 / M8, M9 | sign-off `routing`, floorplan check | 25 (e264160) |
-| Keep-out 20 x 20 um, north-east | no cell, row or M1 to M7 shape | none, placed and routed | `scripts/check_floorplan.tcl` | 25 (e264160) |
-| DRC, LVS | clean | 0 markers beyond a stock block's, LVS pass | sign-off `drc`, `lvs` | 25 (e264160) |
-| Coverage | 90% lines and branches | 100% and 100% | sign-off `coverage` | 25 (e264160) |
-| Mutants | 85% and 70% | 96.7% and 95%; both survivors proved to change no output | sign-off `mutants`, `make formal` | 25 (e264160); proofs in CI |
-| Scan | 16 chains, every flop | 16 chains of 334 to 335, all flush; 62 spare flops named and left out | `scripts/scan_shift.py`, `scripts/check_floorplan.tcl` | 25 (e264160) |
-| Reset | outputs known after reset | known and zero from edge 2 on RTL and netlists | `scripts/reset_check.py` | 25 (e264160) |
-| Spare cells | at least 1.5% of the logic cells, every register within 15 um of a cluster, none in the keep-out | 2.58% (992 cells with their ties), farthest register 14.83 um, none in the keep-out | `scripts/spare_check.tcl` | 25 (e264160) |
-| Metal-only ECO, rehearsed | SIGNOFF PASS with the base layers frozen | 38 spares in 10 clusters, 91 nets routed again, 0 cells added, moved or resized; `SIGNOFF PASS dpd-eco: 29 passed` with `frozen` 7 of 7; its 13 views built and their 8 checks passed | sign-off of `signoff/dpd-eco.toml` | 15 (81a0eea), 20 (b6f4114), 24 (7323f68), 25 (e264160) |
+| Setup at SS (0.63 V, 100 C), 5% OCV, 25 ps uncertainty | met at 813.8 ps, with at least +10 ps kept for late metal fixes | +28.9 ps | sign-off `slack` | 29 (708926d) |
+| Hold at FF, 8 ps uncertainty | met | +9.8 ps | sign-off `slack` | 29 (708926d) |
+| Every pipeline stage within its budget | setup met per stage | worst stage 16, +28.9 ps | `scripts/stage_slack.tcl` | 29 (708926d) |
+| Size | planned 48,000 cells, at most 72,000; `LANES` 2 to 6 | 31,344 cells at `LANES` = 6, eight SRAMs | sign-off `size` | 29 (708926d) |
+| Every register serves the function | no register constant, unobserved or equal to another without a reason | 5,358 registers, none | `scripts/register_check.py` | 22 (bf986dc), 29 (708926d) |
+| Latency, input register to output register | fixed, at most 26 cycles | 19 in every run, spread 0 | bench | 29 (708926d) |
+| Throughput | 1 sample a cycle | 1.000 | bench run `workload` | 29 (708926d) |
+| Bit-exact against the reference model | every result | 10 of 10 runs, RTL and both netlists | sign-off `bench`, `gatesim` | 29 (708926d) |
+| SLVT share | at most 35% of cells; at most 5.5% since release 1.2 | 3.4% | `scripts/vt_share.tcl` | 29 (708926d) |
+| Starting utilization | 53% | 52.7% at floorplan, 54.8% routed with the spares | `scripts/utilization.tcl` | 29 (708926d) |
+| Outline | 1.4:1, 15,840 to 16,010 um2 (since release 1.3) | 1.400, 15,924 um2 (2,765 sites by 395 rows) | sign-off `goals` | 29 (708926d) |
+| Static IR drop per rail, at the workload's power | at most 3%, of which the block takes 1.5% and the SoC grid 1.5% (since release 1.3) | 0.70% (VDD), 0.99% (VSS) | sign-off `ir` (3% on each rail), goal on `ir_drop_pct`, the worse rail (1.5%) | 29 (708926d) |
+| Power on the workload, SS | at most 58.5 mW (since release 1.2) | 56.50 mW, 34.72 mW of it in the SRAMs | sign-off `power`, goal | 29 (708926d) |
+| Hold buffers in the routed layout | at most 1,100 (since release 1.2) | 379 | `scripts/hold_buffers.tcl` | 29 (708926d) |
+| Standard-cell area | at most 6,050 um2 (since release 1.2) | 5,549 um2 | sign-off `cell_area_um2`, goal | 29 (708926d) |
+| Slice registers after routing | within 2 um, bit order | 681 of 681, 0.000 um | `scripts/slice_check.tcl` | 29 (708926d) |
+| Signal layers / supply layers | M1 to M7 / M8, M9 | M2 to M7 / M8, M9 | sign-off `routing`, floorplan check | 29 (708926d) |
+| Keep-out 20 x 20 um, north-east | no cell, row or M1 to M7 shape | none, placed and routed | `scripts/check_floorplan.tcl` | 29 (708926d) |
+| DRC, LVS | clean | 0 markers beyond a stock block's, LVS pass | sign-off `drc`, `lvs` | 29 (708926d) |
+| Coverage | 90% lines and branches | 100% and 100% | sign-off `coverage` | 29 (708926d) |
+| Mutants | 85% and 70% | 100% and 95%; the one survivor, in the decoder, proved to change no output | sign-off `mutants`, `make formal` | 29 (708926d); proofs in CI |
+| Scan | 16 chains, every flop | 16 chains of 334 to 335, all flush; 62 spare flops named and left out | `scripts/scan_shift.py`, `scripts/check_floorplan.tcl` | 29 (708926d) |
+| Reset | outputs known after reset | known and zero from edge 2 on RTL and netlists | `scripts/reset_check.py` | 29 (708926d) |
+| Spare cells | at least 1.5% of the logic cells, every register within 15 um of a cluster, none in the keep-out | 2.58% (992 cells with their ties), farthest register 14.83 um, none in the keep-out | `scripts/spare_check.tcl` | 29 (708926d) |
+| Metal-only ECO, rehearsed | SIGNOFF PASS with the base layers frozen | 38 spares in 10 clusters, 91 nets routed again, 0 cells added, moved or resized; `SIGNOFF PASS dpd-eco: 29 passed` with `frozen` 7 of 7; its 13 views built and their 8 checks passed | sign-off of `signoff/dpd-eco.toml` | 15 (81a0eea), 20 (b6f4114), 24 (7323f68), 29 (708926d) |
 
-Release 1.3 is signed off: `SIGNOFF PASS dpd: 28 passed`, `--release` `SIGNOFF PASS dpd: 29 passed` with the record 19 of 19, and `SIGNOFF PASS dpd-eco: 29 passed` for the ECO rehearsal on its layout (runs 24 and 25). Every own check and every check of the 13 hand-off views passed. The plan derives the outline, the spare population and every budget ([doc/plan.rst](doc/plan.rst)), and the integration notes ([doc/integration.rst](doc/integration.rst)) give what chip integration needs.
+The grade is signed off: in run 29 `SIGNOFF PASS dpd: 28 passed` and `SIGNOFF PASS dpd-eco: 29 passed` for the ECO rehearsal on its layout, and `--release` `SIGNOFF PASS dpd: 29 passed` with the record of release 1.3, 19 of 19 (runs 28 and 29), as release 1.3 was in runs 24 and 25. Every own check and every check of the 13 hand-off views passed. The plan derives the outline, the spare population and every budget ([doc/plan.rst](doc/plan.rst)), and the integration notes ([doc/integration.rst](doc/integration.rst)) give what chip integration needs.
 
 ### 1474.56 MHz grade
 
-The figures come from run 28 ([runs/28-1474-layout.rst](runs/28-1474-layout.rst)), which laid out the RTL of commit 0368725 and was recorded and released at commit e2d98d0. Runs 26 and 27 ([runs/26-release-rtl-at-1474.rst](runs/26-release-rtl-at-1474.rst), [runs/27-first-1474-layout.rst](runs/27-first-1474-layout.rst)) decided the pipeline. The limits are the grade's locked limits in `signoff/dpd-1474.limits.toml`, and every target of the 1228.8 MHz grade that sign-off does not measure holds for it too.
+The figures come from run 28 ([runs/28-1474-layout.rst](runs/28-1474-layout.rst)), which laid out the RTL of commit 0368725 and was recorded and released at commit e2d98d0, and run 29 ([runs/29-release.rst](runs/29-release.rst)) rebuilt the same routed DEF (SHA-256 beginning 404a518f) with the same figures from a clean clone of commit 708926d. Runs 26 and 27 ([runs/26-release-rtl-at-1474.rst](runs/26-release-rtl-at-1474.rst), [runs/27-first-1474-layout.rst](runs/27-first-1474-layout.rst)) decided the pipeline. The limits are the grade's locked limits in `signoff/dpd-1474.limits.toml`, and every target of the 1228.8 MHz grade that sign-off does not measure holds for it too.
 
 | Target | Limit | Measured | Source | Run (commit) |
 |---|---|---|---|---|
 | Setup at SS (0.63 V, 100 C), 5% OCV, 25 ps uncertainty | met at 678.1 ps, with at least +10 ps kept for late metal fixes | +11.65 ps | sign-off `slack`, goal on `setup_slack_ns` | 28 (e2d98d0) |
 | Hold at FF, 8 ps uncertainty | met | +10.07 ps | sign-off `slack` | 28 (e2d98d0) |
 | Every pipeline stage within its budget | setup met per stage | worst stage 3 (add of the sum of squares), +11.7 ps; next stage 19 (a lane product's add), +15.8 ps | `scripts/stage_slack.tcl` | 28 (0368725) |
-| Size | planned 48,000 cells, at most 72,000 | 33,236 cells at `LANES` = 6, eight SRAMs | sign-off `size` | 28 (e2d98d0) |
+| Size | planned 48,000 cells, at most 72,000 | 33,219 cells at `LANES` = 6, eight SRAMs | sign-off `size` | 28 (e2d98d0) |
 | Every register serves the function | no register constant, unobserved or equal to another without a reason | 6,480 registers, none | `scripts/register_check.py` | 28 (0368725) |
 | Latency, input register to output register | fixed, at most 26 cycles | 23 in every run, spread 0 | bench | 28 (e2d98d0) |
 | Throughput | 1 sample a cycle | 1.000 | bench run `workload` | 28 (e2d98d0) |
@@ -74,7 +74,7 @@ The figures come from run 28 ([runs/28-1474-layout.rst](runs/28-1474-layout.rst)
 | Reset | outputs known after reset | known and zero from edge 2 on RTL and netlists | `scripts/reset_check.py` | 28 (0368725) |
 | Spare cells | at least 1.5% of the logic cells, every register within 15 um of a cluster, none in the keep-out | 2.41%, farthest register 14.82 um, none in the keep-out | `scripts/spare_check.tcl` | 28 (0368725) |
 
-Both grades are signed off. The 1474.56 MHz grade gives `SIGNOFF PASS dpd-1474: 28 passed` with `--record` and `SIGNOFF PASS dpd-1474: 29 passed` with `--release` (record 19 of 19), and the 1228.8 MHz grade `SIGNOFF PASS dpd: 29 passed` with `--release` on the same record as release 1.3 (run 28). The plan gives the grade's stage budget, pipeline, registers and outline ([doc/plan.rst](doc/plan.rst), section Speed grade 1474.56 MHz), and the integration notes what differs between the grades ([doc/integration.rst](doc/integration.rst)).
+Both grades are signed off, and run 29 rebuilt both and the ECO rehearsal from a clean clone of 708926d in one `make signoff` of 75 minutes 46 seconds, with SIGNOFF PASS for `dpd`, `dpd-eco` and `dpd-1474` and `--release` PASS for both grades. The 1474.56 MHz grade gives `SIGNOFF PASS dpd-1474: 28 passed` with `--record` and `SIGNOFF PASS dpd-1474: 29 passed` with `--release` (record 19 of 19), and the 1228.8 MHz grade `SIGNOFF PASS dpd: 29 passed` with `--release` on the same record as release 1.3 (run 28). The plan gives the grade's stage budget, pipeline, registers and outline ([doc/plan.rst](doc/plan.rst), section Speed grade 1474.56 MHz), and the integration notes what differs between the grades ([doc/integration.rst](doc/integration.rst)).
 
 Sign-off reports the same five checks as not applicable in both grades, each with the reason that its report gives:
 
@@ -98,7 +98,7 @@ The repository names releases by commit and holds no tag for them.
 | 1.1 | 4050b8a | 14 (layout), 16 (clean clone) | 81 clusters of spare cells in the base layers; the metal-only ECO stage (`make eco`), rehearsed in run 15 and not part of the release's function | SIGNOFF PASS |
 | 1.2 | f14ece3 | 17 (breakdown), 19 (levers), 20 (layout), 21 (clean clone) | Power and area recovery at the same outline, pins, latency and targets: chains stitched by leaf, early macro clocks, threshold recovery, downsizing, a lighter clock tree and power-priced placement | SIGNOFF OPEN, cell area open |
 | 1.3 | e264160 | 22 (synthesis), 23 (layout), 24 (record), 25 (clean clone) | Second RTL freeze without constant, unobserved or equal registers (5,358 against 6,320); outline derived anew from it (2,765 sites by 395 rows, 15,924 um2 against 16,823) with the macro columns over the full core height, east pins at 2.544 um, 62 spare clusters; the die-area limits restated to that outline and the block's 1.5% IR share held as a goal | SIGNOFF PASS |
-| 2.0 | commit "Release 2.0" | 26 (trial), 27 and 28 (layout), 29 (clean clone) | A 1474.56 MHz grade beside the 1228.8 MHz grade, from one RTL source: the third RTL freeze puts four more stages behind `DEEP_PIPELINE` (latency 23), the constraints take the period from each grade's design file, and the grade keeps the outline, pins and LEF; the 1228.8 MHz grade rebuilds to the DEF of release 1.3 | SIGNOFF PASS, both grades |
+| 2.0 | 708926d | 26 (trial), 27 and 28 (layout), 29 (clean clone) | A 1474.56 MHz grade beside the 1228.8 MHz grade, from one RTL source: the third RTL freeze puts four more stages behind `DEEP_PIPELINE` (latency 23), the constraints take the period from each grade's design file, and the grade keeps the outline, pins and LEF; the 1228.8 MHz grade rebuilds to the DEF of release 1.3 | SIGNOFF PASS, both grades |
 
 Release 2.0 adds the 1474.56 MHz grade and keeps the 1228.8 MHz grade as released in 1.3: the same netlist, routed DEF and record. Its views are those of release 1.3 but for the comment above the period in the hand-off SDC, which the constraints of release 2.0 read from the design file, so teams that integrated release 1.3 need nothing new for that grade. The new grade takes its own netlist, Liberty, SPEF, hand-off SDC and scan patterns, and four more cycles of latency (doc/integration.rst, section Speed grade 1474.56 MHz). The interface specification gives the latency of each grade, and the reference model and the bench cases take the grade's pipeline timing for reset (`model/gen_cases.py --grade`); the model's arithmetic is unchanged.
 
@@ -127,7 +127,7 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: the proofs at both settings of `DEEP_PIPELINE`, then for each grade sign-off's lock, design and bench checks (and mutants and coverage for the 1228.8 MHz grade), synthesis, the register check, the flow through placement with its constraint, macro and supply checks, the placed netlist's equivalence, the early sign-off and the floorplan check (21 minutes 53 seconds at commit 431bfc2, beside a sign-off run on the same machine) |
+| `make ci` | The test command, run by `.ci/run`: the proofs at both settings of `DEEP_PIPELINE`, then for each grade sign-off's lock, design and bench checks (and mutants and coverage for the 1228.8 MHz grade), synthesis, the register check, the flow through placement with its constraint, macro and supply checks, the placed netlist's equivalence, the early sign-off and the floorplan check (17 minutes 24 seconds at commit 708926d, at a lower priority beside the clean-clone sign-off of run 29 on the same machine) |
 | `make` | Every result from the committed files for the 1228.8 MHz grade: cases, bench runs, synthesis, equivalence and the layout to GDS. `GRADE=1474` before any target builds the 1474.56 MHz grade into `build/1474/` instead |
 | `make signoff` | For both grades, every result, then the whole sign-off, the own checks and the hand-off views, and the ECO rehearsal (`make eco`) on the 1228.8 MHz grade |
 | `make equiv-release` | Proves the 1228.8 MHz grade's synthesized netlist equal to the RTL of release 1.3 |
