@@ -207,7 +207,7 @@ The runs named in the last column are cases of the testbench (``tb/dpd_tb.sv``, 
    * - DR-14 Fixed outline against 53% starting utilization
      - 1,050 more scan flops start the fixed floorplan at about 55%, over the utilization check's bound of 53.5%.
      - medium
-     - The grade keeps the outline, its start is reported by grade, and ``scripts/utilization.tcl`` holds it to the grade's own bound (``DPD_START_BOUND_1474``, 57%). The east zone is judged on the placed database before the routed result.
+     - The grade keeps the outline, its start is reported by grade, and ``scripts/utilization.tcl`` holds it to the grade's own bound (``DPD_START_BOUND_1474``, 57%). The east zone is judged on the placed database that the flow saves (in runs 27 and 28 only after the flow had routed, since it ran in one call).
      - ``scripts/utilization.tcl`` (55.8%), ``scripts/zone_density.tcl`` (east zone 57.3% placed), run 28
    * - DR-15 Die limits that allow another outline
      - A die of 2,772 sites by 396 rows (149.688 x 106.920 um) passed the first die-area and aspect goals, and moves the keep-out and the east pins.

@@ -1199,7 +1199,7 @@ Sign-off measures 71.17 mW on the workload at SS for the layout of run 28, of wh
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade keeps the outline of 2,765 sites by 395 rows. Its netlist starts at 55.8% of the core at the floorplan, against 52.7% for the 1228.8 MHz grade, and ``scripts/utilization.tcl`` holds it to the grade's own bound of 57% (``DPD_START_BOUND_1474`` in ``flow/config.mk``). The flow of runs 27 and 28 ran from the floorplan to the routed layout in one call, so the east zone of the new netlist was judged on the placed database that the flow saves (``3_place``) before the routed result was read. ``scripts/zone_density.tcl`` gives the cells of each zone against its rows.
+The grade keeps the outline of 2,765 sites by 395 rows. Its netlist starts at 55.8% of the core at the floorplan, against 52.7% for the 1228.8 MHz grade, and ``scripts/utilization.tcl`` holds it to the grade's own bound of 57% (``DPD_START_BOUND_1474`` in ``flow/config.mk``). The flow of runs 27 and 28 ran from the floorplan to the routed layout in one call, so the east zone of the new netlist was judged afterwards, on the placed database that the flow saves (``3_place``) and on the density picture of the routed layout, not before routing as the plan had meant to. ``scripts/zone_density.tcl`` gives the cells of each zone against its rows.
 
 .. list-table::
    :header-rows: 1
