@@ -128,7 +128,7 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: the proofs at both settings of `DEEP_PIPELINE`, then for each grade sign-off's lock, design and bench checks (and mutants and coverage for the 1228.8 MHz grade), synthesis, the register check, the flow through placement with its constraint, macro and supply checks, the placed netlist's equivalence, the early sign-off and the floorplan check (17 minutes 24 seconds at commit 708926d, at a lower priority beside the clean-clone sign-off of run 29 on the same machine) |
+| `make ci` | The test command, run by `.ci/run`: the proofs at both settings of `DEEP_PIPELINE`, then for each grade sign-off's lock, design and bench checks (and mutants and coverage for the 1228.8 MHz grade), synthesis, the register check, the flow through placement with its constraint, macro and supply checks, the placed netlist's equivalence, the early sign-off and the floorplan check (12 minutes 26 seconds at commit bcc494d on an otherwise idle machine, and 17 minutes 24 seconds at 708926d beside the clean-clone sign-off of run 29) |
 | `make` | Every result from the committed files for the 1228.8 MHz grade: cases, bench runs, synthesis, equivalence and the layout to GDS. `GRADE=1474` before any target builds the 1474.56 MHz grade into `build/1474/` instead |
 | `make signoff` | For both grades, every result, then the whole sign-off, the own checks and the hand-off views, and the ECO rehearsal (`make eco`) on the 1228.8 MHz grade |
 | `make equiv-release` | Proves the 1228.8 MHz grade's synthesized netlist equal to the RTL of release 1.3 |
