@@ -3,7 +3,7 @@ Run 26: the RTL of release 1.3 at 678.1 ps
 
 Run 26 laid out the RTL of release 1.3 (commit ``f4cfc68``) at the period of the 1474.56 MHz grade, to learn how far the released pipeline stands from that clock before the deeper pipeline was written. The only change was ``set period 678.1`` in a scratch copy of the functional SDC, in a separate work tree with its own build folder. No file of this run was committed, and it had no sign-off.
 
-Synthesis estimated the layout at 10 ps short of the clock (``FLOW-040``), with 32,637 cells, 5,358 registers and 14.4% SLVT, against 12 ps to spare at 813.8 ps. The flow then met setup in its own timing of the routed layout::
+Synthesis estimated the layout at 10 ps short of the clock, with 32,637 cells, 5,358 registers and 14.4% SLVT, against 12 ps to spare at 813.8 ps. The flow then met setup in its own timing of the routed layout::
 
     finish report_worst_slack
     worst slack max 8.33

@@ -83,8 +83,6 @@ The hand-off SDC of these views still held the lines of the functional SDC that 
 The 1228.8 MHz grade
 --------------------
 
-With the parameter at 0 the synthesized netlist is byte for byte that of release 1.3 (SHA-256 ``a9ac194e``), and ``make equiv-release`` proves it equal to the RTL of commit ``e264160``::
-
-    [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace ...
+With the parameter at 0 the synthesized netlist is byte for byte that of release 1.3 (SHA-256 ``a9ac194e``), and ``make equiv-release`` proves it equal to the RTL of commit ``e264160``: the equivalence checker found no difference and exited 0, with registers paired by function, ``scan_en`` held at 0 and the eight macros compared at their pins.
 
 The 1228.8 MHz layout, rebuilt after the constraints began to read the period from the design file, came out as the released DEF (SHA-256 ``c620f832``).
