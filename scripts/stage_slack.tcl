@@ -45,167 +45,95 @@ if {[llength [get_clocks -quiet dpd_clk]] != 1} {
 }
 set_propagated_clock [get_clocks dpd_clk]
 
-# Stage of each register, clock gate and macro
+# Stage of each register, clock gate and macro in each grade
 # Names are matched without the suffix of synthesis ($_DFF_P_ and the like). In a pattern, * is any text, ? one
-# character and # the stage number that the name carries. The delay taps of the basis unit count as stage 12, the
-# stage of the terms that they hold, although a sample enters them only as it leaves that stage.
+# character and # the stage number that the name carries, and #+3 that number plus three. The first column of
+# stages is the 1228.8 MHz grade's and the second the 1474.56 MHz grade's, whose deep pipeline keeps the names of
+# the other grade, and - marks a register that the grade does not have. The delay taps of the basis unit count in
+# the stage of the terms that they hold, although a sample enters them only as it leaves that stage.
 set stage_table {
-  accept_r                                   0
-  config_r                                   0
-  frame_r                                    0
-  valid_r[#]                                 #
-  x_?_r[#][*]                                #
-  u_reset_sync.*                             0
-  tag_r                                      1
-  armed_r                                    1
-  bypass_r                                   1
-  sample_r[#]                                #
-  header_r[#]                                #
-  slot_tag_r[#]                              #
-  slot_bypass_r[#]                           #
+  accept_r                                   0       0
+  config_r                                   0       0
+  frame_r                                    0       0
+  valid_r[#]                                 #       #
+  x_?_r[#][*]                                #       #
+  u_reset_sync.*                             0       0
+  tag_r                                      1       1
+  armed_r                                    1       1
+  bypass_r                                   1       1
+  sample_r[#]                                #       #
+  header_r[#]                                #       #
+  slot_tag_r[#]                              #       #
+  slot_bypass_r[#]                           #       #
 
-  u_magnitude.rows_r[*]                      1
-  u_magnitude.pair_r[*]                      2
-  u_magnitude.square_r[*]                    3
-  u_magnitude.state_r[#][*]                  #
-  u_magnitude.radicand_r[#][*]               #
-  u_magnitude.clip_r[#]                      #
-  u_magnitude.index_r[*]                     10
-  u_magnitude.frac_r[*]                      10
+  u_magnitude.rows_r[*]                      1       1
+  u_magnitude.pair_r[*]                      2       2
+  u_magnitude.square_r[*]                    3       3
+  u_magnitude.state_r[#][*]                  #       #
+  u_magnitude.radicand_r[#][*]               #       #
+  u_magnitude.clip_r[#]                      #       #
+  u_magnitude.index_r[*]                     10      13
+  u_magnitude.frac_r[*]                      10      13
 
-  u_basis.i_plus_q_r[*]                      7
-  u_basis.i_minus_q_r[*]                     7
-  u_basis.square_rows_r[*]                   8
-  u_basis.square_?_r[*]                      9
-  u_basis.previous_?_r[*]                    10
-  u_basis.cubic_rows_r[*]                    10
-  u_basis.cubic_?_sum_r[*]                   11
-  u_basis.cubic_?_r[*]                       12
-  u_basis.delay_?_r[*]                       12
+  u_basis.i_plus_q_r[*]                      7       10
+  u_basis.i_minus_q_r[*]                     7       10
+  u_basis.square_rows_r[*]                   8       11
+  u_basis.square_?_r[*]                      9       12
+  u_basis.previous_?_r[*]                    10      13
+  u_basis.cubic_rows_r[*]                    10      13
+  u_basis.cubic_?_sum_r[*]                   11      14
+  u_basis.cubic_?_r[*]                       12      15
+  u_basis.delay_?_r[*]                       12      15
 
-  u_config.open_r                            11
-  u_config.have_first_r                      11
-  u_config.target_r[*]                       11
-  u_config.addr_r[*]                         11
-  u_config.first_word_r[*]                   11
-  u_config.u_clock_gate.*                    11
+  u_config.open_r                            11      14
+  u_config.have_first_r                      11      14
+  u_config.target_r[*]                       11      14
+  u_config.addr_r[*]                         11      14
+  u_config.first_word_r[*]                   11      14
+  u_config.u_clock_gate.*                    11      14
 
-  u_tables.ce_r[*]                           11
-  u_tables.we_r[*]                           11
-  u_tables.addr_r[*]                         11
-  u_tables.wdata_r[*]                        11
-  u_tables.*.u_macro                         12
-  u_tables.static_word_r[*]                  13
-  u_tables.kernel_word_r[*]                  13
+  u_tables.ce_r[*]                           11      14
+  u_tables.we_r[*]                           11      14
+  u_tables.addr_r[*]                         11      14
+  u_tables.wdata_r[*]                        11      14
+  u_tables.*.u_macro                         12      15
+  u_tables.static_word_r[*]                  13      16
+  u_tables.kernel_word_r[*]                  13      16
 
-  u_select.bank_r[*]                         13
-  u_select.last_tag_r                        13
-  u_select.active#_r[*]                      #
+  u_select.bank_r[*]                         13      15
+  u_select.last_tag_r                        13      15
+  u_select.select_r[*]                       -       15
+  u_select.on_r[*]                           -       15
+  u_select.active#_r[*]                      #       #+3
 
-  u_static.pair_r[*]                         11
-  u_static.fx_?_r[#][*]                      #
-  u_static.u_*_mul.rows_r[*]                 14
-  u_static.u_*_mul.pair_r[*]                 15
-  u_static.u_*_mul.product_?_r[*]            16
+  u_static.pair_r[*]                         11      14
+  u_static.fx_?_r[#][*]                      #       #+3
+  u_static.u_*_mul.rows_r[*]                 14      17
+  u_static.u_*_mul.pair_r[*]                 15      18
+  u_static.u_*_mul.product_?_r[*]            16      19
 
-  gen_lane[*].u_lane.u_clock_gate.*          13
-  gen_lane[*].u_lane.term_?_r[*]             13
-  gen_lane[*].u_lane.u_cmul.rows_r[*]        14
-  gen_lane[*].u_lane.u_cmul.pair_r[*]        15
-  gen_lane[*].u_lane.u_cmul.product_?_r[*]   16
+  gen_lane[*].u_lane.u_clock_gate.*          13      16
+  gen_lane[*].u_lane.term_?_r[*]             13      16
+  gen_lane[*].u_lane.u_cmul.rows_r[*]        14      17
+  gen_lane[*].u_lane.u_cmul.pair_r[*]        15      18
+  gen_lane[*].u_lane.u_cmul.product_?_r[*]   16      19
 
-  u_output.tree_?_r[*]                       17
-  u_output.sample_r[#]                       #
-  u_output.sum_?_r[*]                        18
-  u_output.out_valid_r                       19
-  u_output.out_?_r[*]                        19
-}
-
-# The 1474.56 MHz grade's deep pipeline keeps the names of the 1228.8 MHz grade, and #+3 is the stage that the
-# name's number gives plus three.
-set deep_table {
-  accept_r                                   0
-  config_r                                   0
-  frame_r                                    0
-  valid_r[#]                                 #
-  x_?_r[#][*]                                #
-  u_reset_sync.*                             0
-  tag_r                                      1
-  armed_r                                    1
-  bypass_r                                   1
-  sample_r[#]                                #
-  header_r[#]                                #
-  slot_tag_r[#]                              #
-  slot_bypass_r[#]                           #
-
-  u_magnitude.rows_r[*]                      1
-  u_magnitude.pair_r[*]                      2
-  u_magnitude.square_r[*]                    3
-  u_magnitude.state_r[#][*]                  #
-  u_magnitude.radicand_r[#][*]               #
-  u_magnitude.clip_r[#]                      #
-  u_magnitude.index_r[*]                     13
-  u_magnitude.frac_r[*]                      13
-
-  u_basis.i_plus_q_r[*]                      10
-  u_basis.i_minus_q_r[*]                     10
-  u_basis.square_rows_r[*]                   11
-  u_basis.square_?_r[*]                      12
-  u_basis.previous_?_r[*]                    13
-  u_basis.cubic_rows_r[*]                    13
-  u_basis.cubic_?_sum_r[*]                   14
-  u_basis.cubic_?_r[*]                       15
-  u_basis.delay_?_r[*]                       15
-
-  u_config.open_r                            14
-  u_config.have_first_r                      14
-  u_config.target_r[*]                       14
-  u_config.addr_r[*]                         14
-  u_config.first_word_r[*]                   14
-  u_config.u_clock_gate.*                    14
-
-  u_tables.ce_r[*]                           14
-  u_tables.we_r[*]                           14
-  u_tables.addr_r[*]                         14
-  u_tables.wdata_r[*]                        14
-  u_tables.*.u_macro                         15
-  u_tables.static_word_r[*]                  16
-  u_tables.kernel_word_r[*]                  16
-
-  u_select.bank_r[*]                         15
-  u_select.last_tag_r                        15
-  u_select.select_r[*]                       15
-  u_select.on_r[*]                           15
-  u_select.active#_r[*]                      #+3
-
-  u_static.pair_r[*]                         14
-  u_static.fx_?_r[#][*]                      #+3
-  u_static.u_*_mul.rows_r[*]                 17
-  u_static.u_*_mul.pair_r[*]                 18
-  u_static.u_*_mul.product_?_r[*]            19
-
-  gen_lane[*].u_lane.u_clock_gate.*          16
-  gen_lane[*].u_lane.term_?_r[*]             16
-  gen_lane[*].u_lane.u_cmul.rows_r[*]        17
-  gen_lane[*].u_lane.u_cmul.pair_r[*]        18
-  gen_lane[*].u_lane.u_cmul.product_?_r[*]   19
-
-  u_output.rows_r[*]                         20
-  u_output.tree_?_r[*]                       21
-  u_output.sample_r[#]                       #+3
-  u_output.sum_?_r[*]                        22
-  u_output.out_valid_r                       23
-  u_output.out_?_r[*]                        23
+  u_output.rows_r[*]                         -       20
+  u_output.tree_?_r[*]                       17      21
+  u_output.sample_r[#]                       #       #+3
+  u_output.sum_?_r[*]                        18      22
+  u_output.out_valid_r                       19      23
+  u_output.out_?_r[*]                        19      23
 }
 
 # Take the table and the last stage of the grade
 set grade [expr {[info exists ::env(DPD_GRADE)] ? $::env(DPD_GRADE) : "1228"}]
 if {$grade eq "1474"} {
-  set table $deep_table
+  set column 1
   set last_stage 23
   set macro_stage 15
 } elseif {$grade eq "1228"} {
-  set table $stage_table
+  set column 0
   set last_stage 19
   set macro_stage 12
 } else {
@@ -215,7 +143,13 @@ puts "stage_slack: stages of the $grade grade, 0 to $last_stage"
 
 # Turn the patterns into expressions
 set expressions {}
-foreach {pattern stage} $table {
+foreach {pattern stage deep_stage} $stage_table {
+  if {$column} {
+    set stage $deep_stage
+  }
+  if {$stage eq "-"} {
+    continue
+  }
   set escaped [string map {. \\. [ \\[ ] \\]} $pattern]
   lappend expressions "^[string map {* .* ? . # (\\d+)} $escaped]\$" $stage
 }
