@@ -115,6 +115,7 @@ Open:
 - The spare reach is 14.83 um (1228.8 MHz) and 14.82 um (1474.56 MHz) against the bound of 15 um.
 - The 1474.56 MHz grade keeps +11.65 ps of setup at SS against the +10 ps kept for late metal fixes, and +10.07 ps of hold at FF. Its two tightest stages are final adds that the deeper pipeline left as released, the sum of squares (+11.7 ps) and a lane product (+15.8 ps), while the compressor stages ahead of them have room (+120.5 and +162.3 ps). The plan names the fix, the low half of each add moved into the stage before it, which is not built (doc/design_review.rst, R4-1).
 - The 1474.56 MHz grade's power bound of 74 mW in the locked limits is derived with two arithmetic slips (56.50 mW x 1.2 is 67.80 mW, not 67.5, and the register cost is nearer 2.84 uW than 2.67 uW), which put the rebuilt bound at 73.66 mW. The limit stays as locked, and the grade measures 71.17 mW.
+- Each compressor unit writes out its own per-bit register block (register where a bit is needed and varies, constant otherwise), and the adder tree's stage of four rows in the 1474.56 MHz grade adds one more copy. It was left as written, so that the 1228.8 MHz netlist stays byte for byte that of release 1.3.
 - Several RTL names keep the stage numbers of the 1228.8 MHz grade, so that its netlist stays byte for byte the same: in the 1474.56 MHz grade `u_select.active13_r` to `active16_r` hold stages 16 to 19, and `u_static.fx_i_r[12]` and `[13]` stages 15 and 16. `scripts/stage_slack.tcl` and the proofs map them by grade.
 - The east zone of the 1474.56 MHz grade was judged on the placed database only after the flow had routed it in the same call (57.3% placed), not before routing as planned.
 - CI takes the 1474.56 MHz grade through the bench, synthesis, the register check, placement, the placed equivalence, the early sign-off and the floorplan check. Its mutants, coverage, gate-level runs and everything after placement run only in `make signoff`, as does everything after placement for the 1228.8 MHz grade.
