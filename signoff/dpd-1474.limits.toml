@@ -70,10 +70,11 @@ max = 0
 figure = "ir_drop_pct"
 max = 1.5
 
-# the 1228.8 MHz grade's measured power scaled to 1474.56 MHz (67.5 mW, the
-# SRAMs at 1.08 mW each), plus about 1,500 more registers for the deeper
-# pipeline (4.0 mW) and the threshold recovery that the shorter period takes
-# back (1.6 mW): 73.1 mW, bound at 74 mW
+# the 1228.8 MHz grade's measured 56.50 mW scaled to 1474.56 MHz (67.80 mW,
+# the SRAMs at 1.08 mW each), plus about 1,500 more registers for the deeper
+# pipeline (4.26 mW at 2.84 uW each with their share of the clock tree) and
+# the threshold recovery that the shorter period takes back (1.6 mW):
+# 73.66 mW, bound at 74 mW
 [[goal]]
 figure = "power_mw"
 max = 74.0
