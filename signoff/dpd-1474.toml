@@ -6,7 +6,7 @@ synth = "build/1474/synth/dpd.v"
 def = "build/1474/flow/results/6_final.def"
 gds = "build/1474/flow/results/6_final.gds"
 
-# The functional SDC takes the period from the grade's design file
+# Both modes' SDC take the grade's period from its design file (the shift mode for the bound on rst_n)
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/dpd_func.sdc"]
@@ -15,6 +15,7 @@ vars = { DPD_DESIGN = "design-1474.json" }
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/dpd_shift.sdc"]
+vars = { DPD_DESIGN = "design-1474.json" }
 
 # Setup kept at SS for late metal fixes (doc/plan.rst, section Speed grade 1474.56 MHz)
 [[goal]]

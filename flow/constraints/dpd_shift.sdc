@@ -2,6 +2,17 @@
 
 source /opt/signoff/sdc.tcl
 
+# The grade's functional period, from its design file as in the functional constraints (design.json, the
+# 1228.8 MHz grade, unless DPD_DESIGN names another). Only the bound on rst_n below takes it.
+set design_file [expr {[info exists ::env(DPD_DESIGN)] ? $::env(DPD_DESIGN) : "design.json"}]
+set file [open $design_file]
+set design_text [read $file]
+close $file
+if {![regexp {"period_ns":\s*([0-9.]+)} $design_text -> period_ns]} {
+  error "no clock period in $design_file"
+}
+set functional_period [expr {round($period_ns * 10000.0) / 10.0}]
+
 # dpd_clk at 100 MHz for shift
 set period 10000
 create_clock -name dpd_clk -period $period [get_ports dpd_clk]
@@ -41,6 +52,6 @@ set_output_delay {*}$outside -max 410 [get_ports out_*]
 set_output_delay {*}$outside -min 0 [get_ports out_*]
 
 # rst_n is asynchronous and reaches only the first stage of u_reset_sync. Bound that wire to one functional
-# period, as in functional mode, and leave hold unchecked because the synchronizer absorbs it.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 813.8
+# period of the grade, as in functional mode, and leave hold unchecked because the synchronizer absorbs it.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $functional_period
 set_false_path -hold -from [get_ports rst_n]
