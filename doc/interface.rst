@@ -1,7 +1,7 @@
 Albula-DPD interface
 ====================
 
-The block ``dpd`` predistorts one transmit chain. It takes one word a cycle from crest-factor reduction on its west edge and returns one predistorted sample a cycle to the interpolator on its east edge. Every port is synchronous to ``dpd_clk`` except ``rst_n``. This page gives all that you can see at the ports, so that you can check the block against it without reading the RTL. The reference model in ``model/`` implements exactly these rules.
+The block ``dpd`` predistorts one transmit chain. It takes one word a cycle from crest-factor reduction on its west edge and returns one predistorted sample a cycle to the interpolator on its east edge. Every port is synchronous to ``dpd_clk`` except ``rst_n``. This page gives all that you can see at the ports of release 2.1, so that you can check the block against it without reading the RTL. The reference model in ``model/`` implements exactly these rules when it is built with ``return_to_bypass=True``.
 
 Ports
 -----
@@ -63,7 +63,7 @@ State                        After reset
 ===========================  ===========================================================
 pipeline                     empty, no result in flight
 active bank                  bank 0, with no swap armed
-bypass                       on
+bypass                       on, with no return armed
 lane selects, both banks     0 (every lane off)
 configuration decoder        waiting for a header, no packet open
 delay line x(n-1) to x(n-4)  all zero
@@ -155,7 +155,7 @@ With term ``(tI, tQ)`` and gain ``(kI, kQ)``, a lane that is on contributes, wit
    LI = (tI*kI - tQ*kQ) << 11
    LQ = (tI*kQ + tQ*kI) << 11
 
-A lane that is off contributes zero, whatever its table holds. With an odd ``LANES``, bits [31:0] of the last pair's entry are not used.
+A lane that is off contributes zero, whatever its table holds. While bypass is on, every lane is off, whatever its select. With an odd ``LANES``, bits [31:0] of the last pair's entry are not used.
 
 Result
 ~~~~~~
@@ -180,6 +180,7 @@ Opcode   Packet                                             Effect
          two data words
 3        header alone, selects ``w[17:0]``                  writes the shadow selects, lane *l* at ``w[3l+2:3l]``
 4        header alone                                       arms the swap
+5        header alone                                       arms a return to bypass
 other    header alone                                       none
 =======  =================================================  ===================================================
 
@@ -199,7 +200,13 @@ The static table, each kernel pair and the lane selects have two banks. Each sam
 
 A commit header (opcode 4) arms the swap. The first sample with ``in_frame`` high that enters after the commit header takes the other bank as its active bank, and so does every later word. The swap is then disarmed. A second commit before that sample changes nothing. A sample with ``in_frame`` high while no swap is armed changes nothing either.
 
-Bypass is on after reset, and samples then give ``out = x(n)``. The sample that takes the first swap after reset, and every later sample, has bypass off.
+Bypass is on after reset, and samples then give ``out = x(n)``. The sample that takes a swap, and every later sample, has bypass off.
+
+A return header (opcode 5) arms a return to bypass, so that you can fall back to bypass at a frame boundary without a reset. The first sample with ``in_frame`` high that enters after the return header has bypass on, and so does every later word. The return is then disarmed. No swap takes place. The active bank, the tables, the selects of both banks and the delay line keep their contents, and no sample is dropped or delayed. A later commit and its frame-marked sample swap the banks and turn bypass off again, with the lanes that the selects of the new active bank give, as the first swap after reset does.
+
+A commit header and a return header each disarm the other. Of the two, the later one in stream order stands, and a frame-marked sample takes at most one of them. A return while bypass is on and no swap is armed changes nothing that you can see.
+
+Release 2.0 ignores opcode 5, as it does every opcode of the row "other". A host that never sends opcode 5 sees the function of release 2.0. A host that sent opcode 5 to release 2.0, where it had no effect, now cancels an armed commit with it and turns bypass on at the next frame mark.
 
 When a sample takes a swap, the selects of its new bank are copied into the other bank. In stream order, a select packet that enters before that sample is part of the copy, and one that enters after it writes the new shadow bank. The selects thus hold their value across a swap until a select packet changes them, and a commit that follows a table-only update keeps the lanes as they are. The tables have no such copy. After a swap the shadow tables hold what was active before it, and a packet changes only the entry that it writes.
 
@@ -231,6 +238,19 @@ A header while a packet is open                         The open packet is disca
 A reset in the middle of a packet                       The packet is discarded. Its later data words are dropped as words with no
                                                         open packet.
 A commit armed when a reset comes                       The swap is disarmed, and bank 0 is active with bypass on.
+A commit, then a return, before the frame mark          The return stands. The frame-marked sample takes no swap and turns bypass
+                                                        on.
+A return, then a commit, before the frame mark          The commit stands. The frame-marked sample takes the swap and turns bypass
+                                                        off.
+A return while bypass is on and no swap is armed        Nothing that you can see changes. The frame-marked sample disarms the
+                                                        return.
+A return header or its frame mark near a reset          After the reset no return is armed and bypass is on, whatever edge the
+                                                        header or the frame-marked sample entered at. A result that the reset lets
+                                                        through has the bypass that its sample had.
+A select packet on each side of a return's frame mark   Both write the same shadow bank, because the return takes no swap. The
+                                                        later one stands, and the next swap makes it active.
+A table packet split by a return's frame mark           The entry is written into the shadow bank, the same bank as without the
+                                                        return.
 ======================================================  ===========================================================================
 
 Scan

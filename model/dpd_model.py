@@ -14,6 +14,7 @@ OPCODE_STATIC = 1
 OPCODE_KERNEL = 2
 OPCODE_SELECTS = 3
 OPCODE_COMMIT = 4
+OPCODE_RETURN = 5
 
 Output = namedtuple("Output", "valid i q")
 
@@ -89,12 +90,13 @@ def round_output(total, symmetric=False):
 
 class DpdModel:
 
-    def __init__(self, lanes=4, symmetric_saturation=False, grade="1228.8"):
+    def __init__(self, lanes=4, symmetric_saturation=False, grade="1228.8", return_to_bypass=False):
         if not 2 <= lanes <= 6:
             raise ValueError(f"LANES must be 2 to 6, not {lanes}")
         self.latency, self.write_delay = GRADES[grade]
         self.lanes = lanes
         self.symmetric_saturation = symmetric_saturation
+        self.return_to_bypass = return_to_bypass
         self.pairs = (lanes + 1) // 2
 
         # Leave the tables unknown until written
@@ -111,6 +113,7 @@ class DpdModel:
     def reset_state(self):
         self.tag = 0
         self.armed = False
+        self.return_armed = False
         self.bypass = True
         self.selects = [[0] * self.lanes for _ in range(2)]
         self.packet = None
@@ -192,9 +195,15 @@ class DpdModel:
             shadow = 1 - self.tag
             self.selects[shadow] = [(word >> (3 * lane)) & 7 for lane in range(self.lanes)]
 
-        # Arm the swap
+        # Arm the swap, which cancels an armed return
         elif opcode == OPCODE_COMMIT:
             self.armed = True
+            self.return_armed = False
+
+        # Arm the return, which cancels an armed swap
+        elif opcode == OPCODE_RETURN and self.return_to_bypass:
+            self.return_armed = True
+            self.armed = False
 
     def decode_data(self, word):
         if self.packet is None:
@@ -222,6 +231,11 @@ class DpdModel:
             self.armed = False
             self.bypass = False
 
+        # Take the return on a frame mark, with no swap
+        if frame and self.return_armed:
+            self.return_armed = False
+            self.bypass = True
+
         # Find index and fraction
         m = magnitude(i, q)
         index = m >> 8
@@ -231,10 +245,10 @@ class DpdModel:
         entry = BYPASS_ENTRY if self.bypass else self.read(self.tag, "static", index)
         total_i, total_q = static_term(entry, i, q, frac)
 
-        # Add the lanes that are on
+        # Add the lanes that are on, none under bypass
         terms = basis_terms(i, q, self.history)
         for lane, select in enumerate(self.selects[self.tag]):
-            if not 1 <= select <= 5:
+            if self.bypass or not 1 <= select <= 5:
                 continue
             fields = entry_fields(self.read(self.tag, lane // 2, index))
             gain_i, gain_q = fields[0:2] if lane % 2 == 0 else fields[2:4]
