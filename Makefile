@@ -69,7 +69,7 @@ include flow/eco.mk
 
 all: cases sim synth equiv layout
 
-.PHONY: all cases sim synth equiv equiv-release placed layout signoff signoff-grade lef-compare placed-netlist placed-check placed-equiv placed-floorplan \
+.PHONY: all cases sim synth equiv equiv-release placed layout signoff signoff-grade lef-compare eco-release eco-rehearsal placed-netlist placed-check placed-equiv placed-floorplan \
 	signoff-early tools-present signoff-ci ci signoff checks vt-share utilization clock-report slice-check \
 	reset-check scan-check stage-slack routed-floorplan formal spare-check hold-buffers power-breakdown register-check zone-density FORCE
 
@@ -78,8 +78,8 @@ all: cases sim synth equiv layout
 # that is merely newer redoes nothing.
 $(STAMPS)/%.sum: $$(inputs_$$*) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(inputs_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $* changed"; fi
+	@new=$@.$$$$.new; sha256sum $(inputs_$*) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp: $* changed"; fi
 
 FORCE:
 
@@ -319,8 +319,15 @@ lef-compare: $(VIEWS_DIR)/$(TOP).lef
 	@test -f $(RELEASE_LEF) || { echo "lef-compare: $(RELEASE_LEF) is missing, build the 1228.8 MHz views first"; exit 1; }
 	python3 scripts/lef_compare.py $(RELEASE_LEF) $< | tee $(CHECKS_DIR)/lef_compare.log
 
-# Both grades are built and signed off, and the ECO rehearsal runs on the layout of the 1228.8 MHz grade.
-grade_extras := $(if $(filter 1228,$(GRADE)),eco,lef-compare)
+# Both grades are built and signed off with release 2.1 made in metal on each, and the rehearsal of a late fix
+# runs on the layout of the 1228.8 MHz grade.
+grade_extras := $(if $(filter 1228,$(GRADE)),eco-release eco-rehearsal,lef-compare eco-release)
+
+eco-release:
+	$(MAKE) --no-print-directory ECO=return eco eco-views eco-lef-compare
+
+eco-rehearsal:
+	$(MAKE) --no-print-directory ECO=saturation eco
 
 signoff:
 	@status=0; \

@@ -1,10 +1,33 @@
 # Metal-only ECO on the spare cells
-# The ECO starts from the routed layout of the release and never changes it: every result goes to build/eco, and
-# make signoff does not run this stage.
+# An ECO starts from the routed layout of the grade's release and never changes it: every result goes to the ECO's
+# own folder. ECO=return (the default) builds release 2.1 at either grade, and ECO=saturation the rehearsal of a
+# late fix at 1228.8 MHz.
 
-ECO_PATCH ?= eco/symmetric_saturation.patch
-ECO_DIR := $(BUILD)/eco
+ECO ?= return
+ifeq ($(ECO),return)
+ECO_PATCH := eco/return_to_bypass.patch
+ECO_SWITCH := --return-to-bypass
+ECO_SIGNOFF_CONFIG := $(if $(filter 1474,$(GRADE)),signoff/dpd-1474-return.toml,signoff/dpd-return.toml)
+else ifeq ($(ECO),saturation)
+ECO_PATCH := eco/symmetric_saturation.patch
+ECO_SWITCH := --symmetric-saturation
+ECO_SIGNOFF_CONFIG := signoff/dpd-eco.toml
+else
+$(error ECO must be return or saturation, not $(ECO))
+endif
+ECO_DIR := $(BUILD)/eco-$(ECO)
+ECO_SIGNOFF_DIR := $(BUILD)/signoff/eco-$(ECO)
 ECO_THREADS := 8
+eco := eco-$(ECO)
+
+# Released routed DEF of each grade
+# The ECO patches only the layout that was released, so the rebuilt base must match it byte for byte.
+RELEASE_DEF_SHA256_1228 := c620f832833a44aff7e9e9c17bc1e3d0c0b09992e1bf221ae6b6d5ab50fe9ada
+RELEASE_DEF_SHA256_1474 := 404a518fb91c4e79c1522ec805b49dbe0d7a397250e7c3d58e628469f0b04763
+ECO_BASE_DEF ?= $(flow_results)/6_final.def
+
+# Spares within reach of the pins that they serve, in um of Manhattan distance
+ECO_REACH_UM := 30
 
 eco_rtl := $(RTL:rtl/%=$(ECO_DIR)/rtl/%)
 eco_cases := $(foreach test,$(BENCH_TESTS),$(ECO_DIR)/cases/$(test).stim $(ECO_DIR)/cases/$(test).exp)
@@ -14,44 +37,68 @@ eco_results := $(eco_work)/results
 eco_libraries := $(wildcard $(foreach group,AO INVBUF OA SEQ SIMPLE,\
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_[LRS]*VT_SS_*.lib*)) \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
-eco_spare_masters := $(foreach item,$(shell sed -n 's/^export DPD_SPARE_CLUSTER = //p' flow/config.mk),\
+eco_cluster := $(shell sed -n 's/^export DPD_SPARE_CLUSTER = //p' flow/config.mk)
+eco_spare_masters := $(foreach item,$(eco_cluster),\
 	$(if $(filter SDFH%,$(item)),,$(firstword $(subst :, ,$(item)))_ASAP7_75t_L))
+eco_spare_flop := $(foreach item,$(eco_cluster),\
+	$(if $(filter SDFH%,$(item)),$(firstword $(subst :, ,$(item)))_ASAP7_75t_L))
 
-.PHONY: eco eco-rtl eco-cases eco-sim eco-synth eco-logic eco-layout eco-equiv eco-signoff eco-checks eco-stage-slack
+.PHONY: eco eco-base eco-rtl eco-cases eco-sim eco-synth eco-logic eco-layout eco-equiv eco-signoff eco-checks \
+	eco-stage-slack eco-reset-check eco-register-check eco-views eco-lef-compare eco-stops eco-pin-slack
 
-eco: eco-sim eco-equiv eco-checks
+eco: eco-sim eco-equiv eco-checks eco-register-check eco-reset-check
 	$(MAKE) --no-print-directory eco-signoff
-	$(MAKE) --no-print-directory eco-stage-slack
+	$(MAKE) --no-print-directory eco-stage-slack eco-pin-slack
+
+# Settings that the patch and its routing take, rewritten only when they change
+$(ECO_DIR)/settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "reach $(ECO_REACH_UM) um, spares $(eco_spare_masters) $(eco_spare_flop), threads $(ECO_THREADS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Check the base against the release
+eco-base: $(ECO_DIR)/base.sha256
+
+$(ECO_DIR)/base.sha256: $(STAMPS)/layout.done FORCE
+	@mkdir -p $(@D)
+	@sum=$$(sha256sum $(ECO_BASE_DEF) | cut -d ' ' -f 1); \
+	want=$(RELEASE_DEF_SHA256_$(GRADE)); \
+	if [ "$$sum" != "$$want" ]; then \
+	    echo "eco-base: $(ECO_BASE_DEF) has SHA-256 $${sum:0:8}, not $${want:0:8} of the released layout; no patch is made"; \
+	    rm -f $@; exit 1; \
+	fi; \
+	echo "eco-base: $(ECO_BASE_DEF) is the released layout ($${sum:0:8})"; \
+	if ! cmp -s <(echo $$sum) $@ 2> /dev/null; then echo $$sum > $@; fi
 
 # Patched copy of the RTL
-inputs_eco-rtl := $(RTL) $(ECO_PATCH)
+inputs_$(eco)-rtl := $(RTL) $(ECO_PATCH)
 
 eco-rtl: $(eco_rtl)
 
-$(eco_rtl) &: $(STAMPS)/eco-rtl.sum
+$(eco_rtl) &: $(STAMPS)/$(eco)-rtl.sum
 	rm -rf $(ECO_DIR)/rtl
 	mkdir -p $(ECO_DIR)
 	cp -r rtl $(ECO_DIR)/
 	patch -p1 -d $(ECO_DIR) -i $(CURDIR)/$(ECO_PATCH)
 
-# Cases from the model with the rehearsal's switch
-inputs_eco-cases := model/gen_cases.py model/dpd_model.py rtl/dpd.sv
+# Cases from the model with the change's switch
+inputs_$(eco)-cases := model/gen_cases.py model/dpd_model.py rtl/dpd.sv
 
 eco-cases: $(eco_cases)
 
-$(eco_cases) &: $(STAMPS)/eco-cases.sum
-	python3 model/gen_cases.py --lanes $(LANES) --symmetric-saturation --out $(ECO_DIR)/cases
+$(eco_cases) &: $(STAMPS)/$(eco)-cases.sum
+	python3 model/gen_cases.py --lanes $(LANES) --grade $(CASE_GRADE) $(ECO_SWITCH) --out $(ECO_DIR)/cases
 
 # Bench runs of the patched RTL
-$(foreach test,$(BENCH_TESTS),$(eval inputs_eco-sim-$(test) := \
+$(foreach test,$(BENCH_TESTS),$(eval inputs_$(eco)-sim-$(test) := \
 	$(eco_rtl) $(BENCH_FILES) $(SIM_MODELS) $(ECO_DIR)/cases/$(test).stim $(ECO_DIR)/cases/$(test).exp tools/tools.mk))
 
 eco-sim: $(BENCH_TESTS:%=$(ECO_DIR)/sim/%.log)
 
-$(ECO_DIR)/sim/%.log: $(STAMPS)/eco-sim-%.sum
+$(ECO_DIR)/sim/%.log: $(STAMPS)/$(eco)-sim-%.sum
 	@mkdir -p $(@D)
 	@echo "eco-sim: $*"
-	$(call simulate,$(BENCH_TOP),$(BENCH_TIMESCALE),$(CELL_MODELS),$(SIM_MODELS) $(eco_rtl) $(BENCH_FILES),+test=$* +period_ns=$(PERIOD_NS) +cases=$(ECO_DIR)/cases) > $@.run 2>&1 || true
+	$(call simulate,$(BENCH_TOP),$(BENCH_TIMESCALE),$(CELL_MODELS),$(SIM_MODELS) $(eco_rtl) $(BENCH_FILES),+test=$* +period_ns=$(PERIOD_NS) +cases=$(ECO_DIR)/cases,$(DEFINES)) > $@.run 2>&1 || true
 	@if [ "$$(grep -E '^BENCH (PASS|FAIL)' $@.run | tail -n 1)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $@.run; then \
 	    mv $@.run $@; echo "eco-sim: $* passed"; \
 	else \
@@ -59,72 +106,149 @@ $(ECO_DIR)/sim/%.log: $(STAMPS)/eco-sim-%.sum
 	fi
 
 # Synthesis of the patched RTL, which sign-off compares the patched layout with
-inputs_eco-synth := $(eco_rtl) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+inputs_$(eco)-synth := $(eco_rtl) $(FUNC_SDC) $(DESIGN_FILE) tools/synth.tcl tools/tools.mk
 
 eco-synth: $(eco_synth)
 
-$(eco_synth): $(STAMPS)/eco-synth.sum
+$(eco_synth): $(STAMPS)/$(eco)-synth.sum
 	@mkdir -p $(@D)
-	$(call synthesize,$(@D),$(FUNC_SDC),$(eco_rtl)) > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
+	$(call synthesize,$(@D),$(FUNC_SDC),$(eco_rtl),$(DEFINES)) > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
 	@tail -n 3 $(@D)/synth.log
 
-# Changed logic, mapped onto the spare masters
-inputs_eco-logic := $(eco_synth) scripts/eco_logic.py scripts/liberty_function.py scripts/eco_patch_tcl.py flow/config.mk $(STAMPS)/layout.done
+# Changed logic, mapped onto the spare masters and the spare flops
+inputs_$(eco)-logic := $(eco_synth) $(ECO_DIR)/base.sha256 scripts/eco_logic.py scripts/liberty_function.py \
+	scripts/eco_patch_tcl.py flow/config.mk $(ECO_DIR)/settings.txt
 
 eco-logic: $(ECO_DIR)/patch.tcl
 
-$(ECO_DIR)/patch.tcl: $(STAMPS)/eco-logic.sum
+$(ECO_DIR)/patch.tcl: $(STAMPS)/$(eco)-logic.sum
 	python3 scripts/eco_logic.py --old $(flow_results)/6_final.v --new $(eco_synth) --def $(flow_results)/6_final.def \
-		--liberty $(eco_libraries) --hold scan_en=0 --spare-masters $(eco_spare_masters) --out $(ECO_DIR)/patch.json \
+		--liberty $(eco_libraries) --hold scan_en=0 --spare-masters $(eco_spare_masters) \
+		--spare-flop $(eco_spare_flop) --reach $(ECO_REACH_UM) --out $(ECO_DIR)/patch.json \
 		| tee $(ECO_DIR)/eco_logic.log
 	python3 scripts/eco_patch_tcl.py $(ECO_DIR)/patch.json > $@
 
 # Spares rewired and the touched nets routed again on the release's routed database
-inputs_eco-layout := $(ECO_DIR)/patch.tcl flow/scripts/eco_route.tcl flow/eco.mk $(STAMPS)/layout.done
+inputs_$(eco)-layout := $(ECO_DIR)/patch.tcl flow/scripts/eco_route.tcl $(ECO_DIR)/settings.txt $(ECO_DIR)/base.sha256
 
-eco-layout: $(STAMPS)/eco-layout.done
+eco-layout: $(STAMPS)/$(eco)-layout.done
 
-$(STAMPS)/eco-layout.done: $(STAMPS)/eco-layout.sum
+$(STAMPS)/$(eco)-layout.done: $(STAMPS)/$(eco)-layout.sum
 	rm -rf $(eco_work)
 	mkdir -p $(eco_results) $(eco_work)/logs $(eco_work)/reports
 	cp $(flow_results)/5_route.sdc $(eco_results)/5_route.sdc
 	cp $(flow_results)/6_final.sdc $(eco_results)/6_1_fill.sdc
+	cp $(flow_results)/3_slices.csv $(eco_results)/3_slices.csv
 	ECO_DB_IN=$(flow_results)/6_final.odb ECO_PATCH=$(abspath $(ECO_DIR)/patch.tcl) \
-	ECO_DB_OUT=$(eco_results)/6_1_fill.odb ECO_REPORTS=$(eco_work)/reports \
+	ECO_DB_OUT=$(eco_results)/6_1_fill.odb ECO_REPORTS=$(eco_work)/reports ECO_REACH_UM=$(ECO_REACH_UM) \
 	MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
 		$(PNR_EXE) -threads $(ECO_THREADS) -exit flow/scripts/eco_route.tcl 2>&1 | tee $(eco_work)/logs/6_0_eco.log
 	$(call orfs_in,$(eco_work)) do-6_final.sdc do-6_report do-gds
 	touch $@
 
 # Equivalence of the patched layout's netlist with the patched RTL
-inputs_eco-equiv := $(STAMPS)/eco-layout.done $(eco_synth) tools/equivalence_job.py tools/tools.mk
+inputs_$(eco)-equiv := $(STAMPS)/$(eco)-layout.done $(eco_synth) tools/equivalence_job.py tools/tools.mk
 
 eco-equiv: $(ECO_DIR)/equiv/passed
 
-$(ECO_DIR)/equiv/passed: $(STAMPS)/eco-equiv.sum
-	$(call equiv_prepare,$(ECO_DIR)/equiv,$(TOP),$(CLOCK),$(eco_results)/6_final.v,$(ECO_DIR)/synth,scan_en=0,scan_out,$(eco_rtl))
+$(ECO_DIR)/equiv/passed: $(STAMPS)/$(eco)-equiv.sum
+	$(call equiv_prepare,$(ECO_DIR)/equiv,$(TOP),$(CLOCK),$(eco_results)/6_final.v,$(ECO_DIR)/synth,scan_en=0,scan_out,$(eco_rtl),$(DEFINES))
 	$(call equiv_run,$(ECO_DIR)/equiv) 2>&1 | tail -n 3
 	touch $@
 
 # Own checks on the patched layout
-eco_def := $(ECO_DIR)/checks/6_final.def
+eco_checks := $(ECO_DIR)/checks
+eco_def := $(eco_checks)/6_final.def
+eco_spef := $(ECO_SIGNOFF_DIR)/parasitics/SS.spef
 
-eco-checks: $(STAMPS)/eco-layout.done
-	@mkdir -p $(ECO_DIR)/checks
+eco-checks: $(STAMPS)/$(eco)-layout.done
+	@mkdir -p $(eco_checks)
 	ODB_FILE=$(eco_results)/6_final.odb DEF_FILE=$(abspath $(eco_def)) $(PNR_EXE) -exit \
 		$(FLOW_HOME)/scripts/write_def.tcl > $(eco_def).log
-	CHECK_DEF=$(eco_def) CHECK_SPARES_USED=1 $(run_check) scripts/spare_check.tcl | tee $(ECO_DIR)/checks/spare_check.log
-	CHECK_DEF=$(eco_def) CHECK_SLOTS=$(flow_results)/3_slices.csv $(run_check) scripts/check_floorplan.tcl \
-		| tee $(ECO_DIR)/checks/check_floorplan.log
+	@status=0; \
+	CHECK_DEF=$(eco_def) CHECK_SPARES_USED=1 $(run_check) scripts/spare_check.tcl | tee $(eco_checks)/spare_check.log || status=1; \
+	CHECK_DEF=$(eco_def) CHECK_SLOTS=$(eco_results)/3_slices.csv $(run_check) scripts/check_floorplan.tcl \
+		| tee $(eco_checks)/check_floorplan.log || status=1; \
+	CHECK_DEF=$(eco_def) CHECK_SLOTS=$(eco_results)/3_slices.csv $(run_check) scripts/slice_check.tcl \
+		| tee $(eco_checks)/slice_check.log || status=1; \
+	CHECK_DEF=$(eco_def) $(run_check) scripts/vt_share.tcl | tee $(eco_checks)/vt_share.log || status=1; \
+	CHECK_DEF=$(eco_def) CHECK_TABLE=$(eco_checks)/hold_buffers.tsv $(run_check) scripts/hold_buffers.tcl \
+		| tee $(eco_checks)/hold_buffers.log || status=1; \
+	exit $$status
 	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(eco_results)/6_final.v SCAN_OUT=$(ECO_DIR)/scan-check
 
-# Slack by stage on the parasitics of the rehearsal's sign-off, to set beside the release's
-eco-stage-slack: $(STAMPS)/eco-layout.done
-	@mkdir -p $(ECO_DIR)/checks
-	CHECK_DEF=$(eco_results)/6_final.def CHECK_SDC=$(FUNC_SDC) CHECK_SPEF=$(BUILD)/signoff/eco/parasitics/SS.spef \
-		$(run_check) scripts/stage_slack.tcl | tee $(ECO_DIR)/checks/stage_slack.log
+# Registers of the patched netlist, none of them constant, unobserved or equal to another
+eco-register-check: $(eco_synth)
+	python3 scripts/register_check.py $(eco_synth) --liberty-list $(ECO_DIR)/synth/liberty.txt \
+		--report $(ECO_DIR)/synth/registers.txt
 
-# Sign-off of the rehearsal, with the base layers frozen
-eco-signoff: $(STAMPS)/eco-layout.done $(eco_cases) $(eco_synth)
-	python3 scripts/eco_design.py design.json --rtl $(ECO_DIR)/rtl --cases $(ECO_DIR)/cases > $(ECO_DIR)/design.json
-	signoff run signoff/dpd-eco.toml --out $(BUILD)/signoff/eco
+# Four-state reset simulation of the patched RTL, its netlist and the patched layout's netlist
+eco-reset-check: $(eco_synth) $(STAMPS)/$(eco)-layout.done
+	python3 scripts/reset_check.py --simulator '$(call simulate,reset_check_tb,1ns/1ps,,,,$(DEFINES))' \
+		--out $(ECO_DIR)/reset-check/rtl $(SIM_MODELS) $(eco_rtl)
+	python3 scripts/reset_check.py --simulator '$(call simulate,reset_check_tb,1ns/1ps,,,)' \
+		--out $(ECO_DIR)/reset-check/synth $(SIM_MODELS) $(eco_synth)
+	python3 scripts/reset_check.py --simulator '$(call simulate,reset_check_tb,1ns/1ps,,,)' \
+		--out $(ECO_DIR)/reset-check/final $(SIM_MODELS) $(eco_results)/6_final.v
+
+# Slack by stage on the parasitics of the ECO's sign-off, to set beside the release's
+eco-stage-slack: $(STAMPS)/$(eco)-layout.done
+	@mkdir -p $(eco_checks)
+	CHECK_DEF=$(eco_results)/6_final.def CHECK_SDC=$(FUNC_SDC) CHECK_SPEF=$(eco_spef) \
+		$(run_check) scripts/stage_slack.tcl | tee $(eco_checks)/stage_slack.log
+
+# Sign-off of the patched layout, with the base layers frozen
+eco-signoff: $(STAMPS)/$(eco)-layout.done $(eco_cases) $(eco_synth)
+	python3 scripts/eco_design.py $(DESIGN_FILE) --rtl $(ECO_DIR)/rtl --cases $(ECO_DIR)/cases > $(ECO_DIR)/design.json
+	signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR)
+
+# Abstract of the patched layout against the base's, which it must keep byte for byte
+eco-lef-compare:
+	@test -f $(BUILD)/views/$(TOP).lef || { echo "eco-lef-compare: $(BUILD)/views/$(TOP).lef is missing, build the base's views first"; exit 1; }
+	python3 scripts/lef_compare.py $(BUILD)/views/$(TOP).lef $(ECO_DIR)/views/$(TOP).lef | tee $(eco_checks)/lef_compare.log
+
+# Hand-off views of the patched layout, from the parasitics of its sign-off
+eco-views:
+	$(MAKE) --no-print-directory views VIEWS_RESULTS=$(eco_results) VIEWS_SIGNOFF=$(ECO_SIGNOFF_DIR) \
+		VIEWS_SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) VIEWS_DIR=$(ECO_DIR)/views
+
+# Stops of the ECO scripts, each on a bad input
+# Each case must end with a non-zero exit and its own message; a case that runs through fails the target.
+eco_stops := $(ECO_DIR)/stops
+eco_logic_run = python3 scripts/eco_logic.py --old $(flow_results)/6_final.v --def $(flow_results)/6_final.def \
+	--liberty $(eco_libraries) --hold scan_en=0 --spare-masters $(eco_spare_masters) --spare-flop $(eco_spare_flop)
+expect_stop = if $(2) > $(eco_stops)/$(1).log 2>&1; then echo "FAIL eco-stops: $(1) ran through"; status=1; \
+	elif grep -q -e '$(3)' $(eco_stops)/$(1).log; then echo "PASS eco-stops: $(1) stopped: $$(grep -m 1 -e '$(3)' $(eco_stops)/$(1).log)"; \
+	else echo "FAIL eco-stops: $(1) stopped without the expected message, see $(eco_stops)/$(1).log"; status=1; fi
+
+eco-stops: $(eco_synth) $(ECO_DIR)/base.sha256
+	@mkdir -p $(eco_stops)
+	cp $(flow_results)/6_final.def $(eco_stops)/changed.def
+	echo "# one line more than the released layout" >> $(eco_stops)/changed.def
+	python3 scripts/eco_bad_inputs.py $(eco_synth) --out $(eco_stops)
+	@status=0; \
+	$(call expect_stop,base,$(MAKE) --no-print-directory eco-base ECO_BASE_DEF=$(eco_stops)/changed.def,not .* of the released layout); \
+	$(call expect_stop,gated_clock,$(eco_logic_run) --new $(eco_stops)/gated_clock.v --out $(eco_stops)/gated_clock.json,would move onto or off a gated clock); \
+	$(call expect_stop,macro_input,$(eco_logic_run) --new $(eco_stops)/macro_input.v --out $(eco_stops)/macro_input.json,reaches macro:); \
+	$(call expect_stop,port,$(eco_logic_run) --new $(eco_stops)/port.v --out $(eco_stops)/port.json,reaches port:); \
+	$(call expect_stop,flop_reach,$(eco_logic_run) --new $(eco_synth) --reach 1 --out $(eco_stops)/flop_reach.json,no free spare flop .* lies within 1 um); \
+	$(call expect_stop,gate_reach,ECO_DB_IN=$(flow_results)/6_final.odb ECO_PATCH=$(abspath $(ECO_DIR)/patch.tcl) \
+		ECO_DB_OUT=$(abspath $(eco_stops))/gate_reach.odb ECO_REPORTS=$(abspath $(eco_stops)) ECO_REACH_UM=1 \
+		MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
+		$(PNR_EXE) -threads $(ECO_THREADS) -exit flow/scripts/eco_route.tcl,no free spare .* lies within 1 um); \
+	exit $$status
+
+# Slack at the changed pins on the parasitics of the ECO's sign-off
+# The changed register inputs and clock-gate enables at SS and FF in functional mode, and the two new scan links at
+# FF in shift mode.
+eco_pins = $(shell python3 scripts/eco_pins.py $(ECO_DIR)/patch.json $(1))
+eco_pin_slack = CHECK_DEF=$(eco_results)/6_final.def CHECK_SDC=$(1) CHECK_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/$(2).spef \
+	CHECK_CORNER=$(2) CHECK_PINS='$(call eco_pins,$(3))' $(run_check) scripts/pin_slack.tcl
+
+eco-pin-slack: $(STAMPS)/$(eco)-layout.done
+	@mkdir -p $(eco_checks)
+	@status=0; \
+	$(call eco_pin_slack,$(FUNC_SDC),SS,registers gates) | tee $(eco_checks)/pin_slack_func_ss.log || status=1; \
+	$(call eco_pin_slack,$(FUNC_SDC),FF,registers gates) | tee $(eco_checks)/pin_slack_func_ff.log || status=1; \
+	$(call eco_pin_slack,flow/constraints/dpd_shift.sdc,FF,scan) | tee $(eco_checks)/pin_slack_shift_ff.log || status=1; \
+	exit $$status

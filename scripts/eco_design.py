@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Design description of the ECO rehearsal
+# Design description of a patched copy of the RTL
 
 import argparse
 import json
@@ -26,7 +26,8 @@ def main():
         files.append(patched)
     design["files"] = files
     design["bench"]["data"] = [options.cases]
-    design["bench"]["plusargs"] = [f"{run} +cases={options.cases}" for run in design["bench"]["plusargs"]]
+    design["bench"]["plusargs"] = [" ".join([word for word in run.split() if not word.startswith("+cases=")] +
+                                            [f"+cases={options.cases}"]) for run in design["bench"]["plusargs"]]
     for run in design["bench"]["plusargs"]:
         test = run.split()[0].removeprefix("+test=")
         for suffix in (".stim", ".exp"):

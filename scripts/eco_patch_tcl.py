@@ -59,11 +59,18 @@ def main():
         pins = " ".join(f"{pin} {tcl_word(layout_name(net))}" for pin, net in sorted(gate["pins"].items()))
         print(f"  {{{gate['name']} {gate['master']} {{{pins}}}}}")
     print("}")
+    print("set eco_flops {")
+    for flop in patch.get("flops", []):
+        pins = " ".join(f"{pin} {tcl_word(layout_name(flop[key]))}"
+                        for pin, key in (("QN", "output"), ("SE", "scan_enable"), ("SI", "scan_in")))
+        print(f"  {{{tcl_word(layout_name(flop['spare']))} {{{pins}}} {tcl_word(layout_name(flop['scan_after']))}}}")
+    print("}")
     print("set eco_registers {")
     for register in changed:
         print(f"  {{{tcl_word(layout_name(register['instance']))} {register['pin']} {tcl_word(layout_name(register['net']))}}}")
     print("}")
-    print(f"eco_patch_tcl: {len(order)} gates, {len(changed)} register pins", file=sys.stderr)
+    print(f"eco_patch_tcl: {len(order)} gates, {len(patch.get('flops', []))} spare flops, {len(changed)} register pins",
+          file=sys.stderr)
 
 
 if __name__ == "__main__":

@@ -166,10 +166,23 @@ foreach inst [$block getInsts] {
 puts "spare_check: [dict size $clusters] spare clusters, $logic logic cells, [llength $registers] registers,\
   [llength $macros] macros"
 
+# Tell whether a spare drives a net, as one that a metal-only change took does
+proc spare_taken {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin getSigType] ni {POWER GROUND} && [$pin getIoType] eq "OUTPUT" && ![open_pin $pin]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Count the spares by master and check each cluster against the mix
-# The tie cells are found by name, so the mix may leave them out.
+# The tie cells are found by name, so the mix may leave them out. A spare that a metal-only change took counts as
+# a logic cell, and a cluster with no free spare left serves no register.
 set by_master {}
 set spares 0
+set taken 0
+set free_clusters {}
 set faults {}
 foreach name $misnamed {
   lappend faults "$name does not follow spare_C_R_kind_n"
@@ -197,6 +210,11 @@ foreach key [lsort -dictionary [dict keys $clusters]] {
       continue
     }
     incr spares
+    if {[spare_taken $inst]} {
+      incr taken
+    } else {
+      dict set free_clusters $key 1
+    }
     set base [string tolower [regsub {x[0-9p]+(f)?$} [regsub {_ASAP7_.*$} $master ""] ""]]
     if {[string match sdf* $base] || [string match dff* $base]} {
       set base flop
@@ -228,11 +246,12 @@ foreach master [lsort [dict keys $by_master]] {
 }
 set total [tcl::mathop::+ 0 {*}[dict values $by_master]]
 puts [format "spare_check: %-24s %5d" total $total]
-set share [expr {$logic ? 100.0 * $spares / $logic : 0.0}]
+set share [expr {$logic + $taken ? 100.0 * ($spares - $taken) / ($logic + $taken) : 0.0}]
 set share_floor 1.5
 verdict [expr {$total > 0 && [llength $faults] == 0 && $share >= $share_floor}] count \
-  [format "%d spares in %d clusters, %d logic cells and flops without the ties, %.2f%% of %d logic cells (at least %s%%)%s" \
-    $total [dict size $clusters] $spares $share $logic $share_floor [examples $faults]]
+  [format "%d spares in %d clusters, %d logic cells and flops without the ties, %d of them taken, %d free: %.2f%% of %d logic cells (at least %s%%)%s" \
+    $total [dict size $clusters] $spares $taken [expr {$spares - $taken}] $share [expr {$logic + $taken}] $share_floor \
+    [examples $faults]]
 
 # Check that unused spares are tied low and open, and that each spare flop is on the clock tree
 # A spare that a metal-only change took has left its tie net for design nets. It is listed as used where
@@ -337,9 +356,12 @@ dict for {key cells} $clusters {
 verdict [expr {$total > 0 && [llength $faults] == 0}] keep-out \
   "[llength $faults] of $total spares unplaced, in the [dict get $settings DPD_KEEPOUT] um keep-out or on one of [llength $macros] macros[examples $faults]"
 
-# Measure from every register to the centre of its nearest cluster
+# Measure from every register to the centre of its nearest cluster with a free spare
 set centres {}
 dict for {key cells} $clusters {
+  if {![dict exists $free_clusters $key]} {
+    continue
+  }
   set sum_x 0.0
   set sum_y 0.0
   set count 0

@@ -60,6 +60,7 @@ set stage_table {
   u_reset_sync.*                             0       0
   tag_r                                      1       1
   armed_r                                    1       1
+  return_armed_r                             1       1
   bypass_r                                   1       1
   sample_r[#]                                #       #
   header_r[#]                                #       #

@@ -1,23 +1,7 @@
-include = ["signoff/dpd-1474.limits.toml", "signoff/dpd.block.toml"]
+include = ["signoff/dpd-1474.limits.toml", "signoff/dpd.block.toml", "signoff/dpd.1474.toml"]
 design = "design-1474.json"
 
 [files]
 synth = "build/1474/synth/dpd.v"
 def = "build/1474/flow/results/6_final.def"
 gds = "build/1474/flow/results/6_final.gds"
-
-# Both modes' SDC take the grade's period from its design file (the shift mode for the bound on rst_n)
-[[mode]]
-name = "func"
-sdc = ["flow/constraints/dpd_func.sdc"]
-vars = { DPD_DESIGN = "design-1474.json" }
-
-[[mode]]
-name = "shift"
-sdc = ["flow/constraints/dpd_shift.sdc"]
-vars = { DPD_DESIGN = "design-1474.json" }
-
-# Setup kept at SS for late metal fixes (doc/plan.rst, section Speed grade 1474.56 MHz)
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.010

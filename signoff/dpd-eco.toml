@@ -2,12 +2,12 @@
 
 include = ["signoff/dpd.limits.toml", "signoff/dpd.block.toml", "signoff/dpd.1228.toml"]
 name = "dpd-eco"
-design = "build/eco/design.json"
+design = "build/eco-saturation/design.json"
 
 [files]
-synth = "build/eco/synth/dpd.v"
-def = "build/eco/flow/results/6_final.def"
-gds = "build/eco/flow/results/6_final.gds"
+synth = "build/eco-saturation/synth/dpd.v"
+def = "build/eco-saturation/flow/results/6_final.def"
+gds = "build/eco-saturation/flow/results/6_final.gds"
 
 [frozen]
 start = "build/flow/results/6_final.def"

@@ -1,4 +1,4 @@
-# Albula-DPD sign-off settings of the 1228.8 MHz grade, shared by the release and the ECO rehearsal
+# Albula-DPD sign-off settings of the 1228.8 MHz grade, shared by the release and its ECOs
 
 [[mode]]
 name = "func"
@@ -25,3 +25,12 @@ max = 106.651
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.5
+
+# Release 1.2 recovery on the workload at SS (doc/plan.rst, section Power and area)
+[[goal]]
+figure = "power_mw"
+max = 58.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 6050

@@ -1,8 +1,9 @@
 # Metal-only ECO on spare cells
 
 # Read the routed layout and the patch
-# The patch file sets eco_gates, a list of {name master {pin net ...}}, and eco_registers, a list of
-# {instance pin net}. A net named eco_net_* is new; any other net must exist in the layout.
+# The patch file sets eco_gates, a list of {name master {pin net ...}}, eco_flops, a list of
+# {spare {pin net ...} scan_follower}, and eco_registers, a list of {instance pin net}. A net named eco_net_* is
+# new; any other net must exist in the layout.
 read_db $::env(ECO_DB_IN)
 source $::env(ECO_PATCH)
 set block [ord::get_db_block]
@@ -35,6 +36,34 @@ proc eco_net {block name} {
   return $net
 }
 
+# Move a pin between nets
+# Tie nets and the scan-enable tree are dont_touch, so that no repair step takes them. The hold is lifted for the
+# edit and put back after it.
+proc eco_detach {iterm} {
+  set old [$iterm getNet]
+  if {$old eq "NULL"} {
+    return ""
+  }
+  set inst [$iterm getInst]
+  set held [list [$old isDoNotTouch] [$inst isDoNotTouch]]
+  $old setDoNotTouch 0
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $old setDoNotTouch [lindex $held 0]
+  $inst setDoNotTouch [lindex $held 1]
+  return [$old getName]
+}
+
+proc eco_attach {iterm net} {
+  set inst [$iterm getInst]
+  set held [list [$net isDoNotTouch] [$inst isDoNotTouch]]
+  $net setDoNotTouch 0
+  $inst setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch [lindex $held 0]
+  $inst setDoNotTouch [lindex $held 1]
+}
+
 # Collect the free spares by master
 # A spare is free while its inputs are on its cluster's tie nets and its outputs are open.
 set free {}
@@ -63,6 +92,46 @@ foreach inst [$block getInsts] {
 }
 foreach {master insts} $free {
   puts "eco: [llength $insts] free $master"
+}
+
+# Wire each spare flop that takes a new register
+# Its QN, SE and SI leave the cluster's tie net for the patch's output net, the chain's scan enable and the scan
+# link of the flop that it goes in front of, whose SI then takes the new QN. D follows with the changed registers.
+# The clock pin stays on the ungated tree where the clock tree put it.
+set reach [expr {$::env(ECO_REACH_UM) * $dbu}]
+set placed_flops {}
+foreach flop $eco_flops {
+  lassign $flop name pins follower
+  set spare [$block findInst $name]
+  if {$spare eq "NULL"} {
+    error "eco: spare flop $name is not in the layout"
+  }
+  foreach pin {D SE SI} {
+    set iterm [$spare findITerm $pin]
+    set old [$iterm getNet]
+    if {$old eq "NULL" || ![string match spare_*_low [$old getName]]} {
+      error "eco: spare flop $name is not free, its $pin is on [expr {$old eq "NULL" ? "no net" : [$old getName]}]"
+    }
+    dict set touched [eco_detach $iterm] 1
+  }
+  foreach {pin net} $pins {
+    set iterm [$spare findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+      error "eco: spare flop $name has $pin wired already"
+    }
+    eco_attach $iterm [eco_net $block $net]
+    dict set touched $net 1
+  }
+  set next [$block findInst $follower]
+  if {$next eq "NULL"} {
+    error "eco: scan follower $follower of $name is not in the layout"
+  }
+  set iterm [$next findITerm SI]
+  dict set touched [eco_detach $iterm] 1
+  eco_attach $iterm [eco_net $block [dict get $pins QN]]
+  dict set placed_flops $name $follower
+  puts "eco: spare flop $name wired (QN [dict get $pins QN], SE [dict get $pins SE], SI [dict get $pins SI]),\
+    ahead of $follower in its scan chain"
 }
 
 # Place each gate from the registers backwards
@@ -115,6 +184,10 @@ foreach gate $order {
     }
   }
   lassign $best distance spare
+  if {$distance > $reach} {
+    error [format "eco: no free spare %s lies within %s um of the pins that gate %s serves, the nearest is %.2f um away" \
+      $master $::env(ECO_REACH_UM) $name [expr {double($distance) / $dbu}]]
+  }
   dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $spare]
   dict set placed $name $spare
   puts [format "eco: gate %s (%s) on %s, %.2f um from the mean of its neighbours" $name $master \
@@ -129,16 +202,11 @@ foreach gate $order {
     if {$iterm eq "NULL"} {
       error "eco: $master has no pin $pin"
     }
-    set old [$iterm getNet]
-    if {$old ne "NULL"} {
-      dict set touched [$old getName] 1
-      set held [$old isDoNotTouch]
-      $old setDoNotTouch 0
-      $iterm disconnect
-      $old setDoNotTouch $held
+    if {[$iterm getNet] ne "NULL"} {
+      dict set touched [eco_detach $iterm] 1
     }
     set target [eco_net $block $net]
-    $iterm connect $target
+    eco_attach $iterm $target
     dict set touched $net 1
     if {[$iterm isInputSignal] && [string match eco_net_* $net]} {
       dict lappend sinks $net [eco_centre $spare]
@@ -151,12 +219,10 @@ foreach gate $order {
 foreach register $eco_registers {
   lassign $register name pin net
   set iterm [[$block findInst $name] findITerm $pin]
-  set old [$iterm getNet]
-  if {$old ne "NULL"} {
-    dict set touched [$old getName] 1
-    $iterm disconnect
+  if {[$iterm getNet] ne "NULL"} {
+    dict set touched [eco_detach $iterm] 1
   }
-  $iterm connect [eco_net $block $net]
+  eco_attach $iterm [eco_net $block $net]
   dict set touched $net 1
   puts "eco: $name/$pin now on $net"
 }
@@ -167,6 +233,12 @@ puts $used_file "gate,master,spare,x_um,y_um"
 foreach {name spare} $placed {
   lassign [eco_centre $spare] sx sy
   puts $used_file [format "%s,%s,%s,%.3f,%.3f" $name [[$spare getMaster] getName] [$spare getName] \
+    [expr {double($sx) / $dbu}] [expr {double($sy) / $dbu}]]
+}
+foreach {name follower} $placed_flops {
+  set spare [$block findInst $name]
+  lassign [eco_centre $spare] sx sy
+  puts $used_file [format "%s,%s,%s,%.3f,%.3f" flop [[$spare getMaster] getName] $name \
     [expr {double($sx) / $dbu}] [expr {double($sy) / $dbu}]]
 }
 close $used_file

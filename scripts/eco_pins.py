@@ -1,0 +1,33 @@
+#!/usr/bin/env python3
+# Pins of an ECO patch to time
+
+import argparse
+import json
+
+
+def layout_name(name):
+    if name.startswith("\\"):
+        name = name[1:].strip()
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="List the pins that an ECO patch changed, for the timer.")
+    parser.add_argument("patch", help="JSON written by eco_logic.py")
+    parser.add_argument("kinds", nargs="+", choices=["registers", "gates", "scan"])
+    options = parser.parse_args()
+    with open(options.patch) as handle:
+        patch = json.load(handle)
+    pins = []
+    if "registers" in options.kinds:
+        pins += [f"{item['instance']}/{item['pin']}" for item in patch["changed"] if item["pin"] == "D"]
+    if "gates" in options.kinds:
+        pins += [f"{item['instance']}/{item['pin']}" for item in patch["changed"] if "u_icg" in item["instance"]]
+    if "scan" in options.kinds:
+        for flop in patch.get("flops", []):
+            pins += [f"{flop['spare']}/SI", f"{flop['scan_after']}/SI"]
+    print(" ".join(layout_name(pin) for pin in dict.fromkeys(pins)))
+
+
+if __name__ == "__main__":
+    main()

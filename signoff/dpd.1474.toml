@@ -1,0 +1,17 @@
+# Albula-DPD sign-off settings of the 1474.56 MHz grade, shared by the release and its ECO
+
+# Both modes' SDC take the grade's period from its design file (the shift mode for the bound on rst_n)
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/dpd_func.sdc"]
+vars = { DPD_DESIGN = "design-1474.json" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/dpd_shift.sdc"]
+vars = { DPD_DESIGN = "design-1474.json" }
+
+# Setup kept at SS for late metal fixes (doc/plan.rst, section Speed grade 1474.56 MHz)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
