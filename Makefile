@@ -203,8 +203,10 @@ signoff-ci: cases
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF) --out $(BUILD)/signoff-ci
 
 # Both grades through synthesis, the register check, placement, the placed equivalence, the early sign-off and the
-# floorplan check. Mutants and coverage run in CI for the 1228.8 MHz grade and in make signoff for both.
-ci_grade := signoff-ci synth register-check placed placed-check placed-equiv signoff-early placed-floorplan
+# floorplan check, and the bench on the RTL of release 2.1 (release 2.0 with the return to bypass patched in).
+# Mutants and coverage run in CI for the 1228.8 MHz grade and in make signoff for both. The ECO itself, routing and
+# everything after it run only in make signoff.
+ci_grade := signoff-ci synth register-check placed placed-check placed-equiv signoff-early placed-floorplan eco-sim
 
 ci: tools-present formal
 	$(MAKE) --no-print-directory GRADE=1228 $(ci_grade)
@@ -321,7 +323,7 @@ lef-compare: $(VIEWS_DIR)/$(TOP).lef
 
 # Both grades are built and signed off with release 2.1 made in metal on each, and the rehearsal of a late fix
 # runs on the layout of the 1228.8 MHz grade.
-grade_extras := $(if $(filter 1228,$(GRADE)),eco-release eco-rehearsal,lef-compare eco-release)
+grade_extras := eco-release $(if $(filter 1228,$(GRADE)),eco-rehearsal)
 
 eco-release:
 	$(MAKE) --no-print-directory ECO=return eco eco-views eco-lef-compare
@@ -329,10 +331,17 @@ eco-release:
 eco-rehearsal:
 	$(MAKE) --no-print-directory ECO=saturation eco
 
+# The two grades build side by side, each with its own folder and threads, and the 1474.56 MHz abstract is then
+# compared with the 1228.8 MHz one.
 signoff:
+	@mkdir -p build/1474
 	@status=0; \
+	$(MAKE) --no-print-directory GRADE=1474 signoff-grade > build/1474/signoff-grade.log 2>&1 & other=$$!; \
 	$(MAKE) --no-print-directory GRADE=1228 signoff-grade || status=1; \
-	$(MAKE) --no-print-directory GRADE=1474 signoff-grade || status=1; \
+	wait $$other || status=1; \
+	cat build/1474/signoff-grade.log; \
+	$(MAKE) --no-print-directory GRADE=1474 lef-compare || status=1; \
+	if [ $$status != 0 ]; then echo "signoff: failed, see above and build/1474/signoff-grade.log"; fi; \
 	exit $$status
 
 signoff-grade: all

@@ -1095,9 +1095,11 @@ def assign_spare_flops(netlist, new, masters, places, arguments):
 # products, and each result is proved before it is used.
 NEAR_ROUNDS = 4
 NEAR_CANDIDATES = 64
-NEAR_REFINEMENTS = 16
+NEAR_REFINEMENTS = 40
 NEAR_CUBES = 64
-NEAR_SUPPORT = 12
+NEAR_SUPPORT = 20
+NEAR_GROUPS = 256
+NEAR_NEIGHBOURS = 96
 
 
 def register_base(name):
@@ -1169,42 +1171,97 @@ def split_classes(signals, chosen, mask):
     return groups
 
 
+def pattern_bits(signal, total):
+    return [character == "1" for character in format(signal, f"0{total}b")]
+
+
+def key_conflicts(keys, bits):
+    counts = collections.Counter()
+    ones = collections.Counter()
+    for key, bit in zip(keys, bits):
+        counts[key] += 1
+        ones[key] += bit
+    return sum(ones[key] * (counts[key] - ones[key]) for key in counts)
+
+
 def forward_support(signals, ranks, values, total):
     # Add the net that leaves the fewest pairs of patterns in conflict, nearest first on a tie, then drop what the
-    # rest already decides
+    # rest already decides. The patterns are kept as bit-parallel groups while there are few, and as one key per
+    # pattern once the groups grow many.
     mask = (1 << total) - 1
     groups = [mask]
+    keys = None
+    columns = {}
+    value_bits = None
     chosen = []
     current = conflicts(groups, values, mask)
     while current and len(chosen) < NEAR_SUPPORT:
         best = None
+        if keys is None and len(groups) > NEAR_GROUPS:
+            value_bits = pattern_bits(values, total)
+            keys = [0] * total
+            for i in chosen:
+                columns[i] = pattern_bits(signals[i], total)
+                keys = [key * 2 + bit for key, bit in zip(keys, columns[i])]
         for i, signal in enumerate(signals):
             if i in chosen:
                 continue
-            following = []
-            for group in groups:
-                for part in (group & signal, group & ~signal & mask):
-                    if part:
-                        following.append(part)
-            score = conflicts(following, values, mask)
+            if keys is None:
+                following = []
+                for group in groups:
+                    for part in (group & signal, group & ~signal & mask):
+                        if part:
+                            following.append(part)
+                score = conflicts(following, values, mask)
+            else:
+                if i not in columns:
+                    columns[i] = pattern_bits(signal, total)
+                following = [key * 2 + bit for key, bit in zip(keys, columns[i])]
+                score = key_conflicts(following, value_bits)
             if best is None or (score, ranks[i], i) < best[:3]:
                 best = (score, ranks[i], i, following)
         if best is None or best[0] >= current:
             return None
-        current, rank, i, groups = best
+        current, rank, i, following = best
+        if keys is None:
+            groups = following
+        else:
+            keys = following
         chosen.append(i)
     if current:
         return None
+
+    # Drop what the rest decides
+    value_bits = value_bits or pattern_bits(values, total)
     for i in list(chosen):
         trial = [j for j in chosen if j != i]
-        if not conflicts(split_classes(signals, trial, mask), values, mask):
+        keys = [0] * total
+        for j in trial:
+            if j not in columns:
+                columns[j] = pattern_bits(signals[j], total)
+            keys = [key * 2 + bit for key, bit in zip(keys, columns[j])]
+        if not key_conflicts(keys, value_bits):
             chosen = trial
     return chosen
 
 
+def observed_minterms(signals, chosen, values, total):
+    columns = [pattern_bits(signals[i], total) for i in chosen]
+    value_bits = pattern_bits(values, total)
+    ones = set()
+    zeros = set()
+    for position, value in enumerate(value_bits):
+        minterm = 0
+        for bit, column in enumerate(columns):
+            if column[position]:
+                minterm |= 1 << bit
+        (ones if value else zeros).add(minterm)
+    return ones, zeros
+
+
 def sum_of_products(ones, zeros, count):
-    # Grow each cube from an observed minterm, dropping a literal only where the other half of the cube was seen
-    # with the same value and never with the other one
+    # Grow each cube from an observed minterm, dropping every literal that lets it cover no minterm seen with the
+    # other value. The proof that follows catches a cube grown over a case that the patterns missed.
     cubes = []
     covered = set()
     full = (1 << count) - 1
@@ -1217,19 +1274,21 @@ def sum_of_products(ones, zeros, count):
             value = minterm & trial
             if any((other & trial) == value for other in zeros):
                 continue
-            if not any((other & trial) == value and (other >> bit) & 1 != (minterm >> bit) & 1 for other in ones):
-                continue
             mask = trial
         value = minterm & mask
         cubes.append((mask, value))
         if len(cubes) > NEAR_CUBES:
             return None
         covered.update(other for other in ones if (other & mask) == value)
+    # Drop each cube whose minterms the others cover as well
+    members = [[minterm for minterm in ones if (minterm & mask) == value] for mask, value in cubes]
+    counts = collections.Counter(minterm for group in members for minterm in group)
     kept = []
-    for number, (mask, value) in enumerate(cubes):
-        others = kept + cubes[number + 1:]
-        alone = [m for m in ones if (m & mask) == value and not any((m & k) == v for k, v in others)]
-        if alone:
+    for (mask, value), group in zip(cubes, members):
+        if all(counts[minterm] > 1 for minterm in group):
+            for minterm in group:
+                counts[minterm] -= 1
+        else:
             kept.append((mask, value))
     return kept
 
@@ -1270,16 +1329,17 @@ def near_patch(old, new, targets, walk_inputs, candidate_set, places, patterns, 
                                    enumerate(rounds)))
             values = sum(new_values[target["new_net"]] << (number * WIDTH) for number, (old_values, new_values) in
                          enumerate(rounds))
-            chosen = forward_support(signals, [rank for net, rank in ranked], values, total)
+            # Try the D nets alone first, then the whole neighbourhood
+            ranks = [rank for net, rank in ranked]
+            near_d = [i for i, rank in enumerate(ranks) if rank <= 1]
+            chosen = forward_support([signals[i] for i in near_d], [ranks[i] for i in near_d], values, total)
+            chosen = [near_d[i] for i in chosen] if chosen is not None else None
+            if chosen is None:
+                chosen = forward_support(signals, ranks, values, total)
             if chosen is None:
                 progress(f"  {target['key']}: no support of at most {NEAR_SUPPORT} nets near its old D")
                 continue
-            ones = set()
-            zeros = set()
-            for group in split_classes(signals, chosen, (1 << total) - 1):
-                bit = (group & -group).bit_length() - 1
-                minterm = sum(1 << position for position, i in enumerate(chosen) if (signals[i] >> bit) & 1)
-                (ones if (values >> bit) & 1 else zeros).add(minterm)
+            ones, zeros = observed_minterms(signals, chosen, values, total)
             nets = [net for net, rank in ranked]
             direct = sum_of_products(ones, zeros, len(chosen))
             inverse = sum_of_products(zeros, ones, len(chosen))
@@ -1289,6 +1349,10 @@ def near_patch(old, new, targets, walk_inputs, candidate_set, places, patterns, 
             inverted = direct is None or (inverse is not None and literal_count(inverse) < literal_count(direct))
             expression = cube_expression(inverse if inverted else direct, len(chosen), inverted)
             found[index] = (expression, [nets[i] for i in chosen])
+            if os.environ.get("ECO_NEAR_VERBOSE"):
+                names = ", ".join(old.names[nets[i]] for i in chosen)
+                progress(f"  {target['key']}: {len(ones)} ones, {len(zeros)} zeros over {names}; "
+                         f"{len(inverse if inverted else direct)} cubes")
         if not found:
             break
 
@@ -1300,8 +1364,17 @@ def near_patch(old, new, targets, walk_inputs, candidate_set, places, patterns, 
         if status != "proved":
             progress(f"near search: proof {status}, the walk's patch stands")
             return {}
+        # Keep each counterexample and some neighbours of it, which one bit of its cone tells apart, so that a rare
+        # case is seen with its borders
         for index, assignment in failed.items():
             patterns.directed.append(assignment)
+            generator = random.Random(f"{refinement}/{index}")
+            keys = sorted(assignment)
+            for number in range(NEAR_NEIGHBOURS):
+                neighbour = dict(assignment)
+                for key in generator.sample(keys, k=1 + number % 3):
+                    neighbour[key] ^= 1
+                patterns.directed.append(neighbour)
         for index, result in found.items():
             if index not in failed:
                 results[index] = result
@@ -1357,7 +1430,7 @@ def fanout(design, net):
 # A net in the cones of several changed points, such as the sample flag that every lane's on bit reads, can be
 # gated once and given back to all of its loads. A net qualifies only where no unchanged point reads it.
 SHARED_LEVELS = 5
-SHARED_CANDIDATES = 60
+SHARED_CANDIDATES = 400
 SHARED_ROUNDS = 4
 GATINGS = (
     ("and", ("and", [("var", "$0"), ("var", "$1")])),
