@@ -1126,9 +1126,12 @@ def near_candidates(old, target, walk_nets, candidate_set, places, targets):
             neighbours.append((register_base(name) != base, distance, name))
     for other in targets:
         add(other["old_net"], 1)
-    for sibling, distance, name in sorted(neighbours)[:NEAR_CANDIDATES // 3]:
+    siblings = {target["old_net"]}
+    for other_base, distance, name in sorted(neighbours)[:NEAR_CANDIDATES // 3]:
         register = old.registers[name]
         add(register["pins"][register["data"]], 1)
+        if not other_base:
+            siblings.add(register["pins"][register["data"]])
 
     # Take the cone behind the old D, nearest first, and the register outputs that it reads
     front = [target["old_net"]]
@@ -1151,7 +1154,7 @@ def near_candidates(old, target, walk_nets, candidate_set, places, targets):
         front = following
     for net in walk_nets:
         add(net, 4)
-    return ranked[:NEAR_CANDIDATES] + [item for item in ranked[NEAR_CANDIDATES:] if item[1] == 4]
+    return ranked[:NEAR_CANDIDATES] + [item for item in ranked[NEAR_CANDIDATES:] if item[1] == 4], siblings
 
 
 def conflicts(groups, values, mask):
@@ -1221,6 +1224,8 @@ def forward_support(signals, ranks, values, total):
             if best is None or (score, ranks[i], i) < best[:3]:
                 best = (score, ranks[i], i, following)
         if best is None or best[0] >= current:
+            if os.environ.get("ECO_NEAR_VERBOSE"):
+                progress(f"    support stops at {len(chosen)} nets with {current} pairs in conflict")
             return None
         current, rank, i, following = best
         if keys is None:
@@ -1229,6 +1234,8 @@ def forward_support(signals, ranks, values, total):
             keys = following
         chosen.append(i)
     if current:
+        if os.environ.get("ECO_NEAR_VERBOSE"):
+            progress(f"    support reaches {len(chosen)} nets with {current} pairs in conflict: {chosen}")
         return None
 
     # Drop what the rest decides
@@ -1241,6 +1248,26 @@ def forward_support(signals, ranks, values, total):
                 columns[j] = pattern_bits(signals[j], total)
             keys = [key * 2 + bit for key, bit in zip(keys, columns[j])]
         if not key_conflicts(keys, value_bits):
+            chosen = trial
+    return chosen
+
+
+def reduce_support(signals, chosen, values, total):
+    # Keep a given support only where it decides the value, less what the rest decides
+    value_bits = pattern_bits(values, total)
+    columns = {i: pattern_bits(signals[i], total) for i in chosen}
+
+    def clash(trial):
+        keys = [0] * total
+        for j in trial:
+            keys = [key * 2 + bit for key, bit in zip(keys, columns[j])]
+        return key_conflicts(keys, value_bits)
+
+    if len(chosen) > NEAR_SUPPORT or clash(chosen):
+        return None
+    for i in list(chosen):
+        trial = [j for j in chosen if j != i]
+        if trial and not clash(trial):
             chosen = trial
     return chosen
 
@@ -1322,20 +1349,27 @@ def near_patch(old, new, targets, walk_inputs, candidate_set, places, patterns, 
         total = NEAR_ROUNDS * WIDTH
         for index in pending:
             target = targets[index]
-            ranked = near_candidates(old, target, walk_inputs[index], candidate_set, places, targets)
+            ranked, siblings = near_candidates(old, target, walk_inputs[index], candidate_set, places, targets)
             signals = []
             for net, rank in ranked:
                 signals.append(sum(old_values[net] << (number * WIDTH) for number, (old_values, new_values) in
                                    enumerate(rounds)))
             values = sum(new_values[target["new_net"]] << (number * WIDTH) for number, (old_values, new_values) in
                          enumerate(rounds))
-            # Try the D nets alone first, then the whole neighbourhood
+            # Take the smaller support of the D nets alone and of the whole neighbourhood
             ranks = [rank for net, rank in ranked]
             near_d = [i for i, rank in enumerate(ranks) if rank <= 1]
-            chosen = forward_support([signals[i] for i in near_d], [ranks[i] for i in near_d], values, total)
-            chosen = [near_d[i] for i in chosen] if chosen is not None else None
-            if chosen is None:
-                chosen = forward_support(signals, ranks, values, total)
+            alone = forward_support([signals[i] for i in near_d], [ranks[i] for i in near_d], values, total)
+            supports = [[near_d[i] for i in alone]] if alone is not None else []
+            bus = [i for i, (net, rank) in enumerate(ranked) if net in siblings]
+            if len(bus) > 1:
+                whole_bus = reduce_support(signals, bus, values, total)
+                if whole_bus is not None:
+                    supports.append(whole_bus)
+            whole = forward_support(signals, ranks, values, total)
+            if whole is not None:
+                supports.append(whole)
+            chosen = min(supports, key=len) if supports else None
             if chosen is None:
                 progress(f"  {target['key']}: no support of at most {NEAR_SUPPORT} nets near its old D")
                 continue
