@@ -1,7 +1,7 @@
 Albula-DPD design review
 ========================
 
-Before any design work, the plan was reviewed against the requirements alone. The review worked concrete cases through it, one kind of failure at a time (ordinary operation, limits and mode changes, budgets), and kept only the faults that a case could show. The plan was fixed for every finding. A second review found R2-1 and R2-2, and the plan and the specification were fixed for both as well. A third review took the sections that the second RTL freeze changed (constant and unused bits, the outline and floorplan, the spare cells, the power grid, the size, ``LANES`` and the freeze), with the requirements alone, and found R3-1 to R3-23. The plan was fixed for each, or the row gives the reason for none. The architecture's review of the 1474.56 MHz grade found DR-13 to DR-16 before the grade was planned. A fourth review took the plan's section on that grade, with the requirements alone and the grade's locked targets, and found R4-1 to R4-8.
+Before any design work, the plan was reviewed against the requirements alone. The review worked concrete cases through it, one kind of failure at a time (ordinary operation, limits and mode changes, budgets), and kept only the faults that a case could show. The plan was fixed for every finding. A second review found R2-1 and R2-2, and the plan and the specification were fixed for both as well. A third review took the sections that the second RTL freeze changed (constant and unused bits, the outline and floorplan, the spare cells, the power grid, the size, ``LANES`` and the freeze), with the requirements alone, and found R3-1 to R3-23. The plan was fixed for each, or the row gives the reason for none. The architecture's review of the 1474.56 MHz grade found DR-13 to DR-16 before the grade was planned. A fourth review took the plan's section on that grade, with the requirements alone and the grade's locked targets, and found R4-1 to R4-8. The architecture's review of release 2.1 found DR-17 to DR-20 (section Release 2.1).
 
 The runs named in the last column are cases of the testbench (``tb/dpd_tb.sv``, with its inputs in ``tests/cases/``), listed as bench runs in ``design.json``. Sign-off repeats every case on the synthesized and the routed netlist, from three random starts and from all ones, which gives the gate-level runs that some rows name.
 
@@ -259,3 +259,63 @@ The runs named in the last column are cases of the testbench (``tb/dpd_tb.sv``, 
      - low
      - The plan records the third freeze at ``0368725`` with its reason, and ``make equiv-release`` proves the 1228.8 MHz netlist equal to the RTL of release 1.3.
      - ``make equiv-release``, run 28
+
+Release 2.1
+-----------
+
+The architecture's review of release 2.1 (the return to bypass, made in metal on both grades) found DR-17 to DR-20. Each was fixed in the specification, the patch or the ECO stage before the change was laid out, and the last column names what shows the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 26 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-17 Two outcomes for a commit, then a return, while bypass is on
+     - After reset the host writes bank 1 and sends a commit, then a return, then a frame-marked sample. "The later header stands" gives no swap, and "a return while bypass is on changes nothing" gives the swap.
+     - high
+     - The later header stands in every case. A return while bypass is on changes nothing only where no commit is armed. The specification states both orders and the case with bypass on.
+     - rows of "Requests that meet" in ``doc/interface.rst``, each a bench case of the model's ``--return-to-bypass`` switch (8 of 8 return rows driven at both grades)
+   * - DR-18 The lane clocked at 1228.8 MHz while in bypass
+     - At 1228.8 MHz a lane's clock-gate enable takes the unregistered on bit beside the first active-flag register, so gating the register alone leaves the lane's gate open on every bypassed sample, and the netlist would not be equal to an RTL that gates the on bit.
+     - high
+     - The patch gates the on bit in ``dpd_select`` before it feeds both. At 1228.8 MHz the ECO changes six clock-gate enables with the six active flags, which ``scripts/pin_slack.tcl`` times at SS and FF.
+     - equivalence of each grade's 2.1 netlist with the patched RTL, sign-off's clock-gating checks at both corners, ``make eco-pin-slack``, the bench case with lanes on and a return
+   * - DR-19 The ECO base not the released layout
+     - With the change in ``rtl/``, ``make`` lays out a new base, and the ECO finds nothing to patch or is frozen against a layout other than the released DEFs. The ECO stage ran only at 1228.8 MHz.
+     - high
+     - ``rtl/`` stays the RTL of release 2.0 and the change is ``eco/return_to_bypass.patch``. ``make eco`` runs at either grade with its design file and stops before any patch unless the rebuilt base DEF has the released SHA-256 (c620f832, 404a518f).
+     - ``make eco-base``, seen to stop on a changed DEF (``make eco-stops``); ``frozen`` in the sign-off of ``dpd-return`` and ``dpd-1474-return``
+   * - DR-20 Scan links
+     - The new flop adds two shift links, which may cross clock-tree leaves and miss hold at FF.
+     - low
+     - The links are timed at FF in shift mode by sign-off and by ``make eco-pin-slack``. A spare buffer is the fix where one misses.
+     - sign-off ``slack`` (shift mode at FF), ``scripts/pin_slack.tcl``
+   * - DR-20 Chain polarity
+     - The chain that takes the new flop grows by one and flips its polarity at ``scan_out``.
+     - low
+     - The scan check and the scan shift simulation trace the new lengths, and the integration notes give each grade's changed chain.
+     - ``scripts/scan_shift.py``, ``scripts/check_floorplan.tcl``, ``doc/integration.rst`` section Moving from release 2.0
+   * - DR-20 Older hosts
+     - A host that sent opcode 5 to release 2.0 as a header with no effect would now cancel an armed commit.
+     - low
+     - The specification and the integration notes say so.
+     - ``doc/interface.rst`` section Banks, the swap and bypass
+   * - DR-20 Gate count
+     - The spare mix has no AND2, so gating six on bits takes more than six gates.
+     - low
+     - The ECO gates each lane's range decode once where it feeds both the active flag and the clock-gate enable, and the run record sets the count against one by hand.
+     - ``scripts/eco_logic.py`` gate counts in the run record
+   * - DR-20 Wire to far lanes
+     - One bypass bit may have to reach lanes far apart.
+     - low
+     - The patch reads the slot's bypass bit where the lane select logic already has it, and ``eco_route.tcl`` stops when a spare lies beyond the reach of 30 um from the pins that it serves.
+     - ``make eco-stops`` (reach), sign-off ``slack``
+   * - DR-20 Open item of the ECO scripts
+     - The README keeps "the ECO scripts place no spare flop" open until they do.
+     - note
+     - The scripts now take a spare flop for a new register, stitch it into a chain and search a smaller patch. The README drops the items that release 2.1 built and showed.
+     - the 2.1 layouts of both grades

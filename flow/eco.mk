@@ -183,13 +183,16 @@ eco-register-check: $(eco_synth)
 		--report $(ECO_DIR)/synth/registers.txt
 
 # Four-state reset simulation of the patched RTL, its netlist and the patched layout's netlist
+# A register that the ECO adds must be known by the end of the reset as well.
+eco_watch = $(addprefix --watch ,$(call eco_pins,$(1)))
+
 eco-reset-check: $(eco_synth) $(STAMPS)/$(eco)-layout.done
 	python3 scripts/reset_check.py --simulator '$(call simulate,reset_check_tb,1ns/1ps,,,,$(DEFINES))' \
-		--out $(ECO_DIR)/reset-check/rtl $(SIM_MODELS) $(eco_rtl)
+		--out $(ECO_DIR)/reset-check/rtl $(call eco_watch,new-registers) $(SIM_MODELS) $(eco_rtl)
 	python3 scripts/reset_check.py --simulator '$(call simulate,reset_check_tb,1ns/1ps,,,)' \
-		--out $(ECO_DIR)/reset-check/synth $(SIM_MODELS) $(eco_synth)
+		--out $(ECO_DIR)/reset-check/synth $(call eco_watch,new-registers) $(SIM_MODELS) $(eco_synth)
 	python3 scripts/reset_check.py --simulator '$(call simulate,reset_check_tb,1ns/1ps,,,)' \
-		--out $(ECO_DIR)/reset-check/final $(SIM_MODELS) $(eco_results)/6_final.v
+		--out $(ECO_DIR)/reset-check/final $(call eco_watch,new-nets) $(SIM_MODELS) $(eco_results)/6_final.v
 
 # Slack by stage on the parasitics of the ECO's sign-off, to set beside the release's
 eco-stage-slack: $(STAMPS)/$(eco)-layout.done

@@ -14,7 +14,7 @@ def layout_name(name):
 def main():
     parser = argparse.ArgumentParser(description="List the pins that an ECO patch changed, for the timer.")
     parser.add_argument("patch", help="JSON written by eco_logic.py")
-    parser.add_argument("kinds", nargs="+", choices=["registers", "gates", "scan"])
+    parser.add_argument("kinds", nargs="+", choices=["registers", "gates", "scan", "new-registers", "new-nets"])
     options = parser.parse_args()
     with open(options.patch) as handle:
         patch = json.load(handle)
@@ -26,6 +26,16 @@ def main():
     if "scan" in options.kinds:
         for flop in patch.get("flops", []):
             pins += [f"{flop['spare']}/SI", f"{flop['scan_after']}/SI"]
+    # New registers by their RTL names, and the nets that their spare flops drive in the layout
+    names = []
+    for flop in patch.get("flops", []):
+        if "new-registers" in options.kinds:
+            names.append(flop["register"].split("$")[0])
+        if "new-nets" in options.kinds:
+            names.append(flop["output"])
+    if names:
+        print(" ".join(names))
+        return
     print(" ".join(layout_name(pin) for pin in dict.fromkeys(pins)))
 
 
