@@ -26,8 +26,10 @@ RELEASE_DEF_SHA256_1228 := c620f832833a44aff7e9e9c17bc1e3d0c0b09992e1bf221ae6b6d
 RELEASE_DEF_SHA256_1474 := 404a518fb91c4e79c1522ec805b49dbe0d7a397250e7c3d58e628469f0b04763
 ECO_BASE_DEF ?= $(flow_results)/6_final.def
 
-# Spares within reach of the pins that they serve, in um of Manhattan distance
+# Spares within reach of the pins that they serve, and the distance from a flop to the patch gates that read its
+# output beyond which a spare buffer takes the wire, in um of Manhattan distance
 ECO_REACH_UM := 30
+ECO_ISOLATE_UM := 8
 
 eco_rtl := $(RTL:rtl/%=$(ECO_DIR)/rtl/%)
 eco_cases := $(foreach test,$(BENCH_TESTS),$(ECO_DIR)/cases/$(test).stim $(ECO_DIR)/cases/$(test).exp)
@@ -53,7 +55,7 @@ eco: eco-sim eco-equiv eco-checks eco-register-check eco-reset-check
 # Settings that the patch and its routing take, rewritten only when they change
 $(ECO_DIR)/settings.txt: FORCE
 	@mkdir -p $(@D)
-	@echo "reach $(ECO_REACH_UM) um, spares $(eco_spare_masters) $(eco_spare_flop), threads $(ECO_THREADS)" > $@.new
+	@echo "reach $(ECO_REACH_UM) um, buffer beyond $(ECO_ISOLATE_UM) um, spares $(eco_spare_masters) $(eco_spare_flop), threads $(ECO_THREADS)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Check the base against the release
@@ -141,6 +143,7 @@ $(STAMPS)/$(eco)-layout.done: $(STAMPS)/$(eco)-layout.sum
 	cp $(flow_results)/3_slices.csv $(eco_results)/3_slices.csv
 	ECO_DB_IN=$(flow_results)/6_final.odb ECO_PATCH=$(abspath $(ECO_DIR)/patch.tcl) \
 	ECO_DB_OUT=$(eco_results)/6_1_fill.odb ECO_REPORTS=$(eco_work)/reports ECO_REACH_UM=$(ECO_REACH_UM) \
+	ECO_ISOLATE_UM=$(ECO_ISOLATE_UM) \
 	MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
 		$(PNR_EXE) -threads $(ECO_THREADS) -exit flow/scripts/eco_route.tcl 2>&1 | tee $(eco_work)/logs/6_0_eco.log
 	$(call orfs_in,$(eco_work)) do-6_final.sdc do-6_report do-gds
@@ -236,7 +239,7 @@ eco-stops: $(eco_synth) $(ECO_DIR)/base.sha256
 	$(call expect_stop,port,$(eco_logic_run) --new $(eco_stops)/port.v --out $(eco_stops)/port.json,reaches port:); \
 	$(call expect_stop,flop_reach,$(eco_logic_run) --new $(eco_synth) --reach 1 --out $(eco_stops)/flop_reach.json,no free spare flop .* lies within 1 um); \
 	$(call expect_stop,gate_reach,ECO_DB_IN=$(flow_results)/6_final.odb ECO_PATCH=$(abspath $(ECO_DIR)/patch.tcl) \
-		ECO_DB_OUT=$(abspath $(eco_stops))/gate_reach.odb ECO_REPORTS=$(abspath $(eco_stops)) ECO_REACH_UM=1 \
+		ECO_DB_OUT=$(abspath $(eco_stops))/gate_reach.odb ECO_REPORTS=$(abspath $(eco_stops)) ECO_REACH_UM=1 ECO_ISOLATE_UM=8 \
 		MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
 		$(PNR_EXE) -threads $(ECO_THREADS) -exit flow/scripts/eco_route.tcl,no free spare .* lies within 1 um); \
 	exit $$status

@@ -1516,34 +1516,53 @@ def shared_substitutions(old, new, targets, near, common, patterns, candidate_se
                 continue
             order = [(output, function, inputs) for output, function, inputs in old.compiled
                      if output in cone and output != net]
-            for control in controls:
-                if control in cone:
-                    continue
-                for label, gating in GATINGS:
-                    values = dict(overlay)
-                    value = compile_function(gating, 2)(values.get(net, base[net]), values.get(control, base[control]))
-                    values[net] = value
-                    for output, function, inputs in order:
-                        values[output] = function(*[values.get(i, base[i]) for i in inputs])
-                    covered = []
-                    for key in affected:
-                        function, inputs = old.point_functions[key]
-                        if function(*[values.get(i, base[i]) for i in inputs]) == new_points[key]:
-                            covered.append(key)
-                    fixed = [key for key in covered if key in remaining]
-                    broken = [key for key in affected if key not in covered and key not in remaining]
-                    if broken or not fixed:
+
+            # Gate the net itself, or one input of the cell that drives it, the earliest first on a tie
+            entry = old.driver.get(net)
+            options = [None]
+            if entry is not None and old.entries[entry][3] not in old.registers:
+                driver_inputs = old.entries[entry][2]
+                options += [source for source in dict.fromkeys(driver_inputs)
+                            if source not in old.constants and source not in cone]
+                driver_function = compile_function(old.entries[entry][1], len(driver_inputs))
+            for source in options:
+                for control in controls:
+                    if control in cone or control == source:
                         continue
-                    score = (len(fixed), -count)
-                    if best is None or score > best[0]:
-                        best = (score, net, control, label, gating, values, fixed)
+                    for label, gating in GATINGS:
+                        values = dict(overlay)
+                        if source is None:
+                            value = compile_function(gating, 2)(values.get(net, base[net]),
+                                                                values.get(control, base[control]))
+                        else:
+                            gated = compile_function(gating, 2)(values.get(source, base[source]),
+                                                                values.get(control, base[control]))
+                            value = driver_function(*[gated if item == source else values.get(item, base[item])
+                                                      for item in driver_inputs])
+                        values[net] = value
+                        for output, function, inputs in order:
+                            values[output] = function(*[values.get(i, base[i]) for i in inputs])
+                        covered = []
+                        for key in affected:
+                            function, inputs = old.point_functions[key]
+                            if function(*[values.get(i, base[i]) for i in inputs]) == new_points[key]:
+                                covered.append(key)
+                        fixed = [key for key in covered if key in remaining]
+                        broken = [key for key in affected if key not in covered and key not in remaining]
+                        if broken or not fixed:
+                            continue
+                        early = -old.level.get(source, 0) if source is not None else -old.level.get(net, 0) - 1
+                        score = (len(fixed), early, -count)
+                        if best is None or score > best[0]:
+                            best = (score, net, control, label, gating, values, fixed, source)
         if best is None:
             break
-        score, net, control, label, gating, values, fixed = best
+        score, net, control, label, gating, values, fixed, source = best
         overlay = values
         remaining -= set(fixed)
-        applied.append((net, control, label, gating, fixed))
-        progress(f"  shared net {old.names[net]} gated with {old.names[control]} ({label}) fixes "
+        applied.append((net, control, label, gating, fixed, source))
+        where = f"net {old.names[net]}" if source is None else f"input {old.names[source]} of the driver of {old.names[net]}"
+        progress(f"  shared {where} gated with {old.names[control]} ({label}) fixes "
                  f"{plural(len(fixed), 'changed point')}")
         if not remaining:
             break
@@ -2019,17 +2038,23 @@ def run(arguments):
             near_targets.append(target)
     near_sources = [sources[number] for number in near_map]
     near = {near_map[number]: result for number, result in near.items() if number in near_map}
-    for net, control, label, gating, fixed in shared:
+    for net, control, label, gating, fixed, source in shared:
         loads = []
-        for instance in dict.fromkeys(instance for instance, pin in old.loads[net] if instance is not None):
+        if source is None:
+            instances = dict.fromkeys(instance for instance, pin in old.loads[net] if instance is not None)
+            tapped = net
+        else:
+            instances = [old.entries[old.driver[net]][3]]
+            tapped = source
+        for instance in instances:
             master_name, pins = old.netlist.instances[instance]
             for pin, nets in pins.items():
                 info = masters[master_name].pins.get(pin)
-                if old.names[net] in nets and info is not None and info.direction == "input":
+                if old.names[tapped] in nets and info is not None and info.direction == "input":
                     loads.append((instance, pin))
-        near[len(near_targets)] = (gating, [net, control])
-        near_targets.append({"key": "net:" + old.names[net], "instance": loads[0][0], "pin": loads[0][1],
-                             "extra_pins": loads[1:], "old_net": net, "new_net": None, "fixes": fixed})
+        near[len(near_targets)] = (gating, [tapped, control])
+        near_targets.append({"key": "net:" + old.names[tapped], "instance": loads[0][0], "pin": loads[0][1],
+                             "extra_pins": loads[1:], "old_net": tapped, "new_net": None, "fixes": fixed})
         near_sources.append(None)
     for number, (expression, support) in sorted(near.items()):
         for net in support:

@@ -215,6 +215,79 @@ foreach gate $order {
   $spare setDoNotTouch 1
 }
 
+# Buffer a register output that the patch reads from afar
+# A flop's output is a weak driver, and the wire out to a patch gate some clusters away loads the paths that
+# the register already feeds. Where a free spare buffer lies nearer the flop than the gates that read it, the
+# buffer takes that wire instead, and the flop sees only the buffer's input and a short stub.
+set isolate [expr {$::env(ECO_ISOLATE_UM) * $dbu}]
+set isolated {}
+foreach {name spare} $placed {
+  foreach iterm [$spare getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [string match eco_net_* [$net getName]]} {
+      continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [regexp {^(SDF|DFF)} [[[$other getInst] getMaster] getName]]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [eco_centre $driver] dx dy
+    lassign [eco_centre $spare] gx gy
+    set reach_out [expr {abs($gx - $dx) + abs($gy - $dy)}]
+    if {$reach_out > $isolate} {
+      dict lappend isolated [$net getName] [list $iterm $reach_out $driver]
+    }
+  }
+}
+set buffer_master BUFx2_ASAP7_75t_L
+foreach {name pins} $isolated {
+  set driver [lindex $pins 0 2]
+  lassign [eco_centre $driver] dx dy
+  set nearest [tcl::mathfunc::min {*}[lmap item $pins {lindex $item 1}]]
+  set best ""
+  if {[dict exists $free $buffer_master]} {
+    foreach inst [dict get $free $buffer_master] {
+      lassign [eco_centre $inst] bx by
+      set distance [expr {abs($bx - $dx) + abs($by - $dy)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $inst]
+      }
+    }
+  }
+  if {$best eq "" || [lindex $best 0] >= $nearest / 2} {
+    puts [format "eco: %s from %s reaches its nearest patch gate over %.2f um, and no free buffer lies within half of it" \
+      $name [$driver getName] [expr {double($nearest) / $dbu}]]
+    continue
+  }
+  lassign $best distance buffer
+  dict set free $buffer_master [lsearch -all -inline -not -exact [dict get $free $buffer_master] $buffer]
+  set output [eco_net $block eco_net_buffer_[dict size $placed]]
+  $buffer setDoNotTouch 0
+  set input [$buffer findITerm A]
+  dict set touched [eco_detach $input] 1
+  eco_attach $input [$block findNet $name]
+  eco_attach [$buffer findITerm Y] $output
+  $buffer setDoNotTouch 1
+  foreach item $pins {
+    set iterm [lindex $item 0]
+    eco_detach $iterm
+    eco_attach $iterm $output
+  }
+  dict set touched $name 1
+  dict set touched [$output getName] 1
+  dict set placed buffer_[dict size $placed] $buffer
+  puts [format "eco: %s from %s buffered by %s, %.2f um from the flop, where its nearest patch gate is %.2f um away" \
+    $name [$driver getName] [$buffer getName] [expr {double($distance) / $dbu}] [expr {double($nearest) / $dbu}]]
+}
+
 # Move the changed register pins onto the patch's outputs
 foreach register $eco_registers {
   lassign $register name pin net
