@@ -711,27 +711,54 @@ A spare flop that must take a gated clock (a lane's or the configuration path's)
 What a metal-only fix can reach
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A fix in metal alone can change the next-state logic of existing registers with up to a few tens of gates near one place. ``make eco`` works such a fix out from an RTL patch and wires it onto the spares, as the next section describes. The spare flops could also give a new register bit on the ungated clock, one for each cluster within reach, but the scripts do not yet place a spare flop, so a change that needs a new register is outside ``make eco``.
+A fix in metal alone can change the next-state logic of existing registers with up to a few tens of gates near one place, and add a register bit on the ungated clock for each spare flop within reach. ``make eco`` works such a fix out from an RTL patch and wires it onto the spares, as the next section describes. A new register is stitched into the nearest scan chain in metal, so full scan holds.
 
-Spares are thin over the macro columns, where there are none, and in the north-east corner round the keep-out. The registers beside the macros are served from the west zone and the channel. A register added in metal is in no scan chain unless a chain is also rewired through it, so its logic is not covered by scan until then.
+Spares are thin over the macro columns, where there are none, and in the north-east corner round the keep-out. The registers beside the macros are served from the west zone and the channel.
 
 These changes need new base layers: a change of the macros or of their number, a new or moved pin, a new pipeline stage of a wide word (there are only 62 spare flops, about four within reach of any place), a change inside a multiplier or the adder tree that needs more than a few tens of gates, and a timing fix that needs larger cells than the spares offer.
 
 Metal-only ECO
 ~~~~~~~~~~~~~~
 
-``make eco`` applies a late change to a copy of the design and makes it in metal on the routed layout of the release, which it never changes. The change is a patch under ``eco/`` (``ECO_PATCH``) whose first lines state the change and its reason. Every result goes to ``build/eco/``. ``make signoff`` runs it after the release's own checks, so that every rebuild also rebuilds the rehearsal and its sign-off, and its result does not change the release. The steps are:
+``make eco`` applies a late change to a copy of the design and makes it in metal on the routed layout of a grade's release, which it never changes. The change is a patch under ``eco/`` whose first lines state the change and its reason. ``ECO=return`` (the default) is release 2.1's return to bypass, and ``ECO=saturation`` the rehearsal of symmetric output saturation. Every result goes to ``build/eco-<name>/`` (``build/1474/eco-<name>/`` with ``GRADE=1474``), and ``make signoff`` runs the return at both grades and the rehearsal at 1228.8 MHz. The steps are:
 
-1. Copy the RTL to ``build/eco/rtl`` and apply the patch.
-2. Synthesize the patched copy as the release is synthesized (``build/eco/synth/dpd.v``). Sign-off compares the patched layout with this netlist.
-3. Find the registers whose next state changes and the logic that gives them their new functions from the nearest nets that the routed netlist already has (``scripts/eco_logic.py``). The script compares the next-state function of every register, macro input and output port of the routed netlist with that of the new netlist, by random simulation and then by proof. It walks each changed register's new fan-in cone back to nets whose function the routed netlist already has, proves each such match, and maps only the logic above them onto the masters of the spare mix, fewest cells first. It then proves the routed netlist with the patch equal to the new netlist at every register. A change that needs a new register, a change at a macro input or an output port, or a function that the spare masters cannot build stops the script.
-4. Wire the patch onto free spares and route the touched nets again (``flow/scripts/eco_route.tcl``). Each gate takes the free spare of its master nearest to the pins that it drives and the nets that feed it, from the changed registers backwards. Its inputs leave the cluster's tie net, the wires of every touched net are removed, and an incremental global route and a detailed route draw them anew. No cell is added, moved or resized.
-5. Write the final reports, the netlist and the GDS with the flow's own final steps, in ``build/eco/flow``. The patched database takes the place of the flow's fill result (``6_1_fill.odb``). On ASAP7 the flow has no metal fill rules, so its fill step only copies the routed database, and the filler cells of the release stay where they are as part of the base layers.
-6. Check the result: equivalence with the patched RTL, the spare check (with the used spares listed), the floorplan and scan check, the scan shift, and sign-off with ``signoff/dpd-eco.toml``. That configuration includes the locked limits and the block's goals, so the patched layout must meet every target of the release, and freezes the base layers, the placement, the clock tree, the pins, their order, the outline and the ports against the release's routed layout, and runs the bench with cases from the model with the change's switch.
+1. Check that the rebuilt routed DEF of the grade has the SHA-256 of the released one (c620f832 at 1228.8 MHz, 404a518f at 1474.56 MHz) and stop otherwise, because a patch of another layout would not be the release in metal.
+2. Copy the RTL and apply the patch, and synthesize the copy with the grade's design file. Sign-off compares the patched layout with this netlist.
+3. Work out the patch (``scripts/eco_logic.py``). The script compares the next-state function of every register, clock-gate enable, macro input and output port of the routed netlist with that of the new netlist, by random simulation and then by proof. A register that only the new netlist has takes the nearest free spare flop to the registers that it talks to, with its QN taken up in the logic and its clock left where the tree put it. It is stitched into the scan chain whose link passes nearest, by rewiring its own SI and SE and the SI of the flop that follows it. The new functions are then searched three ways: by a walk from each changed pin back to the first nets that the routed netlist already has, by functions of the nets nearest the old D inputs (the old D net, those of the same register word and of the neighbouring registers, and the cone just behind), and by gating a net that several changed points share, or one input of the cell that drives it, where no unchanged point reads it. Each function is proved, the two patches are mapped onto the spare masters, and the smaller stands. The routed netlist with the patch is proved equal to the new netlist at every point.
+4. Wire the patch onto free spares and route the touched nets again (``flow/scripts/eco_route.tcl``). Each gate takes the free spare of its master nearest to the pins that it serves. Where a patch gate reads a flop's output from more than 8 um away, a free spare buffer beside the flop takes the wire, so that the paths that the flop already drives keep their load. The wires of every touched net are removed, and an incremental global route and a detailed route draw them anew. No cell is added, moved or resized.
+5. Write the final reports, the netlist and the GDS with the flow's own final steps. The patched database takes the place of the flow's fill result (``6_1_fill.odb``). On ASAP7 the flow has no metal fill rules, so its fill step only copies the routed database, and the filler cells of the release stay where they are as part of the base layers.
+6. Check the result: equivalence with the patched RTL, the spare check (with the used spares listed, and the share and reach counted on the free ones), the floorplan and scan check, the scan shift, the slice, threshold and hold-buffer checks, the register check and the reset check on the patched netlist (which watches the new register), the slack at each changed pin and on the two new scan links (``make eco-pin-slack``), and sign-off with the grade's ECO configuration. That configuration includes the grade's locked limits and goals and freezes the base layers, the placement, the clock tree, the pins, their order, the outline and the ports against the release's routed layout, and runs the bench with cases from the model with the change's switch.
 
-The rehearsal of run 15 (``runs/15-eco-rehearsal.rst``) made symmetric output saturation in this way. It is not released. The script found the two changed registers (bit 0 of ``out_i_r`` and ``out_q_r``), fed the patch from 44 existing nets and built it from 38 spares of 11 clusters near the output registers, and the router drew 92 nets anew with no cell added, moved or resized. On the layout of run 23 the same patch took 38 spares of 10 clusters, each at most 28.2 um from the mean position of the pins that it connects, and the router drew 91 nets anew. A patch fed from the old D inputs of the output registers would need about 18 gates, but the search stops at the first nets that the routed netlist already has, which here are the outputs of the stage-18 sum registers.
+The scripts stop with a message and a non-zero exit when the rebuilt base is not the released layout, when a register would move onto or off a gated clock, when no free spare flop or gate of a needed master lies within 30 um of the pins that it serves, and when the change reaches a macro input or an output port. ``make eco-stops`` feeds each of these a bad input and fails unless each stops with its message.
 
-The scripts handle a change to the next-state logic of existing registers. A new register needs a spare flop, which the scripts do not yet place, so such a change is outside ``make eco`` until they wire its D and QN as they wire a gate. Its clock would stay the ungated one unless its clock pin is moved as described above, and it would be in no scan chain, so full scan would not hold for it until a chain is rewired through it.
+The rehearsal of run 15 (``runs/15-eco-rehearsal.rst``) made symmetric output saturation on the layout of release 1.1 with 38 gates, because its walk stopped at the outputs of the stage-18 sum registers. Each output bit's new function is the old D of bit 0 or the whole old word equal to 0x8000, and the search from the D nets of the output word finds it.
+
+Release 2.1: return to bypass, in metal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 adds opcode 5, a return to bypass at a frame mark (the interface specification, section Banks, the swap and bypass), to the committed base layers of both grades. ``rtl/`` stays the RTL of release 2.0, which builds the bases, and the change is ``eco/return_to_bypass.patch``. The patch decodes opcode 5 at stage 0 beside the commit, adds ``return_armed_r`` beside ``armed_r`` on the ungated clock with a synchronous reset, gives ``armed_r`` and ``bypass_r`` their new next states, and gates each lane's on bit at the select stage (12 at 1228.8 MHz, 14 at 1474.56 MHz) with the slot's bypass bit before it feeds the first active-flag register and the lane's clock-gate enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - What changes
+     - 1228.8 MHz
+     - 1474.56 MHz
+   * - New register
+     - ``return_armed_r`` on a spare flop of the west zone
+     - ``return_armed_r`` on a spare flop of the west zone
+   * - Changed next states
+     - ``armed_r``, ``bypass_r``, the six ``u_select.active13_r``
+     - ``armed_r``, ``bypass_r``, the six ``u_select.on_r``
+   * - Changed clock-gate enables
+     - six, one for each lane, because the on bit reaches them unregistered
+     - none, because ``on_r`` feeds them
+   * - Count by hand, spare gates
+     - 13 to 24
+     - 13 to 24
+
+The count by hand takes the decode of opcode 5 beside the commit decode (two to four gates), the next state of ``return_armed_r`` with its reset (two to four), those of ``armed_r`` and ``bypass_r`` (two to three), and one to two gates for each lane's on bit with an inverter for the bypass bit (seven to thirteen), since the spare mix has no AND2. At 1228.8 MHz the six clock-gate enables follow the on bit where it is gated before it splits, so they cost no more gates. The run record sets the counts of ``make eco`` against these.
 
 Power grid
 ----------

@@ -31,6 +31,12 @@ ECO_BASE_DEF ?= $(flow_results)/6_final.def
 ECO_REACH_UM := 30
 ECO_ISOLATE_UM := 8
 
+# Weight of a flop that a patch gate reads, against the other pins that place the gate, and the reach of a gate
+# from the mean place of those pins. A gate on a flop's output sits near the flop, so the gates of one change
+# draw on the clusters round its registers, and the reach of a gate is a cluster pitch longer than a flop's.
+ECO_FLOP_WEIGHT := 4
+ECO_GATE_REACH_UM := 45
+
 eco_rtl := $(RTL:rtl/%=$(ECO_DIR)/rtl/%)
 eco_cases := $(foreach test,$(BENCH_TESTS),$(ECO_DIR)/cases/$(test).stim $(ECO_DIR)/cases/$(test).exp)
 eco_synth := $(ECO_DIR)/synth/$(TOP).v
@@ -56,6 +62,11 @@ eco: eco-sim eco-equiv eco-checks eco-register-check eco-reset-check
 $(ECO_DIR)/settings.txt: FORCE
 	@mkdir -p $(@D)
 	@echo "reach $(ECO_REACH_UM) um, buffer beyond $(ECO_ISOLATE_UM) um, spares $(eco_spare_masters) $(eco_spare_flop), threads $(ECO_THREADS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_DIR)/layout-settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "flop weight $(ECO_FLOP_WEIGHT), gate reach $(ECO_GATE_REACH_UM) um" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Check the base against the release
@@ -117,21 +128,32 @@ $(eco_synth): $(STAMPS)/$(eco)-synth.sum
 	$(call synthesize,$(@D),$(FUNC_SDC),$(eco_rtl),$(DEFINES)) > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
 	@tail -n 3 $(@D)/synth.log
 
+# Setup slack and arrival of every net of the released layout, on the flow's parasitics at SS, for the choice of
+# the nets that the patch reads
+eco_timing := $(CHECKS_DIR)/net_timing.tsv
+inputs_net-timing := $(ECO_DIR)/base.sha256 scripts/net_timing.tcl scripts/kit.tcl $(FUNC_SDC)
+
+$(eco_timing): $(STAMPS)/net-timing.sum
+	@mkdir -p $(@D)
+	CHECK_DEF=$(flow_results)/6_final.def CHECK_SPEF=$(flow_results)/6_final.spef CHECK_SDC=$(FUNC_SDC) \
+		CHECK_TABLE=$@ $(run_check) scripts/net_timing.tcl | tail -n 1
+
 # Changed logic, mapped onto the spare masters and the spare flops
 inputs_$(eco)-logic := $(eco_synth) $(ECO_DIR)/base.sha256 scripts/eco_logic.py scripts/liberty_function.py \
-	scripts/eco_patch_tcl.py flow/config.mk $(ECO_DIR)/settings.txt
+	scripts/eco_patch_tcl.py flow/config.mk $(ECO_DIR)/settings.txt $(eco_timing)
 
 eco-logic: $(ECO_DIR)/patch.tcl
 
 $(ECO_DIR)/patch.tcl: $(STAMPS)/$(eco)-logic.sum
 	python3 scripts/eco_logic.py --old $(flow_results)/6_final.v --new $(eco_synth) --def $(flow_results)/6_final.def \
 		--liberty $(eco_libraries) --hold scan_en=0 --spare-masters $(eco_spare_masters) \
-		--spare-flop $(eco_spare_flop) --reach $(ECO_REACH_UM) --out $(ECO_DIR)/patch.json \
+		--spare-flop $(eco_spare_flop) --reach $(ECO_REACH_UM) --timing $(eco_timing) --out $(ECO_DIR)/patch.json \
 		| tee $(ECO_DIR)/eco_logic.log
 	python3 scripts/eco_patch_tcl.py $(ECO_DIR)/patch.json > $@
 
 # Spares rewired and the touched nets routed again on the release's routed database
-inputs_$(eco)-layout := $(ECO_DIR)/patch.tcl flow/scripts/eco_route.tcl $(ECO_DIR)/settings.txt $(ECO_DIR)/base.sha256
+inputs_$(eco)-layout := $(ECO_DIR)/patch.tcl flow/scripts/eco_route.tcl $(ECO_DIR)/settings.txt $(ECO_DIR)/layout-settings.txt \
+	$(ECO_DIR)/base.sha256
 
 eco-layout: $(STAMPS)/$(eco)-layout.done
 
@@ -142,8 +164,8 @@ $(STAMPS)/$(eco)-layout.done: $(STAMPS)/$(eco)-layout.sum
 	cp $(flow_results)/6_final.sdc $(eco_results)/6_1_fill.sdc
 	cp $(flow_results)/3_slices.csv $(eco_results)/3_slices.csv
 	ECO_DB_IN=$(flow_results)/6_final.odb ECO_PATCH=$(abspath $(ECO_DIR)/patch.tcl) \
-	ECO_DB_OUT=$(eco_results)/6_1_fill.odb ECO_REPORTS=$(eco_work)/reports ECO_REACH_UM=$(ECO_REACH_UM) \
-	ECO_ISOLATE_UM=$(ECO_ISOLATE_UM) \
+	ECO_DB_OUT=$(eco_results)/6_1_fill.odb ECO_REPORTS=$(eco_work)/reports ECO_REACH_UM=$(ECO_GATE_REACH_UM) \
+	ECO_ISOLATE_UM=$(ECO_ISOLATE_UM) ECO_FLOP_WEIGHT=$(ECO_FLOP_WEIGHT) \
 	MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
 		$(PNR_EXE) -threads $(ECO_THREADS) -exit flow/scripts/eco_route.tcl 2>&1 | tee $(eco_work)/logs/6_0_eco.log
 	$(call orfs_in,$(eco_work)) do-6_final.sdc do-6_report do-gds
@@ -239,7 +261,7 @@ eco-stops: $(eco_synth) $(ECO_DIR)/base.sha256
 	$(call expect_stop,port,$(eco_logic_run) --new $(eco_stops)/port.v --out $(eco_stops)/port.json,reaches port:); \
 	$(call expect_stop,flop_reach,$(eco_logic_run) --new $(eco_synth) --reach 1 --out $(eco_stops)/flop_reach.json,no free spare flop .* lies within 1 um); \
 	$(call expect_stop,gate_reach,ECO_DB_IN=$(flow_results)/6_final.odb ECO_PATCH=$(abspath $(ECO_DIR)/patch.tcl) \
-		ECO_DB_OUT=$(abspath $(eco_stops))/gate_reach.odb ECO_REPORTS=$(abspath $(eco_stops)) ECO_REACH_UM=1 ECO_ISOLATE_UM=8 \
+		ECO_DB_OUT=$(abspath $(eco_stops))/gate_reach.odb ECO_REPORTS=$(abspath $(eco_stops)) ECO_REACH_UM=1 ECO_ISOLATE_UM=8 ECO_FLOP_WEIGHT=4 \
 		MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
 		$(PNR_EXE) -threads $(ECO_THREADS) -exit flow/scripts/eco_route.tcl,no free spare .* lies within 1 um); \
 	exit $$status

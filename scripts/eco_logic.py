@@ -1100,6 +1100,7 @@ NEAR_CUBES = 64
 NEAR_SUPPORT = 20
 NEAR_GROUPS = 256
 NEAR_NEIGHBOURS = 96
+TAP_SLACK_PS = 80.0
 
 
 def register_base(name):
@@ -1460,9 +1461,10 @@ def fanout(design, net):
     return reached
 
 
-# Substitution of a net shared by changed points
-# A net in the cones of several changed points, such as the sample flag that every lane's on bit reads, can be
-# gated once and given back to all of its loads. A net qualifies only where no unchanged point reads it.
+# Gating of a net in the cones of changed points
+# A net in the cones of changed points, such as the sample flag that every lane's on bit reads, can be gated
+# once and given back to all of its loads, or one input of the cell that drives it can be gated, which leaves the
+# other inputs' paths as long as they were. A net qualifies only where no unchanged point reads it.
 SHARED_LEVELS = 5
 SHARED_CANDIDATES = 400
 SHARED_ROUNDS = 4
@@ -1506,8 +1508,6 @@ def shared_substitutions(old, new, targets, near, common, patterns, candidate_se
     for step in range(3 * len(targets)):
         best = None
         for net, count in reached.most_common(SHARED_CANDIDATES):
-            if count < 2:
-                break
             if any(net == item[0] for item in applied):
                 continue
             cone = fanout(old, net) | {net}
@@ -1662,6 +1662,7 @@ def main():
     parser.add_argument("--spare-masters", nargs="+", default=[SPARE_MASTERS], help="masters that the patch may use")
     parser.add_argument("--def", dest="def_file", help="routed DEF, for the places of drivers")
     parser.add_argument("--spare-flop", help="master of the spare flops, which a new register takes")
+    parser.add_argument("--timing", help="setup slack and arrival of the old netlist's nets (net_timing.tcl)")
     parser.add_argument("--reach", type=float, default=30.0,
                         help="largest distance in um from a spare flop to the registers that its new register talks to")
     parser.add_argument("--ignore-output", action="append", default=None, help="output port left out of the comparison")
@@ -1688,6 +1689,26 @@ def main():
         sys.exit(1)
     finally:
         shutil.rmtree(TEMPORARY, ignore_errors=True)
+
+
+def read_timing(path):
+    # Net, setup slack and arrival in ps, as scripts/net_timing.tcl writes them
+    if not path:
+        return {}
+    timing = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle):
+            fields = line.rstrip("\n").split("\t")
+            if number == 0:
+                if fields != ["net", "slack_ps", "arrival_ps"]:
+                    raise Refusal(f"{path} is not a timing table of net_timing.tcl")
+                continue
+            if len(fields) != 3:
+                raise Refusal(f"{path} line {number + 1} cannot be read: {line.strip()}")
+            name = fields[0].replace("\\", "")
+            timing[name] = (float(fields[1]), float(fields[2]))
+    progress(f"{len(timing)} nets with their slack and arrival in {path}")
+    return timing
 
 
 def liberty_paths(items):
@@ -2002,6 +2023,8 @@ def run(arguments):
                 stack.extend(new.entries[patch[current]][2])
         walk_inputs.append(reached)
 
+    inverted_ports = set()
+
     def write_patch(path, sources):
         outputs = [f"o{number}" for number in range(len(sources))]
         with open(path, "w") as handle:
@@ -2015,7 +2038,12 @@ def run(arguments):
             for net in order:
                 handle.write(f"  wire n{net};\n")
             body = lines + [f"  assign o{number} = {source};" for number, source in enumerate(sources)]
-            handle.write("\n".join(body) + "\nendmodule\n")
+            text = "\n".join(body)
+            for port in inverted_ports:
+                text = re.sub(rf"~{port}\b", "\0", text)
+                text = re.sub(rf"(?<![\w~]){port}\b", f"(~{port})", text)
+                text = text.replace("\0", port)
+            handle.write(text + "\nendmodule\n")
 
     patch_verilog = os.path.join(scratch, "patch.v")
     write_patch(patch_verilog, sources)
@@ -2064,6 +2092,56 @@ def run(arguments):
         near_sources[number] = expression_text(expression, names, VERILOG_SPELLING)
         cut_names = ", ".join(old.names[net] for net in support[:4]) + (" ..." if len(support) > 4 else "")
         progress(f"  {near_targets[number]['key']}: {plural(len(support), 'net')} near the old D ({cut_names})")
+
+    # Read each value from the copy that can best take the load
+    # A patch gate clusters away loads the net that it reads with its wire. Of the nets of the old netlist that
+    # carry the same value or its complement, the patch reads one whose paths keep at least TAP_SLACK_PS of
+    # setup slack in the base layout, the earliest of those, or else the one with the most slack. Without a
+    # timing table, a flop's output is read from a cell that copies it, the one with the fewest loads. Each
+    # pair is proved.
+    timing = read_timing(arguments.timing)
+    taps = {}
+    taken = set(inputs)
+    for old_net in list(inputs):
+        value = old_values[old_net]
+        options = [old_net] + [net for net in index.get(normal(value), [])
+                               if net != old_net and net not in taken]
+        if timing:
+            known = [net for net in options if old.names[net] in timing]
+            if old_net not in known:
+                continue
+
+            def tap_key(net):
+                slack, arrival = timing[old.names[net]]
+                safe = slack >= TAP_SLACK_PS
+                return (not safe, arrival if safe else -slack, old_values[net] != value, old.names[net])
+
+            best = min(known, key=tap_key)
+        else:
+            if old_driver_instance.get(old_net) not in old.registers:
+                continue
+            copies = [net for net in options if old_driver_instance.get(net) not in old.registers]
+            if not copies:
+                continue
+            best = min(copies, key=lambda net: (len(old.loads.get(net, [])), old_values[net] != value,
+                                                old.level.get(net, 0), old.names[net]))
+        if best != old_net:
+            taps[old_net] = (best, old_values[best] != value)
+            taken.add(best)
+    if taps:
+        miter = Miter()
+        for old_net, (best, inverted) in taps.items():
+            miter.pair(old_net, (old, "o", "net", old_net), (old, "o", "net", best), inverted)
+        status, failed = prove(miter, scratch, "taps", arguments.proof_seconds)
+        for old_net, (best, inverted) in taps.items():
+            if status != "proved" or old_net in failed:
+                continue
+            port = inputs.pop(old_net)
+            inputs[best] = port
+            if inverted:
+                inverted_ports.add(port)
+            progress(f"  the patch reads {old.names[old_net]} from {old.names[best]}"
+                     f"{' (its complement)' if inverted else ''}")
     write_patch(patch_verilog, sources)
     near_verilog = os.path.join(scratch, "patch_near.v")
     write_patch(near_verilog, near_sources)

@@ -134,7 +134,11 @@ foreach flop $eco_flops {
     ahead of $follower in its scan chain"
 }
 
-# Place each gate from the registers backwards
+# Place each gate, those that read a flop first, then the rest from the registers backwards
+# A flop that the gate reads counts several times in the mean, so that a gate on a flop's output sits near the
+# flop and the flop's own paths keep a short stub, while the gate's output takes the long wire. Those gates come
+# first, so that the spares beside the flops are still free for them.
+set flop_weight $::env(ECO_FLOP_WEIGHT)
 # A gate goes to the free spare of its master nearest to the mean place of the pins that it will drive and of
 # the existing nets that feed it, so the patch stays compact round the changed registers.
 set sinks {}
@@ -147,7 +151,26 @@ foreach register $eco_registers {
   dict lappend sinks $net [eco_centre $inst]
 }
 set placed {}
-set order [lreverse $eco_gates]
+set order {}
+set later {}
+foreach gate [lreverse $eco_gates] {
+  set reads_flop 0
+  foreach {pin net} [lindex $gate 2] {
+    if {![string match eco_net_* $net]} {
+      foreach other [[eco_net $block $net] getITerms] {
+        if {[$other isOutputSignal] && [regexp {^(SDF|DFF)} [[[$other getInst] getMaster] getName]]} {
+          set reads_flop 1
+        }
+      }
+    }
+  }
+  if {$reads_flop} {
+    lappend order $gate
+  } else {
+    lappend later $gate
+  }
+}
+set order [concat $order $later]
 foreach gate $order {
   lassign $gate name master pins
   set points {}
@@ -162,7 +185,13 @@ foreach gate $order {
       }
       foreach driver [$existing getITerms] {
         if {[$driver isOutputSignal]} {
-          lappend points [eco_centre [$driver getInst]]
+          set point [eco_centre [$driver getInst]]
+          lappend points $point
+          if {[regexp {^(SDF|DFF)} [[[$driver getInst] getMaster] getName]]} {
+            for {set extra 1} {$extra < $flop_weight} {incr extra} {
+              lappend points $point
+            }
+          }
         }
       }
     }
