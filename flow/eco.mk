@@ -37,6 +37,9 @@ ECO_ISOLATE_UM := 8
 ECO_FLOP_WEIGHT := 4
 ECO_GATE_REACH_UM := 45
 
+# Setup slack below which a net that the patch reads from afar takes a spare buffer beside its driver
+ECO_TIGHT_PS := 80
+
 eco_rtl := $(RTL:rtl/%=$(ECO_DIR)/rtl/%)
 eco_cases := $(foreach test,$(BENCH_TESTS),$(ECO_DIR)/cases/$(test).stim $(ECO_DIR)/cases/$(test).exp)
 eco_synth := $(ECO_DIR)/synth/$(TOP).v
@@ -66,7 +69,7 @@ $(ECO_DIR)/settings.txt: FORCE
 
 $(ECO_DIR)/layout-settings.txt: FORCE
 	@mkdir -p $(@D)
-	@echo "flop weight $(ECO_FLOP_WEIGHT), gate reach $(ECO_GATE_REACH_UM) um" > $@.new
+	@echo "flop weight $(ECO_FLOP_WEIGHT), gate reach $(ECO_GATE_REACH_UM) um, tight below $(ECO_TIGHT_PS) ps" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Check the base against the release
@@ -153,7 +156,7 @@ $(ECO_DIR)/patch.tcl: $(STAMPS)/$(eco)-logic.sum
 
 # Spares rewired and the touched nets routed again on the release's routed database
 inputs_$(eco)-layout := $(ECO_DIR)/patch.tcl flow/scripts/eco_route.tcl $(ECO_DIR)/settings.txt $(ECO_DIR)/layout-settings.txt \
-	$(ECO_DIR)/base.sha256
+	$(ECO_DIR)/base.sha256 $(eco_timing)
 
 eco-layout: $(STAMPS)/$(eco)-layout.done
 
@@ -165,7 +168,7 @@ $(STAMPS)/$(eco)-layout.done: $(STAMPS)/$(eco)-layout.sum
 	cp $(flow_results)/3_slices.csv $(eco_results)/3_slices.csv
 	ECO_DB_IN=$(flow_results)/6_final.odb ECO_PATCH=$(abspath $(ECO_DIR)/patch.tcl) \
 	ECO_DB_OUT=$(eco_results)/6_1_fill.odb ECO_REPORTS=$(eco_work)/reports ECO_REACH_UM=$(ECO_GATE_REACH_UM) \
-	ECO_ISOLATE_UM=$(ECO_ISOLATE_UM) ECO_FLOP_WEIGHT=$(ECO_FLOP_WEIGHT) \
+	ECO_ISOLATE_UM=$(ECO_ISOLATE_UM) ECO_TIGHT_PS=$(ECO_TIGHT_PS) ECO_TIMING=$(abspath $(eco_timing)) ECO_FLOP_WEIGHT=$(ECO_FLOP_WEIGHT) \
 	MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
 		$(PNR_EXE) -threads $(ECO_THREADS) -exit flow/scripts/eco_route.tcl 2>&1 | tee $(eco_work)/logs/6_0_eco.log
 	$(call orfs_in,$(eco_work)) do-6_final.sdc do-6_report do-gds
@@ -261,7 +264,7 @@ eco-stops: $(eco_synth) $(ECO_DIR)/base.sha256
 	$(call expect_stop,port,$(eco_logic_run) --new $(eco_stops)/port.v --out $(eco_stops)/port.json,reaches port:); \
 	$(call expect_stop,flop_reach,$(eco_logic_run) --new $(eco_synth) --reach 1 --out $(eco_stops)/flop_reach.json,no free spare flop .* lies within 1 um); \
 	$(call expect_stop,gate_reach,ECO_DB_IN=$(flow_results)/6_final.odb ECO_PATCH=$(abspath $(ECO_DIR)/patch.tcl) \
-		ECO_DB_OUT=$(abspath $(eco_stops))/gate_reach.odb ECO_REPORTS=$(abspath $(eco_stops)) ECO_REACH_UM=1 ECO_ISOLATE_UM=8 ECO_FLOP_WEIGHT=4 \
+		ECO_DB_OUT=$(abspath $(eco_stops))/gate_reach.odb ECO_REPORTS=$(abspath $(eco_stops)) ECO_REACH_UM=1 ECO_ISOLATE_UM=8 ECO_TIGHT_PS=80 ECO_FLOP_WEIGHT=4 \
 		MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
 		$(PNR_EXE) -threads $(ECO_THREADS) -exit flow/scripts/eco_route.tcl,no free spare .* lies within 1 um); \
 	exit $$status

@@ -244,11 +244,23 @@ foreach gate $order {
   $spare setDoNotTouch 1
 }
 
-# Buffer a register output that the patch reads from afar
-# A flop's output is a weak driver, and the wire out to a patch gate some clusters away loads the paths that
-# the register already feeds. Where a free spare buffer lies nearer the flop than the gates that read it, the
-# buffer takes that wire instead, and the flop sees only the buffer's input and a short stub.
+# Buffer a tight net that the patch reads from afar
+# A patch gate some clusters away loads the net that it reads with its wire. Where that net's paths keep less
+# than ECO_TIGHT_PS of setup slack in the release (the timing table of the patch step), or, without a table, where
+# a flop drives it, a free spare buffer beside the driver takes the wire, if one lies nearer than half the way
+# to the nearest patch gate. The tightest nets take the buffers first.
 set isolate [expr {$::env(ECO_ISOLATE_UM) * $dbu}]
+set tight_ps $::env(ECO_TIGHT_PS)
+set slack_of {}
+if {[info exists ::env(ECO_TIMING)] && $::env(ECO_TIMING) ne ""} {
+  set table [open $::env(ECO_TIMING)]
+  gets $table
+  while {[gets $table line] >= 0} {
+    lassign [split $line \t] name slack arrival
+    dict set slack_of [string map {\\ ""} $name] $slack
+  }
+  close $table
+}
 set isolated {}
 foreach {name spare} $placed {
   foreach iterm [$spare getITerms] {
@@ -261,50 +273,123 @@ foreach {name spare} $placed {
     }
     set driver ""
     foreach other [$net getITerms] {
-      if {[$other isOutputSignal] && [regexp {^(SDF|DFF)} [[[$other getInst] getMaster] getName]]} {
+      if {[$other isOutputSignal]} {
         set driver [$other getInst]
       }
     }
     if {$driver eq ""} {
       continue
     }
+    set plain [string map {\\ ""} [$net getName]]
+    if {[dict size $slack_of]} {
+      if {![dict exists $slack_of $plain] || [dict get $slack_of $plain] >= $tight_ps} {
+        continue
+      }
+      set slack [dict get $slack_of $plain]
+    } elseif {[regexp {^(SDF|DFF)} [[$driver getMaster] getName]]} {
+      set slack 0
+    } else {
+      continue
+    }
     lassign [eco_centre $driver] dx dy
     lassign [eco_centre $spare] gx gy
     set reach_out [expr {abs($gx - $dx) + abs($gy - $dy)}]
     if {$reach_out > $isolate} {
-      dict lappend isolated [$net getName] [list $iterm $reach_out $driver]
+      dict lappend isolated [$net getName] [list $iterm $reach_out $driver $slack]
     }
   }
 }
+set by_slack [lsort -real -stride 2 -index {1 0 3} $isolated]
+# A buffer serves where it lies within half the way to the nearest patch gate, or, for a net that two or more
+# patch gates read, no farther than the nearest of them, since it then takes the wire to all of them. Where no
+# spare buffer serves, two spare inverters of one cluster do.
 set buffer_master BUFx2_ASAP7_75t_L
-foreach {name pins} $isolated {
-  set driver [lindex $pins 0 2]
-  lassign [eco_centre $driver] dx dy
-  set nearest [tcl::mathfunc::min {*}[lmap item $pins {lindex $item 1}]]
+set inverter_master INVx2_ASAP7_75t_L
+proc eco_nearest_free {master x y} {
+  global free
   set best ""
-  if {[dict exists $free $buffer_master]} {
-    foreach inst [dict get $free $buffer_master] {
+  if {[dict exists $free $master]} {
+    foreach inst [dict get $free $master] {
       lassign [eco_centre $inst] bx by
-      set distance [expr {abs($bx - $dx) + abs($by - $dy)}]
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
       if {$best eq "" || $distance < [lindex $best 0]} {
         set best [list $distance $inst]
       }
     }
   }
-  if {$best eq "" || [lindex $best 0] >= $nearest / 2} {
-    puts [format "eco: %s from %s reaches its nearest patch gate over %.2f um, and no free buffer lies within half of it" \
-      $name [$driver getName] [expr {double($nearest) / $dbu}]]
-    continue
+  return $best
+}
+
+proc eco_take {master inst} {
+  global free
+  dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $inst]
+}
+
+proc eco_rewire_spare {spare pins} {
+  global touched
+  $spare setDoNotTouch 0
+  foreach {pin net} $pins {
+    set iterm [$spare findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+      dict set touched [eco_detach $iterm] 1
+    }
+    eco_attach $iterm $net
+    dict set touched [$net getName] 1
   }
-  lassign $best distance buffer
-  dict set free $buffer_master [lsearch -all -inline -not -exact [dict get $free $buffer_master] $buffer]
-  set output [eco_net $block eco_net_buffer_[dict size $placed]]
-  $buffer setDoNotTouch 0
-  set input [$buffer findITerm A]
-  dict set touched [eco_detach $input] 1
-  eco_attach $input [$block findNet $name]
-  eco_attach [$buffer findITerm Y] $output
-  $buffer setDoNotTouch 1
+  $spare setDoNotTouch 1
+}
+
+foreach {name pins} $by_slack {
+  set driver [lindex $pins 0 2]
+  lassign [eco_centre $driver] dx dy
+  set nearest [tcl::mathfunc::min {*}[lmap item $pins {lindex $item 1}]]
+  set bound [expr {[llength $pins] > 1 ? $nearest : $nearest / 2}]
+  set source [$block findNet $name]
+  set best [eco_nearest_free $buffer_master $dx $dy]
+  if {$best ne "" && [lindex $best 0] < $bound} {
+    lassign $best distance buffer
+    eco_take $buffer_master $buffer
+    set output [eco_net $block eco_net_buffer_[dict size $placed]]
+    eco_rewire_spare $buffer [list A $source Y $output]
+    dict set placed buffer_[dict size $placed] $buffer
+    set how "buffered by [$buffer getName]"
+  } else {
+    # Take two free inverters of the nearest cluster that has them
+    set pair ""
+    if {[dict exists $free $inverter_master]} {
+      set by_cluster {}
+      foreach inst [dict get $free $inverter_master] {
+        regexp {^(spare_[0-9]+_[0-9]+)_} [$inst getName] -> cluster
+        dict lappend by_cluster $cluster $inst
+      }
+      dict for {cluster insts} $by_cluster {
+        if {[llength $insts] < 2} {
+          continue
+        }
+        lassign [eco_centre [lindex $insts 0]] ix iy
+        set distance [expr {abs($ix - $dx) + abs($iy - $dy)}]
+        if {$pair eq "" || $distance < [lindex $pair 0]} {
+          set pair [list $distance [lrange $insts 0 1]]
+        }
+      }
+    }
+    if {$pair eq "" || [lindex $pair 0] >= $bound} {
+      puts [format "eco: %s from %s (%s ps) reaches its nearest patch gate over %.2f um, and no free buffer or inverter pair serves" \
+        $name [$driver getName] [lindex $pins 0 3] [expr {double($nearest) / $dbu}]]
+      continue
+    }
+    lassign $pair distance insts
+    lassign $insts first second
+    eco_take $inverter_master $first
+    eco_take $inverter_master $second
+    set output [eco_net $block eco_net_buffer_[dict size $placed]]
+    set middle [eco_net $block eco_net_buffer_[dict size $placed]_inverted]
+    eco_rewire_spare $first [list A $source Y $middle]
+    eco_rewire_spare $second [list A $middle Y $output]
+    dict set placed buffer_[dict size $placed] $first
+    dict set placed buffer_[dict size $placed] $second
+    set how "buffered by [$first getName] and [$second getName]"
+  }
   foreach item $pins {
     set iterm [lindex $item 0]
     eco_detach $iterm
@@ -312,9 +397,9 @@ foreach {name pins} $isolated {
   }
   dict set touched $name 1
   dict set touched [$output getName] 1
-  dict set placed buffer_[dict size $placed] $buffer
-  puts [format "eco: %s from %s buffered by %s, %.2f um from the flop, where its nearest patch gate is %.2f um away" \
-    $name [$driver getName] [$buffer getName] [expr {double($distance) / $dbu}] [expr {double($nearest) / $dbu}]]
+  puts [format "eco: %s from %s (%s ps, %d patch gates) %s, %.2f um from the driver, where its nearest patch gate is %.2f um away" \
+    $name [$driver getName] [lindex $pins 0 3] [llength $pins] $how [expr {double($distance) / $dbu}] \
+    [expr {double($nearest) / $dbu}]]
 }
 
 # Move the changed register pins onto the patch's outputs
