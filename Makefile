@@ -321,9 +321,10 @@ lef-compare: $(VIEWS_DIR)/$(TOP).lef
 	@test -f $(RELEASE_LEF) || { echo "lef-compare: $(RELEASE_LEF) is missing, build the 1228.8 MHz views first"; exit 1; }
 	python3 scripts/lef_compare.py $(RELEASE_LEF) $< | tee $(CHECKS_DIR)/lef_compare.log
 
-# Both grades are built and signed off with release 2.1 made in metal on each, and the rehearsal of a late fix
-# runs on the layout of the 1228.8 MHz grade.
-grade_extras := eco-release $(if $(filter 1228,$(GRADE)),eco-rehearsal)
+# Both grades are built and signed off with release 2.1 made in metal on each. The rehearsal of a late fix
+# (make eco-rehearsal) is not released and stays out, because it would add about 40 minutes to the 1228.8 MHz
+# grade, which already takes longest.
+grade_extras := eco-release
 
 eco-release:
 	$(MAKE) --no-print-directory ECO=return eco eco-views eco-lef-compare

@@ -134,7 +134,7 @@ $(eco_synth): $(STAMPS)/$(eco)-synth.sum
 # Setup slack and arrival of every net of the released layout, on the flow's parasitics at SS, for the choice of
 # the nets that the patch reads
 eco_timing := $(CHECKS_DIR)/net_timing.tsv
-inputs_net-timing := $(ECO_DIR)/base.sha256 scripts/net_timing.tcl scripts/kit.tcl $(FUNC_SDC)
+inputs_net-timing := $(flow_results)/6_final.def $(flow_results)/6_final.spef scripts/net_timing.tcl scripts/kit.tcl $(FUNC_SDC)
 
 $(eco_timing): $(STAMPS)/net-timing.sum
 	@mkdir -p $(@D)
@@ -202,6 +202,8 @@ eco-checks: $(STAMPS)/$(eco)-layout.done
 	CHECK_DEF=$(eco_def) $(run_check) scripts/vt_share.tcl | tee $(eco_checks)/vt_share.log || status=1; \
 	CHECK_DEF=$(eco_def) CHECK_TABLE=$(eco_checks)/hold_buffers.tsv $(run_check) scripts/hold_buffers.tcl \
 		| tee $(eco_checks)/hold_buffers.log || status=1; \
+	python3 scripts/eco_spares.py $(eco_results)/6_final.def $(eco_work)/reports/eco_spares.csv \
+		--out $(eco_checks)/eco_spares.tsv | tee $(eco_checks)/eco_spares.log || status=1; \
 	exit $$status
 	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(eco_results)/6_final.v SCAN_OUT=$(ECO_DIR)/scan-check
 

@@ -18,11 +18,16 @@ def main():
     options = parser.parse_args()
     with open(options.patch) as handle:
         patch = json.load(handle)
+    # Changed register inputs and clock-gate enables, whether the patch drives them or changes them through a
+    # gated net in their cones
     pins = []
+    covered = patch.get("covered_points", [])
     if "registers" in options.kinds:
         pins += [f"{item['instance']}/{item['pin']}" for item in patch["changed"] if item["pin"] == "D"]
+        pins += [f"{key[4:]}/D" for key in covered if key.startswith("reg:")]
     if "gates" in options.kinds:
         pins += [f"{item['instance']}/{item['pin']}" for item in patch["changed"] if "u_icg" in item["instance"]]
+        pins += [f"{key[5:]}/ENA" for key in covered if key.startswith("gate:")]
     if "scan" in options.kinds:
         for flop in patch.get("flops", []):
             pins += [f"{flop['spare']}/SI", f"{flop['scan_after']}/SI"]
