@@ -26,13 +26,30 @@ dpd-1474,excepted_endpoints,4
 dpd-1474,exceptions,6
 dpd-1474,hold_slack_ns,0.010066
 dpd-1474,latency_spread_cycles,0
-dpd-1474,max_delays_ns,1.4919
+dpd-1474,max_delays_ns,0.6781
 dpd-1474,period_ns,0.6781
 dpd-1474,power_mw,71.1717
 dpd-1474,setup_slack_ns,0.01165
 dpd-1474,synth_cells,33236
 dpd-1474,timed_endpoints,27200
 dpd-1474,wire_length_um,215653
+dpd-1474-return,bench_latency_cycles,23
+dpd-1474-return,bench_samples_per_cycle,1
+dpd-1474-return,cell_area_um2,6075.59
+dpd-1474-return,core_area_um2,15387
+dpd-1474-return,die_area_um2,15923.9
+dpd-1474-return,die_aspect_ratio,1.4
+dpd-1474-return,excepted_endpoints,4
+dpd-1474-return,exceptions,6
+dpd-1474-return,hold_slack_ns,0.010066
+dpd-1474-return,latency_spread_cycles,0
+dpd-1474-return,max_delays_ns,0.6781
+dpd-1474-return,period_ns,0.6781
+dpd-1474-return,power_mw,71.179
+dpd-1474-return,setup_slack_ns,0.011123
+dpd-1474-return,synth_cells,32735
+dpd-1474-return,timed_endpoints,27204
+dpd-1474-return,wire_length_um,216331
 dpd-eco,bench_latency_cycles,19
 dpd-eco,bench_samples_per_cycle,1
 dpd-eco,cell_area_um2,5549.32
@@ -50,3 +67,20 @@ dpd-eco,setup_slack_ns,0.028802
 dpd-eco,synth_cells,31460
 dpd-eco,timed_endpoints,22712
 dpd-eco,wire_length_um,202648
+dpd-return,bench_latency_cycles,19
+dpd-return,bench_samples_per_cycle,1
+dpd-return,cell_area_um2,5549.32
+dpd-return,core_area_um2,15387
+dpd-return,die_area_um2,15923.9
+dpd-return,die_aspect_ratio,1.4
+dpd-return,excepted_endpoints,4
+dpd-return,exceptions,6
+dpd-return,hold_slack_ns,0.009755
+dpd-return,latency_spread_cycles,0
+dpd-return,max_delays_ns,0.8138
+dpd-return,period_ns,0.8138
+dpd-return,power_mw,56.5087
+dpd-return,setup_slack_ns,0.012585
+dpd-return,synth_cells,31654
+dpd-return,timed_endpoints,22716
+dpd-return,wire_length_um,202217
