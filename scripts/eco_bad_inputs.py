@@ -21,7 +21,7 @@ def main():
     block = re.search(r"(\S+ \\?" + re.escape(options.register) + r"\S*\s*\(\s*)(.*?)(\);)", text, re.S)
     if gated is None or block is None:
         sys.exit(f"eco_bad_inputs: no gated clock or no register {options.register} in {options.netlist}")
-    pins = re.sub(r"\.CLK\([^)]*\)", f".CLK({gated.group(1)})", block.group(2))
+    pins = re.sub(r"\.CLK\([^)]*\)", lambda match: f".CLK({gated.group(1)})", block.group(2))
     if pins == block.group(2):
         sys.exit(f"eco_bad_inputs: {options.register} has no CLK pin")
     write(options.out, "gated_clock.v", text[:block.start(2)] + pins + text[block.end(2):])
