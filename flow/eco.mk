@@ -175,7 +175,10 @@ $(STAMPS)/$(eco)-layout.done: $(STAMPS)/$(eco)-layout.sum
 	touch $@
 
 # Equivalence of the patched layout's netlist with the patched RTL
-inputs_$(eco)-equiv := $(STAMPS)/$(eco)-layout.done $(eco_synth) tools/equivalence_job.py tools/tools.mk
+# The proof goes by the netlist's content, since the stamp of the layout is an empty file.
+$(eco_results)/6_final.v: $(STAMPS)/$(eco)-layout.done ;
+
+inputs_$(eco)-equiv := $(eco_results)/6_final.v $(eco_synth) tools/equivalence_job.py tools/tools.mk
 
 eco-equiv: $(ECO_DIR)/equiv/passed
 
