@@ -5,7 +5,7 @@ The block ``dpd`` is the transmit digital predistorter of one radio chain, deliv
 
 This page describes release 1.3, whose layout is that of run 23 (``runs/23-outline.rst``), recorded and signed off in run 24 on the same routed DEF. Its RTL is the second freeze (commit ``bf986dc``), which takes out every register that served no function, so the netlist holds 5,358 registers instead of the 6,320 of release 1.2 and the outline was derived anew from it. The pins keep their sides and their order, the macro columns now stand over the full core height, the keep-out stays in the north-east corner, and the base layers carry 62 clusters of spare cells. Every lever of release 1.2 that takes power and area out of the layout is kept. The figures come from the sign-off of run 24, recorded in ``runs/signoff.csv``, from the block's own checks on the layout of run 23 and from ``make views`` on the same layout. Sign-off passed every check and every goal (``SIGNOFF PASS dpd: 28 passed``). The routed DEF that sign-off read, and that ``make views`` hands off as ``dpd.def``, has the SHA-256 checksum ``c620f832833a44aff7e9e9c17bc1e3d0c0b09992e1bf221ae6b6d5ab50fe9ada``.
 
-If you have integrated release 1.2, section Moving from release 1.2 lists what changes for you. Release 2.0 adds a 1474.56 MHz grade that fills the same slot with the same LEF, and section Speed grade 1474.56 MHz gives what differs. The 1228.8 MHz grade of release 2.0 is the layout of release 1.3, rebuilt to the same DEF.
+If you have integrated release 1.2, section Moving from release 1.2 lists what changes for you. Release 2.0 adds a 1474.56 MHz grade that fills the same slot with the same LEF, and section Speed grade 1474.56 MHz gives what differs. The 1228.8 MHz grade of release 2.0 is the layout of release 1.3, rebuilt to the same DEF. Release 2.1 adds the return to bypass to both grades in metal alone, and section Moving from release 2.0 lists what changes for you.
 
 Views
 -----
@@ -445,12 +445,12 @@ The spares stand in 62 clusters on a grid of 10 columns by 7 rows over the core,
 
 In ``dpd.v`` and ``dpd.def`` the spares are the instances ``spare_<column>_<row>_*`` (for example ``spare_8_2_nand2_1``). Every spare input is tied low by its cluster's tie cell and every spare output is open. A check of the SoC netlist that reports constant inputs or unloaded outputs will list them, and they must be left as they are. The figures of this page include the spares, their leakage and their clock load.
 
-The spare flops are on the clock tree. Each clock pin is on a leaf of the ungated functional clock, and the tree was built and balanced with them (5,428 clock pins in all with the eight macros, by the clock report of run 23), so a fix that takes a spare flop rewires only its D and QN. Their D, SI and SE are tied low, so they are in no scan chain. The 16 chains of 334 to 335 flops hold only the registers of the design (section Scan). A register added in metal is in no chain unless a chain is also rewired through it, so its logic is not covered by scan until then.
+The spare flops are on the clock tree. Each clock pin is on a leaf of the ungated functional clock, and the tree was built and balanced with them (5,428 clock pins in all with the eight macros, by the clock report of run 23), so a fix that takes a spare flop rewires only its D, QN, SI and SE. Their D, SI and SE are tied low, so they are in no scan chain. The 16 chains of release 2.0 hold only the registers of the design (section Scan). ``make eco`` stitches a register that it adds on a spare flop into the chain whose link passes nearest, so full scan holds, as release 2.1 does (section Moving from release 2.0).
 
 A fix in metal alone can reach the following:
 
 * A change to the next-state logic of existing registers with up to a few tens of gates in one place. The four clusters round any point hold 52 gates and four flops. The spares were sized for a change of the output saturation or rounding, an opcode or packet rule of the configuration decoder, and a select code of the lanes or its default after reset.
-* A new register bit for each spare flop within reach, on the ungated clock. A flop that needs the clock of a lane gate or of the configuration gate must also have its clock pin moved in metal onto a leaf of that gate, and the move must be timed at both corners. ``make eco`` does not yet wire a spare flop, so such a fix is wired by hand.
+* A new register bit for each spare flop within reach, on the ungated clock, which ``make eco`` wires and stitches into a chain. A flop that needs the clock of a lane gate or of the configuration gate would need its clock pin moved in metal onto a leaf of that gate, which ``make eco`` refuses.
 
 The macro columns hold no spares, and spares are thin in the north-east corner round the keep-out. The registers beside the macros are served from the west zone, the channel and the east zone. These changes need new base layers:
 
@@ -605,12 +605,42 @@ The block also comes in a 1474.56 MHz grade, for chains that run at twelve times
 
 The outline (149.310 x 106.650 um), the pins with their sides, order and positions, the keep-out, the M9 supply straps, the placement script, the scan ports and the reset scheme are the same. The GDS has the same footprint, but its cells differ, and so do the netlist, the Liberty models and the parasitics. A top that swaps the grades keeps its floorplan and wiring and must take the grade's netlist, Liberty, SPEF and hand-off SDC, generate its scan patterns again for the grade's chains, and allow for the four cycles of latency in the chain's feedback alignment. The port budgets are the same in time (330 ps west, 410 ps east), so the ports leave less slack inside the block at the shorter period, as the table shows. The hand-off constraints of each grade write its period as a number.
 
+Moving from release 2.0
+-----------------------
+
+Release 2.1 adds the return to bypass, opcode 5 (the interface specification, section Banks, the swap and bypass), to both grades in metal alone. The base layers of release 2.0 stay as they are, and so does everything that the SoC floorplan and wiring see. The figures below come from the sign-off of run 30 on the 2.1 layouts (``signoff/dpd-return.toml`` and ``signoff/dpd-1474-return.toml``, SIGNOFF PASS with the base layers frozen) and from ``make eco-views`` on the same DEFs.
+
+What changes:
+
+* The GDS, in the metal and via layers only. Spare cells and one spare flop of each grade are wired into the logic (19 gates and two buffers at 1228.8 MHz, 20 gates, three buffers and one pair of inverters at 1474.56 MHz, where the buffers and the pair take long wires off nets with little setup slack), and the touched nets (53 and 55) are routed again. No cell is added, moved or resized.
+* The netlist, the SPEF, the Liberty models and the hand-off constraints' clock arrival, which follow the new wiring. Take them again from ``build/eco-return/views/`` (``build/1474/eco-return/views/`` for the 1474.56 MHz grade).
+* Scan: the new register ``return_armed_r`` (instance ``spare_0_3_flop_0`` in both grades) is stitched into chain 1, which grows by one flop and no longer inverts at ``scan_out[1]``. The scan patterns must be generated again from the new netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Chain 1
+     - Release 2.0
+     - Release 2.1
+   * - 1228.8 MHz
+     - 335 flops, inverted at ``scan_out[1]``
+     - 336 flops, not inverted
+   * - 1474.56 MHz
+     - 405 flops, inverted at ``scan_out[1]``
+     - 406 flops, not inverted
+
+* Function: opcode 5 arms a return to bypass. A host that never sends opcode 5 sees the function of release 2.0. A host that sent opcode 5 to release 2.0, where it was ignored, now cancels an armed commit with it and turns bypass on at the next frame mark, so check the host's software for it before you move.
+* Setup margin: the 2.1 layouts keep +12.6 ps at 1228.8 MHz (release 2.0: +28.9 ps) and +11.1 ps at 1474.56 MHz (+11.65 ps) at SS, and hold is unchanged at FF (+9.8 ps and +10.1 ps).
+
+What stays: the LEF (byte for byte that of release 2.0 in both grades, ``scripts/lef_compare.py``), the pins and their order, the footprint and the placement script, the base layers, the latency (19 and 23 cycles), the reset scheme, the clocking and the hand-off SDC's constraints, whose only number that moves is the clock arrival. Power on the workload stays at 56.51 mW and 71.18 mW, and the static drop of the worse rail at 0.99% and 1.03%.
+
 Not tried
 ---------
 
 * No SoC-level run has used the views. The placement script was tried only in a trial top of three copies, and the models, the hand-off constraints and the SPEF only against the block's own flat timing.
 * Flat timing of the block inside an SoC clock tree has not been measured. Hold inside a block can read a few picoseconds worse there than alone, and the block keeps +9.8 ps of hold at FF.
-* No metal-only fix has been handed off. The views of the rehearsals on release 1.1 (run 18) and release 1.3 (run 24) were checked only against the block's own flat timing, as the release's were, and the fix on release 1.2 (run 20) has no views.
+* The views of release 2.1, the first fix in metal that is handed off, were checked only against the block's own flat timing, as those of every release were. The views of the rehearsals on release 1.1 (run 18) and release 1.3 (run 24) were checked the same way.
 * The drop of the SoC grid up to the block's pins is not measured by the block. Its share of 1.5% is a requirement on the SoC.
 * The SRAM macros have a typical timing model and no layout. Every figure that touches them (their paths, power and IR drop) is an estimate, the GDS holds only their outlines, and LVS takes them as black boxes.
 * The kit's DRC deck ran on a sample of 36 of the die's 165 windows in run 24.

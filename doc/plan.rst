@@ -720,7 +720,7 @@ These changes need new base layers: a change of the macros or of their number, a
 Metal-only ECO
 ~~~~~~~~~~~~~~
 
-``make eco`` applies a late change to a copy of the design and makes it in metal on the routed layout of a grade's release, which it never changes. The change is a patch under ``eco/`` whose first lines state the change and its reason. ``ECO=return`` (the default) is release 2.1's return to bypass, and ``ECO=saturation`` the rehearsal of symmetric output saturation. Every result goes to ``build/eco-<name>/`` (``build/1474/eco-<name>/`` with ``GRADE=1474``), and ``make signoff`` runs the return at both grades and the rehearsal at 1228.8 MHz. The steps are:
+``make eco`` applies a late change to a copy of the design and makes it in metal on the routed layout of a grade's release, which it never changes. The change is a patch under ``eco/`` whose first lines state the change and its reason. ``ECO=return`` (the default) is release 2.1's return to bypass, and ``ECO=saturation`` the rehearsal of symmetric output saturation. Every result goes to ``build/eco-<name>/`` (``build/1474/eco-<name>/`` with ``GRADE=1474``), and ``make signoff`` runs the return at both grades. The rehearsal runs with ``make eco-rehearsal`` at 1228.8 MHz and stays out of ``make signoff``, which it would lengthen by about 40 minutes. The steps are:
 
 1. Check that the rebuilt routed DEF of the grade has the SHA-256 of the released one (c620f832 at 1228.8 MHz, 404a518f at 1474.56 MHz) and stop otherwise, because a patch of another layout would not be the release in metal.
 2. Copy the RTL and apply the patch, and synthesize the copy with the grade's design file. Sign-off compares the patched layout with this netlist.

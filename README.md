@@ -4,11 +4,39 @@ Albula-DPD is the transmit digital predistorter of one radio chain, hardened as 
 
 ![Routed layout](doc/layout.png)
 
+Release 2.1 adds a return to bypass (opcode 5), so that the chain's adaptation firmware can fall back to bypass at a frame mark without a reset. The base layers of both grades are those of release 2.0, and the change is made in metal alone on their spare cells: `rtl/` stays the RTL of release 2.0, which builds the bases, and the RTL of release 2.1 is `rtl/` with `eco/return_to_bypass.patch` applied. `make eco` works the change out from that patch at either grade, wires it onto spare gates and one spare flop, stitches the new register into a scan chain and routes the touched nets again, with no cell added, moved or resized.
+
 The routed block of the 1228.8 MHz grade is 149.310 x 106.650 um, 1.400:1. The two macro columns stand over the full core height west of centre, with the lanes, the adder tree and the output registers in the east zone and the 20 x 20 um keep-out in the north-east corner. The base layers carry 62 clusters of spare cells, so that a late fix can be made in metal alone. Release 1.3 takes out of the RTL every register that served no function (768 with a constant D among them), and the outline follows the smaller netlist. Both grades are built from one RTL source. The 1474.56 MHz grade adds four pipeline stages behind one parameter, `DEEP_PIPELINE`, which its design file `design-1474.json` sets, and fills the same slot with the same LEF ([its layout](doc/layout-1474.png)).
 
 ## Targets and results
 
-### 1228.8 MHz grade
+### Release 2.1, both grades
+
+The 2.1 layouts are the routed layouts of release 2.0 with the return to bypass in metal. Their figures come from run 30 ([runs/30-release-2.1.rst](runs/30-release-2.1.rst)), which built them at commit 4f1e391 and recorded their sign-off at e8e8ce9, and the clean-clone run 31 ([runs/31-release-2.1-clean-clone.rst](runs/31-release-2.1-clean-clone.rst)) rebuilt them. The limits are each grade's locked limits, and every target that a row does not name holds as in release 2.0 below.
+
+| Target | Limit | 1228.8 MHz (DEF f599d3f5) | 1474.56 MHz (DEF a1bb5f12) | Source | Run (commit) |
+|---|---|---|---|---|---|
+| Base layers | those of release 2.0, no cell added, moved or resized | 0 added, removed, resized or moved; `frozen` 7 of 7 against DEF c620f832 | the same against DEF 404a518f | sign-off `frozen`, `make eco-base` | 30 (4f1e391) |
+| Setup at SS | met, with at least +10 ps kept | +12.59 ps | +11.12 ps | sign-off `slack`, goal on `setup_slack_ns` (1474.56 MHz) | 30 (4f1e391) |
+| Hold at FF | met | +9.76 ps | +10.07 ps | sign-off `slack` | 30 (4f1e391) |
+| Changed pins | setup at SS and hold at FF, the two new scan links at FF in shift mode | 15 pins: setup +18.08 ps (lane 0 clock-gate enable), hold +44.89 ps; scan links hold +24.22 ps | 9 pins: setup +86.96 ps (`u_select.on_r[2]`), hold +45.92 ps; scan links hold +23.93 ps | `make eco-pin-slack` | 30 (4f1e391) |
+| Power on the workload, SS | at most 58.5 mW / 74 mW | 56.51 mW | 71.18 mW | sign-off `power`, goal | 30 (4f1e391) |
+| Static IR drop, worse rail | at most 1.5% (3% a rail) | 0.99% (VDD 0.70%) | 1.03% (VDD 0.83%) | sign-off `ir`, goal | 30 (4f1e391) |
+| Standard-cell area | at most 6,050 um2 at 1228.8 MHz | 5,549 um2 | 6,076 um2 (no bound) | sign-off `cell_area_um2` | 30 (4f1e391) |
+| SLVT share, hold buffers | at most 35% / 1,100 | 3.4%, 379 | 4.3%, 481 | `scripts/vt_share.tcl`, `scripts/hold_buffers.tcl` | 30 (4f1e391) |
+| Spare cells after the change | at least 1.5% free, every register within 15 um of a cluster with a free spare | 22 taken, 846 free, 2.52%; farthest register 14.83 um | 26 taken, 842 free, 2.34%; 14.82 um | `scripts/spare_check.tcl` | 30 (4f1e391) |
+| Slices, floorplan and scan | as release 2.0 | 681 of 681; 24 of 24 | 681 of 681; 24 of 24 | `scripts/slice_check.tcl`, `scripts/check_floorplan.tcl` | 30 (4f1e391) |
+| Scan | 16 chains, every flop | 16 chains of 334 to 336 flush; chain 1 336 flops, not inverted | 404 to 406; chain 1 406 flops, not inverted | `scripts/scan_shift.py` | 30 (4f1e391) |
+| Reset | outputs and the new register known after reset | known from edge 2 on the patched RTL, its netlist and the 2.1 netlist | the same | `scripts/reset_check.py --watch` | 30 (4f1e391) |
+| Every register serves the function | none constant, unobserved or equal | 5,359 registers | 6,481 registers | `scripts/register_check.py` on the patched netlist | 30 (4f1e391) |
+| Equivalence | the 2.1 netlist equal to the patched RTL | EQUIVALENT | EQUIVALENT | equivalence checker (`make eco-equiv`), sign-off `equiv` | 30 (4f1e391) |
+| Bit-exact against the model with the return | every result | 10 of 10 runs, patched RTL and both netlists | 10 of 10 | sign-off `bench`, `gatesim` | 30 (4f1e391) |
+| Coverage, mutants on the patched RTL | 90% lines and branches; 85% and 70% | 100%, 100%; 96.7%, 80% | 100%, 100%; 96.7%, 90% | sign-off `coverage`, `mutants` | 30 (4f1e391) |
+| Latency | fixed, at most 26 cycles | 19 | 23 | bench | 30 (4f1e391) |
+| Views | 13 views, 8 checks, the LEF of release 2.0 | see run 31 | see run 31 | `make eco-views`, `make eco-lef-compare` | 31 |
+| Patch | fewest gates | 19 gates, 2 buffers and 1 flop (count by hand 13 to 24) | 20 gates, 3 buffers, 2 inverters and 1 flop | `scripts/eco_logic.py`, `flow/scripts/eco_route.tcl` | 30 (4f1e391) |
+
+### 1228.8 MHz grade, release 2.0
 
 The 1228.8 MHz grade of release 2.0 is the layout of release 1.3: with `DEEP_PIPELINE` at 0 the synthesized netlist is byte for byte that of release 1.3, the equivalence checker proves it equal to the RTL of release 1.3 (`make equiv-release`), and the flow rebuilds the same routed DEF (SHA-256 beginning c620f832). The figures come from the clean-clone run of release 2.0, run 29 ([runs/29-release.rst](runs/29-release.rst)), which measured that DEF again, and equal those of release 1.3 (run 25, [runs/25-release.rst](runs/25-release.rst)) but for the mutants, which sign-off draws anew from the changed RTL text. Run 23 ([runs/23-outline.rst](runs/23-outline.rst)) first laid out the RTL of commit bf986dc.
 
@@ -42,7 +70,7 @@ The 1228.8 MHz grade of release 2.0 is the layout of release 1.3: with `DEEP_PIP
 
 The grade is signed off: in run 29 `SIGNOFF PASS dpd: 28 passed` and `SIGNOFF PASS dpd-eco: 29 passed` for the ECO rehearsal on its layout, and `--release` `SIGNOFF PASS dpd: 29 passed` with the record of release 1.3, 19 of 19 (runs 28 and 29), as release 1.3 was in runs 24 and 25. Every own check and every check of the 13 hand-off views passed. The plan derives the outline, the spare population and every budget ([doc/plan.rst](doc/plan.rst)), and the integration notes ([doc/integration.rst](doc/integration.rst)) give what chip integration needs.
 
-### 1474.56 MHz grade
+### 1474.56 MHz grade, release 2.0
 
 The figures come from run 28 ([runs/28-1474-layout.rst](runs/28-1474-layout.rst)), which laid out the RTL of commit 0368725 and was recorded and released at commit e2d98d0, and run 29 ([runs/29-release.rst](runs/29-release.rst)) rebuilt the same routed DEF (SHA-256 beginning 404a518f) with the same figures from a clean clone of commit 708926d. Runs 26 and 27 ([runs/26-release-rtl-at-1474.rst](runs/26-release-rtl-at-1474.rst), [runs/27-first-1474-layout.rst](runs/27-first-1474-layout.rst)) decided the pipeline. The limits are the grade's locked limits in `signoff/dpd-1474.limits.toml`, and every target of the 1228.8 MHz grade that sign-off does not measure holds for it too.
 
@@ -99,12 +127,15 @@ The repository names releases by commit and holds no tag for them.
 | 1.2 | f14ece3 | 17 (breakdown), 19 (levers), 20 (layout), 21 (clean clone) | Power and area recovery at the same outline, pins, latency and targets: chains stitched by leaf, early macro clocks, threshold recovery, downsizing, a lighter clock tree and power-priced placement | SIGNOFF OPEN, cell area open |
 | 1.3 | e264160 | 22 (synthesis), 23 (layout), 24 (record), 25 (clean clone) | Second RTL freeze without constant, unobserved or equal registers (5,358 against 6,320); outline derived anew from it (2,765 sites by 395 rows, 15,924 um2 against 16,823) with the macro columns over the full core height, east pins at 2.544 um, 62 spare clusters; the die-area limits restated to that outline and the block's 1.5% IR share held as a goal | SIGNOFF PASS |
 | 2.0 | 708926d | 26 (trial), 27 and 28 (layout), 29 (clean clone) | A 1474.56 MHz grade beside the 1228.8 MHz grade, from one RTL source: the third RTL freeze puts four more stages behind `DEEP_PIPELINE` (latency 23), the constraints take the period from each grade's design file, and the grade keeps the outline, pins and LEF; the 1228.8 MHz grade rebuilds to the DEF of release 1.3 | SIGNOFF PASS, both grades |
+| 2.1 | e8e8ce9 | 30 (layouts), 31 (clean clone) | The return to bypass (opcode 5) in metal on the base layers of release 2.0 in both grades, from `eco/return_to_bypass.patch`: a spare flop for `return_armed_r`, stitched into chain 1, and 19 or 20 spare gates; the ECO stage runs per grade, checks the base DEF's checksum, searches the patch three ways and buffers tight nets | SIGNOFF PASS, both grades (`dpd-return`, `dpd-1474-return`) |
+
+Release 2.1 keeps every view of release 2.0 that the SoC floorplan and wiring see: the LEF, the pins, the footprint, the base layers, the latency and the constraints. The GDS changes in metal only, and the netlist, SPEF, Liberty models, clock arrival and scan patterns follow, with chain 1 one flop longer and no longer inverting at `scan_out[1]` in both grades (doc/integration.rst, section Moving from release 2.0). A host that sent opcode 5 to release 2.0, where it had no effect, would now cancel an armed commit with it. The bases of release 2.0 still rebuild to their DEFs and pass `--release`, and the shift-mode bound on `rst_n` now takes the grade's period (678.1 ps at 1474.56 MHz, where it was 813.8 ps), which the flow does not read, so neither DEF moved. Only the 1474.56 MHz record's `max_delays_ns` changed with it, and it was recorded again in run 30. The locked limits of the 1474.56 MHz grade were copied again for their corrected comment on the power bound (67.80 mW scaled, 2.84 uW a register, 73.66 mW against the bound of 74 mW, which is unchanged), and `signoff lock` passes.
 
 Release 2.0 adds the 1474.56 MHz grade and keeps the 1228.8 MHz grade as released in 1.3: the same netlist, routed DEF and record. Its views are those of release 1.3 but for the comment above the period in the hand-off SDC, which the constraints of release 2.0 read from the design file, so teams that integrated release 1.3 need nothing new for that grade. The new grade takes its own netlist, Liberty, SPEF, hand-off SDC and scan patterns, and four more cycles of latency (doc/integration.rst, section Speed grade 1474.56 MHz). The interface specification gives the latency of each grade, and the reference model and the bench cases take the grade's pipeline timing for reset (`model/gen_cases.py --grade`); the model's arithmetic is unchanged.
 
 Release 1.3 is signed off, from a clean clone of commit e264160 (run 25). Against release 1.2 it keeps the function, the bit-exact results, the latency of 19, the throughput, the ports, the pin sides and order, the clocking, scan, reset and every target, and closes the cell-area miss of release 1.2 (5,549 um2 against the bound of 6,050 um2, where release 1.2 had 6,125 um2). Its footprint is new, so teams that integrated release 1.2 take every view and the scan patterns again (doc/integration.rst, section Moving from release 1.2). Release 1.2 (commit f14ece3, rebuilt in run 21) met its power and hold-buffer targets and missed its cell-area bound, so its sign-off reads `SIGNOFF OPEN dpd: 28 passed; open: goals`.
 
-`make eco` makes a late change in metal on the routed layout of the 1228.8 MHz grade from a patch under `eco/`, into `build/eco/`, and never changes the release. No ECO is rehearsed on the 1474.56 MHz grade. The rehearsal applies symmetric output saturation (`eco/symmetric_saturation.patch`, with bench cases from the model's `--symmetric-saturation` switch). The release keeps the specification's saturation.
+`make eco` makes a late change in metal on the routed layout of a grade from a patch under `eco/`, into `build/eco-<name>/` (`build/1474/eco-<name>/` with `GRADE=1474`), and never changes the base. `ECO=return` is release 2.1, and `ECO=saturation` the rehearsal of symmetric output saturation on the 1228.8 MHz grade (`eco/symmetric_saturation.patch`, with bench cases from the model's `--symmetric-saturation` switch), which is not released: in run 30 it took 28 spare gates where the walk of release 1.1 took 38 and the plan counts about 18.
 
 Open:
 
@@ -113,16 +144,17 @@ Open:
 - The proof of the tables' surviving mutant rests on an information-flow pass whose mark logic is taken as conservative, and the chaining of its three proofs over one run is argued. The proofs hold at `LANES` = 6.
 - Three compressor bits are left out of the RTL on SAT proofs of the units alone (`tests/formal/constant_bits.ys`), not on the bit rule that derives the others.
 - The spare reach is 14.83 um (1228.8 MHz) and 14.82 um (1474.56 MHz) against the bound of 15 um.
-- The 1474.56 MHz grade keeps +11.65 ps of setup at SS against the +10 ps kept for late metal fixes, and +10.07 ps of hold at FF. Its two tightest stages are final adds that the deeper pipeline left as released, the sum of squares (+11.7 ps) and a lane product (+15.8 ps), while the compressor stages ahead of them have room (+120.5 and +162.3 ps). The plan names the fix, the low half of each add moved into the stage before it, which is not built (doc/design_review.rst, R4-1).
-- The 1474.56 MHz grade's power bound of 74 mW in the locked limits is derived with two arithmetic slips (56.50 mW x 1.2 is 67.80 mW, not 67.5, and the register cost is nearer 2.84 uW than 2.67 uW), which put the rebuilt bound at 73.66 mW. The limit stays as locked, and the grade measures 71.17 mW.
+- The 1474.56 MHz grade keeps +11.65 ps of setup at SS against the +10 ps kept for late metal fixes, and +10.07 ps of hold at FF, and its 2.1 layout +11.12 ps. The 1228.8 MHz grade's 2.1 layout keeps +12.59 ps, where its base has +28.9 ps: the patch reads the opcode bits `x_i_r[0][12..15]` at stage 0, whose other loads start the magnitude unit's first stage. Its two tightest stages are final adds that the deeper pipeline left as released, the sum of squares (+11.7 ps) and a lane product (+15.8 ps), while the compressor stages ahead of them have room (+120.5 and +162.3 ps). The plan names the fix, the low half of each add moved into the stage before it, which is not built (doc/design_review.rst, R4-1).
 - Each compressor unit writes out its own per-bit register block (register where a bit is needed and varies, constant otherwise), and the adder tree's stage of four rows in the 1474.56 MHz grade adds one more copy. It was left as written, so that the 1228.8 MHz netlist stays byte for byte that of release 1.3.
 - Several RTL names keep the stage numbers of the 1228.8 MHz grade, so that its netlist stays byte for byte the same: in the 1474.56 MHz grade `u_select.active13_r` to `active16_r` hold stages 16 to 19, and `u_static.fx_i_r[12]` and `[13]` stages 15 and 16. `scripts/stage_slack.tcl` and the proofs map them by grade.
 - The east zone of the 1474.56 MHz grade was judged on the placed database only after the flow had routed it in the same call (57.3% placed), not before routing as planned.
-- CI takes the 1474.56 MHz grade through the bench, synthesis, the register check, placement, the placed equivalence, the early sign-off and the floorplan check. Its mutants, coverage, gate-level runs and everything after placement run only in `make signoff`, as does everything after placement for the 1228.8 MHz grade.
+- CI takes the 1474.56 MHz grade through the bench, synthesis, the register check, placement, the placed equivalence, the early sign-off and the floorplan check, and runs the bench on the patched RTL of release 2.1 at both grades. Its mutants, coverage, gate-level runs and everything after placement run only in `make signoff`, as do everything after placement for the 1228.8 MHz grade and the whole ECO stage (patched synthesis, patch, routing, equivalence, checks and sign-off of the 2.1 layouts).
 - No SoC-level run has used the views of any release.
 - Sign-off gives the static drop of each rail only as an item of its `ir` check. The goal on the block's 1.5% share bounds `ir_drop_pct`, the drop of the worse rail, which holds both rails. No figure gives each rail's drop on its own, and the SoC grid's 1.5% is not measured by the block.
-- The ECO scripts do not place a spare flop: a change that needs a new register stops them. Their patch is not the smallest (38 gates where about 18 would serve in the rehearsal of release 1.1).
-- A register added in metal on a spare flop is in no scan chain until a chain is rewired through it.
+- The patch of the rehearsal takes 28 gates against the plan's count of about 18: each output bit's function is found over the sixteen D nets of its word, but the mapping onto the spare mix leaves it larger than the count by hand. The return takes 19 and 20 gates against a count by hand of 13 to 24.
+- The patch's wires reach up to 77 um at 1228.8 MHz (the gated bypass bit to four lanes' range decode), against the plan's "about 30 um"; a gate lies at most 45 um from the mean place of the pins that it serves, and a spare flop within 30 um of the registers that it talks to. Setup and hold are met with them.
+- The ECO picks the nets that it reads from a timing table of the flow's own parasitics at SS, not sign-off's, and buffers a tight net only where a free spare buffer or inverter pair lies near enough; `x_i_r[0][14]` and `[13]` at 1474.56 MHz are read unbuffered.
+- Two new mutant survivors of the patched RTL at 1228.8 MHz (96 and 109, the reset of the bank-0 selects) cannot be seen at the ports, because bank 0 is read only under bypass, with every lane gated, until the first swap copies bank 1 over it; they are listed, not proved. Three hand-made mutants of the return logic survive the bench for the same kind of reason (a return armed while bypass is on and no commit is armed changes nothing visible); no proof covers them.
 - The first south pin east of the macro columns (`scan_out[2]`, pin centre at x = 68.748 um) lies 0.092 um east of the east column's edge, inside the 2 um halo that the columns keep from logic. The pin rule of the plan allows it, it routed with no violation, and sign-off's `routing` and `drc` pass, but the margin is the smallest on the south edge.
 
 ## Using the repository
@@ -131,13 +163,14 @@ Open:
 |---|---|
 | `make ci` | The test command, run by `.ci/run`: the proofs at both settings of `DEEP_PIPELINE`, then for each grade sign-off's lock, design and bench checks (and mutants and coverage for the 1228.8 MHz grade), synthesis, the register check, the flow through placement with its constraint, macro and supply checks, the placed netlist's equivalence, the early sign-off and the floorplan check (12 minutes 26 seconds at commit bcc494d on an otherwise idle machine, and 17 minutes 24 seconds at 708926d beside the clean-clone sign-off of run 29) |
 | `make` | Every result from the committed files for the 1228.8 MHz grade: cases, bench runs, synthesis, equivalence and the layout to GDS. `GRADE=1474` before any target builds the 1474.56 MHz grade into `build/1474/` instead |
-| `make signoff` | For both grades, every result, then the whole sign-off, the own checks and the hand-off views, and the ECO rehearsal (`make eco`) on the 1228.8 MHz grade |
+| `make signoff` | For both grades side by side, every result of the base, then its whole sign-off, the own checks and the hand-off views, then release 2.1 in metal (`make eco`) with its views. The rehearsal runs with `make eco-rehearsal`, because it would add about 40 minutes to the grade that already takes longest |
 | `make equiv-release` | Proves the 1228.8 MHz grade's synthesized netlist equal to the RTL of release 1.3 |
 | `make GRADE=1474 lef-compare` | Compares the 1474.56 MHz grade's LEF with the 1228.8 MHz grade's (both built by `make views`) |
 | `make views` | The layout, then the hand-off views in `build/views/` with their checks, on the parasitics that sign-off extracted from that layout (it extracts them alone where no sign-off of the layout exists). `VIEWS_RESULTS`, `VIEWS_SIGNOFF` and `VIEWS_DIR` point it at another layout, such as an ECO's (`runs/18-eco-views.rst`) |
 | `make sim` | The ten bench runs in the simulator |
 | `make formal` | The proofs of the surviving mutants and of the three compressor bits that are zero by the range of the inputs, at both settings of `DEEP_PIPELINE` |
-| `make eco` | The metal-only ECO of `eco/symmetric_saturation.patch` (or `ECO_PATCH`) on the release's routed layout, its checks and its sign-off, all in `build/eco/` |
+| `make eco` | The metal-only ECO of release 2.1 (`ECO=return`, the default) or of the rehearsal (`ECO=saturation`) on the grade's base layout: the checksum of the base, the patched RTL's bench and synthesis, the patch, the routing, the equivalence proof, the own checks, the sign-off (`dpd-return`, `dpd-1474-return`, `dpd-eco`) and the slack at the changed pins, all in `build/eco-<name>/` |
+| `make eco-views`, `make eco-lef-compare`, `make eco-stops` | The hand-off views of an ECO's layout and its LEF against the base's; the stops of the ECO scripts, each fed a bad input |
 | `make checks`, `make stage-slack`, `make power-breakdown`, `make routed-floorplan`, `make reset-check`, `make scan-check`, `make spare-check`, `make hold-buffers`, `make zone-density` | The own checks on what the flow built |
 
 `build/` is a link that you make by hand to a folder outside the checkout (for example `ln -s /var/cache/dpd-build build`). The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, KLayout, Yosys with SymbiYosys and Yices, ABC, Python 3, `patch` for `make eco`, `git` and `tar` for `make equiv-release`, and the four tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
@@ -151,7 +184,7 @@ Open:
 | `tests/formal/` | Proofs of the surviving mutants |
 | `flow/` | Constraints by mode, layout settings, the floorplan, grid, scan, slice, spare-cell, clock and recovery hooks, the ECO stage and the view writers |
 | `scripts/` | Own checks and the layout picture ([scripts/README.rst](scripts/README.rst)) |
-| `signoff/` | Sign-off configurations of both grades and of the ECO rehearsal, and the locked limits |
+| `signoff/` | Sign-off configurations of both grades, of their 2.1 layouts and of the ECO rehearsal, and the locked limits |
 | `eco/` | Patches of metal-only ECOs, each with its change and reason in its first lines |
 | `doc/` | Plan, interface specification, integration notes and design review |
 | `runs/` | Run table, run records and the recorded sign-off figures |
