@@ -107,7 +107,16 @@ The records were committed (``e8e8ce9``), and the release bars were run on them:
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS dpd-1474-return: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The base of the 1474.56 MHz grade was recorded again, since the shift-mode bound on ``rst_n`` moves its ``max_delays_ns`` from 1.4919 to 0.6781 ns and no other figure, and both bases were run with the release bars (BASE_RELEASE).
+The base of the 1474.56 MHz grade was recorded again, since the shift-mode bound on ``rst_n`` moves its ``max_delays_ns`` from 1.4919 to 0.6781 ns and no other figure, and both bases were run with the release bars::
+
+    signoff run signoff/dpd-1474.toml --record --out build/1474/signoff/full
+    SIGNOFF PASS dpd-1474: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff run signoff/dpd-1474.toml --release --out build/1474/signoff/release
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS dpd-1474: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff run signoff/dpd.toml --release --out build/signoff/release
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 
 .. list-table::
@@ -172,6 +181,8 @@ No scan link needed a hold buffer.
 Own checks
 ----------
 
+The equivalence checker proved each 2.1 routed netlist equal to the patched RTL at its grade, and the rehearsal's routed netlist equal to its patched RTL (``EQUIVALENT (exit 0)`` for all three). The ECO stage had taken the empty stamp of its layout as the input of this proof, so tries 2 to 4 had kept the proof of try 1 until the stage was fixed after ``e8e8ce9`` and the three proofs were run again on the final layouts. Sign-off's own ``equiv`` check had passed on each layout of each try.
+
 Every own check passed on both 2.1 layouts: the floorplan and scan check (24 of 24), the slice check (681 of 681 at 0.000 um), the spare check (1228.8 MHz: 22 taken, 846 free, 2.52% of 33,616 logic cells, farthest register 14.83 um from a cluster with a free spare; 1474.56 MHz: 26 taken, 2.34%, 14.82 um), the SLVT share (3.4% and 4.3%), the hold buffers (379 and 481), the register check on the patched netlist (5,359 and 6,481 registers, none constant, unobserved or equal), the reset check with ``return_armed_r`` watched on the patched RTL, its netlist and the 2.1 netlist (known from edge 2), the scan shift (16 chains flush, chain 1 of 336 and 406 flops, not inverted), and the stage table (worst +12.6 ps at stage 1 at 1228.8 MHz, +11.1 ps at stage 3 at 1474.56 MHz). ``scripts/eco_spares.py`` lists each spare taken with the farthest cell on its nets (``build/eco-return/checks/eco_spares.tsv``): at most 77.5 um at 1228.8 MHz, for the gated bypass bit to four lanes' range decode, and 68.9 um at 1474.56 MHz.
 
 The mutants of the patched RTL drew no mutant on the new logic. At 1228.8 MHz two new survivors (96 and 109) remove the reset of the bank-0 selects, which the bench cannot see because bank 0 is read only under bypass, with every lane now gated, until the first swap copies bank 1 over it. At 1474.56 MHz sign-off proved 109 equivalent and set 96 aside. Sixteen mutants made by hand on the return logic were run on the bench: 13 of 16 were caught at each grade, and the three survivors change only what a return armed while bypass is on and no commit is armed does, which the specification makes invisible. Neither set is proved.
@@ -196,4 +207,5 @@ Not done or not met
 
 - The patch's wires reach up to 77 um, against the plan's "about 30 um". A gate may lie 45 um from the mean place of its pins, where the first tries used 30 um and ran out of NOR3 spares in the west zone.
 - The timing table that picks the nets to read comes from the flow's own parasitics at SS, not sign-off's. Two opcode bits at 1474.56 MHz (``x_i_r[0][13]`` and ``[14]``) are read unbuffered, because no spare buffer or inverter pair was free near them.
-- The rehearsal's 28 gates are ten more than the plan's count.
+- The rehearsal's 28 gates are ten more than the plan's count. Its layout was routed, proved equivalent and passed the own checks (floorplan and scan, slices, SLVT share, hold buffers, spares), but its sign-off (``signoff/dpd-eco.toml``) was not run in this run, and ``make signoff`` no longer runs it.
+- No picture of the 2.1 layouts was drawn. At the scale of the die they look as the bases do, since only metal changed.
