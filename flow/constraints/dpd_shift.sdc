@@ -2,7 +2,7 @@
 
 source /opt/signoff/sdc.tcl
 
-# The grade's functional period, from its design file as in the functional constraints (design.json, the
+# The grade's design file gives the functional period, as in the functional constraints (design.json, the
 # 1228.8 MHz grade, unless DPD_DESIGN names another). Only the bound on rst_n below takes it.
 set design_file [expr {[info exists ::env(DPD_DESIGN)] ? $::env(DPD_DESIGN) : "design.json"}]
 set file [open $design_file]
