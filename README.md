@@ -36,6 +36,8 @@ The 2.1 layouts are the routed layouts of release 2.0 with the return to bypass 
 | Views | 13 views, 8 checks, the LEF of release 2.0 | see run 31 | see run 31 | `make eco-views`, `make eco-lef-compare` | 31 |
 | Patch | fewest gates | 19 gates, 2 buffers and 1 flop (count by hand 13 to 24) | 20 gates, 3 buffers, 2 inverters and 1 flop | `scripts/eco_logic.py`, `flow/scripts/eco_route.tcl` | 30 (4f1e391) |
 
+Both 2.1 layouts are signed off: `--record` gives `SIGNOFF PASS dpd-return: 29 passed` and `SIGNOFF PASS dpd-1474-return: 29 passed`, and `--release` 30 passed for each with `record` 19 of 19 and `frozen` 7 of 7 (run 30), and both bases still pass `--release` (29 passed each). Run 31, a clean-clone `make signoff` of e8e8ce9, rebuilt all four DEFs (c620f832, 404a518f, f599d3f5, a1bb5f12) with SIGNOFF PASS for all four configurations and every own check, in 89 minutes 36 seconds, and failed only where the hand-off constraints are written: the writer refused the lines with which the shift-mode SDC now reads the grade's period. Commit 0f3df5d fixes the writer, and the views of all four layouts were then built in the same tree. A clean-clone `make signoff` of 0f3df5d has not been run.
+
 ### 1228.8 MHz grade, release 2.0
 
 The 1228.8 MHz grade of release 2.0 is the layout of release 1.3: with `DEEP_PIPELINE` at 0 the synthesized netlist is byte for byte that of release 1.3, the equivalence checker proves it equal to the RTL of release 1.3 (`make equiv-release`), and the flow rebuilds the same routed DEF (SHA-256 beginning c620f832). The figures come from the clean-clone run of release 2.0, run 29 ([runs/29-release.rst](runs/29-release.rst)), which measured that DEF again, and equal those of release 1.3 (run 25, [runs/25-release.rst](runs/25-release.rst)) but for the mutants, which sign-off draws anew from the changed RTL text. Run 23 ([runs/23-outline.rst](runs/23-outline.rst)) first laid out the RTL of commit bf986dc.
@@ -127,7 +129,7 @@ The repository names releases by commit and holds no tag for them.
 | 1.2 | f14ece3 | 17 (breakdown), 19 (levers), 20 (layout), 21 (clean clone) | Power and area recovery at the same outline, pins, latency and targets: chains stitched by leaf, early macro clocks, threshold recovery, downsizing, a lighter clock tree and power-priced placement | SIGNOFF OPEN, cell area open |
 | 1.3 | e264160 | 22 (synthesis), 23 (layout), 24 (record), 25 (clean clone) | Second RTL freeze without constant, unobserved or equal registers (5,358 against 6,320); outline derived anew from it (2,765 sites by 395 rows, 15,924 um2 against 16,823) with the macro columns over the full core height, east pins at 2.544 um, 62 spare clusters; the die-area limits restated to that outline and the block's 1.5% IR share held as a goal | SIGNOFF PASS |
 | 2.0 | 708926d | 26 (trial), 27 and 28 (layout), 29 (clean clone) | A 1474.56 MHz grade beside the 1228.8 MHz grade, from one RTL source: the third RTL freeze puts four more stages behind `DEEP_PIPELINE` (latency 23), the constraints take the period from each grade's design file, and the grade keeps the outline, pins and LEF; the 1228.8 MHz grade rebuilds to the DEF of release 1.3 | SIGNOFF PASS, both grades |
-| 2.1 | e8e8ce9 | 30 (layouts), 31 (clean clone) | The return to bypass (opcode 5) in metal on the base layers of release 2.0 in both grades, from `eco/return_to_bypass.patch`: a spare flop for `return_armed_r`, stitched into chain 1, and 19 or 20 spare gates; the ECO stage runs per grade, checks the base DEF's checksum, searches the patch three ways and buffers tight nets | SIGNOFF PASS, both grades (`dpd-return`, `dpd-1474-return`) |
+| 2.1 | 0f3df5d | 30 (layouts), 31 (clean clone of e8e8ce9, failed at the hand-off SDC; views after the fix) | The return to bypass (opcode 5) in metal on the base layers of release 2.0 in both grades, from `eco/return_to_bypass.patch`: a spare flop for `return_armed_r`, stitched into chain 1, and 19 or 20 spare gates; the ECO stage runs per grade, checks the base DEF's checksum, searches the patch three ways and buffers tight nets | SIGNOFF PASS, both grades (`dpd-return`, `dpd-1474-return`); no clean-clone `make signoff` of 0f3df5d yet |
 
 Release 2.1 keeps every view of release 2.0 that the SoC floorplan and wiring see: the LEF, the pins, the footprint, the base layers, the latency and the constraints. The GDS changes in metal only, and the netlist, SPEF, Liberty models, clock arrival and scan patterns follow, with chain 1 one flop longer and no longer inverting at `scan_out[1]` in both grades (doc/integration.rst, section Moving from release 2.0). A host that sent opcode 5 to release 2.0, where it had no effect, would now cancel an armed commit with it. The bases of release 2.0 still rebuild to their DEFs and pass `--release`, and the shift-mode bound on `rst_n` now takes the grade's period (678.1 ps at 1474.56 MHz, where it was 813.8 ps), which the flow does not read, so neither DEF moved. Only the 1474.56 MHz record's `max_delays_ns` changed with it, and it was recorded again in run 30. The locked limits of the 1474.56 MHz grade were copied again for their corrected comment on the power bound (67.80 mW scaled, 2.84 uW a register, 73.66 mW against the bound of 74 mW, which is unchanged), and `signoff lock` passes.
 
@@ -149,6 +151,7 @@ Open:
 - Several RTL names keep the stage numbers of the 1228.8 MHz grade, so that its netlist stays byte for byte the same: in the 1474.56 MHz grade `u_select.active13_r` to `active16_r` hold stages 16 to 19, and `u_static.fx_i_r[12]` and `[13]` stages 15 and 16. `scripts/stage_slack.tcl` and the proofs map them by grade.
 - The east zone of the 1474.56 MHz grade was judged on the placed database only after the flow had routed it in the same call (57.3% placed), not before routing as planned.
 - CI takes the 1474.56 MHz grade through the bench, synthesis, the register check, placement, the placed equivalence, the early sign-off and the floorplan check, and runs the bench on the patched RTL of release 2.1 at both grades. Its mutants, coverage, gate-level runs and everything after placement run only in `make signoff`, as do everything after placement for the 1228.8 MHz grade and the whole ECO stage (patched synthesis, patch, routing, equivalence, checks and sign-off of the 2.1 layouts).
+- No clean-clone `make signoff` of release 2.1's final commit (0f3df5d) has been run. Run 31 built e8e8ce9, which failed only at the hand-off SDC, and the views after the fix were built in that tree, not from a clean clone.
 - No SoC-level run has used the views of any release.
 - Sign-off gives the static drop of each rail only as an item of its `ir` check. The goal on the block's 1.5% share bounds `ir_drop_pct`, the drop of the worse rail, which holds both rails. No figure gives each rail's drop on its own, and the SoC grid's 1.5% is not measured by the block.
 - The patch of the rehearsal takes 28 gates against the plan's count of about 18: each output bit's function is found over the sixteen D nets of its word, but the mapping onto the spare mix leaves it larger than the count by hand. The return takes 19 and 20 gates against a count by hand of 13 to 24.
@@ -161,7 +164,7 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: the proofs at both settings of `DEEP_PIPELINE`, then for each grade sign-off's lock, design and bench checks (and mutants and coverage for the 1228.8 MHz grade), synthesis, the register check, the flow through placement with its constraint, macro and supply checks, the placed netlist's equivalence, the early sign-off and the floorplan check (12 minutes 26 seconds at commit bcc494d on an otherwise idle machine, and 17 minutes 24 seconds at 708926d beside the clean-clone sign-off of run 29) |
+| `make ci` | The test command, run by `.ci/run`: the proofs at both settings of `DEEP_PIPELINE`, then for each grade sign-off's lock, design and bench checks (and mutants and coverage for the 1228.8 MHz grade), synthesis, the register check, the flow through placement with its constraint, macro and supply checks, the placed netlist's equivalence, the early sign-off, the floorplan check, and the bench on the patched RTL of release 2.1 (12 minutes 26 seconds at commit bcc494d on an otherwise idle machine; 44 minutes 58 seconds at e8e8ce9, at a lower priority beside the clean-clone run 31, two sign-off runs and three equivalence proofs) |
 | `make` | Every result from the committed files for the 1228.8 MHz grade: cases, bench runs, synthesis, equivalence and the layout to GDS. `GRADE=1474` before any target builds the 1474.56 MHz grade into `build/1474/` instead |
 | `make signoff` | For both grades side by side, every result of the base, then its whole sign-off, the own checks and the hand-off views, then release 2.1 in metal (`make eco`) with its views. The rehearsal runs with `make eco-rehearsal`, because it would add about 40 minutes to the grade that already takes longest |
 | `make equiv-release` | Proves the 1228.8 MHz grade's synthesized netlist equal to the RTL of release 1.3 |
