@@ -47,7 +47,7 @@ Views after the fix
 
 The clone was brought to ``0f3df5d`` (``git pull``, the build kept) and the views of the four layouts were built again in it, with the comparison of each 2.1 LEF with its base's (``make views eco-views eco-lef-compare`` at each grade). This is not a clean-clone ``make signoff`` of ``0f3df5d``, which is still to be run.
 
-VIEWS_RESULT
+Each of the four layouts gave 13 views with their 8 checks passed (``views: 13 views in build/eco-return/views, 8 checks passed`` and likewise for ``build/views``, ``build/1474/views`` and ``build/1474/eco-return/views``), in 17 and 18 minutes for the two grades side by side. Both 2.1 LEFs are byte for byte the LEF of their base, and all four LEFs are the same file (``cmp``), so ``lef_compare`` passed at both grades. The Liberty models of the 2.1 layouts agree with flat timing within 0.383 ps (1228.8 MHz) and 0.546 ps (1474.56 MHz), and their hand-off constraints with sign-off's within 0.001 ps. The shift-mode hand-off SDC of each grade writes ``set functional_period 813.8`` or ``678.1``.
 
 
 CI

@@ -33,7 +33,7 @@ The 2.1 layouts are the routed layouts of release 2.0 with the return to bypass 
 | Bit-exact against the model with the return | every result | 10 of 10 runs, patched RTL and both netlists | 10 of 10 | sign-off `bench`, `gatesim` | 30 (4f1e391) |
 | Coverage, mutants on the patched RTL | 90% lines and branches; 85% and 70% | 100%, 100%; 96.7%, 80% | 100%, 100%; 96.7%, 90% | sign-off `coverage`, `mutants` | 30 (4f1e391) |
 | Latency | fixed, at most 26 cycles | 19 | 23 | bench | 30 (4f1e391) |
-| Views | 13 views, 8 checks, the LEF of release 2.0 | see run 31 | see run 31 | `make eco-views`, `make eco-lef-compare` | 31 |
+| Views | 13 views, 8 checks, the LEF of release 2.0 | 13 views, 8 checks passed (Liberty within 0.383 ps, hand-off SDC within 0.001 ps); LEF byte for byte that of release 2.0 | 13 views, 8 checks passed (0.546 ps, 0.001 ps); LEF byte for byte that of release 2.0 and of the 1228.8 MHz grade | `make eco-views`, `make eco-lef-compare` | 31, built at 0f3df5d in the tree of run 31 |
 | Patch | fewest gates | 19 gates, 2 buffers and 1 flop (count by hand 13 to 24) | 20 gates, 3 buffers, 2 inverters and 1 flop | `scripts/eco_logic.py`, `flow/scripts/eco_route.tcl` | 30 (4f1e391) |
 
 Both 2.1 layouts are signed off: `--record` gives `SIGNOFF PASS dpd-return: 29 passed` and `SIGNOFF PASS dpd-1474-return: 29 passed`, and `--release` 30 passed for each with `record` 19 of 19 and `frozen` 7 of 7 (run 30), and both bases still pass `--release` (29 passed each). Run 31, a clean-clone `make signoff` of e8e8ce9, rebuilt all four DEFs (c620f832, 404a518f, f599d3f5, a1bb5f12) with SIGNOFF PASS for all four configurations and every own check, in 89 minutes 36 seconds, and failed only where the hand-off constraints are written: the writer refused the lines with which the shift-mode SDC now reads the grade's period. Commit 0f3df5d fixes the writer, and the views of all four layouts were then built in the same tree. A clean-clone `make signoff` of 0f3df5d has not been run.
