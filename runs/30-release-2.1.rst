@@ -181,7 +181,7 @@ No scan link needed a hold buffer.
 Own checks
 ----------
 
-The equivalence checker proved each 2.1 routed netlist equal to the patched RTL at its grade, and the rehearsal's routed netlist equal to its patched RTL (``EQUIVALENT (exit 0)`` for all three). The ECO stage had taken the empty stamp of its layout as the input of this proof, so tries 2 to 4 had kept the proof of try 1 until the stage was fixed after ``e8e8ce9`` and the three proofs were run again on the final layouts. Sign-off's own ``equiv`` check had passed on each layout of each try.
+The equivalence checker proved each 2.1 routed netlist equal to the patched RTL at its grade, and the rehearsal's routed netlist equal to its patched RTL, all three with exit 0. The ECO stage had taken the empty stamp of its layout as the input of this proof, so tries 2 to 4 had kept the proof of try 1 until the stage was fixed after ``e8e8ce9`` and the three proofs were run again on the final layouts. Sign-off's own ``equiv`` check had passed on each layout of each try.
 
 Every own check passed on both 2.1 layouts: the floorplan and scan check (24 of 24), the slice check (681 of 681 at 0.000 um), the spare check (1228.8 MHz: 22 taken, 846 free, 2.52% of 33,616 logic cells, farthest register 14.83 um from a cluster with a free spare; 1474.56 MHz: 26 taken, 2.34%, 14.82 um), the SLVT share (3.4% and 4.3%), the hold buffers (379 and 481), the register check on the patched netlist (5,359 and 6,481 registers, none constant, unobserved or equal), the reset check with ``return_armed_r`` watched on the patched RTL, its netlist and the 2.1 netlist (known from edge 2), the scan shift (16 chains flush, chain 1 of 336 and 406 flops, not inverted), and the stage table (worst +12.6 ps at stage 1 at 1228.8 MHz, +11.1 ps at stage 3 at 1474.56 MHz). ``scripts/eco_spares.py`` lists each spare taken with the farthest cell on its nets (``build/eco-return/checks/eco_spares.tsv``): at most 77.5 um at 1228.8 MHz, for the gated bypass bit to four lanes' range decode, and 68.9 um at 1474.56 MHz.
 

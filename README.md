@@ -29,7 +29,7 @@ The 2.1 layouts are the routed layouts of release 2.0 with the return to bypass 
 | Scan | 16 chains, every flop | 16 chains of 334 to 336 flush; chain 1 336 flops, not inverted | 404 to 406; chain 1 406 flops, not inverted | `scripts/scan_shift.py` | 30 (4f1e391) |
 | Reset | outputs and the new register known after reset | known from edge 2 on the patched RTL, its netlist and the 2.1 netlist | the same | `scripts/reset_check.py --watch` | 30 (4f1e391) |
 | Every register serves the function | none constant, unobserved or equal | 5,359 registers | 6,481 registers | `scripts/register_check.py` on the patched netlist | 30 (4f1e391) |
-| Equivalence | the 2.1 netlist equal to the patched RTL | EQUIVALENT | EQUIVALENT | equivalence checker (`make eco-equiv`), sign-off `equiv` | 30 (4f1e391) |
+| Equivalence | the 2.1 netlist equal to the patched RTL | proved equal | proved equal | equivalence checker (`make eco-equiv`), sign-off `equiv` | 30 (4f1e391) |
 | Bit-exact against the model with the return | every result | 10 of 10 runs, patched RTL and both netlists | 10 of 10 | sign-off `bench`, `gatesim` | 30 (4f1e391) |
 | Coverage, mutants on the patched RTL | 90% lines and branches; 85% and 70% | 100%, 100%; 96.7%, 80% | 100%, 100%; 96.7%, 90% | sign-off `coverage`, `mutants` | 30 (4f1e391) |
 | Latency | fixed, at most 26 cycles | 19 | 23 | bench | 30 (4f1e391) |
