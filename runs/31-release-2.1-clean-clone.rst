@@ -53,7 +53,7 @@ Each of the four layouts gave 13 views with their 8 checks passed (``views: 13 v
 CI
 --
 
-``.ci/run`` on a clean clone of ``e8e8ce9`` with an empty ``HOME`` passed in 44 minutes 58 seconds, at a lower priority beside this run. It runs the proofs at both settings, then for each grade the lock, design and bench checks (with mutants and coverage for the 1228.8 MHz grade), synthesis, the register check, the flow through placement, the placed equivalence, the early sign-off, the floorplan check and the bench on the patched RTL of release 2.1. The ECO stage itself, routing and all that follows run only in ``make signoff``.
+``.ci/run`` on a clean clone of ``e8e8ce9`` with an empty ``HOME`` passed in 44 minutes 58 seconds, at a lower priority beside this run, and on a clean clone of ``197a731`` (the last change to a script before the records) in 14 minutes 16 seconds on an otherwise idle machine. It runs the proofs at both settings, then for each grade the lock, design and bench checks (with mutants and coverage for the 1228.8 MHz grade), synthesis, the register check, the flow through placement, the placed equivalence, the early sign-off, the floorplan check and the bench on the patched RTL of release 2.1. The ECO stage itself, routing and all that follows run only in ``make signoff``.
 
 Not done
 --------
