@@ -1163,18 +1163,6 @@ def conflicts(groups, values, mask):
     return sum((group & values).bit_count() * (group & ~values & mask).bit_count() for group in groups)
 
 
-def split_classes(signals, chosen, mask):
-    groups = [mask]
-    for i in chosen:
-        following = []
-        for group in groups:
-            for part in (group & signals[i], group & ~signals[i] & mask):
-                if part:
-                    following.append(part)
-        groups = following
-    return groups
-
-
 def pattern_bits(signal, total):
     return [character == "1" for character in format(signal, f"0{total}b")]
 
@@ -1423,24 +1411,7 @@ def near_patch(old, new, targets, walk_inputs, candidate_set, places, patterns, 
     return results
 
 
-# Substitution of an old D net at all of its loads
-# Where a changed register's old D net also feeds other changed points, as a lane's on bit feeds both its first
-# active-flag register and its clock-gate enable, the patched net can take over every load of the old one. The
-# other points then change with it and need no gates of their own.
-def simulate_substituted(design, generator, substitutions):
-    values = design.simulate(generator)
-    forced = {}
-    for net, (expression, support) in substitutions.items():
-        function = compile_function(expression, len(support))
-        forced[net] = function(*[values[source] for source in support])
-    for net, value in forced.items():
-        if net in design.free:
-            values[net] = value
-    for output, function, inputs in design.compiled:
-        values[output] = forced[output] if output in forced else function(*[values[i] for i in inputs])
-    return values
-
-
+# Combinational fan-out of a net
 def fanout(design, net):
     followers = getattr(design, "followers", None)
     if followers is None:

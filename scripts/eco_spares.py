@@ -6,49 +6,36 @@ import csv
 import re
 import sys
 
+from eco_logic import read_placement
+
 NAME = "eco_spares"
 
 
-def read_def(path):
-    # Read the places of the components and the pins of each net, and stop at the routing of the nets
-    places = {}
-    sizes = {}
+def read_nets(path):
+    # Read the pins of each net, and stop at the routing of the nets
     nets = {}
-    scale = 1000.0
-    section = None
+    inside = False
     current = None
     with open(path) as handle:
         for line in handle:
-            units = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
-            if units:
-                scale = float(units.group(1))
-            if line.startswith("COMPONENTS"):
-                section = "components"
-                continue
             if line.startswith("NETS"):
-                section = "nets"
+                inside = True
                 continue
-            if line.startswith("END "):
-                section = None
+            if line.startswith("END NETS"):
+                break
+            if not inside:
                 continue
-            if section == "components":
-                match = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
-                if match:
-                    name = match.group(1).replace("\\", "")
-                    places[name] = (int(match.group(3)) / scale, int(match.group(4)) / scale)
-                    sizes[name] = match.group(2)
-            elif section == "nets":
-                start = re.match(r"\s*-\s+(\S+)", line)
-                if start:
-                    current = start.group(1).replace("\\", "")
-                    nets[current] = []
-                    line = line[start.end():]
-                if current is not None:
-                    for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", line.split("+")[0]):
-                        nets[current].append((instance.replace("\\", ""), pin))
-                    if "+" in line or line.rstrip().endswith(";"):
-                        current = None
-    return places, sizes, nets, scale
+            start = re.match(r"\s*-\s+(\S+)", line)
+            if start:
+                current = start.group(1).replace("\\", "")
+                nets[current] = []
+                line = line[start.end():]
+            if current is not None:
+                for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", line.split("+")[0]):
+                    nets[current].append((instance.replace("\\", ""), pin))
+                if "+" in line or line.rstrip().endswith(";"):
+                    current = None
+    return nets
 
 
 def main():
@@ -60,7 +47,8 @@ def main():
     options = parser.parse_args()
 
     print(f"{NAME}: reading {options.def_file}", flush=True)
-    places, sizes, nets, scale = read_def(options.def_file)
+    places = read_placement(options.def_file)
+    nets = read_nets(options.def_file)
     with open(options.used) as handle:
         used = list(csv.DictReader(handle))
     if not used:
