@@ -55,7 +55,7 @@ eco_spare_flop := $(foreach item,$(eco_cluster),\
 	$(if $(filter SDFH%,$(item)),$(firstword $(subst :, ,$(item)))_ASAP7_75t_L))
 
 .PHONY: eco eco-base eco-rtl eco-cases eco-sim eco-synth eco-logic eco-layout eco-equiv eco-signoff eco-checks \
-	eco-stage-slack eco-reset-check eco-register-check eco-views eco-lef-compare eco-stops eco-pin-slack
+	eco-stage-slack eco-reset-check eco-register-check eco-views eco-lef-compare eco-stops eco-pin-slack eco-picture
 
 eco: eco-sim eco-equiv eco-checks eco-register-check eco-reset-check
 	$(MAKE) --no-print-directory eco-signoff
@@ -247,6 +247,17 @@ eco-lef-compare:
 eco-views:
 	$(MAKE) --no-print-directory views VIEWS_RESULTS=$(eco_results) VIEWS_SIGNOFF=$(ECO_SIGNOFF_DIR) \
 		VIEWS_SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) VIEWS_DIR=$(ECO_DIR)/views
+
+# Picture of the patched layout with the nets routed again and the spares used, by the layout viewer in batch mode
+# It goes to the ECO's folder; doc/ holds a copy for each grade's release 2.1.
+eco_picture_lefs := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_128x64.lef)
+
+eco-picture: $(STAMPS)/$(eco)-layout.done
+	ECO_PICTURE_DEF=$(eco_results)/6_final.def ECO_PICTURE_LEFS="$(eco_picture_lefs)" \
+	ECO_PICTURE_NETS=$(eco_work)/reports/eco_nets.txt ECO_PICTURE_SPARES=$(eco_work)/reports/eco_spares.csv \
+	ECO_PICTURE_OUT=$(eco_work)/pictures/layout.png KLAYOUT_HOME=$(abspath $(ECO_DIR))/klayout \
+		sh -c 'mkdir -p $(eco_work)/pictures && klayout -b -r scripts/eco_picture.py'
 
 # Stops of the ECO scripts, each on a bad input
 # Each case must end with a non-zero exit and its own message; a case that runs through fails the target.
