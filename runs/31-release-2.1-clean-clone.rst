@@ -58,6 +58,6 @@ CI
 Not done
 --------
 
-- ``make signoff`` from a clean clone of ``0f3df5d`` was not run in this session. It is the record that release 2.1 still needs.
+- ``make signoff`` from a clean clone of ``0f3df5d`` was not run in this session. It is the record that release 2.1 still needs. Run 32 (``runs/32-release-2.1-clean-clone.rst``) is that record, on a clone of ``6f9603d``, which holds the code of ``0f3df5d``.
 - ``--release`` was run in the working copy (run 30) and not again on the clone.
 - The rehearsal (``make eco-rehearsal``) is not part of ``make signoff`` and was not run here.

@@ -12,7 +12,7 @@ The routed block of the 1228.8 MHz grade is 149.310 x 106.650 um, 1.400:1. The t
 
 ### Release 2.1, both grades
 
-The 2.1 layouts are the routed layouts of release 2.0 with the return to bypass in metal. Their figures come from run 30 ([runs/30-release-2.1.rst](runs/30-release-2.1.rst)), which built them at commit 4f1e391 and recorded their sign-off at e8e8ce9, and the clean-clone run 31 ([runs/31-release-2.1-clean-clone.rst](runs/31-release-2.1-clean-clone.rst)) rebuilt them. The limits are each grade's locked limits, and every target that a row does not name holds as in release 2.0 below.
+The 2.1 layouts are the routed layouts of release 2.0 with the return to bypass in metal. Their figures come from run 30 ([runs/30-release-2.1.rst](runs/30-release-2.1.rst)), which built them at commit 4f1e391 and recorded their sign-off at e8e8ce9. Run 32 ([runs/32-release-2.1-clean-clone.rst](runs/32-release-2.1-clean-clone.rst)), a clean-clone `make signoff` of 6f9603d, rebuilt them to the same DEFs with the same figures. The limits are each grade's locked limits, and every target that a row does not name holds as in release 2.0 below.
 
 | Target | Limit | 1228.8 MHz (DEF f599d3f5) | 1474.56 MHz (DEF a1bb5f12) | Source | Run (commit) |
 |---|---|---|---|---|---|
@@ -33,10 +33,14 @@ The 2.1 layouts are the routed layouts of release 2.0 with the return to bypass 
 | Bit-exact against the model with the return | every result | 10 of 10 runs, patched RTL and both netlists | 10 of 10 | sign-off `bench`, `gatesim` | 30 (4f1e391) |
 | Coverage, mutants on the patched RTL | 90% lines and branches; 85% and 70% | 100%, 100%; 96.7%, 80% | 100%, 100%; 96.7%, 90% | sign-off `coverage`, `mutants` | 30 (4f1e391) |
 | Latency | fixed, at most 26 cycles | 19 | 23 | bench | 30 (4f1e391) |
-| Views | 13 views, 8 checks, the LEF of release 2.0 | 13 views, 8 checks passed (Liberty within 0.383 ps, hand-off SDC within 0.001 ps); LEF byte for byte that of release 2.0 | 13 views, 8 checks passed (0.546 ps, 0.001 ps); LEF byte for byte that of release 2.0 and of the 1228.8 MHz grade | `make eco-views`, `make eco-lef-compare` | 31, built at 0f3df5d in the tree of run 31 |
+| Views | 13 views, 8 checks, the LEF of release 2.0 | 13 views, 8 checks passed (Liberty within 0.383 ps, hand-off SDC within 0.001 ps); LEF byte for byte that of release 2.0 | 13 views, 8 checks passed (0.546 ps, 0.001 ps); LEF byte for byte that of release 2.0 and of the 1228.8 MHz grade | `make eco-views`, `make eco-lef-compare` | 32 (6f9603d) |
 | Patch | fewest gates | 19 gates, 2 buffers and 1 flop (count by hand 13 to 24) | 20 gates, 3 buffers, 2 inverters and 1 flop | `scripts/eco_logic.py`, `flow/scripts/eco_route.tcl` | 30 (4f1e391) |
 
-Both 2.1 layouts are signed off: `--record` gives `SIGNOFF PASS dpd-return: 29 passed` and `SIGNOFF PASS dpd-1474-return: 29 passed`, and `--release` 30 passed for each with `record` 19 of 19 and `frozen` 7 of 7 (run 30), and both bases still pass `--release` (29 passed each). Run 31, a clean-clone `make signoff` of e8e8ce9, rebuilt all four DEFs (c620f832, 404a518f, f599d3f5, a1bb5f12) with SIGNOFF PASS for all four configurations and every own check, in 89 minutes 36 seconds, and failed only where the hand-off constraints are written: the writer refused the lines with which the shift-mode SDC now reads the grade's period. Commit 0f3df5d fixes the writer, and the views of all four layouts were then built in the same tree. A clean-clone `make signoff` of 0f3df5d has not been run.
+Both 2.1 layouts are signed off. Run 32, a clean-clone `make signoff` of 6f9603d (the code of 0f3df5d), exited 0 after 103 minutes 13 seconds: it rebuilt all four DEFs (c620f832, 404a518f, f599d3f5, a1bb5f12), gave `SIGNOFF PASS` for `dpd`, `dpd-1474` (28 passed each), `dpd-return` and `dpd-1474-return` (29 passed each, `frozen` 7 of 7), passed every own check, proved both 2.1 netlists equal to the patched RTL and built the 13 views of each layout with their 8 checks. `--release` on the clone then gave `SIGNOFF PASS dpd-return: 29 passed` and `SIGNOFF PASS dpd-1474-return: 29 passed` (`record` 19 of 19, `frozen` 7 of 7) and both bases `SIGNOFF PASS dpd: 28 passed` and `SIGNOFF PASS dpd-1474: 28 passed` (`record` 19 of 19); with no reference folder beside the clone `lock` is not applicable there, and in the working copy `--release` gave 30 passed for each 2.1 layout (run 30). Run 31, a clean-clone run of the earlier commit e8e8ce9, had stopped at the hand-off constraints, which 0f3df5d fixed.
+
+![Release 2.1 at 1228.8 MHz: the nets that the change routed again in red, the spare gates that it took in blue and the spare flop of return_armed_r in green](doc/layout-2.1.png)
+
+The picture shows the 1228.8 MHz layout of release 2.1 from run 32 ([the 1474.56 MHz one](doc/layout-1474-2.1.png)); `make eco-picture` draws it from the ECO's routed DEF. Most of the change sits beside the configuration registers west of the macro columns; the long wires carry the gated bypass bit east into the lanes' logic (the open item on the patch's wires below).
 
 ### 1228.8 MHz grade, release 2.0
 
@@ -129,7 +133,7 @@ The repository names releases by commit and holds no tag for them.
 | 1.2 | f14ece3 | 17 (breakdown), 19 (levers), 20 (layout), 21 (clean clone) | Power and area recovery at the same outline, pins, latency and targets: chains stitched by leaf, early macro clocks, threshold recovery, downsizing, a lighter clock tree and power-priced placement | SIGNOFF OPEN, cell area open |
 | 1.3 | e264160 | 22 (synthesis), 23 (layout), 24 (record), 25 (clean clone) | Second RTL freeze without constant, unobserved or equal registers (5,358 against 6,320); outline derived anew from it (2,765 sites by 395 rows, 15,924 um2 against 16,823) with the macro columns over the full core height, east pins at 2.544 um, 62 spare clusters; the die-area limits restated to that outline and the block's 1.5% IR share held as a goal | SIGNOFF PASS |
 | 2.0 | 708926d | 26 (trial), 27 and 28 (layout), 29 (clean clone) | A 1474.56 MHz grade beside the 1228.8 MHz grade, from one RTL source: the third RTL freeze puts four more stages behind `DEEP_PIPELINE` (latency 23), the constraints take the period from each grade's design file, and the grade keeps the outline, pins and LEF; the 1228.8 MHz grade rebuilds to the DEF of release 1.3 | SIGNOFF PASS, both grades |
-| 2.1 | 0f3df5d | 30 (layouts), 31 (clean clone of e8e8ce9, failed at the hand-off SDC; views after the fix) | The return to bypass (opcode 5) in metal on the base layers of release 2.0 in both grades, from `eco/return_to_bypass.patch`: a spare flop for `return_armed_r`, stitched into chain 1, and 19 or 20 spare gates; the ECO stage runs per grade, checks the base DEF's checksum, searches the patch three ways and buffers tight nets | SIGNOFF PASS, both grades (`dpd-return`, `dpd-1474-return`); no clean-clone `make signoff` of 0f3df5d yet |
+| 2.1 | 6f9603d | 30 (layouts), 31 (clean clone of e8e8ce9, failed at the hand-off SDC), 32 (clean clone) | The return to bypass (opcode 5) in metal on the base layers of release 2.0 in both grades, from `eco/return_to_bypass.patch`: a spare flop for `return_armed_r`, stitched into chain 1, and 19 or 20 spare gates; the ECO stage runs per grade, checks the base DEF's checksum, searches the patch three ways and buffers tight nets | SIGNOFF PASS, both grades (`dpd-return`, `dpd-1474-return`) |
 
 Release 2.1 keeps every view of release 2.0 that the SoC floorplan and wiring see: the LEF, the pins, the footprint, the base layers, the latency and the constraints. The GDS changes in metal only, and the netlist, SPEF, Liberty models, clock arrival and scan patterns follow, with chain 1 one flop longer and no longer inverting at `scan_out[1]` in both grades (doc/integration.rst, section Moving from release 2.0). A host that sent opcode 5 to release 2.0, where it had no effect, would now cancel an armed commit with it. The bases of release 2.0 still rebuild to their DEFs and pass `--release`, and the shift-mode bound on `rst_n` now takes the grade's period (678.1 ps at 1474.56 MHz, where it was 813.8 ps), which the flow does not read, so neither DEF moved. Only the 1474.56 MHz record's `max_delays_ns` changed with it, and it was recorded again in run 30. The locked limits of the 1474.56 MHz grade were copied again for their corrected comment on the power bound (67.80 mW scaled, 2.84 uW a register, 73.66 mW against the bound of 74 mW, which is unchanged), and `signoff lock` passes.
 
@@ -151,7 +155,6 @@ Open:
 - Several RTL names keep the stage numbers of the 1228.8 MHz grade, so that its netlist stays byte for byte the same: in the 1474.56 MHz grade `u_select.active13_r` to `active16_r` hold stages 16 to 19, and `u_static.fx_i_r[12]` and `[13]` stages 15 and 16. `scripts/stage_slack.tcl` and the proofs map them by grade.
 - The east zone of the 1474.56 MHz grade was judged on the placed database only after the flow had routed it in the same call (57.3% placed), not before routing as planned.
 - CI takes the 1474.56 MHz grade through the bench, synthesis, the register check, placement, the placed equivalence, the early sign-off and the floorplan check, and runs the bench on the patched RTL of release 2.1 at both grades. Its mutants, coverage, gate-level runs and everything after placement run only in `make signoff`, as do everything after placement for the 1228.8 MHz grade and the whole ECO stage (patched synthesis, patch, routing, equivalence, checks and sign-off of the 2.1 layouts).
-- No clean-clone `make signoff` of release 2.1's final commit (0f3df5d) has been run. Run 31 built e8e8ce9, which failed only at the hand-off SDC, and the views after the fix were built in that tree, not from a clean clone.
 - No SoC-level run has used the views of any release.
 - Sign-off gives the static drop of each rail only as an item of its `ir` check. The goal on the block's 1.5% share bounds `ir_drop_pct`, the drop of the worse rail, which holds both rails. No figure gives each rail's drop on its own, and the SoC grid's 1.5% is not measured by the block.
 - The patch of the rehearsal takes 28 gates against the plan's count of about 18: each output bit's function is found over the sixteen D nets of its word, but the mapping onto the spare mix leaves it larger than the count by hand. The return takes 19 and 20 gates against a count by hand of 13 to 24.
@@ -166,14 +169,14 @@ Open:
 |---|---|
 | `make ci` | The test command, run by `.ci/run`: the proofs at both settings of `DEEP_PIPELINE`, then for each grade sign-off's lock, design and bench checks (and mutants and coverage for the 1228.8 MHz grade), synthesis, the register check, the flow through placement with its constraint, macro and supply checks, the placed netlist's equivalence, the early sign-off, the floorplan check, and the bench on the patched RTL of release 2.1 (14 minutes 16 seconds at commit 197a731 on an otherwise idle machine; 44 minutes 58 seconds at e8e8ce9, at a lower priority beside the clean-clone run 31, two sign-off runs and three equivalence proofs) |
 | `make` | Every result from the committed files for the 1228.8 MHz grade: cases, bench runs, synthesis, equivalence and the layout to GDS. `GRADE=1474` before any target builds the 1474.56 MHz grade into `build/1474/` instead |
-| `make signoff` | For both grades side by side, every result of the base, then its whole sign-off, the own checks and the hand-off views, then release 2.1 in metal (`make eco`) with its views. The rehearsal runs with `make eco-rehearsal`, because it would add about 40 minutes to the grade that already takes longest |
+| `make signoff` | For both grades side by side, every result of the base, then its whole sign-off, the own checks and the hand-off views, then release 2.1 in metal (`make eco`) with its views (103 minutes 13 seconds from a clean clone in run 32). The rehearsal runs with `make eco-rehearsal`, because it would add about 40 minutes to the grade that already takes longest |
 | `make equiv-release` | Proves the 1228.8 MHz grade's synthesized netlist equal to the RTL of release 1.3 |
 | `make GRADE=1474 lef-compare` | Compares the 1474.56 MHz grade's LEF with the 1228.8 MHz grade's (both built by `make views`) |
 | `make views` | The layout, then the hand-off views in `build/views/` with their checks, on the parasitics that sign-off extracted from that layout (it extracts them alone where no sign-off of the layout exists). `VIEWS_RESULTS`, `VIEWS_SIGNOFF` and `VIEWS_DIR` point it at another layout, such as an ECO's (`runs/18-eco-views.rst`) |
 | `make sim` | The ten bench runs in the simulator |
 | `make formal` | The proofs of the surviving mutants and of the three compressor bits that are zero by the range of the inputs, at both settings of `DEEP_PIPELINE` |
 | `make eco` | The metal-only ECO of release 2.1 (`ECO=return`, the default) or of the rehearsal (`ECO=saturation`) on the grade's base layout: the checksum of the base, the patched RTL's bench and synthesis, the patch, the routing, the equivalence proof, the own checks, the sign-off (`dpd-return`, `dpd-1474-return`, `dpd-eco`) and the slack at the changed pins, all in `build/eco-<name>/` |
-| `make eco-views`, `make eco-lef-compare`, `make eco-stops` | The hand-off views of an ECO's layout and its LEF against the base's; the stops of the ECO scripts, each fed a bad input |
+| `make eco-views`, `make eco-lef-compare`, `make eco-stops`, `make eco-picture` | The hand-off views of an ECO's layout and its LEF against the base's; the stops of the ECO scripts, each fed a bad input; the picture of an ECO's layout with its rerouted nets and the spares that it took |
 | `make checks`, `make stage-slack`, `make power-breakdown`, `make routed-floorplan`, `make reset-check`, `make scan-check`, `make spare-check`, `make hold-buffers`, `make zone-density` | The own checks on what the flow built |
 
 `build/` is a link that you make by hand to a folder outside the checkout (for example `ln -s /var/cache/dpd-build build`). The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, KLayout, Yosys with SymbiYosys and Yices, ABC, Python 3, `patch` for `make eco`, `git` and `tar` for `make equiv-release`, and the four tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
