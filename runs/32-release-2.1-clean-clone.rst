@@ -97,7 +97,24 @@ Pictures
 
 ``make eco-picture`` and ``make GRADE=1474 eco-picture``, run afterwards in the same tree at commit ``21fe272`` (which adds the target and ``scripts/eco_picture.py``, and changes no input of a layout), drew the two 2.1 layouts: 53 nets, 21 spare gates and 1 spare flop at 1228.8 MHz, and 55 nets, 25 spare gates and 1 spare flop at 1474.56 MHz. They are ``doc/layout-2.1.png`` and ``doc/layout-1474-2.1.png``.
 
-Not done
---------
+Rehearsal
+---------
 
-- The rehearsal (``make eco-rehearsal``) is not part of ``make signoff`` and was not run here; its sign-off has not been run since release 1.3.
+``make eco-rehearsal`` (symmetric saturation at 1228.8 MHz, not released and not part of ``make signoff``) then ran in the same tree at ``21fe272``, beside a CI run, and exited 2 after 1,043 s (17 minutes 23 seconds). Its sign-off had not run since the ECO stage was reworked for release 2.1.
+
+- The patch came out as in run 30: 2 changed points, 28 spare gates (INVx2 8, NAND2x1 2, NAND3x1 5, NOR2x1 8, NOR3x1 5). The equivalence checker proved the netlist equal to the patched RTL.
+- Every own check passed: 28 spares taken, 840 free (2.50%), farthest cell on the spares' nets 39.58 um; floorplan and scan, chains of 334 to 335; slices; SLVT 3.4%; 379 hold buffers; register check 5,358; reset check on the patched RTL, its netlist and the layout.
+- Sign-off failed on its record alone::
+
+      FAIL  record       18 of 19 items passed, 0 s
+              fail setup_slack_ns: 0.00079, recorded as 0.028802 (within 0.0163)
+      SIGNOFF FAIL dpd-eco (not signed off): 28 passed; failed: record; not applicable: lock, antenna, rebuilt, levels, faults
+
+  Setup is met at +0.79 ps at SS, hold +9.745 ps at FF, power 56.52 mW, goals 14 of 14; but setup misses the +10 ps that the grade keeps for late fixes, and the record, made on release 1.3's rehearsal (38 gates, +28.8 ps), no longer holds. ``make ECO=saturation eco-stage-slack`` gives the worst stage as row 19, +0.8 ps, ``u_reset_sync.sync_r`` to ``u_output.out_i_r[0]``.
+- Cause, from sign-off's setup report at SS: the patch reads ``u_output._1874_``, whose output arrives at 887 ps of the path's 1,041 ps, late in the output stage's logic behind the reset synchronizer, and puts five spare gates in series behind it (NOR3, NAND3, NOR3, NOR2, INV: 153 ps) before ``out_i_r[0]/D``. The ECO's choice of taps takes the earliest net with at least 80 ps of slack in the flow's timing table, and does not count the depth of the patch behind the tap.
+- The rehearsal's routed DEF has the SHA-256 ``64dc047d506e8b528521aa0f7e6e539c1f99656872daf440a0bf95834a14eb24``. No fix was tried in this run: the search is shared with release 2.1, whose patches it would change.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``e574217`` (this record without the rehearsal's section) with an empty ``HOME`` passed in 17 minutes 35 seconds, beside the rehearsal's run.
