@@ -249,15 +249,17 @@ eco-views:
 		VIEWS_SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) VIEWS_DIR=$(ECO_DIR)/views
 
 # Picture of the patched layout with the nets routed again and the spares used, by the layout viewer in batch mode
-# It goes to the ECO's folder; doc/ holds a copy for each grade's release 2.1.
+# It goes to the ECO's folder; doc/ holds a copy for each grade's release 2.1. The LEFs are those of read_kit_lefs
+# in scripts/kit.tcl. The layout picture of the flow cannot mark nets or cells: its renderer selects only in the GUI.
 eco_picture_lefs := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_128x64.lef)
 
 eco-picture: $(STAMPS)/$(eco)-layout.done
+	mkdir -p $(eco_work)/pictures
 	ECO_PICTURE_DEF=$(eco_results)/6_final.def ECO_PICTURE_LEFS="$(eco_picture_lefs)" \
 	ECO_PICTURE_NETS=$(eco_work)/reports/eco_nets.txt ECO_PICTURE_SPARES=$(eco_work)/reports/eco_spares.csv \
 	ECO_PICTURE_OUT=$(eco_work)/pictures/layout.png KLAYOUT_HOME=$(abspath $(ECO_DIR))/klayout \
-		sh -c 'mkdir -p $(eco_work)/pictures && klayout -b -r scripts/eco_picture.py'
+		klayout -b -r scripts/eco_picture.py
 
 # Stops of the ECO scripts, each on a bad input
 # Each case must end with a non-zero exit and its own message; a case that runs through fails the target.

@@ -46,7 +46,7 @@ def main():
             fail(f"missing input '{path}'")
     if not nets:
         fail("no net to draw")
-    if not rows or rows[0].split(",")[:3] != ["gate", "master", "spare"] or len(rows) < 2:
+    if len(rows) < 2 or rows[0].split(",")[:3] != ["gate", "master", "spare"]:
         fail("the table of spares has no header or no row")
     spares = {}
     for row in rows[1:]:
@@ -75,7 +75,7 @@ def main():
     drawn = set()
     for index in layout.layer_indexes():
         info = layout.get_info(index)
-        if info.datatype != 0 or not info.name[:1] in ("M", "V"):
+        if info.datatype != 0 or info.name[:1] not in ("M", "V"):
             continue
         for shape in top.shapes(index).each():
             name = shape.property(1)
