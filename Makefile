@@ -323,7 +323,7 @@ lef-compare: $(VIEWS_DIR)/$(TOP).lef
 
 # Both grades are built and signed off with release 2.1 made in metal on each. The rehearsal of a late fix
 # (make eco-rehearsal) is not released and stays out, because it would add about 17 minutes (run 32) to the
-# 1228.8 MHz grade, which already takes longest, and its sign-off fails its record (README, Open).
+# 1228.8 MHz grade, which already takes longest, and its sign-off is open on its record (signoff/pending).
 grade_extras := eco-release
 
 eco-release:

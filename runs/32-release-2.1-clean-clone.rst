@@ -112,6 +112,7 @@ Rehearsal
 
   Setup is met at +0.79 ps at SS, hold +9.745 ps at FF, power 56.52 mW, goals 14 of 14; but setup misses the +10 ps that the grade keeps for late fixes, and the record, made on release 1.3's rehearsal (38 gates, +28.8 ps), no longer holds. ``make ECO=saturation eco-stage-slack`` gives the worst stage as row 19, +0.8 ps, ``u_reset_sync.sync_r`` to ``u_output.out_i_r[0]``.
 - Cause, from sign-off's setup report at SS: the patch reads ``u_output._1874_``, whose output arrives at 887 ps of the path's 1,041 ps, late in the output stage's logic behind the reset synchronizer, and puts five spare gates in series behind it (NOR3, NAND3, NOR3, NOR2, INV: 153 ps) before ``out_i_r[0]/D``. The ECO's choice of taps takes the earliest net with at least 80 ps of slack in the flow's timing table, and does not count the depth of the patch behind the tap.
+- The miss was then put in ``signoff/pending`` (row ``dpd-eco:record:setup_slack_ns`` with the figure and cause), and ``signoff run signoff/dpd-eco.toml`` on the same layout, in the same tree at ``d840b6e`` with that row, gave ``SIGNOFF OPEN dpd-eco (not signed off): 28 passed; open: record``, exit 0.
 - The rehearsal's routed DEF has the SHA-256 ``64dc047d506e8b528521aa0f7e6e539c1f99656872daf440a0bf95834a14eb24``. No fix was tried in this run: the search is shared with release 2.1, whose patches it would change.
 
 CI

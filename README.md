@@ -157,7 +157,7 @@ Open:
 - CI takes the 1474.56 MHz grade through the bench, synthesis, the register check, placement, the placed equivalence, the early sign-off and the floorplan check, and runs the bench on the patched RTL of release 2.1 at both grades. Its mutants, coverage, gate-level runs and everything after placement run only in `make signoff`, as do everything after placement for the 1228.8 MHz grade and the whole ECO stage (patched synthesis, patch, routing, equivalence, checks and sign-off of the 2.1 layouts).
 - No SoC-level run has used the views of any release.
 - Sign-off gives the static drop of each rail only as an item of its `ir` check. The goal on the block's 1.5% share bounds `ir_drop_pct`, the drop of the worse rail, which holds both rails. No figure gives each rail's drop on its own, and the SoC grid's 1.5% is not measured by the block.
-- The rehearsal (`make eco-rehearsal`, not released) fails its sign-off's `record` in run 32 and exits 2: setup is met at +0.79 ps at SS, below the +10 ps kept for late fixes, where the record of release 1.3's rehearsal holds +28.8 ps. The patch reads a net late in the output stage's logic (arrival 887 ps) and puts five spare gates in series behind it on the path from the reset synchronizer to `out_i_r[0]`; the ECO's choice of taps weighs a tap's slack, not the depth of the patch behind it. No fix was tried, because the search is shared with release 2.1's patches.
+- The rehearsal (`make eco-rehearsal`, not released) failed its sign-off's `record` in run 32 and exited 2; the miss now stands in `signoff/pending`, so its sign-off reads `SIGNOFF OPEN dpd-eco (not signed off): 28 passed; open: record`. Setup is met at +0.79 ps at SS, below the +10 ps kept for late fixes, where the record of release 1.3's rehearsal holds +28.8 ps. The patch reads a net late in the output stage's logic (arrival 887 ps) and puts five spare gates in series behind it on the path from the reset synchronizer to `out_i_r[0]`; the ECO's choice of taps weighs a tap's slack, not the depth of the patch behind it. No fix was tried, because the search is shared with release 2.1's patches.
 - The patch of the rehearsal takes 28 gates against the plan's count of about 18: each output bit's function is found over the sixteen D nets of its word, but the mapping onto the spare mix leaves it larger than the count by hand. The return takes 19 and 20 gates against a count by hand of 13 to 24.
 - The patch's wires reach up to 77 um at 1228.8 MHz (the gated bypass bit to four lanes' range decode), against the plan's "about 30 um"; a gate lies at most 45 um from the mean place of the pins that it serves, and a spare flop within 30 um of the registers that it talks to. Setup and hold are met with them.
 - The ECO picks the nets that it reads from a timing table of the flow's own parasitics at SS, not sign-off's, and buffers a tight net only where a free spare buffer or inverter pair lies near enough; `x_i_r[0][14]` and `[13]` at 1474.56 MHz are read unbuffered.
@@ -170,7 +170,7 @@ Open:
 |---|---|
 | `make ci` | The test command, run by `.ci/run`: the proofs at both settings of `DEEP_PIPELINE`, then for each grade sign-off's lock, design and bench checks (and mutants and coverage for the 1228.8 MHz grade), synthesis, the register check, the flow through placement with its constraint, macro and supply checks, the placed netlist's equivalence, the early sign-off, the floorplan check, and the bench on the patched RTL of release 2.1 (14 minutes 16 seconds at commit 197a731 on an otherwise idle machine; 17 minutes 35 seconds at e574217 beside the rehearsal's run; 44 minutes 58 seconds at e8e8ce9, at a lower priority beside the clean-clone run 31, two sign-off runs and three equivalence proofs) |
 | `make` | Every result from the committed files for the 1228.8 MHz grade: cases, bench runs, synthesis, equivalence and the layout to GDS. `GRADE=1474` before any target builds the 1474.56 MHz grade into `build/1474/` instead |
-| `make signoff` | For both grades side by side, every result of the base, then its whole sign-off, the own checks and the hand-off views, then release 2.1 in metal (`make eco`) with its views (103 minutes 13 seconds from a clean clone in run 32). The rehearsal runs with `make eco-rehearsal`, because it would add about 17 minutes (run 32) to the grade that already takes longest, and its sign-off fails its record (see the Open list) |
+| `make signoff` | For both grades side by side, every result of the base, then its whole sign-off, the own checks and the hand-off views, then release 2.1 in metal (`make eco`) with its views (103 minutes 13 seconds from a clean clone in run 32). The rehearsal runs with `make eco-rehearsal`, because it would add about 17 minutes (run 32) to the grade that already takes longest, and its sign-off is open on its record (see the Open list) |
 | `make equiv-release` | Proves the 1228.8 MHz grade's synthesized netlist equal to the RTL of release 1.3 |
 | `make GRADE=1474 lef-compare` | Compares the 1474.56 MHz grade's LEF with the 1228.8 MHz grade's (both built by `make views`) |
 | `make views` | The layout, then the hand-off views in `build/views/` with their checks, on the parasitics that sign-off extracted from that layout (it extracts them alone where no sign-off of the layout exists). `VIEWS_RESULTS`, `VIEWS_SIGNOFF` and `VIEWS_DIR` point it at another layout, such as an ECO's (`runs/18-eco-views.rst`) |
