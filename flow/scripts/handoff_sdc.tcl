@@ -57,15 +57,6 @@ puts [format "handoff_sdc: %s mean arrival %.3f ps, %s at %.3f to %.3f ps, midpo
 # A maximum delay counts from the late arrival and a minimum delay from the early one, at inputs and outputs alike.
 set offsets {input,max {+ $clock_arrival + $clock_spread} input,min {+ $clock_arrival - $clock_spread}
   output,max {- $clock_arrival - $clock_spread} output,min {- $clock_arrival + $clock_spread}}
-# Read the grade's functional period from its design file
-set design_path [expr {[info exists ::env(DPD_DESIGN)] ? $::env(DPD_DESIGN) : "design.json"}]
-set file [open $design_path]
-set design_text [read $file]
-close $file
-if {![regexp {"period_ns":\s*([0-9.]+)} $design_text -> design_period_ns]} {
-  fail "no clock period in $design_path"
-}
-
 foreach {mode sdc_file} $::env(MODE_SDCS) {
   set file [open $sdc_file]
   set lines [split [string trimright [read $file]] \n]
@@ -76,23 +67,29 @@ foreach {mode sdc_file} $::env(MODE_SDCS) {
   set variable ""
   set rewritten 0
   set reading_period 0
+  set period_lines ""
   foreach line $lines {
     if {[regexp {^\s*source\s+\S*sdc\.tcl\s*$} $line]} {
       continue
     }
 
     # Write the period that the grade's design file gave as a number
-    # The functional constraints set the clock's period, and the shift constraints the functional period that
-    # bounds rst_n, which the design file gives in ns.
+    # The functional constraints set the clock's period, which the timer holds. The shift constraints set the
+    # functional period that bounds rst_n: their own lines, run in an interpreter of their own, give its value.
     if {[regexp {^\s*# The grade's design file gives the (functional )?period} $line]} {
       set reading_period 1
     }
     if {$reading_period} {
+      append period_lines "$line\n"
       if {[regexp {^\s*set\s+(period|functional_period)\s+\[expr} $line -> name]} {
         if {$name eq "period"} {
           set value [get_property [get_clocks $clock] period]
         } else {
-          set value [expr {round($design_period_ns * 10000.0) / 10.0}]
+          set reader [interp create]
+          if {[catch {$reader eval $period_lines} value]} {
+            fail "the lines of [file tail $sdc_file] that set $name did not run: $value"
+          }
+          interp delete $reader
         }
         append text [format "set %s %.1f\n" $name $value]
         set reading_period 0
