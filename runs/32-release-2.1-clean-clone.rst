@@ -115,6 +115,11 @@ Rehearsal
 - The miss was then put in ``signoff/pending`` (row ``dpd-eco:record:setup_slack_ns`` with the figure and cause), and ``signoff run signoff/dpd-eco.toml`` on the same layout, in the same tree at ``d840b6e`` with that row, gave ``SIGNOFF OPEN dpd-eco (not signed off): 28 passed; open: record``, exit 0.
 - The rehearsal's routed DEF has the SHA-256 ``64dc047d506e8b528521aa0f7e6e539c1f99656872daf440a0bf95834a14eb24``. No fix was tried in this run: the search is shared with release 2.1, whose patches it would change.
 
+After the run
+-------------
+
+Commit ``4d7024c`` lets the hand-off writer take the shift mode's functional period from the shift constraints' own lines instead of reading the design file a second time. Run on the layouts of this run at SS, it wrote the functional and shift hand-off SDCs of both bases byte for byte as ``make signoff`` had (``set functional_period 813.8`` and ``678.1``); the views were not built again with it, and the FF corner and the 2.1 layouts were not compared.
+
 CI
 --
 
