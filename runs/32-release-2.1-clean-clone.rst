@@ -118,7 +118,7 @@ Rehearsal
 After the run
 -------------
 
-Commit ``4d7024c`` lets the hand-off writer take the shift mode's functional period from the shift constraints' own lines instead of reading the design file a second time. Run on the layouts of this run at SS, it wrote the functional and shift hand-off SDCs of both bases byte for byte as ``make signoff`` had (``set functional_period 813.8`` and ``678.1``); the views were not built again with it, and the FF corner and the 2.1 layouts were not compared.
+Commit ``4d7024c`` lets the hand-off writer take the shift mode's functional period from the shift constraints' own lines instead of reading the design file a second time. Run on the four layouts of this run at SS and FF, it wrote all 16 hand-off SDCs (two modes, two corners, four layouts) byte for byte as ``make signoff`` had, below their first line, which names the writer (``set functional_period 813.8`` and ``678.1``). The other views were not built again with it.
 
 CI
 --
