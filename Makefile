@@ -8,8 +8,9 @@ SHELL := bash
 all:
 
 # Speed grade
-# GRADE=1474 builds the 1474.56 MHz grade from its own design file into build/1474, and the default is the
-# 1228.8 MHz grade. The design file gives the grade's clock period to the constraints through DPD_DESIGN.
+# GRADE=1474 builds the 1474.56 MHz grade from its own design file into build/1474, GRADE=rf the register-file
+# derivative of release 2.2 into build/rf, and the default is the 1228.8 MHz grade. The design file gives the
+# grade's clock period to the constraints through DPD_DESIGN.
 GRADE ?= 1228
 ifeq ($(GRADE),1474)
 DESIGN_FILE := design-1474.json
@@ -17,6 +18,7 @@ BUILD := build/1474
 SIGNOFF_CONFIG := signoff/dpd-1474.toml
 CASE_DIR := tests/cases/1474
 CASE_GRADE := 1474.56
+CASE_SWITCH :=
 CI_SIGNOFF := lock,design,bench
 else ifeq ($(GRADE),1228)
 DESIGN_FILE := design.json
@@ -24,9 +26,21 @@ BUILD := build
 SIGNOFF_CONFIG := signoff/dpd.toml
 CASE_DIR := tests/cases
 CASE_GRADE := 1228.8
+CASE_SWITCH :=
 CI_SIGNOFF := lock,design,bench,mutants,coverage
+else ifeq ($(GRADE),rf)
+# The derivative has the function of release 2.1: its RTL is rtl/ with the return to bypass patched into a copy,
+# and its cases come from the model with the same switch.
+DESIGN_FILE := design-rf.json
+BUILD := build/rf
+SIGNOFF_CONFIG := signoff/dpd-rf.toml
+CASE_DIR := tests/cases/rf
+CASE_GRADE := 1228.8
+CASE_SWITCH := --return-to-bypass
+CI_SIGNOFF := lock,design,bench,mutants,coverage
+RF_PATCH := eco/return_to_bypass.patch
 else
-$(error GRADE must be 1228 or 1474, not $(GRADE))
+$(error GRADE must be 1228, 1474 or rf, not $(GRADE))
 endif
 export DPD_DESIGN := $(abspath $(DESIGN_FILE))
 export DPD_GRADE := $(GRADE)
@@ -48,7 +62,9 @@ BENCH_TIMESCALE := $(call design,d["bench"]["timescale"])
 BENCH_TESTS := $(call design," ".join(run.split()[0].removeprefix("+test=") for run in d["bench"]["plusargs"]))
 LANES := $(shell sed -n 's/.*parameter int LANES = \([0-9]\).*/\1/p' rtl/dpd.sv)
 CASES := $(foreach test,$(BENCH_TESTS),$(CASE_DIR)/$(test).stim $(CASE_DIR)/$(test).exp)
-SIM_MODELS := tb/models/fakeram7_128x64.sv
+export MACROS := $(call design," ".join(d["macros"]))
+export DPD_MACROS := $(MACROS)
+SIM_MODELS := $(MACROS:%=tb/models/%.sv)
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # Outputs
@@ -65,7 +81,10 @@ CHECKS_DIR := $(BUILD)/checks
 include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
+# The ECO patches a released layout, which the derivative is not: its function of release 2.1 is in its RTL.
+ifneq ($(GRADE),rf)
 include flow/eco.mk
+endif
 
 all: cases sim synth equiv layout
 
@@ -91,7 +110,18 @@ inputs_cases := model/gen_cases.py model/dpd_model.py rtl/dpd.sv
 cases: $(CASES)
 
 $(CASES) &: $(STAMPS)/cases.sum
-	python3 model/gen_cases.py --lanes $(LANES) --grade $(CASE_GRADE) --out $(CASE_DIR)
+	python3 model/gen_cases.py --lanes $(LANES) --grade $(CASE_GRADE) $(CASE_SWITCH) --out $(CASE_DIR)
+
+# The derivative's RTL: a copy of rtl/ with the return to bypass patched in, as the ECO stage makes it
+ifdef RF_PATCH
+inputs_rf-rtl := $(wildcard rtl/*.sv) $(RF_PATCH)
+
+$(RTL) &: $(STAMPS)/rf-rtl.sum
+	rm -rf $(BUILD)/rtl
+	mkdir -p $(BUILD)
+	cp -r rtl $(BUILD)/
+	patch -p1 -d $(BUILD) -i $(CURDIR)/$(RF_PATCH)
+endif
 
 # Bench runs on the RTL
 $(foreach test,$(BENCH_TESTS),$(eval inputs_sim-$(test) := \
@@ -324,7 +354,7 @@ lef-compare: $(VIEWS_DIR)/$(TOP).lef
 # Both grades are built and signed off with release 2.1 made in metal on each. The rehearsal of a late fix
 # (make eco-rehearsal) is not released and stays out, because it would add about 17 minutes (run 32) to the
 # 1228.8 MHz grade, which already takes longest, and its sign-off is open on its record (signoff/pending).
-grade_extras := eco-release
+grade_extras := $(if $(filter rf,$(GRADE)),,eco-release)
 
 eco-release:
 	$(MAKE) --no-print-directory ECO=return eco eco-views eco-lef-compare

@@ -188,6 +188,9 @@ module dpd #(
     .NPAIRS (NPAIRS)
   ) u_tables (
     .clk         (dpd_clk),
+`ifdef DPD_REGFILE
+    .scan_en     (scan_en),
+`endif
     .rst         (rst),
     .index       (index10),
     .sample      (sample_r[INDEX_STAGE]),

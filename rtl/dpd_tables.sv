@@ -4,6 +4,9 @@ module dpd_tables #(
   parameter int NPAIRS = 2
 ) (
   input  logic                    clk,
+`ifdef DPD_REGFILE
+  input  logic                    scan_en,
+`endif
   input  logic                    rst,
   input  logic [6:0]              index,
   input  logic                    sample,
@@ -18,6 +21,16 @@ module dpd_tables #(
   output logic [63:0]             static_word,
   output logic [NPAIRS-1:0][63:0] kernel_word
 );
+
+// Choose the table macro
+// The register-file derivative gates each port's clock, so its wrapper takes the test enable as well.
+`ifdef DPD_REGFILE
+  `define DPD_TABLE_MACRO dpd_regfile_128x64
+  `define DPD_TABLE_TEST .test_enable (scan_en),
+`else
+  `define DPD_TABLE_MACRO dpd_sram_128x64
+  `define DPD_TABLE_TEST
+`endif
 
   localparam logic [63:0] UNITY_WORD = {16'h4000, 48'h0};
 
@@ -64,8 +77,9 @@ module dpd_tables #(
   assign wdata_r[31:0] = wr_data[31:0];
 
   // Static table banks
-  dpd_sram_128x64 u_static_bank0 (
+  `DPD_TABLE_MACRO u_static_bank0 (
     .clk   (clk),
+    `DPD_TABLE_TEST
     .ce    (ce_r[0][0]),
     .we    (we_r[0][0]),
     .addr  (addr_r),
@@ -73,8 +87,9 @@ module dpd_tables #(
     .rdata (rdata[0][0])
   );
 
-  dpd_sram_128x64 u_static_bank1 (
+  `DPD_TABLE_MACRO u_static_bank1 (
     .clk   (clk),
+    `DPD_TABLE_TEST
     .ce    (ce_r[1][0]),
     .we    (we_r[1][0]),
     .addr  (addr_r),
@@ -84,8 +99,9 @@ module dpd_tables #(
 
   // Kernel table banks
   for (genvar p = 0; p < NPAIRS; p++) begin : gen_pair
-    dpd_sram_128x64 u_kernel_bank0 (
+    `DPD_TABLE_MACRO u_kernel_bank0 (
       .clk   (clk),
+      `DPD_TABLE_TEST
       .ce    (ce_r[0][p + 1]),
       .we    (we_r[0][p + 1]),
       .addr  (addr_r),
@@ -93,8 +109,9 @@ module dpd_tables #(
       .rdata (rdata[p + 1][0])
     );
 
-    dpd_sram_128x64 u_kernel_bank1 (
+    `DPD_TABLE_MACRO u_kernel_bank1 (
       .clk   (clk),
+      `DPD_TABLE_TEST
       .ce    (ce_r[1][p + 1]),
       .we    (we_r[1][p + 1]),
       .addr  (addr_r),
@@ -117,5 +134,8 @@ module dpd_tables #(
 
   assign static_word = static_word_r;
   assign kernel_word = kernel_word_r;
+
+`undef DPD_TABLE_MACRO
+`undef DPD_TABLE_TEST
 
 endmodule

@@ -34,3 +34,8 @@ max = 58.5
 [[goal]]
 figure = "cell_area_um2"
 max = 6050
+
+# The table macro of release 2.0
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]

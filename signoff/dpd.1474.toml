@@ -15,3 +15,8 @@ vars = { DPD_DESIGN = "design-1474.json" }
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.010
+
+# The table macro of release 2.0
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]

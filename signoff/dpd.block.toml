@@ -1,4 +1,4 @@
-# Albula-DPD sign-off settings shared by both speed grades and the ECO rehearsal
+# Albula-DPD sign-off settings shared by both speed grades, the ECO rehearsal and the register-file derivative
 
 # Ports that the limits leave to the implementation
 [[timing.port]]
@@ -14,10 +14,6 @@ driver = "BUFx2_ASAP7_75t_R"
 name = ["out_*", "scan_out*"]
 output_ns = [0.0, 0.410]
 load_ff = 5.0
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["tb/models/fakeram7_128x64.sv"]
 
 # rst_n is an outside pin with no timing of its own
 [[crossing]]

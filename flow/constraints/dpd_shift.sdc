@@ -25,9 +25,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macros come with a typical view only, so their own delays carry twice the derate of the cells.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
+# The table macros come with a typical view only, so their own delays carry twice the derate of the cells.
+# They are found by query, the SRAM or the register file, whichever the design holds.
+set table_macros [get_lib_cells -of_objects [get_cells -hierarchical -filter "is_memory"]]
+if {[llength $table_macros] == 0} {
+  error "no table macro in the design"
+}
+set_timing_derate -early 0.90 -cell_delay $table_macros
+set_timing_derate -late 1.10 -cell_delay $table_macros
 
 # Hold scan_en high: every flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
