@@ -16,8 +16,14 @@ foreach vt {LVT RVT SLVT} {
     }
 }
 
-# Read the macro last, because its units are ns and pF
-lappend libraries $nldm/fakeram7_128x64.lib
+# Read the macros last, because their units are ns and pF
+# DPD_MACROS names the macros of the design file.
+if {![info exists ::env(DPD_MACROS)] || [llength $::env(DPD_MACROS)] == 0} {
+    error "synth: DPD_MACROS names no macro"
+}
+foreach macro $::env(DPD_MACROS) {
+    lappend libraries $nldm/$macro.lib
+}
 read_liberty {*}$libraries
 
 # List them for the equivalence check
@@ -31,7 +37,9 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram7_128x64.lef
+foreach macro $::env(DPD_MACROS) {
+    read_lef $platform/lef/$macro.lef
+}
 flow_source $platform/setRC.tcl
 
 # Bar the cells that layout and scan can't take

@@ -1,9 +1,9 @@
 # Tools and their command lines
 
 # Synthesis
-# $(call synthesize,FOLDER,SDC,SOURCES,DEFINES)
+# $(call synthesize,FOLDER,SDC,SOURCES,DEFINES), with the design file's macros in DPD_MACROS
 SYNTH_EXE := gatesyn
-synthesize = DPD_DEFINES="$(4)" $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3)
+synthesize = DPD_DEFINES="$(4)" DPD_MACROS="$(MACROS)" $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3)
 
 # Place and route, which the ORFS flow runs as its OPENROAD_EXE
 PNR_EXE := /usr/local/bin/laypnr
