@@ -89,7 +89,7 @@ endif
 all: cases sim synth equiv layout
 
 .PHONY: all cases sim synth equiv equiv-release placed layout signoff signoff-grade lef-compare eco-release eco-rehearsal placed-netlist placed-check placed-equiv placed-floorplan \
-	signoff-early tools-present signoff-ci ci signoff checks vt-share utilization clock-report slice-check \
+	signoff-early placed-timing tools-present signoff-ci ci signoff checks vt-share utilization clock-report slice-check \
 	reset-check scan-check stage-slack routed-floorplan formal spare-check hold-buffers power-breakdown register-check zone-density FORCE
 
 # Content stamps
@@ -214,6 +214,13 @@ placed-check: placed
 	@mkdir -p $(PLACED_DIR)
 	CHECK_DEF=$(flow_results)/3_place.def CHECK_SDC=$(FUNC_SDC) $(run_check) scripts/placed_check.tcl \
 		| tee $(PLACED_DIR)/placed_check.log
+
+# Setup at SS on the placed layout, an estimate before the clock tree and repair
+placed-timing: placed
+	@mkdir -p $(PLACED_DIR)
+	CHECK_DEF=$(flow_results)/3_place.def CHECK_SDC=$(FUNC_SDC) $(run_check) scripts/placed_timing.tcl \
+		> $(PLACED_DIR)/placed_timing.log
+	@grep -E '^(Endpoint|---|[^ ].* \(MET\)|.*VIOLATED|placed_timing)' $(PLACED_DIR)/placed_timing.log | head -n 12
 
 placed-floorplan: placed
 	@mkdir -p $(PLACED_DIR)

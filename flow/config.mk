@@ -12,8 +12,8 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export ADDITIONAL_LEFS = $(foreach macro,$(DPD_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(DPD_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
@@ -22,8 +22,17 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # a core of 15,313 um2 holds at the starting utilization of 53%. The core is 2,727 sites by 387 rows
 # (147.258 x 104.490 um) and the die adds 19 sites and 4 rows on each side, so that the die is 2,765 sites by 395
 # rows, 1.400:1 (doc/plan.rst, section Outline).
+# The register-file derivative (GRADE=rf) holds 7,478 um2 of cells and macros in a core of 14,110 um2 at least, so
+# its core is 2,615 sites by 371 rows (141.210 x 100.170 um) and its die 2,653 sites by 379 rows, 1.400:1
+# (doc/plan.rst, section Register-file derivative). The register file's layout view is empty.
+ifeq ($(DPD_GRADE),rf)
+export DIE_AREA = 0 0 143.262 102.330
+export CORE_AREA = 1.026 1.080 142.236 101.250
+export GDS_ALLOW_EMPTY = fake.*
+else
 export DIE_AREA = 0 0 149.310 106.650
 export CORE_AREA = 1.026 1.080 148.284 105.570
+endif
 export DPD_START_UTILIZATION = 53
 
 # The 1474.56 MHz grade keeps this outline, and its deeper pipeline starts at 55.9% in the same core. Its bound
@@ -94,6 +103,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CTS_SKEW_ARGS) \
 
 # Macro clocks ahead of the registers' mean arrival at the fast corner, in ps
 export DPD_MACRO_CLOCK_EARLY = 50
+
+# Clock gate of a register file's clock pin
+# The gate of the RTL, at x1, took the pin 83 to 103 ps behind the gate's input at FF, which left the register
+# files' clocks at the registers' mean even from the root of the tree.
+export DPD_MACRO_GATE = ICGx4_ASAP7_75t_R
 
 # Repair
 export HOLD_SLACK_MARGIN = 10

@@ -315,8 +315,14 @@ if {$clock_y eq ""} {
 }
 
 # Check macro banks, orientation and columns
+# A bank stands in one column or in two sub-columns back to back, at most one and a half tracks apart. The inner column of
+# each bank faces the channel, MY in the west and R0 in the east, and an outer one faces its zone. Macro corners
+# sit on the 48 nm grid, which puts the M4 pins on their tracks, or half a track off it in x, which keeps an M5
+# track off the pins of a register file.
 set tables {}
 set faults {}
+set orients {}
+set bank_x {}
 set track [expr {round(0.048 * $dbu)}]
 foreach inst $macros {
   set name [plain $inst]
@@ -333,11 +339,9 @@ foreach inst $macros {
     lappend faults "$name belongs to no table"
     continue
   }
-  set want [expr {$bank == 0 ? "MY" : "R0"}]
-  if {[$inst getOrient] ne $want} {
-    lappend faults "$name is [$inst getOrient], not $want"
-  }
-  if {[$box xMin] % $track || [$box yMin] % $track} {
+  dict set orients $name [$inst getOrient]
+  dict lappend bank_x $bank [$box xMin]
+  if {[$box yMin] % $track || [$box xMin] % $track ni [list 0 [expr {$track / 2}]]} {
     lappend faults "$name is off the 48 nm track grid"
   }
   if {![$inst isFixed]} {
@@ -362,8 +366,44 @@ foreach table [lsort -integer [dict keys $tables]] {
     lappend faults "table $table has its banks at different heights"
   }
 }
+set stacks {}
+foreach bank {0 1} {
+  set xs [expr {[dict exists $bank_x $bank] ? [lsort -unique -integer [dict get $bank_x $bank]] : {}}]
+  dict set stacks $bank $xs
+  if {[llength $xs] > 2} {
+    lappend faults "bank $bank stands in [llength $xs] columns"
+  }
+}
 if {[llength [lsort -unique $west_x]] > 1 || [llength [lsort -unique $east_x]] > 1} {
-  lappend faults "banks do not form two columns"
+  if {[llength [dict get $stacks 0]] == 1 || [llength [dict get $stacks 1]] == 1} {
+    lappend faults "banks do not form two columns"
+  }
+}
+foreach inst $macros {
+  set name [plain $inst]
+  if {![regexp {bank([01])} $name -> bank]} {
+    continue
+  }
+  set xs [dict get $stacks $bank]
+  set inner [expr {$bank == 0 ? [lindex $xs end] : [lindex $xs 0]}]
+  if {[[$inst getBBox] xMin] == $inner} {
+    set want [expr {$bank == 0 ? "MY" : "R0"}]
+  } else {
+    set want [expr {$bank == 0 ? "R0" : "MY"}]
+  }
+  if {[dict get $orients $name] ne $want} {
+    lappend faults "$name is [dict get $orients $name], not $want"
+  }
+}
+foreach bank {0 1} {
+  set xs [dict get $stacks $bank]
+  if {[llength $xs] == 2} {
+    set width [[[lindex $macros 0] getMaster] getWidth]
+    set gap [expr {[lindex $xs 1] - [lindex $xs 0] - $width}]
+    if {$gap < 0 || $gap > $track + $track / 2} {
+      lappend faults "the sub-columns of bank $bank do not stand back to back"
+    }
+  }
 }
 if {[llength $heights] && [lindex $heights 0] != [tcl::mathfunc::max {*}$heights]} {
   lappend faults "the static table is not on top"
@@ -372,15 +412,17 @@ if {[llength $heights] && [lindex $heights 0] != [tcl::mathfunc::max {*}$heights
 # Check that the macros of a column stand equally apart, no closer than the set gap
 set gaps {}
 foreach bank {0 1} {
-  set boxes {}
-  foreach table [dict keys $tables] {
-    if {[dict exists $tables $table $bank]} {
-      lappend boxes [dict get $tables $table $bank]
+  foreach column_x [dict get $stacks $bank] {
+    set boxes {}
+    foreach table [dict keys $tables] {
+      if {[dict exists $tables $table $bank] && [lindex [dict get $tables $table $bank] 0] == $column_x} {
+        lappend boxes [dict get $tables $table $bank]
+      }
     }
-  }
-  set boxes [lsort -integer -index 1 $boxes]
-  for {set index 1} {$index < [llength $boxes]} {incr index} {
-    lappend gaps [expr {[lindex $boxes $index 1] - [lindex $boxes [expr {$index - 1}] 3]}]
+    set boxes [lsort -integer -index 1 $boxes]
+    for {set index 1} {$index < [llength $boxes]} {incr index} {
+      lappend gaps [expr {[lindex $boxes $index 1] - [lindex $boxes [expr {$index - 1}] 3]}]
+    }
   }
 }
 set gap_rule [expr {round([setting DPD_MACRO_GAP] * $dbu)}]
@@ -391,12 +433,12 @@ if {[llength [lsort -unique $gaps]] > 1} {
   lappend faults "gaps between macros differ ([lsort -unique -integer $gaps] dbu)"
 }
 verdict [expr {[llength $macros] > 0 && [llength $faults] == 0}] macros \
-  [expr {[llength $faults] ? [join [lrange $faults 0 3] "; "] : "[llength $macros] macros, bank 0 west and mirrored, bank 1 east"}]
+  [expr {[llength $faults] ? [join [lrange $faults 0 3] "; "] : "[llength $macros] macros, bank 0 west and mirrored, bank 1 east[expr {[llength [dict get $stacks 0]] == 2 ? ", each in two sub-columns back to back" : ""}]"}]
 
 # Measure the channel in rows
 if {[llength $heights]} {
-  set channel_x0 [lindex [dict get $tables 0 0] 2]
-  set channel_x1 [lindex [dict get $tables 0 1] 0]
+  set channel_x0 [tcl::mathfunc::max {*}[lmap table [dict keys $tables] {lindex [dict get $tables $table 0] 2}]]
+  set channel_x1 [tcl::mathfunc::min {*}[lmap table [dict keys $tables] {lindex [dict get $tables $table 1] 0}]]
   set band_y0 [tcl::mathfunc::min {*}$heights]
   set band_y1 [expr {[tcl::mathfunc::max {*}$heights] + [lindex [dict get $tables 0 0] 3] - [lindex [dict get $tables 0 0] 1]}]
   set channel ""

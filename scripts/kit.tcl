@@ -2,17 +2,27 @@
 
 set kit_platform $::env(FLOW_HOME)/platforms/asap7
 
-# Read the technology, the cells and the SRAM abstract
+# Read the technology, the cells and the table macro's abstract
 proc read_kit_lefs {} {
   global kit_platform
   read_lef $kit_platform/lef/asap7_tech_1x_201209.lef
   foreach vt {L R SL} {
     read_lef $kit_platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
-  read_lef $kit_platform/lef/fakeram7_128x64.lef
+  foreach macro [kit_macros] {
+    read_lef $kit_platform/lef/$macro.lef
+  }
 }
 
-# Read one corner's cell and SRAM libraries
+# Name the design's table macros, which the build gives in DPD_MACROS
+proc kit_macros {} {
+  if {![info exists ::env(DPD_MACROS)] || [llength $::env(DPD_MACROS)] == 0} {
+    error "kit: DPD_MACROS names no macro"
+  }
+  return $::env(DPD_MACROS)
+}
+
+# Read one corner's cell and table macro libraries
 # kit_corner is SS, TT or FF; further words go to read_liberty, for example -corner slow.
 proc read_kit_libraries {kit_corner args} {
   global kit_platform
@@ -23,7 +33,9 @@ proc read_kit_libraries {kit_corner args} {
       read_liberty {*}$args [glob $kit_platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_${date}.lib*]
     }
   }
-  read_liberty {*}$args $kit_platform/lib/NLDM/fakeram7_128x64.lib
+  foreach macro [kit_macros] {
+    read_liberty {*}$args $kit_platform/lib/NLDM/$macro.lib
+  }
 }
 
 # Read the exported settings of the flow's configuration

@@ -28,5 +28,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Drop the M9 straps onto the macros' M4 stripes
 # Two columns of cuts here too, because a full-width stack under a 1.2 um strap leaves M7 pads wider than the
 # 0.64 um that M7 allows across its direction (M7.W.2).
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_128x64 -halo {2 2 2 2}
+set table_macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend table_macros [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $table_macros] -halo {2 2 2 2}
 add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114 -max_columns 2

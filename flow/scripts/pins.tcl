@@ -106,6 +106,14 @@ if {[dict get $plan placement] in {south full}} {
   lassign [dict get $plan band] band_x0 band_y0 band_x1
   set segments [list [list [expr {$core_x0 + $margin}] $band_x0] [list $band_x1 [expr {$core_x1 - $margin}]]]
 }
+
+# Take the channel as well beside double columns
+# They cover a quarter of the south edge, and the channel's rows hold the table registers that the chains pass.
+if {[dict get $plan placement] eq "south" && [dict get $plan stacks] > 1} {
+  lassign [dict get $plan columns] west_column east_column
+  set segments [list [list [expr {$core_x0 + $margin}] [lindex $west_column 0]] \
+    [list [lindex $west_column 1] [lindex $east_column 0]] [list [lindex $east_column 1] [expr {$core_x1 - $margin}]]]
+}
 set length 0
 foreach segment $segments {
   incr length [expr {[lindex $segment 1] - [lindex $segment 0]}]

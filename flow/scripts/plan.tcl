@@ -19,6 +19,65 @@ proc plan_snap {value grid {mode nearest}} {
   return [expr {int($steps) * $grid}]
 }
 
+# Measure the whole rows that fit between two heights
+# The rows under a column and its halo are cut wherever they cross it, so a strip keeps only whole rows.
+proc plan_rows {from to origin row_height} {
+  set first [expr {int(ceil(double($from - $origin) / $row_height))}]
+  set last [expr {int(floor(double($to - $origin) / $row_height))}]
+  return [expr {max(0, $last - $first) * $row_height}]
+}
+
+# Shift a macro off any M5 track that crosses one of its M4 pins
+# Where the macro's M4 obstruction leaves room beside its pins, as the register file's does, the router lands a
+# via on a pin that a track crosses, and the via's M4 pad reaches the supply stripes 24 nm inside. Half a track
+# pitch to the east moves every pin of an edge clear of the tracks, so that the router reaches them on M4 from
+# outside. A macro whose obstruction covers its whole M4 keeps its place. Returns the shift in database units.
+proc plan_pin_shift {master orient x} {
+  set tech [[ord::get_db] getTech]
+  set m4 [$tech findLayer M4]
+  set grid [[ord::get_db_block] findTrackGrid [$tech findLayer M5]]
+  set origin [lindex [$grid getGridX] 0]
+  set pitch [expr {[lindex [$grid getGridX] 1] - $origin}]
+  set covered {}
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] eq $m4} {
+      lappend covered [$box xMin] [$box xMax]
+    }
+  }
+  if {![llength $covered] || ([tcl::mathfunc::min {*}$covered] <= 0 && [tcl::mathfunc::max {*}$covered] >= [$master getWidth])} {
+    return 0
+  }
+  foreach shift [list 0 [expr {$pitch / 2}]] {
+    set crossed 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] ne $m4} {
+            continue
+          }
+          if {$orient eq "MY"} {
+            set x0 [expr {$x + $shift + [$master getWidth] - [$box xMax]}]
+          } else {
+            set x0 [expr {$x + $shift + [$box xMin]}]
+          }
+          set x1 [expr {$x0 + [$box dx]}]
+          set first [expr {$origin + int(ceil(double($x0 - $origin) / $pitch)) * $pitch}]
+          if {$first <= $x1} {
+            set crossed 1
+          }
+        }
+      }
+    }
+    if {!$crossed} {
+      return $shift
+    }
+  }
+  error "plan: no place for [$master getName] keeps its pins off the M5 tracks"
+}
+
 # Name without the escapes of the netlist
 proc plan_name {object} {
   return [string map {\\ ""} [$object getName]]
@@ -121,6 +180,7 @@ proc dpd_plan {} {
   set core_y1 [$core yMax]
   set row [lindex [$block getRows] 0]
   set site_width [[$row getSite] getWidth]
+  set row_height [[$row getSite] getHeight]
 
   # Take the rules from the settings
   set keepout [expr {round([plan_setting DPD_KEEPOUT 20] * $dbu)}]
@@ -143,17 +203,29 @@ proc dpd_plan {} {
   # to it spaces and shorts against the macro below.
   set spacing [expr {round([plan_setting DPD_MACRO_GAP 0.96] * $dbu) / $track * $track}]
   set pitch [expr {$macro_height + $spacing}]
-  set column_height [expr {$count * $pitch - $spacing}]
+
+  # Split each bank into two sub-columns back to back when one column outgrows the core
+  # The inner sub-column holds the first tables and faces the channel, and the outer one faces its zone. The
+  # sub-columns stand a macro width and a track apart, rounded up to the 48 nm grid, which leaves room for a half
+  # track shift of one of them (plan_pin_shift) and keeps their M1 to M3 obstructions more than a spacing apart.
+  set stacks 1
+  if {$count * $pitch - $spacing > $core_y1 - $core_y0} {
+    set stacks 2
+  }
+  set per_column [expr {($count + $stacks - 1) / $stacks}]
+  set stack_pitch [expr {($macro_width + 2 * $track - 1) / $track * $track}]
+  set column_width [expr {($stacks - 1) * $stack_pitch + $macro_width}]
+  set column_height [expr {$per_column * $pitch - $spacing}]
 
   # Centre the columns, or rest them on the south edge when a strip gets too thin
   set y0 [plan_snap [expr {$core_y0 + ($core_y1 - $core_y0 - $column_height) / 2}] $track]
-  set below [expr {$y0 - $core_y0 - $halo_y}]
-  set above [expr {$core_y1 - $y0 - $column_height - $halo_y}]
+  set below [plan_rows $core_y0 [expr {$y0 - $halo_y}] $core_y0 $row_height]
+  set above [plan_rows [expr {$y0 + $column_height + $halo_y}] $core_y1 $core_y0 $row_height]
   set placement centred
   if {$below < $strip_min || $above < $strip_min} {
     set y0 [plan_snap $core_y0 $track up]
     set below 0
-    set above [expr {$core_y1 - $y0 - $column_height - $halo_y}]
+    set above [plan_rows [expr {$y0 + $column_height + $halo_y}] $core_y1 $core_y0 $row_height]
     set placement south
   }
 
@@ -162,20 +234,20 @@ proc dpd_plan {} {
   # that thin beside a macro get no taps.
   if {$above < $strip_min} {
     set y_top [expr {$core_y1 / $track * $track}]
-    set spacing [expr {($y_top - $y0 - $count * $macro_height) / max($count - 1, 1) / $track * $track}]
+    set spacing [expr {($y_top - $y0 - $per_column * $macro_height) / max($per_column - 1, 1) / $track * $track}]
     set minimum [expr {round([plan_setting DPD_MACRO_GAP 0.96] * $dbu)}]
-    if {$count < 2 || $spacing < $minimum} {
-      error "plan: [expr {($core_y1 - $core_y0) / double($dbu)}] um of core height holds no column of $count macros"
+    if {$per_column < 2 || $spacing < $minimum} {
+      error "plan: [expr {($core_y1 - $core_y0) / double($dbu)}] um of core height holds no column of $per_column macros"
     }
     set pitch [expr {$macro_height + $spacing}]
-    set column_height [expr {$count * $pitch - $spacing}]
+    set column_height [expr {$per_column * $pitch - $spacing}]
     set above 0
     set placement full
   }
 
   # Split the free width between the zones, by the set share or else by their cell area
   set gap [expr {$channel + 2 * $halo_x + 2 * $site_width}]
-  set free [expr {$core_x1 - $core_x0 - 2 * $macro_width - $gap - 2 * $halo_x}]
+  set free [expr {$core_x1 - $core_x0 - 2 * $column_width - $gap - 2 * $halo_x}]
   set share [plan_setting DPD_WEST_SHARE ""]
   if {$share eq ""} {
     lassign [plan_zone_areas $block] west_area east_area
@@ -183,28 +255,54 @@ proc dpd_plan {} {
   }
   set west_rows [expr {max($share * $free, [plan_snap $strip_min $site_width up])}]
   set west_x [plan_snap [expr {$core_x0 + $halo_x + $west_rows}] $track up]
-  set east_x [plan_snap [expr {$west_x + $macro_width + $gap}] $track up]
+  set east_x [plan_snap [expr {$west_x + $column_width + $gap}] $track up]
 
   # Stack each column, static table on top
+  # Pins face the channel on the inner sub-columns, MY in the west and R0 in the east, and their zone on the
+  # outer ones. Each table's two banks stand at the same height.
   set macros {}
   set index 0
   foreach table $tables {
-    set y [expr {$y0 + ($count - 1 - $index) * $pitch}]
-    lappend macros [list [dict get $table 0] $west_x $y MY]
-    lappend macros [list [dict get $table 1] $east_x $y R0]
+    set stack [expr {$index / $per_column}]
+    set y [expr {$y0 + ($per_column - 1 - $index % $per_column) * $pitch}]
+    set inner_west [expr {$west_x + ($stacks - 1) * $stack_pitch}]
+    if {$stack == 0} {
+      lappend macros [list [dict get $table 0] $inner_west $y MY]
+      lappend macros [list [dict get $table 1] $east_x $y R0]
+    } else {
+      lappend macros [list [dict get $table 0] [expr {$inner_west - $stack * $stack_pitch}] $y R0]
+      lappend macros [list [dict get $table 1] [expr {$east_x + $stack * $stack_pitch}] $y MY]
+    }
     incr index
   }
+  set macros [lmap macro $macros {
+    lassign $macro inst x y orient
+    list $inst [expr {$x + [plan_pin_shift [$inst getMaster] $orient $x]}] $y $orient
+  }]
+
+  # Measure the columns where the macros now stand
+  set edges {}
+  foreach macro $macros {
+    lassign $macro inst x
+    set bank [expr {[string match *bank1* [plan_name $inst]] ? 1 : 0}]
+    dict lappend edges $bank $x [expr {$x + $macro_width}]
+  }
+  set west_x [tcl::mathfunc::min {*}[dict get $edges 0]]
+  set west_end [tcl::mathfunc::max {*}[dict get $edges 0]]
+  set east_x [tcl::mathfunc::min {*}[dict get $edges 1]]
+  set east_end [tcl::mathfunc::max {*}[dict get $edges 1]]
 
   dict set plan dbu $dbu
   dict set plan die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
   dict set plan core [list $core_x0 $core_y0 $core_x1 $core_y1]
   dict set plan keepout [list [expr {[$die xMax] - $keepout}] [expr {[$die yMax] - $keepout}] [$die xMax] [$die yMax]]
-  dict set plan band [list $west_x $y0 [expr {$east_x + $macro_width}] [expr {$y0 + $column_height}]]
-  dict set plan columns [list [list $west_x [expr {$west_x + $macro_width}]] [list $east_x [expr {$east_x + $macro_width}]]]
+  dict set plan band [list $west_x $y0 $east_end [expr {$y0 + $column_height}]]
+  dict set plan columns [list [list $west_x $west_end] [list $east_x $east_end]]
+  dict set plan stacks $stacks
   dict set plan spacing $spacing
   dict set plan placement $placement
   dict set plan strips [list $below $above]
-  dict set plan channel [expr {$east_x - $west_x - $macro_width - 2 * $halo_x}]
+  dict set plan channel [expr {$east_x - $west_end - 2 * $halo_x}]
   dict set plan share $share
   dict set plan macros $macros
   return $plan
