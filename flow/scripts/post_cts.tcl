@@ -180,6 +180,18 @@ proc cts_arrival {inst pin} {
   get_property [get_pins [$inst getName]/$pin] arrival_min_rise
 }
 
+# Choose the branch whose expected arrival lies nearest the target
+# Each branch is a pair of expected arrival and net.
+proc cts_branch {branches target} {
+  set best ""
+  foreach branch $branches {
+    if {$best eq "" || abs([lindex $branch 0] - $target) < abs([lindex $best 0] - $target)} {
+      set best $branch
+    }
+  }
+  return $best
+}
+
 # Clock the macros early
 # Each macro clock gets a buffer of its own, a copy of the nearest leaf buffer that stands beside it. A macro
 # clock pin loads 25 fF, as much as some fifty register clock pins, which would slow the edges of a shared leaf.
@@ -198,9 +210,10 @@ set mean [expr {[tcl::mathop::+ {*}$register_arrivals] / double([llength $regist
 set target [expr {$mean - $early}]
 puts [format "post_cts: mean register clock arrival %.1f ps at the fast corner, macro clocks aimed at %.1f ps" $mean $target]
 set index 0
+set hung {}
 foreach macro $::dpd_macro_clocks {
-  set name [lindex $macro 0]
-  set pin [[$block findInst $name] findITerm clk]
+  lassign $macro name pin_name - macro_pin
+  set pin [[$block findInst $name] findITerm $pin_name]
   lassign [cts_centre $pin] x y
   set nearest [lindex [lsort -integer -index 0 [lmap leaf $leaves {
     list [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}] [lindex $leaf 2]
@@ -208,19 +221,16 @@ foreach macro $::dpd_macro_clocks {
   lassign $nearest distance net
   set leaf [[$net getFirstOutput] getInst]
   set delay [expr {[cts_arrival $leaf Y] - [cts_arrival $leaf A]}]
-  set best ""
+  set branches {}
   while {[dict exists $parents [$net getName]]} {
     set net [dict get $parents [$net getName]]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       break
     }
-    set expected [expr {[cts_arrival [$driver getInst] [[$driver getMTerm] getName]] + $delay}]
-    if {$best eq "" || abs($expected - $target) < abs([lindex $best 0] - $target)} {
-      set best [list $expected $net]
-    }
+    lappend branches [list [expr {[cts_arrival [$driver getInst] [[$driver getMTerm] getName]] + $delay}] $net]
   }
-  lassign $best expected branch
+  lassign [cts_branch $branches $target] expected branch
   set buffer [odb::dbInst_create $block [$leaf getMaster] "clkbuf_macro_$index"]
   set clock [odb::dbNet_create $block "clknet_macro_$index"]
   $clock setSigType CLOCK
@@ -230,9 +240,33 @@ foreach macro $::dpd_macro_clocks {
   $buffer setLocation {*}[$leaf getLocation]
   $buffer setPlacementStatus PLACED
   $buffer setDoNotTouch 1
+  lappend hung [list $buffer $branches $macro_pin]
   puts [format "post_cts: %s clock on %s from %s beside %s, expected at %.1f ps, %.1f um away" \
     $name [$buffer getName] [$branch getName] [$leaf getName] $expected [expr {$distance / double($dbu)}]]
   incr index
+}
+
+# Move the buffer of each clock gate to the branch that lands its macro pin on the target
+# The gate adds its own delay, which only the timed tree gives, so the pin's arrival is measured with the buffer
+# on its first branch and the branch is then chosen again with that delay added.
+if {[llength [lsearch -all -index 1 $::dpd_macro_clocks CLK]]} {
+  estimate_parasitics -placement
+  foreach entry $hung {
+    lassign $entry buffer branches macro_pin
+    set input [[$buffer findITerm A] getNet]
+    set first [lindex [lsearch -inline -index 1 $branches $input] 0]
+    set gate_delay [expr {[get_property [get_pins $macro_pin] arrival_min_rise] - $first}]
+    lassign [cts_branch [lmap branch $branches {list [expr {[lindex $branch 0] + $gate_delay}] [lindex $branch 1]}] $target] \
+      expected branch
+    if {$branch ne $input} {
+      $buffer setDoNotTouch 0
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $branch
+      $buffer setDoNotTouch 1
+    }
+    puts [format "post_cts: %s through its gate (%.1f ps) from %s, expected at %.1f ps" \
+      $macro_pin $gate_delay [$branch getName] $expected]
+  }
 }
 global_connect
 detailed_placement
