@@ -37,7 +37,7 @@ SIGNOFF_CONFIG := signoff/dpd-rf.toml
 CASE_DIR := tests/cases/rf
 CASE_GRADE := 1228.8
 CASE_SWITCH := --return-to-bypass
-CI_SIGNOFF := lock,design,bench,mutants,coverage
+CI_SIGNOFF := lock,design,bench
 RF_PATCH := eco/return_to_bypass.patch
 else
 $(error GRADE must be 1228, 1474 or rf, not $(GRADE))
@@ -88,8 +88,8 @@ endif
 
 all: cases sim synth equiv layout
 
-.PHONY: all cases sim synth equiv equiv-release placed layout signoff signoff-grade lef-compare eco-release eco-rehearsal placed-netlist placed-check placed-equiv placed-floorplan \
-	signoff-early placed-timing tools-present signoff-ci ci signoff checks vt-share utilization clock-report slice-check \
+.PHONY: all cases sim synth equiv equiv-release placed layout signoff signoff-grade lef-compare lef-pin-order eco-release eco-rehearsal placed-netlist placed-check placed-equiv placed-floorplan \
+	signoff-early placed-timing formal-rf rf-gate-mutant macro-gates tools-present signoff-ci ci signoff checks vt-share utilization clock-report slice-check \
 	reset-check scan-check stage-slack routed-floorplan formal spare-check hold-buffers power-breakdown register-check zone-density FORCE
 
 # Content stamps
@@ -239,15 +239,19 @@ tools-present:
 signoff-ci: cases
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF) --out $(BUILD)/signoff-ci
 
-# Both grades through synthesis, the register check, placement, the placed equivalence, the early sign-off and the
-# floorplan check, and the bench on the RTL of release 2.1 (release 2.0 with the return to bypass patched in).
-# Mutants and coverage run in CI for the 1228.8 MHz grade and in make signoff for both. The ECO itself, routing and
-# everything after it run only in make signoff.
-ci_grade := signoff-ci synth register-check placed placed-check placed-equiv signoff-early placed-floorplan eco-sim
+# Both grades and the register-file derivative through synthesis, the register check, placement, the placed
+# equivalence, the early sign-off and the floorplan check, and each base's bench on the RTL of release 2.1 (release
+# 2.0 with the return to bypass patched in), which is the derivative's own RTL. Mutants and coverage run in CI for
+# the 1228.8 MHz grade and in make signoff for all three. The ECO itself, the clock tree, routing and everything
+# after them run only in make signoff.
+ci_grade := signoff-ci synth register-check placed placed-check placed-equiv signoff-early placed-floorplan
+ci_base := $(ci_grade) eco-sim
 
-ci: tools-present formal
-	$(MAKE) --no-print-directory GRADE=1228 $(ci_grade)
-	$(MAKE) --no-print-directory GRADE=1474 $(ci_grade)
+ci: tools-present formal formal-rf
+	bash tests/lef_pin_order.sh
+	$(MAKE) --no-print-directory GRADE=1228 $(ci_base)
+	$(MAKE) --no-print-directory GRADE=1474 $(ci_base)
+	$(MAKE) --no-print-directory GRADE=rf $(ci_grade) rf-gate-mutant
 	@echo "ci: passed"
 
 # Proofs that the surviving mutants of the decoder and the tables change no macro access and no output, that
@@ -260,6 +264,34 @@ formal:
 		tables tables_reach tables_free_premise tables_we_unreset tables_premise tables_premise_unreset \
 		output_flow output_flow_wrong_stage output_flow_unmasked
 	bash tests/formal/constant_bits.sh --grade both
+
+# Proofs that the derivative's surviving mutants and the hand-made mutants of the return logic change no output,
+# each with a visible mutant that must fail
+RF_PROOFS := rf_tables_hold rf_tables_read_gate rf_tables_read_on_write rf_tables_read_always rf_tables_reach \
+	rf_tables_write_late rf_tables_premise rf_tables_premise_unreset rf_output_flow rf_output_flow_unmasked \
+	rf_select_flow rf_select_flow_reach rf_select_flow_ungated rf_return_arm rf_return_disarm rf_return_bypass \
+	rf_return_reach rf_return_cancel rf_survivor rf_survivor_count_inverted rf_slot rf_slot_unreset
+
+formal-rf:
+	$(MAKE) --no-print-directory GRADE=rf build/rf/rtl/dpd.sv
+	bash tests/formal/run.sh $(RF_PROOFS)
+
+# The bench on the derivative with its write clock gate a cycle late, which must fail, and on the RTL as it is
+rf-gate-mutant: $(RTL) $(CASES)
+	@test "$(GRADE)" = rf || { echo "rf-gate-mutant: only the register-file derivative (GRADE=rf)"; exit 1; }
+	bash tests/rf_gate_mutant.sh --simulator '$(call simulate,$(BENCH_TOP),$(BENCH_TIMESCALE),$(CELL_MODELS),,,$(DEFINES))' \
+		--models '$(SIM_MODELS)' --bench '$(BENCH_FILES)' --cases $(CASE_DIR) --period $(PERIOD_NS) $(RTL)
+
+# Setup at SS and hold at FF on the enables of the register files' 16 clock gates, on sign-off's parasitics
+rf_gate_tables := u_static_bank0 u_static_bank1 $(foreach pair,0 1 2,$(foreach bank,0 1,gen_pair\[$(pair)\].u_kernel_bank$(bank)))
+rf_gate_pins := $(foreach table,$(rf_gate_tables),$(foreach port,read write,u_tables.$(table).u_$(port)_gate.u_icg/ENA))
+rf_gate_slack = CHECK_DEF=$(flow_results)/6_final.def CHECK_SDC=$(FUNC_SDC) CHECK_SPEF=$(BUILD)/signoff/full/parasitics/$(1).spef \
+	CHECK_CORNER=$(1) CHECK_PINS='$(rf_gate_pins)' $(run_check) scripts/pin_slack.tcl
+
+macro-gates: $(CHECKS_DIR)/6_final.def
+	@test "$(GRADE)" = rf || { echo "macro-gates: only the register-file derivative (GRADE=rf) gates its macro clocks"; exit 1; }
+	$(call rf_gate_slack,SS) | tee $(CHECKS_DIR)/macro_gates_ss.log
+	$(call rf_gate_slack,FF) | tee $(CHECKS_DIR)/macro_gates_ff.log
 
 # Registers of the synthesized netlist, none of them constant, unobserved or equal to another
 register-check: $(SYNTH_NETLIST)
@@ -358,10 +390,16 @@ lef-compare: $(VIEWS_DIR)/$(TOP).lef
 	@test -f $(RELEASE_LEF) || { echo "lef-compare: $(RELEASE_LEF) is missing, build the 1228.8 MHz views first"; exit 1; }
 	python3 scripts/lef_compare.py $(RELEASE_LEF) $< | tee $(CHECKS_DIR)/lef_compare.log
 
+# Pin sides and order of the derivative's abstract against the 1228.8 MHz grade's, whose outline it does not share
+lef-pin-order: $(VIEWS_DIR)/$(TOP).lef
+	@mkdir -p $(CHECKS_DIR)
+	@test -f $(RELEASE_LEF) || { echo "lef-pin-order: $(RELEASE_LEF) is missing, build the 1228.8 MHz views first"; exit 1; }
+	python3 scripts/lef_pin_order.py $(RELEASE_LEF) $< | tee $(CHECKS_DIR)/lef_pin_order.log
+
 # Both grades are built and signed off with release 2.1 made in metal on each. The rehearsal of a late fix
 # (make eco-rehearsal) is not released and stays out, because it would add about 17 minutes (run 32) to the
 # 1228.8 MHz grade, which already takes longest, and its sign-off is open on its record (signoff/pending).
-grade_extras := $(if $(filter rf,$(GRADE)),,eco-release)
+grade_extras := $(if $(filter rf,$(GRADE)),macro-gates rf-gate-mutant,eco-release)
 
 eco-release:
 	$(MAKE) --no-print-directory ECO=return eco eco-views eco-lef-compare
@@ -369,17 +407,20 @@ eco-release:
 eco-rehearsal:
 	$(MAKE) --no-print-directory ECO=saturation eco
 
-# The two grades build side by side, each with its own folder and threads, and the 1474.56 MHz abstract is then
-# compared with the 1228.8 MHz one.
+# The 1228.8 MHz grade builds beside the 1474.56 MHz grade and then the derivative, each with its own folder and
+# threads. The 1474.56 MHz abstract is then compared with the 1228.8 MHz one, and the derivative's pins with it.
 signoff:
-	@mkdir -p build/1474
+	@mkdir -p build/1474 build/rf
 	@status=0; \
-	$(MAKE) --no-print-directory GRADE=1474 signoff-grade > build/1474/signoff-grade.log 2>&1 & other=$$!; \
+	{ $(MAKE) --no-print-directory GRADE=1474 signoff-grade > build/1474/signoff-grade.log 2>&1; other_status=$$?; \
+	  $(MAKE) --no-print-directory GRADE=rf signoff-grade > build/rf/signoff-grade.log 2>&1 || other_status=1; \
+	  exit $$other_status; } & other=$$!; \
 	$(MAKE) --no-print-directory GRADE=1228 signoff-grade || status=1; \
 	wait $$other || status=1; \
-	cat build/1474/signoff-grade.log; \
+	cat build/1474/signoff-grade.log build/rf/signoff-grade.log; \
 	$(MAKE) --no-print-directory GRADE=1474 lef-compare || status=1; \
-	if [ $$status != 0 ]; then echo "signoff: failed, see above and build/1474/signoff-grade.log"; fi; \
+	$(MAKE) --no-print-directory GRADE=rf lef-pin-order || status=1; \
+	if [ $$status != 0 ]; then echo "signoff: failed, see above, build/1474/signoff-grade.log and build/rf/signoff-grade.log"; fi; \
 	exit $$status
 
 signoff-grade: all

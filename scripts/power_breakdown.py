@@ -36,7 +36,7 @@ def cell_areas(platform):
 
 def cell_class(name, master):
     """Sort an instance by what put it there."""
-    if master.startswith("fakeram"):
+    if master.startswith(("fakeram", "fakeregfile")):
         return "macros"
     if master.startswith(("DECAP", "FILLER", "TAPCELL")):
         return "taps and fillers"

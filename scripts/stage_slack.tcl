@@ -48,9 +48,11 @@ set_propagated_clock [get_clocks dpd_clk]
 # Stage of each register, clock gate and macro in each grade
 # Names are matched without the suffix of synthesis ($_DFF_P_ and the like). In a pattern, * is any text, ? one
 # character and # the stage number that the name carries, and #+3 that number plus three. The first column of
-# stages is the 1228.8 MHz grade's and the second the 1474.56 MHz grade's, whose deep pipeline keeps the names of
-# the other grade, and - marks a register that the grade does not have. The delay taps of the basis unit count in
-# the stage of the terms that they hold, although a sample enters them only as it leaves that stage.
+# stages is the 1228.8 MHz grade's, which the register-file derivative shares, and the second the 1474.56 MHz
+# grade's, whose deep pipeline keeps the names of the other grade, and - marks a register that the grade does not
+# have. The gates of the register files' clocks pass the edge at which their macro reads or writes. The delay taps
+# of the basis unit count in the stage of the terms that they hold, although a sample enters them only as it leaves
+# that stage.
 set stage_table {
   accept_r                                   0       0
   config_r                                   0       0
@@ -98,6 +100,8 @@ set stage_table {
   u_tables.addr_r[*]                         11      14
   u_tables.wdata_r[*]                        11      14
   u_tables.*.u_macro                         12      15
+  u_tables.*.u_read_gate.*                   12      -
+  u_tables.*.u_write_gate.*                  12      -
   u_tables.static_word_r[*]                  13      16
   u_tables.kernel_word_r[*]                  13      16
 
@@ -133,7 +137,7 @@ if {$grade eq "1474"} {
   set column 1
   set last_stage 23
   set macro_stage 15
-} elseif {$grade eq "1228"} {
+} elseif {$grade in {1228 rf}} {
   set column 0
   set last_stage 19
   set macro_stage 12

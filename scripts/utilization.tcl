@@ -74,8 +74,9 @@ foreach file $stages {
 }
 
 # Judge the floorplan against the starting utilization of the grade
-# The 1228.8 MHz grade sized the core, which snaps to whole rows and sites and so moves the figure by a few tenths
-# of a point. The 1474.56 MHz grade keeps that core, and its start must stay under the bound of its own.
+# The 1228.8 MHz grade and the register-file derivative each sized their own core, which snaps to whole rows and
+# sites and so moves the figure by a few tenths of a point. The 1474.56 MHz grade keeps the 1228.8 MHz core, and
+# its start must stay under the bound of its own.
 set grade [expr {[info exists ::env(DPD_GRADE)] ? $::env(DPD_GRADE) : "1228"}]
 set settings [read_flow_settings [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) : "flow/config.mk"}]]
 set utilization [lindex $start 0]
@@ -83,7 +84,7 @@ if {$grade eq "1474"} {
   set bound [dict get $settings DPD_START_BOUND_1474]
   set ok [expr {$utilization >= 53.0 && $utilization <= $bound}]
   set text [format "1474.56 MHz grade starts at %.1f%% in the core sized for 53%%, bound %s%%" $utilization $bound]
-} elseif {$grade eq "1228"} {
+} elseif {$grade in {1228 rf}} {
   set target [dict get $settings DPD_START_UTILIZATION]
   set ok [expr {abs($utilization - $target) <= 0.5}]
   set text [format "core sized at %.1f%% for the starting %s%%" $utilization $target]
