@@ -24,10 +24,16 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The table macros come with a typical view only, so their own delays carry twice the derate of the cells.
-# They are found by query, the SRAM or the register file, whichever the design holds.
-set table_macros [get_lib_cells -of_objects [get_cells -hierarchical -filter "is_memory"]]
+# They are found by query, the SRAM or the register file, whichever the design holds. A timing model of the block
+# holds no macro instance, so there they are found among the libraries read, which hold only the design's macro.
+set memories [get_cells -quiet -hierarchical -filter "is_memory"]
+if {[llength $memories]} {
+  set table_macros [get_lib_cells -of_objects $memories]
+} else {
+  set table_macros [get_lib_cells -quiet -filter "is_memory" */*]
+}
 if {[llength $table_macros] == 0} {
-  error "no table macro in the design"
+  error "no table macro in the design or its libraries"
 }
 set_timing_derate -early 0.90 -cell_delay $table_macros
 set_timing_derate -late 1.10 -cell_delay $table_macros
