@@ -84,3 +84,20 @@ dpd-return,setup_slack_ns,0.012585
 dpd-return,synth_cells,31654
 dpd-return,timed_endpoints,22716
 dpd-return,wire_length_um,202217
+dpd-rf,bench_latency_cycles,19
+dpd-rf,bench_samples_per_cycle,1
+dpd-rf,cell_area_um2,5606.08
+dpd-rf,core_area_um2,14145
+dpd-rf,die_area_um2,14660
+dpd-rf,die_aspect_ratio,1.4
+dpd-rf,excepted_endpoints,4
+dpd-rf,exceptions,6
+dpd-rf,hold_slack_ns,0.009296
+dpd-rf,latency_spread_cycles,0
+dpd-rf,max_delays_ns,0.8138
+dpd-rf,period_ns,0.8138
+dpd-rf,power_mw,41.8305
+dpd-rf,setup_slack_ns,0.023952
+dpd-rf,synth_cells,31741
+dpd-rf,timed_endpoints,22860
+dpd-rf,wire_length_um,201508
