@@ -1,7 +1,7 @@
 Albula-DPD design review
 ========================
 
-Before any design work, the plan was reviewed against the requirements alone. The review worked concrete cases through it, one kind of failure at a time (ordinary operation, limits and mode changes, budgets), and kept only the faults that a case could show. The plan was fixed for every finding. A second review found R2-1 and R2-2, and the plan and the specification were fixed for both as well. A third review took the sections that the second RTL freeze changed (constant and unused bits, the outline and floorplan, the spare cells, the power grid, the size, ``LANES`` and the freeze), with the requirements alone, and found R3-1 to R3-23. The plan was fixed for each, or the row gives the reason for none. The architecture's review of the 1474.56 MHz grade found DR-13 to DR-16 before the grade was planned. A fourth review took the plan's section on that grade, with the requirements alone and the grade's locked targets, and found R4-1 to R4-8. The architecture's review of release 2.1 found DR-17 to DR-20 (section Release 2.1).
+Before any design work, the plan was reviewed against the requirements alone. The review worked concrete cases through it, one kind of failure at a time (ordinary operation, limits and mode changes, budgets), and kept only the faults that a case could show. The plan was fixed for every finding. A second review found R2-1 and R2-2, and the plan and the specification were fixed for both as well. A third review took the sections that the second RTL freeze changed (constant and unused bits, the outline and floorplan, the spare cells, the power grid, the size, ``LANES`` and the freeze), with the requirements alone, and found R3-1 to R3-23. The plan was fixed for each, or the row gives the reason for none. The architecture's review of the 1474.56 MHz grade found DR-13 to DR-16 before the grade was planned. A fourth review took the plan's section on that grade, with the requirements alone and the grade's locked targets, and found R4-1 to R4-8. The architecture's review of release 2.1 found DR-17 to DR-20 (section Release 2.1). DR-21 to DR-25 concern the register-file derivative of release 2.2 (section Release 2.2).
 
 The runs named in the last column are cases of the testbench (``tb/dpd_tb.sv``, with its inputs in ``tests/cases/``), listed as bench runs in ``design.json``. Sign-off repeats every case on the synthesized and the routed netlist, from three random starts and from all ones, which gives the gate-level runs that some rows name.
 
@@ -319,3 +319,63 @@ The architecture's review of release 2.1 (the return to bypass, made in metal on
      - note
      - The scripts now take a spare flop for a new register, stitch it into a chain and search a smaller patch. The README drops the items that release 2.1 built and showed.
      - the 2.1 layouts of both grades
+
+Release 2.2
+-----------
+
+DR-21 to DR-25 concern the register-file derivative of release 2.2 (level ``dpd-rf``, the plan's section Register-file derivative). Their fixes are in the RTL, the build, the constraints, the testbench and the floorplan script. The last column gives what shows each fix, from the derivative's layout of run 34 and its sign-off (``SIGNOFF PASS dpd-rf: 29 passed`` with ``--release``), and names plainly what has not been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 26 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-21 Ungated register-file clocks
+     - Each of the 16 clock pins of the eight register files costs 1.345 pJ on every edge, whether its port is used or not. On the free-running clock the register files take about 61 mW on the workload, with the 0.9 mW a macro that sign-off adds, and the block about 83 mW against the bound of 58.5 mW.
+     - high
+     - The read clock and the write clock of each macro pass a clock gate of their own, enabled by the read enable and the write enable, with ``scan_en`` as test enable. About 45 mW is expected.
+     - Sign-off on the layout of run 34: ``power`` 41.83 mW (19.84 mW in the register files) and ``ir`` 1.07% on the worse rail; ``slack`` passes every gating check at SS and FF, and ``make GRADE=rf macro-gates`` gives the 16 gate enables +131.55 ps of setup at SS and +161.92 ps of hold at FF. The bench passes 10 of 10 on the RTL and both netlists (sign-off ``bench`` and ``gatesim``), the ``tables`` and ``packets`` cases with their table writes included.
+   * - DR-22 Strips under 14 um beside centred double columns
+     - At k = 379, double columns centred in the core leave 14.008 and 14.002 um of height outside their halos, but the rows are cut wherever they cross a column and its halo, so each strip holds 51 whole rows, 13.77 um, under the 14 um rule.
+     - medium
+     - Both double columns stand on the south core edge, which leaves one north strip of 111 rows (29.97 um) over the whole band. The floorplan script counts strips in whole rows.
+     - The floorplan check on the placed and the routed layout of run 34 (24 of 24): ``macro_ends`` finds 12 of 16 macro ends with no rows and 4 with a strip of 29.970 um, and ``channel`` 14.094 um of rows.
+   * - DR-23 The return behind a parameter in ``rtl/``
+     - Putting the return to bypass into ``rtl/`` behind a parameter, as the deeper pipeline is, changes the lines that ``eco/return_to_bypass.patch`` expects. Its hunks then fail, and ``make eco`` can no longer rebuild the 2.1 layouts of either grade.
+     - high
+     - ``rtl/`` stays the RTL of release 2.0. The derivative takes a copy with the patch applied (``build/rf/rtl``), as the ECO stage does.
+     - The bench passes 10 of 10 on the patched copy, and ``patch`` applies to ``rtl/`` with the define in place. The bases' routed DEFs were rebuilt byte for byte (c620f832 and 404a518f) after the change. Not yet run: ``make signoff`` rebuilding the released 2.1 DEFs (f599d3f5 and a1bb5f12).
+   * - DR-24 Write clock on the decoder's gate
+     - The gate of ``dpd_config`` opens for a configuration word at stage 10, so it passes the edge that loads stage 11, not the next edge, at which the macro takes the write. A write port clocked from it would miss the write of every packet whose second data word is followed by a sample or an idle cycle.
+     - high
+     - Each macro has its own write gate, enabled by its own write enable from stage 11, which passes exactly the edge that writes the macro.
+     - The bench passes 10 of 10 on the derivative's RTL and both netlists, its table cases (``tables``, ``packets``) among them. ``make GRADE=rf rf-gate-mutant`` runs both cases on a copy whose write gate is enabled a cycle late: both fail there and pass on the RTL as it is.
+   * - DR-25 Read on every write
+     - The table unit raises ``ce`` for a write as well, so a read enable taken from ``ce`` alone would clock the read port on every write.
+     - low
+     - The wrapper reads on ``ce`` with ``we`` low.
+     - The bench passes 10 of 10 on the derivative's RTL, and sign-off's mutants drew two mutants that read on writes (a read enable stuck high), which the proofs of ``make formal-rf`` show change no write and no word that a sample takes. Sign-off ``power`` gives 41.83 mW.
+   * - DR-25 Derate by the SRAM's name
+     - The constraints set the 10% derate of the typical-only macro on the library cell ``fakeram7_128x64`` by name, which the derivative does not hold, so its register files would not carry the derate.
+     - low
+     - The constraints find the macros by query (``get_cells -hierarchical -filter is_memory``) and stop with an error when it finds none.
+     - The constraints stop on no match, and synthesis, the flow, sign-off and the hand-off models all read them without that error. Sign-off ``slack`` passes on the layout of run 34, and the bases' netlists and DEFs stay byte for byte.
+   * - DR-25 The kit's simulation model
+     - The kit's Verilog model of ``fakeregfile_128x64`` has the pins of a single port (``clk``, ``ce_in``, ``we_in``, ``addr_in``, ``wd_in``, ``rd_out``), not those of its Liberty and LEF views, so neither the derivative's RTL nor its netlists simulate against it.
+     - low
+     - The testbench has its own model (``tb/models/fakeregfile_128x64.sv``), written from the Liberty pins, which the derivative's sign-off configuration names.
+     - The bench passes 10 of 10 on the derivative's RTL with that model, and sign-off's ``gatesim`` 20 of 20 on both netlists. Sign-off's ``macros`` finds no difference between the model's pins and the LEF.
+   * - DR-25 Registers beside each sub-column
+     - With the outer sub-columns facing their zones, a copy of the address, write-data and stage-11 registers beside each sub-column would equal its original, which the register check rejects without a listed reason, and the stage-11 copy would undo the merge of the low write word into the sample register.
+     - low
+     - These registers stay single in the channel and feed every macro, as in the bases.
+     - ``scripts/register_check.py`` on the derivative's netlist: 5,359 registers, none constant, unobserved or equal to another.
+   * - DR-25 Instance names of the bases
+     - Choosing the wrapper with a generate branch on a parameter would rename the macro instances of both grades of release 2.0, and their netlists would change.
+     - low
+     - ``dpd_tables`` takes the wrapper from the define ``DPD_REGFILE``, which only ``design-rf.json`` sets, and the instance names stay.
+     - The synthesized netlists of release 2.0 stay byte for byte the same (SHA-256 beginning a9ac194e at 1228.8 MHz and d2294dab at 1474.56 MHz), checked after the change.

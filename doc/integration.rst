@@ -635,6 +635,73 @@ What changes:
 
 What stays: the LEF (byte for byte that of release 2.0 in both grades, ``scripts/lef_compare.py``), the pins and their order, the footprint and the placement script, the base layers, the latency (19 and 23 cycles), the reset scheme, the clocking and the hand-off SDC's constraints, whose only number that moves is the clock arrival. Power on the workload stays at 56.51 mW and 71.18 mW, and the static drop of the worse rail at 0.99% and 1.03%.
 
+Register-file derivative
+------------------------
+
+Release 2.2 adds a derivative of the 1228.8 MHz grade for an SoC whose memory plan has the two-port register file ``fakeregfile_128x64`` and no single-port 128x64 macro. It holds eight register files in place of the eight SRAMs, has the function of release 2.1 (opcode 5 included, in its base layers) and comes on an outline of its own. ``make GRADE=rf views`` writes its views into ``build/rf/views/``. The figures below come from its sign-off (``signoff run signoff/dpd-rf.toml --release``: ``SIGNOFF PASS dpd-rf: 29 passed``, run 34) and from ``make GRADE=rf views`` on the same routed DEF, whose SHA-256 checksum is ``e6e8ae8b58471bd4...``. All 13 views were written and their 8 checks passed.
+
+What stays as in release 2.1 at 1228.8 MHz: the ports and their bit order, the side of every pin and the order of the pins along each edge, the function, the latency of 19 cycles, the reset scheme, the modes, the scan ports and their 16 chains, the keep-out in the north-east corner and the constraints, whose port budgets (330 ps west, 410 ps east) and clock are the same. ``scripts/lef_pin_order.py`` holds the derivative's LEF to that of release 2.0 (``make GRADE=rf lef-pin-order``) and fails on a pin that changes its edge or its place in the order.
+
+What differs: the LEF, the footprint, the GDS, the netlist, the Liberty models, the SPEF, the hand-off SDC's clock arrival and the scan patterns. A top that takes the derivative needs a slot of its own size and must generate its scan patterns from its own netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Item
+     - 1228.8 MHz grade, release 2.1
+     - Register-file derivative, release 2.2
+   * - Outline
+     - 149.310 x 106.650 um, 2,765 sites by 395 rows
+     - 143.262 x 102.330 um (14,660.0 um², 1.400), 2,653 sites by 379 rows, core 141.210 x 100.170 um from (1.026, 1.080)
+   * - Keep-out
+     - (129.310, 86.650) to the north-east corner
+     - (123.262, 82.330) to the north-east corner
+   * - West pins, M4
+     - y = 31.740 to 73.740 at 1.2, ``dpd_clk`` at 53.340
+     - y = 29.580 to 71.580 at 1.2, ``dpd_clk`` at 51.180, the track nearest mid-height
+   * - East pins, M4
+     - y = 2.652 to 84.060 at 2.544
+     - y = 2.796 to 79.596 at 2.4, the top pin 2.734 below the keep-out
+   * - South pins, M5, in the same order
+     - x = 3.420 to 14.412 (5 pins) and 68.748 to 145.884 (29 pins)
+     - x = 3.564 to 15.996 (5 pins), 35.916 to 51.420 in the channel between the macro columns (6 pins) and 71.340 to 139.692 (23 pins), about 3.1 apart
+   * - Macros
+     - eight ``fakeram7_128x64``, two columns over the full core height
+     - eight ``fakeregfile_128x64``, two double columns on the south core edge, x = 17.112 to 33.896 and 52.056 to 68.840 um, y = 1.104 to 69.264 um
+   * - ``clock_arrival`` of the hand-off SDC at SS and FF
+     - 273.421 ps and 144.777 ps (release 2.0)
+     - 324.216 ps and 178.178 ps
+   * - Register skew at SS and FF
+     - 22.7 ps and 13.3 ps
+     - 7.4 ps and 12.9 ps
+   * - Worst slack of the block, setup at SS and hold at FF
+     - +12.6 ps and +9.8 ps
+     - +23.95 ps and +9.30 ps
+   * - Input ports, setup at SS and hold at FF
+     - +236.5 ps and +22.1 ps (release 2.0)
+     - +219.5 ps and +15.2 ps
+   * - Output ports, setup at SS and hold at FF
+     - +201.5 ps and +52.3 ps (release 2.0)
+     - +203.9 ps and +53.7 ps
+   * - Liberty models against flat timing
+     - within 0.383 ps
+     - within 0.491 ps at SS and 0.226 ps at FF
+   * - Power on the workload at SS
+     - 56.51 mW
+     - 41.83 mW, 19.84 mW of it in the register files
+   * - Static drop, VDD and VSS
+     - 0.70% and 0.99%
+     - 1.07% and 0.76%, against the block's share of 1.5%
+   * - Registers and scan chains
+     - 5,359 registers (``return_armed_r`` in a spare flop), chains of 334 to 336 flops
+     - 5,359 registers, chains of 334 to 335 flops
+   * - Cells
+     - 5,549 um² (3.4% SLVT)
+     - 35,946 cells, 5,606 um² (3.3% SLVT)
+
+Each register file's read and write clocks pass clock gates of their own, which the read and write enables open only for the edge that uses the port. The gates' enables keep +131.55 ps of setup at SS and +161.92 ps of hold at FF, and the 16 macro clock pins arrive 53.6 to 73.3 ps ahead of the registers' mean at FF. With ``scan_en`` high every gate is open, so the register files are clocked in shift, as the SRAMs are. The register file's timing model is typical only, as the SRAM's is, and the hand-off constraints give it the same 10% derate.
+
 Not tried
 ---------
 
@@ -642,5 +709,6 @@ Not tried
 * Flat timing of the block inside an SoC clock tree has not been measured. Hold inside a block can read a few picoseconds worse there than alone, and the block keeps +9.8 ps of hold at FF.
 * The views of release 2.1, the first fix in metal that is handed off, were checked only against the block's own flat timing, as those of every release were. The views of the rehearsals on release 1.1 (run 18) and release 1.3 (run 24) were checked the same way.
 * The drop of the SoC grid up to the block's pins is not measured by the block. Its share of 1.5% is a requirement on the SoC.
-* The SRAM macros have a typical timing model and no layout. Every figure that touches them (their paths, power and IR drop) is an estimate, the GDS holds only their outlines, and LVS takes them as black boxes.
+* The derivative's views were checked only against its own flat timing, and its LEF against release 2.0's pin sides and order. No top has placed it.
+* The SRAM macros and the register files have a typical timing model and no layout. Every figure that touches them (their paths, power and IR drop) is an estimate, the GDS holds only their outlines, and LVS takes them as black boxes.
 * The kit's DRC deck ran on a sample of 36 of the die's 165 windows in run 24.

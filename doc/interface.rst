@@ -1,7 +1,7 @@
 Albula-DPD interface
 ====================
 
-The block ``dpd`` predistorts one transmit chain. It takes one word a cycle from crest-factor reduction on its west edge and returns one predistorted sample a cycle to the interpolator on its east edge. Every port is synchronous to ``dpd_clk`` except ``rst_n``. This page gives all that you can see at the ports of release 2.1, so that you can check the block against it without reading the RTL. The reference model in ``model/`` implements exactly these rules when it is built with ``return_to_bypass=True``.
+The block ``dpd`` predistorts one transmit chain. It takes one word a cycle from crest-factor reduction on its west edge and returns one predistorted sample a cycle to the interpolator on its east edge. Every port is synchronous to ``dpd_clk`` except ``rst_n``. This page gives all that you can see at the ports of release 2.1 and of the register-file derivative of release 2.2, so that you can check the block against it without reading the RTL. The reference model in ``model/`` implements exactly these rules when it is built with ``return_to_bypass=True``.
 
 Ports
 -----
@@ -37,6 +37,11 @@ Grade         Clock        Latency *L*  Last table write kept by a reset (edge)
 1228.8 MHz    1228.8 MHz   19 cycles    *k* - 10
 1474.56 MHz   1474.56 MHz  23 cycles    *k* - 13
 ============  ===========  ===========  ======================================
+
+Register-file derivative
+------------------------
+
+Release 2.2 adds a derivative of the 1228.8 MHz grade, the level ``dpd-rf``. It holds the kit's two-port register file ``fakeregfile_128x64`` behind the table wrapper, in place of the single-port SRAM of the other grades. Its function is that of release 2.1, the return to bypass included, and its cycle timing and latency are those of release 2.1 at 1228.8 MHz. *L* is 19 cycles, and a reset keeps a table packet whose last data word was presented at edge *k* - 10 or earlier. The ports, modes, scan chains and reset are those of the 1228.8 MHz grade. Every rule on this page holds for the derivative, and section Requests that meet gives the cases that its two macro ports could have changed.
 
 Timing at the ports
 -------------------
@@ -251,6 +256,31 @@ A select packet on each side of a return's frame mark   Both write the same shad
                                                         later one stands, and the next swap makes it active.
 A table packet split by a return's frame mark           The entry is written into the shadow bank, the same bank as without the
                                                         return.
+======================================================  ===========================================================================
+
+The register-file derivative gives every outcome in the table above. Its macros read and write through separate ports, which could have changed the four cases below. The table gives what the derivative does in each. At every edge the macros serve a single slot, the word that was presented 12 edges before.
+
+======================================================  ===========================================================================
+Case                                                    Outcome in the register-file derivative
+======================================================  ===========================================================================
+A read and a write of one macro in one cycle            This cannot happen. A sample reads every table of its own bank, and the
+                                                        second data word of a table packet writes one table of the other bank, so
+                                                        in any cycle the macros are read or written, never both. A macro reads
+                                                        only when it is enabled without a write.
+A write in the cycle of the swap                        The swap takes place as the frame-marked sample enters. A write that the
+                                                        macros take in that cycle belongs to a word that entered 12 cycles before,
+                                                        and it goes to the shadow bank of that word, as its bank tag fixes it. If
+                                                        the last data word of a packet enters in the slot right before the
+                                                        frame-marked sample that takes the swap, the entry is written one edge
+                                                        before that sample reads the same bank, and the sample reads the new
+                                                        entry.
+A packet split by the frame mark                        As in the table above. The first data word is held until the second one
+                                                        arrives, and then all 64 bits of the entry are written at one edge into
+                                                        the shadow bank of the second word. No half of an entry is ever written
+                                                        on its own.
+A reset in the middle of a packet                       As in the table above and in section Reset. A discarded packet writes
+                                                        nothing. A packet whose last data word was presented at edge *k* - 10 or
+                                                        earlier is written at edge *k* + 2.
 ======================================================  ===========================================================================
 
 Scan

@@ -1,7 +1,7 @@
 Albula-DPD plan
 ===============
 
-The block ``dpd`` is the transmit digital predistorter of one radio chain. It is hardened as one flat block on ASAP7 in two speed grades: 1228.8 MHz, ten times the NR base rate, and 1474.56 MHz, twelve times that rate, for radio units that run their chains faster. Both grades have the same function, ports and outline, and either fills the same slot (section Speed grade 1474.56 MHz). It takes one word a cycle from crest-factor reduction on its west edge and returns one predistorted sample a cycle to the interpolator on its east edge. The SoC contains eight copies, one for each transmit chain.
+The block ``dpd`` is the transmit digital predistorter of one radio chain. It is hardened as one flat block on ASAP7 in two speed grades: 1228.8 MHz, ten times the NR base rate, and 1474.56 MHz, twelve times that rate, for radio units that run their chains faster. Both grades have the same function, ports and outline, and either fills the same slot (section Speed grade 1474.56 MHz). Release 2.2 adds a derivative of the 1228.8 MHz grade whose tables sit in two-port register files, with a smaller outline (section Register-file derivative). It takes one word a cycle from crest-factor reduction on its west edge and returns one predistorted sample a cycle to the interpolator on its east edge. The SoC contains eight copies, one for each transmit chain.
 
 The result is the sum of a static term and a set of kernel lanes. The static term multiplies x(n) by a complex gain G(\|x\|), which is linearly interpolated from a table of gain and slope indexed by the sample magnitude. Each lane multiplies one selected basis term, x(n-1) to x(n-4) or x(n)^2 conj(x(n-1)), by a complex gain read from a kernel table at the same index. All coefficients sit in SRAM banks that are written in band by configuration packets and swapped at a frame mark without losing a sample. The block does not stall and has no ready signal.
 
@@ -38,6 +38,9 @@ Level, clock and modes
    * - Memory
      - ``fakeram7_128x64``
      - 128 words of 64 bits, single port, behind the wrapper ``dpd_sram_128x64``
+   * - Memory of the derivative
+     - ``fakeregfile_128x64``
+     - 128 words of 64 bits, one read and one write port, behind the wrapper ``dpd_regfile_128x64``, chosen by the define ``DPD_REGFILE`` in ``design-rf.json``
 
 Modules
 -------
@@ -62,6 +65,8 @@ Each module is in its own file in ``rtl/``, named after the module. ``rtl/dpd.f`
      - wrapper of the ASAP7 ICG cell
    * - ``dpd_sram_128x64``
      - wrapper of the ``fakeram7_128x64`` macro
+   * - ``dpd_regfile_128x64``
+     - wrapper of the ``fakeregfile_128x64`` macro with a clock gate on each port, in the register-file derivative only
    * - ``dpd_magnitude``
      - sum of squares and square root, stages 1 to 10
    * - ``dpd_basis``
@@ -760,6 +765,123 @@ Release 2.1 adds opcode 5, a return to bypass at a frame mark (the interface spe
 
 The count by hand takes the decode of opcode 5 beside the commit decode (two to four gates), the next state of ``return_armed_r`` with its reset (two to four), those of ``armed_r`` and ``bypass_r`` (two to three), and one to two gates for each lane's on bit with an inverter for the bypass bit (seven to thirteen), since the spare mix has no AND2. At 1228.8 MHz the six clock-gate enables follow the on bit where it is gated before it splits, so they cost no more gates. The run record sets the counts of ``make eco`` against these.
 
+Register-file derivative
+------------------------
+
+Release 2.2 adds the level ``dpd-rf``, a derivative of the 1228.8 MHz grade whose tables sit in the kit's two-port register file ``fakeregfile_128x64`` in place of the single-port SRAM ``fakeram7_128x64``. It has the function of release 2.1, with the return to bypass (opcode 5) in its base layers rather than in metal. It keeps the ports, the pin sides and bit order, the modes, the scan and reset scheme, the keep-out, the latency of 19 cycles and every target of the 1228.8 MHz grade. What changes is the table macro with its wrapper and clock gates, the outline and the floorplan of the macro band. ``make GRADE=rf`` builds it from ``design-rf.json`` into ``build/rf/``, and its sign-off configuration is ``signoff/dpd-rf.toml`` with the locked limits of ``signoff/dpd-rf.limits.toml``. The derivative is a new layout, not a change in metal, so ``make eco`` does not run on it.
+
+Both macros have every signal pin on the west edge on M4 and supply stripes on M4 across their width. Both have a typical-only timing model with 218 ps from the read clock to data and 50 ps of setup and hold at each input. Each clock pin loads 25 fF and costs 1.345 pJ on every edge, rising or falling, whether its port is used or not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Figure
+     - ``fakeram7_128x64`` (bases)
+     - ``fakeregfile_128x64`` (derivative)
+   * - Outline
+     - 16.72 x 21.6 um, 361.2 um²
+     - 8.36 x 33.6 um, 280.9 um²
+   * - Ports
+     - one, ``clk``, ``ce_in``, ``we_in``, ``addr_in[6:0]``, ``wd_in[63:0]``, ``rd_out[63:0]``
+     - read port ``rclk``, ``ren_in``, ``raddr_in[6:0]``, ``rdata_out[63:0]`` and write port ``wclk``, ``wen_in``, ``waddr_in[6:0]``, ``wdata_in[63:0]``, ``wmask_in[63:0]``
+   * - Signal pins
+     - 138
+     - 210
+   * - Clock pins
+     - 1
+     - 2
+
+RTL
+~~~
+
+``dpd_regfile_128x64`` wraps the register file with the ports of ``dpd_sram_128x64`` and a test enable. The table unit raises ``ce`` for a write as well as for a read, so the wrapper reads on ``ce`` with ``we`` low and writes on ``we``. Both ports take the one address, and every bit of the write word is written (``wmask_in`` all ones). The read clock and the write clock each pass a clock gate of their own (``dpd_clock_gate``), enabled by the read enable and by ``we``, with ``scan_en`` as test enable. Both enables come from the stage-11 registers of the table unit, so each gate passes exactly the stage-12 edge at which its macro reads or writes. The gate of ``dpd_config`` cannot serve the write clock, because it passes the edge that loads stage 11, one edge before the write.
+
+The eight macros take 16 clock gates, 23 gates in all with those of the lanes and the decoder, and ``scan_en`` holds every one of them open in shift. The address and write-data registers, and the stage-11 sample register that carries the low half of the write word, stay single in the channel and feed every macro, as in the bases.
+
+``dpd_tables`` takes the wrapper from the define ``DPD_REGFILE``, which only ``design-rf.json`` sets, and ``dpd`` then passes ``scan_en`` to it. A generate branch on a parameter would rename the macro instances of the bases, and the define keeps them. The synthesized netlists of release 2.0 are therefore byte for byte the same (SHA-256 beginning a9ac194e at 1228.8 MHz and d2294dab at 1474.56 MHz, checked after the change). Synthesis maps against the macro that the design file names under ``macros``.
+
+The return to bypass stays out of ``rtl/``, which is still the RTL of release 2.0 that builds the bases and that ``eco/return_to_bypass.patch`` applies to. The build copies ``rtl/`` into ``build/rf/rtl`` and applies the patch to the copy, as the ECO stage does, and the derivative's cases come from the model with ``--return-to-bypass`` (``tests/cases/rf/``). The kit's Verilog model of the register file has the pins of a single port, so the testbench has its own model (``tb/models/fakeregfile_128x64.sv``), written from the Liberty pins. It writes the masked bits at ``wclk`` when ``wen_in`` is high, reads at ``rclk`` when ``ren_in`` is high, and holds the read data between reads.
+
+Die and core
+~~~~~~~~~~~~
+
+The outline follows the rule of section Outline, with the register file's 280.9 um² in place of the SRAM's 361.2 um². ``scripts/outline.py`` applies the rule to a synthesized netlist and prints the lines below:
+
+::
+
+   python3 scripts/outline.py build/rf/synth/dpd.v \
+       --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef \
+             $FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef \
+       --macros fakeregfile_128x64
+
+On the netlist of the 1228.8 MHz grade with ``fakeram7_128x64`` it gives k = 395, the outline of release 2.0. The derivative's netlist has 4,840.4 um² of cells by their outlines and 5,359 flops, the 5,358 of the bases and ``return_armed_r``:
+
+::
+
+   cells after the swap   4,840.4 + 5,359 x 0.0729  =  5,231.1 um^2
+   cells and macros       5,231.1 + 8 x 280.9       =  7,478.3 um^2
+   core at 53%            7,478.3 / 0.53            = 14,110.0 um^2 at least
+
+   k = 378   die 2,646 sites x 378 rows   core 2,608 x 370 = 140.832 x 99.900 um = 14,069.1 um^2, too small
+   k = 379   die 2,653 sites x 379 rows   = 143.262 x 102.330 um = 14,660.0 um^2, ratio 1.400
+             core 2,615 sites x 371 rows  = 141.210 x 100.170 um = 14,145.0 um^2, ratio 1.410
+   sizing utilization                     7,478.3 / 14,145.0 = 52.87%
+
+The core runs from (1.026, 1.080) to (142.236, 101.250) um, which ``flow/config.mk`` sets for ``GRADE=rf``. The locked limits hold the die area from 14,500 to 14,820 um², the dies of this grid for k = 377 to 381, and its aspect from 1.395 to 1.405. ``signoff/dpd-rf.toml`` holds the die's width and height as goals. The keep-out is the north-east corner of section Keep-out, from (123.262, 82.330) to (143.262, 102.330) um on this die.
+
+Macro band
+~~~~~~~~~~
+
+Four register files in one column would be 4 x 33.6 = 134.4 um tall, more than the 100.17 um of the core, so each bank stands as a double column of two sub-columns, each of two macros, back to back. A sub-column is 2 x 33.6 + 0.96 = 68.16 um tall. The macros of a sub-column stand ``DPD_MACRO_GAP`` apart, because the lowest read-data pin of the register file also lies 48 nm above its bottom edge. Bank 0 stands west and bank 1 east, as in the bases. The inner sub-column of each double column faces the channel, mirrored (MY) in the west and as drawn (R0) in the east, and the outer one faces its zone, so the two sub-columns meet at their edges without pins. Each table's two banks stand at the same height, and the static table and kernel pair 0 take the inner sub-columns.
+
+Two details of the register file's abstract set the spacing within a double column. Its M4 obstruction leaves 0.1 um free along each side, and its supply stripes end 24 nm inside the pins. Where an M5 track crosses a pin, the router lands a via on it, and the via's M4 pad then reaches the stripes. A macro standing with its west edge on the 48 nm grid has an M5 track across every pin of that edge when it is drawn R0, so ``flow/scripts/plan.tcl`` moves such a macro half a track (24 nm) east, which clears every pin of the tracks. A mirrored macro on the grid has no track across its pins. The sub-columns stand a macro width and a track apart on the grid (8.448 um), which leaves room for the shift and keeps the M1 to M3 obstructions of the two macros 64 nm apart. The SRAM of the bases has M4 obstruction over its whole width, so none of its macros moves. A double column is then 8.448 + 8.36 = 16.808 um wide, 88 nm wider than one SRAM, and the arithmetic of section Regions takes that width:
+
+::
+
+   free width      141.210 - 2 x 16.808 - 18.108 - 4        85.486 um at k = 379
+   west rows       max(0.15 x 85.486, 14.04)                14.040 um
+   bank 0          outer at x = 17.112 (R0), inner at 25.536 (MY)
+   bank 1          inner at x = 52.056 (R0), outer at 60.480 (MY)
+   channel         35.896 to 50.056 um, 14.16 um of rows
+   east rows       from 70.840 to 142.236                   71.396 um
+
+Centred, the double columns would stand from y = 17.088 um and leave 14.008 um of height below and 14.002 um above their halos. The rows under a column and its halo are cut wherever they cross it, so a strip keeps only whole rows, and each strip would hold 51 rows, 13.77 um, under the 14 um rule. The floorplan script counts the strips in whole rows and takes the second placement of section Macro columns. Both double columns stand on the south core edge, with their macros at y = 1.104 and 35.664 um, which leaves one strip of rows north of the band over its whole width:
+
+::
+
+   north strip     0.27 (k - 8) + 1.080 - 1.104 - 68.16 - 2  =  0.27 k - 72.344    29.986 um at k = 379
+   in whole rows   111 rows                                                        29.970 um
+
+The double columns cover a quarter of the south edge, so the reset and scan pins take the channel as well as the two zones there, in the same order as in the bases (section Pins).
+
+Every macro end then faces the north strip, the core edge or the 0.96 um gap within its sub-column, which has no rows. The address, write-data and stage-11 registers stay single in the channel and reach the outer sub-columns from there. The floorplan check holds the strips and the channel with its items ``macro_ends`` and ``channel``.
+
+Clock and power
+~~~~~~~~~~~~~~~
+
+The eight register files have 16 clock pins. On the free-running clock they would take 16 x 2 x 1.345 pJ x 1228.8 MHz = 52.9 mW, and with the 0.9 mW a macro that sign-off adds (section Power grid) and their other pins the register files would take about 61 mW. The standard cells of release 2.0 take about 21.8 mW on the workload (56.5 - 34.7 mW), so the block would take about 83 mW against the bound of 58.5 mW (design review, DR-21).
+
+Behind its gate, a clock pin sees an edge only when its port reads or writes. On the workload each sample reads every table of its own bank, so the four read clocks of the active bank run in every cycle that carries a sample (13.2 mW), and the other twelve pins run only for table writes. With the gates the block is expected at about 45 mW.
+
+The 16 gates take the place of the eight SRAM clock pins in the clock tree (section Clock tree). The clock input of each gate is taken off ``dpd_clk`` before the tree is built. Once the register tree stands, each gate gets a buffer of its own off that tree, hung where it brings the macro's clock pin ``DPD_MACRO_CLOCK_EARLY`` (50 ps) ahead of the registers' mean arrival at FF, as the SRAM clocks are. The gate's own delay is measured with the buffer on its first branch, and the branch is then chosen again with that delay added. The RTL's gate (x1) took 83 to 103 ps to drive a clock pin's 25 fF, which left the macro clocks at the registers' mean even from the root of the tree, so the tree step gives these 16 gates the x4 size (``DPD_MACRO_GATE``). Each gate drives one clock pin and nothing else. Sign-off's clock-gating checks time each gate's enable, which comes from a stage-11 register on the register tree, against the early clock of its gate at SS and FF.
+
+Derate
+~~~~~~
+
+The register file's timing model is typical only, as the SRAM's is, so its own delays carry the 10% derate of section Macros, and the read stage keeps the budget given there. The constraints (``dpd_func.sdc`` and ``dpd_shift.sdc``) find the macros by a query rather than by the SRAM's name, so that the derate follows whichever macro the design holds:
+
+::
+
+   get_lib_cells -of_objects [get_cells -hierarchical -filter "is_memory"]
+
+They stop with an error when the query finds no macro, so a design cannot be timed without the derate.
+
+Layout
+~~~~~~
+
+Run 33 placed the derivative first, and its routing showed the via fault at the register files' pins that the half-track shift above mends. Run 34 is the derivative's layout, signed off with ``--release`` (``SIGNOFF PASS dpd-rf: 29 passed``). It meets setup by +23.95 ps at SS and hold by +9.30 ps at FF, takes 41.83 mW on the workload, 19.84 mW of it in the register files, and drops 1.07% on the worse rail. It holds 5,606 um² of cells (3.3% SLVT) and 488 hold buffers, starts at 53.0% at the floorplan and ends at 55.5% routed. After placement the zones stand at 46.2% (west), 58.9% (channel), 58.1% (east) and 41.4% (north strip), so the narrower east zone holds the lanes and the adder tree at the density of the bases. The macro clock pins arrive 53.6 to 73.3 ps ahead of the registers' mean at FF.
+
 Power grid
 ----------
 
@@ -1036,7 +1158,7 @@ The select packet keeps its format, and the fields of lanes that the block does 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``0368725``. As long as ``rtl/`` stays frozen, ``git log -1 --format=%h -- rtl/`` gives that commit, and any other answer means that the RTL has changed. This is the third freeze. It adds the deeper pipeline of the 1474.56 MHz grade behind ``DEEP_PIPELINE`` (commits ``e6de876`` and ``0368725``, section Speed grade 1474.56 MHz), which the limits of the new grade are the reason for. With the parameter at 0 the synthesized netlist is byte for byte that of the second freeze, and ``make equiv-release`` proves it equal to the RTL of release 1.3. The second freeze, at commit ``bf986dc``, held for release 1.3. The first, at commit ``f07e236``, held for releases 1.0 to 1.2. The record of run 19 then showed that 958 registers of that netlist served no function: 768 with a tied D, 91 constant behind them, 64 that no output observes and 35 equal to another register. That record is the reason for the change. The RTL now leaves those bits out (section Constant and unused bits, ``runs/22-register-cleanup.rst``). The function, the bit-exact results, the latency of 19, the throughput, the ports, the clocking, the scan architecture (16 chains, now of 334 to 335 flops) and reset did not change, and neither did the model, the bench or its cases. ``LANES`` stays at 6, which is still the value within 2 to 6 nearest the estimate of 48,000 cells.
+The RTL is frozen at commit ``38e00cc``. As long as ``rtl/`` stays frozen, ``git log -1 --format=%h -- rtl/`` gives that commit, and any other answer means that the RTL has changed. This is the fourth freeze. It adds the table wrapper of the register-file derivative behind the define ``DPD_REGFILE`` (section Register-file derivative), for release 2.2 and the design review's findings DR-21, DR-24 and DR-25. Without the define the synthesized netlists of both grades are byte for byte those of release 2.0. The third freeze, at commit ``0368725``, held for releases 2.0 and 2.1. It added the deeper pipeline of the 1474.56 MHz grade behind ``DEEP_PIPELINE`` (commits ``e6de876`` and ``0368725``, section Speed grade 1474.56 MHz), which the limits of the new grade are the reason for. With the parameter at 0 the synthesized netlist is byte for byte that of the second freeze, and ``make equiv-release`` proves it equal to the RTL of release 1.3. The second freeze, at commit ``bf986dc``, held for release 1.3. The first, at commit ``f07e236``, held for releases 1.0 to 1.2. The record of run 19 then showed that 958 registers of that netlist served no function: 768 with a tied D, 91 constant behind them, 64 that no output observes and 35 equal to another register. That record is the reason for the change. The RTL now leaves those bits out (section Constant and unused bits, ``runs/22-register-cleanup.rst``). The function, the bit-exact results, the latency of 19, the throughput, the ports, the clocking, the scan architecture (16 chains, now of 334 to 335 flops) and reset did not change, and neither did the model, the bench or its cases. ``LANES`` stays at 6, which is still the value within 2 to 6 nearest the estimate of 48,000 cells.
 
 The outline follows the netlist, so it was derived anew from the new synthesis (section Outline). The first outline of the first freeze was sized before the plan laid the die on whole sites and rows, so its ratio came out at 1.393. Before release 1.0 it was laid on the placement grid at exactly 1.400 (2,842 sites by 406 rows), which is the outline of releases 1.0 to 1.2. The die of the second freeze takes the place of that outline in the block's own goals, and the limits of release 1.3 hold its area (section Outline):
 

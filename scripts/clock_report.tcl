@@ -66,6 +66,23 @@ if {[llength $spef_files]} {
 set block [ord::get_db_block]
 set root [[$block findBTerm dpd_clk] getNet]
 set sinks [all_registers -clock_pins]
+
+# Add the clock pins of the macros that the timer does not list as register clocks
+# A register file's write clock only times its inputs, so it is not among them.
+set listed {}
+foreach pin $sinks {
+  dict set listed [get_full_name $pin] 1
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  foreach name {clk rclk wclk} {
+    if {[$inst findITerm $name] ne "NULL" && ![dict exists $listed "[$inst getName]/$name"]} {
+      lappend sinks [get_pins "[$inst getName]/$name"]
+    }
+  }
+}
 set macros 0
 set macro_pins {}
 set untreed {}
@@ -79,7 +96,7 @@ foreach pin $sinks {
     lappend untreed [get_full_name $pin]
   }
 }
-puts "clock_report: [llength $sinks] sinks, [expr {[llength $sinks] - $macros}] registers and $macros macros"
+puts "clock_report: [llength $sinks] sinks, [expr {[llength $sinks] - $macros}] registers and $macros macro clock pins"
 
 # Find the registers at the data ports
 # A port may have a buffer at its pin and hold buffers or an inverter behind it, so the search steps through
@@ -157,7 +174,7 @@ foreach corner {slow fast} label {SS FF} {
   puts [format "clock_report: %s insertion min %.1f max %.1f mean %.1f ps, skew %.1f ps over %d registers" \
     $label $low $high $mean [expr {$high - $low}] [llength $times]]
   if {[llength $macro_times]} {
-    puts [format "clock_report: %s macros  %3d from %+.1f to %+.1f ps of the registers' mean" $label \
+    puts [format "clock_report: %s macro clock pins %3d from %+.1f to %+.1f ps of the registers' mean" $label \
       [llength $macro_times] [expr {[tcl::mathfunc::min {*}$macro_times] - $mean}] \
       [expr {[tcl::mathfunc::max {*}$macro_times] - $mean}]]
   }

@@ -6,9 +6,44 @@ Albula-DPD is the transmit digital predistorter of one radio chain, hardened as 
 
 Release 2.1 adds a return to bypass (opcode 5), so that the chain's adaptation firmware can fall back to bypass at a frame mark without a reset. The base layers of both grades are those of release 2.0, and the change is made in metal alone on their spare cells: `rtl/` stays the RTL of release 2.0, which builds the bases, and the RTL of release 2.1 is `rtl/` with `eco/return_to_bypass.patch` applied. `make eco` works the change out from that patch at either grade, wires it onto spare gates and one spare flop, stitches the new register into a scan chain and routes the touched nets again, with no cell added, moved or resized.
 
+Release 2.2 adds a derivative of the 1228.8 MHz grade for an SoC whose memory plan has the two-port register file `fakeregfile_128x64` and no single-port 128x64 macro. It has the function of release 2.1 in its base layers, the same ports, pin sides and order, modes, scan, reset, keep-out and latency, eight register files behind the table wrapper with their read and write clocks gated, and an outline of its own, 143.262 x 102.330 um, derived from its netlist by the plan's rule (`make GRADE=rf`, design file `design-rf.json`, level `dpd-rf`).
+
 The routed block of the 1228.8 MHz grade is 149.310 x 106.650 um, 1.400:1. The two macro columns stand over the full core height west of centre, with the lanes, the adder tree and the output registers in the east zone and the 20 x 20 um keep-out in the north-east corner. The base layers carry 62 clusters of spare cells, so that a late fix can be made in metal alone. Release 1.3 takes out of the RTL every register that served no function (768 with a constant D among them), and the outline follows the smaller netlist. Both grades are built from one RTL source. The 1474.56 MHz grade adds four pipeline stages behind one parameter, `DEEP_PIPELINE`, which its design file `design-1474.json` sets, and fills the same slot with the same LEF ([its layout](doc/layout-1474.png)).
 
 ## Targets and results
+
+### Register-file derivative, release 2.2
+
+The derivative's figures come from run 34 ([runs/34-rf-layout.rst](runs/34-rf-layout.rst)), which laid it out at commit ac83872 (routed DEF e6e8ae8b, rebuilt byte for byte at 4c188df) and recorded its sign-off at 03dbd14. Run 33 ([runs/33-rf-first-placement.rst](runs/33-rf-first-placement.rst)) was its first placement. The limits are its locked limits in `signoff/dpd-rf.limits.toml` and the targets of the 1228.8 MHz grade.
+
+| Target | Limit | Measured | Source | Run (commit) |
+|---|---|---|---|---|
+| Setup at SS, 5% OCV (10% on the macros), 25 ps uncertainty | met at 813.8 ps, with at least +10 ps kept | +23.95 ps (stage 16, a lane product's add) | sign-off `slack`, goal on `setup_slack_ns` | 34 (ac83872) |
+| Hold at FF, 8 ps uncertainty | met | +9.30 ps | sign-off `slack` | 34 (ac83872) |
+| Macro clock gates at SS and FF | the 16 gate enables met | setup +131.55 ps, hold +161.92 ps; clock pins 53.6 to 73.3 ps ahead of the registers' mean at FF | `make GRADE=rf macro-gates`, `scripts/clock_report.tcl` | 34 (ac83872) |
+| Port budgets | 330 ps in, 410 ps out from the mean arrival | inputs +219.5 ps setup, +15.2 ps hold; outputs +203.9 ps, +53.7 ps | sign-off `slack`, `scripts/port_timing.tcl` | 34 (ac83872) |
+| Latency, throughput | 19 cycles and fixed; 1 sample a cycle | 19, spread 0; 1.000 | bench | 34 (ac83872) |
+| Bit-exact against the model with the return | every result | 10 of 10 runs, RTL and both netlists | sign-off `bench`, `gatesim` | 34 (ac83872) |
+| Power on the workload, SS | at most 58.5 mW | 41.83 mW, 19.84 mW of it in the register files | sign-off `power`, goal | 34 (ac83872) |
+| Static IR drop, worse rail | at most 1.5% (3% a rail) | 1.07% (VDD), VSS 0.76% | sign-off `ir`, goal | 34 (ac83872) |
+| Outline | 14,500 to 14,820 um2, 1.395 to 1.405 | 143.262 x 102.330 um, 14,660 um2, 1.400 (2,653 sites by 379 rows, k = 379 by the rule) | sign-off `goals`, `scripts/outline.py` | 34 (ac83872) |
+| Starting utilization | 53% within half a point | 53.0% at floorplan, 55.1% placed, 55.5% routed | `scripts/utilization.tcl` | 34 (ac83872) |
+| Standard-cell area, SLVT, hold buffers | at most 6,050 um2, 5.5%, 1,100 | 5,606 um2, 3.3%, 488 | sign-off `cell_area_um2`, `scripts/vt_share.tcl`, `scripts/hold_buffers.tcl` | 34 (ac83872) |
+| Slices, floorplan and scan | 2 um and bit order; every item, `macro_ends` and `channel` included | 681 of 681 at 0.000 um; 24 of 24 placed and routed | `scripts/slice_check.tcl`, `scripts/check_floorplan.tcl` | 34 (ac83872) |
+| Keep-out | no cell, row or M1 to M7 shape | none | `scripts/check_floorplan.tcl` | 34 (ac83872) |
+| Scan, reset | 16 chains flush; outputs known after reset | 16 chains of 334 to 335; known and zero from edge 2 on RTL and netlists | `scripts/scan_shift.py`, `scripts/reset_check.py` | 34 (ac83872) |
+| Every register serves the function | none constant, unobserved or equal | 5,359 registers | `scripts/register_check.py` | 34 (ac83872) |
+| Spare cells | at least 1.5%, every register within 15 um of a cluster | 2.65% (910 free in 65 clusters), farthest register 14.21 um | `scripts/spare_check.tcl` | 34 (ac83872) |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 100%, 100%; 90%, 80%, every survivor proved to change no output | sign-off `coverage`, `mutants`, `make formal-rf` | 34 (ac83872); proofs at 6c22b81 |
+| Equivalence | netlists equal to the RTL | pass | sign-off `equiv`, `rtl` | 34 (ac83872) |
+| DRC, LVS | clean | 0 router violations, 0 markers beyond a stock block's; LVS pass | sign-off `drc`, `lvs` | 34 (ac83872) |
+| Views | 13 views, 8 checks; pins on the sides and in the order of release 2.0 | 13 views, 8 checks passed (Liberty within 0.491 ps, hand-off SDC within 0.001 ps); 103 pins on the same edges and in the same order as the 1228.8 MHz grade's LEF (36 west, 33 east, 34 south) | `make GRADE=rf views`, `make GRADE=rf lef-pin-order` | 34 (ac83872) |
+
+The derivative is signed off: `signoff run signoff/dpd-rf.toml` gave `SIGNOFF FAIL dpd-rf: 28 passed; failed: record` before its figures were recorded, `--record` then `SIGNOFF PASS dpd-rf: 28 passed`, and `--release` `SIGNOFF PASS dpd-rf: 29 passed` (run 34). The bases' synthesized netlists (a9ac194e, d2294dab) and routed DEFs (c620f832, 404a518f) were rebuilt byte for byte in the same tree after every change of this release. The constraints now find the typical-only macro by query rather than by the SRAM's name, so the bases' hand-off SDCs carry those lines in place of the old two, with the same derate on the same cells. What is open for the derivative is in the list below.
+
+![Register-file derivative: the two back-to-back double columns of register files on the south core edge, the channel between them and the north strip of rows over the band](doc/layout-rf.png)
+
+The plan derives the derivative's outline and floorplan ([doc/plan.rst](doc/plan.rst), section Register-file derivative), the interface specification states its function and the requests that meet at its two macro ports, and the integration notes give its views and what differs from release 2.1 ([doc/integration.rst](doc/integration.rst), section Register-file derivative).
 
 ### Release 2.1, both grades
 
@@ -134,6 +169,7 @@ The repository names releases by commit and holds no tag for them.
 | 1.3 | e264160 | 22 (synthesis), 23 (layout), 24 (record), 25 (clean clone) | Second RTL freeze without constant, unobserved or equal registers (5,358 against 6,320); outline derived anew from it (2,765 sites by 395 rows, 15,924 um2 against 16,823) with the macro columns over the full core height, east pins at 2.544 um, 62 spare clusters; the die-area limits restated to that outline and the block's 1.5% IR share held as a goal | SIGNOFF PASS |
 | 2.0 | 708926d | 26 (trial), 27 and 28 (layout), 29 (clean clone) | A 1474.56 MHz grade beside the 1228.8 MHz grade, from one RTL source: the third RTL freeze puts four more stages behind `DEEP_PIPELINE` (latency 23), the constraints take the period from each grade's design file, and the grade keeps the outline, pins and LEF; the 1228.8 MHz grade rebuilds to the DEF of release 1.3 | SIGNOFF PASS, both grades |
 | 2.1 | 6f9603d | 30 (layouts), 31 (clean clone of e8e8ce9, failed at the hand-off SDC), 32 (clean clone) | The return to bypass (opcode 5) in metal on the base layers of release 2.0 in both grades, from `eco/return_to_bypass.patch`: a spare flop for `return_armed_r`, stitched into chain 1, and 19 or 20 spare gates; the ECO stage runs per grade, checks the base DEF's checksum, searches the patch three ways and buffers tight nets | SIGNOFF PASS, both grades (`dpd-return`, `dpd-1474-return`) |
+| 2.2 | not yet released | 33 (first placement), 34 (layout and sign-off) | The register-file derivative `dpd-rf` at 1228.8 MHz: eight `fakeregfile_128x64` behind a wrapper with gated read and write clocks, chosen by a define that only `design-rf.json` sets; the function of release 2.1 in its base layers; an outline of 2,653 sites by 379 rows from the plan's rule; each bank in two back-to-back sub-columns on the south core edge; the bases' netlists and DEFs unchanged | SIGNOFF PASS for `dpd-rf` with `--release` (run 34); no clean-clone `make signoff` of all five layouts yet |
 
 Release 2.1 keeps every view of release 2.0 that the SoC floorplan and wiring see: the LEF, the pins, the footprint, the base layers, the latency and the constraints. The GDS changes in metal only, and the netlist, SPEF, Liberty models, clock arrival and scan patterns follow, with chain 1 one flop longer and no longer inverting at `scan_out[1]` in both grades (doc/integration.rst, section Moving from release 2.0). A host that sent opcode 5 to release 2.0, where it had no effect, would now cancel an armed commit with it. The bases of release 2.0 still rebuild to their DEFs and pass `--release`, and the shift-mode bound on `rst_n` now takes the grade's period (678.1 ps at 1474.56 MHz, where it was 813.8 ps), which the flow does not read, so neither DEF moved. Only the 1474.56 MHz record's `max_delays_ns` changed with it, and it was recorded again in run 30. The locked limits of the 1474.56 MHz grade were copied again for their corrected comment on the power bound (67.80 mW scaled, 2.84 uW a register, 73.66 mW against the bound of 74 mW, which is unchanged), and `signoff lock` passes.
 
@@ -154,25 +190,31 @@ Open:
 - Each compressor unit writes out its own per-bit register block (register where a bit is needed and varies, constant otherwise), and the adder tree's stage of four rows in the 1474.56 MHz grade adds one more copy. It was left as written, so that the 1228.8 MHz netlist stays byte for byte that of release 1.3.
 - Several RTL names keep the stage numbers of the 1228.8 MHz grade, so that its netlist stays byte for byte the same: in the 1474.56 MHz grade `u_select.active13_r` to `active16_r` hold stages 16 to 19, and `u_static.fx_i_r[12]` and `[13]` stages 15 and 16. `scripts/stage_slack.tcl` and the proofs map them by grade.
 - The east zone of the 1474.56 MHz grade was judged on the placed database only after the flow had routed it in the same call (57.3% placed), not before routing as planned.
-- CI takes the 1474.56 MHz grade through the bench, synthesis, the register check, placement, the placed equivalence, the early sign-off and the floorplan check, and runs the bench on the patched RTL of release 2.1 at both grades. Its mutants, coverage, gate-level runs and everything after placement run only in `make signoff`, as do everything after placement for the 1228.8 MHz grade and the whole ECO stage (patched synthesis, patch, routing, equivalence, checks and sign-off of the 2.1 layouts).
+- CI takes the 1474.56 MHz grade and the register-file derivative through the bench, synthesis, the register check, placement, the placed equivalence, the early sign-off and the floorplan check, runs the bench on the patched RTL of release 2.1 at both grades, the derivative's proofs (`make formal-rf`), its wrong-gate bench (`rf-gate-mutant`) and the stops of the LEF pin check. Their mutants, coverage, gate-level runs and everything after placement run only in `make signoff`, as do everything after placement for the 1228.8 MHz grade and the whole ECO stage (patched synthesis, patch, routing, equivalence, checks and sign-off of the 2.1 layouts). CI's time with the derivative in it has been measured once only (see `make ci` below).
 - No SoC-level run has used the views of any release.
 - Sign-off gives the static drop of each rail only as an item of its `ir` check. The goal on the block's 1.5% share bounds `ir_drop_pct`, the drop of the worse rail, which holds both rails. No figure gives each rail's drop on its own, and the SoC grid's 1.5% is not measured by the block.
 - The rehearsal (`make eco-rehearsal`, not released) failed its sign-off's `record` in run 32 and exited 2; the miss now stands in `signoff/pending`, so its sign-off reads `SIGNOFF OPEN dpd-eco (not signed off): 28 passed; open: record`. Setup is met at +0.79 ps at SS, below the +10 ps kept for late fixes, where the record of release 1.3's rehearsal holds +28.8 ps. The patch reads a net late in the output stage's logic (arrival 887 ps) and puts five spare gates in series behind it on the path from the reset synchronizer to `out_i_r[0]`; the ECO's choice of taps weighs a tap's slack, not the depth of the patch behind it. No fix was tried, because the search is shared with release 2.1's patches.
 - The patch of the rehearsal takes 28 gates against the plan's count of about 18: each output bit's function is found over the sixteen D nets of its word, but the mapping onto the spare mix leaves it larger than the count by hand. The return takes 19 and 20 gates against a count by hand of 13 to 24.
 - The patch's wires reach up to 77 um at 1228.8 MHz (the gated bypass bit to four lanes' range decode), against the plan's "about 30 um"; a gate lies at most 45 um from the mean place of the pins that it serves, and a spare flop within 30 um of the registers that it talks to. Setup and hold are met with them.
 - The ECO picks the nets that it reads from a timing table of the flow's own parasitics at SS, not sign-off's, and buffers a tight net only where a free spare buffer or inverter pair lies near enough; `x_i_r[0][14]` and `[13]` at 1474.56 MHz are read unbuffered.
-- Two new mutant survivors of the patched RTL at 1228.8 MHz (96 and 109, the reset of the bank-0 selects) cannot be seen at the ports, because bank 0 is read only under bypass, with every lane gated, until the first swap copies bank 1 over it; they are listed, not proved. Three hand-made mutants of the return logic survive the bench for the same kind of reason (a return armed while bypass is on and no commit is armed changes nothing visible); no proof covers them.
+- Two mutant survivors of the patched RTL at 1228.8 MHz (96 and 109 in release 2.1, the reset of the bank-0 selects) and three hand-made mutants of the return logic (a return armed while bypass is on and no commit is armed) are now proved to change no output (`make formal-rf`, each proof with a visible mutant that fails), but on the derivative's RTL, whose select and return logic is that of release 2.1. The proofs were not run on the RTL of release 2.1 with the SRAM wrapper, and the return proof shows the registers that the units and ports read equal in two copies, with the units themselves black-boxed. The table proofs hold `scan_en` at 0 and do not compare the words taken in the first three cycles.
 - The first south pin east of the macro columns (`scan_out[2]`, pin centre at x = 68.748 um) lies 0.092 um east of the east column's edge, inside the 2 um halo that the columns keep from logic. The pin rule of the plan allows it, it routed with no violation, and sign-off's `routing` and `drc` pass, but the margin is the smallest on the south edge.
+- In the derivative, two south pins stand inside the 2 um halo of a double column: `scan_in[2]` 1.116 um west of the west column (x = 15.996 um), `scan_in[5]` 0.636 um west of the east column (x = 51.420 um), where the pin rule's even spacing over the three segments puts them. They routed with no violation.
+- The derivative's global route ended with 33 tracks over the adjusted capacity on 32 gcell edges, mostly on M6 over the east double column, all with free tracks, and detailed routing cleared them. The plan's rule is no overflow before detailed routing.
+- In the derivative a table write and the read of the next sample at the same address fall on two edges in a row, on the register file's two ports. The register file's Liberty gives no timing between `wclk` and `rclk`, so that the read returns the new word rests on the testbench's model alone (the interface specification, section Requests that meet).
+- The register file has a typical-only model and no layout, like the SRAM, so its read paths, power and drop are estimates. Sign-off adds 0.9 mW to each of the eight, read every cycle, which the gated clocks make pessimistic for the shadow bank.
+- The derivative's clean-clone `make signoff` beside the four released layouts has not been run, so release 2.2 is not yet made from one clean clone. The 2.1 layouts' DEFs (f599d3f5, a1bb5f12) were not rebuilt after this release's changes; the bases' were (c620f832, 404a518f).
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
 | `make ci` | The test command, run by `.ci/run`: the proofs at both settings of `DEEP_PIPELINE`, then for each grade sign-off's lock, design and bench checks (and mutants and coverage for the 1228.8 MHz grade), synthesis, the register check, the flow through placement with its constraint, macro and supply checks, the placed netlist's equivalence, the early sign-off, the floorplan check, and the bench on the patched RTL of release 2.1 (14 minutes 16 seconds at commit 197a731 on an otherwise idle machine; 17 minutes 35 seconds at e574217 beside the rehearsal's run; 44 minutes 58 seconds at e8e8ce9, at a lower priority beside the clean-clone run 31, two sign-off runs and three equivalence proofs) |
-| `make` | Every result from the committed files for the 1228.8 MHz grade: cases, bench runs, synthesis, equivalence and the layout to GDS. `GRADE=1474` before any target builds the 1474.56 MHz grade into `build/1474/` instead |
-| `make signoff` | For both grades side by side, every result of the base, then its whole sign-off, the own checks and the hand-off views, then release 2.1 in metal (`make eco`) with its views (103 minutes 13 seconds from a clean clone in run 32). The rehearsal runs with `make eco-rehearsal`, because it would add about 17 minutes (run 32) to the grade that already takes longest, and its sign-off is open on its record (see the Open list) |
+| `make` | Every result from the committed files for the 1228.8 MHz grade: cases, bench runs, synthesis, equivalence and the layout to GDS. `GRADE=1474` before any target builds the 1474.56 MHz grade into `build/1474/` instead, and `GRADE=rf` the register-file derivative into `build/rf/` |
+| `make signoff` | For the 1228.8 MHz grade beside the 1474.56 MHz grade and then the derivative, every result of the base, then its whole sign-off, the own checks and the hand-off views, then release 2.1 in metal (`make eco`) with its views for both grades, and the derivative's macro gate timing and wrong-gate bench; then the 1474.56 MHz LEF against the 1228.8 MHz one and the derivative's pins against it (103 minutes 13 seconds from a clean clone in run 32, before the derivative was added). The rehearsal runs with `make eco-rehearsal`, because it would add about 17 minutes (run 32) to the grade that already takes longest, and its sign-off is open on its record (see the Open list) |
 | `make equiv-release` | Proves the 1228.8 MHz grade's synthesized netlist equal to the RTL of release 1.3 |
 | `make GRADE=1474 lef-compare` | Compares the 1474.56 MHz grade's LEF with the 1228.8 MHz grade's (both built by `make views`) |
+| `make GRADE=rf lef-pin-order`, `make GRADE=rf macro-gates`, `make GRADE=rf rf-gate-mutant`, `make formal-rf` | The derivative's LEF pins against the 1228.8 MHz grade's sides and order; the setup and hold of its 16 macro clock gates; the bench on a copy whose write gate passes the wrong edge, which must fail; the proofs of its mutant survivors and of the return logic's hand-made mutants |
 | `make views` | The layout, then the hand-off views in `build/views/` with their checks, on the parasitics that sign-off extracted from that layout (it extracts them alone where no sign-off of the layout exists). `VIEWS_RESULTS`, `VIEWS_SIGNOFF` and `VIEWS_DIR` point it at another layout, such as an ECO's (`runs/18-eco-views.rst`) |
 | `make sim` | The ten bench runs in the simulator |
 | `make formal` | The proofs of the surviving mutants and of the three compressor bits that are zero by the range of the inputs, at both settings of `DEEP_PIPELINE` |
@@ -185,13 +227,13 @@ Open:
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module per file |
-| `tb/` | Self-checking testbench and the project's SRAM model |
+| `tb/` | Self-checking testbench and the project's models of the SRAM and the register file |
 | `model/` | Bit-exact reference model, case generator and the interpolation check |
-| `tests/cases/` | Generated bench cases, those of the 1474.56 MHz grade in `tests/cases/1474/` |
+| `tests/cases/` | Generated bench cases (by `model/gen_cases.py`), those of the 1474.56 MHz grade in `tests/cases/1474/` and of the derivative in `tests/cases/rf/` |
 | `tests/formal/` | Proofs of the surviving mutants |
 | `flow/` | Constraints by mode, layout settings, the floorplan, grid, scan, slice, spare-cell, clock and recovery hooks, the ECO stage and the view writers |
 | `scripts/` | Own checks and the layout picture ([scripts/README.rst](scripts/README.rst)) |
-| `signoff/` | Sign-off configurations of both grades, of their 2.1 layouts and of the ECO rehearsal, and the locked limits |
+| `signoff/` | Sign-off configurations of both grades, of their 2.1 layouts, of the register-file derivative and of the ECO rehearsal, and the locked limits |
 | `eco/` | Patches of metal-only ECOs, each with its change and reason in its first lines |
 | `doc/` | Plan, interface specification, integration notes and design review |
 | `runs/` | Run table, run records and the recorded sign-off figures |
