@@ -89,7 +89,7 @@ endif
 all: cases sim synth equiv layout
 
 .PHONY: all cases sim synth equiv equiv-release placed layout signoff signoff-grade lef-compare lef-pin-order eco-release eco-rehearsal placed-netlist placed-check placed-equiv placed-floorplan \
-	signoff-early placed-timing formal-rf rf-gate-mutant macro-gates tools-present signoff-ci ci signoff checks vt-share utilization clock-report slice-check \
+	signoff-early placed-timing formal-rf formal-r21 rf-gate-mutant macro-gates tools-present signoff-ci ci signoff checks vt-share utilization clock-report slice-check \
 	reset-check scan-check stage-slack routed-floorplan formal spare-check hold-buffers power-breakdown register-check zone-density FORCE
 
 # Content stamps
@@ -247,7 +247,7 @@ signoff-ci: cases
 ci_grade := signoff-ci synth register-check placed placed-check placed-equiv signoff-early placed-floorplan
 ci_base := $(ci_grade) eco-sim
 
-ci: tools-present formal formal-rf
+ci: tools-present formal formal-rf formal-r21
 	bash tests/lef_pin_order.sh
 	$(MAKE) --no-print-directory GRADE=1228 $(ci_base)
 	$(MAKE) --no-print-directory GRADE=1474 $(ci_base)
@@ -275,6 +275,17 @@ RF_PROOFS := rf_tables_hold rf_tables_read_gate rf_tables_read_on_write rf_table
 formal-rf:
 	$(MAKE) --no-print-directory GRADE=rf build/rf/rtl/dpd.sv
 	bash tests/formal/run.sh $(RF_PROOFS)
+
+# Proofs that release 2.1's bank-0 select survivors and the hand-made return mutants change no output, on its RTL
+# with the SRAM wrapper at both grades, each with a visible mutant that must fail
+# The grade and ECO are named, so that a GRADE or ECO on the command line does not pass into the sub-makes.
+R21_PROOFS := r21_select_flow r21_select_flow_reach r21_select_flow_ungated r21_return_arm r21_return_disarm \
+	r21_return_bypass r21_return_reach r21_return_cancel
+
+formal-r21:
+	$(MAKE) --no-print-directory GRADE=1228 ECO=return eco-rtl
+	$(MAKE) --no-print-directory GRADE=1474 ECO=return eco-rtl
+	bash tests/formal/run.sh --grade both $(R21_PROOFS)
 
 # The bench on the derivative with its write clock gate a cycle late, which must fail, and on the RTL as it is
 rf-gate-mutant: $(RTL) $(CASES)

@@ -1,0 +1,5 @@
+// Table SRAM as a black box
+
+(* blackbox *)
+module fakeram7_128x64 (output [63:0] rd_out, input [6:0] addr_in, input we_in, input [63:0] wd_in, input clk, input ce_in);
+endmodule

@@ -190,14 +190,14 @@ Open:
 - Each compressor unit writes out its own per-bit register block (register where a bit is needed and varies, constant otherwise), and the adder tree's stage of four rows in the 1474.56 MHz grade adds one more copy. It was left as written, so that the 1228.8 MHz netlist stays byte for byte that of release 1.3.
 - Several RTL names keep the stage numbers of the 1228.8 MHz grade, so that its netlist stays byte for byte the same: in the 1474.56 MHz grade `u_select.active13_r` to `active16_r` hold stages 16 to 19, and `u_static.fx_i_r[12]` and `[13]` stages 15 and 16. `scripts/stage_slack.tcl` and the proofs map them by grade.
 - The east zone of the 1474.56 MHz grade was judged on the placed database only after the flow had routed it in the same call (57.3% placed), not before routing as planned.
-- CI takes the 1474.56 MHz grade and the register-file derivative through the bench, synthesis, the register check, placement, the placed equivalence, the early sign-off and the floorplan check, runs the bench on the patched RTL of release 2.1 at both grades, the derivative's proofs (`make formal-rf`), its wrong-gate bench (`rf-gate-mutant`) and the stops of the LEF pin check. Their mutants, coverage, gate-level runs and everything after placement run only in `make signoff`, as do everything after placement for the 1228.8 MHz grade and the whole ECO stage (patched synthesis, patch, routing, equivalence, checks and sign-off of the 2.1 layouts). CI's time with the derivative in it has been measured once only (see `make ci` below).
+- CI takes the 1474.56 MHz grade and the register-file derivative through the bench, synthesis, the register check, placement, the placed equivalence, the early sign-off and the floorplan check, runs the bench on the patched RTL of release 2.1 at both grades, the derivative's proofs (`make formal-rf`), those of release 2.1's survivors (`make formal-r21`), its wrong-gate bench (`rf-gate-mutant`) and the stops of the LEF pin check. Their mutants, coverage, gate-level runs and everything after placement run only in `make signoff`, as do everything after placement for the 1228.8 MHz grade and the whole ECO stage (patched synthesis, patch, routing, equivalence, checks and sign-off of the 2.1 layouts). CI's time with the derivative in it has been measured once only (see `make ci` below).
 - No SoC-level run has used the views of any release.
 - Sign-off gives the static drop of each rail only as an item of its `ir` check. The goal on the block's 1.5% share bounds `ir_drop_pct`, the drop of the worse rail, which holds both rails. No figure gives each rail's drop on its own, and the SoC grid's 1.5% is not measured by the block.
 - The rehearsal (`make eco-rehearsal`, not released) failed its sign-off's `record` in run 32 and exited 2; the miss now stands in `signoff/pending`, so its sign-off reads `SIGNOFF OPEN dpd-eco (not signed off): 28 passed; open: record`. Setup is met at +0.79 ps at SS, below the +10 ps kept for late fixes, where the record of release 1.3's rehearsal holds +28.8 ps. The patch reads a net late in the output stage's logic (arrival 887 ps) and puts five spare gates in series behind it on the path from the reset synchronizer to `out_i_r[0]`; the ECO's choice of taps weighs a tap's slack, not the depth of the patch behind it. No fix was tried, because the search is shared with release 2.1's patches.
 - The patch of the rehearsal takes 28 gates against the plan's count of about 18: each output bit's function is found over the sixteen D nets of its word, but the mapping onto the spare mix leaves it larger than the count by hand. The return takes 19 and 20 gates against a count by hand of 13 to 24.
 - The patch's wires reach up to 77 um at 1228.8 MHz (the gated bypass bit to four lanes' range decode), against the plan's "about 30 um"; a gate lies at most 45 um from the mean place of the pins that it serves, and a spare flop within 30 um of the registers that it talks to. Setup and hold are met with them.
 - The ECO picks the nets that it reads from a timing table of the flow's own parasitics at SS, not sign-off's, and buffers a tight net only where a free spare buffer or inverter pair lies near enough; `x_i_r[0][14]` and `[13]` at 1474.56 MHz are read unbuffered.
-- Two mutant survivors of the patched RTL at 1228.8 MHz (96 and 109 in release 2.1, the reset of the bank-0 selects) and three hand-made mutants of the return logic (a return armed while bypass is on and no commit is armed) are now proved to change no output (`make formal-rf`, each proof with a visible mutant that fails), but on the derivative's RTL, whose select and return logic is that of release 2.1. The proofs were not run on the RTL of release 2.1 with the SRAM wrapper, and the return proof shows the registers that the units and ports read equal in two copies, with the units themselves black-boxed. The table proofs hold `scan_en` at 0 and do not compare the words taken in the first three cycles.
+- Two mutant survivors of the patched RTL at 1228.8 MHz (96 and 109 in release 2.1, the reset of the bank-0 selects) and three hand-made mutants of the return logic (a return armed while bypass is on and no commit is armed) are now proved to change no output, each proof with a visible mutant that fails: on the derivative's RTL (`make formal-rf`) and on the RTL of release 2.1 with the SRAM wrapper at both grades (`make formal-r21`, 16 runs as expected). The select proof is an information-flow proof whose mark logic ignores marks on the lanes' gated clock inputs, which is why it also asserts that the gate enables carry no mark. The return proof shows the registers that the units and ports read equal in two copies, with the units themselves black-boxed. The table proofs hold `scan_en` at 0 and do not compare the words taken in the first three cycles. All hold at `LANES` = 6.
 - The first south pin east of the macro columns (`scan_out[2]`, pin centre at x = 68.748 um) lies 0.092 um east of the east column's edge, inside the 2 um halo that the columns keep from logic. The pin rule of the plan allows it, it routed with no violation, and sign-off's `routing` and `drc` pass, but the margin is the smallest on the south edge.
 - In the derivative, two south pins stand inside the 2 um halo of a double column: `scan_in[2]` 1.116 um west of the west column (x = 15.996 um), `scan_in[5]` 0.636 um west of the east column (x = 51.420 um), where the pin rule's even spacing over the three segments puts them. They routed with no violation.
 - The derivative's global route ended with 33 tracks over the adjusted capacity on 32 gcell edges, mostly on M6 over the east double column, all with free tracks, and detailed routing cleared them. The plan's rule is no overflow before detailed routing.
@@ -209,7 +209,7 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: the proofs at both settings of `DEEP_PIPELINE`, then for each grade sign-off's lock, design and bench checks (and mutants and coverage for the 1228.8 MHz grade), synthesis, the register check, the flow through placement with its constraint, macro and supply checks, the placed netlist's equivalence, the early sign-off, the floorplan check, and the bench on the patched RTL of release 2.1 (14 minutes 16 seconds at commit 197a731 on an otherwise idle machine; 17 minutes 35 seconds at e574217 beside the rehearsal's run; 44 minutes 58 seconds at e8e8ce9, at a lower priority beside the clean-clone run 31, two sign-off runs and three equivalence proofs) |
+| `make ci` | The test command, run by `.ci/run`: the proofs at both settings of `DEEP_PIPELINE` and the derivative's proofs, the stops of the LEF pin check, then for each grade and the derivative sign-off's lock, design and bench checks (and mutants and coverage for the 1228.8 MHz grade), synthesis, the register check, the flow through placement with its constraint, macro and supply checks, the placed netlist's equivalence, the early sign-off and the floorplan check, the bench on the patched RTL of release 2.1 at both grades and the derivative's wrong-gate bench (20 minutes 51 seconds at commit eb114b5, at a lower priority beside the clean-clone `make signoff` of run 35; 14 minutes 16 seconds at 197a731 on an otherwise idle machine, before the derivative was added). It leaves out the clock tree, routing and everything after them, the mutants, coverage and gate-level runs of the 1474.56 MHz grade and the derivative, and the whole ECO stage but its bench |
 | `make` | Every result from the committed files for the 1228.8 MHz grade: cases, bench runs, synthesis, equivalence and the layout to GDS. `GRADE=1474` before any target builds the 1474.56 MHz grade into `build/1474/` instead, and `GRADE=rf` the register-file derivative into `build/rf/` |
 | `make signoff` | For the 1228.8 MHz grade beside the 1474.56 MHz grade and then the derivative, every result of the base, then its whole sign-off, the own checks and the hand-off views, then release 2.1 in metal (`make eco`) with its views for both grades, and the derivative's macro gate timing and wrong-gate bench; then the 1474.56 MHz LEF against the 1228.8 MHz one and the derivative's pins against it (103 minutes 13 seconds from a clean clone in run 32, before the derivative was added). The rehearsal runs with `make eco-rehearsal`, because it would add about 17 minutes (run 32) to the grade that already takes longest, and its sign-off is open on its record (see the Open list) |
 | `make equiv-release` | Proves the 1228.8 MHz grade's synthesized netlist equal to the RTL of release 1.3 |
