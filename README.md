@@ -39,7 +39,7 @@ The derivative's figures come from run 34 ([runs/34-rf-layout.rst](runs/34-rf-la
 | DRC, LVS | clean | 0 router violations, 0 markers beyond a stock block's; LVS pass | sign-off `drc`, `lvs` | 34 (ac83872) |
 | Views | 13 views, 8 checks; pins on the sides and in the order of release 2.0 | 13 views, 8 checks passed (Liberty within 0.491 ps, hand-off SDC within 0.001 ps); 103 pins on the same edges and in the same order as the 1228.8 MHz grade's LEF (36 west, 33 east, 34 south) | `make GRADE=rf views`, `make GRADE=rf lef-pin-order` | 34 (ac83872) |
 
-The derivative is signed off: `signoff run signoff/dpd-rf.toml` gave `SIGNOFF FAIL dpd-rf: 28 passed; failed: record` before its figures were recorded, `--record` then `SIGNOFF PASS dpd-rf: 28 passed`, and `--release` `SIGNOFF PASS dpd-rf: 29 passed` (run 34). The bases' synthesized netlists (a9ac194e, d2294dab) and routed DEFs (c620f832, 404a518f) were rebuilt byte for byte in the same tree after every change of this release. The constraints now find the typical-only macro by query rather than by the SRAM's name, so the bases' hand-off SDCs carry those lines in place of the old two, with the same derate on the same cells. What is open for the derivative is in the list below.
+The derivative is signed off: `signoff run signoff/dpd-rf.toml` gave `SIGNOFF FAIL dpd-rf: 28 passed; failed: record` before its figures were recorded, `--record` then `SIGNOFF PASS dpd-rf: 28 passed`, and `--release` `SIGNOFF PASS dpd-rf: 29 passed` (run 34). Run 35 ([runs/35-release-2.2-clean-clone.rst](runs/35-release-2.2-clean-clone.rst)), a clean-clone `make signoff` of eb114b5 with an empty `HOME`, exited 0 after 66 minutes 24 seconds: it rebuilt the derivative's DEF (e6e8ae8b) beside the four released DEFs (c620f832, 404a518f, f599d3f5, a1bb5f12), gave SIGNOFF PASS for all five levels, passed every own check, built the 13 views of each layout with their 8 checks, and passed `lef_compare` and `lef_pin_order`; `--release` on the clone then gave SIGNOFF PASS for all five (`record` 19 of 19 each; `lock` not applicable without a reference folder). The constraints now find the typical-only macro by query rather than by the SRAM's name, so the bases' hand-off SDCs carry those lines in place of the old two, with the same derate on the same cells. What is open for the derivative is in the list below.
 
 ![Register-file derivative: the two back-to-back double columns of register files on the south core edge, the channel between them and the north strip of rows over the band](doc/layout-rf.png)
 
@@ -169,7 +169,7 @@ The repository names releases by commit and holds no tag for them.
 | 1.3 | e264160 | 22 (synthesis), 23 (layout), 24 (record), 25 (clean clone) | Second RTL freeze without constant, unobserved or equal registers (5,358 against 6,320); outline derived anew from it (2,765 sites by 395 rows, 15,924 um2 against 16,823) with the macro columns over the full core height, east pins at 2.544 um, 62 spare clusters; the die-area limits restated to that outline and the block's 1.5% IR share held as a goal | SIGNOFF PASS |
 | 2.0 | 708926d | 26 (trial), 27 and 28 (layout), 29 (clean clone) | A 1474.56 MHz grade beside the 1228.8 MHz grade, from one RTL source: the third RTL freeze puts four more stages behind `DEEP_PIPELINE` (latency 23), the constraints take the period from each grade's design file, and the grade keeps the outline, pins and LEF; the 1228.8 MHz grade rebuilds to the DEF of release 1.3 | SIGNOFF PASS, both grades |
 | 2.1 | 6f9603d | 30 (layouts), 31 (clean clone of e8e8ce9, failed at the hand-off SDC), 32 (clean clone) | The return to bypass (opcode 5) in metal on the base layers of release 2.0 in both grades, from `eco/return_to_bypass.patch`: a spare flop for `return_armed_r`, stitched into chain 1, and 19 or 20 spare gates; the ECO stage runs per grade, checks the base DEF's checksum, searches the patch three ways and buffers tight nets | SIGNOFF PASS, both grades (`dpd-return`, `dpd-1474-return`) |
-| 2.2 | not yet released | 33 (first placement), 34 (layout and sign-off) | The register-file derivative `dpd-rf` at 1228.8 MHz: eight `fakeregfile_128x64` behind a wrapper with gated read and write clocks, chosen by a define that only `design-rf.json` sets; the function of release 2.1 in its base layers; an outline of 2,653 sites by 379 rows from the plan's rule; each bank in two back-to-back sub-columns on the south core edge; the bases' netlists and DEFs unchanged | SIGNOFF PASS for `dpd-rf` with `--release` (run 34); no clean-clone `make signoff` of all five layouts yet |
+| 2.2 | eb114b5 | 33 (first placement), 34 (layout and sign-off), 35 (clean clone) | The register-file derivative `dpd-rf` at 1228.8 MHz: eight `fakeregfile_128x64` behind a wrapper with gated read and write clocks, chosen by a define that only `design-rf.json` sets; the function of release 2.1 in its base layers; an outline of 2,653 sites by 379 rows from the plan's rule; each bank in two back-to-back sub-columns on the south core edge; the bases' netlists and DEFs unchanged | SIGNOFF PASS for `dpd-rf`, and for the four released layouts beside it, with `--release` (runs 34 and 35) |
 
 Release 2.1 keeps every view of release 2.0 that the SoC floorplan and wiring see: the LEF, the pins, the footprint, the base layers, the latency and the constraints. The GDS changes in metal only, and the netlist, SPEF, Liberty models, clock arrival and scan patterns follow, with chain 1 one flop longer and no longer inverting at `scan_out[1]` in both grades (doc/integration.rst, section Moving from release 2.0). A host that sent opcode 5 to release 2.0, where it had no effect, would now cancel an armed commit with it. The bases of release 2.0 still rebuild to their DEFs and pass `--release`, and the shift-mode bound on `rst_n` now takes the grade's period (678.1 ps at 1474.56 MHz, where it was 813.8 ps), which the flow does not read, so neither DEF moved. Only the 1474.56 MHz record's `max_delays_ns` changed with it, and it was recorded again in run 30. The locked limits of the 1474.56 MHz grade were copied again for their corrected comment on the power bound (67.80 mW scaled, 2.84 uW a register, 73.66 mW against the bound of 74 mW, which is unchanged), and `signoff lock` passes.
 
@@ -203,7 +203,6 @@ Open:
 - The derivative's global route ended with 33 tracks over the adjusted capacity on 32 gcell edges, mostly on M6 over the east double column, all with free tracks, and detailed routing cleared them. The plan's rule is no overflow before detailed routing.
 - In the derivative a table write and the read of the next sample at the same address fall on two edges in a row, on the register file's two ports. The register file's Liberty gives no timing between `wclk` and `rclk`, so that the read returns the new word rests on the testbench's model alone (the interface specification, section Requests that meet).
 - The register file has a typical-only model and no layout, like the SRAM, so its read paths, power and drop are estimates. Sign-off adds 0.9 mW to each of the eight, read every cycle, which the gated clocks make pessimistic for the shadow bank.
-- The derivative's clean-clone `make signoff` beside the four released layouts has not been run, so release 2.2 is not yet made from one clean clone. The 2.1 layouts' DEFs (f599d3f5, a1bb5f12) were not rebuilt after this release's changes; the bases' were (c620f832, 404a518f).
 
 ## Using the repository
 
@@ -211,7 +210,7 @@ Open:
 |---|---|
 | `make ci` | The test command, run by `.ci/run`: the proofs at both settings of `DEEP_PIPELINE` and the derivative's proofs, the stops of the LEF pin check, then for each grade and the derivative sign-off's lock, design and bench checks (and mutants and coverage for the 1228.8 MHz grade), synthesis, the register check, the flow through placement with its constraint, macro and supply checks, the placed netlist's equivalence, the early sign-off and the floorplan check, the bench on the patched RTL of release 2.1 at both grades and the derivative's wrong-gate bench (20 minutes 51 seconds at commit eb114b5, at a lower priority beside the clean-clone `make signoff` of run 35; 14 minutes 16 seconds at 197a731 on an otherwise idle machine, before the derivative was added). It leaves out the clock tree, routing and everything after them, the mutants, coverage and gate-level runs of the 1474.56 MHz grade and the derivative, and the whole ECO stage but its bench |
 | `make` | Every result from the committed files for the 1228.8 MHz grade: cases, bench runs, synthesis, equivalence and the layout to GDS. `GRADE=1474` before any target builds the 1474.56 MHz grade into `build/1474/` instead, and `GRADE=rf` the register-file derivative into `build/rf/` |
-| `make signoff` | For the 1228.8 MHz grade beside the 1474.56 MHz grade and then the derivative, every result of the base, then its whole sign-off, the own checks and the hand-off views, then release 2.1 in metal (`make eco`) with its views for both grades, and the derivative's macro gate timing and wrong-gate bench; then the 1474.56 MHz LEF against the 1228.8 MHz one and the derivative's pins against it (103 minutes 13 seconds from a clean clone in run 32, before the derivative was added). The rehearsal runs with `make eco-rehearsal`, because it would add about 17 minutes (run 32) to the grade that already takes longest, and its sign-off is open on its record (see the Open list) |
+| `make signoff` | For the 1228.8 MHz grade beside the 1474.56 MHz grade and then the derivative, every result of the base, then its whole sign-off, the own checks and the hand-off views, then release 2.1 in metal (`make eco`) with its views for both grades, and the derivative's macro gate timing and wrong-gate bench; then the 1474.56 MHz LEF against the 1228.8 MHz one and the derivative's pins against it (66 minutes 24 seconds from a clean clone in run 35, beside CI for its first 21 minutes; 103 minutes 13 seconds in run 32, before the derivative was added). The rehearsal runs with `make eco-rehearsal`, because it would add about 17 minutes (run 32) to the grade that already takes longest, and its sign-off is open on its record (see the Open list) |
 | `make equiv-release` | Proves the 1228.8 MHz grade's synthesized netlist equal to the RTL of release 1.3 |
 | `make GRADE=1474 lef-compare` | Compares the 1474.56 MHz grade's LEF with the 1228.8 MHz grade's (both built by `make views`) |
 | `make GRADE=rf lef-pin-order`, `make GRADE=rf macro-gates`, `make GRADE=rf rf-gate-mutant`, `make formal-rf` | The derivative's LEF pins against the 1228.8 MHz grade's sides and order; the setup and hold of its 16 macro clock gates; the bench on a copy whose write gate passes the wrong edge, which must fail; the proofs of its mutant survivors and of the return logic's hand-made mutants |
