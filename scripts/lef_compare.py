@@ -11,13 +11,17 @@ def fail(text):
     sys.exit(1)
 
 
+class AbstractError(Exception):
+    """An abstract that cannot be read."""
+
+
 # Read the outline, pins and obstructions of one macro
 # Each shape is kept as its layer and rectangle, so that the comparison is exact to the LEF's own digits.
 def read_abstract(path, macro):
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
-        fail(f"cannot read {path}: {error}")
+        raise AbstractError(f"cannot read {path}: {error}")
     abstract = {"size": None, "pins": {}, "obstructions": set()}
     inside = False
     section = None
@@ -55,14 +59,14 @@ def read_abstract(path, macro):
             layer = words[1]
         elif keyword in ("RECT", "POLYGON"):
             if section is None:
-                fail(f"{path}:{number}: a shape outside a pin or the obstructions")
+                raise AbstractError(f"{path}:{number}: a shape outside a pin or the obstructions")
             shape = (layer, keyword, tuple(word for word in words[1:] if word != ";"))
             if section == "pin":
                 abstract["pins"][pin]["shapes"].add(shape)
             else:
                 abstract["obstructions"].add(shape)
     if abstract["size"] is None:
-        fail(f"{path} holds no macro {macro} with a SIZE")
+        raise AbstractError(f"{path} holds no macro {macro} with a SIZE")
     return abstract
 
 
@@ -74,8 +78,11 @@ def main():
     args = parser.parse_args()
 
     print(f"lef_compare: reading {args.reference} and {args.candidate}")
-    reference = read_abstract(args.reference, args.macro)
-    candidate = read_abstract(args.candidate, args.macro)
+    try:
+        reference = read_abstract(args.reference, args.macro)
+        candidate = read_abstract(args.candidate, args.macro)
+    except AbstractError as error:
+        fail(str(error))
 
     # Compare outline, pins and obstructions
     differences = []

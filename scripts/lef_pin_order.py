@@ -4,53 +4,26 @@
 import argparse
 import sys
 
+from lef_compare import AbstractError, read_abstract
+
 
 def fail(text):
     print(f"FAIL lef_pin_order: {text}")
     sys.exit(1)
 
 
-# Read the outline and each signal pin's shapes of one macro
+# Read the outline and each signal pin's rectangles of one macro
 def read_pins(path, macro):
     try:
-        lines = open(path).read().splitlines()
-    except OSError as error:
-        fail(f"cannot read {path}: {error}")
-    size = None
+        abstract = read_abstract(path, macro)
+    except AbstractError as error:
+        fail(str(error))
+    size = tuple(float(value) for value in abstract["size"])
     pins = {}
-    inside = False
-    pin = None
-    use = None
-    layer = None
-    for raw in lines:
-        words = raw.replace(";", " ; ").split()
-        if not words:
+    for name, pin in abstract["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
             continue
-        keyword = words[0]
-        if keyword == "MACRO":
-            inside = words[1] == macro
-            continue
-        if not inside:
-            continue
-        if keyword == "END" and len(words) > 1 and words[1] == macro:
-            break
-        if keyword == "SIZE":
-            size = (float(words[1]), float(words[3]))
-        elif keyword == "PIN":
-            pin, use, layer = words[1], "SIGNAL", None
-            pins[pin] = []
-        elif keyword == "USE" and pin:
-            use = words[1]
-            if use in ("POWER", "GROUND"):
-                del pins[pin]
-        elif keyword == "LAYER" and pin and pin in pins:
-            layer = words[1]
-        elif keyword == "RECT" and pin and pin in pins:
-            pins[pin].append((layer, *map(float, words[1:5])))
-        elif keyword == "END" and len(words) > 1 and words[1] == pin:
-            pin = None
-    if size is None:
-        fail(f"{path} has no macro {macro} with a SIZE")
+        pins[name] = [(layer, *map(float, values)) for layer, kind, values in pin["shapes"] if kind == "RECT"]
     if not pins:
         fail(f"{path} has no signal pins in macro {macro}")
     return size, pins
