@@ -24,7 +24,7 @@ Port            Width  Direction  Edge   Meaning
 ``scan_out``    16     out        south  scan chain outputs
 ==============  =====  =========  =====  =======================================================
 
-Inputs are sampled on the rising edge of ``dpd_clk``. There is no ready signal. The block never stalls, so you can present a word in every cycle. ``in_config``, ``in_frame``, ``in_i`` and ``in_q`` are ignored in a cycle where ``in_valid`` is low. In functional mode ``scan_en`` must be 0 and ``scan_in`` is ignored.
+Inputs are sampled on the rising edge of ``dpd_clk``. ``dpd_clk`` may stop, high or low, for any time between rising edges. There is no ready signal. The block never stalls, so you can present a word in every cycle. ``in_config``, ``in_frame``, ``in_i`` and ``in_q`` are ignored in a cycle where ``in_valid`` is low. In functional mode ``scan_en`` must be 0 and ``scan_in`` is ignored.
 
 Speed grades
 ------------
@@ -58,7 +58,7 @@ Reset
 * A table packet whose last data word was presented at the edge that the table in section Speed grades gives for the grade (*k* - 10 at 1228.8 MHz) or earlier is written. A later one is dropped.
 * If ``rst_n`` is first sampled high again at edge *j*, the first word accepted is the one presented at edge *j* + 2. Its result appears at edge *j* + 2 + *L*.
 
-Before the first reset the outputs are undefined.
+Before the first reset the outputs are undefined, and so is the effect of any word that you present.
 The block needs ``rst_n`` low for at least one edge. If ``rst_n`` changes within the synchronizer's setup or hold window, each of the edges above can move one cycle later.
 
 A reset returns the block to this state:
@@ -286,4 +286,4 @@ A reset in the middle of a packet                       As in the table above an
 Scan
 ----
 
-``scan_in[k]`` to ``scan_out[k]`` is scan chain *k*, for *k* from 0 to 15. The chains hold every flip-flop. In scan shift (``scan_en`` high) each chain shifts by one bit a rising edge at up to 100 MHz, and every clock gate is open. The scan flip-flop of the kit has an inverting output, so a chain inverts its data an odd or even number of times depending on its length. The RTL ties ``scan_out`` low. The chains are stitched in the layout.
+``scan_in[k]`` to ``scan_out[k]`` is scan chain *k*, for *k* from 0 to 15. The chains hold every flip-flop. In scan shift (``scan_en`` high) each chain shifts by one bit a rising edge at up to 100 MHz, and every clock gate is open. Scan shift leaves every register and every table entry undefined, so reset the block and write again every entry that samples will read. The scan flip-flop of the kit has an inverting output, so a chain inverts its data an odd or even number of times depending on its length. The RTL ties ``scan_out`` low. The chains are stitched in the layout.

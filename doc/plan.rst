@@ -466,7 +466,7 @@ The ASAP7 scan flop has only an inverting output (QN), and each flop in a chain 
 
 No chain ends on the first stage of the reset synchronizer, because the clock-domain crossing check at sign-off rejects a chain that does. The stitch places the two synchronizer flops next to each other, first stage then second, so that the first stage drives only the second.
 
-``scan_en`` fans out to all scan flops and clock gates through a buffer tree of its own, which the chain script builds (five levels, at most 26 loads a buffer). It is timed only in ``shift`` at 10 ns.
+``scan_en`` fans out to all scan flops and clock gates through a buffer tree of its own, which the chain script builds (five levels, at most 26 loads a buffer). It is held by case analysis in both modes and is not timed.
 
 Floorplan
 ---------
