@@ -11,6 +11,9 @@ all:
 # GRADE=1474 builds the 1474.56 MHz grade from its own design file into build/1474, GRADE=rf the register-file
 # derivative of release 2.2 into build/rf, and the default is the 1228.8 MHz grade. The design file gives the
 # grade's clock period to the constraints through DPD_DESIGN.
+# DPD_SLVT_LIMIT is the grade's SLVT share in percent, which scripts/vt_share.tcl holds: 5.5 for the 1228.8 MHz
+# grade from release 1.2 on and for the derivative, and the specification's 35 for the 1474.56 MHz grade
+# (doc/plan.rst, sections Power and area and Speed grade 1474.56 MHz).
 GRADE ?= 1228
 ifeq ($(GRADE),1474)
 DESIGN_FILE := design-1474.json
@@ -20,6 +23,7 @@ CASE_DIR := tests/cases/1474
 CASE_GRADE := 1474.56
 CASE_SWITCH :=
 CI_SIGNOFF := lock,design,bench
+SLVT_LIMIT := 35
 else ifeq ($(GRADE),1228)
 DESIGN_FILE := design.json
 BUILD := build
@@ -28,6 +32,7 @@ CASE_DIR := tests/cases
 CASE_GRADE := 1228.8
 CASE_SWITCH :=
 CI_SIGNOFF := lock,design,bench,mutants,coverage
+SLVT_LIMIT := 5.5
 else ifeq ($(GRADE),rf)
 # The derivative has the function of release 2.1: its RTL is rtl/ with the return to bypass patched into a copy,
 # and its cases come from the model with the same switch.
@@ -38,12 +43,14 @@ CASE_DIR := tests/cases/rf
 CASE_GRADE := 1228.8
 CASE_SWITCH := --return-to-bypass
 CI_SIGNOFF := lock,design,bench
+SLVT_LIMIT := 5.5
 RF_PATCH := eco/return_to_bypass.patch
 else
 $(error GRADE must be 1228, 1474 or rf, not $(GRADE))
 endif
 export DPD_DESIGN := $(abspath $(DESIGN_FILE))
 export DPD_GRADE := $(GRADE)
+export DPD_SLVT_LIMIT := $(SLVT_LIMIT)
 
 # Design
 export FLOW_HOME ?= /opt/orfs/flow
@@ -89,7 +96,7 @@ endif
 all: cases sim synth equiv layout
 
 .PHONY: all cases sim synth equiv equiv-release placed layout signoff signoff-grade lef-compare lef-pin-order eco-release eco-rehearsal placed-netlist placed-check placed-equiv placed-floorplan \
-	signoff-early placed-timing formal-rf formal-r21 rf-gate-mutant macro-gates tools-present signoff-ci ci signoff checks vt-share utilization clock-report slice-check \
+	signoff-early placed-timing formal-rf formal-r21 rf-gate-mutant macro-gates tools-present signoff-ci ci signoff checks vt-share vt-share-stops utilization clock-report slice-check \
 	reset-check scan-check stage-slack routed-floorplan formal spare-check hold-buffers power-breakdown register-check zone-density FORCE
 
 # Content stamps
@@ -249,7 +256,7 @@ ci_base := $(ci_grade) eco-sim
 
 ci: tools-present formal formal-rf formal-r21
 	bash tests/lef_pin_order.sh
-	$(MAKE) --no-print-directory GRADE=1228 $(ci_base)
+	$(MAKE) --no-print-directory GRADE=1228 $(ci_base) vt-share-stops
 	$(MAKE) --no-print-directory GRADE=1474 $(ci_base)
 	$(MAKE) --no-print-directory GRADE=rf $(ci_grade) rf-gate-mutant
 	@echo "ci: passed"
@@ -329,6 +336,10 @@ $(CHECKS_DIR)/%.def: FORCE
 
 vt-share: $(reached_def)
 	CHECK_DEF=$< $(run_check) scripts/vt_share.tcl | tee $(CHECKS_DIR)/vt_share.log
+
+# The SLVT check on the placed layout with every fifth cell moved to SLVT, which must fail at 5.5% and pass at 35%
+vt-share-stops: $(CHECKS_DIR)/3_place.def
+	RUN_CHECK='$(run_check)' bash tests/vt_share.sh $< | tee $(CHECKS_DIR)/vt_share_stops.log
 
 utilization: $(CHECKS_DIR)/2_floorplan.def $(CHECKS_DIR)/3_place.def $(reached_def)
 	CHECK_FLOORPLAN=$< CHECK_DEFS="$(wordlist 2,3,$^)" $(run_check) scripts/utilization.tcl \

@@ -256,7 +256,7 @@ Each stage in the table is checked against the logic budget below, at the SS cor
    * - Left for logic and wire in one stage
      - 620
 
-An RVT scan flop takes 159 ps and would leave 579 ps, which is why the flops are LVT. SLVT cells are left to timing repair, within the specification's limit of 35% of cells. The routed layout of release 1.3 has 3.4% SLVT cells and that of the 1474.56 MHz grade 4.3% (``scripts/vt_share.tcl``).
+An RVT scan flop takes 159 ps and would leave 579 ps, which is why the flops are LVT. SLVT cells are left to timing repair, within 5.5% of cells at the 1228.8 MHz grade from release 1.2 on and in the derivative, and within the specification's 35% at the 1474.56 MHz grade (``scripts/vt_share.tcl`` against the grade's ``DPD_SLVT_LIMIT``). The routed layout of release 1.3 has 3.4% SLVT cells and that of the 1474.56 MHz grade 4.3% (``scripts/vt_share.tcl``).
 
 Two stages needed this budget to be planned in detail. The sum of squares takes 648 ps as one tree and is spread over three stages. A square-root step takes about 233 ps at 9 bits and 260 ps at 17 bits, and two fit in a stage. The first three steps are only a few bits wide and fit together in stage 4.
 
@@ -497,7 +497,7 @@ The die and the core are both laid on the placement grid, whose site is 0.054 um
              core 2,727 sites x 387 rows  = 147.258 x 104.490 um = 15,387 um^2, ratio 1.409
    sizing utilization                     8,115 / 15,387 = 52.7%
 
-Because the die is a whole number of sites and rows, copies of the block placed at any multiple of its size stay on the SoC's placement grid. ``flow/config.mk`` gives the die and the core directly (``DIE_AREA``, ``CORE_AREA``), and ``signoff/dpd.block.toml`` holds the die's width and height as goals. ``scripts/utilization.tcl`` measures the start at the floorplan, after placement and in the routed layout, as the cells and macros over the whole core area, with taps, fillers and the keep-out left out, as in the sizing above. It holds the start at the floorplan within half a point of 53%. Because k is the smallest that reaches 53%, the start always lies between 53% and the figure of the next smaller die, 52.7% here. The tap cells add 0.5 points, which the check reports apart.
+Because the die is a whole number of sites and rows, copies of the block placed at any multiple of its size stay on the SoC's placement grid. ``flow/config.mk`` gives the die and the core directly (``DIE_AREA``, ``CORE_AREA``), and ``signoff/dpd.1228.toml`` holds the die's width and height as goals. ``scripts/utilization.tcl`` measures the start at the floorplan, after placement and in the routed layout, as the cells and macros over the whole core area, with taps, fillers and the keep-out left out, as in the sizing above. It holds the start at the floorplan within half a point of 53%. Because k is the smallest that reaches 53%, the start always lies between 53% and the figure of the next smaller die, 52.7% here. The tap cells add 0.5 points, which the check reports apart.
 
 The outline of release 1.2, 153.468 by 109.620 um (2,842 sites by 406 rows), came from the netlist of the first freeze, whose 768 constant registers and their tie cells this netlist no longer has (section RTL freeze). The limits of release 1.3 hold the die area from 15,840 to 16,010 um², the dies of this grid for k = 394 to 396 rows, which keeps this outline in the middle of the window.
 
@@ -941,7 +941,7 @@ The figures come from the sign-off of run 23 (``runs/23-outline.rst``), with 56.
      - 1.5% (9.45 mV)
      - not measured here
 
-Sign-off's ``ir`` check holds each rail to the locked 3%, and a goal in ``signoff/dpd.block.toml`` holds ``ir_drop_pct``, the drop of the worse rail, to the block's 1.5% in the sign-off of the release and of the ECO rehearsal.
+Sign-off's ``ir`` check holds each rail to the locked 3%, and a goal in ``signoff/dpd.1228.toml`` holds ``ir_drop_pct``, the drop of the worse rail, to the block's 1.5% in the sign-off of the release, of its 2.1 layout and of the ECO rehearsal. The locked limits of the 1474.56 MHz grade and of the derivative hold the same goal.
 
 The requirements assume 0.9 mW for each SRAM, read every cycle. Sign-off adds that figure to the power that each macro's Liberty view gives for the workload, which is the more cautious reading for the drop. With 0.9 mW a macro in place of the 4.3 mW counted, the block would take about 29.0 mW on the workload (56.5 − 34.7 + 8 x 0.9).
 
@@ -984,7 +984,7 @@ Hold is checked at the FF corner with 8 ps of uncertainty. Between flops it is m
 Power and area
 --------------
 
-Release 1.2 takes power and area out of the layout of release 1.1 without changing what the block does or how it is integrated: the RTL, the outline, the pins, the latency and every target of release 1.1 stay. Its own targets are at most 58.5 mW on the workload at SS and at most 6,050 um² of standard cells, both goals of ``signoff/dpd.toml``, at most 1,100 hold buffers (``scripts/hold_buffers.tcl`` against ``DPD_HOLD_BUFFER_LIMIT``), setup met with at least +10 ps at SS for later metal fixes, hold met at FF, and at most 5.5% SLVT cells.
+Release 1.2 takes power and area out of the layout of release 1.1 without changing what the block does or how it is integrated: the RTL, the outline, the pins, the latency and every target of release 1.1 stay. Its own targets are at most 58.5 mW on the workload at SS, at most 6,050 um² of standard cells and setup met with at least +10 ps at SS for later metal fixes, all three goals of ``signoff/dpd.1228.toml``, which the release, its 2.1 layout and the ECO rehearsal include, at most 1,100 hold buffers (``scripts/hold_buffers.tcl`` against ``DPD_HOLD_BUFFER_LIMIT``), hold met at FF, and at most 5.5% SLVT cells (``scripts/vt_share.tcl`` against ``DPD_SLVT_LIMIT``).
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
@@ -1372,7 +1372,7 @@ The east zone takes the added registers at 57.3%, below the 59 to 60% of the tri
 Verification
 ------------
 
-The reference model is bit-exact and written from the interface specification. The self-checking testbench compares the RTL and the netlists with the model, and its runs are listed in the design review. The sustained workload run prints ``FIGURE samples_per_cycle R`` over a stream with a sample in each cycle. Each run that carries samples prints ``FIGURE latency_cycles N``, counted from the edge that loads a sample into the input register to the edge that loads its result into the output register. The locked limits hold both as goals, and a missing line fails.
+The reference model is bit-exact and written from the interface specification. The self-checking testbench compares the RTL and the netlists with the model, and its runs are listed in the design review. The sustained workload run prints ``FIGURE samples_per_cycle R`` over a stream with a sample in each cycle. Each run that carries samples prints ``FIGURE latency_cycles N``, counted from the edge that loads a sample into the input register to the edge that loads its result into the output register. The locked limits hold both as goals, and a missing line fails. The sign-off settings of each grade also hold the latency at the interface specification's figure, 19 cycles at 1228.8 MHz and in the derivative and 23 at 1474.56 MHz.
 
 The project's scripts check the targets that sign-off does not measure. The table gives their results on the layout of run 23, the first layout of the second freeze, beside the sign-off.
 
@@ -1385,7 +1385,7 @@ The project's scripts check the targets that sign-off does not measure. The tabl
    * - Sign-off
      - SIGNOFF FAIL in run 23 on the record and on the die-area bound of the old limits. On the same layout with the restated limits and the renewed record, SIGNOFF PASS with 28 checks passed and ``--release`` PASS with 29 (run 24). Latency 19 cycles, 1 sample a cycle
    * - SLVT share (``scripts/vt_share.tcl``)
-     - 3.4% of 34,586 cells, limit 35% (5.5% since release 1.2)
+     - 3.4% of 34,586 cells, limit 5.5% (the specification's 35%, tightened from release 1.2 on)
    * - Utilization (``scripts/utilization.tcl``)
      - 52.7% at the floorplan for the starting 53%, 54.5% placed, 54.8% routed
    * - Clock report (``scripts/clock_report.tcl``)

@@ -55,7 +55,17 @@ if {[llength $unknown]} {
   finish 0 "[llength $unknown] cells of no known threshold, such as [lindex [lsort -unique $unknown] 0]"
 }
 
-# Judge against the SLVT ceiling
-set ceiling 35.0
+# Judge against the grade's SLVT ceiling
+# The specification allows at most 35% of cells. The grade's own ceiling comes in DPD_SLVT_LIMIT (5.5% for the
+# 1228.8 MHz grade from release 1.2 on and for the register-file derivative, 35% for the 1474.56 MHz grade), and a
+# ceiling above the specification's bound is refused, never used.
+set bound 35.0
+set ceiling [expr {[info exists ::env(DPD_SLVT_LIMIT)] ? $::env(DPD_SLVT_LIMIT) : ""}]
+if {![string is double -strict $ceiling]} {
+  finish 0 "no SLVT ceiling in DPD_SLVT_LIMIT ('$ceiling')"
+}
+if {$ceiling > $bound} {
+  finish 0 "the SLVT ceiling DPD_SLVT_LIMIT of $ceiling% is above the specification's $bound%"
+}
 set share [expr {100.0 * [dict get $counts SLVT] / $cells}]
-finish [expr {$share <= $ceiling}] [format "SLVT is %.1f%% of %d cells, ceiling %.0f%%" $share $cells $ceiling]
+finish [expr {$share <= $ceiling}] [format "SLVT is %.1f%% of %d cells, ceiling %s%%" $share $cells $ceiling]

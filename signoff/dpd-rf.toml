@@ -35,10 +35,16 @@ figure = "die_height_um"
 min = 102.329
 max = 102.331
 
-# Setup kept at SS for late metal fixes, as at the 1228.8 MHz grade
+# Setup kept at SS for late metal fixes, as at the 1228.8 MHz grade (doc/plan.rst, section Power and area)
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.010
+
+# The latency of the 1228.8 MHz grade, which the interface specification fixes at 19 cycles (section Speed grades)
+[[goal]]
+figure = "bench_max_latency_cycles"
+min = 19
+max = 19
 
 [[goal]]
 figure = "cell_area_um2"

@@ -26,6 +26,17 @@ max = 106.651
 figure = "ir_drop_pct"
 max = 1.5
 
+# Setup kept at SS for late metal fixes, from release 1.2 on (doc/plan.rst, section Power and area)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+# The grade's latency, which the interface specification fixes at 19 cycles (section Speed grades)
+[[goal]]
+figure = "bench_max_latency_cycles"
+min = 19
+max = 19
+
 # Release 1.2 recovery on the workload at SS (doc/plan.rst, section Power and area)
 [[goal]]
 figure = "power_mw"

@@ -16,6 +16,12 @@ vars = { DPD_DESIGN = "design-1474.json" }
 figure = "setup_slack_ns"
 min = 0.010
 
+# The grade's latency, which the interface specification fixes at 23 cycles (section Speed grades)
+[[goal]]
+figure = "bench_max_latency_cycles"
+min = 23
+max = 23
+
 # The table macro of release 2.0
 [[macro]]
 name = "fakeram7_128x64"
