@@ -419,8 +419,8 @@ lef-pin-order: $(VIEWS_DIR)/$(TOP).lef
 	python3 scripts/lef_pin_order.py $(RELEASE_LEF) $< | tee $(CHECKS_DIR)/lef_pin_order.log
 
 # Both grades are built and signed off with release 2.1 made in metal on each. The rehearsal of a late fix
-# (make eco-rehearsal) is not released and stays out, because it would add about 17 minutes (run 32) to the
-# 1228.8 MHz grade, which already takes longest, and its sign-off is open on its record (signoff/pending).
+# (make eco-rehearsal) is not released and stays out, because its sign-off is open on the setup goal and its
+# record (signoff/pending), and it would add about 9 minutes (run 36) to the 1228.8 MHz grade.
 grade_extras := $(if $(filter rf,$(GRADE)),macro-gates rf-gate-mutant,eco-release)
 
 eco-release:

@@ -483,7 +483,7 @@ The block team makes a metal-only fix with ``make eco`` on the routed layout of 
 
 Your floorplan, the placement of the copies and your routing to the block therefore stand. You merge the new GDS and time the SoC again with the new models, or with the new netlist and parasitics.
 
-The rehearsal makes a symmetric output saturation in metal. It was first made on the layout of release 1.1 (run 15, ``runs/15-eco-rehearsal.rst``) and again on that of release 1.2 (run 20), each time from 38 spare gates with 92 nets routed again. On the layout of release 1.3, ``make eco`` found the same two changed registers (bit 0 of ``out_i_r`` and ``out_q_r``), built the patch from 38 spares in 10 clusters near the output registers and routed 91 nets again (runs 23 and 24). The sign-off of the patched layout in run 24 passed all 29 checks (``SIGNOFF PASS dpd-eco: 29 passed``). It found no change to the base layers, the placement, the clock tree, the pins, their order, the outline or the ports against the DEF of release 1.3, and gave +28.8 ps of setup at SS, +9.7 ps of hold at FF and a static drop of 0.99% on the worse rail. The views of the patched layout (``build/eco/views/``) agree with flat timing within 0.387 ps at SS and 0.122 ps at FF for the Liberty models and within 0.001 ps for the hand-off constraints, whose ``clock_arrival`` is 273.445 ps at SS and 144.797 ps at FF. None of these fixes was released.
+The rehearsal makes a symmetric output saturation in metal. It was first made on the layout of release 1.1 (run 15, ``runs/15-eco-rehearsal.rst``) and again on that of release 1.2 (run 20), each time from 38 spare gates with 92 nets routed again. On the layout of release 1.3, ``make eco`` found the same two changed registers (bit 0 of ``out_i_r`` and ``out_q_r``), built the patch from 38 spares in 10 clusters near the output registers and routed 91 nets again (runs 23 and 24). The sign-off of the patched layout in run 24 passed all 29 checks (``SIGNOFF PASS dpd-eco: 29 passed``). It found no change to the base layers, the placement, the clock tree, the pins, their order, the outline or the ports against the DEF of release 1.3, and gave +28.8 ps of setup at SS, +9.7 ps of hold at FF and a static drop of 0.99% on the worse rail. The views of the patched layout (``build/eco/views/``) agree with flat timing within 0.387 ps at SS and 0.122 ps at FF for the Liberty models and within 0.001 ps for the hand-off constraints, whose ``clock_arrival`` is 273.445 ps at SS and 144.797 ps at FF. None of these fixes was released. With the search of release 2.1 the same rehearsal takes 28 spare gates and meets setup at only +0.79 ps at SS, below the +10 ps that the grade keeps for late metal fixes, so its sign-off is open on that goal and on its record (run 36, ``signoff/pending``).
 
 Moving from release 1.2
 -----------------------

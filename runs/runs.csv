@@ -34,3 +34,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 33,2026-12-22,15f82aa-dirty,place,-10.3,-12.3,,0.0997,,,register-file derivative on 2653 x 379: double columns on the south edge; zones west 46.5 channel 59.3 east 58.1 north 41.4%; floorplan check 24 of 24; then 1015 M4 faults at the R0 macros' pins in detailed routing until the plan shifted them half a track (28935a9)
 34,2026-12-22,ac83872,final,23.95,0.0,9.30,0,0,5606,register-file derivative routed and signed off: DEF e6e8ae8b; SIGNOFF FAIL on record then --record SIGNOFF PASS 28 and --release SIGNOFF PASS 29 (03dbd14); 41.83 mW; IR 1.07%; 488 hold buffers; 3.3% SLVT; floorplan 24 of 24; 13 views and 8 checks; LEF pins as release 2.0; bases rebuilt to c620f832 and 404a518f
 35,2026-12-22,eb114b5,final,23.95,0.0,9.30,0,0,5606,release 2.2 from a clean clone of eb114b5 with an empty HOME: make signoff exit 0 after 66 min 24 s; DEFs c620f832 404a518f f599d3f5 a1bb5f12 e6e8ae8b; SIGNOFF PASS dpd 28 dpd-1474 28 dpd-return 29 dpd-1474-return 29 dpd-rf 28 passed; every own check, 13 views and 8 checks of each layout, lef_compare and lef_pin_order passed; --release on the clone SIGNOFF PASS for all five (record 19 of 19); CI passed in 20 min 51 s beside it
+36,2026-12-23,a9c435f,final,28.89,0.0,9.76,0,0,5549,goals on setup_slack_ns (1228.8 MHz grade) and on each grade's latency (19 and 23) and the SLVT ceiling by grade (5.5 or 35) from a clean clone: make signoff exit 0 after 62 min 38 s on the same DEFs c620f832 404a518f f599d3f5 a1bb5f12 e6e8ae8b; SIGNOFF PASS dpd 28 dpd-return 29 dpd-1474 28 dpd-1474-return 29 dpd-rf 28; --release PASS for all five (record 19 of 19); rehearsal 64dc047d setup +0.79 ps SIGNOFF OPEN dpd-eco on goals and record (9f52200); SLVT 3.3 to 4.3% within each ceiling; vt-share-stops 5 of 5 in CI (24 min 4 s)

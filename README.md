@@ -12,6 +12,8 @@ The routed block of the 1228.8 MHz grade is 149.310 x 106.650 um, 1.400:1. The t
 
 ## Targets and results
 
+Each row's source is the check that holds its limit. Run 36 ([runs/36-setup-reserve-and-slvt.rst](runs/36-setup-reserve-and-slvt.rst)), a `make signoff` of a9c435f in a clean clone with an empty `HOME`, signed off every level again after the goal on `setup_slack_ns` (at least +10 ps) joined the 1228.8 MHz grade's sign-off settings, goals on each grade's latency joined all three, and `scripts/vt_share.tcl` took each grade's SLVT ceiling. It rebuilt the same five DEFs, gave SIGNOFF PASS for `dpd`, `dpd-return`, `dpd-1474`, `dpd-1474-return` and `dpd-rf`, and then `--release` SIGNOFF PASS for each (`record` 19 of 19). Every layout's SLVT share lies within its ceiling. The rehearsal misses the setup goal (see the Open list).
+
 ### Register-file derivative, release 2.2
 
 The derivative's figures come from run 34 ([runs/34-rf-layout.rst](runs/34-rf-layout.rst)), which laid it out at commit ac83872 (routed DEF e6e8ae8b, rebuilt byte for byte at 4c188df) and recorded its sign-off at 03dbd14. Run 33 ([runs/33-rf-first-placement.rst](runs/33-rf-first-placement.rst)) was its first placement. The limits are its locked limits in `signoff/dpd-rf.limits.toml` and the targets of the 1228.8 MHz grade.
@@ -22,13 +24,13 @@ The derivative's figures come from run 34 ([runs/34-rf-layout.rst](runs/34-rf-la
 | Hold at FF, 8 ps uncertainty | met | +9.30 ps | sign-off `slack` | 34 (ac83872) |
 | Macro clock gates at SS and FF | the 16 gate enables met | setup +131.55 ps, hold +161.92 ps; clock pins 53.6 to 73.3 ps ahead of the registers' mean at FF | `make GRADE=rf macro-gates`, `scripts/clock_report.tcl` | 34 (ac83872) |
 | Port budgets | 330 ps in, 410 ps out from the mean arrival | inputs +219.5 ps setup, +15.2 ps hold; outputs +203.9 ps, +53.7 ps | sign-off `slack`, `scripts/port_timing.tcl` | 34 (ac83872) |
-| Latency, throughput | 19 cycles and fixed; 1 sample a cycle | 19, spread 0; 1.000 | bench | 34 (ac83872) |
+| Latency, throughput | 19 cycles and fixed; 1 sample a cycle | 19, spread 0; 1.000 | bench; sign-off goals on `bench_max_latency_cycles` (19), `latency_spread_cycles` (0) and `bench_samples_per_cycle` | 34 (ac83872); goal on 19 in 36 (a9c435f) |
 | Bit-exact against the model with the return | every result | 10 of 10 runs, RTL and both netlists | sign-off `bench`, `gatesim` | 34 (ac83872) |
 | Power on the workload, SS | at most 58.5 mW | 41.83 mW, 19.84 mW of it in the register files | sign-off `power`, goal | 34 (ac83872) |
 | Static IR drop, worse rail | at most 1.5% (3% a rail) | 1.07% (VDD), VSS 0.76% | sign-off `ir`, goal | 34 (ac83872) |
 | Outline | 14,500 to 14,820 um2, 1.395 to 1.405 | 143.262 x 102.330 um, 14,660 um2, 1.400 (2,653 sites by 379 rows, k = 379 by the rule) | sign-off `goals`, `scripts/outline.py` | 34 (ac83872) |
 | Starting utilization | 53% within half a point | 53.0% at floorplan, 55.1% placed, 55.5% routed | `scripts/utilization.tcl` | 34 (ac83872) |
-| Standard-cell area, SLVT, hold buffers | at most 6,050 um2, 5.5%, 1,100 | 5,606 um2, 3.3%, 488 | sign-off `cell_area_um2`, `scripts/vt_share.tcl`, `scripts/hold_buffers.tcl` | 34 (ac83872) |
+| Standard-cell area, SLVT, hold buffers | at most 6,050 um2, 5.5%, 1,100 | 5,606 um2, 3.3%, 488 | goal on `cell_area_um2`, `scripts/vt_share.tcl` against `DPD_SLVT_LIMIT` (5.5), `scripts/hold_buffers.tcl` against `DPD_HOLD_BUFFER_LIMIT` | 34 (ac83872); SLVT at 5.5% in 36 (a9c435f) |
 | Slices, floorplan and scan | 2 um and bit order; every item, `macro_ends` and `channel` included | 681 of 681 at 0.000 um; 24 of 24 placed and routed | `scripts/slice_check.tcl`, `scripts/check_floorplan.tcl` | 34 (ac83872) |
 | Keep-out | no cell, row or M1 to M7 shape | none | `scripts/check_floorplan.tcl` | 34 (ac83872) |
 | Scan, reset | 16 chains flush; outputs known after reset | 16 chains of 334 to 335; known and zero from edge 2 on RTL and netlists | `scripts/scan_shift.py`, `scripts/reset_check.py` | 34 (ac83872) |
@@ -52,13 +54,13 @@ The 2.1 layouts are the routed layouts of release 2.0 with the return to bypass 
 | Target | Limit | 1228.8 MHz (DEF f599d3f5) | 1474.56 MHz (DEF a1bb5f12) | Source | Run (commit) |
 |---|---|---|---|---|---|
 | Base layers | those of release 2.0, no cell added, moved or resized | 0 added, removed, resized or moved; `frozen` 7 of 7 against DEF c620f832 | the same against DEF 404a518f | sign-off `frozen`, `make eco-base` | 30 (4f1e391) |
-| Setup at SS | met, with at least +10 ps kept | +12.59 ps | +11.12 ps | sign-off `slack`, goal on `setup_slack_ns` (1474.56 MHz) | 30 (4f1e391) |
+| Setup at SS | met, with at least +10 ps kept | +12.59 ps | +11.12 ps | sign-off `slack`, goal on `setup_slack_ns` | 30 (4f1e391); goal at 1228.8 MHz in 36 (a9c435f) |
 | Hold at FF | met | +9.76 ps | +10.07 ps | sign-off `slack` | 30 (4f1e391) |
 | Changed pins | setup at SS and hold at FF, the two new scan links at FF in shift mode | 15 pins: setup +18.08 ps (lane 0 clock-gate enable), hold +44.89 ps; scan links hold +24.22 ps | 9 pins: setup +86.96 ps (`u_select.on_r[2]`), hold +45.92 ps; scan links hold +23.93 ps | `make eco-pin-slack` | 30 (4f1e391) |
 | Power on the workload, SS | at most 58.5 mW / 74 mW | 56.51 mW | 71.18 mW | sign-off `power`, goal | 30 (4f1e391) |
 | Static IR drop, worse rail | at most 1.5% (3% a rail) | 0.99% (VDD 0.70%) | 1.03% (VDD 0.83%) | sign-off `ir`, goal | 30 (4f1e391) |
 | Standard-cell area | at most 6,050 um2 at 1228.8 MHz | 5,549 um2 | 6,076 um2 (no bound) | sign-off `cell_area_um2` | 30 (4f1e391) |
-| SLVT share, hold buffers | at most 35% / 1,100 | 3.4%, 379 | 4.3%, 481 | `scripts/vt_share.tcl`, `scripts/hold_buffers.tcl` | 30 (4f1e391) |
+| SLVT share, hold buffers | at most 5.5% at 1228.8 MHz and 35% at 1474.56 MHz; 1,100 | 3.4%, 379 | 4.3%, 481 | `scripts/vt_share.tcl` against `DPD_SLVT_LIMIT`, `scripts/hold_buffers.tcl` | 30 (4f1e391); SLVT at the grade's ceiling in 36 (a9c435f) |
 | Spare cells after the change | at least 1.5% free, every register within 15 um of a cluster with a free spare | 22 taken, 846 free, 2.52%; farthest register 14.83 um | 26 taken, 842 free, 2.34%; 14.82 um | `scripts/spare_check.tcl` | 30 (4f1e391) |
 | Slices, floorplan and scan | as release 2.0 | 681 of 681; 24 of 24 | 681 of 681; 24 of 24 | `scripts/slice_check.tcl`, `scripts/check_floorplan.tcl` | 30 (4f1e391) |
 | Scan | 16 chains, every flop | 16 chains of 334 to 336 flush; chain 1 336 flops, not inverted | 404 to 406; chain 1 406 flops, not inverted | `scripts/scan_shift.py` | 30 (4f1e391) |
@@ -67,7 +69,7 @@ The 2.1 layouts are the routed layouts of release 2.0 with the return to bypass 
 | Equivalence | the 2.1 netlist equal to the patched RTL | proved equal | proved equal | equivalence checker (`make eco-equiv`), sign-off `equiv` | 30 (4f1e391) |
 | Bit-exact against the model with the return | every result | 10 of 10 runs, patched RTL and both netlists | 10 of 10 | sign-off `bench`, `gatesim` | 30 (4f1e391) |
 | Coverage, mutants on the patched RTL | 90% lines and branches; 85% and 70% | 100%, 100%; 96.7%, 80% | 100%, 100%; 96.7%, 90% | sign-off `coverage`, `mutants` | 30 (4f1e391) |
-| Latency | fixed, at most 26 cycles | 19 | 23 | bench | 30 (4f1e391) |
+| Latency | 19 and 23 cycles, fixed | 19 | 23 | bench; sign-off goals on `bench_max_latency_cycles` and `latency_spread_cycles` | 30 (4f1e391); goals on 19 and 23 in 36 (a9c435f) |
 | Views | 13 views, 8 checks, the LEF of release 2.0 | 13 views, 8 checks passed (Liberty within 0.383 ps, hand-off SDC within 0.001 ps); LEF byte for byte that of release 2.0 | 13 views, 8 checks passed (0.546 ps, 0.001 ps); LEF byte for byte that of release 2.0 and of the 1228.8 MHz grade | `make eco-views`, `make eco-lef-compare` | 32 (6f9603d) |
 | Patch | fewest gates | 19 gates, 2 buffers and 1 flop (count by hand 13 to 24) | 20 gates, 3 buffers, 2 inverters and 1 flop | `scripts/eco_logic.py`, `flow/scripts/eco_route.tcl` | 30 (4f1e391) |
 
@@ -83,15 +85,15 @@ The 1228.8 MHz grade of release 2.0 is the layout of release 1.3: with `DEEP_PIP
 
 | Target | Limit | Measured | Source | Run (commit) |
 |---|---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 5% OCV, 25 ps uncertainty | met at 813.8 ps, with at least +10 ps kept for late metal fixes | +28.9 ps | sign-off `slack` | 29 (708926d) |
+| Setup at SS (0.63 V, 100 C), 5% OCV, 25 ps uncertainty | met at 813.8 ps, with at least +10 ps kept for late metal fixes | +28.9 ps | sign-off `slack`, goal on `setup_slack_ns` | 29 (708926d); goal in 36 (a9c435f) |
 | Hold at FF, 8 ps uncertainty | met | +9.8 ps | sign-off `slack` | 29 (708926d) |
-| Every pipeline stage within its budget | setup met per stage | worst stage 16, +28.9 ps | `scripts/stage_slack.tcl` | 29 (708926d) |
-| Size | planned 48,000 cells, at most 72,000; `LANES` 2 to 6 | 31,344 cells at `LANES` = 6, eight SRAMs | sign-off `size` | 29 (708926d) |
+| Every pipeline stage within its budget | setup met per stage | worst stage 16, +28.9 ps | sign-off `slack` on every path; `scripts/stage_slack.tcl` reports it by stage | 29 (708926d) |
+| Size | planned 48,000 cells, at most 72,000; `LANES` 2 to 6 | 31,344 cells at `LANES` = 6, eight SRAMs | sign-off `size`; the case generator refuses `LANES` outside 2 to 6 (`make cases`) | 29 (708926d) |
 | Every register serves the function | no register constant, unobserved or equal to another without a reason | 5,358 registers, none | `scripts/register_check.py` | 22 (bf986dc), 29 (708926d) |
-| Latency, input register to output register | fixed, at most 26 cycles | 19 in every run, spread 0 | bench | 29 (708926d) |
-| Throughput | 1 sample a cycle | 1.000 | bench run `workload` | 29 (708926d) |
+| Latency, input register to output register | 19 cycles, fixed (the limits allow at most 26) | 19 in every run, spread 0 | bench; sign-off goals on `bench_max_latency_cycles` (19 and at most 26) and `latency_spread_cycles` | 29 (708926d); goal on 19 in 36 (a9c435f) |
+| Throughput | 1 sample a cycle | 1.000 | bench run `workload`, goal on `bench_samples_per_cycle` | 29 (708926d) |
 | Bit-exact against the reference model | every result | 10 of 10 runs, RTL and both netlists | sign-off `bench`, `gatesim` | 29 (708926d) |
-| SLVT share | at most 35% of cells; at most 5.5% since release 1.2 | 3.4% | `scripts/vt_share.tcl` | 29 (708926d) |
+| SLVT share | at most 5.5% of cells from release 1.2 on (the specification's bound is 35%) | 3.4% | `scripts/vt_share.tcl` against `DPD_SLVT_LIMIT` (5.5) | 29 (708926d); at 5.5% in 36 (a9c435f) |
 | Starting utilization | 53% | 52.7% at floorplan, 54.8% routed with the spares | `scripts/utilization.tcl` | 29 (708926d) |
 | Outline | 1.4:1, 15,840 to 16,010 um2 (since release 1.3) | 1.400, 15,924 um2 (2,765 sites by 395 rows) | sign-off `goals` | 29 (708926d) |
 | Static IR drop per rail, at the workload's power | at most 3%, of which the block takes 1.5% and the SoC grid 1.5% (since release 1.3) | 0.70% (VDD), 0.99% (VSS) | sign-off `ir` (3% on each rail), goal on `ir_drop_pct`, the worse rail (1.5%) | 29 (708926d) |
@@ -107,25 +109,25 @@ The 1228.8 MHz grade of release 2.0 is the layout of release 1.3: with `DEEP_PIP
 | Scan | 16 chains, every flop | 16 chains of 334 to 335, all flush; 62 spare flops named and left out | `scripts/scan_shift.py`, `scripts/check_floorplan.tcl` | 29 (708926d) |
 | Reset | outputs known after reset | known and zero from edge 2 on RTL and netlists | `scripts/reset_check.py` | 29 (708926d) |
 | Spare cells | at least 1.5% of the logic cells, every register within 15 um of a cluster, none in the keep-out | 2.58% (992 cells with their ties), farthest register 14.83 um, none in the keep-out | `scripts/spare_check.tcl` | 29 (708926d) |
-| Metal-only ECO, rehearsed | SIGNOFF PASS with the base layers frozen | 38 spares in 10 clusters, 91 nets routed again, 0 cells added, moved or resized; `SIGNOFF PASS dpd-eco: 29 passed` with `frozen` 7 of 7; its 13 views built and their 8 checks passed | sign-off of `signoff/dpd-eco.toml` | 15 (81a0eea), 20 (b6f4114), 24 (7323f68), 29 (708926d) |
+| Metal-only ECO, rehearsed | SIGNOFF PASS with the base layers frozen and every goal of the grade met | missed: the rehearsal of symmetric saturation takes 28 spare gates with 0 cells added, moved or resized (`frozen` 7 of 7) and meets setup at +0.79 ps at SS, below the +10 ps goal, so its sign-off fails `goals` and `record`, both listed in `signoff/pending` (see the Open list) | sign-off of `signoff/dpd-eco.toml` | 36 (9f52200) |
 
-The grade is signed off: in run 29 `SIGNOFF PASS dpd: 28 passed` and `SIGNOFF PASS dpd-eco: 29 passed` for the ECO rehearsal on its layout, and `--release` `SIGNOFF PASS dpd: 29 passed` with the record of release 1.3, 19 of 19 (runs 28 and 29), as release 1.3 was in runs 24 and 25. Every own check and every check of the 13 hand-off views passed. The plan derives the outline, the spare population and every budget ([doc/plan.rst](doc/plan.rst)), and the integration notes ([doc/integration.rst](doc/integration.rst)) give what chip integration needs.
+The grade is signed off: `SIGNOFF PASS dpd: 28 passed` and `--release` `SIGNOFF PASS dpd: 29 passed` with the record of release 1.3, 19 of 19 (runs 28 and 29, and again in run 36 with the goals on `setup_slack_ns` and on the latency of 19 cycles), as release 1.3 was in runs 24 and 25. The ECO rehearsal on its layout is not signed off (see the Open list). Every own check and every check of the 13 hand-off views passed. The plan derives the outline, the spare population and every budget ([doc/plan.rst](doc/plan.rst)), and the integration notes ([doc/integration.rst](doc/integration.rst)) give what chip integration needs.
 
 ### 1474.56 MHz grade, release 2.0
 
-The figures come from run 28 ([runs/28-1474-layout.rst](runs/28-1474-layout.rst)), which laid out the RTL of commit 0368725 and was recorded and released at commit e2d98d0, and run 29 ([runs/29-release.rst](runs/29-release.rst)) rebuilt the same routed DEF (SHA-256 beginning 404a518f) with the same figures from a clean clone of commit 708926d. Runs 26 and 27 ([runs/26-release-rtl-at-1474.rst](runs/26-release-rtl-at-1474.rst), [runs/27-first-1474-layout.rst](runs/27-first-1474-layout.rst)) decided the pipeline. The limits are the grade's locked limits in `signoff/dpd-1474.limits.toml`, and every target of the 1228.8 MHz grade that sign-off does not measure holds for it too.
+The figures come from run 28 ([runs/28-1474-layout.rst](runs/28-1474-layout.rst)), which laid out the RTL of commit 0368725 and was recorded and released at commit e2d98d0, and run 29 ([runs/29-release.rst](runs/29-release.rst)) rebuilt the same routed DEF (SHA-256 beginning 404a518f) with the same figures from a clean clone of commit 708926d. Runs 26 and 27 ([runs/26-release-rtl-at-1474.rst](runs/26-release-rtl-at-1474.rst), [runs/27-first-1474-layout.rst](runs/27-first-1474-layout.rst)) decided the pipeline. The limits are the grade's locked limits in `signoff/dpd-1474.limits.toml`, and every target of the 1228.8 MHz grade that sign-off does not measure holds for it too, except where a row below gives the grade a limit of its own (SLVT share, starting utilization, standard-cell area).
 
 | Target | Limit | Measured | Source | Run (commit) |
 |---|---|---|---|---|
 | Setup at SS (0.63 V, 100 C), 5% OCV, 25 ps uncertainty | met at 678.1 ps, with at least +10 ps kept for late metal fixes | +11.65 ps | sign-off `slack`, goal on `setup_slack_ns` | 28 (e2d98d0) |
 | Hold at FF, 8 ps uncertainty | met | +10.07 ps | sign-off `slack` | 28 (e2d98d0) |
-| Every pipeline stage within its budget | setup met per stage | worst stage 3 (add of the sum of squares), +11.7 ps; next stage 19 (a lane product's add), +15.8 ps | `scripts/stage_slack.tcl` | 28 (0368725) |
+| Every pipeline stage within its budget | setup met per stage | worst stage 3 (add of the sum of squares), +11.7 ps; next stage 19 (a lane product's add), +15.8 ps | sign-off `slack` on every path; `scripts/stage_slack.tcl` reports it by stage | 28 (0368725) |
 | Size | planned 48,000 cells, at most 72,000 | 33,219 cells at `LANES` = 6, eight SRAMs | sign-off `size` | 28 (e2d98d0) |
 | Every register serves the function | no register constant, unobserved or equal to another without a reason | 6,480 registers, none | `scripts/register_check.py` | 28 (0368725) |
-| Latency, input register to output register | fixed, at most 26 cycles | 23 in every run, spread 0 | bench | 28 (e2d98d0) |
-| Throughput | 1 sample a cycle | 1.000 | bench run `workload` | 28 (e2d98d0) |
+| Latency, input register to output register | 23 cycles, fixed (the limits allow at most 26) | 23 in every run, spread 0 | bench; sign-off goals on `bench_max_latency_cycles` (23 and at most 26) and `latency_spread_cycles` | 28 (e2d98d0); goal on 23 in 36 (a9c435f) |
+| Throughput | 1 sample a cycle | 1.000 | bench run `workload`, goal on `bench_samples_per_cycle` | 28 (e2d98d0) |
 | Bit-exact against the reference model | every result | 10 of 10 runs, RTL and both netlists | sign-off `bench`, `gatesim` | 28 (e2d98d0) |
-| SLVT share | at most 35% of cells | 4.3% of 36,969 cells | `scripts/vt_share.tcl` | 28 (0368725) |
+| SLVT share | at most 35% of cells, the specification's bound | 4.3% of 36,969 cells | `scripts/vt_share.tcl` against `DPD_SLVT_LIMIT` (35) | 28 (0368725); at 35% in 36 (a9c435f) |
 | Starting utilization | the outline of the 1228.8 MHz grade, start at most 57% (the grade's bound) | 55.8% at floorplan, 58.3% routed; east zone 57.3% placed | `scripts/utilization.tcl`, `scripts/zone_density.tcl` | 28 (0368725) |
 | Outline | 149.310 x 106.650 um within 1 nm, 1.4:1 | 149.310 x 106.650 um, 1.400 | sign-off `goals` | 28 (e2d98d0) |
 | Same abstract as the 1228.8 MHz grade | outline, pins and obstructions the same | the same, the LEF files byte for byte equal | `scripts/lef_compare.py` | 28 (0368725) |
@@ -193,7 +195,7 @@ Open:
 - CI takes the 1474.56 MHz grade and the register-file derivative through the bench, synthesis, the register check, placement, the placed equivalence, the early sign-off and the floorplan check, runs the bench on the patched RTL of release 2.1 at both grades, the derivative's proofs (`make formal-rf`), those of release 2.1's survivors (`make formal-r21`), its wrong-gate bench (`rf-gate-mutant`) and the stops of the LEF pin check. Their mutants, coverage, gate-level runs and everything after placement run only in `make signoff`, as do everything after placement for the 1228.8 MHz grade and the whole ECO stage (patched synthesis, patch, routing, equivalence, checks and sign-off of the 2.1 layouts). CI's time with the derivative in it has been measured once only (see `make ci` below).
 - No SoC-level run has used the views of any release.
 - Sign-off gives the static drop of each rail only as an item of its `ir` check. The goal on the block's 1.5% share bounds `ir_drop_pct`, the drop of the worse rail, which holds both rails. No figure gives each rail's drop on its own, and the SoC grid's 1.5% is not measured by the block.
-- The rehearsal (`make eco-rehearsal`, not released) failed its sign-off's `record` in run 32 and exited 2; the miss now stands in `signoff/pending`, so its sign-off reads `SIGNOFF OPEN dpd-eco (not signed off): 28 passed; open: record`. Setup is met at +0.79 ps at SS, below the +10 ps kept for late fixes, where the record of release 1.3's rehearsal holds +28.8 ps. The patch reads a net late in the output stage's logic (arrival 887 ps) and puts five spare gates in series behind it on the path from the reset synchronizer to `out_i_r[0]`; the ECO's choice of taps weighs a tap's slack, not the depth of the patch behind it. No fix was tried, because the search is shared with release 2.1's patches.
+- The rehearsal (`make eco-rehearsal`, not released) misses the +10 ps of setup that the grade keeps for late fixes: setup is met at +0.79 ps at SS, where the record of release 1.3's rehearsal holds +28.8 ps. Its sign-off fails the goal on `setup_slack_ns` and `record` (run 36), both listed in `signoff/pending`, so it reads `SIGNOFF OPEN dpd-eco (not signed off)`. The patch reads a net late in the output stage's logic (arrival 887 ps) and puts five spare gates in series behind it on the path from the reset synchronizer to `out_i_r[0]`; the ECO's choice of taps weighs a tap's slack, not the depth of the patch behind it. No fix was tried, because the search is shared with release 2.1's patches.
 - The patch of the rehearsal takes 28 gates against the plan's count of about 18: each output bit's function is found over the sixteen D nets of its word, but the mapping onto the spare mix leaves it larger than the count by hand. The return takes 19 and 20 gates against a count by hand of 13 to 24.
 - The patch's wires reach up to 77 um at 1228.8 MHz (the gated bypass bit to four lanes' range decode), against the plan's "about 30 um"; a gate lies at most 45 um from the mean place of the pins that it serves, and a spare flop within 30 um of the registers that it talks to. Setup and hold are met with them.
 - The ECO picks the nets that it reads from a timing table of the flow's own parasitics at SS, not sign-off's, and buffers a tight net only where a free spare buffer or inverter pair lies near enough; `x_i_r[0][14]` and `[13]` at 1474.56 MHz are read unbuffered.
@@ -208,9 +210,9 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: the proofs at both settings of `DEEP_PIPELINE` and the derivative's proofs, the stops of the LEF pin check, then for each grade and the derivative sign-off's lock, design and bench checks (and mutants and coverage for the 1228.8 MHz grade), synthesis, the register check, the flow through placement with its constraint, macro and supply checks, the placed netlist's equivalence, the early sign-off and the floorplan check, the bench on the patched RTL of release 2.1 at both grades and the derivative's wrong-gate bench (20 minutes 51 seconds at commit eb114b5, at a lower priority beside the clean-clone `make signoff` of run 35; 14 minutes 16 seconds at 197a731 on an otherwise idle machine, before the derivative was added). It leaves out the clock tree, routing and everything after them, the mutants, coverage and gate-level runs of the 1474.56 MHz grade and the derivative, and the whole ECO stage but its bench |
+| `make ci` | The test command, run by `.ci/run`: the proofs at both settings of `DEEP_PIPELINE` and the derivative's proofs, the stops of the LEF pin check, then for each grade and the derivative sign-off's lock, design and bench checks (and mutants and coverage for the 1228.8 MHz grade), synthesis, the register check, the flow through placement with its constraint, macro and supply checks, the placed netlist's equivalence, the early sign-off and the floorplan check, the stops of the SLVT check on the 1228.8 MHz placed layout (`make vt-share-stops`), the bench on the patched RTL of release 2.1 at both grades and the derivative's wrong-gate bench (24 minutes 4 seconds at commit a9c435f, at a lower priority beside the clean-clone `make signoff` of run 36; 14 minutes 16 seconds at 197a731 on an otherwise idle machine, before the derivative was added). It leaves out the clock tree, routing and everything after them, the mutants, coverage and gate-level runs of the 1474.56 MHz grade and the derivative, and the whole ECO stage but its bench |
 | `make` | Every result from the committed files for the 1228.8 MHz grade: cases, bench runs, synthesis, equivalence and the layout to GDS. `GRADE=1474` before any target builds the 1474.56 MHz grade into `build/1474/` instead, and `GRADE=rf` the register-file derivative into `build/rf/` |
-| `make signoff` | For the 1228.8 MHz grade beside the 1474.56 MHz grade and then the derivative, every result of the base, then its whole sign-off, the own checks and the hand-off views, then release 2.1 in metal (`make eco`) with its views for both grades, and the derivative's macro gate timing and wrong-gate bench; then the 1474.56 MHz LEF against the 1228.8 MHz one and the derivative's pins against it (66 minutes 24 seconds from a clean clone in run 35, beside CI for its first 21 minutes; 103 minutes 13 seconds in run 32, before the derivative was added). The rehearsal runs with `make eco-rehearsal`, because it would add about 17 minutes (run 32) to the grade that already takes longest, and its sign-off is open on its record (see the Open list) |
+| `make signoff` | For the 1228.8 MHz grade beside the 1474.56 MHz grade and then the derivative, every result of the base, then its whole sign-off, the own checks and the hand-off views, then release 2.1 in metal (`make eco`) with its views for both grades, and the derivative's macro gate timing and wrong-gate bench; then the 1474.56 MHz LEF against the 1228.8 MHz one and the derivative's pins against it (62 minutes 38 seconds in run 36 on layouts built beforehand in the same clean clone, beside CI for its first 24 minutes; 66 minutes 24 seconds from a clean clone in run 35). The rehearsal runs with `make eco-rehearsal` (8 minutes 35 seconds in run 36), because its sign-off is open on the setup goal and its record (see the Open list) |
 | `make equiv-release` | Proves the 1228.8 MHz grade's synthesized netlist equal to the RTL of release 1.3 |
 | `make GRADE=1474 lef-compare` | Compares the 1474.56 MHz grade's LEF with the 1228.8 MHz grade's (both built by `make views`) |
 | `make GRADE=rf lef-pin-order`, `make GRADE=rf macro-gates`, `make GRADE=rf rf-gate-mutant`, `make formal-rf` | The derivative's LEF pins against the 1228.8 MHz grade's sides and order; the setup and hold of its 16 macro clock gates; the bench on a copy whose write gate passes the wrong edge, which must fail; the proofs of its mutant survivors and of the return logic's hand-made mutants |
