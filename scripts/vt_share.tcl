@@ -56,9 +56,7 @@ if {[llength $unknown]} {
 }
 
 # Judge against the grade's SLVT ceiling
-# The specification allows at most 35% of cells. The grade's own ceiling comes in DPD_SLVT_LIMIT (5.5% for the
-# 1228.8 MHz grade from release 1.2 on and for the register-file derivative, 35% for the 1474.56 MHz grade), and a
-# ceiling above the specification's bound is refused, never used.
+# The Makefile gives the grade's ceiling in DPD_SLVT_LIMIT. One above the specification's 35% is refused, never used.
 set bound 35.0
 set ceiling [expr {[info exists ::env(DPD_SLVT_LIMIT)] ? $::env(DPD_SLVT_LIMIT) : ""}]
 if {![string is double -strict $ceiling]} {

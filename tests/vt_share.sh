@@ -22,11 +22,9 @@ awk '
 # Run the check with a ceiling and compare its verdict with the one expected
 expect() {
   local want=$1 label=$2 layout=$3 ceiling=$4
-  if [ "$ceiling" = unset ]; then
-    (unset DPD_SLVT_LIMIT; CHECK_DEF=$layout $run_check scripts/vt_share.tcl) > "$work/$label.log" 2>&1 && got=pass || got=fail
-  else
-    DPD_SLVT_LIMIT=$ceiling CHECK_DEF=$layout $run_check scripts/vt_share.tcl > "$work/$label.log" 2>&1 && got=pass || got=fail
-  fi
+  local setting=(DPD_SLVT_LIMIT="$ceiling")
+  [ "$ceiling" = unset ] && setting=(-u DPD_SLVT_LIMIT)
+  env "${setting[@]}" CHECK_DEF="$layout" $run_check scripts/vt_share.tcl > "$work/$label.log" 2>&1 && got=pass || got=fail
   local line
   line=$(grep -E '^(PASS|FAIL) vt_share' "$work/$label.log" | tail -n 1 || true)
   if [ "$got" != "$want" ] || [ -z "$line" ]; then
